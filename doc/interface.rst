@@ -1,0 +1,221 @@
+.. ===========================================================================
+.. interface.rst : Pabna-DVC ports, ring framing and registers
+.. ===========================================================================
+
+==========================
+Pabna-DVC interface
+==========================
+
+1 Overview
+==========
+
+Pabna-DVC takes four branch symbol streams on its west edge and sends one
+combined stream to the LDPC decoder on its east edge, both on the symbol clock
+``clk_sym``. Configuration and status travel on the modem's daisy-chained
+register ring on the north edge, on the ring clock ``clk_ring``. Function and
+cycle timing are given in the Pabna-DVC block specification.
+
+2 Ports
+=======
+
+The ports are listed by interface in the table below. Every data port is
+sampled or launched on the rising edge of the clock given.
+
+==============================  =====  ======  ==========  =================================
+Port                            Dir    Width   Clock       Function
+==============================  =====  ======  ==========  =================================
+``clk_sym``                     in     1                   symbol clock, 84 MHz; scan clock
+                                                           in shift mode
+``rst_sym_n``                   in     1       async       symbol-domain reset, active low
+``br<b>_i``, ``br<b>_q``        in     12      clk_sym     branch ``b`` symbol, signed
+``br<b>_pilot``                 in     1       clk_sym     pilot flag of the symbol
+``br<b>_agc``                   in     7       clk_sym     AGC tag, unsigned gain, 64 is 1.0
+``dec_valid``                   out    1       clk_sym     combined stream valid
+``dec_i``, ``dec_q``            out    12      clk_sym     combined symbol, signed, 16 LSB
+                                                           per 4096-QAM level unit
+``dec_rel``                     out    8       clk_sym     reliability, 0 is an erasure
+``dec_pilot``                   out    1       clk_sym     symbol is a pilot
+``clk_ring``                    in     1                   ring clock, 25 MHz
+``rst_ring_n``                  in     1       async       ring-domain reset, active low
+``ring_in_valid``               in     1       clk_ring    ring word valid
+``ring_in_data``                in     16      clk_ring    ring word
+``ring_out_valid``              out    1       clk_ring    forwarded ring word valid
+``ring_out_data``               out    16      clk_ring    forwarded ring word
+``test_mode``                   in     1       static      test mode, 0 in function
+``scan_en``                     in     1       static      scan shift enable
+``scan_in[7:0]``                in     8       clk_scan    symbol-domain chains
+``scan_out[7:0]``               out    8       clk_scan    symbol-domain chains
+``scan_in[8]``                  in     1       clk_ring    ring-domain chain
+``scan_out[8]``                 out    1       clk_ring    ring-domain chain
+==============================  =====  ======  ==========  =================================
+
+Here ``b`` is 0 to 3. A symbol arrives on every clock, and every symbol,
+pilots included, leaves on ``dec_*`` 288 cycles later. ``dec_valid`` is low
+until the delay line has filled after frame lock and some branch is included,
+and while frame lock is lost. The decoder drops symbols with ``dec_pilot``
+set, and treats ``dec_rel`` = 0 as an erasure.
+
+3 Ring framing
+==============
+
+3.1 Frames
+----------
+
+A frame is four words on consecutive cycles with ``ring_in_valid`` high. After
+four valid words the next valid word starts a new frame, and a cycle with
+``ring_in_valid`` low also ends a partial frame, which is forwarded unchanged
+and not acted on. The words of a frame are given in the following table.
+
+=====  =========  ============================================================
+Word   Name       Fields
+=====  =========  ============================================================
+0      header     [15:14] CMD (00 none, 01 write, 10 read, 11 none),
+                  [13:10] HOP, [9:0] TAG
+1      address    [15:0] register address
+2      data       write data; on a read, the read data on output
+3      status     [15] DONE, [14] ERR, [13:0] zero
+=====  =========  ============================================================
+
+3.2 Forwarding
+--------------
+
+The node forwards every word with a fixed latency of exactly 8 ring cycles:
+``ring_out_valid`` and ``ring_out_data`` in cycle ``c + 8`` are
+``ring_in_valid`` and ``ring_in_data`` of cycle ``c``, with the changes below.
+
+* In every header, HOP is decremented modulo 16.
+* The node takes a frame whose CMD is a read or a write and whose HOP is 0
+  on input. Only one node on the ring sees HOP = 0, so only one node takes
+  a frame.
+* In a frame that it takes, the node sets DONE in the status word, sets ERR
+  when the access failed, and replaces the data word of a read with the read
+  data (0 when ERR is set). Other words pass unchanged.
+
+3.3 Accesses
+------------
+
+Every register is in the symbol domain. The node crosses an access with a
+four-phase request and acknowledge handshake. It holds the address, the write
+data and the command in registers without reset from the request until the
+acknowledge, and the symbol side holds the read data in a register without
+reset, so that a reset of the other side cannot change a transfer in flight.
+
+The node raises its request at the edge after the data word of a taken frame
+arrives. The access succeeds when the acknowledge is seen by the edge at which
+the data word enters the node's output register, 8 cycles after the data word
+arrived. The worst-case round trip is 4 ring cycles (two symbol-clock
+synchronizer stages, one access cycle and two ring-clock stages), so a
+healthy access always succeeds.
+
+The access fails, and is answered with ERR, when:
+
+* the symbol domain is in reset, as seen through the node's synchronizer of
+  the symbol reset; no request is raised;
+* the previous handshake of this node has not returned to idle; no request is
+  raised;
+* the acknowledge is not seen by the deadline. The node then withdraws its
+  request, holds it low until it has seen the acknowledge low and at least 6
+  ring cycles (one synchronizer round trip) have passed, and raises no new
+  request until then.
+
+A failed access has no lasting effect: either it was not performed, or a
+symbol-domain reset that followed it cleared the register. An access to an
+address that the map does not list succeeds, reads 0 and writes nothing.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+The registers are listed below. Every register is 16 bits. Reset values
+apply after a symbol-domain reset. Bits that are not listed read 0.
+
+===================  ============  ======  ===========  =============================
+Address              Name          Access  Reset        Fields
+===================  ============  ======  ===========  =============================
+0x0000               CTRL          RW      0x000F       [3:0] BR_EN, branch enables
+0x0001               PILOT         RW      0x001B       [7:0] PATTERN, 2 bits per
+                                                        pilot symbol: [2j] I negative,
+                                                        [2j+1] Q negative
+0x0002               CPE           RW      0x2061       [3:0] KP_SHIFT, [7:4]
+                                                        KI_SHIFT, [15:8] CLR_LEVEL
+0x0003               LMS           RW      0x0008       [3:0] MU_SHIFT
+0x0004               STATUS        RO      0x0000       [3:0] ALIGNED, [7:4] MEASURED
+                                                        (last group), [11:8]
+                                                        INCLUDED (symbol in C1),
+                                                        [12] FRAME_LOCK,
+                                                        [13] DEC_VALID
+0x0005               MISSED        RW1C    0x0000       [3:0] sticky: an enabled
+                                                        branch's group was not
+                                                        measured while frame lock
+                                                        held; a 1 written clears
+0x0008 + b           WEIGHT<b>     RO      0x0000       weight of branch b, s16,
+                                                        16384 is 1.0
+0x000C               CPE_PHASE     RO      0x0000       loop filter output [19:4],
+                                                        a binary angle
+0x1000 + 256*b       COEF<b>       RW      linear       [13:0] coefficient of point
++ 4*p + j                                  (spec 2.7)   p, tap j of branch b, s14;
+                                                        reads sign-extend to 16 bits
+===================  ============  ======  ===========  =============================
+
+``p`` runs from 0 to ``INTERP_POINTS - 1`` and ``j`` from 0 to 3. Coefficient
+addresses beyond ``INTERP_POINTS`` are not listed.
+
+4.2 Accesses that meet
+----------------------
+
+Several requests can meet on one register or resource. The outcome in each
+case is given below.
+
+* A ring write to a coefficient that the interpolator is reading: the write
+  takes effect at the symbol-clock edge at which the symbol side performs the
+  access. A track point whose stage I1 reads that entry in the same cycle
+  uses the old value, and every later read the new one. A table rewritten
+  while the branch is included can therefore give one interval formed from a
+  mix of old and new coefficients. To change a table without that, disable
+  the branch, write the table and enable it again.
+* A status update during a read: the read samples the whole register at the
+  symbol-clock edge at which the access is performed, so every bit comes from
+  that one cycle.
+* A write to MISSED in the same cycle as a new miss: the new miss wins and
+  its bit stays set.
+* A configuration write during a symbol-domain reset: not performed, and
+  answered with ERR (section 3.3).
+* A write to ``CTRL.BR_EN``: it takes effect at the edge at which it is
+  performed. A branch disabled in the middle of an interval is left out from
+  the next group that it does not measure, and its delayed stream drains
+  before its clock gate closes.
+
+5 Test
+======
+
+In shift mode ``test_mode`` and ``scan_en`` are 1. ``clk_scan`` on the
+``clk_sym`` pin shifts the 8 symbol-domain chains at 25 MHz, and ``clk_ring``
+shifts chain 8 at 25 MHz. Each chain is balanced to within one flop of the
+others of its domain. SRAM chip selects are inactive while ``scan_en`` is 1.
+
+6 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer. The effect of each reset alone is as
+follows.
+
+* Symbol-domain reset alone: the datapath, the weights, the loops, frame lock
+  and all registers return to their reset values, ``dec_valid`` falls, and
+  the branch inputs are ignored until the reset has been released. The ring
+  node goes on forwarding frames with its fixed latency, and answers every
+  access with ERR from the moment its synchronizer of the symbol reset sees
+  the reset until two ring cycles after it sees the release.
+* Ring-domain reset alone: the ring node returns to idle, with HOP handling
+  and handshake state cleared, and forwards nothing (``ring_out_valid`` low);
+  frames that arrive during the reset are lost. The datapath runs on with its
+  configuration.
+
+After its own reset, each side ignores the synchronized handshake signal from
+the other side for two cycles, and then starts or accepts a transfer only after
+it has seen that signal low. The first frame after a ring reset is taken
+normally once that wait has passed, and a frame that arrives earlier is
+answered with ERR. The first access after a symbol reset is answered with ERR
+until the node has seen the release, and is performed normally after that.

@@ -1,0 +1,515 @@
+.. ===========================================================================
+.. specification.rst : Pabna-DVC block specification
+.. ===========================================================================
+
+==================================
+Pabna-DVC diversity combiner block
+==================================
+
+1 Design
+========
+
+Pabna-DVC combines the four diversity branches of a long-haul microwave
+modem. Each branch demodulator delivers one timing-recovered symbol per symbol
+clock (12-bit I and Q, a pilot flag and a 7-bit AGC tag). The block delays
+every branch by a little more than two pilot intervals, measures the phase of
+each branch's pilot groups, interpolates a phase track for each branch,
+derotates the delayed symbols and combines them with adaptive real weights. A
+decision-directed common-phase loop removes the phase that the branches share.
+One combined symbol leaves per clock toward the LDPC decoder, with a reliability
+byte, so the block runs at 84 MBd.
+
+The block is one flat level named ``pdvc``. It holds about 40,000 standard cells
+and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and is signed off in
+sky130hd at 84 MHz (ss, 1.60 V, 100 C).
+
+The ports, the ring framing and the register map are given in the interface
+document (Pabna-DVC interface, sections 2 to 5). This document gives the
+function, the cycle timing, the arithmetic, the clocks and the physical plan.
+The arithmetic below is exact: the reference model and the RTL give the same
+bits on every port in every cycle.
+
+1.1 Number formats
+------------------
+
+Every signed quantity is two's complement. The notation used below is listed
+in the following table.
+
+=================  ==========================================================
+Notation           Meaning
+=================  ==========================================================
+``sN``, ``uN``     signed or unsigned N-bit integer
+``a >>> n``        arithmetic shift right (rounds toward minus infinity)
+``rnd(a, n)``      ``(a + 2**(n-1)) >>> n``, round half up
+``satN(a)``        clamp ``a`` to the range of ``sN``
+``wrap16(a)``      ``a`` modulo 2**16, read as ``s16``
+angle              ``u16`` binary angle, 2**16 units per turn
+=================  ==========================================================
+
+All phases are binary angles, so sums and differences of phases wrap modulo
+one turn with no extra logic. A pilot phase is therefore unwrapped against any
+other phase simply by forming ``wrap16`` of the difference.
+
+2 Operation
+===========
+
+2.1 Symbol time and frame timing
+--------------------------------
+
+Cycle ``t`` is the rising edge of ``clk_sym`` at which the input register of
+each branch captures the branch pins. Symbol ``n`` of a branch is the one
+captured at edge ``n``.
+
+Pilots come in groups of four consecutive symbols at the start of each
+128-symbol interval. The branch demodulator marks every pilot symbol with
+``br<b>_pilot``. The block keeps one frame position counter ``fpos``, the
+interval position (0 to 127) of the symbol in the input registers. The edges at
+which ``fpos`` is 0 are the frame boundaries ``T_k``. Interval ``k`` holds the
+symbols captured from ``T_k`` to ``T_k + 127``. Its symbols at positions 0 to 3
+are pilot group ``k``.
+
+2.2 Branch alignment
+--------------------
+
+Each branch checks its own pilot flags against the 128-symbol spacing with its
+own position counter ``bpos[b]``, which advances by one every cycle modulo 128.
+
+* A group start is a symbol whose pilot flag is 1 while the previous symbol of
+  the branch had flag 0.
+* A group start seen when ``bpos[b]`` would become 0 at that edge is on time:
+  the hit count ``hits[b]`` increments, saturating at 3.
+* A group start seen at any other position is foreign: ``bpos[b]`` is set so
+  that this symbol is position 0, and ``hits[b]`` becomes 1.
+* When ``bpos[b]`` reaches 0 with no group start, the group is missed and
+  ``hits[b]`` becomes 0.
+* The branch is aligned while ``hits[b] >= 2``.
+
+A disabled branch (``CTRL.BR_EN[b]`` = 0) keeps checking its pilots, so it is
+aligned again when it is enabled, but it takes no part in the frame timing.
+
+2.3 Frame timing and frame lock
+-------------------------------
+
+The frame timing is the pilot position shared by most of the enabled, aligned
+branches. In every cycle the block counts, for the current frame timing, the
+enabled aligned branches whose ``bpos`` equals ``fpos`` (``n_cur``), and for
+each enabled aligned branch ``b`` the enabled aligned branches whose ``bpos``
+equals ``bpos[b]`` (``n[b]``). The best candidate is the branch with the
+largest ``n[b]``, ties going to the lowest-numbered branch. When ``n[best] >
+n_cur`` and the hold-off counter is 0, ``fpos`` is loaded so that it equals
+``bpos[best]`` from the next edge on, and the hold-off counter is loaded with
+512. The hold-off counter
+counts down by one each cycle. A switch therefore needs strictly more branches
+on the new position than on the old one, and switches are at least 512 cycles
+apart, so one faded branch never moves the frame.
+
+Frame lock holds while any enabled branch is aligned.
+
+2.4 Pilot measurement and branch inclusion
+------------------------------------------
+
+At each frame boundary ``T_k`` the state after edge ``T_k + 4`` decides, for
+each branch, whether pilot group ``k`` was measured:
+
+``measured[b][k] = BR_EN[b] and aligned[b] and (bpos[b] == fpos)`` and the
+branch's pilot flags at frame positions 0, 1, 2 and 3 were all 1.
+
+The count ``good[b]`` of consecutive measured groups (saturating at 4) becomes
+0 on an unmeasured group. The count ``written[b]`` of symbols written into the
+branch's delay line (saturating at 512) becomes 0 when the branch is disabled
+and when a foreign group start realigns it. The group is valid when
+
+``valid[b][k] = measured[b][k] and good[b] >= 4 and written[b] >= 512``
+
+where ``good`` includes group ``k``. The valid bit travels with the group's
+pilot phase to the interpolator.
+
+Interval ``k`` of branch ``b`` is included in the sum and in the LMS update
+when the four pilot groups around it, ``k-1``, ``k``, ``k+1`` and ``k+2``, are
+all valid. A branch that misses one group is therefore left out of the four
+intervals that would use that group's phase, and a branch that realigns or is
+re-enabled rejoins only after four consecutive measured groups and 512 written
+symbols, at an interval boundary of the delayed stream. The included set is
+reported in ``STATUS.INCLUDED``.
+
+The frame lock bit that is in force at ``T_{k+2} + 4``, when the newest group
+of interval ``k`` is measured, travels with interval ``k`` as its lock bit.
+
+2.5 Delay line
+--------------
+
+Each branch writes every symbol into one of its two SRAM banks: even symbols
+into bank A, odd symbols into bank B, at address ``(n >> 1) mod 256``, as one
+32-bit word (``{agc[6:0], pilot, q[11:0], i[11:0]}`` from bit 31 down). The
+SRAM captures the write of symbol ``n`` at edge ``n + 2`` and the read of
+symbol ``n`` at edge ``n + 277``. The read delay of 275 cycles is odd, so in
+every cycle one bank is written and the other is read, and only port 0 of each
+SRAM is used. The capture register of the bank takes the read data at edge
+``n + 278``, and the delayed symbol register ``X0`` holds symbol ``n`` after
+edge ``n + 279``.
+
+The delayed stream is the stream of ``X0``. Its interval boundaries follow the
+frame timing exactly 279 cycles later, including any switch of the frame
+timing. Writes use chip select only while the branch is enabled, and reads only
+while its clock gate is open (section 2.10).
+
+2.6 Pilot phase estimator
+-------------------------
+
+The estimator strips the known QPSK pilot from each pilot symbol and adds the
+four symbols of a group. The pilot pattern register ``PILOT.PATTERN`` gives two
+bits for pilot symbol ``j`` (0 to 3): bit ``2j`` set means that the pilot's I
+is negative, bit ``2j+1`` that its Q is negative. With ``pi`` and ``pq`` equal
+to plus or minus 1, the stripped symbol is
+
+``si = i*pi + q*pq`` and ``sq = q*pi - i*pq``.
+
+The accumulator of branch ``b`` takes ``si`` and ``sq`` of the symbols at frame
+positions 0 to 3 at edges ``T_k + 1`` to ``T_k + 4`` (``s16``, starting from
+0 at position 0).
+
+One CORDIC serves the four branches in turn. Branch ``b``'s sum enters the
+CORDIC's first register at edge ``T_k + 5 + b``. The first register folds the
+vector into the right half-plane: with ``x`` and ``y`` sign-extended to
+``s20`` and shifted left by 2, if ``x < 0`` then ``x = -x``, ``y = -y`` and
+``z = 0x8000``, else ``z = 0``. Eight further registers each perform two
+vectoring iterations, ``i`` from 0 to 15:
+
+``d = +1 if y < 0 else -1``;
+``x' = x - d*(y >>> i)``; ``y' = y + d*(x >>> i)``; ``z' = (z - d*A[i]) mod 2**16``
+
+with ``A[i] = round(atan(2**-i) * 65536 / (2*pi))``. The angle ``z`` after the
+sixteenth iteration (edge ``T_k + 13 + b``) is the pilot phase, registered at
+the estimator output with the group's valid bit at edge ``T_k + 14 + b``, and
+written into the interpolator's newest-phase register at edge ``T_k + 15 + b``.
+All 16 values of ``A`` are listed in the reference model.
+
+2.7 Phase interpolator
+----------------------
+
+Each branch has an interpolator with a coefficient table of ``P`` points by 4
+taps (``P = INTERP_POINTS``, 32 in this build). Point ``p`` covers the
+``S = 128 / P`` symbols at interval positions ``p*S`` to ``p*S + S - 1``. A
+coefficient is ``s14`` with 12 fraction bits.
+
+The window holds four phases ``w[0..3]`` with their valid bits. A fifth
+register holds the newest phase. At the window shift for interval ``k``, all
+four interpolators shift together: ``w[0..2] = w[1..3]`` and ``w[3]`` takes the
+newest phase, so the window becomes the phases of groups ``k-1`` to ``k+2``.
+The shift happens at edge ``T_k + 276``, three cycles before position 0 of the
+interval reaches ``X0``, and never on the arrival of a phase. The newest phase
+of branch 3 arrives at ``T_{k+2} + 18 = T_k + 274``, so the shift has two cycles
+in hand at every value of ``P``. The include bit of interval ``k`` is the AND
+of the four valid bits after the shift.
+
+The track point is formed relative to the nearest pilot phase, so that a track
+never jumps at a wrap. With ``near = w[1]`` for ``p < P/2`` and ``w[2]``
+otherwise:
+
+``d[j] = wrap16(w[j] - near)``; ``theta[p] = (near + rnd(sum_j c[p][j]*d[j], 12)) mod 2**16``.
+
+The sum is exact (``s32``). The pipeline registers the differences and the
+coefficients of the point (stage I1), the four products (I2) and ``theta`` (I3),
+so that ``theta`` of the point of the symbol in ``X0`` is in the track register
+in the same cycle as the symbol.
+
+The table's reset value is linear interpolation between the two pilot groups
+that bound the interval: with ``a = (p*S + (S-1)/2 - 1.5) / 128``, the taps are
+``0``, ``round(4096*(1-a))``, ``round(4096*a)`` and ``0``. Wiener coefficients
+for the link's phase noise and SNR are loaded over the ring.
+
+2.8 Derotator
+-------------
+
+For each branch, with ``X0`` and the track register holding symbol ``n`` after
+edge ``u = n + 279``:
+
+======  =========  ==========================================================
+Stage   Edge       Registered value
+======  =========  ==========================================================
+R1      ``u+1``    ``phi = (theta + cpe) mod 2**16``, where ``cpe`` is the
+                   branch's broadcast register; ``xs = rnd(x * agc, 6)``
+                   (``s13``, I and Q, ``agc`` unsigned, so 64 is unity gain)
+R2      ``u+2``    ``cos(phi)``, ``sin(phi)`` from the quarter-wave table
+R3      ``u+3``    ``xs_i*cos``, ``xs_q*sin``, ``xs_q*cos``, ``xs_i*sin``
+R4      ``u+4``    ``y_i = sat13(rnd(xs_i*cos + xs_q*sin, 12))``,
+                   ``y_q = sat13(rnd(xs_q*cos - xs_i*sin, 12))``
+======  =========  ==========================================================
+
+The rotation removes the phase ``phi`` (``y = xs * exp(-j*phi)``). The table
+index is ``a = ((phi + 32) >> 6) mod 1024``, with quadrant ``a[9:8]`` and
+offset ``o = a[7:0]``. The quarter-wave table holds
+``Q[m] = round(4096 * sin(2*pi*m/1024))`` for ``m`` from 0 to 256, so
+``Q[256] = 4096``. Then
+
+=========  ================  ================
+Quadrant   ``sin``           ``cos``
+=========  ================  ================
+0          ``Q[o]``          ``Q[256-o]``
+1          ``Q[256-o]``      ``-Q[o]``
+2          ``-Q[o]``         ``-Q[256-o]``
+3          ``-Q[256-o]``     ``Q[o]``
+=========  ================  ================
+
+Both values are ``s14``.
+
+2.9 Combiner
+------------
+
+The combiner weights and adds the four derotated symbols, slices the sum, and
+runs the LMS weight loop and the common-phase loop. Its stages follow the
+derotator's:
+
+======  ==========  =========================================================
+Stage   Edge        Registered value
+======  ==========  =========================================================
+C1      ``u+5``     ``w[b]*y[b]`` for I and Q (``s16`` by ``s13``)
+C2      ``u+6``     ``v[b] = inc[b] ? rnd(w[b]*y[b], 14) : 0``
+C3      ``u+7``     ``z = sat14(v[0] + v[1] + v[2] + v[3])``
+C4      ``u+8``     level ``L``, error ``e``, as below
+C5      ``u+9``     phase detector ``pd``, and the output register ``dec_*``
+C6      ``u+10``    loop integrator and loop filter output
+C7      ``u+11``    ``cpe`` broadcast register in each derotator
+W       ``u+9``     weights ``w[b]``, updated from the symbol in C4
+======  ==========  =========================================================
+
+``inc`` is the include set of the symbol's interval (section 2.4).
+
+**Slicer.** The 4096-QAM levels are the odd integers from -63 to 63 on each
+axis, at 16 LSB of ``z`` per unit, so a level is ``16*L``. The slicer gives
+``L = clamp(2*(z >>> 5) + 1, -63, 63)`` on each axis. On a pilot symbol (delayed
+positions 0 to 3) the decision is the known pilot instead: ``L = -37`` where the
+pattern bit is set, else ``+37``. The error is ``e = z - 16*L`` (``s15``).
+
+**Reliability.** On each axis the distance to the nearest decision boundary is
+``dist = 16`` when ``|L| = 63`` and ``e`` points outward (same sign as ``L``,
+or zero), else ``max(0, 16 - |e|)``. The reliability is
+``rel = clamp(16*min(dist_i, dist_q), 1, 255)``, and 0 when no branch is
+included. A reliability of 0 marks an erasure.
+
+**Output.** At edge ``u+9`` the output register takes ``dec_i = sat12(z_i)``,
+``dec_q = sat12(z_q)``, ``dec_rel = rel`` and ``dec_pilot`` (the delayed
+position is 0 to 3) for the symbol in C4, together with ``dec_valid``. While
+``dec_valid`` is 0, the other outputs are 0. Input symbol ``n``
+therefore leaves at edge ``n + 288``, a latency of 288 cycles against the
+290 allowed.
+
+``dec_valid`` is a flag that changes only at a delayed interval boundary: it
+rises at the first boundary whose interval has its lock bit set and at least
+one branch included, and falls at a boundary whose interval has its lock bit
+clear. While ``dec_valid`` is high and no branch is included, the output
+carries ``dec_i = dec_q = 0`` and ``dec_rel = 0`` (erasures), and both loops
+hold.
+
+**Phase detector.** With ``ee = sat8(e)`` on each axis,
+``pd = ee_q*L_i - ee_i*L_q`` (``s16``), and 0 when no branch is included. On
+pilot symbols ``L`` is the known pilot, so the detector cannot lock to a wrong
+decision there.
+
+**Loop filter.** With ``KP = CPE.KP_SHIFT`` and ``KI = CPE.KI_SHIFT``, at each
+edge ``integ' = sat20(integ + (pd >>> KI))`` and
+``lf = sat20(integ' + (pd >>> KP))``. The broadcast register of every
+derotator takes ``cpe = lf[19:4]`` one cycle later. The integrator is a 20-bit
+saturating add and updates every cycle.
+
+**Wrong-angle recovery.** For each pilot group in the delayed stream with some
+branch included, the group is bad when all four of its pilot symbols have
+``max(|e_i|, |e_q|) > CPE.CLR_LEVEL``. At the second consecutive bad group,
+at the edge at which its fourth pilot symbol's ``pd`` reaches the loop filter,
+``integ`` and ``lf`` are cleared to 0. A loop that a fade left at a wrong angle,
+where most decisions are wrong and the decision-directed detector has little
+pull, is so brought back within three pilot groups.
+
+**LMS.** Each weight is ``s16`` with 14 fraction bits (16384 is unity). For the
+symbol ``m`` in C4, with ``sg(a)`` equal to -1, 0 or +1,
+``delta[b] = (sg(e_i)*y_i[b] + sg(e_q)*y_q[b]) >>> LMS.MU_SHIFT`` and
+``w[b] = sat16(w[b] - delta[b])`` for each branch included both for ``m`` and
+for the symbol in R4. The derotated symbols ``y[b]`` are delayed to meet
+``e``. The update also runs on pilot symbols, against the known pilot.
+
+**Weight restart.** Let ``O`` be the include set of the symbol in R4, which
+C1 weights at this edge with the present weights, and ``N`` the set of the
+symbol in R3, which C1 weights at the next edge. When ``N`` differs from ``O``,
+the weights are set at this edge instead of updated:
+
+* ``O`` empty: every branch of ``N`` gets the equal share (16384, 8192, 5461 or
+  4096 for 1 to 4 branches), the others 0.
+* ``N`` empty: the weights hold.
+* otherwise, the branches that leave give their weights to the largest weight
+  among the branches that stay (ties to the lowest number, with saturation),
+  and their own weights become 0. A joining branch starts at 0 and leaves the
+  other weights unchanged. If no branch stays, ``N`` gets equal shares.
+
+A weak branch that rejoins therefore cannot disturb the weights that LMS has
+found for the others, and the combined gain stays near unity when a branch
+leaves.
+
+**Loop delays.** The common-phase loop holds 11 registers (R1, R2, R3, R4, C1,
+C2, C3, C4, C5, C6, C7), against the 12 allowed: the correction applied to
+symbol ``n`` uses ``pd`` of symbol ``n - 11``. The LMS loop holds 5 (W, C1, C2,
+C3, C4), against the 8 allowed.
+
+2.10 Clock gating and chip selects
+----------------------------------
+
+A branch's intake and derotator flops sit behind one clock gate whose enable
+is ``BR_EN[b]`` or a drain counter that stays nonzero for 320 cycles after
+``BR_EN[b]`` falls, long enough for the delayed stream to leave the branch.
+The SRAMs are never clock-gated. A bank's chip select is active for a write
+while the branch is enabled and for a read while the branch's clock gate is
+open, and always inactive while ``scan_en`` is 1.
+
+3 Clocks, resets and modes
+==========================
+
+The clocks and modes carry these names in the constraints and the sign-off
+configuration. The table below lists them.
+
+==============  ================  ====================================  =========
+Clock           Source port       Period                                Modes
+==============  ================  ====================================  =========
+``clk_sym``     ``clk_sym``       11.904 ns (84.005 MHz)                func
+``clk_scan``    ``clk_sym``       40 ns                                 shift
+``clk_ring``    ``clk_ring``      40 ns, asynchronous to ``clk_sym``    func, shift
+==============  ================  ====================================  =========
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, and mode ``shift``
+holds both at 1. Uncertainty is 0.35 ns for setup and 0.05 ns for hold on every
+clock. OCV is 5 %, and 10 % on the SRAMs, whose timing view is typical only.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage reset synchronizer. With ``rst_sym_n`` first sampled high
+at edge ``r``, edge ``r + 2`` is the first that updates the symbol-domain
+logic, and the symbol captured there is the first written. ``test_mode``
+bypasses both synchronizers so that the reset pins act directly in shift
+mode. The effect of
+each reset alone is given in the interface document (section 6).
+
+Scan is full scan with 8 chains in the symbol domain, shifted by ``clk_scan``,
+and one chain in the ring domain (``scan_in[8]``, ``scan_out[8]``), shifted by
+``clk_ring`` and timed on it. Chains never cross domains and never end on a
+synchronizer's first stage. Every clock gate is a ``sky130_fd_sc_hd__sdlclkp``
+with ``scan_en`` on its test enable.
+
+4 Cycle budgets
+===============
+
+The budgets below are the specification's and hold at every value of ``P``.
+The counts follow from sections 2.5 to 2.9.
+
+============================  =======  =====================================
+Path                          Limit    Design
+============================  =======  =====================================
+Branch pin to ``dec_*`` pin   290      288: 279 to ``X0``, 9 to the output
+Common-phase loop             12       11 registers
+LMS weight loop               8        5 registers
+Loop integrator               1        20-bit saturating add in one cycle
+============================  =======  =====================================
+
+The 279 cycles to ``X0`` are set by the look-ahead: interval ``k`` needs pilot
+group ``k+2``, which starts 256 cycles after the interval, and whose phase is
+in the newest-phase register of branch 3 18 cycles later (4 to accumulate, 1
+to wait for its CORDIC turn after branch 0, 3 more turns, 9 CORDIC registers
+and 1 output register). The window shift follows two cycles later, and the
+track register three cycles after that.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a 1.5:1 rectangle, long side east-west, at 46 % utilization,
+where utilization is the area of standard cells, tap cells and macros over the
+core area. With standard-cell area ``A_c`` after scan, tree and repair, tap
+area ``A_t`` and eight SRAMs of 479.78 by 397.5 um (1.526 mm2), the core is
+``(A_c + A_t + 1.526) / 0.46`` mm2, with height ``sqrt(area / 1.5)``. The
+figures from the synthesized area are recorded in the README and in the run
+records.
+
+5.2 Macros and regions
+----------------------
+
+The SRAMs stand in two rows of four along the north and south core edges,
+flush with the edge: the north row in orientation R0, the south row in MX, so
+that every port-0 pin faces the logic band between the rows. Each branch's two
+banks are adjacent with 60 um channels between macros: branch 0 north-west,
+branch 1 north-east, branch 2 south-west and branch 3 south-east. Both rows
+start about 280 um from the west edge, which leaves the south-west corner for
+the clock entry, the reset synchronizers and the scan pins. The middle channel
+of the north row is 120 um wide and carries the ring pins.
+
+The logic follows the data flow: input registers at the west edge, each
+intake's bank registers and capture registers against its SRAMs' pins, the
+derotators beside their intakes, the estimator and the interpolators in the
+middle of the band, the combiner at the centre so that its broadcast to the four
+phase adders is about equal, and the output registers at the east edge. These
+regions are placement guides, not fences.
+
+5.3 Pins
+--------
+
+The pins stand on the edges that the following table gives.
+
+==========================================  =====================================
+Pins                                        Edge
+==========================================  =====================================
+``clk_sym``, ``rst_sym_n``                  west, at the south-west corner
+``br<b>_*``                                 west
+``dec_*``                                   east
+``clk_ring``, ``rst_ring_n``, ``ring_*``    north, in the middle SRAM channel
+``scan_in[8]``, ``scan_out[8]``             north, beside the ring pins
+``test_mode``, ``scan_en``,                 south, west of the SRAM row
+``scan_in[7:0]``, ``scan_out[7:0]``
+==========================================  =====================================
+
+5.4 Power grid
+--------------
+
+Signals route on met1 to met4, and met5 carries only the grid. The grid has
+met1 rails, met4 straps running north-south and met5 straps running east-west
+across the whole die, over the SRAMs too, where they join each macro's met4
+supply ring. Supply enters at both ends of every met5 strap on the west and
+east die edges, where the modem top's grid joins, and these points are the
+sources of the static IR analysis, with each SRAM taken at 7 mW. The limit is
+3 % per rail.
+
+6 Clock tree and skew plan
+==========================
+
+The symbol clock enters at the south-west corner. A trunk of large clock
+buffers on met3 and met4 with a double-width rule runs to the centre of the
+band and branches to the quadrants. The leaf level is clustered by the tree
+builder under a skew bound. The unscheduled flops are balanced to within
+0.6 ns, and insertion delay at every sink, offsets included, is at most 3.5 ns
+at ss with the late derate. A clock buffer driving a millimetre of trunk takes
+about 0.4 to 0.5 ns at ss, and the farthest flops are about 3.9 mm of wire from
+the entry, so the latest unscheduled flop is planned at 2.8 ns at most, which
+leaves room for a +0.3 ns offset and its 0.15 ns tolerance.
+
+The skew plan is a committed table that the clock-tree stage reads and the
+hand-off reports with achieved offsets. Every offset is held within 0.15 ns of
+plan at ss. The planned offsets are listed in the following table.
+
+=============================  ===============  ===============================
+Sinks                          Offset           Path that needs it
+=============================  ===============  ===============================
+SRAM ``clk0``, all eight       +0.25 ns against Read data comes after the
+                               the bank's       falling edge and is valid only
+                               capture          until shortly after the SRAM's
+                               registers        next rising edge, so the capture
+                                                register must be clocked first.
+                                                The half-cycle read path keeps
+                                                about 4.4 ns at ss.
+Loop registers named after     up to +0.3 ns    A common-phase or LMS loop stage
+the first placed timing                         that cannot take another
+                                                register
+=============================  ===============  ===============================
+
+Each bank's capture registers and its SRAM clock pin hang on one local branch,
+and the SRAM pin gets its delay cells after the tree is built. The SRAM
+address pins carry a 0.04 ns transition limit in the typical-only view that no
+cell meets at ss with the pin's own load. Their drivers are placed within
+about 30 um of the pins, and the pins are listed as macro pins held to the
+constraints' transition limit, with that reason. Hold is repaired at ff from a
+fixed budget of hold buffers, under 8 % of the standard-cell area.

@@ -1,0 +1,98 @@
+# Pabna-DVC sign-off limits (specification)
+
+kind = "block"
+kit  = "sky130hd"
+
+# Ceiling: twice the planned 40,000 cells
+cells = 80000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met5"
+
+# Each SRAM is taken at 7 mW at 84 MHz for static IR drop
+[power]
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 7.0
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_sym"
+modes          = ["func"]
+period_ns      = 11.904
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.clock]]
+name           = "clk_scan"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.clock]]
+name           = "clk_ring"
+modes          = ["func", "shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.35]
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# Branch inputs, west edge, from demodulators across a channel
+[[timing.port]]
+name     = "br*"
+modes    = ["func"]
+input_ns = [0.0, 5.4]
+driver   = "sky130_fd_sc_hd__buf_4"
+load_ff  = 10
+
+# Decoder output, east edge, adjacent block
+[[timing.port]]
+name      = "dec_*"
+modes     = ["func"]
+output_ns = [0.0, 4.8]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 15
+
+# Register ring, north edge, on the ring clock
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 30
+
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# ------------------------------------------------------------------
+# Goals from the workload run of the testbench
+# ------------------------------------------------------------------
+
+# FIGURE throughput_mbd: combined symbols per microsecond at the run's period
+[[goal]]
+figure = "bench_throughput_mbd"
+min    = 84.0
+
+# FIGURE latency_cycles: branch input to combined output, worst symbol
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 290
+
+# FIGURE cpe_loop_cycles: common-phase loop delay
+[[goal]]
+figure = "bench_cpe_loop_cycles"
+max    = 12
+
+# FIGURE lms_loop_cycles: LMS weight loop delay
+[[goal]]
+figure = "bench_lms_loop_cycles"
+max    = 8
