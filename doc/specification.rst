@@ -182,7 +182,8 @@ with ``A[i] = round(atan(2**-i) * 65536 / (2*pi))``. The angle ``z`` after the
 sixteenth iteration (edge ``T_k + 13 + b``) is the pilot phase, registered at
 the estimator output with the group's valid bit at edge ``T_k + 14 + b``, and
 written into the interpolator's newest-phase register at edge ``T_k + 15 + b``.
-All 16 values of ``A`` are listed in the reference model.
+The sixteen values of ``A`` are 8192, 4836, 2555, 1297, 651, 326, 163, 81,
+41, 20, 10, 5, 3, 1, 1 and 0.
 
 2.7 Phase interpolator
 ----------------------
@@ -215,7 +216,8 @@ in the same cycle as the symbol.
 
 The table's reset value is linear interpolation between the two pilot groups
 that bound the interval: with ``a = (p*S + (S-1)/2 - 1.5) / 128``, the taps are
-``0``, ``round(4096*(1-a))``, ``round(4096*a)`` and ``0``. Wiener coefficients
+``0``, ``4096*(1-a)``, ``4096*a`` and ``0``, where ``4096*a = 32*p*S + 16*S - 64``
+is an integer. Wiener coefficients
 for the link's phase noise and SNR are loaded over the ring.
 
 2.8 Derotator
