@@ -493,20 +493,20 @@ The skew plan is a committed table that the clock-tree stage reads and the
 hand-off reports with achieved offsets. Every offset is held within 0.15 ns of
 plan at ss. The planned offsets are listed in the following table.
 
-=============================  ===============  ===============================
-Sinks                          Offset           Path that needs it
-=============================  ===============  ===============================
-SRAM ``clk0``, all eight       +0.25 ns against Read data comes after the
-                               the bank's       falling edge and is valid only
-                               capture          until shortly after the SRAM's
-                               registers        next rising edge, so the capture
-                                                register must be clocked first.
-                                                The half-cycle read path keeps
-                                                about 4.4 ns at ss.
-Loop registers named after     up to +0.3 ns    A common-phase or LMS loop stage
-the first placed timing                         that cannot take another
-                                                register
-=============================  ===============  ===============================
+=============================  ==================  ================================
+Sinks                          Offset              Path that needs it
+=============================  ==================  ================================
+SRAM ``clk0``, all eight       +0.25 ns against    Read data comes after the
+                               the bank's capture  falling edge and is valid only
+                               registers           until shortly after the SRAM's
+                                                   next rising edge, so the capture
+                                                   register must be clocked first.
+                                                   The half-cycle read path keeps
+                                                   about 4.4 ns at ss.
+Loop registers named after     up to +0.3 ns       A common-phase or LMS loop stage
+the first placed timing                            that cannot take another
+                                                   register
+=============================  ==================  ================================
 
 Each bank's capture registers and its SRAM clock pin hang on one local branch,
 and the SRAM pin gets its delay cells after the tree is built. The SRAM

@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+Pabna-DVC design review
+==========================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it. Each fault below comes with the
+case that shows it. The fixes are part of the Pabna-DVC block specification,
+and the last column names the test or run that covers each one. Findings R1 to
+R10 come from the first review, S1 to S4 from a second review of the plan, and
+W1 to W3 from writing the specification.
+
+2 Findings
+==========
+
+The findings and their fixes are listed in the following table.
+
+=====  ========  =====================================  ======================================  ========================================
+ID     Severity  Failing case                           Fix                                     Covered by
+=====  ========  =====================================  ======================================  ========================================
+R1     high      SRAM clock 1.0 ns early: every         SRAM ``clk0`` scheduled +0.25 ns        Skew script at ss and ff after the
+                 capture edge falls after the SRAM's    late against its bank's capture         tree (capture clocked before
+                 next rising edge, when read data is    registers, on one local branch          ``clk0``); bench through the SRAM
+                 gone, while timing and RTL                                                     model
+                 simulation pass
+R2     medium    P = 64: the last point of interval     A fifth register holds the newest       ``checks/p_variants.sh`` (P = 16
+                 k is formed after branch 0's next      phase; all windows shift together       and 64), bench at P = 32
+                 phase arrives, so a window that        on the delayed interval boundary
+                 shifts on arrival uses the wrong       (specification 2.7)
+                 phases
+R3     high      A fade on branch 0, the only frame     Frame timing by majority of enabled     bench case ``branch_events``
+                 reference, takes the three healthy     aligned branches, hysteresis and a      (faded branch 0)
+                 branches out and drops                 hold-off; lock while any branch is
+                 ``dec_valid``                          aligned (specification 2.3)
+R4     high      Dropping one of four equal branches    Weights restart on a change of the      bench cases ``branch_events``,
+                 leaves the slicer at 0.75 of scale     included set; LMS also runs on          ``rejoin_weak``
+                 and LMS settles at a false gain        pilots against the known pilot
+R5     high      A re-enabled branch rejoins after      Rejoin after four measured groups       bench case ``branch_events``
+                 one pilot group with a stale delay     and 512 written symbols, at a
+                 line and stale phases                  delayed interval boundary; the
+                                                        include flag travels with the
+                                                        stream (specification 2.4)
+R6     high      A one-sided reset creates or           Held registers without reset, a         bench cases ``reset_sym``,
+                 corrupts a configuration transfer      two-cycle ignore and a wait for the     ``reset_ring``,
+                                                        other side's signal low after each      ``ring_deadlock``
+                                                        reset, symbol reset state
+                                                        synchronized into the ring node
+R7     medium    Chain 8 ports timed on                 ``scan_in[8]``, ``scan_out[8]`` on      shift-mode constraints and timing;
+                 ``clk_scan``, so ``scan_out[8]`` is    the north edge, timed on                scan shift simulation
+                 unconstrained                          ``clk_ring``
+R8     high      A -1.0 ns SRAM offset and a +0.5 ns    SRAM offset +0.25 ns, loop offsets      Skew and insertion-delay script
+                 loop offset leave no range for the     at most +0.3 ns, latest unscheduled     after the tree
+                 tree's base latency                    flop planned at 2.8 ns
+R9     medium    SRAM address pins cannot get 0.04      Address drivers within 30 um of the     Floorplan check; macro-pin list in
+                 ns transition from the logic band      pins, masks tied high, pins listed      the sign-off configuration
+                                                        as macro pins held to the
+                                                        constraints' limit
+R10    medium    Tap cells left out of utilization      Core sized as (cells + taps +           Floorplan stage report and
+                 take the core to 46.9 %                macros) / 0.46                          floorplan check
+S1     high      A fade leaves the common-phase         Known-pilot decisions in the phase      bench case ``recovery``
+                 integrator at 5 degrees; most          detector on pilots; integrator
+                 decisions are then wrong and the       cleared after two consecutive bad
+                 decision-directed detector has no      pilot groups; loop held while no
+                 pull, so output stays wrong            branch is included
+                 with ``dec_valid`` high
+S2     high      A symbol reset while the ring          The node withdraws a request that       bench case ``ring_deadlock``
+                 node's request waits for               misses its deadline and holds it
+                 acknowledge deadlocks the              low for one synchronizer round
+                 handshake, and every later access      trip before the next request
+                 fails                                  (interface 3.3)
+S3     medium    With frame lock held but no branch     ``dec_valid`` rises only with some      bench case ``no_branch``
+                 included, ``dec_valid`` stays high     branch included; with none,
+                 on meaningless symbols and both        erasures (``dec_rel`` = 0) and
+                 loops adapt on them                    both loops held
+S4     medium    A weak branch that rejoins resets      A joining branch starts at weight       bench case ``rejoin_weak``
+                 every weight to equal shares, and      0; a leaving branch's weight goes
+                 about 28 % of decisions per axis       to the largest staying weight;
+                 go wrong until LMS readapts            equal shares only from an empty set
+W1     medium    A restart decided on the symbol        The restart compares the set of the     bench cases ``branch_events``,
+                 entering C1 takes effect one symbol    symbol in R3 with that in R4, so     `  `rejoin_weak``
+                 late, so the first symbol of a new     the new weights meet the first
+                 set is weighted with the old           symbol of the new set
+                 weights
+W2     medium    A frame switch inside the 279-cycle    Switches at least 512 cycles apart      bench case ``branch_events``
+                 look-ahead would need a queue of       (hold-off), so one pending switch
+                 pending switches for the delayed       suffices
+                 stream
+W3     low       A 255-cycle read delay leaves the      Read delay of 275 cycles (odd), X0      bench latency figure (288 of 290)
+                 window shift before branch 3's         at 279, window shift at T + 276,
+                 phase of group k+2 arrives once        two cycles after the last phase
+                 the bank registers by the SRAM add
+                 a stage
+=====  ========  =====================================  ======================================  ========================================
+
+3 Checked and found sound
+=========================
+
+The review also worked through the following and found them sound: the
+alternating-bank scheme with an odd read delay, port-0 pins facing the band in
+R0 and MX, the loop register counts (11 of 12 and 5 of 8), the port budgets,
+the stage depths at ss with prefix adders and tree multipliers, static IR of
+about 40 mV over the SRAM rows with 1.6 um met5 straps at 150 um pitch, and the
+hold-buffer budget.
