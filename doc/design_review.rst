@@ -83,7 +83,7 @@ S4     medium    A weak branch that rejoins resets      A joining branch starts 
                  about 28 % of decisions per axis       to the largest staying weight;
                  go wrong until LMS readapts            equal shares only from an empty set
 W1     medium    A restart decided on the symbol        The restart compares the set of the     bench cases ``branch_events``,
-                 entering C1 takes effect one symbol    symbol in R3 with that in R4, so     `  `rejoin_weak``
+                 entering C1 takes effect one symbol    symbol in R3 with that in R4, so        ``rejoin_weak``
                  late, so the first symbol of a new     the new weights meet the first
                  set is weighted with the old           symbol of the new set
                  weights
