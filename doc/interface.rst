@@ -73,7 +73,7 @@ Word   Name       Fields
                   [13:10] HOP, [9:0] TAG
 1      address    [15:0] register address
 2      data       write data; on a read, the read data on output
-3      status     [15] DONE, [14] ERR, [13:0] zero
+3      status     [15] DONE, [14] ERR, [13:0] forwarded
 =====  =========  ============================================================
 
 3.2 Forwarding
@@ -83,11 +83,12 @@ The node forwards every word with a fixed latency of exactly 8 ring cycles:
 ``ring_out_valid`` and ``ring_out_data`` in cycle ``c + 8`` are
 ``ring_in_valid`` and ``ring_in_data`` of cycle ``c``, with the changes below.
 
-* In every header, HOP is decremented modulo 16.
+* In the header of every complete frame, HOP is decremented modulo 16.
+  A partial frame is forwarded bit for bit.
 * The node takes a frame whose CMD is a read or a write and whose HOP is 0
   on input. Only one node on the ring sees HOP = 0, so only one node takes
   a frame.
-* In a frame that it takes, the node sets DONE in the status word, sets ERR
+* In a frame that it takes, the node ORs DONE into the status word, and ERR
   when the access failed, and replaces the data word of a read with the read
   data (0 when ERR is set). Other words pass unchanged.
 
@@ -100,8 +101,8 @@ data and the command in registers without reset from the request until the
 acknowledge, and the symbol side holds the read data in a register without
 reset, so that a reset of the other side cannot change a transfer in flight.
 
-The node raises its request at the edge after the data word of a taken frame
-arrives. The access succeeds when the acknowledge is seen by the edge at which
+The node raises its request at the edge that samples the status word of a
+taken frame, so only a complete frame is acted on. The access succeeds when the acknowledge is seen by the edge at which
 the data word enters the node's output register, 8 cycles after the data word
 arrived. The worst-case round trip is 4 ring cycles (two symbol-clock
 synchronizer stages, one access cycle and two ring-clock stages), so a
@@ -205,13 +206,17 @@ follows.
 * Symbol-domain reset alone: the datapath, the weights, the loops, frame lock
   and all registers return to their reset values, ``dec_valid`` falls, and
   the branch inputs are ignored until the reset has been released. The ring
-  node goes on forwarding frames with its fixed latency, and answers every
-  access with ERR from the moment its synchronizer of the symbol reset sees
-  the reset until two ring cycles after it sees the release.
-* Ring-domain reset alone: the ring node returns to idle, with HOP handling
-  and handshake state cleared, and forwards nothing (``ring_out_valid`` low);
-  frames that arrive during the reset are lost. The datapath runs on with its
-  configuration.
+  node goes on forwarding frames with its fixed latency. It raises no request
+  from the first ring edge at which its synchronizer of the symbol reset shows
+  the reset until two ring cycles after it shows the release, and answers
+  accesses in that time with ERR. An access whose deadline falls within one
+  ring cycle of the reset's assertion can still be answered without ERR. It
+  was then performed before the reset, which cleared it.
+* Ring-domain reset alone: the ring node returns to idle, with its handshake
+  state cleared, and forwards nothing (``ring_out_valid`` low). Frames that
+  arrive during the reset are lost, and so are the remaining words of a frame
+  that is still arriving when the reset is released, up to the next idle
+  cycle. The datapath runs on with its configuration.
 
 After its own reset, each side ignores the synchronized handshake signal from
 the other side for two cycles, and then starts or accepts a transfer only after

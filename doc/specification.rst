@@ -127,9 +127,10 @@ pilot phase to the interpolator.
 Interval ``k`` of branch ``b`` is included in the sum and in the LMS update
 when the four pilot groups around it, ``k-1``, ``k``, ``k+1`` and ``k+2``, are
 all valid. A branch that misses one group is therefore left out of the four
-intervals that would use that group's phase, and a branch that realigns or is
-re-enabled rejoins only after four consecutive measured groups and 512 written
-symbols, at an interval boundary of the delayed stream. The included set is
+intervals that use that group's phase and, because ``good`` restarts, of the
+three that follow (seven in all, eight if it also loses alignment). A branch
+that realigns or is re-enabled rejoins only after four consecutive measured
+groups and 512 written symbols, at an interval boundary of the delayed stream. The included set is
 reported in ``STATUS.INCLUDED``.
 
 The frame lock bit that is in force at ``T_{k+2} + 4``, when the newest group
