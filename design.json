@@ -29,8 +29,11 @@
     "files": ["tb/pdvc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": ["+case=workload +cpe_kick=1288 +lms_kick=2633", "+case=reset_sym", "+case=reset_ring", "+case=branch_events",
+                 "+case=loops", "+case=recovery", "+case=rejoin_weak", "+case=no_branch",
+                 "+case=ring_deadlock"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pdvc_model.py",

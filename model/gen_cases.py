@@ -1,0 +1,1119 @@
+# ===========================================================================
+# gen_cases.py : test cases for the Pabna-DVC testbench
+# ===========================================================================
+
+import argparse
+import copy
+import math
+import os
+import random
+import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pdvc_model as pm
+import wiener
+
+# ---------------------------------------------------------------------------
+# Test vector conventions
+# ---------------------------------------------------------------------------
+
+RING_LAND = 20
+LAND_TOLERANCE = 8
+CONVERGE_LIMIT = 4096
+
+KIND_SYM_RESET = 1
+KIND_RING_RESET = 2
+KIND_WRITE = 3
+KIND_READ = 4
+FLAG_ERR = 1
+FLAG_OPEN = 2
+
+POWER_ON_RESET = 8
+FRAME_OFFSET = 115
+LATENCY = 288
+LEVEL = 16
+
+PILOT_LEVELS = ((-37, -37), (37, -37), (-37, 37), (37, 37))
+CONFIG_REGISTERS = (pm.REG_CTRL, pm.REG_PILOT, pm.REG_CPE, pm.REG_LMS)
+UNLISTED = 0x0007
+
+# Ring timing margins, in symbol cycles.  The node sees a symbol reset through
+# a two-stage ring-clock synchronizer and waits two more ring cycles after
+# the release, and a request is decided about four ring cycles after the
+# frame starts.
+ERR_LEAD = 12
+ERR_TAIL = 24
+DISTURB_AHEAD = 60
+RELEASE_SPAN = 40
+
+ACCESS_SPACING = 64
+REFUSED_SPACING = 24
+OPEN_SPACING = 120
+
+# ---------------------------------------------------------------------------
+# Branch signals
+# ---------------------------------------------------------------------------
+
+
+def clamp12(value):
+    return max(-2048, min(2047, value))
+
+
+class Link:
+    """Transmitted symbols and four branch channels, one entry per cycle."""
+
+    def __init__(self, length, seed):
+        self.length = length
+        self.seed = seed
+        rng = random.Random(seed)
+        self.levels = []
+        for t in range(length):
+            pos = self.position(t)
+            if pos < 4:
+                self.levels.append(PILOT_LEVELS[pos])
+            else:
+                self.levels.append((2 * rng.randrange(64) - 63, 2 * rng.randrange(64) - 63))
+        self.gain = [[1.0] * length for _ in range(4)]
+        self.agc = [[64] * length for _ in range(4)]
+        self.phase = [[0.0] * length for _ in range(4)]
+        self.snr_db = [[None] * length for _ in range(4)]
+        self.flag_off = [[False] * length for _ in range(4)]
+        self.shift = [[0] * length for _ in range(4)]
+
+    @staticmethod
+    def position(t):
+        return (t + FRAME_OFFSET) % 128
+
+    def fill(self, table, branches, start, stop, value):
+        for b in branches:
+            row = table[b]
+            for t in range(start, min(stop, self.length)):
+                row[t] = value
+
+    def add_phase(self, branches, start, stop, angle):
+        for b in branches:
+            row = self.phase[b]
+            for t in range(start, min(stop, self.length)):
+                row[t] += angle
+
+    def add_wiener(self, branch, start, step_sd, seed):
+        rng = random.Random(seed)
+        walk = 0.0
+        row = self.phase[branch]
+        for t in range(start, self.length):
+            walk += rng.gauss(0.0, step_sd)
+            row[t] += walk
+
+    def add_ramp(self, branches, start, rate):
+        for b in branches:
+            row = self.phase[b]
+            for t in range(start, self.length):
+                row[t] += rate * (t - start)
+
+    def turn_data(self, start, stop, end, angle):
+        """Data symbols turn against the pilots by `angle` from start to stop
+        and hold it until end."""
+        for b in range(4):
+            row = self.phase[b]
+            for t in range(start, min(end, self.length)):
+                if self.position(t) >= 4:
+                    row[t] += angle * min(1.0, (t - start) / (stop - start))
+
+    def inner_data(self, start, stop, seed):
+        rng = random.Random(seed)
+        for t in range(start, min(stop, self.length)):
+            if self.position(t) >= 4:
+                self.levels[t] = (rng.choice((-1, 1)), rng.choice((-1, 1)))
+
+    def set_level(self, t, level):
+        if self.position(t) < 4:
+            raise ValueError("cycle %d carries a pilot" % t)
+        self.levels[t] = level
+
+    def pins(self):
+        noise = [random.Random(self.seed * 16 + b + 1) for b in range(4)]
+        rows = []
+        for t in range(self.length):
+            row = []
+            for b in range(4):
+                src = t - self.shift[b][t]
+                li, lq = self.levels[src]
+                pilot = 1 if self.position(src) < 4 and not self.flag_off[b][t] else 0
+                g = self.gain[b][t]
+                phi = self.phase[b][t]
+                re = LEVEL * g * (li * math.cos(phi) - lq * math.sin(phi))
+                im = LEVEL * g * (li * math.sin(phi) + lq * math.cos(phi))
+                snr = self.snr_db[b][t]
+                sigma = 0.0
+                if snr is not None:
+                    sigma = g * math.sqrt(wiener.QAM_POWER / (2 * 10 ** (snr / 10)))
+                noise_i = noise[b].gauss(0.0, 1.0)
+                noise_q = noise[b].gauss(0.0, 1.0)
+                i = clamp12(math.floor(re + sigma * noise_i + 0.5))
+                q = clamp12(math.floor(im + sigma * noise_q + 0.5))
+                row.append((i, q, pilot, self.agc[b][t]))
+            rows.append(tuple(row))
+        return rows
+
+
+def frame(k):
+    """Input cycle of position 0 of interval k."""
+    return (-FRAME_OFFSET) % 128 + 128 * k
+
+
+def normalized(link, branch, start, gain):
+    """Branch gain from `start` on, with the AGC tag that undoes it."""
+    link.fill(link.gain, [branch], start, link.length, gain)
+    link.fill(link.agc, [branch], start, link.length, int(math.floor(64 / gain + 0.5)))
+
+
+def traffic(link, seed, snr_db=35.0, step_sd=0.001):
+    rng = random.Random(seed)
+    for b in range(4):
+        link.add_phase([b], 0, link.length, rng.uniform(-math.pi, math.pi))
+        normalized(link, b, 0, rng.uniform(0.6, 1.3))
+        link.fill(link.snr_db, [b], 0, link.length, snr_db)
+        link.add_wiener(b, 0, step_sd, seed * 8 + b)
+
+
+def drop_last_pilot_flag(link, branches, k):
+    """The group is not measured, but the group start keeps the branch aligned."""
+    link.fill(link.flag_off, branches, frame(k) + 3, frame(k) + 4, True)
+
+
+def drop_pilot_flags(link, branches, first, count):
+    for k in range(first, first + count):
+        link.fill(link.flag_off, branches, frame(k), frame(k) + 4, True)
+
+
+# ---------------------------------------------------------------------------
+# Case and ring access rules
+# ---------------------------------------------------------------------------
+
+
+class Case:
+
+    def __init__(self, name, link, summary, sections):
+        self.name = name
+        self.link = link
+        self.length = link.length
+        self.summary = summary
+        self.sections = sections
+        self.events = []
+        self.sym_resets = [(0, POWER_ON_RESET)]
+        self.ring_resets = [(0, POWER_ON_RESET)]
+
+    def sym_reset(self, cycle, length):
+        self.sym_resets.append((cycle, length))
+
+    def ring_reset(self, cycle, length):
+        self.ring_resets.append((cycle, length))
+
+    def write(self, cycle, addr, data, outcome="ok"):
+        self.events.append({"kind": KIND_WRITE, "cycle": cycle, "addr": addr,
+                            "data": data & 0xFFFF, "outcome": outcome})
+
+    def read(self, cycle, addr, outcome="ok"):
+        self.events.append({"kind": KIND_READ, "cycle": cycle, "addr": addr,
+                            "data": 0, "outcome": outcome})
+
+    def reset_cycles(self):
+        active = [False] * self.length
+        for start, length in self.sym_resets:
+            for n in range(start, min(start + length + 2, self.length)):
+                active[n] = True
+        return active
+
+
+def ring_outcome(case, cycle):
+    """ok: DONE is certain; err: ERR is certain; open: timing decides."""
+    for start, length in case.sym_resets:
+        release = start + length
+        if start <= cycle - ERR_LEAD and release >= cycle + ERR_TAIL:
+            return "err"
+        if start < cycle + DISTURB_AHEAD and release + RELEASE_SPAN > cycle:
+            return "open"
+    for start, length in case.ring_resets:
+        if start < cycle + DISTURB_AHEAD and start + length + RELEASE_SPAN > cycle:
+            return "open"
+    return "ok"
+
+
+def harmless(ev):
+    if ev["kind"] == KIND_READ or ev["addr"] == UNLISTED:
+        return True
+    if ev["addr"] == pm.REG_MISSED and ev["data"] == 0:
+        return True
+    return ev["addr"] in CONFIG_REGISTERS
+
+
+def check_events(case):
+    case.events.sort(key=lambda ev: ev["cycle"])
+    spacing = {"ok": ACCESS_SPACING, "err": REFUSED_SPACING, "open": OPEN_SPACING}
+    previous = None
+    for ev in case.events:
+        rule = ring_outcome(case, ev["cycle"])
+        if rule != ev["outcome"]:
+            raise AssertionError("%s: access at %d is %s by the reset rules, not %s"
+                                 % (case.name, ev["cycle"], rule, ev["outcome"]))
+        if ev["outcome"] == "open" and not harmless(ev):
+            raise AssertionError("%s: open access at %d could change the datapath"
+                                 % (case.name, ev["cycle"]))
+        if previous is not None and ev["cycle"] - previous["cycle"] < spacing[previous["outcome"]]:
+            raise AssertionError("%s: accesses at %d and %d are too close"
+                                 % (case.name, previous["cycle"], ev["cycle"]))
+        if ev["cycle"] + RING_LAND + LAND_TOLERANCE >= case.length:
+            raise AssertionError("%s: access at %d lands after the end" % (case.name, ev["cycle"]))
+        previous = ev
+
+
+# ---------------------------------------------------------------------------
+# Model runs
+# ---------------------------------------------------------------------------
+
+
+def landing_schedule(case, moved=None, shift=0):
+    writes = {}
+    reads = {}
+    for index, ev in enumerate(case.events):
+        land = ev["cycle"] + RING_LAND + (shift if index == moved else 0)
+        if ev["outcome"] != "ok":
+            continue
+        if ev["kind"] == KIND_WRITE:
+            writes.setdefault(land, []).append((ev["addr"], ev["data"]))
+        else:
+            reads.setdefault(land, []).append(index)
+    return writes, reads
+
+
+def landing_probes(case):
+    """Register samples around each checked read and each open write."""
+    probes = {}
+    for index, ev in enumerate(case.events):
+        land = ev["cycle"] + RING_LAND
+        if ev["kind"] == KIND_READ and ev["outcome"] == "ok":
+            window = range(land - LAND_TOLERANCE, land + LAND_TOLERANCE + 1)
+        elif (ev["kind"] == KIND_WRITE and ev["outcome"] == "open"
+              and ev["addr"] in CONFIG_REGISTERS):
+            window = range(ev["cycle"], land + 2 * LAND_TOLERANCE + 1)
+        else:
+            continue
+        for n in window:
+            probes.setdefault(n, []).append((index, ev["addr"]))
+    return probes
+
+
+def simulate(case, pins, points, snapshots=(), probes=None):
+    model = pm.PdvcModel(points)
+    reset = case.reset_cycles()
+    writes, reads = landing_schedule(case)
+    probes = probes or {}
+    outputs = []
+    read_values = {}
+    saved = {}
+    sampled = {}
+    trace = []
+    for n in range(case.length):
+        if n in snapshots:
+            saved[n] = copy.deepcopy(model)
+        for index, addr in probes.get(n, ()):
+            sampled.setdefault(index, set()).add(model.read(addr))
+        indices = reads.get(n, [])
+        out, data = model.step(pins[n], reset[n], writes.get(n, ()),
+                               [case.events[i]["addr"] for i in indices])
+        for i, value in zip(indices, data):
+            read_values[i] = value
+        outputs.append(out)
+        trace.append((model.integ, model.lf, model.w, model.r3[1][0], model.r4[2][0]))
+    return model, outputs, read_values, saved, trace, sampled
+
+
+def check_probes(case, read_values, sampled):
+    for index, values in sampled.items():
+        ev = case.events[index]
+        if ev["kind"] == KIND_READ and values != {read_values[index]}:
+            raise AssertionError("%s: read at %d of 0x%04x depends on the landing cycle"
+                                 % (case.name, ev["cycle"], ev["addr"]))
+        if ev["kind"] == KIND_WRITE and values != {ev["data"]}:
+            raise AssertionError("%s: open write at %d would change 0x%04x"
+                                 % (case.name, ev["cycle"], ev["addr"]))
+
+
+def check_writes_steady(case, pins, saved):
+    """A checked write must give the same outputs and reads when it lands
+    LAND_TOLERANCE cycles early or late, until the three runs join again."""
+    reset = case.reset_cycles()
+    for index, ev in enumerate(case.events):
+        if ev["kind"] != KIND_WRITE or ev["outcome"] != "ok":
+            continue
+        land = ev["cycle"] + RING_LAND
+        start = land - LAND_TOLERANCE
+        runs = []
+        for shift in (0, -LAND_TOLERANCE, LAND_TOLERANCE):
+            writes, reads = landing_schedule(case, index, shift)
+            runs.append((copy.deepcopy(saved[start]), writes, reads))
+        joined = False
+        stop = min(case.length, start + CONVERGE_LIMIT)
+        for n in range(start, stop):
+            results = []
+            for model, writes, reads in runs:
+                indices = reads.get(n, [])
+                out, data = model.step(pins[n], reset[n], writes.get(n, ()),
+                                       [case.events[i]["addr"] for i in indices])
+                results.append((out, tuple(data)))
+            if results[1] != results[0] or results[2] != results[0]:
+                raise AssertionError("%s: write at %d to 0x%04x changes cycle %d when it"
+                                     " lands %d cycles off" % (case.name, ev["cycle"],
+                                                               ev["addr"], n, LAND_TOLERANCE))
+            if n > land + LAND_TOLERANCE and (n - land) % 16 == 0:
+                keys = [model.state_key() for model, _, _ in runs]
+                if keys[1] == keys[0] and keys[2] == keys[0]:
+                    joined = True
+                    break
+        if not joined and stop < case.length:
+            raise AssertionError("%s: write at %d to 0x%04x does not settle within %d cycles"
+                                 % (case.name, ev["cycle"], ev["addr"], CONVERGE_LIMIT))
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+
+def pack_pins(row):
+    word = 0
+    for b in range(3, -1, -1):
+        i, q, pilot, agc = row[b]
+        word = (word << 32) | (agc << 25) | (pilot << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF)
+    return "%032x" % word
+
+
+def pack_output(out):
+    valid, pilot, rel, q, i = out
+    return "%09x" % ((valid << 33) | (pilot << 32) | (rel << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF))
+
+
+def event_lines(case, read_values):
+    entries = []
+    for cycle, length in case.sym_resets:
+        entries.append((cycle, KIND_SYM_RESET, 0, 0, length, 0))
+    for cycle, length in case.ring_resets:
+        entries.append((cycle, KIND_RING_RESET, 0, 0, length, 0))
+    flags = {"ok": 0, "err": FLAG_ERR, "open": FLAG_OPEN}
+    for index, ev in enumerate(case.events):
+        expect = read_values.get(index, 0) if ev["kind"] == KIND_READ else 0
+        entries.append((ev["cycle"], ev["kind"], flags[ev["outcome"]], ev["addr"], ev["data"], expect))
+    entries.sort(key=lambda entry: (entry[0], entry[1]))
+    if len(entries) >= 512:
+        raise AssertionError("%s: too many events" % case.name)
+    lines = ["%x%x%06x%04x%04x%04x" % (kind, flag, cycle, addr, data, expect)
+             for cycle, kind, flag, addr, data, expect in entries]
+    lines.append("0" * 20)
+    return lines
+
+
+def write_case(directory, pins, outputs, events):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "stim.hex"), "w") as f:
+        f.write("\n".join(pack_pins(row) for row in pins) + "\n")
+    with open(os.path.join(directory, "expect.hex"), "w") as f:
+        f.write("\n".join(pack_output(out) for out in outputs) + "\n")
+    with open(os.path.join(directory, "events.hex"), "w") as f:
+        f.write("\n".join(events) + "\n")
+
+
+# ---------------------------------------------------------------------------
+# 1 workload
+# ---------------------------------------------------------------------------
+
+WORKLOAD_LENGTH = 20000
+WORKLOAD_NOISE = 3000
+WORKLOAD_GAINS = (1.0, 0.85, 1.15, 0.7)
+PHASE_KICK = frame(9) + 123
+PHASE_KICK_ANGLE = 0.4
+PHASE_KICK_DELAY = 11
+LEAVE_GROUP = 12
+AMPLITUDE_KICK = frame(20) + 60
+AMPLITUDE_KICK_GAIN = 2.0
+AMPLITUDE_KICK_DELAY = 5
+RESTART_GROUP = 24
+CORNER = (63, 63)
+
+
+def workload(name="workload", kicks=True):
+    link = Link(WORKLOAD_LENGTH, 101)
+    for b in range(4):
+        link.add_phase([b], 0, link.length, b * math.pi / 2)
+
+    # kicks on corner symbols, reactions on corners too
+    for t in (PHASE_KICK, PHASE_KICK + PHASE_KICK_DELAY,
+              AMPLITUDE_KICK, AMPLITUDE_KICK + AMPLITUDE_KICK_DELAY):
+        link.set_level(t, CORNER)
+    if kicks:
+        link.add_phase(range(4), PHASE_KICK, PHASE_KICK + 1, PHASE_KICK_ANGLE)
+        link.fill(link.gain, range(4), AMPLITUDE_KICK, AMPLITUDE_KICK + 1, AMPLITUDE_KICK_GAIN)
+
+    # The phase kick must reach C4 at the weight restart of branch 3 leaving,
+    # so that LMS does not react to it.
+    drop_last_pilot_flag(link, [3], LEAVE_GROUP)
+
+    # One unmeasured group on every branch empties the include set, so the
+    # noisy part starts from equal weights.
+    drop_last_pilot_flag(link, range(4), RESTART_GROUP)
+
+    # noisy part
+    for b in range(4):
+        normalized(link, b, WORKLOAD_NOISE, WORKLOAD_GAINS[b])
+        link.fill(link.snr_db, [b], WORKLOAD_NOISE, link.length, 30.0)
+        link.add_wiener(b, WORKLOAD_NOISE, 0.002, 1000 + b)
+
+    if name == "workload":
+        summary = ("Four branches at 30 dB with independent phase noise (0.002 rad per"
+                   " symbol), fixed offsets and own gains, after a noise-free start that holds"
+                   " a common phase kick and a common amplitude kick.  It is also the power"
+                   " workload.")
+        sections = "2.9 loop delays, 2.9 weight restart, 2.4"
+    else:
+        summary = "The workload for a build with INTERP_POINTS %s." % name[-2:]
+        sections = "2.7, 2.9 loop delays"
+    case = Case(name, link, summary, sections)
+    for k in (30, 60, 90, 120, 150):
+        case.read(frame(k) + 50, pm.REG_STATUS)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 2 reset_sym
+# ---------------------------------------------------------------------------
+
+SYM_RESET_LENGTH = 37
+
+
+def reset_sym():
+    link = Link(3400, 202)
+    traffic(link, 202)
+    case = Case("reset_sym", link,
+                "A 37-cycle symbol-domain reset in mid-traffic, a CTRL write refused during it,"
+                " an access in the first cycle after it, re-acquisition and later accesses.",
+                "I 6, I 4.2, I 3.3")
+    case.read(frame(9) + 50, pm.REG_STATUS)
+    case.write(frame(10) + 50, pm.REG_CPE, 0x3061)
+    case.read(frame(11) + 50, pm.REG_CPE)
+
+    start = frame(13) + 40
+    release = start + SYM_RESET_LENGTH
+    case.sym_reset(start, SYM_RESET_LENGTH)
+    case.write(start + ERR_LEAD, pm.REG_CTRL, 0x0003, "err")
+    case.write(release, pm.REG_CTRL, pm.RESET_CTRL, "open")
+
+    # registers back at reset values, then written again
+    case.read(release + OPEN_SPACING + 20, pm.REG_CTRL)
+    case.read(release + OPEN_SPACING + 100, pm.REG_CPE)
+    case.write(release + OPEN_SPACING + 200, pm.REG_CPE, 0x4061)
+    case.read(frame(23) + 50, pm.REG_CPE)
+    case.read(frame(24) + 50, pm.REG_STATUS)
+    case.write(frame(25) + 40, pm.REG_MISSED, 0x000F)
+    case.read(frame(25) + 110, pm.REG_MISSED)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 3 reset_ring
+# ---------------------------------------------------------------------------
+
+RING_RESET_LENGTH = 150
+
+
+def reset_ring():
+    link = Link(2400, 303)
+    traffic(link, 303)
+    case = Case("reset_ring", link,
+                "A 150-cycle ring-domain reset in mid-traffic with a write in flight, an"
+                " access in the first cycle after it and later accesses.  The outputs run"
+                " on unchanged.",
+                "I 6, I 3.3")
+    case.read(frame(9) + 50, pm.REG_STATUS)
+    case.write(frame(10) + 50, pm.REG_PILOT, pm.RESET_PILOT)
+
+    start = frame(12) + 30
+    release = start + RING_RESET_LENGTH
+    case.ring_reset(start, RING_RESET_LENGTH)
+    case.write(start - 10, pm.REG_MISSED, 0x0000, "open")
+    case.read(release, pm.REG_CTRL, "open")
+
+    case.write(release + OPEN_SPACING, pm.REG_CPE, 0x3061)
+    case.read(release + OPEN_SPACING + 100, pm.REG_CPE)
+    case.read(frame(16) + 50, pm.REG_STATUS)
+    case.read(frame(17) + 50, pm.REG_CTRL)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 4 branch_events
+# ---------------------------------------------------------------------------
+
+WIENER_ROWS = (0, 5, 16, 31)
+TEST_COEFFICIENT = -1234
+
+
+def branch_events():
+    link = Link(6600, 404)
+    traffic(link, 404, snr_db=35.0, step_sd=0.002)
+    case = Case("branch_events", link,
+                "Branch 2 disabled mid-interval, four rows of its table rewritten with Wiener"
+                " taps and the branch enabled again.  Branch 0 fades and loses its pilot flags"
+                " for two groups, branch 1 misses one pilot group and branch 3 runs three"
+                " symbols late for four intervals.  STATUS and MISSED are read at safe times.",
+                "2.2, 2.3, 2.4, 2.7, I 4.2")
+    case.write(frame(7) + 50, pm.REG_MISSED, 0x000F)
+
+    # branch 2 out, table rewritten
+    case.write(frame(8) + 40, pm.REG_CTRL, 0x000B)
+    case.read(frame(9) + 50, pm.REG_STATUS)
+    cycle = frame(10) + 20
+    addr = pm.REG_COEF + 256 * 2 + 4 * WIENER_ROWS[1]
+    case.write(cycle, addr, TEST_COEFFICIENT & 0x3FFF)
+    case.read(cycle + 64, addr)
+    cycle += 128
+    taps = wiener.table(32, 0.002, 35.0)
+    for p in WIENER_ROWS:
+        for j in range(4):
+            case.write(cycle, pm.REG_COEF + 256 * 2 + 4 * p + j, taps[p][j] & 0x3FFF)
+            cycle += 64
+    case.read(cycle, pm.REG_COEF + 256 * 2 + 4 * WIENER_ROWS[2] + 1)
+    case.read(cycle + 64, pm.REG_MISSED)
+    case.write(frame(20) + 40, pm.REG_CTRL, 0x000F)
+
+    # branch 0 fades
+    fade = range(frame(29) - 60, frame(30) + 100)
+    link.fill(link.gain, [0], fade.start, fade.stop, 0.2 * link.gain[0][fade.start])
+    drop_pilot_flags(link, [0], 29, 2)
+    case.read(frame(31) + 50, pm.REG_MISSED)
+    case.write(frame(32) + 50, pm.REG_MISSED, 0x000F)
+
+    # branch 1 misses a group
+    drop_pilot_flags(link, [1], 33, 1)
+    case.read(frame(34) + 10, pm.REG_MISSED)
+    case.read(frame(34) + 80, pm.REG_STATUS)
+
+    # branch 3 late
+    link.fill(link.shift, [3], frame(36) + 60, frame(40) + 60, 3)
+    case.read(frame(38) + 50, pm.REG_STATUS)
+    case.read(frame(39) + 50, pm.REG_MISSED)
+    case.write(frame(42) + 50, pm.REG_MISSED, 0x000F)
+    case.read(frame(46) + 50, pm.REG_MISSED)
+    case.read(frame(47) + 50, pm.REG_STATUS)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 5 loops
+# ---------------------------------------------------------------------------
+
+STRONG_INTERVALS = (18, 23)
+WEAK_LEVEL = 0.4
+
+
+def loops():
+    link = Link(5600, 505)
+    traffic(link, 505, snr_db=40.0, step_sd=0.0)
+    link.add_ramp(range(4), frame(8), 0.003)
+    case = Case("loops", link,
+                "Common-phase loop at KP_SHIFT 0 and KI_SHIFT 0 under a common phase ramp of"
+                " 0.003 rad per symbol.  Default loop gains with MU_SHIFT 0, where branch 1"
+                " runs at three times full scale with AGC tag 127 (derotator, output and"
+                " weights saturate).  Branch 0 alone at 0.4 of its level with inner-point"
+                " data (weight saturates high), branch 1 rejoining, then both at three times"
+                " full scale (sum saturates).  Gains and enables change only while no branch"
+                " is included.",
+                "2.9 loop filter, LMS, sat16, sat13, sat14, sat12")
+    case.write(150, pm.REG_CPE, 0x2000)
+
+    # first quiet window: default loop gains, MU_SHIFT 0
+    quiet = 12
+    drop_last_pilot_flag(link, range(4), quiet)
+    case.write(frame(quiet) + 60, pm.REG_CPE, pm.RESET_CPE)
+    case.write(frame(quiet) + 140, pm.REG_LMS, 0x0000)
+    case.read(frame(quiet) + 220, pm.REG_WEIGHT + 0)
+    case.read(frame(quiet) + 300, pm.REG_CPE_PHASE)
+    case.read(frame(quiet) + 380, pm.REG_STATUS)
+
+    strong = range(frame(STRONG_INTERVALS[0]) + 40, frame(STRONG_INTERVALS[1]) + 40)
+    link.fill(link.gain, [1], strong.start, strong.stop, 3.0)
+    link.fill(link.agc, [1], strong.start, strong.stop, 127)
+
+    # second quiet window: branch 0 alone, weak, inner points
+    quiet = 24
+    drop_last_pilot_flag(link, range(4), quiet)
+    case.write(frame(quiet) + 60, pm.REG_CTRL, 0x0001)
+    case.read(frame(quiet) + 140, pm.REG_WEIGHT + 1)
+    weak = frame(quiet + 1)
+    loud = frame(38) + 40
+    link.inner_data(weak, loud, 5050)
+    link.fill(link.gain, [0], weak, link.length, WEAK_LEVEL * link.gain[0][weak])
+    case.write(frame(30) + 40, pm.REG_CTRL, 0x0003)
+
+    # both loud
+    for b in (0, 1):
+        link.fill(link.gain, [b], loud, link.length, 3.0)
+        link.fill(link.agc, [b], loud, link.length, 127)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 6 recovery
+# ---------------------------------------------------------------------------
+
+WRONG_ANGLE = 6.0
+TURN_INTERVALS = (9, 16)
+RECOVERY_FADE = 18
+
+
+def recovery():
+    link = Link(4100, 606)
+    traffic(link, 606, snr_db=40.0, step_sd=0.0005)
+    case = Case("recovery", link,
+                "The data symbols of every branch turn slowly by 6 degrees against the pilots"
+                " while the common-phase loop (KI_SHIFT 2, CLR_LEVEL 255) follows part of the"
+                " turn.  A deep fade with a lost pilot flag freezes the loop, the defaults are"
+                " restored and clean signal returns with the loop at a wrong angle of about"
+                " 3.8 degrees.",
+                "2.9 wrong-angle recovery, 2.9 weight restart")
+    case.write(150, pm.REG_CPE, 0xFF21)
+    fade = frame(RECOVERY_FADE)
+    link.turn_data(frame(TURN_INTERVALS[0]), frame(TURN_INTERVALS[1]), fade,
+                   math.radians(WRONG_ANGLE))
+    for b in range(4):
+        link.fill(link.gain, [b], fade - 40, fade + 208, 0.05 * link.gain[b][fade - 40])
+    drop_last_pilot_flag(link, range(4), RECOVERY_FADE)
+    case.write(fade + 60, pm.REG_CPE, pm.RESET_CPE)
+    case.read(fade + 140, pm.REG_CPE_PHASE)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 7 rejoin_weak
+# ---------------------------------------------------------------------------
+
+WEAK_LATE = 8
+WEAK_MISS = 24
+
+
+def rejoin_weak():
+    link = Link(4800, 707)
+    traffic(link, 707, snr_db=40.0, step_sd=0.0005)
+    link.fill(link.snr_db, [3], 0, link.length, 20.0)
+    case = Case("rejoin_weak", link,
+                "Branches 0 to 2 at 40 dB and branch 3 at 20 dB.  Branch 3 sends no pilot"
+                " flags for its first groups, joins at weight 0 and is held low by LMS.  It"
+                " then misses one pilot group, is left out and rejoins at weight 0 while the"
+                " other weights run on.",
+                "2.2, 2.4, 2.9 weight restart")
+    drop_pilot_flags(link, [3], 0, WEAK_LATE)
+    drop_pilot_flags(link, [3], WEAK_MISS, 1)
+    case.read(frame(WEAK_MISS - 1) + 50, pm.REG_STATUS)
+    case.read(frame(WEAK_MISS + 1) + 50, pm.REG_STATUS)
+    case.read(frame(WEAK_MISS + 2) + 50, pm.REG_MISSED)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 8 no_branch
+# ---------------------------------------------------------------------------
+
+def no_branch():
+    link = Link(4600, 808)
+    traffic(link, 808, snr_db=35.0, step_sd=0.001)
+    case = Case("no_branch", link,
+                "Branches 2 and 3 disabled from the start.  Branch 1 runs two symbols late for"
+                " two intervals and realigns.  While it waits for its four measured groups,"
+                " branch 0 loses its pilot flags.  Frame lock holds on branch 1, no branch is"
+                " included, the outputs are erasures with dec_valid high and both loops hold"
+                " until branch 1 rejoins alone.",
+                "2.3, 2.9 erasures, 2.9 weight restart")
+    case.write(150, pm.REG_CTRL, 0x0003)
+    link.fill(link.shift, [1], frame(10) + 60, frame(12) + 60, 2)
+    drop_pilot_flags(link, [0], 15, 12)
+    case.read(frame(16) + 50, pm.REG_STATUS)
+    case.read(frame(17) + 30, pm.REG_WEIGHT + 0)
+    case.read(frame(17) + 100, pm.REG_CPE_PHASE)
+    case.read(frame(18) + 40, pm.REG_STATUS)
+    case.read(frame(18) + 110, pm.REG_WEIGHT + 1)
+    case.read(frame(19) + 50, pm.REG_CPE_PHASE)
+    case.read(frame(25) + 50, pm.REG_STATUS)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 9 ring_deadlock
+# ---------------------------------------------------------------------------
+
+def ring_deadlock():
+    link = Link(3300, 909)
+    traffic(link, 909)
+    case = Case("ring_deadlock", link,
+                "Symbol-domain resets of 20 cycles and of 3 cycles (shorter than one ring"
+                " period), each while the request of a ring access is pending.  The next"
+                " accesses succeed.",
+                "I 3.3, I 6")
+    case.read(frame(9) + 50, pm.REG_STATUS)
+
+    first = frame(10) + 47
+    case.write(first, pm.REG_MISSED, 0x0000, "open")
+    case.sym_reset(first + 12, 20)
+    case.read(first + OPEN_SPACING, pm.REG_CTRL)
+    case.write(first + OPEN_SPACING + 80, pm.REG_CPE, 0x3061)
+    case.read(first + OPEN_SPACING + 160, pm.REG_CPE)
+
+    second = first + OPEN_SPACING + 280
+    case.write(second, UNLISTED, 0x1234, "open")
+    case.sym_reset(second + 12, 3)
+    case.read(second + OPEN_SPACING, pm.REG_CPE)
+    case.write(second + OPEN_SPACING + 80, pm.REG_LMS, 0x0007)
+    case.read(second + OPEN_SPACING + 160, pm.REG_LMS)
+    case.read(frame(23) + 50, pm.REG_STATUS)
+    case.read(frame(24) + 50, UNLISTED)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Checks on what each case is meant to show
+# ---------------------------------------------------------------------------
+
+ACQUISITION_LIMIT = 1100
+REACQUISITION_LIMIT = 1185
+RECOVERY_LIMIT = 3 * 128
+QUIET_BEFORE_KICK = 16
+ERASURE_RUN = 256
+
+
+def first_valid(outputs, start=0):
+    for n in range(start, len(outputs)):
+        if outputs[n][0]:
+            return n
+    raise AssertionError("dec_valid never rises")
+
+
+def check_acquisition(case, outputs):
+    valid = first_valid(outputs)
+    if valid > ACQUISITION_LIMIT:
+        raise AssertionError("%s: dec_valid first at %d" % (case.name, valid))
+    resets = case.sym_resets[1:]
+    for k, (start, length) in enumerate(resets):
+        if k + 1 < len(resets) and resets[k + 1][0] < start + length + REACQUISITION_LIMIT:
+            continue
+        again = first_valid(outputs, start + length)
+        if again > start + length + REACQUISITION_LIMIT:
+            raise AssertionError("%s: dec_valid %d cycles after a reset"
+                                 % (case.name, again - start - length))
+    return valid
+
+
+def decisions_correct(link, outputs, start, stop):
+    for n in range(start, stop):
+        valid, pilot, rel, q, i = outputs[n]
+        if not valid or pilot:
+            continue
+        li, lq = link.levels[n - LATENCY]
+        if pm.slice_level(i) != li or pm.slice_level(q) != lq:
+            return False
+    return True
+
+
+def kick_reactions(pins, kicked, plain):
+    """Each kick changes its own output, the next change comes exactly one loop
+    delay later, and in between every output equals the branch-0 input."""
+    rows = []
+    for cycle, delay in ((PHASE_KICK, PHASE_KICK_DELAY),
+                         (AMPLITUDE_KICK, AMPLITUDE_KICK_DELAY)):
+        out = cycle + LATENCY
+        if kicked[out] == plain[out]:
+            raise AssertionError("kick at %d leaves its own output unchanged" % cycle)
+        after = next((n for n in range(out + 1, len(kicked)) if kicked[n] != plain[n]), None)
+        if after is None or after - out != delay:
+            raise AssertionError("kick at %d: first reaction at %s, not %d cycles later"
+                                 % (cycle, after, delay))
+        for n in list(range(out - QUIET_BEFORE_KICK, out)) + list(range(out + 1, after + 1)):
+            i, q = pins[n - LATENCY][0][0], pins[n - LATENCY][0][1]
+            if ((kicked[n][4], kicked[n][3]) == (i, q)) != (n != after):
+                raise AssertionError("kick at %d: output %d against the branch-0 input"
+                                     % (cycle, n))
+        rows.append((cycle, out, after, delay))
+    if kicked[:PHASE_KICK + LATENCY] != plain[:PHASE_KICK + LATENCY]:
+        raise AssertionError("outputs differ before the phase kick")
+    return rows
+
+
+def check_recovery(case, outputs, model):
+    fade = frame(RECOVERY_FADE)
+    clears = [e for e in model.clear_edges if e > fade + LATENCY]
+    if not clears:
+        raise AssertionError("recovery: the loop is never cleared")
+    for n in range(clears[0], clears[0] + RECOVERY_LIMIT):
+        if decisions_correct(case.link, outputs, n, n + 2 * 128):
+            return clears[0], n
+    raise AssertionError("recovery: outputs not correct within %d cycles of the clear"
+                         % RECOVERY_LIMIT)
+
+
+def check_saturation(model):
+    for key in ("weight_high", "weight_low", "y_sat", "z_sat", "out_sat"):
+        if model.stats[key] == 0:
+            raise AssertionError("loops: %s never reached" % key)
+
+
+def check_erasures(outputs, trace):
+    """A long run of erasures with dec_valid high, over which both loops hold.
+    The first two cycles of the run still carry the last update."""
+    run = 0
+    for n, out in enumerate(outputs):
+        if out[0] and out[2] == 0 and out[3] == 0 and out[4] == 0:
+            run += 1
+            if run >= ERASURE_RUN:
+                start = n - ERASURE_RUN + 1
+                if any(trace[k][:3] != trace[start + 2][:3] for k in range(start + 2, n + 1)):
+                    raise AssertionError("no_branch: loops move during erasures")
+                return start
+        else:
+            run = 0
+    raise AssertionError("no_branch: no run of erasures with dec_valid high")
+
+
+def check_join(trace, branch):
+    """At every join of `branch` its weight starts at 0 and no other moves."""
+    joins = []
+    for n in range(1, len(trace)):
+        coming, present = trace[n - 1][3], trace[n - 1][4]
+        if (coming >> branch) & 1 and not (present >> branch) & 1 and present:
+            before, after = trace[n - 1][2], trace[n][2]
+            if after[branch] != 0:
+                raise AssertionError("join of branch %d at %d: weight %d"
+                                     % (branch, n, after[branch]))
+            for b in range(4):
+                if b != branch and after[b] != before[b]:
+                    raise AssertionError("join of branch %d at %d moves weight %d"
+                                         % (branch, n, b))
+            joins.append(n)
+    if not joins:
+        raise AssertionError("branch %d never joins" % branch)
+    return joins
+
+
+# ---------------------------------------------------------------------------
+# README
+# ---------------------------------------------------------------------------
+
+
+def _title(text):
+    return [text, "=" * len(text), ""]
+
+
+def _para(text):
+    return textwrap.wrap(text, 78) + [""]
+
+
+def _list_table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1",
+             "   :widths: " + " ".join(str(w) for w in widths), ""]
+    for row in [header] + rows:
+        lines.append("   * - %s" % row[0])
+        lines += ["     - %s" % cell for cell in row[1:]]
+    return lines + [""]
+
+
+def write_readme(directory, facts):
+    lines = ["=" * 20, "Pabna-DVC test cases", "=" * 20, ""]
+    lines += _para(
+        "Each folder holds one case for the Pabna-DVC testbench: the branch inputs"
+        " (stim.hex), the expected outputs (expect.hex), and the resets and ring accesses"
+        " (events.hex).  The .hex files and this page are generated by model/gen_cases.py"
+        " and must not be edited by hand.")
+
+    lines += _title("1 Cases")
+    lines += _para(
+        "The cases are listed in the following table.  Every case starts with power-on"
+        " resets of both domains from cycle 0, %d cycles long, and pilot group k (the"
+        " start of interval k) enters at input cycle %d + 128k.  Section numbers refer to"
+        " the Pabna-DVC block specification, and those marked I to the Pabna-DVC"
+        " interface." % (POWER_ON_RESET, frame(0)))
+    rows = []
+    for name, entry in facts.items():
+        case = entry["case"]
+        rows.append(("``%s``" % name, case.length, entry["valid"], case.summary, case.sections))
+    lines += _list_table(("Case", "Cycles", "First dec_valid", "Exercises", "Sections"),
+                         rows, (14, 7, 8, 55, 16))
+    sized = dict(SIZES).values()
+    total = sum(e["case"].length for n, e in facts.items() if n not in sized)
+    lines += _para(
+        "The nine cases without a size suffix hold %d cycles together.  The cases"
+        " workload_p16 and workload_p64 have no params file, so the script that runs"
+        " them must set INTERP_POINTS for the build." % total)
+
+    work = facts.get("workload")
+    if work:
+        lines += _title("2 Loop delays in the workload")
+        lines += _para(
+            "The workload opens with noise-free branches at phase offsets of 0, 90, 180"
+            " and 270 degrees, unit gain and AGC tag 64, so the outputs equal the input of"
+            " branch 0 (i and q) %d cycles earlier.  Two kicks are placed in this stretch"
+            " on corner symbols (63, 63).  The kicked output and the first later output"
+            " that differs from a run without the kick are given in the following"
+            " table." % LATENCY)
+        rows = [("Common phase, %.1f rad on all branches" % PHASE_KICK_ANGLE,)
+                + work["kicks"][0],
+                ("Common amplitude, %.1f times on all branches" % AMPLITUDE_KICK_GAIN,)
+                + work["kicks"][1]]
+        lines += _list_table(("Kick", "Input cycle", "Kicked output", "First reaction",
+                              "Delay"), rows, (40, 12, 12, 12, 8))
+        lines += _para(
+            "In the %d outputs before each kicked output, and between it and its first"
+            " reaction, every output equals the branch-0 input %d cycles earlier, and the"
+            " reaction output does not, so both delays can be measured from the ports."
+            "  The phase kick reaches C4 at the edge where branch 3 leaves (its pilot"
+            " flag 3 of group %d is cleared), so the weight restart replaces its LMS"
+            " update and only the common-phase loop reacts.  On the diagonal corner the"
+            " amplitude kick gives a phase detector output of 0, so only the LMS loop"
+            " reacts.  The sized cases show the same kicks and delays.  Branch 3 rejoins"
+            " at weight 0 at cycle %d."
+            % (QUIET_BEFORE_KICK, LATENCY, LEAVE_GROUP, work["joins"][0]))
+        lines += _para(
+            "Noise, phase noise and branch gains start at input cycle %d.  Pilot flag 3"
+            " of group %d is cleared on every branch, so intervals %d to %d are erasures"
+            " and the noisy part starts from equal weights."
+            % (WORKLOAD_NOISE, RESTART_GROUP, RESTART_GROUP - 2, RESTART_GROUP + 4))
+
+    rows = []
+    if "recovery" in facts:
+        clear, recovered = facts["recovery"]["recovery"]
+        rows.append(("``recovery``", "Loop cleared by the wrong-angle check", clear))
+        rows.append(("``recovery``", "Every data decision correct from", recovered))
+    if "no_branch" in facts:
+        rows.append(("``no_branch``", "Erasures with dec_valid high from",
+                     facts["no_branch"]["erasures"]))
+    if "rejoin_weak" in facts:
+        for n in facts["rejoin_weak"]["joins"]:
+            rows.append(("``rejoin_weak``", "Branch 3 joins at weight 0, others unchanged", n))
+    if rows:
+        lines += _title("3 Expected events")
+        lines += _para("The events below are given by the edge at which they happen.")
+        lines += _list_table(("Case", "Event", "Cycle"), rows, (16, 60, 10))
+
+    lines += _title("4 Ring accesses")
+    lines += _para(
+        "The model performs a ring write %d cycles after its event cycle and samples a"
+        " read at the same cycle.  For every access with flags 0, the generator"
+        " confirmed that landing %d cycles earlier or later gives the same outputs and"
+        " read data.  An access whose outcome depends on the phase of the clocks"
+        " against a reset carries flags[1].  It is a read, a write of 0 to MISSED, a"
+        " write to an unlisted address or a write of the value already held, so it"
+        " changes nothing either way.  Every access is a full frame with HOP 0."
+        % (RING_LAND, LAND_TOLERANCE))
+
+    if "loops" in facts:
+        stats = facts["loops"]["stats"]
+        lines += _title("5 Limits")
+        lines += _para(
+            "The loop integrator and the loop filter output never reach their 20-bit"
+            " limits (%d and %d saturated updates in loops), so the saturating add of"
+            " section 2.9 is not exercised.  The decision-directed detector cannot hold"
+            " one sign for long, because 4096-QAM decisions fail beyond about 1 degree"
+            " and the pilot track removes any lasting frequency offset."
+            % (stats["integ_sat"], stats["lf_sat"]))
+        lines += _para("The saturations that loops reaches are counted in the following"
+                       " table.")
+        rows = [("Weight at +32767", stats["weight_high"]),
+                ("Weight at -32768", stats["weight_low"]),
+                ("Derotated symbol, sat13 (branch symbols)", stats["y_sat"]),
+                ("Sum, sat14", stats["z_sat"]),
+                ("Output, sat12", stats["out_sat"])]
+        lines += _list_table(("Saturation", "Count"), rows, (60, 10))
+        lines += _para(
+            "The low weight limit is reached only by the random walk of MU_SHIFT 0.  No"
+            " weight restart saturates the weight that receives a leaving branch's"
+            " weight.  A frame-timing switch happens only at acquisition, while no branch"
+            " is included, and no case changes PILOT.PATTERN.")
+
+    lines += _title("6 Generation")
+    lines += _para(
+        "``python3 model/gen_cases.py`` rebuilds every folder and this page.  For each"
+        " case it runs the model and checks the ring rules above and the purpose of the"
+        " case: dec_valid within %d cycles of power-on (%d after a later reset), the"
+        " kick reactions, the recovery, the saturations, the erasures and the joins at"
+        " weight 0.  It stops with an error when a check fails."
+        % (ACQUISITION_LIMIT, REACQUISITION_LIMIT))
+    with open(os.path.join(directory, "README.rst"), "w") as f:
+        f.write("\n".join(lines).rstrip() + "\n")
+
+
+# ---------------------------------------------------------------------------
+# Generation
+# ---------------------------------------------------------------------------
+
+CASES = (workload, reset_sym, reset_ring, branch_events, loops, recovery,
+         rejoin_weak, no_branch, ring_deadlock)
+SIZES = ((16, "workload_p16"), (64, "workload_p64"))
+
+
+def build(case, points, directory, entry):
+    check_events(case)
+    pins = case.link.pins()
+    starts = {ev["cycle"] + RING_LAND - LAND_TOLERANCE for ev in case.events
+              if ev["kind"] == KIND_WRITE and ev["outcome"] == "ok"}
+    model, outputs, read_values, saved, trace, sampled = simulate(
+        case, pins, points, starts, landing_probes(case))
+    check_probes(case, read_values, sampled)
+    check_writes_steady(case, pins, saved)
+    entry["valid"] = check_acquisition(case, outputs)
+    entry["stats"] = dict(model.stats)
+    write_case(os.path.join(directory, case.name), pins, outputs, event_lines(case, read_values))
+    return pins, outputs, model, trace
+
+
+def plain_workload(points):
+    plain = workload("plain", kicks=False)
+    return simulate(plain, plain.link.pins(), points)[1]
+
+
+def generate(directory, only=None):
+    facts = {}
+    for make in CASES:
+        if only and make.__name__ not in only:
+            continue
+        case = make()
+        entry = facts.setdefault(case.name, {"case": case})
+        pins, outputs, model, trace = build(case, 32, directory, entry)
+        if make is workload:
+            entry["kicks"] = kick_reactions(pins, outputs, plain_workload(32))
+            entry["joins"] = check_join(trace, 3)
+            for points, name in SIZES:
+                sized = workload(name)
+                facts[name] = {"case": sized}
+                sized_pins, sized_out, _, _ = build(sized, points, directory, facts[name])
+                facts[name]["kicks"] = kick_reactions(sized_pins, sized_out, plain_workload(points))
+        elif make is recovery:
+            entry["recovery"] = check_recovery(case, outputs, model)
+        elif make is loops:
+            check_saturation(model)
+        elif make is no_branch:
+            entry["erasures"] = check_erasures(outputs, trace)
+        elif make is rejoin_weak:
+            entry["joins"] = check_join(trace, 3)
+        print("%-14s %6d cycles, dec_valid at %d" % (case.name, case.length, entry["valid"]))
+    return facts
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description="Generate the Pabna-DVC test cases.")
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="build only these cases and no README")
+    args = parser.parse_args()
+    facts = generate(args.out, args.only)
+    if not args.only:
+        write_readme(args.out, facts)
+
+
+if __name__ == "__main__":
+    main()
