@@ -1,0 +1,131 @@
+// ============================================================================
+// pdvc_pilot_est.sv : pilot strip, group sums and shared CORDIC
+// ============================================================================
+
+module pdvc_pilot_est (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [4*12-1:0] in_i,
+  input  logic [4*12-1:0] in_q,
+  input  logic [7:0]      pilot_pattern,
+  input  logic [3:0]      group_step,
+  input  logic [3:0]      group_valid,
+  output logic [3:0]      new_valid,
+  output logic [15:0]     new_phase,
+  output logic            new_ok
+);
+
+  // ==========================================================================
+  // Strip and accumulate
+  // ==========================================================================
+
+  logic               accumulating;
+  logic               first_symbol;
+  logic               negate_i;
+  logic               negate_q;
+  logic signed [15:0] sum_i [4];
+  logic signed [15:0] sum_q [4];
+
+  assign accumulating = group_step < 4'd4;
+  assign first_symbol = group_step == 4'd0;
+  assign negate_i     = pilot_pattern[{group_step[1:0], 1'b0}];
+  assign negate_q     = pilot_pattern[{group_step[1:0], 1'b1}];
+
+  for (genvar b = 0; b < 4; b++) begin : g_branch
+    logic signed [15:0] symbol_i;
+    logic signed [15:0] symbol_q;
+    logic signed [15:0] base_i;
+    logic signed [15:0] base_q;
+    logic signed [15:0] next_i;
+    logic signed [15:0] next_q;
+
+    assign symbol_i = 16'(signed'(in_i[12*b +: 12]));
+    assign symbol_q = 16'(signed'(in_q[12*b +: 12]));
+
+    assign base_i = first_symbol ? 16'sd0 : sum_i[b];
+    assign base_q = first_symbol ? 16'sd0 : sum_q[b];
+
+    // si = i*pi + q*pq and sq = q*pi - i*pq. Each negation is an inversion
+    // plus a carry into the same sum, so one adder tree serves the strip.
+    assign next_i = base_i
+                  + (symbol_i ^ {16{negate_i}})
+                  + (symbol_q ^ {16{negate_q}})
+                  + 16'(negate_i)
+                  + 16'(negate_q);
+    assign next_q = base_q
+                  + (symbol_q ^ {16{negate_i}})
+                  + (symbol_i ^ {16{!negate_q}})
+                  + 16'(negate_i)
+                  + 16'(!negate_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_i[b] <= 16'sd0;
+        sum_q[b] <= 16'sd0;
+      end else if (accumulating) begin
+        sum_i[b] <= next_i;
+        sum_q[b] <= next_q;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // CORDIC turns
+  // ==========================================================================
+
+  // Branch b enters the CORDIC at edge T_k+5+b. Branch 0 takes its valid
+  // bit straight from the decision, the others from the register.
+  logic       feeding;
+  logic [1:0] turn;
+  logic [3:0] valid_held;
+  logic       turn_ok;
+
+  assign feeding = group_step[3:2] == 2'b01;
+  assign turn    = group_step[1:0];
+  assign turn_ok = (turn == 2'd0) ? group_valid[0] : valid_held[turn];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_held <= 4'd0;
+    end else if (group_step == 4'd4) begin
+      valid_held <= group_valid;
+    end
+  end
+
+  logic        cordic_valid;
+  logic [15:0] cordic_angle;
+  logic [2:0]  cordic_tag;
+
+  pdvc_cordic #(
+    .TAG_W (3)
+  ) u_cordic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (feeding),
+    .in_x      (sum_i[turn]),
+    .in_y      (sum_q[turn]),
+    .in_tag    ({turn_ok, turn}),
+    .out_valid (cordic_valid),
+    .out_angle (cordic_angle),
+    .out_tag   (cordic_tag)
+  );
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_valid <= 4'd0;
+      new_ok    <= 1'b0;
+    end else begin
+      new_valid <= cordic_valid ? 4'(1 << cordic_tag[1:0]) : 4'd0;
+      new_ok    <= cordic_tag[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_phase <= cordic_angle;
+  end
+
+endmodule
