@@ -1,0 +1,598 @@
+# ===========================================================================
+# floorplan_check.tcl : placed layout against floorplan and scan targets
+# ===========================================================================
+
+set build_dir  $::env(PDVC_BUILD)
+set check_def  [expr {[info exists ::env(PDVC_CHECK_DEF)] ? $::env(PDVC_CHECK_DEF) : ""}]
+set chain_file [expr {[info exists ::env(PDVC_CHECK_CHAINS)] ? $::env(PDVC_CHECK_CHAINS) : "$build_dir/place/scan_chains.txt"}]
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+set target(utilization)        46.0
+set target(utilization_slack)  1.0
+set target(aspect)             1.5
+set target(aspect_slack)       0.03
+set target(sram_count)         8
+set target(sram_west)          280.0
+set target(sram_west_slack)    15.0
+set target(channel)            60.0
+set target(middle_channel)     120.0
+set target(channel_slack)      1.0
+set target(gcell)              6.9
+set target(top_low)            0.5
+set target(top_high)           1.5
+set target(keep_out)           5.0
+set target(corner_reach)       100.0
+set target(symbol_chains)      8
+set target(ring_chain)         8
+set target(signal_top)         met4
+set target(supply_top)         met5
+set target(pin_layer_h)        met3
+set target(pin_layer_v)        met2
+
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts [format "PASS  %-28s %s" $name $detail]
+  } else {
+    incr failed
+    puts [format "FAIL  %-28s %s" $name $detail]
+  }
+}
+
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0 ? 1 : 0}]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# ---------------------------------------------------------------------------
+# Flow settings
+# ---------------------------------------------------------------------------
+
+set setup_file flow/setup.tcl
+if {![file exists $setup_file]} {
+  result settings 0 "no $setup_file"
+  finish
+}
+set handle [open $setup_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*set\s+(\w+)\((\w+)\)\s+(\S+)} $line -> array key value]} {
+    set setting($array,$key) $value
+  }
+}
+close $handle
+
+foreach {key wanted} [list floorplan,utilization [expr {$target(utilization) / 100.0}] \
+                           floorplan,aspect $target(aspect)] {
+  set ok [expr {[info exists setting($key)] && abs($setting($key) - $wanted) < 1e-9}]
+  result "setting $key" $ok "[expr {[info exists setting($key)] ? $setting($key) : {missing}}], target $wanted"
+}
+foreach {key wanted} [list route,signal_top $target(signal_top) route,clock_top $target(signal_top) \
+                           route,supply_top $target(supply_top) floorplan,pin_layer_h $target(pin_layer_h) \
+                           floorplan,pin_layer_v $target(pin_layer_v)] {
+  set ok [expr {[info exists setting($key)] && $setting($key) eq $wanted}]
+  result "setting $key" $ok "[expr {[info exists setting($key)] ? $setting($key) : {missing}}], target $wanted"
+}
+if {![info exists setting(floorplan,late_growth)]} {
+  result "setting floorplan,late_growth" 0 "missing"
+  finish
+}
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+if {$check_def ne ""} {
+  set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+  read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $build_dir/kit/sram.lef
+  read_def $check_def
+  set layout $check_def
+} else {
+  set layout $build_dir/place/placed.odb
+  if {![file exists $layout]} {
+    result layout 0 "no $layout"
+    finish
+  }
+  read_db $layout
+}
+puts "layout: $layout"
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_west   [um [$die xMin]]
+set die_south  [um [$die yMin]]
+set die_east   [um [$die xMax]]
+set die_north  [um [$die yMax]]
+set core_west  [um [$core xMin]]
+set core_south [um [$core yMin]]
+set core_east  [um [$core xMax]]
+set core_north [um [$core yMax]]
+
+# ---------------------------------------------------------------------------
+# Outline and utilization
+# ---------------------------------------------------------------------------
+
+set width  [expr {$core_east - $core_west}]
+set height [expr {$core_north - $core_south}]
+set aspect [expr {$width / $height}]
+result "outline aspect" [expr {abs($aspect - $target(aspect)) <= $target(aspect_slack)}] \
+  [format "core %.2f x %.2f um, %.3f:1, target %.2f +- %.2f" $width $height $aspect $target(aspect) $target(aspect_slack)]
+result "outline long side" [expr {$width > $height}] "long side east-west"
+
+set cell_area  0.0
+set tap_area   0.0
+set macro_area 0.0
+set unplaced   0
+set srams      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend srams $inst
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+result "all placed" [expr {$unplaced == 0}] "$unplaced unplaced instances"
+
+# Tree, late repair and hold buffers come after placement; the floorplan
+# stage plans for them with the late growth setting, and the projection must
+# land on the target.
+set core_area [expr {$width * $height}]
+set now       [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * ($cell_area * (1.0 + $setting(floorplan,late_growth)) + $tap_area + $macro_area) / $core_area}]
+result "utilization projected" [expr {abs($projected - $target(utilization)) <= $target(utilization_slack)}] \
+  [format "%.2f %% with %.0f %% growth (now %.2f %%), target %.1f +- %.1f" $projected \
+    [expr {100 * $setting(floorplan,late_growth)}] $now $target(utilization) $target(utilization_slack)]
+result "utilization now" [expr {$now <= $target(utilization) + $target(utilization_slack)}] \
+  [format "%.2f %%, at most %.1f %%" $now [expr {$target(utilization) + $target(utilization_slack)}]]
+
+# ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+
+result "sram count" [expr {[llength $srams] == $target(sram_count)}] "[llength $srams] macros"
+set centre_x [expr {($core_west + $core_east) / 2.0}]
+
+proc gcell_phase {top} {
+  global target
+  return [expr {fmod($top, $target(gcell))}]
+}
+
+foreach inst $srams {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  set orient [$inst getOrient]
+  if {![regexp {u_intake(\d)\W+u_bank_([ab])\W} $name -> branch bank]} {
+    result "sram $name" 0 "name tells no branch and bank"
+    continue
+  }
+  set sram($branch$bank) $inst
+  set north [expr {$branch == 0 || $branch == 1}]
+  set west  [expr {$branch == 0 || $branch == 2}]
+  if {$north} {
+    set ok [expr {$orient eq "R0" && abs($y1 - $core_north) < 0.01}]
+    result "sram $branch$bank row" $ok "$orient, top [format %.2f $y1], core north [format %.2f $core_north], wants R0 flush"
+  } else {
+    set ok [expr {$orient eq "MX" && abs($y0 - $core_south) < 0.01}]
+    result "sram $branch$bank row" $ok "$orient, bottom [format %.2f $y0], core south [format %.2f $core_south], wants MX flush"
+  }
+  set side [expr {($x0 + $x1) / 2.0 < $centre_x}]
+  result "sram $branch$bank quadrant" [expr {$side == $west}] \
+    [format "centre x %.1f, branch %d wants the %s half" [expr {($x0 + $x1) / 2.0}] $branch [expr {$west ? "west" : "east"}]]
+  set phase [gcell_phase $y1]
+  result "sram $branch$bank top grid" [expr {$phase >= $target(top_low) && $phase <= $target(top_high)}] \
+    [format "top %.2f is %.2f um above a %.1f um line, wants %.1f to %.1f" $y1 $phase $target(gcell) $target(top_low) $target(top_high)]
+  set sram_box($branch$bank) [list $x0 $y0 $x1 $y1]
+}
+
+proc gap {left right} {
+  global sram_box
+  return [expr {[lindex $sram_box($right) 0] - [lindex $sram_box($left) 2]}]
+}
+
+if {[array size sram_box] == 8} {
+  foreach {left right wanted} [list 0a 0b $target(channel) 0b 1a $target(middle_channel) 1a 1b $target(channel) \
+                                    2a 2b $target(channel) 2b 3a $target(channel) 3a 3b $target(channel)] {
+    set width [gap $left $right]
+    result "channel $left-$right" [expr {abs($width - $wanted) <= $target(channel_slack)}] \
+      [format "%.2f um, target %.0f +- %.0f" $width $wanted $target(channel_slack)]
+  }
+  foreach first {0a 2a} {
+    set offset [expr {[lindex $sram_box($first) 0] - $core_west}]
+    result "row start $first" [expr {abs($offset - $target(sram_west)) <= $target(sram_west_slack)}] \
+      [format "%.2f um from the core's west edge, target %.0f +- %.0f" $offset $target(sram_west) $target(sram_west_slack)]
+  }
+} else {
+  result "channels" 0 "needs all eight SRAMs, found [array size sram_box]"
+}
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach key [array names sram_box] {
+    lassign $sram_box($key) x0 y0 x1 y1
+    if {[um [$box xMax]] > $x0 - $target(keep_out) && [um [$box xMin]] < $x1 + $target(keep_out) &&
+        [um [$box yMax]] > $y0 - $target(keep_out) && [um [$box yMin]] < $y1 + $target(keep_out)} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+result "sram keep-out" [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within $target(keep_out) um of an SRAM [lrange $intruders 0 4]"
+
+set blocked 0
+set channels 0
+foreach {left right} {0a 0b 0b 1a 1a 1b 2a 2b 2b 3a 3a 3b} {
+  if {![info exists sram_box($left)] || ![info exists sram_box($right)]} {
+    continue
+  }
+  incr channels
+  set x [expr {([lindex $sram_box($left) 2] + [lindex $sram_box($right) 0]) / 2.0}]
+  set y [expr {([lindex $sram_box($left) 1] + [lindex $sram_box($left) 3]) / 2.0}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[um [$box xMin]] <= $x && [um [$box xMax]] >= $x && [um [$box yMin]] <= $y && [um [$box yMax]] >= $y} {
+      incr blocked
+      break
+    }
+  }
+}
+result "channel blockages" [expr {$channels == 6 && $blocked == 6}] "$blocked of $channels channels under a placement blockage"
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc pin_side {bterm} {
+  global die_west die_east die_south die_north
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return [list none none 0 0]
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  if {abs($x0 - $die_west) < 0.01} {
+    return [list west $layer $x $y]
+  } elseif {abs($x1 - $die_east) < 0.01} {
+    return [list east $layer $x $y]
+  } elseif {abs($y0 - $die_south) < 0.01} {
+    return [list south $layer $x $y]
+  } elseif {abs($y1 - $die_north) < 0.01} {
+    return [list north $layer $x $y]
+  }
+  return [list inside $layer $x $y]
+}
+
+if {[info exists sram_box(0b)] && [info exists sram_box(1a)] && [info exists sram_box(2a)]} {
+  set ring_west [lindex $sram_box(0b) 2]
+  set ring_east [lindex $sram_box(1a) 0]
+  set south_row [lindex $sram_box(2a) 0]
+} else {
+  set ring_west 0
+  set ring_east 0
+  set south_row 0
+}
+
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr count
+  lassign [pin_side $bterm] side layer x y
+  set wanted_layer [expr {$side in {west east} ? $target(pin_layer_h) : $target(pin_layer_v)}]
+  if {$name in {clk_sym rst_sym_n}} {
+    set ok [expr {$side eq "west" && $y <= $core_south + $target(corner_reach)}]
+  } elseif {[string match "br*" $name]} {
+    set ok [expr {$side eq "west"}]
+  } elseif {[string match "dec_*" $name]} {
+    set ok [expr {$side eq "east"}]
+  } elseif {$name in {clk_ring rst_ring_n {scan_in[8]} {scan_out[8]}} || [string match "ring_*" $name]} {
+    set ok [expr {$side eq "north" && $x > $ring_west && $x < $ring_east}]
+  } elseif {$name in {test_mode scan_en} || [string match "scan_in*" $name] || [string match "scan_out*" $name]} {
+    set ok [expr {$side eq "south" && $x < $south_row}]
+  } else {
+    set ok 0
+  }
+  if {!$ok || $layer ne $wanted_layer} {
+    lappend misplaced "$name ($side $layer)"
+  }
+}
+result "pin sides" [expr {[llength $misplaced] == 0 && $count > 0}] \
+  "$count signal pins, [llength $misplaced] off their edge or layer [lrange $misplaced 0 5]"
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_port {object} {
+  return [string match "*dbBTerm*" $object]
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# Net of the first driver behind any buffers, which repair may have put on
+# a chain's links.
+proc source_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [is_port $driver]} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[lindex [single_input $inst] 0] getNet]
+  }
+  return $net
+}
+
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return NONE
+    }
+    if {[is_port $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set gate_clock [$inst findITerm CLK]
+    set inputs [single_input $inst]
+    if {$gate_clock ne "NULL" && [string match "*dlclkp*" [[$inst getMaster] getName]]} {
+      set iterm $gate_clock
+    } elseif {[llength $inputs] == 1} {
+      set iterm [lindex $inputs 0]
+    } else {
+      return NONE
+    }
+  }
+  return NONE
+}
+
+if {![file exists $chain_file]} {
+  result "scan chain file" 0 "no $chain_file"
+  finish
+}
+
+set handle [open $chain_file]
+set unread 0
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {![regexp {^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$} $line -> chain position domain name]} {
+    incr unread
+    continue
+  }
+  lappend listed($chain) [list $position $name]
+}
+close $handle
+result "scan chain file" [expr {$unread == 0}] "$unread lines unread"
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend scan_flops $inst
+    set root([$inst getName]) [clock_root [$inst findITerm CLK]]
+  }
+}
+set chain_count [array size listed]
+result "scan chain count" [expr {$chain_count == $target(symbol_chains) + 1}] \
+  "$chain_count chains, target $target(symbol_chains) symbol and 1 ring"
+
+# Every chain is traced in the netlist from its scan_in port, flop by flop
+# through SCD, to its scan_out port, and must match the listed order.
+set seen [dict create]
+set sizes {}
+foreach chain [lsort -integer [array names listed]] {
+  set order {}
+  foreach entry [lsort -integer -index 0 $listed($chain)] {
+    lappend order [lindex $entry 1]
+  }
+  set problems {}
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set domains {}
+  foreach name $order {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+      lappend problems "$name is no scan flop"
+      break
+    }
+    if {[dict exists $seen $name]} {
+      lappend problems "$name also in chain [dict get $seen $name]"
+    }
+    dict set seen $name $chain
+    if {[source_net [[$inst findITerm SCD] getNet]] ne $previous_net} {
+      lappend problems "SCD of $name not on the previous link"
+      break
+    }
+    set enable_root [clock_root [$inst findITerm SCE]]
+    if {$enable_root ne "scan_en"} {
+      lappend problems "SCE of $name from $enable_root"
+    }
+    lappend domains $root($name)
+    set previous_net [[$inst findITerm Q] getNet]
+  }
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$out_port eq "NULL" || [source_net [$out_port getNet]] ne $previous_net} {
+    lappend problems "scan_out\[$chain\] not driven by the last flop"
+  }
+  set domains [lsort -unique $domains]
+  set wanted [expr {$chain == $target(ring_chain) ? "clk_ring" : "clk_sym"}]
+  if {$domains ne [list $wanted]} {
+    lappend problems "domains $domains, wants $wanted"
+  }
+  if {$chain != $target(ring_chain)} {
+    lappend sizes [llength $order]
+  }
+  result "scan chain $chain" [expr {[llength $problems] == 0}] \
+    "[llength $order] flops [lrange $problems 0 2]"
+  set last($chain) [lindex $order end]
+}
+
+set missing 0
+foreach inst $scan_flops {
+  if {![dict exists $seen [$inst getName]]} {
+    incr missing
+  }
+}
+result "scan coverage" [expr {$missing == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $missing in no chain"
+
+set non_scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
+    incr non_scan
+  }
+}
+result "scan flops only" [expr {$non_scan == 0}] "$non_scan flops without scan"
+
+if {[llength $sizes] > 0} {
+  set sizes [lsort -integer $sizes]
+  result "scan balance" [expr {[lindex $sizes end] - [lindex $sizes 0] <= 1}] \
+    "symbol chains hold [lindex $sizes 0] to [lindex $sizes end] flops"
+}
+
+# A first stage takes D from a tie or from a flop of the other domain and
+# feeds only the D of one flop of its own domain.
+proc first_stage {inst} {
+  global root
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  if {$driver eq "NULL" || [is_port $driver]} {
+    return 0
+  }
+  set source [$driver getInst]
+  set from_tie [string match "*conb*" [[$source getMaster] getName]]
+  set from_other [expr {[info exists root([$source getName])] && $root([$source getName]) ne $root([$inst getName])}]
+  if {!$from_tie && !$from_other} {
+    return 0
+  }
+  set d_loads 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      set load [$iterm getInst]
+      if {[info exists root([$load getName])] && $root([$load getName]) eq $root([$inst getName])} {
+        incr d_loads
+      }
+    }
+  }
+  return [expr {$d_loads == 1}]
+}
+
+set first_stages 0
+foreach inst $scan_flops {
+  incr first_stages [first_stage $inst]
+}
+
+# The synchronizer modules name their first stage stage1_q; each such flop
+# must be one that the rule finds.
+set named 0
+set missed {}
+foreach inst $scan_flops {
+  if {[string match "*stage1_q*" [$inst getName]]} {
+    incr named
+    if {![first_stage $inst]} {
+      lappend missed [$inst getName]
+    }
+  }
+}
+result "first stages found" [expr {$named > 0 && [llength $missed] == 0}] \
+  "$named flops named stage1_q, [llength $missed] not taken for first stages $missed"
+set bad_ends {}
+foreach chain [array names last] {
+  set inst [$block findInst $last($chain)]
+  if {$inst ne "NULL" && [first_stage $inst]} {
+    lappend bad_ends "$chain:$last($chain)"
+  }
+}
+result "chain ends" [expr {[llength $bad_ends] == 0}] \
+  "$first_stages synchronizer first stages in the design, [llength $bad_ends] end a chain $bad_ends"
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "met5"} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+result "met5 signal pins" [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins on met5"
+
+finish

@@ -1,0 +1,436 @@
+.. ===========================================================================
+.. flow.rst : Pabna-DVC floorplan, power grid, placement and scan
+.. ===========================================================================
+
+==========================
+Pabna-DVC layout flow
+==========================
+
+1 Flow
+======
+
+The layout of ``pdvc`` is built in stages from the synthesized netlist. Each
+stage is one Tcl script in ``flow/``, run from the repository root, and each
+reads the database that the stage before it wrote. The scripts use the
+commands and variables of OpenROAD only. The stages up to placement are listed
+in the following table.
+
+===========  ========================  ==========================================  ==================================
+Stage        Script                    Reads                                       Writes (under ``build/pdvc``)
+===========  ========================  ==========================================  ==================================
+floorplan    ``flow/floorplan.tcl``    ``synth/pdvc.v``, ``kit/sram.lef``,         ``floorplan/floorplan.odb``,
+                                       ``kit/sram.lib``                            ``floorplan.def``, ``floorplan.rpt``,
+                                                                                   ``power_sources.txt``
+place        ``flow/place.tcl``        ``floorplan/floorplan.odb``, the SDC        ``place/global.odb``,
+                                                                                   ``placed.odb``, ``placed.def``,
+                                                                                   ``scan_chains.txt``, ``place.rpt``
+===========  ========================  ==========================================  ==================================
+
+Both stages source ``flow/setup.tcl``, which reads the kit and the libraries
+and holds every setting of the flow. The floorplan stage sources
+``flow/scan_swap.tcl`` and ``flow/pdn.tcl``, and the place stage sources
+``flow/scan_stitch.tcl``. The environment gives the build folder
+(``PDVC_BUILD``), the netlist (``PDVC_NETLIST``), the constraints
+(``PDVC_SDC``) and the thread count (``PDVC_THREADS``). ``flow/picture.tcl``
+draws a PNG of a placed or routed DEF in OpenROAD (``PDVC_DEF``, ``PDVC_PNG``,
+with ``QT_QPA_PLATFORM=offscreen``).
+
+Timing in the stages uses the ss Liberty (100 C, 1.60 V) and the SRAM view.
+Wire R and C come from sky130A's max extraction rules. For each metal, C is
+that of a wire over substrate with a neighbour on each side at twice the
+least spacing, and R is the rules' own figure. The rules hold no via
+resistance, so the kit's per-cut figures are set. Signals and clocks route on
+met1 to met4, clocks from met3 up, and met5 carries the grid alone.
+
+2 Settings
+==========
+
+The settings are variables in ``flow/setup.tcl``, grouped by stage. Those that
+shape the layout are listed in the following table.
+
+=============================  =========  =================================================
+Setting                        Value      Use
+=============================  =========  =================================================
+``floorplan(utilization)``     0.46       target at sign-off, cells, taps and macros
+``floorplan(aspect)``          1.5        core width over height
+``floorplan(place_growth)``    0.25       cell area added by placement repair
+``floorplan(late_growth)``     0.08       cell area added by the tree, late repair and hold
+``floorplan(margin)``          10 um      least core margin, raised to the row grid
+``floorplan(sram_west)``       280 um     core west edge to both SRAM rows
+``floorplan(sram_channel)``    60 um      channel between SRAMs
+``floorplan(sram_middle)``     120 um     middle channel of the north row
+``floorplan(sram_halo)``       10 um      rows cut around each SRAM
+``floorplan(channel_mouth)``   180 um     open end of each channel at the pin edge
+``floorplan(sram_top_low)``    0.5 um     SRAM top edge above a 6.9 um gcell line, least
+``floorplan(sram_top_high)``   1.5 um     the same, most
+``floorplan(tap_distance)``    14 um      tap rule of the cell library
+``grid(met4_width)``           1.6 um     met4 strap width, north-south
+``grid(met4_pitch)``           54.28 um   met4 strap pitch of each net pair
+``grid(met5_width)``           4.8 um     met5 strap width, east-west
+``grid(met5_pitch)``           54.4 um    met5 strap pitch of each net pair
+``place(density)``             0.45       global placement target density
+``place(bank_reach)``          30 um      bank registers from their SRAM pins
+``place(capture_reach)``       100 um     capture registers from ``dout0``
+``scan(buffer_fanout)``        32         loads of one ``scan_en`` buffer
+=============================  =========  =================================================
+
+3 Floorplan
+===========
+
+3.1 Outline
+-----------
+
+The core is sized so that standard cells, taps and the eight SRAMs fill 46 %
+of it once the tree, repair and hold buffers are in. The cell area ``A_c`` at
+sign-off is planned from the netlist as its synthesized area, plus the growth
+of every flop into its scan twin, times the placement growth and the late
+growth. Taps take a share ``t`` of the free row area, one 1.25 um2 tap every
+28 um of a 2.72 um row (``t`` = 0.0164). With macro area ``A_m``, the core
+area is
+
+``A_core = (A_c + A_m * (1 - t)) / (0.46 - t)``
+
+and its height is ``sqrt(A_core / 1.5)``. The placement growth of 25 % is
+the area that placement repair adds, 24.3 % in the run of section 8 (848,819
+to 1,054,894 um2). The late growth of 8 % holds the clock tree, repair after
+it and the hold buffers, whose budget is under 8 % of the standard-cell
+area. The derivation for the present netlist is given in the following
+table.
+
+==================================  ================
+Quantity                            Value
+==================================  ================
+Synthesized cell area               769,148 um2
+Flops swapped for scan twins        12,586
+Scan growth                         79,668 um2
+Placement growth (25 %)             212,204 um2
+Late growth (8 %)                   84,882 um2
+Planned ``A_c``                     1,145,901 um2
+SRAM area ``A_m``                   1,525,700 um2
+Core area                           5,966,426 um2
+Core, after snapping                2996.44 x 1991.04 um (aspect 1.505)
+Die                                 3018.52 x 2012.80 um
+Taps placed                         57,509 (71,955 um2)
+Utilization at the floorplan        41.0 %
+Utilization planned at sign-off     46.0 %
+==================================  ================
+
+Both core edges snap to the 2.72 um row grid. SRAM rows route with their top
+edges 0.8 to 1.5 um above a line of the 6.9 um gcell grid, and have overflowed
+at 2.5 and 3.6 um, so the window is 0.5 to 1.5 um. The south edge takes the
+first row step past the 10 um margin that puts the south SRAM tops in the
+window (10.88 um, tops 1.28 um above a line). The north edge takes the row
+step nearest the planned height that does the same for the north tops
+(2001.92 um, 0.92 um above a line). The width then restores the planned area.
+The west margin is the south margin raised to the site grid, and the die has
+equal margins on opposite sides.
+
+3.2 SRAMs
+---------
+
+The SRAMs are found by their master and placed by branch and bank, as parsed
+from their instance names (``u_intake<b>.u_bank_<a|b>.u_sram``). The north row
+is flush with the core's north edge in R0 and the south row flush with its
+south edge in MX, so every port-0 pin faces the band between the rows. Both
+rows start 280 um from the core's west edge, and each x is snapped to the site
+grid. The placed SRAMs are listed in the following table.
+
+======  ==========  ======  ===================  ===================
+Branch  Bank        Orient  x (um)               y (um)
+======  ==========  ======  ===================  ===================
+0       A, B        R0      291.18, 830.76       1604.42 to 2001.92
+1       A, B        R0      1430.60, 1970.18     1604.42 to 2001.92
+2       A, B        MX      291.18, 830.76       10.88 to 408.38
+3       A, B        MX      1370.34, 1909.92     10.88 to 408.38
+======  ==========  ======  ===================  ===================
+
+The channels between neighbours are 59.80 um, and the middle channel of the
+north row is 120.06 um. The north row ends 557.52 um short of the core's east
+edge.
+
+3.3 Keep-outs
+-------------
+
+Tap insertion cuts the rows within 10 um of each SRAM, so no cell stands
+there, and drops row pieces shorter than two tap distances, since a short
+piece beside a macro gets no tap. A soft placement blockage covers each
+channel from the core edge to 180 um short of the SRAMs' pin edge. The open
+mouth of each channel holds the registers that drive the address, chip select
+and write enable pins, which the macro has on its west side up to 171 um from
+the pin edge.
+
+3.4 Pins
+--------
+
+Pins are spread evenly over a stretch of their edge, each centred on a track,
+on met3 on the west and east edges and on met2 on the north and south edges.
+The stretches are listed in the following table.
+
+============================================  ======  ==================================================
+Pins                                          Edge    Stretch
+============================================  ======  ==================================================
+``rst_sym_n``, ``clk_sym``                    west    20 to 60 um above the core's south edge
+``br2_*``, ``br3_*``, ``br1_*``, ``br0_*``    west    quarters from 100 um above the core's south edge
+                                                      to 20 um below its north edge, south to north
+``dec_*``                                     east    400 um centred on the core
+``scan_in[8]``, ``ring_*``, ``clk_ring``,     north   middle channel of the north row, 10 um in from
+``rst_ring_n``, ``scan_out[8]``                       each SRAM
+``scan_in[7:0]``, ``scan_out[7:0]``,          south   30 um from the core's west edge to 20 um short of
+``scan_en``, ``test_mode``                            the south SRAM row
+============================================  ======  ==================================================
+
+Branches 0 and 2 take the north and south ends of the west edge, nearest their
+own SRAMs, and branches 1 and 3, whose data run east along the band, take the
+middle.
+
+4 Power grid
+============
+
+4.1 Structure
+-------------
+
+The grid is built from the layers listed in the following table. Every strap
+set holds one ``VDD`` and one ``VSS`` strap.
+
+=======  ===============  ==========  =========  ===================================
+Layer    Direction        Width       Pitch      Extent
+=======  ===============  ==========  =========  ===================================
+met1     east-west        0.48 um     rows       rails on every row
+met4     north-south      1.6 um      54.28 um   core, cut at the SRAMs
+met5     east-west        4.8 um      54.4 um    whole die, over the SRAMs
+=======  ===============  ==========  =========  ===================================
+
+Vias join met1 to met4 and met4 to met5. A macro grid on each SRAM adds only
+the met4 to met5 vias, from the met5 straps that cross it onto the macro's
+met4 supply ring (``vccd1`` to ``VDD``, ``vssd1`` to ``VSS``). The met5 straps
+are the block's supply pins.
+
+4.2 Feed points and drop
+------------------------
+
+Supply enters at both ends of every met5 strap, on the west and east die
+edges. The floorplan stage writes these points to
+``floorplan/power_sources.txt`` in the form of the sign-off configuration's
+``[power]`` sources, 72 for ``VDD`` and 74 for ``VSS``, each at the centre of
+the strap's end square.
+
+The met5 straps carry the current across the die, so they set the drop. A
+strap of length ``W``, width ``w`` and sheet resistance ``rho``, fed at both
+ends and loaded evenly by a current ``I_s``, drops ``I_s * rho * W / (8 * w)``
+at its middle. The grid is sized for 250 mW at 1.80 V, about twice the
+placement estimate of section 8 with each SRAM at the specification's 7 mW,
+which leaves room for the clock tree and a busier workload. The figures are
+given in the following table.
+
+=========================================  =================
+Quantity                                   Value
+=========================================  =================
+Planned current ``I``                      139 mA
+``VDD`` straps across the die              36
+Current per strap ``I_s``                  3.86 mA
+met5 sheet resistance                      0.0285 ohm/sq
+Strap resistance, 3019 um by 4.8 um        17.9 ohm
+met5 drop at the middle                    8.7 mV (0.48 %)
+met4 drop between straps                   under 0.1 mV
+met1 rail drop between met4 straps         under 0.1 mV
+=========================================  =================
+
+Vias and the current of a dense region add to this. In the analysis of
+section 8 (78 mA) the whole drop was 2.6 times the met5 share, which puts the
+planned drop at about 23 mV, or 1.3 % of 1.80 V on each rail, against the
+limit of 3 %. At the far
+end of a strap the current is 1.9 mA, against the 48.8 mA that a 4.8 um met5
+strap may carry.
+
+5 Placement
+===========
+
+5.1 Guides
+----------
+
+The logic is guided by the data flow of the specification (Pabna-DVC block
+specification, section 5.2). Registers are found by their connections and by
+their unit's instance name, since synthesis keeps unit names on registers
+only. The guides are listed in the following table.
+
+===================  ====================================================  ====================================
+Guide                Members                                               Box
+===================  ====================================================  ====================================
+``bank_<key>_edge``  registers driving ``din0``, ``addr0[0]``, ``wmask0``  along the pin edge, 10 to 30 um out
+``bank_<key>_side``  registers driving ``addr0[7:1]``, ``csb0``, ``web0``  in the channel, 10 to 30 um west
+``capture_<key>``    registers taking ``dout0``                            under the ``dout0`` pins, 30 to
+                                                                           90 um out
+``input_<b>``        registers taking ``br<b>_*``                          west edge by the branch's pins
+``output``           registers driving ``dec_*``                           east edge by the decoder pins
+``derot_<b>``        ``u_derot<b>``, ``u_icg_derot<b>``                    beside the intake, 110 to 260 um
+                                                                           out from its SRAMs
+``estimator``        ``u_pilot_est``                                       middle of the band, west
+``interp_<b>``       ``u_interp<b>``                                       middle of the band, branches 0 and 2
+                                                                           west of the combiner, 1 and 3 east
+``combiner``         ``u_combiner``                                        centre of the band
+===================  ====================================================  ====================================
+
+Each guide is a region that holds its members during a first global
+placement. The boxes in the middle of the band are sized for their cells at a
+density of 0.5. The unit guides are then removed, and a timing-driven
+placement goes on from there, so those units are shaped by the guides but
+fenced in nowhere. The bank, capture, input and output registers keep their
+boxes through the timing-driven pass, because without them that pass drew
+some bank registers up to 390 um from their pins. All regions are removed
+before legal placement, so the tree and repairs are free to move cells.
+
+5.2 Steps
+---------
+
+The place stage reads the floorplan and the constraints, forms the guides,
+runs the two global placements, writes ``place/global.odb``, stitches the
+scan chains, repairs slew and load, and legalizes with a site of room beside
+every tie cell. It then writes ``placed.odb`` and ``placed.def`` and reports
+area, the distance of every SRAM register group from its pins, setup and hold
+slack with ideal clocks, power, the static IR drop and the global routing
+overflow in ``place/place.rpt``.
+
+6 Scan
+======
+
+6.1 Scan cells
+--------------
+
+After the floorplan, every flop is replaced by its scan twin of the same
+drive (``dfrtp`` by ``sdfrtp``, ``dfstp`` by ``sdfstp``, ``dfxtp`` by
+``sdfxtp``, ``edfxtp`` by ``sedfxtp`` and so on), under the same instance
+name and on the same nets. ``SCD`` and ``SCE`` stay on one tie-low net until
+the chains are stitched. A flop without a twin stops the stage.
+
+6.2 Chains
+----------
+
+The chains are stitched by location after global placement. Each flop's
+domain is found by tracing its clock pin back through buffers, inverters and
+clock gates to a port. The chains are listed in the following table.
+
+=======  ============  ===============================  ======================================
+Chain    Domain        Ports                            Order
+=======  ============  ===============================  ======================================
+0 to 7   ``clk_sym``   ``scan_in[k]``, ``scan_out[k]``  strip ``k`` from the south, east along
+                                                        its lower half, back west along its
+                                                        upper half
+8        ``clk_ring``  ``scan_in[8]``, ``scan_out[8]``  south along the west half of the ring
+                                                        flops, back north along the east half
+=======  ============  ===============================  ======================================
+
+The symbol-domain strips hold equal counts, so the eight chains differ by one
+flop at most. A synchronizer's first stage takes its ``D`` from a tie or from
+a flop of the other domain and feeds only the ``D`` of one flop of its own
+domain. Each first stage is put in its chain just ahead of its second stage,
+so no chain ends on one. Every chain's last flop drives its scan output
+through a buffer of its own. The tie cells left without loads are removed.
+
+``scan_en`` drives every ``SCE`` pin through a tree of ``buf_8`` cells. The
+loads are halved along the longer side of their box until a group has at most
+32 loads, each group gets a buffer at its centre, and the buffers' inputs are
+grouped again until the port drives 32 or fewer.
+
+``place/scan_chains.txt`` lists every flop of every chain, one a line, as
+chain, position, domain and instance name.
+
+7 Floorplan check
+=================
+
+``checks/floorplan_check.tcl`` holds the placed design and the flow's
+settings to the floorplan and scan targets of the specification. It reads
+``place/placed.odb`` (or the DEF named by ``PDVC_CHECK_DEF``, with the kit's
+LEFs), ``place/scan_chains.txt`` (or ``PDVC_CHECK_CHAINS``) and the settings
+in ``flow/setup.tcl``, prints one line for each item, and exits with 1 on any
+miss or on a file it cannot read. Its items are listed in the following table.
+
+===========================  ==========================================================================
+Item                         Target
+===========================  ==========================================================================
+Settings                     utilization 0.46, aspect 1.5, signals and clocks no higher than met4,
+                             met5 for supply only, pins on met3 and met2
+Outline                      core width over height 1.5 within 0.03, long side east-west
+Utilization                  placed utilization with the late growth added within 1 point of 46 %,
+                             the floorplan stage's target, and placed utilization no higher than 47 %
+SRAMs                        8, north row R0 flush with the core's north edge, south row MX flush
+                             with its south edge, branches 0 and 2 in the west half, 1 and 3 in the
+                             east half, top edges 0.5 to 1.5 um above a 6.9 um gcell line
+Channels                     60 um within 1 um, north middle 120 um within 1 um, rows starting
+                             280 um within 15 um from the core's west edge
+Keep-outs                    no cell within 5 um of an SRAM, a placement blockage in every channel
+Pins                         every signal pin on the edge and layer of its interface, symbol clock
+                             and reset within 100 um of the south-west corner, ring pins in the
+                             north middle channel, test pins west of the south SRAM row
+Scan                         9 chains, each traced in the netlist from ``scan_in`` through every
+                             ``SCD`` to ``scan_out`` in the listed order, every scan flop in one
+                             chain, every ``SCE`` on ``scan_en``, one domain a chain, symbol chains
+                             within one flop, no plain flop left
+First stages                 every flop named ``stage1_q`` found by the first-stage rule, and no
+                             chain ending on a first stage
+Layers                       no signal pin on met5
+===========================  ==========================================================================
+
+The check was seen to fail on two bad inputs made from a placed run. One is
+the placed DEF with the branch 0 bank A SRAM flipped from ``N`` to ``FS``:
+
+.. code-block:: sh
+
+   sed '/u_intake0\.u_bank_a\.u_sram /s/ N ;/ FS ;/' build/pdvc/place/placed.def > /tmp/flipped.def
+   PDVC_CHECK_DEF=/tmp/flipped.def make floorplan-check
+
+It ended with ``FAIL  sram 0a row  MX, top 2001.92, core north 2001.92,
+wants R0 flush``, ``64 passed, 1 failed`` and exit status 1. The other is the
+chain list with the instances at positions 3 and 4 of chain 0 exchanged
+(``PDVC_CHECK_CHAINS``), which ended with ``SCD of u_intake2.in_agc[3] not on
+the previous link`` on chain 0, ``63 passed, 2 failed`` and exit status 1. The unchanged run passed all 65 items.
+
+8 Results
+=========
+
+The figures below come from one run of the floorplan and place stages at 4
+threads on the netlist that the synthesis script made from the RTL now in
+``rtl/`` (74,539 cells, 12,586 registers), with the functional constraints.
+They are given in the following table.
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+Die                                    3018.52 x 2012.80 um
+Core                                   2996.44 x 1991.04 um
+Cells after placement, without taps    110,790
+Cell area after placement              1,054,894 um2
+Utilization after placement            44.5 % (45.9 % with the late growth)
+Bank registers from their pins         at most 30.9 um
+Capture registers from ``dout0``       at most 85.3 um
+Setup WNS, TNS at ss, ideal clocks     -0.387 ns, -4.20 ns
+Hold worst slack at ss, ideal clocks   0.199 ns
+Global routing, first routes           1242 tracks over on 775 gcell edges
+Global routing, final                  no overflow, 1.4 % of the die above 100 %
+Power at ss, activity 0.1              82.7 mW, SRAMs at their Liberty figure
+Static IR drop at ss, 1.60 V           12.5 mV (0.78 %) VDD, 11.9 mV (0.74 %) VSS
+Scan chains                            8 of 1546 or 1547 flops, 1 of 213
+``scan_en`` tree                       528 buffers in 2 levels, port fanout 16
+Floorplan stage                        2 to 3 s
+Place stage                            74 to 81 s in two runs (global placements 25 to 39 s)
+Floorplan check                        65 passed, 0 failed
+=====================================  ===========================================
+
+The worst setup paths run through the interpolators' products (-0.39 ns)
+and from the ring node's held address to the register read data under its
+crossing bound (-0.24 ns). The tightest routing area
+lies in the middle of the band, among the interpolators.
+
+Some figures were not taken, or rest on estimates.
+
+* The flow ends at placement, so the clock tree, routing and sign-off timing
+  were not run, and the slack above has ideal clocks.
+* The drop was analysed at ss with a uniform activity of 0.1 and each SRAM at
+  7 mW. Sign-off takes the workload's activity at the typical corner, which
+  was not run here.
+* The placement growth setting of 25 % rests on this netlist, which grew by
+  24.3 %. A changed netlist can need a new figure, which the floorplan check
+  shows as a miss in the projected utilization.
+* The gcell window for the SRAM tops follows earlier routed layouts and was
+  not confirmed by routing this one.
+* The placer holds the cells of a guide region inside it as in a fence, which
+  is why the unit guides are removed after the first pass.

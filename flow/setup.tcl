@@ -1,0 +1,187 @@
+# ===========================================================================
+# setup.tcl : kit, libraries and settings for every layout stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Environment
+# ---------------------------------------------------------------------------
+
+set build_dir   $::env(PDVC_BUILD)
+set netlist     [expr {[info exists ::env(PDVC_NETLIST)] ? $::env(PDVC_NETLIST) : "$build_dir/synth/pdvc.v"}]
+set sdc_file    [expr {[info exists ::env(PDVC_SDC)] ? $::env(PDVC_SDC) : "flow/pdvc_func.sdc"}]
+set threads     [expr {[info exists ::env(PDVC_THREADS)] ? $::env(PDVC_THREADS) : 4}]
+set top         pdvc
+
+set_thread_count $threads
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rc_rules      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Both SRAM views are run-time copies in the build folder. The LEF gains
+# ANTENNAGATEAREA on every input, and the Liberty loses the 0.04 ns
+# transition limit on the address and mask pins, which no cell meets at ss.
+set sram_lef      $build_dir/kit/sram.lef
+set sram_lib      $build_dir/kit/sram.lib
+set sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
+
+foreach view [list $tech_lef $cell_lef $sram_lef $slow_lib $sram_lib] {
+  if {![file exists $view]} {
+    error "missing view $view"
+  }
+}
+
+# The floorplan stage starts from LEF and the netlist, later stages from the
+# database of the stage before.
+set fresh [expr {[ord::get_db_block] eq "NULL"}]
+if {$fresh} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+}
+read_liberty $slow_lib
+read_liberty $sram_lib
+if {$fresh} {
+  read_verilog $netlist
+  link_design $top
+}
+
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# ---------------------------------------------------------------------------
+# Wire RC
+# ---------------------------------------------------------------------------
+
+# Per-unit R and C of each metal come from the max extraction rules, which
+# sign-off uses at the slow corner. C is that of a wire over substrate with a
+# neighbour on each side at twice the least spacing (second row of the
+# OVER 0 table), and R is the RESOVER figure.
+proc rc_from_rules {rules_file} {
+  set names {1 li1 2 met1 3 met2 4 met3 5 met4 6 met5}
+  set handle [open $rules_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set values [dict create]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [string trim [lindex $lines $index]]
+    if {[regexp {^Metal (\d+) RESOVER 0$} $line -> metal]} {
+      set row [lindex $lines [expr {$index + 2}]]
+      dict set values [dict get $names $metal] resistance [lindex $row 3]
+    } elseif {[regexp {^Metal (\d+) OVER 0$} $line -> metal]} {
+      set row [lindex $lines [expr {$index + 3}]]
+      set capacitance [expr {[lindex $row 2] + 2.0 * [lindex $row 1]}]
+      dict set values [dict get $names $metal] capacitance $capacitance
+    }
+  }
+  foreach layer {li1 met1 met2 met3 met4 met5} {
+    if {![dict exists $values $layer resistance] || ![dict exists $values $layer capacitance]} {
+      error "no RC for $layer in $rules_file"
+    }
+  }
+  return $values
+}
+
+set layer_rc [rc_from_rules $rc_rules]
+dict for {layer rc} $layer_rc {
+  set_layer_rc -layer $layer -resistance [dict get $rc resistance] -capacitance [dict get $rc capacitance]
+}
+# The rules hold no via resistance, so the kit's per-cut figures are used.
+set_layer_rc -via mcon -resistance 9.3e-3
+set_layer_rc -via via  -resistance 4.5e-3
+set_layer_rc -via via2 -resistance 3.41e-3
+set_layer_rc -via via3 -resistance 3.41e-3
+set_layer_rc -via via4 -resistance 0.38e-3
+
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# Signals and clocks stay on met1 to met4, and met5 carries the grid alone.
+set route(signal_bottom)  met1
+set route(signal_top)     met4
+set route(clock_bottom)   met3
+set route(clock_top)      met4
+set route(supply_top)     met5
+
+# The floorplan stage makes the tracks and applies these after it.
+if {!$fresh} {
+  set_routing_layers -signal $route(signal_bottom)-$route(signal_top) \
+                     -clock  $route(clock_bottom)-$route(clock_top)
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set floorplan(utilization)      0.46
+set floorplan(aspect)           1.5
+set floorplan(place_growth)     0.25
+set floorplan(late_growth)      0.08
+set floorplan(site)             unithd
+set floorplan(margin)           10.0
+set floorplan(sram_west)        280.0
+set floorplan(sram_channel)     60.0
+set floorplan(sram_middle)      120.0
+set floorplan(sram_halo)        10.0
+set floorplan(channel_mouth)    180.0
+set floorplan(gcell)            6.9
+set floorplan(sram_top_low)     0.5
+set floorplan(sram_top_high)    1.5
+set floorplan(tap_cell)         sky130_fd_sc_hd__tapvpwrvgnd_1
+set floorplan(tap_distance)     14
+set floorplan(pin_layer_h)      met3
+set floorplan(pin_layer_v)      met2
+set floorplan(tie_cell)         sky130_fd_sc_hd__conb_1
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set grid(rail_width)       0.48
+set grid(met4_width)       1.6
+set grid(met4_pitch)       54.28
+set grid(met4_offset)      13.57
+set grid(met5_width)       4.8
+set grid(met5_pitch)       54.4
+set grid(met5_offset)      13.6
+set grid(sram_halo)        2.0
+set grid(supply)           1.60
+set grid(activity)         0.1
+set grid(sram_power)       0.007
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place(density)           0.45
+set place(guide_density)     0.5
+set place(bank_reach)        30.0
+set place(capture_reach)     100.0
+set place(edge_reach)        60.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan(symbol_clock)    clk_sym
+set scan(ring_clock)      clk_ring
+set scan(symbol_chains)   8
+set scan(ring_chain)      8
+set scan(enable_port)     scan_en
+set scan(buffer_cell)     sky130_fd_sc_hd__buf_8
+set scan(buffer_fanout)   32
