@@ -1,0 +1,117 @@
+# ===========================================================================
+# pdvc.toml : sign-off configuration of the pdvc block
+# ===========================================================================
+
+include = "signoff/pdvc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/pdvc/synth/pdvc.v"
+def   = "build/pdvc/final/pdvc.def"
+gds   = "build/pdvc/final/pdvc.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/pdvc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/pdvc_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The scan ports have no budget of their own in function mode, where scan_en holds the chains still.
+# The symbol-domain chains take the branch and decoder budgets, and chain 8 the ring's, which is looser.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.4]
+output_ns = [0.0, 4.8]
+
+# The specification budgets the ports in function mode only. In shift mode every clocked port gets
+# half of its 40 ns period, as the ring ports do in function mode.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The kit's LEF has no antenna values. The run-time copy that make writes gives every input pin a gate
+# area of 0.06 um2, so that the router protects the nets into the SRAMs.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/pdvc/kit/sram.lef"
+
+[[timing.macro_pin]]
+name   = ["u_intake*.u_bank_*.u_sram/addr0*"]
+reason = "The typical-only SRAM view limits its address pins to a 0.04 ns transition, which no cell meets at ss with the pin's own load. Their drivers stand within about 30 um of the pins, and the pins are held to the design's 1.0 ns limit in the constraints."
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+# Shift mode bypasses the reset synchronizers, so the reset pins act directly there
+[[crossing]]
+scheme = "other"
+from   = ["rst_sym_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, so both reset pins clear their flops directly, as section 3 of the Pabna-DVC block specification requires."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sym_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "Each reset is asserted asynchronously and released through two-stage synchronizers. u_rst_sym and u_rst_sym_ring release rst_sym_n on clk_sym and clk_ring, and u_rst_ring releases rst_ring_n."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req"]
+reason = "Four-phase request from the ring node into the register file's two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack"]
+reason = "Four-phase acknowledge from the register file into the ring node's two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+reason = "Command, address and write data are held without reset from the request until the acknowledge, and the register file reads them only after its synchronizer has seen the request."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata"]
+reason = "Read data is held without reset while the acknowledge is high, and the ring node takes it only after its synchronizer has seen the acknowledge."
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "Test controls, held at 0 in function mode and at 1 in shift mode, and changed only between test steps."
+
+# ---------------------------------------------------------------------------
+# Logic added in layout
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The scan chains are stitched after placement. The RTL leaves scan_in unread and ties scan_out low."
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The supply enters at both ends of every met5 strap on the west and east die edges, and those points
+# are the sources of the drop analysis. They go into a [power] table, as one sources entry for each
+# supply net, once the grid is final.
