@@ -190,7 +190,7 @@ The sixteen values of ``A`` are 8192, 4836, 2555, 1297, 651, 326, 163, 81,
 ----------------------
 
 Each branch has an interpolator with a coefficient table of ``P`` points by 4
-taps (``P = INTERP_POINTS``, 32 in this build). Point ``p`` covers the
+taps (``P = INTERP_POINTS``, 16 in this build, section 7). Point ``p`` covers the
 ``S = 128 / P`` symbols at interval positions ``p*S`` to ``p*S + S - 1``. A
 coefficient is ``s14`` with 12 fraction bits.
 
@@ -516,3 +516,14 @@ cell meets at ss with the pin's own load. Their drivers are placed within
 about 30 um of the pins, and the pins are listed as macro pins held to the
 constraints' transition limit, with that reason. Hold is repaired at ff from a
 fixed budget of hold buffers, under 8 % of the standard-cell area.
+
+7 Size
+======
+
+``INTERP_POINTS`` sets the size of the four coefficient tables, which are held
+in flip-flops (224 bits per point over the four branches), and moves the cell
+count more than any other choice. Throughput and latency do not depend on it.
+The trial synthesis at ss gave the counts in the run record of the trial
+synthesis (runs directory). Of the allowed values 16, 32 and 64, 16 comes
+nearest the planned 40,000 cells, so the block is built with 16 points,
+8 symbols per track point.

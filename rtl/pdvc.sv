@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pdvc #(
-  parameter int INTERP_POINTS = 32
+  parameter int INTERP_POINTS = 16
 ) (
   input  logic        clk_sym,
   input  logic        rst_sym_n,
