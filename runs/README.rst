@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. README.rst : run table of the pdvc block
+.. ===========================================================================
+
+==============
+Pabna-DVC runs
+==============
+
+1 Run table
+===========
+
+Each run that decided something is listed below, newest last, with a record of
+its own. Timing is at ss (1.60 V, 100 C) with 5 % OCV and 0.35 ns setup
+uncertainty, hold at ff. Placement runs use ideal clocks. Area is the
+standard-cell area without the SRAMs.
+
+====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
+Run   Record                               Stage       WNS ns    TNS ns    Hold ns  Overflow  DRC    Cells        Std-cell area mm2
+====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
+1     ``r01_trial_synthesis.rst`` P = 16   synthesis   -2.92     -898      n/a      n/a       n/a    57,956       0.576
+1     ``r01_trial_synthesis.rst`` P = 32   synthesis   -2.41     -913      n/a      n/a       n/a    71,301       0.743
+1     ``r01_trial_synthesis.rst`` P = 64   synthesis   -2.68     -756      n/a      n/a       n/a    97,373       1.083
+2     ``r02_first_placement.rst`` P = 32   placement   -0.387    -4.20     0.199    0         n/a    110,790      0.900
+3     ``r03_transition_limit.rst``         placement   -0.45     n/a       n/a      n/a       n/a    84,504       0.900
+====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
