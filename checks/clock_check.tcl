@@ -1,0 +1,212 @@
+# ===========================================================================
+# clock_check.tcl : insertion delay, skew, skew plan and hold budget
+# ===========================================================================
+
+set database [expr {[info exists ::env(PDVC_DATABASE)] ? $::env(PDVC_DATABASE) \
+                      : "$::env(PDVC_BUILD)/final/final.odb"}]
+set plan_file [expr {[info exists ::env(PDVC_SKEW_PLAN)] ? $::env(PDVC_SKEW_PLAN) : "flow/skew_plan.tcl"}]
+
+read_db $database
+source flow/corners.tcl
+source flow/clock_plan.tcl
+source $plan_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+
+set insertion_limit 3.5
+set skew_limit      0.6
+set hold_share      0.08
+set clock           clk_sym
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# SPEF files from sign-off when given, one for each corner, else the
+# estimate from a global route of the final layout.
+if {[info exists ::env(PDVC_SPEF_SS)] && [info exists ::env(PDVC_SPEF_FF)]} {
+  read_spef -corner ss $::env(PDVC_SPEF_SS)
+  read_spef -corner ff $::env(PDVC_SPEF_FF)
+  set parasitics "SPEF ($::env(PDVC_SPEF_SS), $::env(PDVC_SPEF_FF))"
+} else {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
+}
+
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+  puts "MISS $text"
+}
+
+# ---------------------------------------------------------------------------
+# Sinks
+# ---------------------------------------------------------------------------
+
+set plan [resolve_skew_plan $skew_plan_macros $skew_plan_registers]
+set scheduled [dict create]
+foreach entry $plan {
+  foreach pin [dict get $entry sinks] {
+    dict set scheduled [get_full_name $pin] 1
+  }
+}
+
+# Clock pins of registers that the clock reaches; a tied pin such as the
+# SRAMs' unused clk1 belongs to a clocked register but is no sink.
+set sinks {}
+foreach pin [all_registers -clock $clock -clock_pins] {
+  if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
+    lappend sinks $pin
+  }
+}
+if {[llength $sinks] == 0} {
+  error "no register clock pins on $clock"
+}
+set unscheduled {}
+foreach pin $sinks {
+  if {![dict exists $scheduled [get_full_name $pin]]} {
+    lappend unscheduled $pin
+  }
+}
+foreach name [dict keys $scheduled] {
+  if {[lsearch -exact [lmap pin $sinks {get_full_name $pin}] $name] < 0} {
+    miss "planned sink $name is not a sink of $clock"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Insertion delay and skew at ss
+# ---------------------------------------------------------------------------
+
+set latest -1e9
+set latest_pin ""
+foreach pin $sinks {
+  set arrival [clock_arrival $pin ss]
+  if {$arrival == "INF" || $arrival == "-INF" || $arrival < -1e6 || $arrival > 1e6} {
+    miss "[get_full_name $pin] has no clock arrival"
+    continue
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+}
+if {$latest > $insertion_limit} {
+  miss [format "insertion delay %.3f ns at %s, limit %.1f ns" $latest $latest_pin $insertion_limit]
+}
+
+set early 1e9
+set late -1e9
+foreach pin $unscheduled {
+  set arrival [clock_arrival $pin ss]
+  set early [expr {min($early, $arrival)}]
+  set late  [expr {max($late, $arrival)}]
+}
+set skew [expr {$late - $early}]
+if {$skew > $skew_limit} {
+  miss [format "skew %.3f ns among %d unscheduled registers, limit %.1f ns" \
+          $skew [llength $unscheduled] $skew_limit]
+}
+
+# ---------------------------------------------------------------------------
+# Skew plan at ss, order at ss and ff
+# ---------------------------------------------------------------------------
+
+set rows {}
+foreach entry $plan {
+  set reference [dict get $entry reference]
+  set planned   [dict get $entry offset]
+  set tolerance [dict get $entry tolerance]
+  foreach pin [dict get $entry sinks] {
+    set achieved [expr {[clock_arrival $pin ss] - [mean_arrival $reference ss]}]
+    set result pass
+    if {abs($achieved - $planned) > $tolerance} {
+      set result miss
+      miss [format "%s: offset %.3f ns, plan %.2f +- %.2f ns" [get_full_name $pin] $achieved $planned $tolerance]
+    }
+    # A macro's capture registers are clocked before it at both corners
+    set lead {}
+    foreach scene {ss ff} {
+      set margin [expr {[clock_arrival $pin $scene] - [latest_arrival $reference $scene]}]
+      lappend lead $margin
+      if {$planned > 0 && $margin <= 0} {
+        set result miss
+        miss [format "%s: the latest reference register is %.3f ns after it at %s" \
+                [get_full_name $pin] [expr {-$margin}] $scene]
+      }
+    }
+    lappend rows [list [get_full_name $pin] [llength $reference] $planned $achieved {*}$lead $result]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Hold budget
+# ---------------------------------------------------------------------------
+
+set lists [glob -nocomplain $build_dir/*/hold_buffers.txt]
+if {[lsearch -glob $lists */cts/hold_buffers.txt] < 0} {
+  error "no list of hold buffers from the clock stage in $build_dir/cts"
+}
+set hold_names {}
+foreach list $lists {
+  set handle [open $list]
+  set hold_names [concat $hold_names [split [string trim [read $handle]] "\n"]]
+  close $handle
+}
+set cell_area [standard_cell_area]
+lassign [listed_cell_area $hold_names] hold_count hold_area
+set hold_percent [expr {100.0 * $hold_area / $cell_area}]
+if {$hold_area >= $hold_share * $cell_area} {
+  miss [format "hold buffers %.0f um2, %.2f %% of the standard-cell area, limit %.0f %%" \
+          $hold_area $hold_percent [expr {100 * $hold_share}]]
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set handle [open $build_dir/reports/skew_offsets.rst w]
+puts $handle "Skew offsets"
+puts $handle "============"
+puts $handle ""
+puts $handle "Clock offsets of the planned sinks, achieved on [file tail $database] with the"
+puts $handle "$parasitics. Offsets are late arrival against the mean of the reference"
+puts $handle "registers at ss. Lead is the time by which the latest reference register is"
+puts $handle "clocked before the sink, at each corner."
+puts $handle ""
+set rule "[string repeat = 44]  =====  =======  ========  =======  =======  ======"
+puts $handle $rule
+puts $handle [format "%-44s  %5s  %7s  %8s  %7s  %7s  %-6s" Sink Regs Planned Achieved "Lead ss" "Lead ff" Result]
+puts $handle $rule
+foreach row $rows {
+  lassign $row name count planned achieved lead_ss lead_ff result
+  puts $handle [format "%-44s  %5d  %7.2f  %8.3f  %7.3f  %7.3f  %-6s" \
+                  "``$name``" $count $planned $achieved $lead_ss $lead_ff $result]
+}
+puts $handle $rule
+close $handle
+
+set summary [list \
+  [format "parasitics                  %s" $parasitics] \
+  [format "sinks of %-8s            %d, %d unscheduled" $clock [llength $sinks] [llength $unscheduled]] \
+  [format "latest insertion delay, ss  %.3f ns at %s" $latest $latest_pin] \
+  [format "unscheduled skew, ss        %.3f ns (%.3f to %.3f)" $skew $early $late] \
+  [format "planned sinks               %d" [llength $rows]] \
+  [format "hold buffers                %d, %.0f um2, %.2f %% of %.0f um2" \
+     $hold_count $hold_area $hold_percent $cell_area] \
+  [format "misses                      %d" [llength $misses]]]
+set handle [open $build_dir/reports/clock_check.rpt w]
+puts $handle [join [concat $summary $misses] "\n"]
+close $handle
+puts [join $summary "\n"]
+
+if {[llength $misses] > 0} {
+  puts "clock check: FAIL"
+  exit 1
+}
+puts "clock check: pass"

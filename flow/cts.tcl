@@ -1,0 +1,501 @@
+# ===========================================================================
+# cts.tcl : clock trunk, leaf trees, skew plan and timing repair
+# ===========================================================================
+
+read_db $::env(PDVC_BUILD)/place/placed.odb
+source flow/corners.tcl
+source flow/skew_plan.tcl
+source flow/clock_plan.tcl
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+set out_dir $build_dir/cts
+file mkdir $out_dir $build_dir/reports
+set report [open $build_dir/reports/cts.rpt w]
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc dbu {value} {
+  expr {round($value * $::dbu)}
+}
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+}
+
+proc legalize {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc is_clock_gate {inst} {
+  string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]
+}
+
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    set box [$iterm getBBox]
+  }
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------------------
+# Clock root and sinks
+# ---------------------------------------------------------------------------
+
+# A buffer that placement left on the clock port is followed to the net
+# that reaches the sinks.
+set root_net [[$block findBTerm clk_sym] getNet]
+while {1} {
+  set loads [net_loads $root_net]
+  if {[llength $loads] != 1} { break }
+  set only [[lindex $loads 0] getInst]
+  if {![string match sky130_fd_sc_hd__*buf_* [[$only getMaster] getName]]} { break }
+  set root_net [[$only findITerm X] getNet]
+}
+set sinks [net_loads $root_net]
+note "clock root net [$root_net getName], [llength $sinks] sinks"
+
+# ---------------------------------------------------------------------------
+# Logic band
+# ---------------------------------------------------------------------------
+
+set core    [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+  set box [$inst getBBox]
+  if {[um [$box yMin]] + [um [$box yMax]] < $core_y0 + $core_y1} {
+    set band_y0 [expr {max($band_y0, [um [$box yMax]])}]
+  } else {
+    set band_y1 [expr {min($band_y1, [um [$box yMin]])}]
+  }
+}
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {($band_y0 + $band_y1) / 2}]
+note [format "logic band from y %.1f to %.1f um, centre at %.1f %.1f um" \
+        $band_y0 $band_y1 $centre_x $centre_y]
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_cells {}
+set trunk_nets  {}
+
+proc trunk_buffer {name x y input} {
+  set master $::trunk_master
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $output
+  return $output
+}
+
+set pin_box [[lindex [[$block findBTerm clk_sym] getBPins] 0] getBBox]
+set entry_x [expr {max($core_x0, [um [$pin_box xMin]]) + 10}]
+set entry_y [expr {min(max($core_y0 + 5, [um [$pin_box yMin]]), $core_y1 - 5)}]
+
+# The trunk runs north from the entry to the middle of the band, then east
+# to the centre. Spans of at most 1.45 mm keep its slew under the 0.5 ns
+# limit of the constraints at ss. The last span ends in the loads of the
+# branch point, which count as that much more wire, so the buffers stand
+# that far beyond the even split.
+set trunk_span      1450.0
+set branch_load_um  300.0
+set rise   [expr {abs($centre_y - $entry_y)}]
+set length [expr {$rise + abs($centre_x - $entry_x)}]
+set spans  [expr {max(1, int(ceil(($length + $branch_load_um) / $trunk_span)))}]
+
+set net [trunk_buffer clk_trunk_0 $entry_x $entry_y $root_net]
+for {set step 1} {$step < $spans} {incr step} {
+  set along [expr {min($length, ($length + $branch_load_um) * $step / $spans)}]
+  if {$along <= $rise} {
+    set x $entry_x
+    set y [expr {$entry_y + ($centre_y > $entry_y ? $along : -$along)}]
+  } else {
+    set x [expr {$entry_x + ($centre_x > $entry_x ? 1 : -1) * ($along - $rise)}]
+    set y $centre_y
+  }
+  set net [trunk_buffer clk_trunk_$step $x $y $net]
+}
+set branch_net $net
+note [format "trunk of %d buffers over %.0f um" $spans $length]
+
+# The branch point at the centre holds a tap for each quadrant, whose net
+# gets the leaf tree. The clock gates move there and take the trunk itself,
+# a tap's delay ahead of the registers, which pays for their own delay.
+set branch_offset 20.0
+set tap_sinks [dict create]
+set gates {}
+foreach iterm $sinks {
+  if {[is_clock_gate [$iterm getInst]]} {
+    lappend gates [$iterm getInst]
+    continue
+  }
+  lassign [sink_location $iterm] x y
+  dict lappend tap_sinks [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}] $iterm
+}
+
+set tap_nets {}
+foreach quadrant [lsort [dict keys $tap_sinks]] {
+  set x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -1 : 1) * $branch_offset}]
+  set y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -1 : 1) * $branch_offset}]
+  set tap_net [trunk_buffer clk_tap_$quadrant $x $y $branch_net]
+  foreach iterm [dict get $tap_sinks $quadrant] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tap_nets $tap_net
+  note [format "tap %s, %d sinks" $quadrant [llength [dict get $tap_sinks $quadrant]]]
+}
+
+set step 0
+foreach gate $gates {
+  set angle [expr {2 * 3.14159265 * $step / max(1, [llength $gates])}]
+  set x [expr {$centre_x + 2 * $branch_offset * cos($angle)}]
+  set y [expr {$centre_y + 2 * $branch_offset * sin($angle)}]
+  $gate setLocation [dbu $x] [dbu $y]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $branch_net
+  incr step
+}
+note "[llength $gates] clock gates at the branch point"
+
+global_connect
+legalize
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Double width and spacing on the trunk, kept to met3 and met4
+create_ndr -name clk_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set trunk_net_names [lmap net $trunk_nets {$net getName}]
+foreach name $trunk_net_names {
+  assign_ndr -ndr clk_trunk -net $name
+}
+set_net_routing -layers met3-met4 [get_nets $trunk_net_names]
+set trunk_names [lmap inst $trunk_cells {$inst getName}]
+set_dont_touch [get_cells $trunk_names]
+
+# ---------------------------------------------------------------------------
+# Local branches of the SRAM banks
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set plan [resolve_skew_plan $skew_plan_macros $skew_plan_registers]
+
+# Where a bank's capture registers share their clock net with the macro
+# pin, the two get one buffer of their own. Capture registers behind the
+# branch's clock gate stay in the gated tree, and the macro pin is timed
+# against them after the tree is built.
+set local_cells {}
+foreach entry $plan {
+  set sink      [lindex [dict get $entry sinks] 0]
+  set reference [dict get $entry reference]
+  set nets      [lsort -unique [lmap pin [concat $reference $sink] {get_full_name [get_nets -of_objects $pin]}]]
+  if {[llength $nets] > 1} { continue }
+  set name clk_local_[regsub -all {[^A-Za-z0-9]+} [dict get $entry label] _]
+  lappend local_cells [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                         -load_pins [concat $reference $sink] -buffer_name $name -net_name $name]
+}
+note "[llength $local_cells] local branches for macro pins and their capture registers"
+legalize
+
+# ---------------------------------------------------------------------------
+# Leaf trees
+# ---------------------------------------------------------------------------
+
+# Every gated branch and the ring clock are listed, or they get no tree
+set gated_nets {}
+foreach gate $gates {
+  lappend gated_nets [[$gate findITerm GCLK] getNet]
+}
+set ring_net [[$block findBTerm clk_ring] getNet]
+set leaf_nets [concat $tap_nets $gated_nets [list $ring_net]]
+note "leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of them gated"
+
+clock_tree_synthesis \
+  -clk_nets [lmap net $leaf_nets {$net getName}] \
+  -sink_clustering_size 40 \
+  -max_skew 0.25
+
+set_propagated_clock [all_clocks]
+legalize
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Delay cells
+# ---------------------------------------------------------------------------
+
+# Cells are tried from the shortest; the nominal delays at ss only choose
+# the first cell, and every step is timed again.
+set delay_cells {
+  sky130_fd_sc_hd__clkbuf_2          0.12
+  sky130_fd_sc_hd__clkdlybuf4s15_2   0.30
+  sky130_fd_sc_hd__clkdlybuf4s25_2   0.45
+  sky130_fd_sc_hd__clkdlybuf4s50_2   0.85
+}
+set offset_aim   0.02
+set balance_aim  0.08
+
+# Masters of one footprint family, tried on the last cell for the final trim
+set trim_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set slow_scene [lindex $pdvc_scenes 0]
+set skew_cells {}
+
+proc remove_delay_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Adds delay cells before the pins until the measure, a command that
+# returns ns at ss, comes within the aim of the target. An overshoot steps
+# the last cell down to a shorter one, and the final trim leaves the measure
+# no later than the target by more than the given lateness.
+proc delay_to_target {tag pins measure target aim late} {
+  set added {}
+  set error [expr {$target - [{*}$measure]}]
+  set start_error $error
+  for {set round 0} {$round < 10 && abs($error) > $aim} {incr round} {
+    if {$error > 0} {
+      set cell [lindex $::delay_cells 0]
+      foreach {name delay} $::delay_cells {
+        if {$delay <= $error + $aim} { set cell $name }
+      }
+      set inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_$tag -net_name skew_$tag]
+      lappend added [$::block findInst [get_full_name $inst]]
+      set pins [get_pins [get_full_name $inst]/A]
+    } elseif {[llength $added] > 0} {
+      set last [lindex $added end]
+      set index [lsearch -exact $::delay_cells [[$last getMaster] getName]]
+      if {$index == 0} { break }
+      $last swapMaster [[ord::get_db] findMaster [lindex $::delay_cells [expr {$index - 2}]]]
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+    set previous $error
+    set error [expr {$target - [{*}$measure]}]
+    puts [format "%s: %.3f ns short of target after %s" $tag $error [[[lindex $added end] getMaster] getName]]
+    # Where the shortest cell overshoots, the nearer of the two is kept
+    if {$error < -$aim && $previous > 0 && abs($previous) < abs($error)
+        && [[[lindex $added end] getMaster] getName] eq [lindex $::delay_cells 0]} {
+      set pins [get_pins [lmap iterm [net_loads [[[lindex $added end] findITerm X] getNet]] {$iterm getName}]]
+      remove_delay_cell [lindex $added end]
+      set added [lrange $added 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+  }
+  # Final trim of the last cell to the master that comes nearest
+  if {[llength $added] > 0 && abs($error) > $aim} {
+    set last [lindex $added end]
+    set best [[$last getMaster] getName]
+    set best_error $error
+    foreach master $::trim_cells {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {$target - [{*}$measure]}]
+      if {$error < -$late} { continue }
+      if {abs($error) < abs($best_error) || $best_error < -$late} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    if {[llength $added] == 1 && (abs($start_error) <= abs($best_error) || $best_error < -$late)} {
+      remove_delay_cell $last
+      set added {}
+      set best none
+      set best_error $start_error
+    }
+    estimate_parasitics -placement
+    puts [format "%s: %.3f ns short of target after trim to %s" $tag $best_error $best]
+  }
+  lappend ::skew_cells {*}$added
+  return [llength $added]
+}
+
+# ---------------------------------------------------------------------------
+# Balance of the trees
+# ---------------------------------------------------------------------------
+
+# The quadrant and gated trees are built apart, so their mean arrivals
+# differ. Each root gets delay cells up to the latest tree's mean, less
+# the planned offset for a tree that holds the reference registers of a
+# planned sink. The sink then needs no delay of its own, and the latest
+# arrival stays that of the trees.
+set planned_sinks [dict create]
+foreach entry $plan {
+  foreach pin [dict get $entry sinks] { dict set planned_sinks [get_full_name $pin] 1 }
+}
+proc tree_registers {net} {
+  set pins {}
+  foreach pin [get_fanout -from [get_nets [$net getName]] -endpoints_only] {
+    if {[get_property $pin is_register_clock] && ![dict exists $::planned_sinks [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set trees {}
+foreach net $tap_nets {
+  set driver [[lindex [lsearch -all -inline -exact -index 1 \
+                [lmap iterm [$net getITerms] {list $iterm [$iterm getIoType]}] OUTPUT] 0 0] getInst]
+  lappend trees [list [$net getName] [get_pins [$driver getName]/A] [tree_registers $net]]
+}
+foreach gate $gates {
+  lappend trees [list [$gate getName] [get_pins [$gate getName]/CLK] \
+                   [tree_registers [[$gate findITerm GCLK] getNet]]]
+}
+# The roots are freed for the edit and held again after it
+unset_dont_touch [get_cells $trunk_names]
+set gates_held [lmap gate $gates {$gate isDoNotTouch}]
+foreach gate $gates { $gate setDoNotTouch 0 }
+set latest_mean -1e9
+foreach tree $trees {
+  set latest_mean [expr {max($latest_mean, [mean_arrival [lindex $tree 2] $slow_scene])}]
+}
+set reference_offset [dict create]
+foreach entry $plan {
+  foreach pin [dict get $entry reference] {
+    set name [get_full_name $pin]
+    set offset [dict get $entry offset]
+    if {![dict exists $reference_offset $name] || [dict get $reference_offset $name] < $offset} {
+      dict set reference_offset $name $offset
+    }
+  }
+}
+foreach tree $trees {
+  lassign $tree name root registers
+  set lead 0.0
+  foreach pin $registers {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $reference_offset $pin_name]} {
+      set lead [expr {max($lead, [dict get $reference_offset $pin_name])}]
+    }
+  }
+  set before [mean_arrival $registers $slow_scene]
+  set count [delay_to_target [regsub -all {[^A-Za-z0-9]+} $name _] $root \
+               [list mean_arrival $registers $slow_scene] [expr {$latest_mean - $lead}] $balance_aim $balance_aim]
+  note [format "tree %s: %d registers, mean %.3f ns, %.3f ns after %d delay cells" \
+          $name [llength $registers] $before [mean_arrival $registers $slow_scene] $count]
+}
+
+# ---------------------------------------------------------------------------
+# Planned offsets
+# ---------------------------------------------------------------------------
+
+proc achieved_offset {entry} {
+  set sink [lindex [dict get $entry sinks] 0]
+  expr {[clock_arrival $sink $::slow_scene] - [mean_arrival [dict get $entry reference] $::slow_scene]}
+}
+
+foreach entry $plan {
+  set label [dict get $entry label]
+  set count [delay_to_target [regsub -all {[^A-Za-z0-9]+} $label _] [dict get $entry sinks] \
+               [list achieved_offset $entry] [dict get $entry offset] $offset_aim 0.1]
+  note [format "%s: offset %.3f ns against %.3f ns planned, %d delay cells" \
+          $label [achieved_offset $entry] [dict get $entry offset] $count]
+}
+
+set fixed_names [concat $trunk_names [lmap cell $local_cells {get_full_name $cell}] \
+                   [lmap inst $skew_cells {$inst getName}]]
+legalize
+set_dont_touch [get_cells $fixed_names]
+foreach gate $gates held $gates_held {
+  $gate setDoNotTouch $held
+}
+set names [open $out_dir/skew_cells.txt w]
+puts $names [join $fixed_names "\n"]
+close $names
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0.1
+legalize
+estimate_parasitics -placement
+
+# Hold is repaired with a margin at both corners, the fast one binding.
+# The cells that it adds are listed for the hold budget.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.1
+set hold_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend hold_names [$inst getName] }
+}
+set names [open $out_dir/hold_buffers.txt w]
+puts $names [join $hold_names "\n"]
+close $names
+
+legalize
+check_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Reports and results
+# ---------------------------------------------------------------------------
+
+set cell_area [standard_cell_area]
+lassign [listed_cell_area $hold_names] hold_count hold_area
+note [format "hold buffers: %d, %.0f um2, %.2f %% of %.0f um2 of standard cells" \
+        $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+foreach scene $pdvc_scenes {
+  note [scene_timing $scene]
+  report_clock_latency -scenes $scene
+}
+close $report
+
+write_db  $out_dir/cts.odb
+write_def $out_dir/cts.def
