@@ -1,0 +1,119 @@
+// ============================================================================
+// pdvc_cordic.sv : pipelined vectoring CORDIC for pilot phase
+// ============================================================================
+
+module pdvc_cordic #(
+  parameter int TAG_W = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic signed [15:0] in_x,
+  input  logic signed [15:0] in_y,
+  input  logic [TAG_W-1:0]   in_tag,
+  output logic               out_valid,
+  output logic [15:0]        out_angle,
+  output logic [TAG_W-1:0]   out_tag
+);
+
+  localparam int STAGES = 8;
+
+  localparam logic [15:0] ANGLE [16] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
+    16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
+  };
+
+  // stage 0 is the fold register, stage 8 the output register
+  logic               valid [0:STAGES];
+  logic [TAG_W-1:0]   tag   [0:STAGES];
+  logic signed [19:0] x     [0:STAGES-1];
+  logic signed [19:0] y     [0:STAGES-1];
+  logic [15:0]        z     [0:STAGES];
+
+  // ==========================================================================
+  // Control pipeline
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k <= STAGES; k++) begin
+        valid[k] <= 1'b0;
+        tag[k]   <= '0;
+      end
+    end else begin
+      valid[0] <= in_valid;
+      tag[0]   <= in_tag;
+      for (int k = 1; k <= STAGES; k++) begin
+        valid[k] <= valid[k-1];
+        tag[k]   <= tag[k-1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fold into the right half-plane
+  // ==========================================================================
+
+  logic signed [19:0] x_wide;
+  logic signed [19:0] y_wide;
+
+  assign x_wide = {{2{in_x[15]}}, in_x, 2'b00};
+  assign y_wide = {{2{in_y[15]}}, in_y, 2'b00};
+
+  always_ff @(posedge clk) begin
+    if (x_wide < 0) begin
+      x[0] <= -x_wide;
+      y[0] <= -y_wide;
+      z[0] <= 16'h8000;
+    end else begin
+      x[0] <= x_wide;
+      y[0] <= y_wide;
+      z[0] <= 16'h0000;
+    end
+  end
+
+  // ==========================================================================
+  // Two vectoring iterations per register
+  // ==========================================================================
+
+  for (genvar k = 1; k <= STAGES; k++) begin : g_stage
+    localparam int FIRST  = 2 * k - 2;
+    localparam int SECOND = 2 * k - 1;
+
+    logic               turn_first;
+    logic               turn_second;
+    logic signed [19:0] y_mid;
+    logic [15:0]        z_mid;
+
+    assign turn_first  = y[k-1] < 0;
+    assign y_mid       = turn_first ? y[k-1] + (x[k-1] >>> FIRST) : y[k-1] - (x[k-1] >>> FIRST);
+    assign z_mid       = turn_first ? z[k-1] - ANGLE[FIRST] : z[k-1] + ANGLE[FIRST];
+    assign turn_second = y_mid < 0;
+
+    always_ff @(posedge clk) begin
+      z[k] <= turn_second ? z_mid - ANGLE[SECOND] : z_mid + ANGLE[SECOND];
+    end
+
+    // the output register keeps only the angle
+    if (k < STAGES) begin : g_vector
+      logic signed [19:0] x_mid;
+
+      assign x_mid = turn_first ? x[k-1] - (y[k-1] >>> FIRST) : x[k-1] + (y[k-1] >>> FIRST);
+
+      always_ff @(posedge clk) begin
+        if (turn_second) begin
+          x[k] <= x_mid - (y_mid >>> SECOND);
+          y[k] <= y_mid + (x_mid >>> SECOND);
+        end else begin
+          x[k] <= x_mid + (y_mid >>> SECOND);
+          y[k] <= y_mid - (x_mid >>> SECOND);
+        end
+      end
+    end
+  end
+
+  assign out_valid = valid[STAGES];
+  assign out_tag   = tag[STAGES];
+  assign out_angle = z[STAGES];
+
+endmodule
