@@ -14,7 +14,7 @@ work, by working concrete cases through it. Each fault below comes with the
 case that shows it. The fixes are part of the Pabna-DVC block specification,
 and the last column names the test or run that covers each one. Findings R1 to
 R10 come from the first review, S1 to S4 from a second review of the plan, and
-W1 to W3 from writing the specification.
+W1 to W5 from writing the specification and the reference model.
 
 2 Findings
 ==========
@@ -96,6 +96,18 @@ W3     low       A 255-cycle read delay leaves the      Read delay of 275 cycles
                  phase of group k+2 arrives once        two cycles after the last phase
                  the bank registers by the SRAM add
                  a stage
+W4     high      The LMS update shifted with >>>        Rounded update; pilot symbols take      bench cases ``workload``, ``loops``;
+                 rounds down, so every update pushes    their own step shift (PILOT_SHIFT       model study of run 4
+                 the weights up; at 30 dB per branch    7, data MU_SHIFT 11), so the known
+                 the gain drifts 3.4 % and SER rises    pilots outweigh the false settling
+                 to 69 %, and after a fade the          points of decision-directed updates
+                 decision-directed update stays at a
+                 false gain
+W5     medium    The wrong-angle clear fired only       CLR_LEVEL default 16 LSB (1.5           bench case ``recovery``; model study
+                 above 3.1 degrees while the loop       degrees) and KI_SHIFT 3, recovery       of run 4
+                 pulls in only about 1 degree, so       within two pilot groups from 1.5 to
+                 starts of 1.5 to 3.5 degrees stayed    5 degrees
+                 wrong for tens of groups
 =====  ========  =====================================  ======================================  ========================================
 
 3 Checked and found sound
@@ -107,3 +119,15 @@ R0 and MX, the loop register counts (11 of 12 and 5 of 8), the port budgets,
 the stage depths at ss with prefix adders and tree multipliers, static IR of
 about 40 mV over the SRAM rows with 1.6 um met5 straps at 150 um pitch, and the
 hold-buffer budget.
+
+4 Known weakness
+================
+
+A branch that rejoins starts at weight 0 (S4), and sign-error LMS then raises
+its weight only through the other branches' noise, with a time constant of
+about 2**MU_SHIFT times 900 symbols. A good branch that rejoins therefore
+adds little to the sum for a long time: 1,700 symbols after a rejoin its
+weight was 12 to 20 of a steady 4,045 (model study, run 4), and the output
+SER at 40 dB per branch was 0.47 % against 0.06 %. No step size fixes this
+without costing the steady-state error, so only the restart rule could, and
+S4 asks for this one.

@@ -139,9 +139,10 @@ Address              Name          Access  Reset        Fields
 0x0001               PILOT         RW      0x001B       [7:0] PATTERN, 2 bits per
                                                         pilot symbol: [2j] I negative,
                                                         [2j+1] Q negative
-0x0002               CPE           RW      0x2061       [3:0] KP_SHIFT, [7:4]
+0x0002               CPE           RW      0x1031       [3:0] KP_SHIFT, [7:4]
                                                         KI_SHIFT, [15:8] CLR_LEVEL
-0x0003               LMS           RW      0x0008       [3:0] MU_SHIFT
+0x0003               LMS           RW      0x007B       [3:0] MU_SHIFT, data step;
+                                                        [7:4] PILOT_SHIFT, pilot step
 0x0004               STATUS        RO      0x0000       [3:0] ALIGNED, [7:4] MEASURED
                                                         (last group), [11:8]
                                                         INCLUDED (symbol in C1),

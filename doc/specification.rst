@@ -40,7 +40,7 @@ Notation           Meaning
 =================  ==========================================================
 ``sN``, ``uN``     signed or unsigned N-bit integer
 ``a >>> n``        arithmetic shift right (rounds toward minus infinity)
-``rnd(a, n)``      ``(a + 2**(n-1)) >>> n``, round half up
+``rnd(a, n)``      ``(a + 2**(n-1)) >>> n``, round half up; ``rnd(a, 0) = a``
 ``satN(a)``        clamp ``a`` to the range of ``sN``
 ``wrap16(a)``      ``a`` modulo 2**16, read as ``s16``
 angle              ``u16`` binary angle, 2**16 units per turn
@@ -315,20 +315,29 @@ edge ``integ' = sat20(integ + (pd >>> KI))`` and
 derotator takes ``cpe = lf[19:4]`` one cycle later. The integrator is a 20-bit
 saturating add and updates every cycle.
 
-**Wrong-angle recovery.** For each pilot group in the delayed stream with some
-branch included, the group is bad when all four of its pilot symbols have
-``max(|e_i|, |e_q|) > CPE.CLR_LEVEL``. At the second consecutive bad group,
-at the edge at which its fourth pilot symbol's ``pd`` reaches the loop filter,
-``integ`` and ``lf`` are cleared to 0. A loop that a fade left at a wrong angle,
-where most decisions are wrong and the decision-directed detector has little
-pull, is so brought back within three pilot groups.
+**Wrong-angle recovery.** A pilot group in the delayed stream is bad when some
+branch is included for it and all four of its pilot symbols have
+``max(|e_i|, |e_q|) > CPE.CLR_LEVEL``. At every bad group that follows a bad
+group, at the edge at which its fourth pilot symbol's ``pd`` reaches the loop
+filter, ``integ`` and ``lf`` are cleared to 0. A group with no branch included
+counts as good. A loop that a fade left at a wrong angle, where most decisions
+are wrong and the decision-directed detector has little pull, is so brought
+back within three pilot groups. The default level of 16 LSB is about 1.5
+degrees on a pilot, above which the loop's own pull-in does not reach.
 
 **LMS.** Each weight is ``s16`` with 14 fraction bits (16384 is unity). For the
-symbol ``m`` in C4, with ``sg(a)`` equal to -1, 0 or +1,
-``delta[b] = (sg(e_i)*y_i[b] + sg(e_q)*y_q[b]) >>> LMS.MU_SHIFT`` and
+symbol ``m`` in C4, with ``sg(a)`` equal to -1, 0 or +1, and the step shift
+``S = LMS.PILOT_SHIFT`` when ``m`` is a pilot symbol and ``S = LMS.MU_SHIFT``
+otherwise, ``delta[b] = rnd(sg(e_i)*y_i[b] + sg(e_q)*y_q[b], S)`` and
 ``w[b] = sat16(w[b] - delta[b])`` for each branch included both for ``m`` and
 for the symbol in R4. The derotated symbols ``y[b]`` are delayed to meet
-``e``. The update also runs on pilot symbols, against the known pilot.
+``e``. The update also runs on pilot symbols, against the known pilot, with a
+step 16 times larger by default. Decision-directed updates have false
+settling points where outer decisions slip by one level (near gains of 0.97,
+1.03 and 0.5), and the pilots pull the weights out of them only when their
+step is at least about 12 times the data step. The rounding keeps the update
+unbiased. ``MU_SHIFT`` = 15 leaves the data symbols without effect, which gives
+a pilot-only update.
 
 **Weight restart.** Let ``O`` be the include set of the symbol in R4, which
 C1 weights at this edge with the present weights, and ``N`` the set of the

@@ -39,6 +39,11 @@ PILOT_LEVELS = ((-37, -37), (37, -37), (-37, 37), (37, 37))
 CONFIG_REGISTERS = (pm.REG_CTRL, pm.REG_PILOT, pm.REG_CPE, pm.REG_LMS)
 UNLISTED = 0x0007
 
+# Test writes to CPE that change CLR_LEVEL only, so they keep the default loop
+# gains and their landing cycle cannot matter.
+CLR_ONLY_48 = (pm.RESET_CPE & 0x00FF) | 0x3000
+CLR_ONLY_64 = (pm.RESET_CPE & 0x00FF) | 0x4000
+
 # Ring timing margins, in symbol cycles.  The node sees a symbol reset through
 # a two-stage ring-clock synchronizer and waits two more ring cycles after
 # the release, and a request is decided about four ring cycles after the
@@ -440,6 +445,7 @@ AMPLITUDE_KICK_GAIN = 2.0
 AMPLITUDE_KICK_DELAY = 5
 RESTART_GROUP = 24
 CORNER = (63, 63)
+KICK_LMS = (pm.RESET_LMS & 0x00F0) | 0x0008
 
 
 def workload(name="workload", kicks=True):
@@ -479,6 +485,11 @@ def workload(name="workload", kicks=True):
         summary = "The workload for a build with INTERP_POINTS %s." % name[-2:]
         sections = "2.7, 2.9 loop delays"
     case = Case(name, link, summary, sections)
+    # The amplitude kick needs a data step large enough to change the next
+    # corner output, so the noise-free part runs at MU_SHIFT 8.  The default
+    # returns in the erasures of the restart window, where LMS holds.
+    case.write(150, pm.REG_LMS, KICK_LMS)
+    case.write(frame(RESTART_GROUP) + 60, pm.REG_LMS, pm.RESET_LMS)
     for k in (30, 60, 90, 120, 150):
         case.read(frame(k) + 50, pm.REG_STATUS)
     return case
@@ -499,7 +510,7 @@ def reset_sym():
                 " an access in the first cycle after it, re-acquisition and later accesses.",
                 "I 6, I 4.2, I 3.3")
     case.read(frame(9) + 50, pm.REG_STATUS)
-    case.write(frame(10) + 50, pm.REG_CPE, 0x3061)
+    case.write(frame(10) + 50, pm.REG_CPE, CLR_ONLY_48)
     case.read(frame(11) + 50, pm.REG_CPE)
 
     start = frame(13) + 40
@@ -511,7 +522,7 @@ def reset_sym():
     # registers back at reset values, then written again
     case.read(release + OPEN_SPACING + 20, pm.REG_CTRL)
     case.read(release + OPEN_SPACING + 100, pm.REG_CPE)
-    case.write(release + OPEN_SPACING + 200, pm.REG_CPE, 0x4061)
+    case.write(release + OPEN_SPACING + 200, pm.REG_CPE, CLR_ONLY_64)
     case.read(frame(23) + 50, pm.REG_CPE)
     case.read(frame(24) + 50, pm.REG_STATUS)
     case.write(frame(25) + 40, pm.REG_MISSED, 0x000F)
@@ -543,7 +554,7 @@ def reset_ring():
     case.write(start - 10, pm.REG_MISSED, 0x0000, "open")
     case.read(release, pm.REG_CTRL, "open")
 
-    case.write(release + OPEN_SPACING, pm.REG_CPE, 0x3061)
+    case.write(release + OPEN_SPACING, pm.REG_CPE, CLR_ONLY_48)
     case.read(release + OPEN_SPACING + 100, pm.REG_CPE)
     case.read(frame(16) + 50, pm.REG_STATUS)
     case.read(frame(17) + 50, pm.REG_CTRL)
@@ -554,7 +565,7 @@ def reset_ring():
 # 4 branch_events
 # ---------------------------------------------------------------------------
 
-WIENER_ROWS = (0, 5, 16, 31)
+WIENER_ROWS = (0, 5, 8, 15)
 TEST_COEFFICIENT = -1234
 
 
@@ -577,7 +588,7 @@ def branch_events():
     case.write(cycle, addr, TEST_COEFFICIENT & 0x3FFF)
     case.read(cycle + 64, addr)
     cycle += 128
-    taps = wiener.table(32, 0.002, 35.0)
+    taps = wiener.table(POINTS, 0.002, 35.0)
     for p in WIENER_ROWS:
         for j in range(4):
             case.write(cycle, pm.REG_COEF + 256 * 2 + 4 * p + j, taps[p][j] & 0x3FFF)
@@ -764,7 +775,7 @@ def ring_deadlock():
     case.write(first, pm.REG_MISSED, 0x0000, "open")
     case.sym_reset(first + 12, 20)
     case.read(first + OPEN_SPACING, pm.REG_CTRL)
-    case.write(first + OPEN_SPACING + 80, pm.REG_CPE, 0x3061)
+    case.write(first + OPEN_SPACING + 80, pm.REG_CPE, CLR_ONLY_48)
     case.read(first + OPEN_SPACING + 160, pm.REG_CPE)
 
     second = first + OPEN_SPACING + 280
@@ -948,7 +959,7 @@ def write_readme(directory, facts):
     total = sum(e["case"].length for n, e in facts.items() if n not in sized)
     lines += _para(
         "The nine cases without a size suffix hold %d cycles together.  The cases"
-        " workload_p16 and workload_p64 have no params file, so the script that runs"
+        " workload_p32 and workload_p64 have no params file, so the script that runs"
         " them must set INTERP_POINTS for the build." % total)
 
     work = facts.get("workload")
@@ -1053,7 +1064,8 @@ def write_readme(directory, facts):
 
 CASES = (workload, reset_sym, reset_ring, branch_events, loops, recovery,
          rejoin_weak, no_branch, ring_deadlock)
-SIZES = ((16, "workload_p16"), (64, "workload_p64"))
+SIZES = ((32, "workload_p32"), (64, "workload_p64"))
+POINTS = 16
 
 
 def build(case, points, directory, entry):
@@ -1083,9 +1095,9 @@ def generate(directory, only=None):
             continue
         case = make()
         entry = facts.setdefault(case.name, {"case": case})
-        pins, outputs, model, trace = build(case, 32, directory, entry)
+        pins, outputs, model, trace = build(case, POINTS, directory, entry)
         if make is workload:
-            entry["kicks"] = kick_reactions(pins, outputs, plain_workload(32))
+            entry["kicks"] = kick_reactions(pins, outputs, plain_workload(POINTS))
             entry["joins"] = check_join(trace, 3)
             for points, name in SIZES:
                 sized = workload(name)

@@ -35,8 +35,8 @@ REG_COEF = 0x1000
 
 RESET_CTRL = 0x000F
 RESET_PILOT = 0x001B
-RESET_CPE = 0x2061
-RESET_LMS = 0x0008
+RESET_CPE = 0x1031
+RESET_LMS = 0x007B
 
 ZERO_OUTPUT = (0, 0, 0, 0, 0)
 
@@ -157,7 +157,7 @@ def distance(level, error):
 
 class PdvcModel:
 
-    def __init__(self, interp_points=32):
+    def __init__(self, interp_points=16):
         if interp_points not in (16, 32, 64):
             raise ValueError("INTERP_POINTS must be 16, 32 or 64")
         self.points = interp_points
@@ -179,7 +179,7 @@ class PdvcModel:
         self.br_en = RESET_CTRL
         self.pattern = RESET_PILOT
         self.cpe_reg = RESET_CPE
-        self.mu_shift = RESET_LMS
+        self.lms = RESET_LMS
         self.missed = 0
         self.coef = [linear_table(self.points) for _ in range(4)]
 
@@ -245,7 +245,7 @@ class PdvcModel:
         if addr == REG_CPE:
             return self.cpe_reg
         if addr == REG_LMS:
-            return self.mu_shift
+            return self.lms
         if addr == REG_STATUS:
             return self.status()
         if addr == REG_MISSED:
@@ -280,7 +280,7 @@ class PdvcModel:
         elif addr == REG_CPE:
             self.cpe_reg = data
         elif addr == REG_LMS:
-            self.mu_shift = data & 0xF
+            self.lms = data & 0xFF
         elif addr == REG_MISSED:
             self.missed = (self.missed & ~data & 0xF) | new_miss
         elif REG_COEF <= addr < REG_COEF + 1024:
@@ -634,13 +634,15 @@ class PdvcModel:
         else:
             both = inc & set_old
             if both:
-                mu = self.mu_shift
+                # PILOT_SHIFT on pilot symbols, MU_SHIFT on data symbols
+                shift = (self.lms >> 4) & 0xF if pos < 4 else self.lms & 0xF
                 sgi = (ei > 0) - (ei < 0)
                 sgq = (eq > 0) - (eq < 0)
                 new_w = list(w)
                 for b in range(4):
                     if (both >> b) & 1:
-                        delta = (sgi * yd_i[b] + sgq * yd_q[b]) >> mu
+                        x = sgi * yd_i[b] + sgq * yd_q[b]
+                        delta = (x + (1 << (shift - 1))) >> shift if shift else x
                         value = w[b] - delta
                         if value > 32767:
                             self.stats["weight_high"] += 1
