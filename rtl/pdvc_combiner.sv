@@ -345,42 +345,32 @@ module pdvc_combiner (
   // Wrong-angle recovery
   // ==========================================================================
 
-  // A group counts only with some branch included. The run of bad groups
-  // restarts after each clear, so a loop that stays wrong is cleared again
-  // two groups later.
-  logic       bad_symbol;
-  logic       group_counted;
-  logic       group_bad;
-  logic [1:0] bad_run;
-  logic       bad_before;
-  logic       clear_c5;
+  // A group with no branch included is not bad, so it ends a run of bad
+  // groups. The loop is cleared at every bad group that follows a bad group.
+  logic bad_symbol;
+  logic all_bad;
+  logic group_bad;
+  logic bad_before;
+  logic clear_c5;
 
-  assign bad_symbol    = magnitude(error_i) > 15'(clr_level) || magnitude(error_q) > 15'(clr_level);
-  assign group_counted = pos_c4 == 7'd3 && some_included;
-  assign group_bad     = bad_run == 2'd3 && bad_symbol;
-
-  // bad pilot symbols seen in order from position 0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bad_run <= '0;
-    end else if (pos_c4 == 7'd0) begin
-      bad_run <= bad_symbol ? 2'd1 : 2'd0;
-    end else if (pos_c4 < 7'd3 && pos_c4 == 7'(bad_run)) begin
-      bad_run <= bad_symbol ? bad_run + 2'd1 : 2'd0;
-    end else begin
-      bad_run <= '0;
-    end
-  end
+  assign bad_symbol = magnitude(error_i) > 15'(clr_level) || magnitude(error_q) > 15'(clr_level);
+  assign group_bad  = pos_c4 == 7'd3 && some_included && all_bad && bad_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      all_bad    <= 1'b0;
       bad_before <= 1'b0;
       clear_c5   <= 1'b0;
     end else begin
-      if (group_counted) begin
-        bad_before <= group_bad & !bad_before;
+      if (pos_c4 == 7'd0) begin
+        all_bad <= bad_symbol;
+      end else if (pos_c4 < 7'd4) begin
+        all_bad <= all_bad & bad_symbol;
       end
-      clear_c5 <= group_counted & group_bad & bad_before;
+      if (pos_c4 == 7'd3) begin
+        bad_before <= group_bad;
+      end
+      clear_c5 <= group_bad & bad_before;
     end
   end
 

@@ -23,7 +23,7 @@ module pdvc_cordic #(
     16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
   };
 
-  // stage 0 is the fold register, stage 8 the output register
+  // index 0 is the folded input, 8 the output register
   logic               valid [0:STAGES];
   logic [TAG_W-1:0]   tag   [0:STAGES];
   logic signed [19:0] x     [0:STAGES-1];
@@ -54,23 +54,27 @@ module pdvc_cordic #(
   // Fold into the right half-plane
   // ==========================================================================
 
-  logic signed [19:0] x_wide;
-  logic signed [19:0] y_wide;
-
-  assign x_wide = {{2{in_x[15]}}, in_x, 2'b00};
-  assign y_wide = {{2{in_y[15]}}, in_y, 2'b00};
+  // Only the sign-folded inputs and the half-turn flag are stored. The
+  // shift by 2 and the zero angle bits are wiring.
+  logic signed [16:0] x_fold;
+  logic signed [16:0] y_fold;
+  logic               half_turn;
 
   always_ff @(posedge clk) begin
-    if (x_wide < 0) begin
-      x[0] <= -x_wide;
-      y[0] <= -y_wide;
-      z[0] <= 16'h8000;
+    if (in_x < 0) begin
+      x_fold    <= -17'(in_x);
+      y_fold    <= -17'(in_y);
+      half_turn <= 1'b1;
     end else begin
-      x[0] <= x_wide;
-      y[0] <= y_wide;
-      z[0] <= 16'h0000;
+      x_fold    <= 17'(in_x);
+      y_fold    <= 17'(in_y);
+      half_turn <= 1'b0;
     end
   end
+
+  assign x[0] = {x_fold[16], x_fold, 2'b00};
+  assign y[0] = {y_fold[16], y_fold, 2'b00};
+  assign z[0] = {half_turn, 15'd0};
 
   // ==========================================================================
   // Two vectoring iterations per register
