@@ -22,5 +22,5 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 1     ``r01_trial_synthesis.rst`` P = 64   synthesis   -2.68     -756      n/a      n/a       n/a    97,373       1.083
 2     ``r02_first_placement.rst`` P = 32   placement   -0.387    -4.20     0.199    0         n/a    110,790      0.900
 3     ``r03_transition_limit.rst``         placement   -0.45     n/a       n/a      n/a       n/a    84,504       0.900
-====  ===================================  ==========  ========  ========  =======  ========  =====  =======4     ``r04_lms_study.rst``                model       n/a       n/a       n/a      n/a       n/a    n/a          n/a
-====  =================
+4     ``r04_lms_study.rst``                model       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
