@@ -85,6 +85,7 @@ module pdvc #(
   logic [3:0]  ki_shift;
   logic [7:0]  clr_level;
   logic [3:0]  mu_shift;
+  logic [3:0]  pilot_shift;
   logic [3:0]  aligned;
   logic [3:0]  measured;
   logic [3:0]  included;
@@ -441,6 +442,7 @@ module pdvc #(
     .ki_shift      (ki_shift),
     .clr_level     (clr_level),
     .mu_shift      (mu_shift),
+    .pilot_shift   (pilot_shift),
     .cpe           (cpe),
     .dec_valid     (dec_valid),
     .dec_pilot     (dec_pilot),
@@ -479,6 +481,7 @@ module pdvc #(
     .ki_shift      (ki_shift),
     .clr_level     (clr_level),
     .mu_shift      (mu_shift),
+    .pilot_shift   (pilot_shift),
     .aligned       (aligned),
     .measured      (measured),
     .included      (included),

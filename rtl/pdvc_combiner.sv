@@ -16,6 +16,7 @@ module pdvc_combiner (
   input  logic [3:0]      ki_shift,
   input  logic [7:0]      clr_level,
   input  logic [3:0]      mu_shift,
+  input  logic [3:0]      pilot_shift,
   output logic [15:0]     cpe,
   output logic            dec_valid,
   output logic            dec_pilot,
@@ -405,6 +406,12 @@ module pdvc_combiner (
   // W: LMS update and weight restart
   // ==========================================================================
 
+  function automatic logic signed [14:0] round_shift(input logic signed [14:0] value, input logic [3:0] shift);
+    logic signed [15:0] biased;
+    biased = 16'(value) + ((shift == 4'd0) ? 16'sd0 : (16'sd1 <<< (shift - 4'd1)));
+    return 15'(biased >>> shift);
+  endfunction
+
   function automatic logic signed [13:0] signed_term(input logic signed [14:0] error, input logic signed [12:0] value);
     if (error == 15'sd0) begin
       return 14'sd0;
@@ -415,6 +422,7 @@ module pdvc_combiner (
     end
   endfunction
 
+  logic [3:0]         step_shift;
   logic [3:0]         old_set;
   logic [3:0]         new_set;
   logic [3:0]         staying;
@@ -425,6 +433,8 @@ module pdvc_combiner (
   logic signed [14:0] delta   [4];
   logic signed [15:0] stepped [4];
   logic signed [15:0] moved   [4];
+
+  assign step_shift = (pos_c4 < 7'd4) ? pilot_shift : mu_shift;
 
   assign old_set = y_inc;
   assign new_set = y_inc_next;
@@ -460,7 +470,7 @@ module pdvc_combiner (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      delta[b]   = (15'(signed_term(error_i, lms_i[3][b])) + 15'(signed_term(error_q, lms_q[3][b]))) >>> mu_shift;
+      delta[b]   = round_shift(15'(signed_term(error_i, lms_i[3][b])) + 15'(signed_term(error_q, lms_q[3][b])), step_shift);
       stepped[b] = sat16(18'(weight[b]) - 18'(delta[b]));
       moved[b]   = sat16(18'(weight[b])
                          + (leaving[(b + 1) % 4] ? 18'(weight[(b + 1) % 4]) : 18'sd0)

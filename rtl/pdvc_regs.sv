@@ -19,6 +19,7 @@ module pdvc_regs #(
   output logic [3:0]        ki_shift,
   output logic [7:0]        clr_level,
   output logic [3:0]        mu_shift,
+  output logic [3:0]        pilot_shift,
   input  logic [3:0]        aligned,
   input  logic [3:0]        measured,
   input  logic [3:0]        included,
@@ -52,8 +53,8 @@ module pdvc_regs #(
 
   localparam logic [3:0]  RESET_CTRL     = 4'hF;
   localparam logic [7:0]  RESET_PILOT    = 8'h1B;
-  localparam logic [15:0] RESET_CPE      = 16'h2061;
-  localparam logic [3:0]  RESET_LMS      = 4'h8;
+  localparam logic [15:0] RESET_CPE      = 16'h1031;
+  localparam logic [7:0]  RESET_LMS      = 8'h7B;
 
   // --------------------------------------------------------------------------
   // Request handshake
@@ -114,7 +115,7 @@ module pdvc_regs #(
   logic [3:0]  ctrl_q;
   logic [7:0]  pilot_q;
   logic [15:0] cpe_q;
-  logic [3:0]  lms_q;
+  logic [7:0]  lms_q;
   logic [3:0]  missed_q;
   logic [3:0]  missed_clear;
 
@@ -135,7 +136,7 @@ module pdvc_regs #(
       if (write_access && req_addr == ADDR_CPE)
         cpe_q <= req_wdata;
       if (write_access && req_addr == ADDR_LMS)
-        lms_q <= req_wdata[3:0];
+        lms_q <= req_wdata[7:0];
 
       // New miss wins over a clear in the same cycle
       missed_q <= (missed_q & ~missed_clear) | missed;
@@ -147,7 +148,8 @@ module pdvc_regs #(
   assign kp_shift      = cpe_q[3:0];
   assign ki_shift      = cpe_q[7:4];
   assign clr_level     = cpe_q[15:8];
-  assign mu_shift      = lms_q;
+  assign mu_shift      = lms_q[3:0];
+  assign pilot_shift   = lms_q[7:4];
 
   // --------------------------------------------------------------------------
   // Coefficient tables
@@ -182,7 +184,7 @@ module pdvc_regs #(
         ADDR_CTRL:      read_value = {12'h000, ctrl_q};
         ADDR_PILOT:     read_value = {8'h00, pilot_q};
         ADDR_CPE:       read_value = cpe_q;
-        ADDR_LMS:       read_value = {12'h000, lms_q};
+        ADDR_LMS:       read_value = {8'h00, lms_q};
         ADDR_STATUS:    read_value = {2'b00, dec_valid, frame_lock, included, measured, aligned};
         ADDR_MISSED:    read_value = {12'h000, missed_q};
         ADDR_WEIGHT0:   read_value = weights[0 +: 16];
