@@ -301,8 +301,9 @@ therefore leaves at edge ``n + 288``, a latency of 288 cycles against the
 rises at the first boundary whose interval has its lock bit set and at least
 one branch included, and falls at a boundary whose interval has its lock bit
 clear. While ``dec_valid`` is high and no branch is included, the output
-carries ``dec_i = dec_q = 0`` and ``dec_rel = 0`` (erasures), and both loops
-hold.
+carries ``dec_i = dec_q = 0`` and ``dec_rel = 0`` (erasures). The weights and
+the loop integrator then hold, and the loop filter output falls back to the
+integrator, since ``pd`` is 0.
 
 **Phase detector.** With ``ee = sat8(e)`` on each axis,
 ``pd = ee_q*L_i - ee_i*L_q`` (``s16``), and 0 when no branch is included. On
@@ -355,6 +356,12 @@ the weights are set at this edge instead of updated:
 A weak branch that rejoins therefore cannot disturb the weights that LMS has
 found for the others, and the combined gain stays near unity when a branch
 leaves.
+
+**Restart details.** The leaving weights and the receiving weight are added
+and saturated once. The largest weight is chosen by signed comparison. Every
+branch outside ``N`` is set to 0, which equals the rule above because the
+weights outside a non-empty set are already 0. Both loops run with or without
+``dec_valid``, gated only by the include set.
 
 **Loop delays.** The common-phase loop holds 11 registers (R1, R2, R3, R4, C1,
 C2, C3, C4, C5, C6, C7), against the 12 allowed: the correction applied to

@@ -346,8 +346,6 @@ module pdvc_combiner (
   // Wrong-angle recovery
   // ==========================================================================
 
-  // A group with no branch included is not bad, so it ends a run of bad
-  // groups. The loop is cleared at every bad group that follows a bad group.
   logic bad_symbol;
   logic all_bad;
   logic group_bad;
@@ -357,6 +355,8 @@ module pdvc_combiner (
   assign bad_symbol = magnitude(error_i) > 15'(clr_level) || magnitude(error_q) > 15'(clr_level);
   assign group_bad  = pos_c4 == 7'd3 && some_included && all_bad && bad_symbol;
 
+  // all_bad holds between groups, so a frame switch that enters a group after
+  // position 0 carries the flag of the group before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       all_bad    <= 1'b0;
