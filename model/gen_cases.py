@@ -57,6 +57,15 @@ ACCESS_SPACING = 64
 REFUSED_SPACING = 24
 OPEN_SPACING = 120
 
+# The testbench runs clk_sym from time 0 with its first rising edge half a
+# period in, and clk_ring with its first rising edge at 7 ns, so the ring edge
+# of every frame word is known to the picosecond.  Frames sent back to back
+# rely on it.
+SYM_PERIOD_PS = 11904
+RING_PERIOD_PS = 40000
+RING_START_PS = 7000
+EDGE_MARGIN_PS = 5000
+
 # ---------------------------------------------------------------------------
 # Branch signals
 # ---------------------------------------------------------------------------
@@ -209,6 +218,8 @@ class Case:
         self.events = []
         self.sym_resets = [(0, POWER_ON_RESET)]
         self.ring_resets = [(0, POWER_ON_RESET)]
+        self.cut_trains = []
+        self.trains = []
 
     def sym_reset(self, cycle, length):
         self.sym_resets.append((cycle, length))
@@ -223,6 +234,14 @@ class Case:
     def read(self, cycle, addr, outcome="ok"):
         self.events.append({"kind": KIND_READ, "cycle": cycle, "addr": addr,
                             "data": 0, "outcome": outcome})
+
+    def train(self, cycle, frames):
+        """Frames on consecutive cycles, which the testbench sends back to back.
+        Each is (kind, addr, data, outcome), the outcome taken from the ring
+        timing by the caller."""
+        for offset, (kind, addr, data, outcome) in enumerate(frames):
+            self.events.append({"kind": kind, "cycle": cycle + offset, "addr": addr,
+                                "data": data & 0xFFFF, "outcome": outcome, "train": cycle})
 
     def reset_cycles(self):
         active = [False] * self.length
@@ -246,8 +265,12 @@ def ring_outcome(case, cycle):
     return "ok"
 
 
+def unlisted(addr):
+    return addr in (0x0006, 0x0007) or 0x000D <= addr < pm.REG_COEF or addr >= pm.REG_COEF + 1024
+
+
 def harmless(ev):
-    if ev["kind"] == KIND_READ or ev["addr"] == UNLISTED:
+    if ev["kind"] == KIND_READ or unlisted(ev["addr"]):
         return True
     if ev["addr"] == pm.REG_MISSED and ev["data"] == 0:
         return True
@@ -258,20 +281,151 @@ def check_events(case):
     case.events.sort(key=lambda ev: ev["cycle"])
     spacing = {"ok": ACCESS_SPACING, "err": REFUSED_SPACING, "open": OPEN_SPACING}
     previous = None
+    gap = 0
     for ev in case.events:
         rule = ring_outcome(case, ev["cycle"])
-        if rule != ev["outcome"]:
+        if "train" not in ev and rule != ev["outcome"]:
             raise AssertionError("%s: access at %d is %s by the reset rules, not %s"
                                  % (case.name, ev["cycle"], rule, ev["outcome"]))
         if ev["outcome"] == "open" and not harmless(ev):
             raise AssertionError("%s: open access at %d could change the datapath"
                                  % (case.name, ev["cycle"]))
-        if previous is not None and ev["cycle"] - previous["cycle"] < spacing[previous["outcome"]]:
-            raise AssertionError("%s: accesses at %d and %d are too close"
-                                 % (case.name, previous["cycle"], ev["cycle"]))
+
+        # A train counts as one access, spaced by its slowest member.
+        together = (previous is not None and "train" in ev
+                    and ev["train"] == previous.get("train"))
+        if together:
+            gap = max(gap, spacing[ev["outcome"]], ACCESS_SPACING)
+        else:
+            if previous is not None and ev["cycle"] - previous["cycle"] < gap:
+                raise AssertionError("%s: accesses at %d and %d are too close"
+                                     % (case.name, previous["cycle"], ev["cycle"]))
+            gap = spacing[ev["outcome"]]
         if ev["cycle"] + RING_LAND + LAND_TOLERANCE >= case.length:
             raise AssertionError("%s: access at %d lands after the end" % (case.name, ev["cycle"]))
         previous = ev
+
+
+# ---------------------------------------------------------------------------
+# Ring timing of the testbench
+# ---------------------------------------------------------------------------
+
+
+def ring_edge_after(cycle):
+    """Ring edge that captures the header of a frame sent for `cycle`."""
+    rise = sym_rise(cycle)
+    if rise < RING_START_PS:
+        return 0
+    return (rise - RING_START_PS) // RING_PERIOD_PS + 1
+
+
+def ring_time(edge):
+    return RING_START_PS + RING_PERIOD_PS * edge
+
+
+def sym_rise(cycle):
+    return (2 * cycle + 1) * SYM_PERIOD_PS // 2
+
+
+def pin_time(cycle):
+    """Reset pins change at the clk_sym falling edge before rising edge `cycle`."""
+    return cycle * SYM_PERIOD_PS
+
+
+def first_edge_after(time):
+    edge = max(0, (time - RING_START_PS) // RING_PERIOD_PS)
+    while ring_time(edge) <= time:
+        edge += 1
+    return edge
+
+
+# ---------------------------------------------------------------------------
+# Frames sent back to back
+# ---------------------------------------------------------------------------
+
+CUT_RESET_LENGTH = 40
+SHORT_RESET_LENGTH = 3
+WRITE_HEADER = 0x4000
+FAR_ADDRESS = 0x4000
+
+
+def busy_pair(case, cycle, first, second):
+    """Two writes back to back.  The second status word arrives while the
+    first handshake is still active, so the second write is refused."""
+    for n in (cycle, cycle + 1):
+        if ring_outcome(case, n) != "ok":
+            raise AssertionError("%s: busy pair at %d is near a reset" % (case.name, cycle))
+    case.train(cycle, [(KIND_WRITE, first[0], first[1], "ok"),
+                       (KIND_WRITE, second[0], second[1], "err")])
+    case.trains.append((cycle, "write to 0x%04x, write to 0x%04x" % (first[0], second[0]),
+                        "DONE, then ERR because the first handshake is still active when"
+                        " the second status word arrives"))
+
+
+def cut_train(case, cycle):
+    """Four frames back to back, the first cut by the release of a ring reset,
+    which the node first sees at the header's edge.  Every word up to the next
+    idle cycle must be dropped.  Taken from the cut frame's address or data
+    word on, the words read as writes to CTRL, so a node that starts a frame
+    there changes BR_EN."""
+    edge = ring_edge_after(cycle)
+    window = [n for n in range(cycle - 8, cycle + 8)
+              if ring_time(edge - 1) + EDGE_MARGIN_PS < pin_time(n)
+              < ring_time(edge) - EDGE_MARGIN_PS]
+    if not window:
+        raise AssertionError("%s: no release between the edges before %d" % (case.name, cycle))
+    release = window[len(window) // 2]
+    case.ring_reset(release - CUT_RESET_LENGTH, CUT_RESET_LENGTH)
+    case.train(cycle, [(KIND_WRITE, UNLISTED, WRITE_HEADER, "open"),
+                       (KIND_WRITE, FAR_ADDRESS, WRITE_HEADER, "open"),
+                       (KIND_WRITE, FAR_ADDRESS, pm.REG_CTRL, "open"),
+                       (KIND_READ, pm.REG_CTRL, 0, "open")])
+    case.cut_trains.append(cycle)
+    case.trains.append((cycle, "writes to 0x%04x, 0x%04x and 0x%04x, read of CTRL"
+                        % (UNLISTED, FAR_ADDRESS, FAR_ADDRESS),
+                        "all lost, because the release of the ring reset at %d is first"
+                        " sampled at the header's edge" % release))
+    return release
+
+
+def expired_train(case, cycle):
+    """A write whose request is raised just before a short symbol reset, with
+    two more frames behind it.  The request expires at its deadline, and the
+    third status word comes one ring cycle after the withdrawal, when only the
+    wait of six ring cycles keeps the node from raising a request."""
+    edge = ring_edge_after(cycle)
+    request = ring_time(edge + 3)
+
+    # The pin falls half a period after the first symbol edge that follows
+    # the request, so the request is raised and never performed.
+    start = next(n for n in range(cycle, cycle + 40) if sym_rise(n) > request) + 1
+    if not request + EDGE_MARGIN_PS < pin_time(start) < ring_time(edge + 4) - EDGE_MARGIN_PS:
+        raise AssertionError("%s: reset at %d misses the request" % (case.name, start))
+
+    # The node shows the release one edge after it samples it and may request
+    # again two ring cycles later, well before the third status word.
+    release = first_edge_after(pin_time(start + SHORT_RESET_LENGTH) + EDGE_MARGIN_PS)
+    if release + 3 > edge + 9:
+        raise AssertionError("%s: reset at %d ends too late" % (case.name, start))
+
+    case.sym_reset(start, SHORT_RESET_LENGTH)
+    case.train(cycle, [(KIND_WRITE, UNLISTED, 0x1234, "err"),
+                       (KIND_WRITE, pm.REG_LMS, 0x0000, "err"),
+                       (KIND_WRITE, pm.REG_CTRL, 0x0000, "err")])
+    case.trains.append((cycle, "writes to 0x%04x, LMS and CTRL" % UNLISTED,
+                        "ERR for all three, the symbol reset at %d falling %.1f ns after"
+                        " the first request" % (start, (pin_time(start) - request) / 1000.0)))
+    return start
+
+
+def check_cut_tags(case, lines):
+    """The cut train writes the TAG of its second and third headers into
+    BR_EN, so neither may end in 0xF."""
+    for cycle in case.cut_trains:
+        for n in (cycle + 1, cycle + 2):
+            index = next(i for i, line in enumerate(lines) if int(line[2:8], 16) == n)
+            if index & 0xF == 0xF:
+                raise AssertionError("%s: frame at %d has TAG 0x%x" % (case.name, n, index))
 
 
 # ---------------------------------------------------------------------------
@@ -535,16 +689,19 @@ def reset_sym():
 # ---------------------------------------------------------------------------
 
 RING_RESET_LENGTH = 150
+CUT_TRAIN = frame(18) + 60
 
 
 def reset_ring():
-    link = Link(2400, 303)
+    link = Link(2900, 303)
     traffic(link, 303)
     case = Case("reset_ring", link,
                 "A 150-cycle ring-domain reset in mid-traffic with a write in flight, an"
-                " access in the first cycle after it and later accesses.  The outputs run"
-                " on unchanged.",
-                "I 6, I 3.3")
+                " access in the first cycle after it and later accesses.  A 40-cycle ring"
+                " reset released in the middle of the first of four frames sent back to back,"
+                " whose words read as writes to CTRL when a frame is taken to start at the"
+                " second or third word.  The outputs run on unchanged.",
+                "I 6, I 3.1, I 3.3")
     case.read(frame(9) + 50, pm.REG_STATUS)
     case.write(frame(10) + 50, pm.REG_PILOT, pm.RESET_PILOT)
 
@@ -558,6 +715,11 @@ def reset_ring():
     case.read(release + OPEN_SPACING + 100, pm.REG_CPE)
     case.read(frame(16) + 50, pm.REG_STATUS)
     case.read(frame(17) + 50, pm.REG_CTRL)
+
+    # reset released in the middle of a frame
+    cut_train(case, CUT_TRAIN)
+    case.read(CUT_TRAIN + OPEN_SPACING + 30, pm.REG_CTRL)
+    case.read(frame(21) + 50, pm.REG_STATUS)
     return case
 
 
@@ -568,16 +730,41 @@ def reset_ring():
 WIENER_ROWS = (0, 5, 8, 15)
 TEST_COEFFICIENT = -1234
 
+# One coefficient of each included branch is written, read back and
+# restored.  The values set most bits, with both signs, and the write to
+# branch 0 is sent first right behind the one to branch 3, where it is refused.
+COEF_POINT = 10
+COEF_TAPS = {0: 1, 1: 2, 3: 0}
+COEF_VALUES = {0: 0x2DB6, 1: 0x1B6D, 3: 0x3B6D}
+LOW_ADDRESSES = 13
+
+
+def coef_address(branch, point, tap):
+    return pm.REG_COEF + 256 * branch + 4 * point + tap
+
+
+def quiet_slot(k, point):
+    """Cycle in interval k for a coefficient write that lands half an interval
+    away from the track reads of `point`."""
+    span = 128 // POINTS
+    far = (span * point + span // 2 + 64) % 128
+    return frame(k) + (far + pm.TRACK_LEAD - RING_LAND) % 128
+
 
 def branch_events():
-    link = Link(6600, 404)
+    link = Link(7040, 404)
     traffic(link, 404, snr_db=35.0, step_sd=0.002)
     case = Case("branch_events", link,
                 "Branch 2 disabled mid-interval, four rows of its table rewritten with Wiener"
-                " taps and the branch enabled again.  Branch 0 fades and loses its pilot flags"
-                " for two groups, branch 1 misses one pilot group and branch 3 runs three"
-                " symbols late for four intervals.  STATUS and MISSED are read at safe times.",
-                "2.2, 2.3, 2.4, 2.7, I 4.2")
+                " taps and the branch enabled again.  One coefficient of each other branch"
+                " written, read back and restored, the first write to branch 0 refused"
+                " because it follows the write to branch 3 back to back.  Branch 0 fades and"
+                " loses its pilot flags for two groups, branch 1 misses one pilot group and"
+                " branch 3 runs three symbols late for four intervals.  STATUS and MISSED are"
+                " read at safe times.  Writes of the held values to PILOT, CPE and LMS, and"
+                " a read of branch 0 coefficients 0 to 12, which share their low address"
+                " bits with the registers.",
+                "2.2, 2.3, 2.4, 2.7, I 3.3, I 4.1, I 4.2")
     case.write(frame(7) + 50, pm.REG_MISSED, 0x000F)
 
     # branch 2 out, table rewritten
@@ -597,6 +784,20 @@ def branch_events():
     case.read(cycle + 64, pm.REG_MISSED)
     case.write(frame(20) + 40, pm.REG_CTRL, 0x000F)
 
+    # coefficients of branches 0, 1 and 3
+    address = {b: coef_address(b, COEF_POINT, COEF_TAPS[b]) for b in COEF_TAPS}
+    linear = pm.linear_table(POINTS)[COEF_POINT]
+    slot = quiet_slot(21, COEF_POINT)
+    busy_pair(case, slot, (address[3], COEF_VALUES[3]), (address[0], COEF_VALUES[0]))
+    case.read(slot + 96, address[3])
+    case.read(slot + 160, address[0])
+    case.write(slot + 256, address[0], COEF_VALUES[0])
+    case.read(slot + 320, address[0])
+    case.write(slot + 384, address[1], COEF_VALUES[1])
+    case.read(slot + 448, address[1])
+    for n, b in enumerate((3, 0, 1)):
+        case.write(slot + 512 + 128 * n, address[b], linear[COEF_TAPS[b]])
+
     # branch 0 fades
     fade = range(frame(29) - 60, frame(30) + 100)
     link.fill(link.gain, [0], fade.start, fade.stop, 0.2 * link.gain[0][fade.start])
@@ -614,8 +815,15 @@ def branch_events():
     case.read(frame(38) + 50, pm.REG_STATUS)
     case.read(frame(39) + 50, pm.REG_MISSED)
     case.write(frame(42) + 50, pm.REG_MISSED, 0x000F)
+
+    # held values, then the low coefficients of branch 0
+    case.write(frame(43) + 50, pm.REG_PILOT, pm.RESET_PILOT)
+    case.write(frame(44) + 50, pm.REG_CPE, pm.RESET_CPE)
+    case.write(frame(45) + 50, pm.REG_LMS, pm.RESET_LMS)
     case.read(frame(46) + 50, pm.REG_MISSED)
     case.read(frame(47) + 50, pm.REG_STATUS)
+    for a in range(LOW_ADDRESSES):
+        case.read(frame(48) + 50 + 64 * a, pm.REG_COEF + a)
     return case
 
 
@@ -625,6 +833,7 @@ def branch_events():
 
 STRONG_INTERVALS = (18, 23)
 WEAK_LEVEL = 0.4
+LOW_TRANSFER_GROUP = 23
 
 
 def loops():
@@ -638,8 +847,9 @@ def loops():
                 " weights saturate).  Branch 0 alone at 0.4 of its level with inner-point"
                 " data (weight saturates high), branch 1 rejoining, then both at three times"
                 " full scale (sum saturates).  Gains and enables change only while no branch"
-                " is included.",
-                "2.9 loop filter, LMS, sat16, sat13, sat14, sat12")
+                " is included.  Branches 1 to 3 leave together while every weight is"
+                " negative, and branch 0 takes their weights with a sum below -32768.",
+                "2.9 loop filter, LMS, weight restart, sat16, sat13, sat14, sat12")
     case.write(150, pm.REG_CPE, 0x2000)
 
     # first quiet window: default loop gains, MU_SHIFT 0
@@ -654,6 +864,11 @@ def loops():
     strong = range(frame(STRONG_INTERVALS[0]) + 40, frame(STRONG_INTERVALS[1]) + 40)
     link.fill(link.gain, [1], strong.start, strong.stop, 3.0)
     link.fill(link.agc, [1], strong.start, strong.stop, 127)
+
+    # Every weight is negative at the interval boundary where group 23 is
+    # first used, and their sum is below -2.0, so three branches leave there
+    # and give their weights to branch 0.
+    drop_last_pilot_flag(link, [1, 2, 3], LOW_TRANSFER_GROUP)
 
     # second quiet window: branch 0 alone, weak, inner points
     quiet = 24
@@ -734,6 +949,9 @@ def rejoin_weak():
 # 8 no_branch
 # ---------------------------------------------------------------------------
 
+LOCK_LOSS_GROUP = 33
+
+
 def no_branch():
     link = Link(4600, 808)
     traffic(link, 808, snr_db=35.0, step_sd=0.001)
@@ -742,8 +960,9 @@ def no_branch():
                 " two intervals and realigns.  While it waits for its four measured groups,"
                 " branch 0 loses its pilot flags.  Frame lock holds on branch 1, no branch is"
                 " included, the outputs are erasures with dec_valid high and both loops hold"
-                " until branch 1 rejoins alone.",
-                "2.3, 2.9 erasures, 2.9 weight restart")
+                " until branch 1 rejoins alone.  Later both branches miss one pilot group,"
+                " frame lock is lost and dec_valid falls.",
+                "2.3, 2.9 erasures, 2.9 weight restart, 2.9 output")
     case.write(150, pm.REG_CTRL, 0x0003)
     link.fill(link.shift, [1], frame(10) + 60, frame(12) + 60, 2)
     drop_pilot_flags(link, [0], 15, 12)
@@ -754,6 +973,9 @@ def no_branch():
     case.read(frame(18) + 110, pm.REG_WEIGHT + 1)
     case.read(frame(19) + 50, pm.REG_CPE_PHASE)
     case.read(frame(25) + 50, pm.REG_STATUS)
+
+    # both branches unaligned for a group
+    drop_pilot_flags(link, [0, 1], LOCK_LOSS_GROUP, 1)
     return case
 
 
@@ -766,7 +988,9 @@ def ring_deadlock():
     traffic(link, 909)
     case = Case("ring_deadlock", link,
                 "Symbol-domain resets of 20 cycles and of 3 cycles (shorter than one ring"
-                " period), each while the request of a ring access is pending.  The next"
+                " period), each while the request of a ring access is pending.  Behind the"
+                " second access two frames follow back to back, the last one a ring cycle"
+                " after the expired request is withdrawn, and both are refused.  The next"
                 " accesses succeed.",
                 "I 3.3, I 6")
     case.read(frame(9) + 50, pm.REG_STATUS)
@@ -779,11 +1003,11 @@ def ring_deadlock():
     case.read(first + OPEN_SPACING + 160, pm.REG_CPE)
 
     second = first + OPEN_SPACING + 280
-    case.write(second, UNLISTED, 0x1234, "open")
-    case.sym_reset(second + 12, 3)
+    expired_train(case, second)
     case.read(second + OPEN_SPACING, pm.REG_CPE)
-    case.write(second + OPEN_SPACING + 80, pm.REG_LMS, 0x0007)
-    case.read(second + OPEN_SPACING + 160, pm.REG_LMS)
+    case.read(second + OPEN_SPACING + 64, pm.REG_CTRL)
+    case.write(second + OPEN_SPACING + 128, pm.REG_LMS, 0x0007)
+    case.read(second + OPEN_SPACING + 208, pm.REG_LMS)
     case.read(frame(23) + 50, pm.REG_STATUS)
     case.read(frame(24) + 50, UNLISTED)
     return case
@@ -890,6 +1114,35 @@ def check_erasures(outputs, trace):
         else:
             run = 0
     raise AssertionError("no_branch: no run of erasures with dec_valid high")
+
+
+def low_transfers(trace):
+    """Weight restarts at which the receiving weight saturates at -32768."""
+    edges = []
+    for n in range(1, len(trace)):
+        present, coming = trace[n - 1][4], trace[n - 1][3]
+        stay = present & coming
+        if coming == present or not stay:
+            continue
+        before = trace[n - 1][2]
+        receiver = max((b for b in range(4) if (stay >> b) & 1), key=lambda b: (before[b], -b))
+        total = before[receiver] + sum(before[b] for b in range(4) if (present & ~coming) >> b & 1)
+        if total < -32768:
+            if trace[n][2][receiver] != -32768:
+                raise AssertionError("restart at %d leaves weight %d" % (n, trace[n][2][receiver]))
+            edges.append(n)
+    if not edges:
+        raise AssertionError("loops: no weight restart saturates low")
+    return edges
+
+
+def check_lock_loss(outputs):
+    """dec_valid falls at the delayed boundary of the interval whose newest
+    group comes after the lost alignment, and stays low to the end."""
+    fall = frame(LOCK_LOSS_GROUP - 2) + LATENCY
+    if not outputs[fall - 1][0] or any(out != pm.ZERO_OUTPUT for out in outputs[fall:]):
+        raise AssertionError("no_branch: dec_valid does not fall at %d" % fall)
+    return fall
 
 
 def check_join(trace, branch):
@@ -1003,9 +1256,15 @@ def write_readme(directory, facts):
     if "no_branch" in facts:
         rows.append(("``no_branch``", "Erasures with dec_valid high from",
                      facts["no_branch"]["erasures"]))
+    if "no_branch" in facts:
+        rows.append(("``no_branch``", "dec_valid falls after frame lock is lost",
+                     facts["no_branch"]["lock_loss"]))
     if "rejoin_weak" in facts:
         for n in facts["rejoin_weak"]["joins"]:
             rows.append(("``rejoin_weak``", "Branch 3 joins at weight 0, others unchanged", n))
+    if "loops" in facts:
+        for n in facts["loops"]["low_transfers"]:
+            rows.append(("``loops``", "Branches 1 to 3 leave, weight 0 saturates at -32768", n))
     if rows:
         lines += _title("3 Expected events")
         lines += _para("The events below are given by the edge at which they happen.")
@@ -1021,6 +1280,27 @@ def write_readme(directory, facts):
         " write to an unlisted address or a write of the value already held, so it"
         " changes nothing either way.  Every access is a full frame with HOP 0."
         % (RING_LAND, LAND_TOLERANCE))
+    lines += _para(
+        "Some accesses are placed on consecutive cycles, so that the testbench sends"
+        " their frames back to back.  Their outcomes follow from the clock phases of"
+        " the testbench, clk_sym rising first at half a period and clk_ring rising at"
+        " 7 ns and every 40 ns after.  From these the generator finds the ring edge of"
+        " every frame word and keeps every reset pin change at least %.0f ns from a"
+        " ring edge.  The trains are listed in the following table, by the cycle of"
+        " their first frame." % (EDGE_MARGIN_PS / 1000.0))
+    rows = []
+    for name, entry in facts.items():
+        for cycle, frames, outcome in entry["case"].trains:
+            rows.append(("``%s``" % name, cycle, frames, outcome))
+    lines += _list_table(("Case", "Cycle", "Frames", "Outcome"), rows, (14, 8, 30, 40))
+    lines += _para(
+        "In the cut train the node must drop every word up to the next idle cycle.  Read"
+        " from the cut frame's address word or data word on, the words form writes to"
+        " CTRL of 0 or of a later header, whose TAG is chosen not to end in 0xF, so a"
+        " node that starts a frame there changes BR_EN.  In the expired train the"
+        " request of the first frame is withdrawn at its deadline, 10 ring cycles after"
+        " its header, and the third status word comes one ring cycle later, inside the"
+        " wait of 6 ring cycles and after the node has seen the reset's release.")
 
     if "loops" in facts:
         stats = facts["loops"]["stats"]
@@ -1041,18 +1321,21 @@ def write_readme(directory, facts):
                 ("Output, sat12", stats["out_sat"])]
         lines += _list_table(("Saturation", "Count"), rows, (60, 10))
         lines += _para(
-            "The low weight limit is reached only by the random walk of MU_SHIFT 0.  No"
-            " weight restart saturates the weight that receives a leaving branch's"
-            " weight.  A frame-timing switch happens only at acquisition, while no branch"
-            " is included, and no case changes PILOT.PATTERN.")
+            "The low weight limit is reached by the random walk of MU_SHIFT 0 and by one"
+            " weight restart, where three branches leave while every weight is negative"
+            " and the sum of all four is below -32768.  No weight restart saturates high."
+            "  A frame-timing switch happens only at acquisition, while no branch is"
+            " included, and no case changes PILOT.PATTERN.")
 
     lines += _title("6 Generation")
     lines += _para(
         "``python3 model/gen_cases.py`` rebuilds every folder and this page.  For each"
         " case it runs the model and checks the ring rules above and the purpose of the"
         " case: dec_valid within %d cycles of power-on (%d after a later reset), the"
-        " kick reactions, the recovery, the saturations, the erasures and the joins at"
-        " weight 0.  It stops with an error when a check fails."
+        " kick reactions, the recovery, the saturations, the saturating restart, the"
+        " erasures, the loss of frame lock, the joins at weight 0, the ring timing of"
+        " the trains and the TAGs of the cut train.  It stops with an error when a"
+        " check fails."
         % (ACQUISITION_LIMIT, REACQUISITION_LIMIT))
     with open(os.path.join(directory, "README.rst"), "w") as f:
         f.write("\n".join(lines).rstrip() + "\n")
@@ -1079,7 +1362,9 @@ def build(case, points, directory, entry):
     check_writes_steady(case, pins, saved)
     entry["valid"] = check_acquisition(case, outputs)
     entry["stats"] = dict(model.stats)
-    write_case(os.path.join(directory, case.name), pins, outputs, event_lines(case, read_values))
+    lines = event_lines(case, read_values)
+    check_cut_tags(case, lines)
+    write_case(os.path.join(directory, case.name), pins, outputs, lines)
     return pins, outputs, model, trace
 
 
@@ -1108,8 +1393,10 @@ def generate(directory, only=None):
             entry["recovery"] = check_recovery(case, outputs, model)
         elif make is loops:
             check_saturation(model)
+            entry["low_transfers"] = low_transfers(trace)
         elif make is no_branch:
             entry["erasures"] = check_erasures(outputs, trace)
+            entry["lock_loss"] = check_lock_loss(outputs)
         elif make is rejoin_weak:
             entry["joins"] = check_join(trace, 3)
         print("%-14s %6d cycles, dec_valid at %d" % (case.name, case.length, entry["valid"]))

@@ -457,6 +457,7 @@ module pdvc_tb;
   int          hist_event      [0:15];
 
   bit          frame_tainted   [0:63];
+  int          frame_before    [0:63];
   logic [15:0] frame_words     [0:3];
   int          frame_count     = 0;
   int          frame_pos       = 4;
@@ -482,9 +483,31 @@ module pdvc_tb;
       hist_frame[n] = -1;
       hist_event[n] = -1;
     end
-    for (int n = 0; n < 64; n++)
+    for (int n = 0; n < 64; n++) begin
       frame_tainted[n] = 1'b0;
+      frame_before[n]  = -1;
+    end
   endtask
+
+  // The node finds the next frame start only after an idle cycle, so a frame
+  // sent right behind a lost one is lost with it.
+  task automatic open_frame(input int edge_index);
+    frame_tainted[frame_count % 64] = 1'b0;
+    frame_before[frame_count % 64] = -1;
+    if (edge_index > 0 && hist_valid[(edge_index - 1) % 16])
+      frame_before[frame_count % 64] = hist_frame[(edge_index - 1) % 16];
+  endtask
+
+  function automatic bit frame_lost(input int index);
+    int f;
+    f = index;
+    for (int k = 0; k < 8 && f >= 0; k++) begin
+      if (frame_tainted[f % 64])
+        return 1'b1;
+      f = frame_before[f % 64];
+    end
+    return 1'b0;
+  endfunction
 
   function automatic logic [31:0] next_noise(input logic [31:0] value);
     logic [31:0] x;
@@ -580,7 +603,7 @@ module pdvc_tb;
       frame_words[1] = event_addr[ring_event];
       frame_words[2] = event_data[ring_event];
       frame_words[3] = 16'h0000;
-      frame_tainted[frame_count % 64] = 1'b0;
+      open_frame(edge_index);
       frame_count++;
       frames_sent++;
       event_sent[ring_event] = 1'b1;
@@ -619,7 +642,7 @@ module pdvc_tb;
       end
 
       frame_event = -1;
-      frame_tainted[frame_count % 64] = 1'b0;
+      open_frame(edge_index);
       frame_count++;
       frames_passed++;
       frame_pos = 0;
@@ -695,7 +718,7 @@ module pdvc_tb;
     // forwarding
     source = edge_index - RING_DELAY;
     if (source >= 0 && last_reset_edge + 2 < source
-        && !(hist_frame[source % 16] >= 0 && frame_tainted[hist_frame[source % 16] % 64])) begin
+        && !(hist_frame[source % 16] >= 0 && frame_lost(hist_frame[source % 16]))) begin
       ring_checked++;
       if (ring_out_valid !== hist_valid[source % 16])
         ring_fail($sformatf("ring_out_valid %b, expected %b from edge %0d",
