@@ -218,9 +218,9 @@ follows.
   arrive during the reset are lost, and so are the remaining words of a frame
   that is still arriving when the reset is released, up to the next idle
   cycle. The datapath runs on with its configuration. The ring master must
-leave at least three idle ring cycles after it releases the reset, because a
-frame whose first word arrives within two ring cycles of the release can be
-forwarded in part.
+  leave at least three idle ring cycles after it releases the reset, because
+  a frame whose first word arrives within two ring cycles of the release can
+  be forwarded in part.
 
 After its own reset, each side ignores the synchronized handshake signal from
 the other side for two cycles, and then starts or accepts a transfer only after
