@@ -35,6 +35,18 @@ SYNTHESIZE    = PDVC_BUILD=$(BUILD) PDVC_THREADS=$(SYNTH_THREADS) $(GATESYN) $(S
 LAYOUT        = $(LAYPNR) -exit
 
 # ---------------------------------------------------------------------------
+# Four-state workload run of the RTL
+# ---------------------------------------------------------------------------
+
+XPROP_SCRIPT  = tools/xprop.sh
+
+# ---------------------------------------------------------------------------
+# Scan shift through the chains of a layout
+# ---------------------------------------------------------------------------
+
+SCAN_SHIFT_SCRIPT = tools/scan_shift.sh
+
+# ---------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ---------------------------------------------------------------------------
 
