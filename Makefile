@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile : pdvc synthesis, layout stages and checks
+# Makefile : pdvc synthesis, layout, hand-off views and checks
 # ===========================================================================
 
 SHELL         := bash
@@ -12,13 +12,14 @@ BUILD         := build/$(TOP)
 THREADS       ?= 2
 SYNTH_THREADS ?= 4
 PDK_ROOT      ?= /opt/pdk
+PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 
 include tools/tools.mk
 
 # ---------------------------------------------------------------------------
-# Sources and views
+# Sources and kit views
 # ---------------------------------------------------------------------------
 
 RTL           := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -32,9 +33,9 @@ SRAM          := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB      := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF      := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 
-VIEWS         := $(BUILD)/kit
-SRAM_LIB_COPY := $(VIEWS)/sram.lib
-SRAM_LEF_COPY := $(VIEWS)/sram.lef
+KIT_COPIES    := $(BUILD)/kit
+SRAM_LIB_COPY := $(KIT_COPIES)/sram.lib
+SRAM_LEF_COPY := $(KIT_COPIES)/sram.lef
 
 # ---------------------------------------------------------------------------
 # Hash stamps
@@ -55,8 +56,8 @@ FORCE:
 # Run-time copies of the SRAM views
 # ---------------------------------------------------------------------------
 
-.PHONY: views
-views: $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
+.PHONY: kit
+kit: $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
 
 # The address and mask pins carry a 0.04 ns transition limit that no cell meets at ss, which stops
 # repair in the flow. The copy drops it, and the constraints hold the pins to their own limit.
@@ -109,15 +110,27 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/pdvc.v $(SDC_FUNC) $(SRAM_LIB_COPY) $(SRAM_LE
                     flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) \
                     flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS       := $(BUILD)/place/placed.odb $(SDC_FUNC) \
+                    flow/setup.tcl flow/cts.tcl flow/clock_plan.tcl flow/skew_plan.tcl
+ROUTE_INPUTS     := $(BUILD)/cts/cts.odb $(SDC_FUNC) flow/setup.tcl flow/route.tcl flow/clock_plan.tcl \
+                    flow/skew_plan.tcl
+ECO_INPUTS       := $(BUILD)/route/route.odb $(BUILD)/route/violations.txt $(SDC_FUNC) \
+                    flow/setup.tcl flow/eco.tcl flow/clock_plan.tcl flow/skew_plan.tcl
+GDS_INPUTS       := $(BUILD)/final/pdvc.def $(SRAM_LEF_COPY) flow/gds.py
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route eco gds
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+eco: $(BUILD)/final/final.odb
+gds: $(BUILD)/final/pdvc.gds
 
 $(BUILD)/floorplan/inputs.sha: FORCE $(BUILD)/synth/pdvc.v
 	$(call stamp,$@,$(FLOORPLAN_INPUTS))
 
-$(BUILD)/floorplan/floorplan.odb $(BUILD)/floorplan/floorplan.def &: $(BUILD)/floorplan/inputs.sha
+$(BUILD)/floorplan/floorplan.odb $(BUILD)/floorplan/floorplan.def $(BUILD)/floorplan/power_sources.txt &: \
+        $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan)
 
 $(BUILD)/place/inputs.sha: FORCE $(BUILD)/floorplan/floorplan.odb
@@ -126,6 +139,111 @@ $(BUILD)/place/inputs.sha: FORCE $(BUILD)/floorplan/floorplan.odb
 $(BUILD)/place/global.odb $(BUILD)/place/placed.odb $(BUILD)/place/placed.def $(BUILD)/place/scan_chains.txt &: \
         $(BUILD)/place/inputs.sha
 	$(call run_stage,place)
+
+$(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/placed.odb
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(BUILD)/cts/cts.odb $(BUILD)/cts/hold_buffers.txt $(BUILD)/cts/skew_cells.txt &: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts)
+	@grep -E '^(trunk|hold buffers|ss:|ff:)' $(BUILD)/reports/cts.rpt
+
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/cts.odb
+	$(call stamp,$@,$(ROUTE_INPUTS))
+
+$(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/violations.txt &: $(BUILD)/route/inputs.sha
+	$(call run_stage,route)
+	@cat $(BUILD)/route/violations.txt
+
+# ---------------------------------------------------------------------------
+# ECO and final layout
+# ---------------------------------------------------------------------------
+
+# The count of figures in the route stage's list that need mending. A list that lacks one of the
+# five, or holds a line that is not understood, stops the stage.
+COUNT_VIOLATIONS = awk '\
+    NF != 2 || $$2 !~ /^-?[0-9.]+$$/ { exit 2 } \
+    $$1 == "setup_wns_ss" || $$1 == "hold_wns_ff" { seen++; count += ($$2 < 0) } \
+    $$1 == "router_violations" || $$1 == "antenna_violations" || $$1 == "offset_misses" \
+        { seen++; count += ($$2 > 0) } \
+    END { if (seen != 5) exit 2; print count }' $(1)
+
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
+	$(call stamp,$@,$(ECO_INPUTS))
+
+# The ECO runs only where routing left something to mend; otherwise the routed layout is final.
+# Sign-off's parasitics are used where ECO_SPEF_SS and ECO_SPEF_FF name them.
+ECO_SPEF_SS   ?=
+ECO_SPEF_FF   ?=
+ECO_ENV        = $(if $(ECO_SPEF_SS),PDVC_SPEF_SS=$(ECO_SPEF_SS) PDVC_SPEF_FF=$(ECO_SPEF_FF))
+
+$(BUILD)/final/final.odb $(BUILD)/final/pdvc.def &: $(BUILD)/eco/inputs.sha
+	@rm -rf $(BUILD)/eco/*.odb $(BUILD)/eco/*.def $(BUILD)/eco/hold_buffers.txt $(BUILD)/final
+	@mkdir -p $(BUILD)/eco $(BUILD)/final
+	@count=$$($(call COUNT_VIOLATIONS,$(BUILD)/route/violations.txt)) \
+	    || { echo "eco: $(BUILD)/route/violations.txt cannot be read"; exit 1; }; \
+	if [ "$$count" = 0 ]; then \
+	    echo "eco: nothing to mend after routing, the routed layout is final"; \
+	    cp $(BUILD)/route/route.odb $(BUILD)/final/final.odb; \
+	    cp $(BUILD)/route/route.def $(BUILD)/final/pdvc.def; \
+	else \
+	    echo "eco: $$count of the route stage's figures to mend, flow/eco.tcl, log in $(BUILD)/eco/eco.log"; \
+	    $(ECO_ENV) $(STAGE_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	        || { tail -n 30 $(BUILD)/eco/eco.log; exit 1; }; \
+	    grep -E '^(after|detailed)' $(BUILD)/reports/eco.rpt; \
+	    cp $(BUILD)/eco/eco.odb $(BUILD)/final/final.odb; \
+	    cp $(BUILD)/eco/eco.def $(BUILD)/final/pdvc.def; \
+	fi
+
+$(BUILD)/gds/inputs.sha: FORCE $(BUILD)/final/pdvc.def $(SRAM_LEF_COPY)
+	$(call stamp,$@,$(GDS_INPUTS))
+
+$(BUILD)/final/pdvc.gds: $(BUILD)/gds/inputs.sha
+	@echo "gds: flow/gds.py, log in $(BUILD)/gds/gds.log"
+	@PDVC_BUILD=$(BUILD) $(PYTHON) flow/gds.py > $(BUILD)/gds/gds.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/gds/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/gds/gds.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF       := $(BUILD)/views
+VIEW_CORNERS  := ss tt ff
+VIEW_SDC      := $(HANDOFF)/constraints.sdc
+VIEW_FILES    := $(HANDOFF)/pdvc.gds $(HANDOFF)/pdvc.lef $(HANDOFF)/pdvc.v $(HANDOFF)/pdvc.sdc \
+                 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pdvc_$(corner).lib $(HANDOFF)/pdvc_$(corner).spef)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# The timing models are written without the port drivers of the block's own constraints, which
+# would otherwise count a buffer's delay into every arc that the top times again with its own.
+$(VIEW_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^ *set_driving_cell ' $<)" -ge 1
+	{ echo '# Made by make from $<, without set_driving_cell'; grep -v '^ *set_driving_cell ' $<; } > $@
+
+$(HANDOFF)/inputs.sha: FORCE $(BUILD)/final/final.odb $(VIEW_SDC)
+	$(call stamp,$@,$(BUILD)/final/final.odb $(VIEW_SDC) flow/setup.tcl flow/views.tcl)
+
+# $(call write_views,CORNER) writes one corner's views in a session that loads that corner alone
+define write_views
+	@echo "views: $(1), log in $(HANDOFF)/views_$(1).log"
+	@PDVC_CORNER=$(1) PDVC_VIEW_SDC=$(VIEW_SDC) $(STAGE_ENV) $(LAYOUT) flow/views.tcl \
+	    > $(HANDOFF)/views_$(1).log 2>&1 || { tail -n 30 $(HANDOFF)/views_$(1).log; exit 1; }
+endef
+
+# The slow corner's session also writes the abstract, the netlist and the constraints
+$(HANDOFF)/pdvc_ss.lib $(HANDOFF)/pdvc_ss.spef $(HANDOFF)/pdvc.lef $(HANDOFF)/pdvc.v $(HANDOFF)/pdvc.sdc &: \
+        $(HANDOFF)/inputs.sha
+	$(call write_views,ss)
+
+$(HANDOFF)/pdvc_%.lib $(HANDOFF)/pdvc_%.spef: $(HANDOFF)/inputs.sha
+	$(call write_views,$*)
+
+$(HANDOFF)/pdvc.gds: $(BUILD)/final/pdvc.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -153,20 +271,43 @@ eqcheck: $(BUILD)/place/placed.odb $(BUILD)/synth/pdvc.v
 	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    := build/signoff/$(TOP)
 
 .PHONY: early bench
-early: $(BUILD)/place/placed.def views
+early: $(BUILD)/place/placed.def kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/$(TOP).early -j $(THREADS)
 
-bench: views
+bench: kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
 
 # The floorplan check reads the placed layout, whose scan chains it judges too
-FLOORPLAN_CHECK = checks/floorplan_check.tcl
-
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/place/placed.odb $(BUILD)/place/scan_chains.txt
-	@$(STAGE_ENV) $(LAYOUT) $(FLOORPLAN_CHECK)
+	@$(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl
+
+# The clock check takes the SPEF files of a sign-off run where CLOCK_SPEF_SS and CLOCK_SPEF_FF name
+# them, and otherwise a global-route estimate of the final layout.
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_FF ?=
+
+.PHONY: clock-check
+clock-check: $(BUILD)/final/final.odb $(BUILD)/cts/hold_buffers.txt
+	@mkdir -p $(BUILD)/reports
+	@$(if $(CLOCK_SPEF_SS),PDVC_SPEF_SS=$(CLOCK_SPEF_SS) PDVC_SPEF_FF=$(CLOCK_SPEF_FF)) \
+	    $(STAGE_ENV) $(LAYOUT) checks/clock_check.tcl > $(BUILD)/reports/clock_check.log 2>&1 \
+	    || { grep -E '^(MISS|Error)' $(BUILD)/reports/clock_check.log; tail -n 3 $(BUILD)/reports/clock_check.log; exit 1; }
+	@tail -n 8 $(BUILD)/reports/clock_check.log
+
+.PHONY: xprop p-variants scan-shift
+xprop:
+	@bash $(XPROP_SCRIPT)
+
+p-variants:
+	@bash checks/p_variants.sh
+
+scan-shift: $(BUILD)/final/final.odb
+	@test -f $(SCAN_SHIFT_SCRIPT) || { echo "scan-shift: $(SCAN_SHIFT_SCRIPT) is missing"; exit 1; }
+	@PDVC_BUILD=$(BUILD) bash $(SCAN_SHIFT_SCRIPT) $(BUILD)/final/final.odb
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -175,18 +316,24 @@ floorplan-check: $(BUILD)/place/placed.odb $(BUILD)/place/scan_chains.txt
 CI_STEPS      := tools bench place eqcheck early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
-# Every step runs even after a failure, and each verdict is recorded for the closing count
-.PHONY: ci test
-ci:
-	@mkdir -p $(dir $(CI_RECORD))
-	@rm -f $(CI_RECORD)
-	@for step in $(CI_STEPS); do \
+# $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and
+# fails if any step did
+define run_steps
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	@for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=fail; fi; \
-	    printf '%s\t%s\n' "$$verdict" "$$step" >> $(CI_RECORD); \
+	    printf '%s\t%s\n' "$$verdict" "$$step" >> $(2); \
 	    echo "=== $$step: $$verdict"; \
 	done
-	@! grep -q '^fail' $(CI_RECORD)
+	@cat $(2)
+	@! grep -q '^fail' $(2)
+endef
+
+.PHONY: ci test
+ci:
+	$(call run_steps,$(CI_STEPS),$(CI_RECORD))
 
 test: ci
 
@@ -194,12 +341,52 @@ test: ci
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Routing and the GDS are not in the flow yet, so the whole sign-off can't run
+# The grid's feed points follow the die, which follows the netlist, so they are copied into the
+# sign-off configuration from the floorplan stage's list, between its two marker lines.
+FEED_BEGIN    := \# Feed points, written by make from the floorplan stage
+FEED_END      := \# End of feed points
+
+.PHONY: feed-points
+feed-points: $(BUILD)/floorplan/power_sources.txt
+	@test "$$(grep -c '^$(FEED_BEGIN)' $(SIGNOFF_CONFIG))" = 1
+	@test "$$(grep -c '^$(FEED_END)' $(SIGNOFF_CONFIG))" = 1
+	@awk -v list=$< '\
+	    index($$0, "$(FEED_BEGIN)") == 1 { print; while ((getline line < list) > 0) print line; skip = 1; next } \
+	    index($$0, "$(FEED_END)") == 1 { skip = 0 } \
+	    !skip { print }' $(SIGNOFF_CONFIG) > $(BUILD)/floorplan/signoff.toml
+	@if cmp -s $(BUILD)/floorplan/signoff.toml $(SIGNOFF_CONFIG); then \
+	    echo "feed-points: $(SIGNOFF_CONFIG) up to date"; \
+	else \
+	    cat $(BUILD)/floorplan/signoff.toml > $(SIGNOFF_CONFIG); \
+	    echo "feed-points: $(SIGNOFF_CONFIG) renewed from $<"; \
+	fi
+
+# A whole run takes tens of minutes and writes its output to a log beside its folder, so make
+# signoff can be left running with its own output sent to a file.
+.PHONY: signoff-run
+signoff-run: gds kit feed-points
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "signoff-run: log in $(SIGNOFF_OUT).log"
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) \
+	    < /dev/null > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
+	    grep -E '^(FAIL|OPEN|ERROR)' $(SIGNOFF_OUT).log || true; \
+	    tail -n 1 $(SIGNOFF_OUT).log; \
+	    exit $$status
+
+.PHONY: clock-check-signoff
+clock-check-signoff:
+	@$(MAKE) --no-print-directory clock-check \
+	    CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+
+SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check xprop p-variants scan-shift
+SIGNOFF_RECORD := build/signoff/steps.tsv
+
 .PHONY: signoff
-signoff: place
-	@echo "signoff: the flow ends at placement; routing, $(BUILD)/final/pdvc.def and the GDS are still missing" >&2
-	@exit 1
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_RECORD))
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early
+	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early \
+	    build/signoff/$(TOP).log $(SIGNOFF_RECORD)

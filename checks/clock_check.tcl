@@ -7,7 +7,8 @@ set database [expr {[info exists ::env(PDVC_DATABASE)] ? $::env(PDVC_DATABASE) \
 set plan_file [expr {[info exists ::env(PDVC_SKEW_PLAN)] ? $::env(PDVC_SKEW_PLAN) : "flow/skew_plan.tcl"}]
 
 read_db $database
-source flow/corners.tcl
+set pdvc_scenes {ss ff}
+source flow/setup.tcl
 source flow/clock_plan.tcl
 source $plan_file
 set ::clock_tree_built 1
@@ -26,16 +27,25 @@ set clock           clk_sym
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# SPEF files from sign-off when given, one for each corner, else the
-# estimate from a global route of the final layout.
+# SPEF files from sign-off when given, one for each corner, else this
+# session's extraction of the final layout with each corner's rules. A
+# global-route estimate put sinks behind a delay cell up to 0.2 ns earlier
+# than the extracted layout.
 if {[info exists ::env(PDVC_SPEF_SS)] && [info exists ::env(PDVC_SPEF_FF)]} {
-  read_spef -corner ss $::env(PDVC_SPEF_SS)
-  read_spef -corner ff $::env(PDVC_SPEF_FF)
-  set parasitics "SPEF ($::env(PDVC_SPEF_SS), $::env(PDVC_SPEF_FF))"
+  set spef(ss) $::env(PDVC_SPEF_SS)
+  set spef(ff) $::env(PDVC_SPEF_FF)
+  set parasitics "SPEF ($spef(ss), $spef(ff))"
 } else {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  set parasitics "global route estimate"
+  file mkdir $build_dir/reports
+  foreach scene {ss ff} {
+    set spef($scene) $build_dir/reports/clock_check_$scene.spef
+    extract_parasitics -ext_model_file $corner_rules($scene)
+    write_spef $spef($scene)
+  }
+  set parasitics "extraction with each corner's rules"
+}
+foreach scene {ss ff} {
+  read_spef -corner $scene $spef($scene)
 }
 
 set misses {}

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# p_variants.sh : workload bench runs at 32 and 64 interpolation points
+# p_variants.sh : workload bench runs at 16 and 64 interpolation points
 # ============================================================================
 set -euo pipefail
 
@@ -28,7 +28,7 @@ models=(
 sram_model=$pdk/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 status=0
-for points in 32 64; do
+for points in 16 64; do
   build=$work/p$points
   rm -rf "$build"
   mkdir -p "$build"

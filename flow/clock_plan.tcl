@@ -65,6 +65,29 @@ proc resolve_skew_plan {macros registers} {
   return $entries
 }
 
+proc achieved_offset {entry scene} {
+  set sink [lindex [dict get $entry sinks] 0]
+  expr {[clock_arrival $sink $scene] - [mean_arrival [dict get $entry reference] $scene]}
+}
+
+proc offset_misses {entries scene} {
+  set misses 0
+  foreach entry $entries {
+    if {abs([achieved_offset $entry $scene] - [dict get $entry offset]) > [dict get $entry tolerance]} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+# Masters that may drive a planned sink, tried in turn by the clock and ECO
+# stages
+set sink_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+}
+
 proc compare_inst_names {a b} {
   string compare [$a getName] [$b getName]
 }

@@ -3,7 +3,8 @@
 # ===========================================================================
 
 read_db $::env(PDVC_BUILD)/place/placed.odb
-source flow/corners.tcl
+set pdvc_scenes {ss ff}
+source flow/setup.tcl
 source flow/skew_plan.tcl
 source flow/clock_plan.tcl
 read_sdc $sdc_file
@@ -100,19 +101,22 @@ note [format "logic band from y %.1f to %.1f um, centre at %.1f %.1f um" \
 # Trunk
 # ---------------------------------------------------------------------------
 
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set tap_buffer     [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_cells {}
 set trunk_nets  {}
 
-proc trunk_buffer {name x y input} {
-  set master $::trunk_master
+# The output net takes a suffix, because a cell and a net of one name stop
+# the written netlist from being read again.
+proc trunk_cell {master name x y input} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
-  [$inst findITerm X] connect $output
+  set pin [expr {[$master findMTerm Y] ne "NULL" ? "Y" : "X"}]
+  [$inst findITerm $pin] connect $output
   lappend ::trunk_cells $inst
   lappend ::trunk_nets $output
   return $output
@@ -123,17 +127,21 @@ set entry_x [expr {max($core_x0, [um [$pin_box xMin]]) + 10}]
 set entry_y [expr {min(max($core_y0 + 5, [um [$pin_box yMin]]), $core_y1 - 5)}]
 
 # The trunk runs north from the entry to the middle of the band, then east
-# to the centre. Spans of at most 1.45 mm keep its slew under the 0.5 ns
-# limit of the constraints at ss. The last span ends in the loads of the
-# branch point, which count as that much more wire, so the buffers stand
-# that far beyond the even split.
+# to the centre. It is built of large clock inverters, whose intrinsic delay
+# is a fifth of that of clkbuf_16, and their count is rounded up to an even
+# number so that the branch point sees the clock in its own polarity. Spans
+# of at most 1.45 mm keep the slew under the 0.5 ns limit of the
+# constraints at ss. The last span ends in the loads of the branch point,
+# which count as that much more wire, so the stages stand that far beyond
+# the even split.
 set trunk_span      1450.0
 set branch_load_um  300.0
 set rise   [expr {abs($centre_y - $entry_y)}]
 set length [expr {$rise + abs($centre_x - $entry_x)}]
 set spans  [expr {max(1, int(ceil(($length + $branch_load_um) / $trunk_span)))}]
+set spans  [expr {$spans + $spans % 2}]
 
-set net [trunk_buffer clk_trunk_0 $entry_x $entry_y $root_net]
+set net [trunk_cell $trunk_inverter clk_trunk_0 $entry_x $entry_y $root_net]
 for {set step 1} {$step < $spans} {incr step} {
   set along [expr {min($length, ($length + $branch_load_um) * $step / $spans)}]
   if {$along <= $rise} {
@@ -143,10 +151,30 @@ for {set step 1} {$step < $spans} {incr step} {
     set x [expr {$entry_x + ($centre_x > $entry_x ? 1 : -1) * ($along - $rise)}]
     set y $centre_y
   }
-  set net [trunk_buffer clk_trunk_$step $x $y $net]
+  set net [trunk_cell $trunk_inverter clk_trunk_$step $x $y $net]
 }
 set branch_net $net
-note [format "trunk of %d buffers over %.0f um" $spans $length]
+
+# Polarity at the branch point, traced back to the root through the cells
+# just made
+set inversions 0
+set trace $branch_net
+while {$trace ne $root_net} {
+  set driver {}
+  foreach iterm [$trace getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq {} || [lsearch -exact $trunk_cells $driver] < 0} {
+    error "trunk net [$trace getName] is not driven by a trunk cell"
+  }
+  if {[[$driver getMaster] findMTerm Y] ne "NULL"} { incr inversions }
+  set trace [[$driver findITerm A] getNet]
+}
+if {$inversions % 2 != 0} {
+  error "the trunk inverts the clock $inversions times up to the branch point"
+}
+note [format "trunk of %d clkinv_16 over %.0f um, %d inversions to the branch point" \
+        $spans $length $inversions]
 
 # The branch point at the centre holds a tap for each quadrant, whose net
 # gets the leaf tree. The clock gates move there and take the trunk itself,
@@ -167,7 +195,7 @@ set tap_nets {}
 foreach quadrant [lsort [dict keys $tap_sinks]] {
   set x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -1 : 1) * $branch_offset}]
   set y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -1 : 1) * $branch_offset}]
-  set tap_net [trunk_buffer clk_tap_$quadrant $x $y $branch_net]
+  set tap_net [trunk_cell $tap_buffer clk_tap_$quadrant $x $y $branch_net]
   foreach iterm [dict get $tap_sinks $quadrant] {
     $iterm disconnect
     $iterm connect $tap_net
@@ -200,7 +228,6 @@ set trunk_net_names [lmap net $trunk_nets {$net getName}]
 foreach name $trunk_net_names {
   assign_ndr -ndr clk_trunk -net $name
 }
-set_net_routing -layers met3-met4 [get_nets $trunk_net_names]
 set trunk_names [lmap inst $trunk_cells {$inst getName}]
 set_dont_touch [get_cells $trunk_names]
 
@@ -241,29 +268,47 @@ set ring_net [[$block findBTerm clk_ring] getNet]
 set leaf_nets [concat $tap_nets $gated_nets [list $ring_net]]
 note "leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of them gated"
 
+# Register clock pins must stay under 150 ps at tt, where slews are about
+# 0.63 of those at ss. Without a bound, 38 pins reached 154 ps. The slew
+# bound at ss alone left 24 pins at up to 153 ps, behind two leaf clusters
+# that spread over 600 and 700 um of wire, so the cluster span is bounded
+# too.
 clock_tree_synthesis \
   -clk_nets [lmap net $leaf_nets {$net getName}] \
   -sink_clustering_size 40 \
-  -max_skew 0.25
+  -sink_clustering_max_diameter 100 \
+  -max_skew 0.25 \
+  -max_sink_slew 0.25
 
 set_propagated_clock [all_clocks]
 legalize
-estimate_parasitics -placement
+
+# Arrivals for the balance and the offsets are read on global routes. The
+# placement estimate left SRAM offsets up to 0.17 ns short of the extracted
+# layout. Global routes come closer, and the route and ECO stages trim what
+# is left on the extracted layout.
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc estimate_clock {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+estimate_clock
 
 # ---------------------------------------------------------------------------
 # Delay cells
 # ---------------------------------------------------------------------------
 
-# Cells are tried from the shortest; the nominal delays at ss only choose
-# the first cell, and every step is timed again.
+# Cells are tried from the shortest. The delays, as seen at ss in this
+# flow, only choose the first cell, and every step is timed again.
 set delay_cells {
-  sky130_fd_sc_hd__clkbuf_2          0.12
-  sky130_fd_sc_hd__clkdlybuf4s15_2   0.30
-  sky130_fd_sc_hd__clkdlybuf4s25_2   0.45
-  sky130_fd_sc_hd__clkdlybuf4s50_2   0.85
+  sky130_fd_sc_hd__clkbuf_2          0.30
+  sky130_fd_sc_hd__clkdlybuf4s15_2   0.45
+  sky130_fd_sc_hd__clkdlybuf4s25_2   0.60
+  sky130_fd_sc_hd__clkdlybuf4s50_2   1.00
 }
-set offset_aim   0.02
-set balance_aim  0.08
+set balance_aim  0.04
 
 # Masters of one footprint family, tried on the last cell for the final trim
 set trim_cells {
@@ -278,7 +323,7 @@ set skew_cells {}
 
 proc remove_delay_cell {inst} {
   set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
+  set output [[$inst findITerm [expr {[[$inst getMaster] findMTerm X] ne "NULL" ? "X" : "Y"}]] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
       $iterm disconnect
@@ -287,6 +332,18 @@ proc remove_delay_cell {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+
+# A delay cell stands beside the pins that it drives
+proc pins_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [um [expr {$sum_x / [llength $pins]}]] [um [expr {$sum_y / [llength $pins]}]]
 }
 
 # Adds delay cells before the pins until the measure, a command that
@@ -303,7 +360,8 @@ proc delay_to_target {tag pins measure target aim late} {
       foreach {name delay} $::delay_cells {
         if {$delay <= $error + $aim} { set cell $name }
       }
-      set inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_$tag -net_name skew_$tag]
+      set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [pins_centre $pins] \
+                  -buffer_name skew_$tag -net_name skew_$tag]
       lappend added [$::block findInst [get_full_name $inst]]
       set pins [get_pins [get_full_name $inst]/A]
     } elseif {[llength $added] > 0} {
@@ -314,7 +372,7 @@ proc delay_to_target {tag pins measure target aim late} {
     } else {
       break
     }
-    estimate_parasitics -placement
+    estimate_clock
     set previous $error
     set error [expr {$target - [{*}$measure]}]
     puts [format "%s: %.3f ns short of target after %s" $tag $error [[[lindex $added end] getMaster] getName]]
@@ -324,7 +382,7 @@ proc delay_to_target {tag pins measure target aim late} {
       set pins [get_pins [lmap iterm [net_loads [[[lindex $added end] findITerm X] getNet]] {$iterm getName}]]
       remove_delay_cell [lindex $added end]
       set added [lrange $added 0 end-1]
-      estimate_parasitics -placement
+      estimate_clock
       break
     }
   }
@@ -335,7 +393,7 @@ proc delay_to_target {tag pins measure target aim late} {
     set best_error $error
     foreach master $::trim_cells {
       $last swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -placement
+      estimate_clock
       set error [expr {$target - [{*}$measure]}]
       if {$error < -$late} { continue }
       if {abs($error) < abs($best_error) || $best_error < -$late} {
@@ -350,7 +408,7 @@ proc delay_to_target {tag pins measure target aim late} {
       set best none
       set best_error $start_error
     }
-    estimate_parasitics -placement
+    estimate_clock
     puts [format "%s: %.3f ns short of target after trim to %s" $tag $best_error $best]
   }
   lappend ::skew_cells {*}$added
@@ -362,10 +420,11 @@ proc delay_to_target {tag pins measure target aim late} {
 # ---------------------------------------------------------------------------
 
 # The quadrant and gated trees are built apart, so their mean arrivals
-# differ. Each root gets delay cells up to the latest tree's mean, less
-# the planned offset for a tree that holds the reference registers of a
-# planned sink. The sink then needs no delay of its own, and the latest
-# arrival stays that of the trees.
+# differ. Each root gets delay cells up to the latest tree's mean. A tree
+# that holds the reference registers of planned sinks aims at that mean
+# less the planned lead, or later where its sinks would otherwise arrive
+# more than the plan after it. The sinks then need no delay cells of their
+# own in most cases, and the latest arrival stays that of the trees.
 set planned_sinks [dict create]
 foreach entry $plan {
   foreach pin [dict get $entry sinks] { dict set planned_sinks [get_full_name $pin] 1 }
@@ -418,8 +477,24 @@ foreach tree $trees {
     }
   }
   set before [mean_arrival $registers $slow_scene]
+  set target $latest_mean
+  if {$lead > 0} {
+    set members [dict create]
+    foreach pin $registers { dict set members [get_full_name $pin] 1 }
+    set shifts {}
+    foreach entry $plan {
+      foreach pin [dict get $entry reference] {
+        if {[dict exists $members [get_full_name $pin]]} {
+          lappend shifts [expr {[achieved_offset $entry $slow_scene] - [dict get $entry offset]}]
+          break
+        }
+      }
+    }
+    set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+    set target [expr {min($latest_mean, max($latest_mean - $lead, $before + $shift))}]
+  }
   set count [delay_to_target [regsub -all {[^A-Za-z0-9]+} $name _] $root \
-               [list mean_arrival $registers $slow_scene] [expr {$latest_mean - $lead}] $balance_aim $balance_aim]
+               [list mean_arrival $registers $slow_scene] $target $balance_aim $balance_aim]
   note [format "tree %s: %d registers, mean %.3f ns, %.3f ns after %d delay cells" \
           $name [llength $registers] $before [mean_arrival $registers $slow_scene] $count]
 }
@@ -428,17 +503,81 @@ foreach tree $trees {
 # Planned offsets
 # ---------------------------------------------------------------------------
 
-proc achieved_offset {entry} {
-  set sink [lindex [dict get $entry sinks] 0]
-  expr {[clock_arrival $sink $::slow_scene] - [mean_arrival [dict get $entry reference] $::slow_scene]}
+# The shortest delay cell adds 0.3 ns or more at ss, the whole width of the
+# tolerance window, so a cell alone cannot trim an offset. Each sink is
+# tried on its leaf net, on the nearest net above it of the same polarity,
+# and behind one cell fed from that net, which comes back to about the leaf
+# arrival in finer steps. The choice nearest the plan is kept.
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc same_polarity_parent {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inputs [lsearch -all -inline -exact -index 1 \
+                  [lmap iterm [$driver getITerms] {list $iterm [$iterm isInputSignal]}] 1]
+    if {[llength $inputs] != 1} { return "" }
+    if {[[$driver getMaster] findMTerm Y] ne "NULL"} { incr inversions }
+    set net [[lindex $inputs 0 0] getNet]
+    if {$inversions % 2 == 0} { return $net }
+  }
+  return ""
+}
+
+proc attach {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
 }
 
 foreach entry $plan {
   set label [dict get $entry label]
-  set count [delay_to_target [regsub -all {[^A-Za-z0-9]+} $label _] [dict get $entry sinks] \
-               [list achieved_offset $entry] [dict get $entry offset] $offset_aim 0.1]
-  note [format "%s: offset %.3f ns against %.3f ns planned, %d delay cells" \
-          $label [achieved_offset $entry] [dict get $entry offset] $count]
+  set tag   [regsub -all {[^A-Za-z0-9]+} $label _]
+  set pin   [lindex [dict get $entry sinks] 0]
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf  [$iterm getNet]
+  set options [list [list leaf none [achieved_offset $entry $slow_scene]]]
+  set parent [same_polarity_parent $leaf]
+  set cell ""
+  if {$parent ne ""} {
+    attach $iterm $parent
+    estimate_clock
+    lappend options [list parent none [achieved_offset $entry $slow_scene]]
+    set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
+                -load_pins $pin -location [pins_centre $pin] -buffer_name skew_$tag -net_name skew_$tag]]]
+    foreach master $sink_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_clock
+      lappend options [list parent $master [achieved_offset $entry $slow_scene]]
+    }
+  }
+  set plan_offset [dict get $entry offset]
+  set best [lindex [lsort -real -index 0 [lmap option $options \
+              {list [expr {abs([lindex $option 2] - $plan_offset)}] {*}$option}]] 0]
+  lassign $best - net_choice master offset
+  if {$cell ne ""} {
+    if {$master eq "none"} {
+      remove_delay_cell $cell
+    } else {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      lappend skew_cells $cell
+    }
+  }
+  if {$net_choice eq "leaf"} {
+    attach $iterm $leaf
+  } elseif {[llength [net_loads $leaf]] == 0} {
+    # A leaf buffer left without loads goes
+    remove_delay_cell [net_driver $leaf]
+  }
+  estimate_clock
+  note [format "%s: offset %.3f ns against %.3f ns planned, on the %s net, %s cell" \
+          $label [achieved_offset $entry $slow_scene] $plan_offset $net_choice $master]
 }
 
 set fixed_names [concat $trunk_names [lmap cell $local_cells {get_full_name $cell}] \

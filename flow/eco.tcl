@@ -3,13 +3,15 @@
 # ===========================================================================
 
 read_db $::env(PDVC_BUILD)/route/route.odb
-source flow/corners.tcl
+set pdvc_scenes {ss ff}
+source flow/setup.tcl
+source flow/skew_plan.tcl
 source flow/clock_plan.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
 set out_dir $build_dir/eco
-file mkdir $out_dir $build_dir/final $build_dir/reports
+file mkdir $out_dir $build_dir/reports
 set report [open $build_dir/reports/eco.rpt w]
 set block [ord::get_db_block]
 
@@ -22,18 +24,22 @@ proc note {text} {
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# Sign-off's own extraction when a sign-off run has left it, else this
-# session's extraction with the max and min rules.
-set spef_dir [file join [file dirname $build_dir] signoff [file tail $build_dir] parasitics]
-set spef_ss [file join $spef_dir ss_100C_1v60.spef]
-set spef_ff [file join $spef_dir ff_n40C_1v95.spef]
-if {[file exists $spef_ss] && [file exists $spef_ff]} {
-  read_spef -corner ss $spef_ss
-  read_spef -corner ff $spef_ff
-  note "parasitics from $spef_dir"
+# Sign-off's SPEF files when make names them, else this session's own
+# extraction, once with each corner's rules and read back for that corner.
+if {[info exists ::env(PDVC_SPEF_SS)] && [info exists ::env(PDVC_SPEF_FF)]} {
+  set spef(ss) $::env(PDVC_SPEF_SS)
+  set spef(ff) $::env(PDVC_SPEF_FF)
+  note "parasitics from $spef(ss) and $spef(ff)"
 } else {
-  extract_parasitics -ext_model_file $rc_rules -for_timing
-  note "parasitics extracted with [file tail $rc_rules], no sign-off SPEF in $spef_dir"
+  foreach scene $pdvc_scenes {
+    set spef($scene) $out_dir/before_$scene.spef
+    extract_parasitics -ext_model_file $corner_rules($scene)
+    write_spef $spef($scene)
+  }
+  note "parasitics extracted with each corner's rules"
+}
+foreach scene $pdvc_scenes {
+  read_spef -corner $scene $spef($scene)
 }
 foreach scene $pdvc_scenes {
   note "before, [scene_timing $scene]"
@@ -57,8 +63,36 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The clock stage sets the offsets of the planned sinks on global routes,
+# which can put a sink behind a delay cell up to 0.24 ns earlier than the
+# extracted layout shows. A sink's cell is swapped here for the master that
+# brings its offset nearest the plan, timed on the extracted wires, which a
+# swap leaves in place.
+set plan [resolve_skew_plan $skew_plan_macros $skew_plan_registers]
+foreach entry $plan {
+  set sink [sta::sta_to_db_pin [lindex [dict get $entry sinks] 0]]
+  set cell ""
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match skew_* [[$iterm getInst] getName]]} {
+      set cell [$iterm getInst]
+    }
+  }
+  if {$cell eq ""} { continue }
+  set results {}
+  $cell setDoNotTouch 0
+  foreach master $sink_cells {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    lappend results [list [expr {abs([achieved_offset $entry ss] - [dict get $entry offset])}] $master]
+  }
+  set best [lindex [lsort -real -index 0 $results] 0 1]
+  $cell swapMaster [[ord::get_db] findMaster $best]
+  $cell setDoNotTouch 1
+  note [format "%s: offset %.3f ns with %s" [dict get $entry label] [achieved_offset $entry ss] $best]
+}
+
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
+repair_design_with_scan
 
 set hold_names {}
 foreach inst [$block getInsts] {
@@ -133,12 +167,11 @@ global_connect
 check_placement
 
 write_db  $out_dir/eco.odb
-write_def $build_dir/final/pdvc.def
-file copy -force $out_dir/eco.odb $build_dir/final/final.odb
+write_def $out_dir/eco.def
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $corner_rules(ss) -for_timing
 note "after, extracted (max rules), [scene_timing ss]"
-extract_parasitics -ext_model_file [string map {.max. .min.} $rc_rules] -for_timing
+extract_parasitics -ext_model_file $corner_rules(ff) -for_timing
 note "after, extracted (min rules), [scene_timing ff]"
 note "detailed route: $violations violations, $antennas antenna violations"
 close $report

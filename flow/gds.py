@@ -12,7 +12,7 @@ import klayout.db as db
 # Inputs
 # ---------------------------------------------------------------------------
 
-build = os.environ["PDVC_BUILD"]
+build = os.path.abspath(os.environ["PDVC_BUILD"])
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
 

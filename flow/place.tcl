@@ -362,6 +362,14 @@ write_db $out_dir/global.odb
 source flow/scan_stitch.tcl
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Sign-off wants a buffer at every port that switches, and repair had left
+# 37 ports without one. Clock inputs and test_mode, which is held, get none.
+buffer_ports
+
+# ---------------------------------------------------------------------------
 # Repair and legal placement
 # ---------------------------------------------------------------------------
 
@@ -371,7 +379,7 @@ set_placement_padding -masters $floorplan(tie_cell) -left 1 -right 1
 
 # The chains' new links and the scan_en tree get their slew repair here.
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 detailed_placement
 check_placement -verbose
 

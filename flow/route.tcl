@@ -1,15 +1,17 @@
 # ===========================================================================
-# route.tcl : global and detailed routing, antennas, fill, final DEF
+# route.tcl : global and detailed routing, antennas and fill
 # ===========================================================================
 
 read_db $::env(PDVC_BUILD)/cts/cts.odb
-source flow/corners.tcl
+set pdvc_scenes {ss ff}
+source flow/setup.tcl
+source flow/skew_plan.tcl
 source flow/clock_plan.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
 set out_dir $build_dir/route
-file mkdir $out_dir $build_dir/final $build_dir/reports
+file mkdir $out_dir $build_dir/reports
 set report [open $build_dir/reports/route.rpt w]
 set block [ord::get_db_block]
 
@@ -22,26 +24,9 @@ proc note {text} {
 # Global route
 # ---------------------------------------------------------------------------
 
-# Capacity cuts for a flat block with SRAM rows. The lower layers carry
-# most pins and vias, and met3 and met4 are left nearly whole for the long
-# nets and the clock trunk.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-
-# The trunk keeps its rule and layers from the clock stage
-set trunk_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clk_trunk"} {
-    lappend trunk_nets [$net getName]
-  }
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[llength $trunk_nets] == 0} {
-  error "no net carries the trunk rule clk_trunk"
-}
-set_net_routing -layers met3-met4 [get_nets $trunk_nets]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -guide_file $out_dir/route.guide \
@@ -58,6 +43,35 @@ foreach scene $pdvc_scenes {
   note "global route, [scene_timing $scene]"
 }
 
+# Repair on the global routes, which can be far longer than the placement
+# estimate that the clock stage repaired on. The hold cells are listed for
+# the hold budget.
+repair_design_with_scan
+repair_timing -setup -setup_margin 0.05
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+set hold_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend hold_names [$inst getName] }
+}
+set names [open $out_dir/hold_buffers.txt w]
+puts $names [join $hold_names "\n"]
+close $names
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach scene $pdvc_scenes {
+  note "global route after repair, [scene_timing $scene]"
+}
+
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
@@ -71,8 +85,7 @@ global_connect
 check_placement
 
 write_db  $out_dir/route.odb
-write_def $build_dir/final/pdvc.def
-file copy -force $out_dir/route.odb $build_dir/final/final.odb
+write_def $out_dir/route.def
 
 # ---------------------------------------------------------------------------
 # Report
@@ -101,8 +114,21 @@ note [format "signal wire length: %.0f um" [expr {double($length) / [$block getD
 report_wire_length -summary -detailed_route
 
 # Setup at ss on the max rules, hold at ff on the min rules
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $corner_rules(ss) -for_timing
 note "extracted (max rules), [scene_timing ss]"
-extract_parasitics -ext_model_file [string map {.max. .min.} $rc_rules] -for_timing
+set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
+set offsets [offset_misses [resolve_skew_plan $skew_plan_macros $skew_plan_registers] ss]
+note "extracted (max rules), $offsets planned offsets off their tolerance"
+extract_parasitics -ext_model_file $corner_rules(ff) -for_timing
 note "extracted (min rules), [scene_timing ff]"
+set hold_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
 close $report
+
+# What the ECO stage has to mend, one figure a line
+set handle [open $out_dir/violations.txt w]
+puts $handle [format "setup_wns_ss        %.3f" $setup_wns]
+puts $handle [format "hold_wns_ff         %.3f" $hold_wns]
+puts $handle [format "router_violations   %d" $violations]
+puts $handle [format "antenna_violations  %d" $antennas]
+puts $handle [format "offset_misses       %d" $offsets]
+close $handle

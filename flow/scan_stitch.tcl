@@ -288,11 +288,29 @@ foreach chain [lsort -integer [array names chains]] {
     incr position
   }
 
+  # The RTL ties every scan output low through a buffer. That driver and its
+  # net go, or the port would have two drivers once the net is written out
+  # under the port's name.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$out_port getNet]
+  $out_port disconnect
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        error "scan_out\[$chain\]: [$driver getName] reads the tie-off net"
+      }
+      if {![regexp {__(buf|conb)_} [[$driver getMaster] getName]]} {
+        error "scan_out\[$chain\]: driven by [$driver getName], which is no tie-off"
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tie_net
+  }
+
   # The last flop drives the scan output through a buffer of its own, which
   # keeps the port's load off the functional net.
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  $out_port disconnect
-  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
   $out_port connect $out_net
   set out_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buf_$chain"]
   [$out_buffer findITerm A] connect $previous

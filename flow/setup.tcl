@@ -12,6 +12,14 @@ set sdc_file    [expr {[info exists ::env(PDVC_SDC)] ? $::env(PDVC_SDC) : "flow/
 set threads     [expr {[info exists ::env(PDVC_THREADS)] ? $::env(PDVC_THREADS) : 4}]
 set top         pdvc
 
+# Stages up to placement time ss alone. The clock, route and ECO stages and
+# the clock check add ff for hold, and the views stage loads one corner.
+if {[info exists ::env(PDVC_CORNERS)]} {
+  set pdvc_scenes $::env(PDVC_CORNERS)
+} elseif {![info exists pdvc_scenes]} {
+  set pdvc_scenes {ss}
+}
+
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -20,20 +28,38 @@ set_thread_count $threads
 
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set rc_rules      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rules_dir     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Liberty and extraction rules of each corner
+set corner_lib(ss)    $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(tt)    $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set corner_lib(ff)    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_rules(ss)  $rules_dir/rules.openrcx.sky130A.max.calibre
+set corner_rules(tt)  $rules_dir/rules.openrcx.sky130A.nom.calibre
+set corner_rules(ff)  $rules_dir/rules.openrcx.sky130A.min.calibre
+
+set slow_lib      $corner_lib(ss)
+set rc_rules      $corner_rules(ss)
 
 # Both SRAM views are run-time copies in the build folder. The LEF gains
 # ANTENNAGATEAREA on every input, and the Liberty loses the 0.04 ns
 # transition limit on the address and mask pins, which no cell meets at ss.
+# The SRAM has a typical view only, which every corner reads.
 set sram_lef      $build_dir/kit/sram.lef
 set sram_lib      $build_dir/kit/sram.lib
 set sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
 
-foreach view [list $tech_lef $cell_lef $sram_lef $slow_lib $sram_lib] {
+foreach scene $pdvc_scenes {
+  if {![info exists corner_lib($scene)]} {
+    error "unknown corner $scene, expected ss, tt or ff"
+  }
+}
+foreach view [list $tech_lef $cell_lef $sram_lef $sram_lib \
+                {*}[lmap scene $pdvc_scenes {set corner_lib($scene)}] \
+                {*}[lmap scene $pdvc_scenes {set corner_rules($scene)}]] {
   if {![file exists $view]} {
     error "missing view $view"
   }
@@ -47,8 +73,11 @@ if {$fresh} {
   read_lef $cell_lef
   read_lef $sram_lef
 }
-read_liberty $slow_lib
-read_liberty $sram_lib
+define_corners {*}$pdvc_scenes
+foreach scene $pdvc_scenes {
+  read_liberty -corner $scene $corner_lib($scene)
+  read_liberty -corner $scene $sram_lib
+}
 if {$fresh} {
   read_verilog $netlist
   link_design $top
@@ -60,14 +89,26 @@ set_dont_use {
   sky130_fd_sc_hd__lpflow_*
 }
 
+# The constraints hold scan_en at 0, and the timer then sees no slew on its
+# buffer tree, which sign-off checks all the same. Design repair frees it
+# for the while. Left free through the clock stage, it made every tree
+# about 0.3 ns later. The slew margin covers the step from estimated to
+# extracted wires, after one data pin reached 1.04 ns against the 1.0 ns
+# limit at sign-off.
+proc repair_design_with_scan {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------------------
 # Wire RC
 # ---------------------------------------------------------------------------
 
-# Per-unit R and C of each metal come from the max extraction rules, which
-# sign-off uses at the slow corner. C is that of a wire over substrate with a
-# neighbour on each side at twice the least spacing (second row of the
-# OVER 0 table), and R is the RESOVER figure.
+# Per-unit R and C of each metal come from the extraction rules that
+# sign-off uses at the corner: max at ss, nom at tt, min at ff. C is that of
+# a wire over substrate with a neighbour on each side at twice the least
+# spacing (second row of the OVER 0 table), and R is the RESOVER figure.
 proc rc_from_rules {rules_file} {
   set names {1 li1 2 met1 3 met2 4 met3 5 met4 6 met5}
   set handle [open $rules_file]
@@ -93,9 +134,11 @@ proc rc_from_rules {rules_file} {
   return $values
 }
 
-set layer_rc [rc_from_rules $rc_rules]
-dict for {layer rc} $layer_rc {
-  set_layer_rc -layer $layer -resistance [dict get $rc resistance] -capacitance [dict get $rc capacitance]
+foreach scene $pdvc_scenes {
+  dict for {layer rc} [rc_from_rules $corner_rules($scene)] {
+    set_layer_rc -corner $scene -layer $layer \
+      -resistance [dict get $rc resistance] -capacitance [dict get $rc capacitance]
+  }
 }
 # The rules hold no via resistance, so the kit's per-cut figures are used.
 set_layer_rc -via mcon -resistance 9.3e-3
@@ -118,6 +161,11 @@ set route(clock_bottom)   met3
 set route(clock_top)      met4
 set route(supply_top)     met5
 
+# Capacity cuts of global routing for a flat block with SRAM rows. The lower
+# layers carry most pins and vias, and met3 and met4 are left nearly whole
+# for the long nets and the clock trunk.
+set route(adjustment)     {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
 # The floorplan stage makes the tracks and applies these after it.
 if {!$fresh} {
   set_routing_layers -signal $route(signal_bottom)-$route(signal_top) \
@@ -130,8 +178,8 @@ if {!$fresh} {
 
 set floorplan(utilization)      0.46
 set floorplan(aspect)           1.5
-set floorplan(place_growth)     0.25
-set floorplan(late_growth)      0.08
+set floorplan(place_growth)     0.03
+set floorplan(late_growth)      0.10
 set floorplan(site)             unithd
 set floorplan(margin)           10.0
 set floorplan(sram_west)        280.0
