@@ -277,8 +277,9 @@ SIGNOFF_OUT    := build/signoff/$(TOP)
 early: $(BUILD)/place/placed.def kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/$(TOP).early -j $(THREADS)
 
+# The bench with its coverage and mutants; its own folder keeps a whole run's reports intact
 bench: kit
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench -j $(THREADS)
 
 # The floorplan check reads the placed layout, whose scan chains it judges too
 .PHONY: floorplan-check
@@ -313,7 +314,7 @@ scan-shift: $(BUILD)/final/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS      := tools bench place eqcheck early floorplan-check
+CI_STEPS      := tools bench xprop p-variants place eqcheck early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
 # $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and
@@ -388,5 +389,5 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early \
+	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
 	    build/signoff/$(TOP).log $(SIGNOFF_RECORD)
