@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# p_variants.sh : workload bench runs at 16 and 64 interpolation points
+# p_variants.sh : workload bench runs at 32 and 64 interpolation points
 # ============================================================================
 set -euo pipefail
 
@@ -28,14 +28,14 @@ models=(
 sram_model=$pdk/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 status=0
-for points in 16 64; do
+for points in 32 64; do
   build=$work/p$points
   rm -rf "$build"
   mkdir -p "$build"
 
   # The default value is changed in a copy because the bench may not
   # override the design's parameters.
-  sed -E "s/(parameter[[:space:]]+int[[:space:]]+INTERP_POINTS[[:space:]]*=[[:space:]]*)32\b/\1$points/" \
+  sed -E "s/(parameter[[:space:]]+int[[:space:]]+INTERP_POINTS[[:space:]]*=[[:space:]]*)[0-9]+\b/\1$points/" \
     rtl/pdvc.sv > "$build/pdvc.sv"
   changed=$(diff rtl/pdvc.sv "$build/pdvc.sv" | grep -c '^>' || true)
   if [ "$changed" != 1 ]; then
