@@ -387,6 +387,16 @@ SIGNOFF_RECORD := build/signoff/steps.tsv
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_RECORD))
 
+# ---------------------------------------------------------------------------
+# Layout picture for the README
+# ---------------------------------------------------------------------------
+
+# The picture is generated and committed; OpenROAD draws it from the final DEF
+.PHONY: picture
+picture: $(BUILD)/final/pdvc.def
+	PDVC_BUILD=$(BUILD) PDVC_DEF=$(BUILD)/final/pdvc.def PDVC_PNG=doc/pdvc_layout.png PDVC_PNG_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \

@@ -10,10 +10,12 @@ Pabna-DVC layout flow
 ======
 
 The layout of ``pdvc`` is built in stages from the synthesized netlist. Each
-stage is one Tcl script in ``flow/``, run from the repository root, and each
-reads the database that the stage before it wrote. The scripts use the
-commands and variables of OpenROAD only. The stages up to placement are listed
-in the following table.
+stage is one Tcl script in ``flow/`` (``flow/gds.py`` for the GDS), run from
+the repository root, and each reads the database that the stage before it
+wrote. The scripts use the commands and variables of OpenROAD only. Every
+stage is a make target of the same name, keeps its database in its own folder
+under ``build/pdvc``, and is redone when the content of its inputs changes.
+The stages are listed in the following table.
 
 ===========  ========================  ==========================================  ==================================
 Stage        Script                    Reads                                       Writes (under ``build/pdvc``)
@@ -24,23 +26,43 @@ floorplan    ``flow/floorplan.tcl``    ``synth/pdvc.v``, ``kit/sram.lef``,      
 place        ``flow/place.tcl``        ``floorplan/floorplan.odb``, the SDC        ``place/global.odb``,
                                                                                    ``placed.odb``, ``placed.def``,
                                                                                    ``scan_chains.txt``, ``place.rpt``
+cts          ``flow/cts.tcl``          ``place/placed.odb``, the SDC, the skew     ``cts/cts.odb``, ``cts.def``,
+                                       plan                                        ``hold_buffers.txt``,
+                                                                                   ``skew_cells.txt``,
+                                                                                   ``reports/cts.rpt``
+route        ``flow/route.tcl``        ``cts/cts.odb``, the SDC                    ``route/route.odb``, ``route.def``,
+                                                                                   ``hold_buffers.txt``,
+                                                                                   ``violations.txt``,
+                                                                                   ``reports/route.rpt``
+eco          ``flow/eco.tcl``          ``route/route.odb``, the SDC                ``eco/eco.odb``, ``eco.def``,
+                                                                                   ``hold_buffers.txt``;
+                                                                                   ``final/final.odb``,
+                                                                                   ``final/pdvc.def``
+gds          ``flow/gds.py``           ``final/pdvc.def``, the kit's GDS           ``final/pdvc.gds``
+views        ``flow/views.tcl``        ``final/final.odb``, the SDC without        ``views/`` (section 8)
+                                       drivers
 ===========  ========================  ==========================================  ==================================
 
-Both stages source ``flow/setup.tcl``, which reads the kit and the libraries
+Every stage sources ``flow/setup.tcl``, which reads the kit and the libraries
 and holds every setting of the flow. The floorplan stage sources
-``flow/scan_swap.tcl`` and ``flow/pdn.tcl``, and the place stage sources
-``flow/scan_stitch.tcl``. The environment gives the build folder
+``flow/scan_swap.tcl`` and ``flow/pdn.tcl``, the place stage
+``flow/scan_stitch.tcl``, and the clock stage ``flow/skew_plan.tcl`` and
+``flow/clock_plan.tcl``. The environment gives the build folder
 (``PDVC_BUILD``), the netlist (``PDVC_NETLIST``), the constraints
 (``PDVC_SDC``) and the thread count (``PDVC_THREADS``). ``flow/picture.tcl``
 draws a PNG of a placed or routed DEF in OpenROAD (``PDVC_DEF``, ``PDVC_PNG``,
 with ``QT_QPA_PLATFORM=offscreen``).
 
-Timing in the stages uses the ss Liberty (100 C, 1.60 V) and the SRAM view.
-Wire R and C come from sky130A's max extraction rules. For each metal, C is
-that of a wire over substrate with a neighbour on each side at twice the
-least spacing, and R is the rules' own figure. The rules hold no via
-resistance, so the kit's per-cut figures are set. Signals and clocks route on
-met1 to met4, clocks from met3 up, and met5 carries the grid alone.
+The floorplan and place stages time the ss corner alone (100 C, 1.60 V). The
+clock, route and ECO stages and the clock check add the ff corner
+(``ff_n40C_1v95``) for hold, and the views stage loads one corner at a time,
+ss, tt (``tt_025C_1v80``) or ff. The SRAM has a typical view only, which every
+corner reads. Wire R and C of each corner come from sky130A's extraction
+rules for it, max at ss, nominal at tt and min at ff. For each metal, C is
+that of a wire over substrate with a neighbour on each side at twice the least
+spacing, and R is the rules' own figure. The rules hold no via resistance, so
+the kit's per-cut figures are set. Signals and clocks route on met1 to met4,
+clocks from met3 up, and met5 carries the grid alone.
 
 2 Settings
 ==========
@@ -72,6 +94,8 @@ Setting                        Value      Use
 ``place(bank_reach)``          30 um      bank registers from their SRAM pins
 ``place(capture_reach)``       100 um     capture registers from ``dout0``
 ``scan(buffer_fanout)``        32         loads of one ``scan_en`` buffer
+``route(adjustment)``          table      global-route capacity cut: 0.45 on met1,
+                                          0.35 on met2, 0.10 on met3 and met4
 =============================  =========  =================================================
 
 3 Floorplan
@@ -90,30 +114,33 @@ area is
 
 ``A_core = (A_c + A_m * (1 - t)) / (0.46 - t)``
 
-and its height is ``sqrt(A_core / 1.5)``. The placement growth of 25 % is
-the area that placement repair adds, 24.3 % in the run of section 8 (848,819
-to 1,054,894 um2). The late growth of 8 % holds the clock tree, repair after
-it and the hold buffers, whose budget is under 8 % of the standard-cell
-area. The derivation for the present netlist is given in the following
-table.
+and its height is ``sqrt(A_core / 1.5)``. The two growth settings were
+measured at 16 points in run 5 (runs directory). Placement repair added 2.9 %
+to the scan netlist's area, and the clock tree, the repair on global routes
+and the hold buffers added 9.6 % to the placed area, so the settings are 3 %
+and 10 %. The hold buffers' own budget is 8 % of the standard-cell area. The
+derivation for the present netlist is given in the following table.
 
 ==================================  ================
 Quantity                            Value
 ==================================  ================
-Synthesized cell area               769,148 um2
-Flops swapped for scan twins        12,586
-Scan growth                         79,668 um2
-Placement growth (25 %)             212,204 um2
-Late growth (8 %)                   84,882 um2
-Planned ``A_c``                     1,145,901 um2
+Synthesized cell area               575,914 um2
+Flops swapped for scan twins        9,003
+Scan growth                         57,002 um2
+Placement growth (3 %)              18,988 um2
+Late growth (10 %)                  65,190 um2
+Planned ``A_c``                     717,094 um2
 SRAM area ``A_m``                   1,525,700 um2
-Core area                           5,966,426 um2
-Core, after snapping                2996.44 x 1991.04 um (aspect 1.505)
-Die                                 3018.52 x 2012.80 um
-Taps placed                         57,509 (71,955 um2)
-Utilization at the floorplan        41.0 %
+Core area                           4,999,711 um2
+Core, after snapping                2739.30 x 1825.12 um (aspect 1.501)
+Die                                 2761.38 x 1846.88 um
+Taps placed                         44,550 (55,741 um2)
+Utilization at the floorplan        44.3 %
 Utilization planned at sign-off     46.0 %
 ==================================  ================
+
+The floorplan check holds the placed utilization, with the late growth added,
+to within 1 point of 46 %. The routed layout of run 9 came to 46.3 %.
 
 Both core edges snap to the 2.72 um row grid. SRAM rows route with their top
 edges 0.8 to 1.5 um above a line of the 6.9 um gcell grid, and have overflowed
@@ -121,7 +148,7 @@ at 2.5 and 3.6 um, so the window is 0.5 to 1.5 um. The south edge takes the
 first row step past the 10 um margin that puts the south SRAM tops in the
 window (10.88 um, tops 1.28 um above a line). The north edge takes the row
 step nearest the planned height that does the same for the north tops
-(2001.92 um, 0.92 um above a line). The width then restores the planned area.
+(1836.00 um, 0.60 um above a line). The width then restores the planned area.
 The west margin is the south margin raised to the site grid, and the die has
 equal margins on opposite sides.
 
@@ -138,14 +165,14 @@ grid. The placed SRAMs are listed in the following table.
 ======  ==========  ======  ===================  ===================
 Branch  Bank        Orient  x (um)               y (um)
 ======  ==========  ======  ===================  ===================
-0       A, B        R0      291.18, 830.76       1604.42 to 2001.92
-1       A, B        R0      1430.60, 1970.18     1604.42 to 2001.92
+0       A, B        R0      291.18, 830.76       1438.50 to 1836.00
+1       A, B        R0      1430.60, 1970.18     1438.50 to 1836.00
 2       A, B        MX      291.18, 830.76       10.88 to 408.38
 3       A, B        MX      1370.34, 1909.92     10.88 to 408.38
 ======  ==========  ======  ===================  ===================
 
 The channels between neighbours are 59.80 um, and the middle channel of the
-north row is 120.06 um. The north row ends 557.52 um short of the core's east
+north row is 120.06 um. The north row ends 300.38 um short of the core's east
 edge.
 
 3.3 Keep-outs
@@ -211,36 +238,36 @@ are the block's supply pins.
 Supply enters at both ends of every met5 strap, on the west and east die
 edges. The floorplan stage writes these points to
 ``floorplan/power_sources.txt`` in the form of the sign-off configuration's
-``[power]`` sources, 72 for ``VDD`` and 74 for ``VSS``, each at the centre of
-the strap's end square.
+``[power]`` sources, 66 for ``VDD`` and 68 for ``VSS``, each at the centre of
+the strap's end square. Make copies them into ``signoff/pdvc.toml``
+(section 9).
 
 The met5 straps carry the current across the die, so they set the drop. A
 strap of length ``W``, width ``w`` and sheet resistance ``rho``, fed at both
 ends and loaded evenly by a current ``I_s``, drops ``I_s * rho * W / (8 * w)``
-at its middle. The grid is sized for 250 mW at 1.80 V, about twice the
-placement estimate of section 8 with each SRAM at the specification's 7 mW,
-which leaves room for the clock tree and a busier workload. The figures are
-given in the following table.
+at its middle. The grid is sized for 250 mW at 1.80 V, about 2.5 times the
+placement estimate of run 9 (98 mW with each SRAM at the specification's
+7 mW), which leaves room for the clock tree and a busier workload. The figures
+are given in the following table.
 
 =========================================  =================
 Quantity                                   Value
 =========================================  =================
 Planned current ``I``                      139 mA
-``VDD`` straps across the die              36
-Current per strap ``I_s``                  3.86 mA
+``VDD`` straps across the die              33
+Current per strap ``I_s``                  4.21 mA
 met5 sheet resistance                      0.0285 ohm/sq
-Strap resistance, 3019 um by 4.8 um        17.9 ohm
-met5 drop at the middle                    8.7 mV (0.48 %)
+Strap resistance, 2761 um by 4.8 um        16.4 ohm
+met5 drop at the middle                    8.6 mV (0.48 %)
 met4 drop between straps                   under 0.1 mV
 met1 rail drop between met4 straps         under 0.1 mV
 =========================================  =================
 
-Vias and the current of a dense region add to this. In the analysis of
-section 8 (78 mA) the whole drop was 2.6 times the met5 share, which puts the
-planned drop at about 23 mV, or 1.3 % of 1.80 V on each rail, against the
-limit of 3 %. At the far
-end of a strap the current is 1.9 mA, against the 48.8 mA that a 4.8 um met5
-strap may carry.
+Vias and the current of a dense region add to this. In the placement analysis
+of run 9 (61 mA, 8.0 mV on ``VDD``) the whole drop was 2.1 times the met5
+share, which puts the planned drop at about 18 mV, or 1.0 % of 1.80 V on each
+rail, against the limit of 3 %. At the far end of a strap the current is
+2.1 mA, against the 48.8 mA that a 4.8 um met5 strap may carry.
 
 5 Placement
 ===========
@@ -284,11 +311,19 @@ before legal placement, so the tree and repairs are free to move cells.
 
 The place stage reads the floorplan and the constraints, forms the guides,
 runs the two global placements, writes ``place/global.odb``, stitches the
-scan chains, repairs slew and load, and legalizes with a site of room beside
-every tie cell. It then writes ``placed.odb`` and ``placed.def`` and reports
-area, the distance of every SRAM register group from its pins, setup and hold
-slack with ideal clocks, power, the static IR drop and the global routing
-overflow in ``place/place.rpt``.
+scan chains, puts a buffer on every port, repairs slew and load, and legalizes
+with a site of room beside every tie cell. It then writes ``placed.odb`` and
+``placed.def`` and reports area, the distance of every SRAM register group
+from its pins, setup and hold slack with ideal clocks, power, the static IR
+drop and the global routing overflow in ``place/place.rpt``.
+
+Port buffers are added because sign-off asks for a buffer at every port that
+switches, and repair had left 37 ports without one. Clock inputs and
+``test_mode``, which is held in both modes, get none. The constraints hold
+``scan_en`` at 0, and the timer then sees no slew on its buffer tree, which
+sign-off checks all the same. Design repair, here and in the route stage,
+therefore runs with ``scan_en`` freed and held again afterwards. It stays held
+in the clock stage, where freeing it made every tree about 0.3 ns later.
 
 6 Scan
 ======
@@ -324,18 +359,115 @@ flop at most. A synchronizer's first stage takes its ``D`` from a tie or from
 a flop of the other domain and feeds only the ``D`` of one flop of its own
 domain. Each first stage is put in its chain just ahead of its second stage,
 so no chain ends on one. Every chain's last flop drives its scan output
-through a buffer of its own. The tie cells left without loads are removed.
+through a buffer of its own. The RTL ties every scan output low through a
+buffer, and that buffer and its net are removed when the chain end takes the
+port, so that the port has one driver. The tie cells left without loads are
+removed.
 
 ``scan_en`` drives every ``SCE`` pin through a tree of ``buf_8`` cells. The
 loads are halved along the longer side of their box until a group has at most
 32 loads, each group gets a buffer at its centre, and the buffers' inputs are
-grouped again until the port drives 32 or fewer.
+grouped again until the port drives 32 or fewer. Design repair then buffers
+the longer nets of the tree (section 5.2).
 
 ``place/scan_chains.txt`` lists every flop of every chain, one a line, as
 chain, position, domain and instance name.
 
-7 Floorplan check
-=================
+7 Clock tree, routing and ECO
+=============================
+
+7.1 Clock stage
+---------------
+
+The clock stage builds the trunk, the quadrant taps and the leaf trees, sets
+the skew plan and repairs setup with a margin of 0.1 ns and hold with a margin
+of 0.1 ns at ss and ff on the placement estimate. The tree and the skew plan
+are described in the Pabna-DVC clock tree document.
+
+7.2 Route stage
+---------------
+
+The route stage cuts the global-route capacity by ``route(adjustment)``,
+routes globally and repairs antennas. It then repairs slew and load, setup
+with a margin of 0.05 ns and hold with a margin of 0.05 ns on the global
+routes, legalizes, and routes the changed nets again. Repair on the global
+routes was added because the placement estimate that the clock stage repairs
+on was far too short for the long nets of the register read-back and the
+combiner (run 5). Design repair keeps a slew margin of 10 %, because one data
+pin came to 1.04 ns against the 1.0 ns limit at sign-off without it (run 9). The stage then routes in detail, places the fill cells and
+writes ``route/route.odb`` and ``route/route.def``.
+
+After routing, the stage extracts the layout with the max rules for setup at
+ss and with the min rules for hold at ff, and writes the figures that the ECO
+stage needs to ``route/violations.txt``, one a line: the setup WNS at ss, the
+hold WNS at ff, the router's violations, the antenna violations and the count
+of SRAM clock offsets off their tolerance at ss.
+
+7.3 ECO stage
+-------------
+
+The ECO stage runs ``flow/eco.tcl`` only where ``route/violations.txt`` shows a
+negative slack, a violation or an offset off its tolerance, and otherwise
+copies the routed layout to ``final/``. A list that lacks one of its five
+lines, or holds a line that make cannot read, stops the stage. The script
+extracts the routed layout with each corner's rules (or reads sign-off's SPEF
+files where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them). It swaps the cell
+before each SRAM clock pin for the master that brings the pin's offset nearest
+the plan (Pabna-DVC clock tree, section 3), repairs setup, hold with a margin
+of 0.05 ns, and slew and load, legalizes with every unchanged cell locked,
+reroutes the nets whose pins or cells changed, and repeats the antenna repair
+and the detailed route up to three times until no antenna violation is left.
+It lists every cell that it added in ``eco/hold_buffers.txt``.
+
+8 GDS and hand-off views
+========================
+
+``flow/gds.py`` reads ``final/pdvc.def`` with the platform's layer map and the
+technology, cell and SRAM LEF files, all by absolute path, replaces every cell
+with its layout from the kit's GDS and copies the pin shapes from the pin
+datatype to the drawing datatype. It stops on a cell without a layout or an
+empty via.
+
+``make views`` writes the hand-off views to ``build/pdvc/views``: the GDS, an
+abstract LEF, the final netlist, the constraints as applied, and a SPEF file and
+a Liberty timing model at each of ss, tt and ff. Each corner's views come from
+a session of ``flow/views.tcl`` that loads that corner alone, and the models
+are written from the function-mode constraints without ``set_driving_cell``.
+Their use at the modem top is described in the Pabna-DVC integration notes.
+
+9 Sign-off
+==========
+
+``make signoff`` runs the steps in the following table in turn, goes on after
+a failure, records each verdict in ``build/signoff/steps.tsv`` and fails if any
+step failed. It builds whatever is out of date, from synthesis to the GDS,
+before the sign-off command starts.
+
+=======================  ==========================================================
+Step                     Runs
+=======================  ==========================================================
+``signoff-run``          ``signoff run signoff/pdvc.toml`` on the final DEF and GDS,
+                         log in ``build/signoff/pdvc.log``
+``clock-check-signoff``  the clock check at ss and ff on sign-off's SPEF files
+``floorplan-check``      the floorplan check on the placed layout
+``xprop``                the four-state workload run of the RTL
+``p-variants``           the workload run at 16 and 64 points
+``scan-shift``           the scan shift run on the final layout
+                         (``tools/scan_shift.sh``), which fails when the script is
+                         missing
+=======================  ==========================================================
+
+A whole run takes more than half an hour, and the sign-off command's own
+output goes to its log, so the target can be left running with its output in a
+file, for example ``make signoff THREADS=4 > build/signoff.out 2>&1 &``.
+
+The grid's feed points follow the die, and so the netlist. Before each run,
+``make feed-points`` copies the floorplan stage's list into the ``[power]``
+table of ``signoff/pdvc.toml``, between its two marker lines, and rewrites the
+file only when the points have changed.
+
+10 Floorplan check
+==================
 
 ``checks/floorplan_check.tcl`` holds the placed design and the flow's
 settings to the floorplan and scan targets of the specification. It reads
@@ -378,59 +510,67 @@ the placed DEF with the branch 0 bank A SRAM flipped from ``N`` to ``FS``:
    sed '/u_intake0\.u_bank_a\.u_sram /s/ N ;/ FS ;/' build/pdvc/place/placed.def > /tmp/flipped.def
    PDVC_CHECK_DEF=/tmp/flipped.def make floorplan-check
 
-It ended with ``FAIL  sram 0a row  MX, top 2001.92, core north 2001.92,
-wants R0 flush``, ``64 passed, 1 failed`` and exit status 1. The other is the
-chain list with the instances at positions 3 and 4 of chain 0 exchanged
-(``PDVC_CHECK_CHAINS``), which ended with ``SCD of u_intake2.in_agc[3] not on
-the previous link`` on chain 0, ``63 passed, 2 failed`` and exit status 1. The unchanged run passed all 65 items.
+On the layout of run 9 it ended with ``FAIL  sram 0a row  MX, top 1836.00,
+core north 1836.00, wants R0 flush``, ``64 passed, 1 failed`` and exit status
+1. The other is the chain list with the instances at positions 3 and 4 of
+chain 0 exchanged (``PDVC_CHECK_CHAINS``), which ended with ``SCD of
+u_intake2.in_agc[3] not on the previous link`` on chain 0, ``63 passed, 2
+failed`` and exit status 1. That one was seen on the 32-point layout of run 2
+and not repeated at 16 points. The unchanged layout of run 9 passed all 65
+items.
 
-8 Results
-=========
+11 Results
+==========
 
-The figures below come from one run of the floorplan and place stages at 4
-threads on the netlist that the synthesis script made from the RTL now in
-``rtl/`` (74,539 cells, 12,586 registers), with the functional constraints.
-They are given in the following table.
+The figures below come from run 9 (runs directory): ``make gds views`` from a
+clean build folder at 4 threads, on the netlist that the synthesis script made
+from the RTL of the time at 16 points (57,956 cells, 9,003 registers), with the
+functional constraints. They are given in the following table.
 
 =====================================  ===========================================
 Figure                                 Value
 =====================================  ===========================================
-Die                                    3018.52 x 2012.80 um
-Core                                   2996.44 x 1991.04 um
-Cells after placement, without taps    110,790
-Cell area after placement              1,054,894 um2
-Utilization after placement            44.5 % (45.9 % with the late growth)
-Bank registers from their pins         at most 30.9 um
-Capture registers from ``dout0``       at most 85.3 um
-Setup WNS, TNS at ss, ideal clocks     -0.387 ns, -4.20 ns
-Hold worst slack at ss, ideal clocks   0.199 ns
-Global routing, first routes           1242 tracks over on 775 gcell edges
-Global routing, final                  no overflow, 1.4 % of the die above 100 %
-Power at ss, activity 0.1              82.7 mW, SRAMs at their Liberty figure
-Static IR drop at ss, 1.60 V           12.5 mV (0.78 %) VDD, 11.9 mV (0.74 %) VSS
-Scan chains                            8 of 1546 or 1547 flops, 1 of 213
+Die                                    2761.38 x 1846.88 um
+Core                                   2739.30 x 1825.12 um
+Cells after placement, without taps    62,134
+Cell area after placement              652,568 um2
+Utilization after placement            44.7 % (46.0 % with the late growth)
+Cell area, final                       732,755 um2 in 69,117 cells
+Utilization, final                     46.3 %
+Bank registers from their pins         at most 31.3 um
+Capture registers from ``dout0``       at most 44.8 um
+Setup WNS, TNS at ss, ideal clocks     0.000 ns, 0.000 ns after placement
+Setup WNS at ss, extracted             +0.921 ns (sign-off: +1.041 ns)
+Hold WNS at ff, extracted              +0.135 ns (sign-off: +0.129 ns)
+Router violations, antenna violations  0, 0
+Power at ss, activity 0.1              55.1 mW after placement, SRAMs at their
+                                       Liberty figure
+Static IR drop at ss, 1.60 V, final    8.3 mV (0.52 %) VDD, 7.3 mV (0.46 %) VSS
+Scan chains                            8 of 1098 or 1099 flops, 1 of 213
 ``scan_en`` tree                       528 buffers in 2 levels, port fanout 16
-Floorplan stage                        2 to 3 s
-Place stage                            74 to 81 s in two runs (global placements 25 to 39 s)
+Port buffers                           155 input, 60 output
+Whole flow, synthesis to views         12 min 8 s
 Floorplan check                        65 passed, 0 failed
+Clock check, this flow's extraction    passed, 3.363 ns latest, 0.577 ns skew
+Clock check, sign-off's parasitics     one SRAM offset at 0.051 ns, off its
+                                       tolerance
+Sign-off, timing and layout groups     13 passed, power and drop not run (the
+                                       workload fails on the RTL)
 =====================================  ===========================================
 
-The worst setup paths run through the interpolators' products (-0.39 ns)
-and from the ring node's held address to the register read data under its
-crossing bound (-0.24 ns). The tightest routing area
-lies in the middle of the band, among the interpolators.
+The final cell area grew by 12.3 % from placement, more than the 10 % of the
+late growth setting, after the slew margin of the design repair and the ECO
+were added (run 9), and the routed layout came to 46.3 % against the 46 %
+target.
 
 Some figures were not taken, or rest on estimates.
 
-* The flow ends at placement, so the clock tree, routing and sign-off timing
-  were not run, and the slack above has ideal clocks.
 * The drop was analysed at ss with a uniform activity of 0.1 and each SRAM at
-  7 mW. Sign-off takes the workload's activity at the typical corner, which
-  was not run here.
-* The placement growth setting of 25 % rests on this netlist, which grew by
-  24.3 %. A changed netlist can need a new figure, which the floorplan check
-  shows as a miss in the projected utilization.
-* The gcell window for the SRAM tops follows earlier routed layouts and was
-  not confirmed by routing this one.
+  7 mW. Sign-off takes the workload's activity at the typical corner, and its
+  power and drop checks could not run in runs 8 and 9 because the workload
+  failed on the RTL of the time.
+* The gcell window for the SRAM tops follows earlier routed layouts, and the
+  16-point layouts routed with no violation, but a top edge at 0.60 um above a
+  line lies near the low end of the window.
 * The placer holds the cells of a guide region inside it as in a fence, which
   is why the unit guides are removed after the first pass.

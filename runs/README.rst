@@ -11,8 +11,10 @@ Pabna-DVC runs
 
 Each run that decided something is listed below, newest last, with a record of
 its own. Timing is at ss (1.60 V, 100 C) with 5 % OCV and 0.35 ns setup
-uncertainty, hold at ff. Placement runs use ideal clocks. Area is the
-standard-cell area without the SRAMs.
+uncertainty, hold at ff. Placement runs use ideal clocks, and routed runs this
+flow's extraction unless the stage says sign-off. Area is the standard-cell
+area without the SRAMs, taps and fill. Overflow counts the gcells over their
+full capacity, and DRC the router's violations.
 
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
 Run   Record                               Stage       WNS ns    TNS ns    Hold ns  Overflow  DRC    Cells        Std-cell area mm2
@@ -23,4 +25,10 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 2     ``r02_first_placement.rst`` P = 32   placement   -0.387    -4.20     0.199    0         n/a    110,790      0.900
 3     ``r03_transition_limit.rst``         placement   -0.45     n/a       n/a      n/a       n/a    84,504       0.900
 4     ``r04_lms_study.rst``                model       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+5     ``r05_route_repair.rst`` no repair   route       -4.247    -270.3    0.064    0         0      n/a          n/a
+5     ``r05_route_repair.rst`` repair      route       0.676     0         0.097    0         0      67,135       0.714
+6     ``r06_skew_offsets.rst``             clock       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+7     ``r07_first_signoff.rst``            sign-off    0.865     0         0.118    0         0      n/a          n/a
+8     ``r08_flow_at_16_points.rst``        sign-off    0.793     0         0.096    0         0      67,380       0.713
+9     ``r09_flow_with_eco.rst``            eco         0.921     0         0.135    0         0      69,117       0.733
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
