@@ -102,6 +102,16 @@ reason = "Test controls, held at 0 in function mode and at 1 in shift mode, and 
 # Logic added in layout
 # ---------------------------------------------------------------------------
 
+# The turn-taking valid bits of the CORDIC and the estimator, and the newest-phase registers
+# they load, are rebuilt by synthesis from the frame counter, so they do not pair one to one
+# with the RTL's. The placed netlist is proved equal to the RTL with free registers
+# (make eqcheck), and what these registers feed rests on the random runs here.
+[[retimed]]
+registers = ["u_pilot_est.u_cordic.valid", "u_pilot_est.new_valid",
+             "u_interp0.newest", "u_interp0.newest_ok", "u_interp1.newest", "u_interp1.newest_ok",
+             "u_interp2.newest", "u_interp2.newest_ok", "u_interp3.newest", "u_interp3.newest_ok"]
+reason = "synthesis rebuilds the estimator's turn-taking valid bits from the frame counter; make eqcheck proves the netlist equal with free registers"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -119,140 +129,140 @@ reason = "The scan chains are stitched after placement. The RTL leaves scan_in u
 # Feed points, written by make from the floorplan stage
 sources.VDD = [
   ["met5", 2.400, 51.680],
-  ["met5", 2758.980, 51.680],
+  ["met5", 2764.960, 51.680],
   ["met5", 2.400, 106.080],
-  ["met5", 2758.980, 106.080],
+  ["met5", 2764.960, 106.080],
   ["met5", 2.400, 160.480],
-  ["met5", 2758.980, 160.480],
+  ["met5", 2764.960, 160.480],
   ["met5", 2.400, 214.880],
-  ["met5", 2758.980, 214.880],
+  ["met5", 2764.960, 214.880],
   ["met5", 2.400, 269.280],
-  ["met5", 2758.980, 269.280],
+  ["met5", 2764.960, 269.280],
   ["met5", 2.400, 323.680],
-  ["met5", 2758.980, 323.680],
+  ["met5", 2764.960, 323.680],
   ["met5", 2.400, 378.080],
-  ["met5", 2758.980, 378.080],
+  ["met5", 2764.960, 378.080],
   ["met5", 2.400, 432.480],
-  ["met5", 2758.980, 432.480],
+  ["met5", 2764.960, 432.480],
   ["met5", 2.400, 486.880],
-  ["met5", 2758.980, 486.880],
+  ["met5", 2764.960, 486.880],
   ["met5", 2.400, 541.280],
-  ["met5", 2758.980, 541.280],
+  ["met5", 2764.960, 541.280],
   ["met5", 2.400, 595.680],
-  ["met5", 2758.980, 595.680],
+  ["met5", 2764.960, 595.680],
   ["met5", 2.400, 650.080],
-  ["met5", 2758.980, 650.080],
+  ["met5", 2764.960, 650.080],
   ["met5", 2.400, 704.480],
-  ["met5", 2758.980, 704.480],
+  ["met5", 2764.960, 704.480],
   ["met5", 2.400, 758.880],
-  ["met5", 2758.980, 758.880],
+  ["met5", 2764.960, 758.880],
   ["met5", 2.400, 813.280],
-  ["met5", 2758.980, 813.280],
+  ["met5", 2764.960, 813.280],
   ["met5", 2.400, 867.680],
-  ["met5", 2758.980, 867.680],
+  ["met5", 2764.960, 867.680],
   ["met5", 2.400, 922.080],
-  ["met5", 2758.980, 922.080],
+  ["met5", 2764.960, 922.080],
   ["met5", 2.400, 976.480],
-  ["met5", 2758.980, 976.480],
+  ["met5", 2764.960, 976.480],
   ["met5", 2.400, 1030.880],
-  ["met5", 2758.980, 1030.880],
+  ["met5", 2764.960, 1030.880],
   ["met5", 2.400, 1085.280],
-  ["met5", 2758.980, 1085.280],
+  ["met5", 2764.960, 1085.280],
   ["met5", 2.400, 1139.680],
-  ["met5", 2758.980, 1139.680],
+  ["met5", 2764.960, 1139.680],
   ["met5", 2.400, 1194.080],
-  ["met5", 2758.980, 1194.080],
+  ["met5", 2764.960, 1194.080],
   ["met5", 2.400, 1248.480],
-  ["met5", 2758.980, 1248.480],
+  ["met5", 2764.960, 1248.480],
   ["met5", 2.400, 1302.880],
-  ["met5", 2758.980, 1302.880],
+  ["met5", 2764.960, 1302.880],
   ["met5", 2.400, 1357.280],
-  ["met5", 2758.980, 1357.280],
+  ["met5", 2764.960, 1357.280],
   ["met5", 2.400, 1411.680],
-  ["met5", 2758.980, 1411.680],
+  ["met5", 2764.960, 1411.680],
   ["met5", 2.400, 1466.080],
-  ["met5", 2758.980, 1466.080],
+  ["met5", 2764.960, 1466.080],
   ["met5", 2.400, 1520.480],
-  ["met5", 2758.980, 1520.480],
+  ["met5", 2764.960, 1520.480],
   ["met5", 2.400, 1574.880],
-  ["met5", 2758.980, 1574.880],
+  ["met5", 2764.960, 1574.880],
   ["met5", 2.400, 1629.280],
-  ["met5", 2758.980, 1629.280],
+  ["met5", 2764.960, 1629.280],
   ["met5", 2.400, 1683.680],
-  ["met5", 2758.980, 1683.680],
+  ["met5", 2764.960, 1683.680],
   ["met5", 2.400, 1738.080],
-  ["met5", 2758.980, 1738.080],
+  ["met5", 2764.960, 1738.080],
   ["met5", 2.400, 1792.480],
-  ["met5", 2758.980, 1792.480],
+  ["met5", 2764.960, 1792.480],
 ]
 sources.VSS = [
   ["met5", 2.400, 24.480],
-  ["met5", 2758.980, 24.480],
+  ["met5", 2764.960, 24.480],
   ["met5", 2.400, 78.880],
-  ["met5", 2758.980, 78.880],
+  ["met5", 2764.960, 78.880],
   ["met5", 2.400, 133.280],
-  ["met5", 2758.980, 133.280],
+  ["met5", 2764.960, 133.280],
   ["met5", 2.400, 187.680],
-  ["met5", 2758.980, 187.680],
+  ["met5", 2764.960, 187.680],
   ["met5", 2.400, 242.080],
-  ["met5", 2758.980, 242.080],
+  ["met5", 2764.960, 242.080],
   ["met5", 2.400, 296.480],
-  ["met5", 2758.980, 296.480],
+  ["met5", 2764.960, 296.480],
   ["met5", 2.400, 350.880],
-  ["met5", 2758.980, 350.880],
+  ["met5", 2764.960, 350.880],
   ["met5", 2.400, 405.280],
-  ["met5", 2758.980, 405.280],
+  ["met5", 2764.960, 405.280],
   ["met5", 2.400, 459.680],
-  ["met5", 2758.980, 459.680],
+  ["met5", 2764.960, 459.680],
   ["met5", 2.400, 514.080],
-  ["met5", 2758.980, 514.080],
+  ["met5", 2764.960, 514.080],
   ["met5", 2.400, 568.480],
-  ["met5", 2758.980, 568.480],
+  ["met5", 2764.960, 568.480],
   ["met5", 2.400, 622.880],
-  ["met5", 2758.980, 622.880],
+  ["met5", 2764.960, 622.880],
   ["met5", 2.400, 677.280],
-  ["met5", 2758.980, 677.280],
+  ["met5", 2764.960, 677.280],
   ["met5", 2.400, 731.680],
-  ["met5", 2758.980, 731.680],
+  ["met5", 2764.960, 731.680],
   ["met5", 2.400, 786.080],
-  ["met5", 2758.980, 786.080],
+  ["met5", 2764.960, 786.080],
   ["met5", 2.400, 840.480],
-  ["met5", 2758.980, 840.480],
+  ["met5", 2764.960, 840.480],
   ["met5", 2.400, 894.880],
-  ["met5", 2758.980, 894.880],
+  ["met5", 2764.960, 894.880],
   ["met5", 2.400, 949.280],
-  ["met5", 2758.980, 949.280],
+  ["met5", 2764.960, 949.280],
   ["met5", 2.400, 1003.680],
-  ["met5", 2758.980, 1003.680],
+  ["met5", 2764.960, 1003.680],
   ["met5", 2.400, 1058.080],
-  ["met5", 2758.980, 1058.080],
+  ["met5", 2764.960, 1058.080],
   ["met5", 2.400, 1112.480],
-  ["met5", 2758.980, 1112.480],
+  ["met5", 2764.960, 1112.480],
   ["met5", 2.400, 1166.880],
-  ["met5", 2758.980, 1166.880],
+  ["met5", 2764.960, 1166.880],
   ["met5", 2.400, 1221.280],
-  ["met5", 2758.980, 1221.280],
+  ["met5", 2764.960, 1221.280],
   ["met5", 2.400, 1275.680],
-  ["met5", 2758.980, 1275.680],
+  ["met5", 2764.960, 1275.680],
   ["met5", 2.400, 1330.080],
-  ["met5", 2758.980, 1330.080],
+  ["met5", 2764.960, 1330.080],
   ["met5", 2.400, 1384.480],
-  ["met5", 2758.980, 1384.480],
+  ["met5", 2764.960, 1384.480],
   ["met5", 2.400, 1438.880],
-  ["met5", 2758.980, 1438.880],
+  ["met5", 2764.960, 1438.880],
   ["met5", 2.400, 1493.280],
-  ["met5", 2758.980, 1493.280],
+  ["met5", 2764.960, 1493.280],
   ["met5", 2.400, 1547.680],
-  ["met5", 2758.980, 1547.680],
+  ["met5", 2764.960, 1547.680],
   ["met5", 2.400, 1602.080],
-  ["met5", 2758.980, 1602.080],
+  ["met5", 2764.960, 1602.080],
   ["met5", 2.400, 1656.480],
-  ["met5", 2758.980, 1656.480],
+  ["met5", 2764.960, 1656.480],
   ["met5", 2.400, 1710.880],
-  ["met5", 2758.980, 1710.880],
+  ["met5", 2764.960, 1710.880],
   ["met5", 2.400, 1765.280],
-  ["met5", 2758.980, 1765.280],
+  ["met5", 2764.960, 1765.280],
   ["met5", 2.400, 1819.680],
-  ["met5", 2758.980, 1819.680],
+  ["met5", 2764.960, 1819.680],
 ]
 # End of feed points
