@@ -249,15 +249,16 @@ $(HANDOFF)/pdvc.gds: $(BUILD)/final/pdvc.gds
 # Checks
 # ---------------------------------------------------------------------------
 
-EQ_DIR        := $(BUILD)/eqcheck
+EQ_DIR        := $(BUILD)/equivalence
 
 # The prover refuses links in its path and inputs in its own folder, so it runs in the real folder
 # with every input one level below.
-.PHONY: eqcheck
-eqcheck: $(BUILD)/place/placed.odb $(BUILD)/synth/pdvc.v
+# Equivalence of the placed netlist with the RTL
+.PHONY: equivalence
+equivalence: $(BUILD)/place/placed.odb $(BUILD)/synth/pdvc.v
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
-	@echo "eqcheck: placed netlist against the RTL, logs in $(EQ_DIR)"
+	@echo "equivalence: placed netlist against the RTL, logs in $(EQ_DIR)"
 	@$(call EQ_NETLIST,$(BUILD)/place/placed.odb,$(EQ_DIR)/in/pdvc.v) > $(EQ_DIR)/netlist.log 2>&1 \
 	    || { tail -n 20 $(EQ_DIR)/netlist.log; exit 1; }
 	@$(call EQ_REFERENCE,$(EQ_DIR)/in/ref.v) > $(EQ_DIR)/reference.log 2>&1 \
@@ -268,7 +269,7 @@ eqcheck: $(BUILD)/place/placed.odb $(BUILD)/synth/pdvc.v
 	@$(call EQ_JOB,$(EQ_DIR)/job.yaml)
 	@status=0; cd "$$(realpath $(EQ_DIR))" && $(call EQ_PROVE,job.yaml) > prove.log 2>&1 || status=$$?; \
 	    grep -i 'verdict' prove.log | tail -n 1; \
-	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff/$(TOP)
@@ -314,7 +315,7 @@ scan-shift: $(BUILD)/final/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS      := tools bench xprop p-variants place eqcheck early floorplan-check
+CI_STEPS      := tools bench xprop p-variants place equivalence early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
 # $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and

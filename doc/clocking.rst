@@ -215,7 +215,7 @@ run alone as follows.
 
 .. code-block:: sh
 
-   PDVC_BUILD=build/pdvc PDVC_SDC=flow/pdvc_func.sdc laypnr -exit checks/clock_check.tcl
+   make clock-check
 
 It was seen to fail on a bad input. ``checks/skew_plan_impossible.tcl`` plans
 +2.0 ns on every SRAM pin, and with ``PDVC_SKEW_PLAN`` pointing to it the

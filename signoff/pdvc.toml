@@ -105,12 +105,12 @@ reason = "Test controls, held at 0 in function mode and at 1 in shift mode, and 
 # The turn-taking valid bits of the CORDIC and the estimator, and the newest-phase registers
 # they load, are rebuilt by synthesis from the frame counter, so they do not pair one to one
 # with the RTL's. The placed netlist is proved equal to the RTL with free registers
-# (make eqcheck), and what these registers feed rests on the random runs here.
+# (make equivalence), and what these registers feed rests on the random runs here.
 [[retimed]]
 registers = ["u_pilot_est.u_cordic.valid", "u_pilot_est.new_valid",
              "u_interp0.newest", "u_interp0.newest_ok", "u_interp1.newest", "u_interp1.newest_ok",
              "u_interp2.newest", "u_interp2.newest_ok", "u_interp3.newest", "u_interp3.newest_ok"]
-reason = "synthesis rebuilds the estimator's turn-taking valid bits from the frame counter; make eqcheck proves the netlist equal with free registers"
+reason = "synthesis rebuilds the estimator's turn-taking valid bits from the frame counter; make equivalence proves the netlist equal with free registers"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
