@@ -13,8 +13,7 @@ Run 10: whole sign-off at 16 points
 folder to GDS in about 16 minutes and started the whole sign-off run. The
 project's own checks were then run on the same layout: the clock check on the
 sign-off parasitics, the scan shift through every chain and the floorplan
-check. The session ended while the kit's DRC deck was still running, so the
-run has no verdict line.
+check. The verdict was SIGNOFF FAIL, with rtl, drc and record failed.
 
 2 Results
 =========
@@ -37,6 +36,11 @@ The sign-off lines below are from ``build/signoff/pdvc.log``.
    PASS  lvs          10 of 10 items passed
    FAIL  rtl          5 of 6 items passed
          fail registers: 78 of 9008 registers' next states differ from the RTL
+   FAIL  drc          3 of 4 items passed
+         fail rule/npc.2: 9 of 'npc.2 : min. npc spacing ...' at (2226.48, 959.06) ...
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for pdvc
 
 The main figures are given in the following table.
 
@@ -71,8 +75,7 @@ parasitics, while the flow's own extraction put it at +0.15 ns or more. The ECO
 stage tunes the delay cells on its own extraction, and a round on the sign-off
 parasitics is still to be written.
 
-4 Not run
-=========
-
-DRC (cut by the end of the session), goals, faults and record had no result in
-this run.
+The nine npc.2 markers all lie where an o21ai_0 abuts an and2_0 or a nand2_1.
+Keeping those cells apart by placement padding before each legalization, or
+leaving the _0 cells out of synthesis, is the next fix. The record file needs
+a whole run with ``--record``.

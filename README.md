@@ -39,10 +39,11 @@ project's clock check on the sign-off parasitics. The record is
 | Utilization (cells, taps, macros over core) | 46 % | 46.0 % planned, 46.4 % after routing | met |
 | Layers | signals met1-met4, met5 grid | routing check passes | met |
 | Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.34 % VDD, 0.36 % VSS | met |
-| DRC, LVS, antenna, routing | clean | LVS, antenna, routing clean; DRC not finished in the run | open |
+| DRC, LVS, antenna, routing | clean | LVS, antenna, routing clean; DRC 9 npc.2 markers | missed |
 | Cell count | about 40,000 | 58,532 at 16 points, the allowed value nearest | missed |
 
-Other sign-off checks of the same run passed: bench, coverage (90 % lines and
+The run's verdict was SIGNOFF FAIL on rtl, drc and record. Its other checks
+passed, goals included: bench, coverage (90 % lines and
 branches), mutants (27 of 30 and 15 of 20 caught), gate-level simulation,
 size, structure, crossings, equivalence, placement, grid, power (92 mW at tt,
 an estimate, since the SRAM view is typical only), corners, parasitics,
@@ -54,8 +55,8 @@ registers.
 
 ## Open items
 
-* DRC: the kit's DRC deck had not finished when the session's run was cut;
-  its result is unknown (`signoff/pending`).
+* DRC: 9 npc.2 markers, each where an o21ai_0 abuts an and2_0 or a nand2_1
+  in the standard-cell rows (`signoff/pending`).
 * SRAM clock offset of `u_intake0.u_bank_a` (+0.100 ns on the sign-off
   parasitics, at the edge of the 0.10 to 0.40 ns window; +0.15 to +0.29 ns on
   the flow's own extraction). An ECO round on the sign-off parasitics is the
