@@ -288,14 +288,15 @@ floorplan-check: $(BUILD)/place/placed.odb $(BUILD)/place/scan_chains.txt
 	@$(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl
 
 # The clock check takes the SPEF files of a sign-off run where CLOCK_SPEF_SS and CLOCK_SPEF_FF name
-# them, and otherwise a global-route estimate of the final layout.
+# them, and otherwise an extraction of the final layout set up as sign-off's.
 CLOCK_SPEF_SS ?=
+CLOCK_SPEF_TT ?=
 CLOCK_SPEF_FF ?=
 
 .PHONY: clock-check
 clock-check: $(BUILD)/final/final.odb $(BUILD)/cts/hold_buffers.txt
 	@mkdir -p $(BUILD)/reports
-	@$(if $(CLOCK_SPEF_SS),PDVC_SPEF_SS=$(CLOCK_SPEF_SS) PDVC_SPEF_FF=$(CLOCK_SPEF_FF)) \
+	@$(if $(CLOCK_SPEF_SS),PDVC_SPEF_SS=$(CLOCK_SPEF_SS) PDVC_SPEF_TT=$(CLOCK_SPEF_TT) PDVC_SPEF_FF=$(CLOCK_SPEF_FF)) \
 	    $(STAGE_ENV) $(LAYOUT) checks/clock_check.tcl > $(BUILD)/reports/clock_check.log 2>&1 \
 	    || { grep -E '^(MISS|Error)' $(BUILD)/reports/clock_check.log; tail -n 3 $(BUILD)/reports/clock_check.log; exit 1; }
 	@tail -n 8 $(BUILD)/reports/clock_check.log
@@ -343,8 +344,8 @@ test: ci
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The grid's feed points follow the die, which follows the netlist, so they are copied into the
-# sign-off configuration from the floorplan stage's list, between its two marker lines.
+# The grid's feed points are the ends of the met5 straps that the floorplan stage draws, so they
+# are copied into the sign-off configuration from that stage's list, between its two marker lines.
 FEED_BEGIN    := \# Feed points, written by make from the floorplan stage
 FEED_END      := \# End of feed points
 
@@ -363,13 +364,16 @@ feed-points: $(BUILD)/floorplan/power_sources.txt
 	    echo "feed-points: $(SIGNOFF_CONFIG) renewed from $<"; \
 	fi
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, which is then committed.
+SIGNOFF_FLAGS ?=
+
 # A whole run takes tens of minutes and writes its output to a log beside its folder, so make
 # signoff can be left running with its own output sent to a file.
 .PHONY: signoff-run
 signoff-run: gds kit feed-points
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "signoff-run: log in $(SIGNOFF_OUT).log"
-	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) \
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	    < /dev/null > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
 	    grep -E '^(FAIL|OPEN|ERROR)' $(SIGNOFF_OUT).log || true; \
 	    tail -n 1 $(SIGNOFF_OUT).log; \
@@ -379,6 +383,7 @@ signoff-run: gds kit feed-points
 clock-check-signoff:
 	@$(MAKE) --no-print-directory clock-check \
 	    CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
 SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check xprop p-variants scan-shift

@@ -7,12 +7,13 @@ set database [expr {[info exists ::env(PDVC_DATABASE)] ? $::env(PDVC_DATABASE) \
 set plan_file [expr {[info exists ::env(PDVC_SKEW_PLAN)] ? $::env(PDVC_SKEW_PLAN) : "flow/skew_plan.tcl"}]
 
 read_db $database
-set pdvc_scenes {ss ff}
+set pdvc_scenes {ss tt ff}
 source flow/setup.tcl
 source flow/clock_plan.tcl
 source $plan_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
+file mkdir $build_dir/reports
 
 # ---------------------------------------------------------------------------
 # Limits
@@ -27,25 +28,18 @@ set clock           clk_sym
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# SPEF files from sign-off when given, one for each corner, else this
-# session's extraction of the final layout with each corner's rules. A
-# global-route estimate put sinks behind a delay cell up to 0.2 ns earlier
-# than the extracted layout.
-if {[info exists ::env(PDVC_SPEF_SS)] && [info exists ::env(PDVC_SPEF_FF)]} {
-  set spef(ss) $::env(PDVC_SPEF_SS)
-  set spef(ff) $::env(PDVC_SPEF_FF)
-  set parasitics "SPEF ($spef(ss), $spef(ff))"
-} else {
-  file mkdir $build_dir/reports
-  foreach scene {ss ff} {
-    set spef($scene) $build_dir/reports/clock_check_$scene.spef
-    extract_parasitics -ext_model_file $corner_rules($scene)
-    write_spef $spef($scene)
+# SPEF files from sign-off when given, one for each corner, else an
+# extraction of the final layout set up as sign-off's. A global-route
+# estimate put sinks behind a delay cell up to 0.2 ns earlier than the
+# extracted layout.
+if {[info exists ::env(PDVC_SPEF_SS)] && [info exists ::env(PDVC_SPEF_TT)] && [info exists ::env(PDVC_SPEF_FF)]} {
+  foreach scene $pdvc_scenes {
+    read_spef -corner $scene $::env(PDVC_SPEF_[string toupper $scene])
   }
-  set parasitics "extraction with each corner's rules"
-}
-foreach scene {ss ff} {
-  read_spef -corner $scene $spef($scene)
+  set parasitics "sign-off's SPEF ([file tail $::env(PDVC_SPEF_SS)], [file tail $::env(PDVC_SPEF_TT)], [file tail $::env(PDVC_SPEF_FF)])"
+} else {
+  extract_corners $pdvc_scenes $build_dir/reports/clock_check
+  set parasitics "extraction of the final layout with each corner's rules"
 }
 
 set misses {}
@@ -138,6 +132,10 @@ foreach entry $plan {
     if {abs($achieved - $planned) > $tolerance} {
       set result miss
       miss [format "%s: offset %.3f ns, plan %.2f +- %.2f ns" [get_full_name $pin] $achieved $planned $tolerance]
+    } elseif {abs($achieved - $planned) > $skew_plan_aim} {
+      set result miss
+      miss [format "%s: offset %.3f ns, outside the aim of %.2f +- %.3f ns" \
+              [get_full_name $pin] $achieved $planned $skew_plan_aim]
     }
     # A macro's capture registers are clocked before it at both corners
     set lead {}
@@ -177,6 +175,59 @@ if {$hold_area >= $hold_share * $cell_area} {
 }
 
 # ---------------------------------------------------------------------------
+# Insertion delay by clock and corner, loop slack
+# ---------------------------------------------------------------------------
+
+set insertion_rows {}
+foreach {name clock_name} [list clk_sym $clock clk_ring clk_ring] {
+  set pins {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock_name] >= 0} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register clock pins on $clock_name"
+  }
+  foreach scene $pdvc_scenes {
+    set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin $scene $clock_name}]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend insertion_rows [list $name $scene [llength $pins] [lindex $arrivals 0] $mean [lindex $arrivals end]]
+  }
+}
+
+# The loops close with no planned offset. Their worst setup slack at ss is
+# read at the registers that close them.
+set loop_groups {
+  {common-phase loop, integrator and filter}  {u_combiner.integrator* u_combiner.cpe*}
+  {common-phase loop, broadcast}              {u_derot*.broadcast*}
+  {LMS weight loop}                           {u_combiner.weight*}
+}
+set loop_rows {}
+foreach {label patterns} $loop_groups {
+  set pins {}
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} { continue }
+        if {[string match */D [get_full_name $pin]] || [string match */DE [get_full_name $pin]]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register inputs for $label"
+  }
+  set path [lindex [find_timing_paths -to $pins -path_delay max -scene ss -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "no timed path into $label"
+  }
+  lappend loop_rows [list $label [llength $pins] [get_property $path slack] \
+                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
@@ -197,6 +248,56 @@ foreach row $rows {
   lassign $row name count planned achieved lead_ss lead_ff result
   puts $handle [format "%-44s  %5d  %7.2f  %8.3f  %7.3f  %7.3f  %-6s" \
                   "``$name``" $count $planned $achieved $lead_ss $lead_ff $result]
+}
+puts $handle $rule
+close $handle
+
+set handle [open $build_dir/reports/skew_plan.rst w]
+puts $handle "Skew plan with achieved offsets"
+puts $handle "==============================="
+puts $handle ""
+puts $handle "Written by the clock check from [file tail $database] with $parasitics."
+puts $handle "Every planned offset is an SRAM clk0 pin, late against the mean of its"
+puts $handle "bank's capture registers at ss. The read data is held only until shortly"
+puts $handle "after the SRAM's next rising edge, so each capture register must be clocked"
+puts $handle "before its SRAM (design review, R1). Lead is the time by which the latest"
+puts $handle "capture register is clocked before the SRAM."
+puts $handle ""
+set rule "[string repeat = 36]  =======  =========  ========  =======  ======="
+puts $handle $rule
+puts $handle [format "%-36s  %7s  %9s  %8s  %7s  %7s" Sink "Planned" Tolerance "Achieved" "Lead ss" "Lead ff"]
+puts $handle $rule
+foreach row $rows {
+  lassign $row name count planned achieved lead_ss lead_ff result
+  set tolerance [dict get [lindex $plan 0] tolerance]
+  puts $handle [format "%-36s  %7.2f  %9.2f  %8.3f  %7.3f  %7.3f" \
+                  "``[string map {/clk0 {}} $name]``" $planned $tolerance $achieved $lead_ss $lead_ff]
+}
+puts $handle $rule
+puts $handle ""
+puts $handle "The loops close with no planned offset. Their worst setup slack at ss, in ns,"
+puts $handle "is read at the registers that close them."
+puts $handle ""
+set rule "[string repeat = 42]  =========  ======="
+puts $handle $rule
+puts $handle [format "%-42s  %9s  %7s" Loop Registers Slack]
+puts $handle $rule
+foreach row $loop_rows {
+  lassign $row label count slack
+  puts $handle [format "%-42s  %9d  %7.3f" $label $count $slack]
+}
+puts $handle $rule
+puts $handle ""
+puts $handle "Insertion delay from the clock pin to the register and SRAM clock pins, in"
+puts $handle "ns, for the modem clock generator to balance against."
+puts $handle ""
+set rule "========  ======  =====  ========  =====  ======="
+puts $handle $rule
+puts $handle [format "%-8s  %-6s  %5s  %8s  %5s  %7s" Clock Corner Sinks Earliest Mean Latest]
+puts $handle $rule
+foreach row $insertion_rows {
+  lassign $row name scene count early_arrival mean late_arrival
+  puts $handle [format "%-8s  %-6s  %5d  %8.3f  %5.3f  %7.3f" $name $scene $count $early_arrival $mean $late_arrival]
 }
 puts $handle $rule
 close $handle

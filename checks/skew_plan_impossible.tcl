@@ -9,6 +9,8 @@ set skew_plan_macros {
     {sky130_sram_1kbyte_1rw1r_32x256_8   clk0       dout0*     2.00    0.15}
 }
 
+set skew_plan_aim 0.075
+
 set skew_plan_registers {
     {registers                           reference  offset  tolerance}
 }

@@ -70,10 +70,12 @@ proc achieved_offset {entry scene} {
   expr {[clock_arrival $sink $scene] - [mean_arrival [dict get $entry reference] $scene]}
 }
 
-proc offset_misses {entries scene} {
+# Offsets further from plan than their tolerance, or than the width given
+proc offset_misses {entries scene {width ""}} {
   set misses 0
   foreach entry $entries {
-    if {abs([achieved_offset $entry $scene] - [dict get $entry offset]) > [dict get $entry tolerance]} {
+    set allowed [expr {$width eq "" ? [dict get $entry tolerance] : $width}]
+    if {abs([achieved_offset $entry $scene] - [dict get $entry offset]) > $allowed} {
       incr misses
     }
   }
@@ -99,12 +101,12 @@ proc compare_inst_names {a b} {
 # Late arrival of the rising edge of the symbol clock at a pin in one
 # scene, derates included. The timer's pin property gives the worst scene
 # only, so the scene's own report is read.
-proc clock_arrival {pin scene} {
+proc clock_arrival {pin scene {clock clk_sym}} {
   sta::redirect_string_begin
   report_arrival -scene $scene -digits 4 $pin
   set text [sta::redirect_string_end]
-  if {![regexp {\(clk_sym \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no arrival of clk_sym at [get_full_name $pin] in $scene"
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    error "no arrival of $clock at [get_full_name $pin] in $scene"
   }
   return $late
 }

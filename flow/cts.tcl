@@ -31,7 +31,7 @@ proc note {text} {
 }
 
 proc legalize {} {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  pad_cells
   detailed_placement
 }
 
@@ -536,52 +536,125 @@ proc attach {iterm net} {
   $iterm connect $net
 }
 
+# The net two or more cells above a leaf net, of the leaf's polarity, and
+# no higher than the output of a clock gate
+proc earlier_net {net} {
+  set inversions 0
+  set stages 0
+  while {$stages < 6} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_clock_gate $driver]} { break }
+    set inputs [lsearch -all -inline -exact -index 1 \
+                  [lmap iterm [$driver getITerms] {list $iterm [$iterm isInputSignal]}] 1]
+    if {[llength $inputs] != 1} { break }
+    if {[[$driver getMaster] findMTerm Y] ne "NULL"} { incr inversions }
+    set net [[lindex $inputs 0 0] getNet]
+    incr stages
+    if {$stages >= 2 && $inversions % 2 == 0} { return $net }
+  }
+  return ""
+}
+
+# Capture registers move from their leaf nets to a buffer of their own,
+# fed from higher up in the same tree, so that they are clocked earlier.
+proc move_capture_earlier {entry tag} {
+  set reference [dict get $entry reference]
+  set counts [dict create]
+  foreach pin $reference {
+    dict incr counts [[[sta::sta_to_db_pin $pin] getNet] getName]
+  }
+  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  set source [earlier_net [$::block findNet $leaf]]
+  if {$source eq ""} { return "" }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  lassign [pins_centre $reference] x y
+  set inst [odb::dbInst_create $::block $master clk_capture_$tag]
+  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  set output [odb::dbNet_create $::block clk_capture_${tag}_out]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  foreach pin $reference {
+    attach [sta::sta_to_db_pin $pin] $output
+  }
+  # Leaf buffers left without loads go
+  foreach {name count} $counts {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [llength [net_loads $net]] == 0} {
+      remove_delay_cell [net_driver $net]
+    }
+  }
+  global_connect
+  return $inst
+}
+
+# Each planned sink is tried on its leaf, on the parent net and behind each
+# sink cell. Where every choice leaves the offset short of the plan by more
+# than the aim, the capture registers move to an earlier buffer and the
+# choices are tried again.
+set capture_cells {}
 foreach entry $plan {
   set label [dict get $entry label]
   set tag   [regsub -all {[^A-Za-z0-9]+} $label _]
   set pin   [lindex [dict get $entry sinks] 0]
   set iterm [sta::sta_to_db_pin $pin]
-  set leaf  [$iterm getNet]
-  set options [list [list leaf none [achieved_offset $entry $slow_scene]]]
-  set parent [same_polarity_parent $leaf]
-  set cell ""
-  if {$parent ne ""} {
-    attach $iterm $parent
-    estimate_clock
-    lappend options [list parent none [achieved_offset $entry $slow_scene]]
-    set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
-                -load_pins $pin -location [pins_centre $pin] -buffer_name skew_$tag -net_name skew_$tag]]]
-    foreach master $sink_cells {
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      estimate_clock
-      lappend options [list parent $master [achieved_offset $entry $slow_scene]]
-    }
-  }
   set plan_offset [dict get $entry offset]
-  set best [lindex [lsort -real -index 0 [lmap option $options \
-              {list [expr {abs([lindex $option 2] - $plan_offset)}] {*}$option}]] 0]
-  lassign $best - net_choice master offset
-  if {$cell ne ""} {
-    if {$master eq "none"} {
-      remove_delay_cell $cell
-    } else {
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      lappend skew_cells $cell
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set leaf  [$iterm getNet]
+    set options [list [list leaf none [achieved_offset $entry $slow_scene]]]
+    set parent [same_polarity_parent $leaf]
+    set cell ""
+    if {$parent ne ""} {
+      attach $iterm $parent
+      estimate_clock
+      lappend options [list parent none [achieved_offset $entry $slow_scene]]
+      set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
+                  -load_pins $pin -location [pins_centre $pin] -buffer_name skew_$tag -net_name skew_$tag]]]
+      foreach master $sink_cells {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        estimate_clock
+        lappend options [list parent $master [achieved_offset $entry $slow_scene]]
+      }
     }
+    set best [lindex [lsort -real -index 0 [lmap option $options \
+                {list [expr {abs([lindex $option 2] - $plan_offset)}] {*}$option}]] 0]
+    lassign $best - net_choice master offset
+    set latest [tcl::mathfunc::max {*}[lmap option $options {lindex $option 2}]]
+    set short [expr {$attempt == 0 && abs($offset - $plan_offset) > $skew_plan_aim
+                     && $latest < $plan_offset}]
+    if {$cell ne ""} {
+      if {$master eq "none" || $short} {
+        remove_delay_cell $cell
+      } else {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        lappend skew_cells $cell
+      }
+    }
+    if {$net_choice eq "leaf" || $short} {
+      attach $iterm $leaf
+    } elseif {[llength [net_loads $leaf]] == 0} {
+      # A leaf buffer left without loads goes
+      remove_delay_cell [net_driver $leaf]
+    }
+    estimate_clock
+    if {!$short} { break }
+    set capture [move_capture_earlier $entry $tag]
+    if {$capture eq ""} {
+      note "$label: no earlier net for the capture registers"
+      break
+    }
+    lappend capture_cells $capture
+    estimate_clock
+    note [format "%s: every choice short of plan, at most %.3f ns, so the capture registers move to %s" \
+            $label $latest [$capture getName]]
   }
-  if {$net_choice eq "leaf"} {
-    attach $iterm $leaf
-  } elseif {[llength [net_loads $leaf]] == 0} {
-    # A leaf buffer left without loads goes
-    remove_delay_cell [net_driver $leaf]
-  }
-  estimate_clock
   note [format "%s: offset %.3f ns against %.3f ns planned, on the %s net, %s cell" \
           $label [achieved_offset $entry $slow_scene] $plan_offset $net_choice $master]
 }
 
 set fixed_names [concat $trunk_names [lmap cell $local_cells {get_full_name $cell}] \
-                   [lmap inst $skew_cells {$inst getName}]]
+                   [lmap inst [concat $skew_cells $capture_cells] {$inst getName}]]
 legalize
 set_dont_touch [get_cells $fixed_names]
 foreach gate $gates held $gates_held {

@@ -24,22 +24,16 @@ proc note {text} {
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# Sign-off's SPEF files when make names them, else this session's own
-# extraction, once with each corner's rules and read back for that corner.
+# Sign-off's SPEF files when make names them, else an extraction set up
+# as sign-off's, each read for its own corner.
 if {[info exists ::env(PDVC_SPEF_SS)] && [info exists ::env(PDVC_SPEF_FF)]} {
-  set spef(ss) $::env(PDVC_SPEF_SS)
-  set spef(ff) $::env(PDVC_SPEF_FF)
-  note "parasitics from $spef(ss) and $spef(ff)"
-} else {
   foreach scene $pdvc_scenes {
-    set spef($scene) $out_dir/before_$scene.spef
-    extract_parasitics -ext_model_file $corner_rules($scene)
-    write_spef $spef($scene)
+    read_spef -corner $scene $::env(PDVC_SPEF_[string toupper $scene])
   }
+  note "parasitics from $::env(PDVC_SPEF_SS) and $::env(PDVC_SPEF_FF)"
+} else {
+  extract_corners $pdvc_scenes $out_dir/before
   note "parasitics extracted with each corner's rules"
-}
-foreach scene $pdvc_scenes {
-  read_spef -corner $scene $spef($scene)
 }
 foreach scene $pdvc_scenes {
   note "before, [scene_timing $scene]"
@@ -65,29 +59,51 @@ global_route -start_incremental
 
 # The clock stage sets the offsets of the planned sinks on global routes,
 # which can put a sink behind a delay cell up to 0.24 ns earlier than the
-# extracted layout shows. A sink's cell is swapped here for the master that
-# brings its offset nearest the plan, timed on the extracted wires, which a
-# swap leaves in place.
+# extracted layout shows. Each sink's cell is swapped here for the master
+# that brings its offset nearest the plan, timed on the extracted wires,
+# which a swap leaves in place. A sink without a cell gets one where that
+# comes nearer the plan.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$::block getDefUnits]}] \
+       [expr {([$box yMin] + [$box yMax]) / 2.0 / [$::block getDefUnits]}]
+}
+
 set plan [resolve_skew_plan $skew_plan_macros $skew_plan_registers]
 foreach entry $plan {
-  set sink [sta::sta_to_db_pin [lindex [dict get $entry sinks] 0]]
+  set label [dict get $entry label]
+  set pin   [lindex [dict get $entry sinks] 0]
+  set sink  [sta::sta_to_db_pin $pin]
   set cell ""
   foreach iterm [[$sink getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match skew_* [[$iterm getInst] getName]]} {
       set cell [$iterm getInst]
     }
   }
-  if {$cell eq ""} { continue }
   set results {}
+  if {$cell eq ""} {
+    lappend results [list [expr {abs([achieved_offset $entry ss] - [dict get $entry offset])}] none]
+    set tag [regsub -all {[^A-Za-z0-9]+} $label _]
+    set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
+                -load_pins $pin -location [pin_location $sink] -buffer_name skew_eco_$tag -net_name skew_eco_$tag]]]
+  }
   $cell setDoNotTouch 0
   foreach master $sink_cells {
     $cell swapMaster [[ord::get_db] findMaster $master]
     lappend results [list [expr {abs([achieved_offset $entry ss] - [dict get $entry offset])}] $master]
   }
   set best [lindex [lsort -real -index 0 $results] 0 1]
-  $cell swapMaster [[ord::get_db] findMaster $best]
-  $cell setDoNotTouch 1
-  note [format "%s: offset %.3f ns with %s" [dict get $entry label] [achieved_offset $entry ss] $best]
+  if {$best eq "none"} {
+    set input [[$cell findITerm A] getNet]
+    $sink disconnect
+    $sink connect $input
+    odb::dbNet_destroy [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+  } else {
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    $cell setDoNotTouch 1
+  }
+  note [format "%s: offset %.3f ns with %s" $label [achieved_offset $entry ss] $best]
 }
 
 repair_timing -setup -setup_margin 0.0
@@ -114,7 +130,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -169,9 +185,8 @@ check_placement
 write_db  $out_dir/eco.odb
 write_def $out_dir/eco.def
 
-extract_parasitics -ext_model_file $corner_rules(ss) -for_timing
+extract_corners $pdvc_scenes $out_dir/after
 note "after, extracted (max rules), [scene_timing ss]"
-extract_parasitics -ext_model_file $corner_rules(ff) -for_timing
 note "after, extracted (min rules), [scene_timing ff]"
 note "detailed route: $violations violations, $antennas antenna violations"
 close $report

@@ -80,8 +80,6 @@ set tap_share   [expr {$tap_area / (2.0 * $floorplan(tap_distance) * $row_height
 
 set final_cells [expr {($cell_area + $scan_growth) * (1.0 + $floorplan(place_growth)) * (1.0 + $floorplan(late_growth))}]
 set core_area   [expr {($final_cells + $macro_area * (1.0 - $tap_share)) / ($floorplan(utilization) - $tap_share)}]
-set core_height [expr {sqrt($core_area / $floorplan(aspect))}]
-set core_width  [expr {$core_area / $core_height}]
 
 note $report "synthesized cell area      [format %12.1f $cell_area] um2"
 note $report "flops to scan               [format %12d $flop_count]"
@@ -91,7 +89,6 @@ note $report "tree and late repair       [format %12.1f [expr {($cell_area + $sc
 note $report "planned cell area A_c      [format %12.1f $final_cells] um2"
 note $report "macro area                 [format %12.1f $macro_area] um2"
 note $report "tap share of free rows     [format %12.4f $tap_share]"
-note $report "core area target           [format %12.1f $core_area] um2"
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -117,31 +114,30 @@ proc on_gcell_window {top} {
   return [expr {$phase >= $floorplan(sram_top_low) && $phase <= $floorplan(sram_top_high)}]
 }
 
+# The die is fixed at RTL freeze, where 46 % utilization of the frozen
+# netlist gave it, because the modem top reserves that outline. The
+# estimate above is reported against it and no longer sizes it.
+set die_east    [lindex $floorplan(die) 0]
+set die_north   [lindex $floorplan(die) 1]
+
 set rows [expr {int(ceil($floorplan(margin) / $row_height))}]
 while {![on_gcell_window [expr {$rows * $row_height + $sram_height}]]} {
   incr rows
 }
 set core_south [expr {$rows * $row_height}]
-
-set middle_row [expr {round(($core_south + $core_height) / $row_height)}]
-set core_north NONE
-for {set step 0} {$step <= 40} {incr step} {
-  set rows [expr {$middle_row + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
-  if {[on_gcell_window [expr {$rows * $row_height}]]} {
-    set core_north [expr {$rows * $row_height}]
-    break
-  }
+set core_north [expr {$die_north - $core_south}]
+if {abs($core_north / $row_height - round($core_north / $row_height)) > 1e-6} {
+  error "north core edge $core_north is off the row grid"
 }
-if {$core_north eq "NONE"} {
-  error "no row step near the planned height puts the north SRAM tops in the gcell window"
+if {![on_gcell_window $core_north]} {
+  error "north SRAM tops at $core_north are outside the gcell window"
 }
-set core_height [expr {$core_north - $core_south}]
-set core_width  [expr {$core_area / $core_height}]
-
 set core_west   [snap_up $core_south $site_width]
-set core_east   [snap [expr {$core_west + $core_width}] $site_width]
-set die_east    [expr {$core_east + $core_west}]
-set die_north   [expr {$core_north + $core_south}]
+set core_east   [expr {$die_east - $core_west}]
+if {abs($core_east / $site_width - round($core_east / $site_width)) > 1e-6} {
+  error "east core edge $core_east is off the site grid"
+}
+note $report "estimated core area        [format %12.1f $core_area] um2, [format %.2f [expr {$core_area / (($core_east - $core_west) * ($core_north - $core_south))}]] of the fixed core"
 
 initialize_floorplan -site $floorplan(site) \
   -die_area  [list 0 0 $die_east $die_north] \

@@ -373,9 +373,7 @@ buffer_ports
 # Repair and legal placement
 # ---------------------------------------------------------------------------
 
-# A tie cell that abuts some cells breaks npc.2, so tie cells get a site of
-# room on each side.
-set_placement_padding -masters $floorplan(tie_cell) -left 1 -right 1
+pad_cells
 
 # The chains' new links and the scan_en tree get their slew repair here.
 estimate_parasitics -placement

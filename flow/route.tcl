@@ -28,7 +28,7 @@ foreach {layer adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 global_route -guide_file $out_dir/route.guide \
   -congestion_report_file $out_dir/congestion.rpt
 
@@ -62,7 +62,7 @@ set names [open $out_dir/hold_buffers.txt w]
 puts $names [join $hold_names "\n"]
 close $names
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -114,12 +114,11 @@ note [format "signal wire length: %.0f um" [expr {double($length) / [$block getD
 report_wire_length -summary -detailed_route
 
 # Setup at ss on the max rules, hold at ff on the min rules
-extract_parasitics -ext_model_file $corner_rules(ss) -for_timing
+extract_corners $pdvc_scenes $out_dir/extracted
 note "extracted (max rules), [scene_timing ss]"
 set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
-set offsets [offset_misses [resolve_skew_plan $skew_plan_macros $skew_plan_registers] ss]
-note "extracted (max rules), $offsets planned offsets off their tolerance"
-extract_parasitics -ext_model_file $corner_rules(ff) -for_timing
+set offsets [offset_misses [resolve_skew_plan $skew_plan_macros $skew_plan_registers] ss $skew_plan_aim]
+note "extracted (max rules), $offsets planned offsets further than $skew_plan_aim ns from plan"
 note "extracted (min rules), [scene_timing ff]"
 set hold_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
 close $report

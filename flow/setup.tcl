@@ -140,12 +140,41 @@ foreach scene $pdvc_scenes {
       -resistance [dict get $rc resistance] -capacitance [dict get $rc capacitance]
   }
 }
-# The rules hold no via resistance, so the kit's per-cut figures are used.
-set_layer_rc -via mcon -resistance 9.3e-3
-set_layer_rc -via via  -resistance 4.5e-3
-set_layer_rc -via via2 -resistance 3.41e-3
-set_layer_rc -via via3 -resistance 3.41e-3
-set_layer_rc -via via4 -resistance 0.38e-3
+# The rules hold no via resistance, so the kit's per-cut figures (ohms)
+# are used, in the estimate and in extraction alike.
+set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+foreach {layer ohms} $via_ohms {
+  set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+}
+
+# Extraction of the named corners into SPEF files in a folder, each read
+# back for its own corner. The router's own extractor put the SRAM clock
+# pins 0.03 to 0.06 ns later against their capture registers, and setup
+# slack 0.15 ns lower, than sign-off's extraction of the same layout. The
+# layout therefore goes out as DEF to OpenROAD with sign-off's rules and
+# via figures, one process a corner.
+proc extract_corners {scenes folder} {
+  file mkdir $folder
+  foreach scene $scenes {
+    file delete -force $folder/$scene.spef
+  }
+  set def $folder/extract.def
+  write_def $def
+  set jobs {}
+  foreach scene $scenes {
+    lappend jobs "PDVC_DEF=$def PDVC_RULES=$::corner_rules($scene) PDVC_SPEF=$folder/$scene.spef\
+      openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $folder/extract_$scene.log 2>&1 &"
+  }
+  set ::env(PDVC_SRAM_LEF) $::sram_lef
+  set ::env(PDVC_VIA_OHMS) $::via_ohms
+  exec bash -c "[join $jobs \n]\nwait"
+  foreach scene $scenes {
+    if {![file exists $folder/$scene.spef]} {
+      error "no SPEF for $scene, see $folder/extract_$scene.log"
+    }
+    read_spef -corner $scene $folder/$scene.spef
+  }
+}
 
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
@@ -176,6 +205,7 @@ if {!$fresh} {
 # Floorplan
 # ---------------------------------------------------------------------------
 
+set floorplan(die)              {2767.36 1846.88}
 set floorplan(utilization)      0.46
 set floorplan(aspect)           1.5
 set floorplan(place_growth)     0.03
@@ -195,6 +225,16 @@ set floorplan(tap_distance)     14
 set floorplan(pin_layer_h)      met3
 set floorplan(pin_layer_v)      met2
 set floorplan(tie_cell)         sky130_fd_sc_hd__conb_1
+set floorplan(padded_cells)     {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# The tie cell and and2_0 break npc.2 against some neighbours (o21ai_0,
+# o21ai_1, buf_1 and others) when they abut on either side, after mirroring
+# too. Every legalization keeps a site free on both sides of them.
+proc pad_cells {} {
+  foreach master $::floorplan(padded_cells) {
+    set_placement_padding -masters $master -left 1 -right 1
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Power grid

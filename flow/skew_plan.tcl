@@ -17,6 +17,10 @@ set skew_plan_macros {
     {sky130_sram_1kbyte_1rw1r_32x256_8   clk0       dout0*     0.25    0.15}
 }
 
+# The flow aims each offset within half its tolerance, so that later
+# repair and routing cannot push it out.
+set skew_plan_aim 0.075
+
 # ---------------------------------------------------------------------------
 # Loop registers
 # ---------------------------------------------------------------------------

@@ -96,3 +96,21 @@ max    = 12
 [[goal]]
 figure = "bench_lms_loop_cycles"
 max    = 8
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 46 % utilization (cells, taps and SRAMs over the core) of the frozen
+# netlist gives a die of 2767.36 x 1846.88 um, 5.111 mm2
+[[goal]]
+figure = "die_area_um2"
+min    = 5060000
+max    = 5125000
+
+# 1.5:1, long side east-west
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.48
+max    = 1.52
