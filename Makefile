@@ -209,12 +209,19 @@ $(BUILD)/final/pdvc.gds: $(BUILD)/gds/inputs.sha
 
 HANDOFF       := $(BUILD)/views
 VIEW_CORNERS  := ss tt ff
+VIEW_MODES    := func shift
 VIEW_SDC      := $(HANDOFF)/constraints.sdc
-VIEW_FILES    := $(HANDOFF)/pdvc.gds $(HANDOFF)/pdvc.lef $(HANDOFF)/pdvc.v $(HANDOFF)/pdvc.sdc \
+VIEW_FILES    := $(HANDOFF)/pdvc.gds $(HANDOFF)/pdvc.lef $(HANDOFF)/pdvc.v \
+                 $(foreach mode,$(VIEW_MODES),$(HANDOFF)/pdvc_$(mode).sdc) \
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pdvc_$(corner).lib $(HANDOFF)/pdvc_$(corner).spef)
+COMPARE_DIR   := $(HANDOFF)/compare
+MODEL_CORNERS := ss ff
+MOVED_DIR     := $(HANDOFF)/moved
+VIEW_CHECKS   := $(HANDOFF)/lef_check.rpt $(foreach corner,$(MODEL_CORNERS),$(COMPARE_DIR)/model_$(corner).rpt)
+STA           ?= sta
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 
 # The timing models are written without the port drivers of the block's own constraints, which
 # would otherwise count a buffer's delay into every arc that the top times again with its own.
@@ -223,27 +230,113 @@ $(VIEW_SDC): $(SDC_FUNC)
 	@test "$$(grep -c '^ *set_driving_cell ' $<)" -ge 1
 	{ echo '# Made by make from $<, without set_driving_cell'; grep -v '^ *set_driving_cell ' $<; } > $@
 
-$(HANDOFF)/inputs.sha: FORCE $(BUILD)/final/final.odb $(VIEW_SDC)
-	$(call stamp,$@,$(BUILD)/final/final.odb $(VIEW_SDC) flow/setup.tcl flow/views.tcl)
+$(HANDOFF)/inputs.sha: FORCE $(BUILD)/final/final.odb $(VIEW_SDC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
+	$(call stamp,$@,$(BUILD)/final/final.odb $(VIEW_SDC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) \
+	    flow/setup.tcl flow/extract.tcl flow/views.tcl)
 
-# $(call write_views,CORNER) writes one corner's views in a session that loads that corner alone
+# $(call write_views,CORNER,LOG,MODE) writes one corner's views in a session that loads that corner
+# alone, or with MODE only that mode's constraints as applied
 define write_views
-	@echo "views: $(1), log in $(HANDOFF)/views_$(1).log"
-	@PDVC_CORNER=$(1) PDVC_VIEW_SDC=$(VIEW_SDC) $(STAGE_ENV) $(LAYOUT) flow/views.tcl \
-	    > $(HANDOFF)/views_$(1).log 2>&1 || { tail -n 30 $(HANDOFF)/views_$(1).log; exit 1; }
+	@echo "views: $(or $(3),$(1)), log in $(HANDOFF)/$(2).log"
+	@$(if $(3),PDVC_VIEW_MODE=$(3)) PDVC_CORNER=$(1) PDVC_VIEW_SDC=$(VIEW_SDC) $(STAGE_ENV) $(LAYOUT) flow/views.tcl \
+	    > $(HANDOFF)/$(2).log 2>&1 || { tail -n 30 $(HANDOFF)/$(2).log; exit 1; }
 endef
 
-# The slow corner's session also writes the abstract, the netlist and the constraints
-$(HANDOFF)/pdvc_ss.lib $(HANDOFF)/pdvc_ss.spef $(HANDOFF)/pdvc.lef $(HANDOFF)/pdvc.v $(HANDOFF)/pdvc.sdc &: \
+# The slow corner's session also writes the abstract and the netlist
+$(HANDOFF)/pdvc_ss.lib $(HANDOFF)/pdvc_ss.spef $(HANDOFF)/abstract.lef $(HANDOFF)/pdvc.v &: \
         $(HANDOFF)/inputs.sha
-	$(call write_views,ss)
+	$(call write_views,ss,views_ss)
 
 $(HANDOFF)/pdvc_%.lib $(HANDOFF)/pdvc_%.spef: $(HANDOFF)/inputs.sha
-	$(call write_views,$*)
+	$(call write_views,$*,views_$*)
+
+$(HANDOFF)/modes.sha: FORCE $(HANDOFF)/inputs.sha
+	$(call stamp,$@,$(HANDOFF)/inputs.sha $(SDC_FUNC) $(SDC_SHIFT))
+
+# Both modes' constraints resolve their port budgets on the ss parasitics
+$(HANDOFF)/pdvc_%.sdc: $(HANDOFF)/modes.sha $(HANDOFF)/pdvc_ss.spef
+	$(call write_views,ss,views_$*,$*)
 
 $(HANDOFF)/pdvc.gds: $(BUILD)/final/pdvc.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Abstract and its check
+$(HANDOFF)/lef.sha: FORCE $(HANDOFF)/abstract.lef
+	$(call stamp,$@,$(HANDOFF)/abstract.lef flow/lef_power.py)
+
+$(HANDOFF)/pdvc.lef: $(HANDOFF)/lef.sha
+	@$(PYTHON) flow/lef_power.py $(HANDOFF)/abstract.lef $@
+
+LEF_CHECK_INPUTS := $(HANDOFF)/pdvc.lef $(BUILD)/final/pdvc.def $(BUILD)/floorplan/power_sources.txt
+
+$(HANDOFF)/lef_check.sha: FORCE $(LEF_CHECK_INPUTS)
+	$(call stamp,$@,$(LEF_CHECK_INPUTS) checks/lef_check.py)
+
+$(HANDOFF)/lef_check.rpt: $(HANDOFF)/lef_check.sha
+	@echo "lef-check: checks/lef_check.py, report in $@"
+	@PDVC_BUILD=$(BUILD) $(PYTHON) checks/lef_check.py > $@.new 2>&1 \
+	    || { grep -E '^FAIL|Error' $@.new; tail -n 1 $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+# The check must fail on a copy of the abstract with the pin dec_valid moved 10 um north and the
+# first VDD square taken out.
+.PHONY: lef-check-moved
+lef-check-moved: $(HANDOFF)/pdvc.lef $(BUILD)/final/pdvc.def $(BUILD)/floorplan/power_sources.txt
+	@mkdir -p $(MOVED_DIR)
+	@awk '/^ *PIN dec_valid$$/ { pin = 1 } /^ *PIN VDD$$/ { vdd = 1 } \
+	    pin && $$1 == "RECT" { $$3 += 10; $$5 += 10; pin = 0 } \
+	    vdd && $$1 == "RECT" { vdd = 0; next } { print }' $< > $(MOVED_DIR)/pdvc.lef
+	@status=0; PDVC_BUILD=$(BUILD) PDVC_CHECK_LEF=$(MOVED_DIR)/pdvc.lef $(PYTHON) checks/lef_check.py \
+	    > $(MOVED_DIR)/lef_check.rpt 2>&1 || status=$$?; \
+	    grep -E '^FAIL' $(MOVED_DIR)/lef_check.rpt || true; tail -n 1 $(MOVED_DIR)/lef_check.rpt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  pin shapes .*dec_valid' $(MOVED_DIR)/lef_check.rpt \
+	        && grep -q '^FAIL  VDD pin ' $(MOVED_DIR)/lef_check.rpt; then \
+	        echo "lef-check-moved: both faults found"; \
+	    else \
+	        echo "lef-check-moved: exit $$status, a fault was missed"; exit 1; \
+	    fi
+
+# Timing model against the flat block
+.PRECIOUS: $(COMPARE_DIR)/flat_%.sha $(COMPARE_DIR)/flat_%.tsv $(COMPARE_DIR)/model_%.sha
+
+# $(call compare_model,CORNER,SETTINGS) runs the model side of the comparison
+compare_model = PDVC_CORNER=$(1) PDVC_COMPARE_SIDE=model PDVC_VIEW_DIR=$(HANDOFF) $(2) \
+                $(STA) -no_splash -exit checks/model_compare.tcl
+
+$(COMPARE_DIR)/flat_%.sha: FORCE $(HANDOFF)/inputs.sha
+	$(call stamp,$@,$(HANDOFF)/inputs.sha checks/model_compare.tcl)
+
+$(COMPARE_DIR)/flat_%.tsv: $(COMPARE_DIR)/flat_%.sha $(HANDOFF)/pdvc_%.spef
+	@echo "model-compare: flat timing at $*, log in $(COMPARE_DIR)/flat_$*.log"
+	@PDVC_CORNER=$* PDVC_COMPARE_SIDE=flat PDVC_VIEW_DIR=$(HANDOFF) $(STAGE_ENV) $(LAYOUT) checks/model_compare.tcl \
+	    > $(COMPARE_DIR)/flat_$*.log 2>&1 || { tail -n 20 $(COMPARE_DIR)/flat_$*.log; exit 1; }
+
+$(COMPARE_DIR)/model_%.sha: FORCE $(HANDOFF)/pdvc_%.lib $(COMPARE_DIR)/flat_%.tsv $(HANDOFF)/pdvc.v
+	$(call stamp,$@,$(HANDOFF)/pdvc_$*.lib $(COMPARE_DIR)/flat_$*.tsv $(HANDOFF)/pdvc.v checks/model_compare.tcl)
+
+$(COMPARE_DIR)/model_%.rpt: $(COMPARE_DIR)/model_%.sha
+	@echo "model-compare: model at $*, report in $@"
+	@$(call compare_model,$*) > $@.new 2>&1 || { grep -E '^FAIL|Error' $@.new; tail -n 1 $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+# The comparison must fail on a copy of the ss model whose setup arc on br2_i[7] is 0.1 ns later
+MOVED_ARC     := br2_i[7] setup_rising 0.1
+
+.PHONY: model-compare-moved
+model-compare-moved: $(COMPARE_DIR)/flat_ss.tsv $(HANDOFF)/pdvc_ss.lib $(HANDOFF)/pdvc.v
+	@mkdir -p $(MOVED_DIR)
+	@status=0; $(call compare_model,ss,PDVC_MOVE_ARC='$(MOVED_ARC)' PDVC_COMPARE_DIR=$(MOVED_DIR)) \
+	    > $(MOVED_DIR)/model_ss.rpt 2>&1 || status=$$?; \
+	    grep -E '^FAIL' $(MOVED_DIR)/model_ss.rpt || true; tail -n 1 $(MOVED_DIR)/model_ss.rpt; \
+	    if [ $$status -eq 1 ] && grep '^FAIL  branch setup ' $(MOVED_DIR)/model_ss.rpt \
+	        | grep -qF 'br2_i[7] clk_sym'; then \
+	        echo "model-compare-moved: the moved arc was found"; \
+	    else \
+	        echo "model-compare-moved: exit $$status, the moved arc was missed"; exit 1; \
+	    fi
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -9,52 +9,63 @@ Pabna-DVC integration notes
 1 Block
 =======
 
-``pdvc`` is delivered to the modem top as a hard block of 2761.38 by
-1846.88 um in sky130hd. It contains its own clock trees for ``clk_sym`` and
-``clk_ring``, the eight SRAMs and a power grid whose met5 straps are its
-supply pins. Signals and clocks are routed on met1 to met4 inside the block,
-and met5 carries the grid over the whole die, so the top cannot route across
-the block on any layer. Every figure below comes from run 9 in the runs
-directory, made with ``INTERP_POINTS`` = 16.
+``pdvc`` is delivered to the modem top as a hard block of 2767.36 by
+1846.88 um in sky130hd. It contains its own clock trees for ``clk_sym``
+(84 MHz) and ``clk_ring`` (25 MHz), eight SRAMs and a power grid whose met5
+straps carry the supply. Signals and clocks are routed on met1 to met4 over
+the whole die, and met5 holds only the grid, so the top routes no signal
+across the block. The outline is fixed at this size.
+
+The figures below come from run 10 (runs directory), the whole sign-off of the
+16-point layout. Figures of the hand-off views and their checks were taken
+from views made of the run 10 layout, and are marked so.
 
 2 Hand-off views
 ================
 
-``make views`` writes the hand-off views into ``build/pdvc/views``, each from
-the final layout (``build/pdvc/final/final.odb``). They are listed in the
-following table.
+``make views`` writes the hand-off views into the ``views`` folder of the
+build, from the final layout. They are generated and never committed. The
+files are listed in the following table.
 
-======================  ============================================================
-File                    Content
-======================  ============================================================
-``pdvc.gds``            layout with cells and SRAMs merged, pin shapes on the
-                        drawing datatype as well as the pin datatype
-``pdvc.lef``            abstract, every layer that the block uses blocked over the
-                        die, signal pins on met2 and met3, ``VDD`` and ``VSS`` on
-                        met5
-``pdvc_ss.lib``         timing model at ss, 100 C, 1.60 V, max extraction rules
-``pdvc_tt.lib``         timing model at tt, 25 C, 1.80 V, nominal extraction rules
-``pdvc_ff.lib``         timing model at ff, -40 C, 1.95 V, min extraction rules
-``pdvc_<corner>.spef``  parasitics of the final layout at each corner
-``pdvc.v``              final netlist, physical cells included
-``pdvc.sdc``            function-mode constraints as applied to the final layout
-======================  ============================================================
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``pdvc.gds``               layout with cells and SRAMs merged, pin shapes on the
+                           drawing datatype as well as the pin datatype
+``pdvc.lef``               abstract: outline, signal pins, ``VDD`` and ``VSS`` pins
+                           at the met5 strap ends, obstructions (section 3)
+``pdvc_ss.lib``            timing model at ss, 100 C, 1.60 V
+``pdvc_tt.lib``            timing model at tt, 25 C, 1.80 V
+``pdvc_ff.lib``            timing model at ff, -40 C, 1.95 V
+``pdvc_<corner>.spef``     parasitics of the final layout at each corner, max,
+                           nominal and min extraction rules
+``pdvc.v``                 final netlist, tap and fill cells included
+``pdvc_func.sdc``          function-mode constraints as applied to the final layout
+``pdvc_shift.sdc``         shift-mode constraints as applied to the final layout
+``latency_<corner>.rpt``   clock latency at the register pins (section 5.1)
+``lef_check.rpt``          abstract against the final layout (section 11)
+``compare/``               model against the flat block at ss and ff (section 10.4)
+=========================  ==========================================================
 
-Each timing model is written in a session that loads its own corner alone, so
-that no model takes a clock-to-output or a latency from another corner. The
-models are written from ``constraints.sdc`` in the same folder, which is the
-function-mode constraints without ``set_driving_cell``, so that no arc holds
-the delay of a driver that the top will time again with its own. The SRAM has
-a typical view only, which every corner reads with the 10 % derate of the
-constraints.
+Each corner's model and SPEF are written in a session that loads that corner
+alone, so that no model takes a clock-to-output time from another corner. The
+parasitics are extracted from the final layout by OpenROAD with the rules and
+via resistances that sign-off uses. The two mode files are written by the
+layout tool from the block's constraints after the ss parasitics are read, so
+every port budget stands with the reference pin that sign-off resolves.
 
-3 Pins
-======
+3 Outline and pins
+==================
 
-Signal pins stand on the die edge, each centred on a routing track. Pins on the
-west and east edges are met3 rectangles of 1.6 by 0.3 um, and pins on the north
-and south edges are met2 rectangles of 0.14 by 1.6 um. The pin centres are given
-in the following table, in um from the die's south-west corner.
+The abstract is a ``CLASS BLOCK`` macro of 2767.36 by 1846.88 um with its
+origin at the south-west corner. It obstructs li1 and met1 to met4 over the
+whole die, and met5 over the bodies of the supply straps. met5 between the
+straps is left open in the abstract, and the top keeps signals off it as the
+block does. Signal pins stand on the die edge, each centred on a track. Pins
+on the west and east edges are met3 rectangles of 1.6 by 0.3 um, and pins on
+the north and south edges are met2 rectangles of 0.14 by 1.6 um. Every signal pin carries the antenna figures of
+its net. The pin centres are given in the following table, in um from the
+die's south-west corner.
 
 ===================================  ======  =====  ==================================
 Pins                                 Edge    Layer  Centres
@@ -78,6 +89,10 @@ Pins                                 Edge    Layer  Centres
 ``test_mode``                        south   met2   x 264.73
 ===================================  ======  =====  ==================================
 
+On the south edge the scan pins alternate, ``scan_in[k]`` just west of
+``scan_out[k]``. The port functions are given in the Pabna-DVC interface,
+section 2.
+
 4 Supply
 ========
 
@@ -86,39 +101,38 @@ Pins                                 Edge    Layer  Centres
 
 ``VDD`` and ``VSS`` are the block's met5 straps, 4.8 um wide, running east to
 west over the whole die at a pitch of 54.4 um for each net. The top's grid
-joins both ends of every strap on the west and east die edges. The straps are
-given in the following table.
+joins both ends of every strap on the west and east die edges, with met5
+straps of its own at the same height and width. The straps are given in the
+following table.
 
 =======  ========  ============================  ==================================
 Net      Straps    Centre lines, y (um)          Feed points, x (um)
 =======  ========  ============================  ==================================
-``VDD``  33        51.68 to 1792.48              2.40 and 2758.98
-``VSS``  34        24.48 to 1819.68              2.40 and 2758.98
+``VDD``  33        51.68 to 1792.48              2.40 and 2764.96
+``VSS``  34        24.48 to 1819.68              2.40 and 2764.96
 =======  ========  ============================  ==================================
 
-The same points are the sources of sign-off's drop analysis (the ``[power]``
-table of the sign-off configuration), which make copies from the floorplan
-stage's list ``build/pdvc/floorplan/power_sources.txt``.
+In the abstract each strap end is a pin square of 4.8 by 4.8 um, 66 for
+``VDD`` and 68 for ``VSS``, and the part of the strap between the squares is
+an obstruction. The feed points are the centres of these squares, and they
+are the sources of sign-off's drop analysis.
 
 4.2 Drop
 --------
 
-The block's own static drop, from these points to every cell, is at most 3 %
-of the supply on each rail. Whatever the top's grid drops up to the feed
-points comes on top of it. The figures are given in the following table.
+The block's own static drop from the feed points to every cell was analysed
+by sign-off at tt, with the activity of the bench workload and each SRAM at
+the specification's 7 mW. The SRAM has a typical view only, so its share is
+not an analysis, and the drop is an estimate. Whatever the
+top's grid drops up to the feed points comes on top of it. The figures are
+given in the following table.
 
 =======  ============================  ===================
-Rail     Drop in run 9                 Limit
+Rail     Drop, run 10                  Limit
 =======  ============================  ===================
-``VDD``  8.3 mV, 0.52 % of 1.60 V      3 %
-``VSS``  7.3 mV, 0.46 % of 1.60 V      3 %
+``VDD``  6.15 mV, 0.34 % of 1.80 V     3 %
+``VSS``  6.40 mV, 0.36 % of 1.80 V     3 %
 =======  ============================  ===================
-
-These figures are the flow's own analysis of the final layout at ss, with a
-uniform activity of 0.1 and each SRAM at 7 mW. Sign-off's drop check, which
-runs the workload at the typical corner, could not run on the RTL of the time
-(runs 8 and 9), so no sign-off figure of the drop exists yet. The worst point
-lies at the SRAM ``u_intake3.u_bank_a``.
 
 5 Clocks
 ========
@@ -128,78 +142,359 @@ lies at the SRAM ``u_intake3.u_bank_a``.
 
 ``clk_sym`` enters on the west edge at y = 60.86 um and ``clk_ring`` on the
 north edge at x = 1369.19 um. Inside the block, ``clk_sym`` runs on a trunk of
-large clock inverters in pairs to the centre of the logic band and then through
-four quadrant trees and eight clock gates (Pabna-DVC clock tree, section 1).
-The insertion delay from each pin to the register clock pins, as written into
-the timing models, is given in the following table.
+large clock inverters in pairs to the centre of the logic band and then
+through four quadrant trees and eight clock gates (Pabna-DVC clock tree,
+section 1). The latency from each pin to the register clock pins is given in
+the following table. It was measured on the views of the run 10 layout, with
+an ideal edge at the pin and the block's OCV derates (early 0.95, late 1.05),
+so the earliest figure is an early arrival and the latest a late one.
 
-============  ========  ======================  ======================
-Clock         Corner    Latency, min to max     Skew
-============  ========  ======================  ======================
-``clk_sym``   ss        2.25 to 3.07 ns         0.82 ns
-``clk_sym``   tt        1.24 to 1.73 ns         0.49 ns
-``clk_sym``   ff        0.84 to 1.18 ns         0.34 ns
-``clk_ring``  ss        0.75 to 0.85 ns         0.10 ns
-``clk_ring``  tt        0.44 to 0.49 ns         0.05 ns
-``clk_ring``  ff        0.31 to 0.34 ns         0.03 ns
-============  ========  ======================  ======================
+============  ======  ==============================  ==================
+Clock         Corner  Flops: earliest, mean, latest   SRAM ``clk0``,
+                                                      latest
+============  ======  ==============================  ==================
+``clk_sym``   ss      1.976, 2.368, 2.622 ns          2.755 ns
+``clk_sym``   tt      1.118, 1.375, 1.543 ns          1.583 ns
+``clk_sym``   ff      0.755, 0.945, 1.073 ns          1.075 ns
+``clk_ring``  ss      0.719, 0.764, 0.807 ns
+``clk_ring``  tt      0.426, 0.452, 0.478 ns
+``clk_ring``  ff      0.304, 0.323, 0.342 ns
+============  ======  ==============================  ==================
 
-The latest sinks of ``clk_sym`` are the SRAM clock pins, which are clocked
-0.25 ns after their capture registers by plan (section 7). The top balances
-the block's clock pin against its own registers with the model's latency,
-and should take the spread into its hold budget at ff.
+The SRAM clock pins are clocked 0.25 ns after their capture registers by plan
+(Pabna-DVC block specification, section 6), which is why they are the latest
+sinks. With the driving cell of the block's own constraints at the pin, the
+clock check of run 10 put the latest sink at 3.050 ns at ss. The models carry
+the latency as clock tree path tables, indexed by the edge rate at the pin.
 
-5.2 Ports against the clock
----------------------------
+5.2 Port budgets
+----------------
 
-The port budgets are those of the Pabna-DVC block specification, counted from
-the mean clock arrival at the registers that the ports reach. The models
-carry that arrival as clock tree delay, so the top times the ports against
-its own clock at the block's pin with no further latency.
+The block was closed against the specification's port budgets, which are
+given in the following table. Each budget counts from the mean clock arrival
+at the block's registers, not from the clock pin.
 
-6 Timing model use
-==================
+====================================  ============  =============  ==============
+Ports                                 Clock         Input delay    Output delay
+====================================  ============  =============  ==============
+``br<b>_*``, ``scan_in[7:0]``         ``clk_sym``   0 to 5.4 ns
+``dec_*``, ``scan_out[7:0]``          ``clk_sym``                  0 to 4.8 ns
+``ring_in_*``, ``scan_in[8]``         ``clk_ring``  0 to 20.0 ns
+``ring_out_*``, ``scan_out[8]``       ``clk_ring``                 0 to 20.0 ns
+====================================  ============  =============  ==============
 
-The models are meant for the top's timing at the matching corner, with the
-top's own drivers and loads on the block's ports. The following points hold.
+The top therefore clocks the registers that face the block at the block's
+mean register latency (section 5.1), for example by giving each clock pin that
+insertion delay in its clock tree. The model's hold requirement at the branch
+inputs (section 10.1) is then covered by the budget's minimum of 0 ns: it is
+1.78 ns after the edge at the pin against a mean latency of 2.37 ns at ss, and
+0.81 ns against 0.95 ns at ff.
 
-* The crossings between ``clk_sym`` and ``clk_ring`` are internal to the block
-  and are not in the models, which hold port arcs and checks only.
-* The model writer leaves out exceptions given with ``-through`` or ``-to``.
-  The bounds of one symbol period on ``rst_sym_n`` and ``rst_ring_n`` are such
-  exceptions, so the top keeps its own bound on the two reset pins.
-* ``scan_en`` and ``test_mode`` are held at 0 by the function-mode
-  constraints, so the models describe function mode alone. Shift mode is
-  closed inside the block by its own constraints.
-* The models carry no noise or power data. The power figure is to come from
-  the block's sign-off run on the workload, which has not been obtained yet
-  (section 4.2).
-* The abstract blocks li1 to met5 over the whole die, so the top places no
-  cell and routes no wire over the block.
+6 Resets
+========
 
-7 Skew plan
+6.1 Each domain alone
+---------------------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer. The effect of each reset alone is given in
+the Pabna-DVC interface, section 6, and summed up here.
+
+* ``rst_sym_n`` alone returns the datapath, the weights, the loops, frame lock
+  and every register to reset, ``dec_valid`` falls and the branch inputs are
+  ignored until the release. The ring node goes on forwarding frames and
+  answers accesses with ERR until two ring cycles after it has seen the
+  release. With ``rst_sym_n`` first sampled high at edge ``r``, edge ``r + 2``
+  is the first that updates the symbol-domain logic.
+* ``rst_ring_n`` alone returns the ring node to idle with ``ring_out_valid``
+  low, and frames that arrive meanwhile are lost. The datapath runs on with
+  its configuration. The ring master leaves at least three idle ring cycles
+  after the release, because a frame whose first word arrives within two ring
+  cycles of it can be forwarded in part.
+
+6.2 Order at the top
+--------------------
+
+The top asserts both resets together, with both clocks running, and releases
+``rst_sym_n`` first and ``rst_ring_n`` after it. The ring master then leaves at
+least three idle ring cycles before the first frame. An access that reaches
+the node before it has seen the symbol release is answered with ERR and has no
+effect, so it can be sent again. Either reset can later be asserted alone.
+
+7 Register ring
+===============
+
+The node is one stop of the modem's daisy-chained register ring on
+``clk_ring``. The rules that the ring master and the neighbouring nodes rely on
+are the following (Pabna-DVC interface, section 3).
+
+* A frame is four words on consecutive cycles with ``ring_in_valid`` high. A
+  valid word after four starts a new frame, and a cycle with
+  ``ring_in_valid`` low ends a partial frame, which is forwarded bit for bit
+  and not acted on.
+* Every word is forwarded with a latency of exactly 8 ring cycles. In the
+  header of every complete frame, HOP is decremented modulo 16.
+* The node takes a read or write frame whose HOP is 0 on input, ORs DONE (and
+  ERR on a failed access) into its status word and puts the read data into its
+  data word. A healthy access completes within the frame while ``clk_sym``
+  runs above 18.75 MHz with the 25 MHz ring clock (Pabna-DVC interface,
+  section 3.3).
+* After ``rst_ring_n`` is released, at least three idle ring cycles come before
+  the next frame (section 6).
+
+8 Test mode
 ===========
 
-The skew plan of the Pabna-DVC block specification, section 6, schedules the
-SRAM clock pins 0.25 ns after their capture registers, within 0.15 ns. The
-offsets achieved in run 9 at ss, with the flow's own extraction of the final
-layout, are given in the following table. Lead is the time by which the
-latest capture register is clocked before the SRAM pin, at ss and at ff.
+Shift mode holds ``test_mode`` and ``scan_en`` at 1. ``clk_scan`` on the
+``clk_sym`` pin shifts the eight symbol-domain chains at 25 MHz, and
+``clk_ring`` shifts chain 8 at 25 MHz. The reset synchronizers are bypassed, so
+the reset pins act directly, and they are held inactive through the shift. The
+SRAM chip selects are inactive while ``scan_en`` is 1, and every clock gate
+takes ``scan_en`` on its test enable. In function mode both test pins are held
+at 0. The chains of the run 10 layout are given in the following table.
 
-====================================  ========  =========  ========  ========
-SRAM ``clk0``                         Planned   Achieved   Lead ss   Lead ff
-====================================  ========  =========  ========  ========
-``u_intake0.u_bank_a.u_sram``         0.25      0.151      0.147     0.085
-``u_intake0.u_bank_b.u_sram``         0.25      0.254      0.250     0.133
-``u_intake1.u_bank_a.u_sram``         0.25      0.205      0.201     0.094
-``u_intake1.u_bank_b.u_sram``         0.25      0.206      0.200     0.102
-``u_intake2.u_bank_a.u_sram``         0.25      0.294      0.292     0.121
-``u_intake2.u_bank_b.u_sram``         0.25      0.201      0.199     0.088
-``u_intake3.u_bank_a.u_sram``         0.25      0.248      0.245     0.121
-``u_intake3.u_bank_b.u_sram``         0.25      0.240      0.232     0.109
-====================================  ========  =========  ========  ========
+=======  ================  ===============================  ============
+Chain    Clock             Ports                            Flops
+=======  ================  ===============================  ============
+0 to 3   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1097 each
+4 to 7   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1096 each
+8        ``clk_ring``      ``scan_in[8]``, ``scan_out[8]``  213
+=======  ================  ===============================  ============
 
-With the parasitics of sign-off's extraction the offsets came out 0.03 to
-0.10 ns lower, and ``u_intake0.u_bank_a`` missed its tolerance at 0.051 ns, so
-the skew plan is not yet met by sign-off's figures. No loop register has an
-offset in the plan yet.
+No chain crosses a domain or ends on a synchronizer's first stage. The scan
+shift run through all nine chains passed on the run 10 layout.
+
+9 Power
+=======
+
+Sign-off's power analysis at tt, with the activity of the bench workload, gave
+92 mW in run 10, of which 56 mW are the eight SRAMs at 7 mW each. The SRAM
+share is the specification's figure, not an analysis, so the total is an
+estimate.
+
+10 Timing model
+===============
+
+10.1 Content
+------------
+
+Each model is a Liberty library (``pdvc_ss``, ``pdvc_tt``, ``pdvc_ff``) with one
+macro cell ``pdvc`` of 222 pins, ``VDD`` and ``VSS`` among them. It holds the
+function mode alone: ``test_mode`` and ``scan_en`` are held at 0 and have no
+arcs. The model was written from the function-mode constraints without
+``set_driving_cell``, so that no arc holds the delay of a driver that the top
+times again with its own. Its contents are the following.
+
+* Setup and hold arcs, 157 of each, on the 156 clocked inputs, against
+  ``clk_sym`` or ``clk_ring``. The recovery and removal checks of
+  ``rst_sym_n`` (on both clocks) and ``rst_ring_n`` stand as setup and hold
+  arcs.
+* Clock-to-output arcs on all 60 outputs, twice each. The arc in the group with
+  an ``sdf_cond`` holds the early times and the other the late times.
+* Minimum period and pulse width on both clocks, and the clock tree path
+  tables. At ss the minimum period is 11.044 ns for ``clk_sym`` (period
+  11.904 ns) and 5.257 ns for ``clk_ring``, in the views of the run 10
+  layout.
+
+The worst port figures of the models, at a port transition of 0.15 ns and the
+loads of section 10.4, are given in the following table. They were taken from
+the views of the run 10 layout. Setup and hold are the times that the data
+must arrive before and stay after the clock edge at the block's pin. A
+negative setup figure means the data may arrive after the edge.
+
+==============================  ==========  ===============  ===============
+Ports                           Figure      ss, ns           ff, ns
+==============================  ==========  ===============  ===============
+``br<b>_*``                     setup       1.581            0.321
+``br<b>_*``                     hold        1.782            0.807
+``dec_*``                       clock to    3.245 to 4.038   1.258 to 1.563
+                                output
+``ring_in_*``                   setup       3.140            0.854
+``ring_in_*``                   hold        0.303            0.170
+``ring_out_*``                  clock to    2.348 to 3.300   0.840 to 1.182
+                                output
+``scan_in[7:0]``                setup       0.012            -0.187
+``scan_in[7:0]``                hold        1.771            0.771
+``scan_out[7:0]``               clock to    4.047 to 5.904   1.476 to 2.184
+                                output
+``scan_in[8]``                  setup       0.300            0.050
+``scan_in[8]``                  hold        0.157            0.129
+``scan_out[8]``                 clock to    4.218 to 4.883   1.463 to 1.652
+                                output
+==============================  ==========  ===============  ===============
+
+10.2 Use at the top
+-------------------
+
+The models are meant for the top's timing at the matching corner, with the
+top's own drivers and loads on the block's ports. The following rules apply.
+
+* The setup and hold arcs hold the block's OCV derate (5 % on cells and nets,
+  10 % on the SRAMs), and the clock-to-output arcs hold none. The top derates
+  the block's delay arcs by 5 % with its own cells (``set_timing_derate
+  -cell_delay``) and puts no check derate on the block. A first comparison
+  without that derate on the model side put every one of the 120 output rows
+  about 5 % off the flat block, 0.12 to 0.28 ns at ss.
+* Clock uncertainty is not in the model, and the top adds its own.
+* The model writer leaves out exceptions given with ``-through`` or ``-to``.
+  The block bounds both reset pins to one symbol period up to their
+  synchronizers and leaves their removal to the synchronizers. The top keeps
+  its own bound on the two reset pins and sets a false path for hold on them.
+* The crossings between ``clk_sym`` and ``clk_ring`` are internal and are not
+  in the model.
+* No port path runs through an SRAM, so the typical-only SRAM view enters no
+  port arc.
+* The models carry no power or noise data.
+
+10.3 Shift mode
+---------------
+
+No model is delivered for shift mode. Shift mode is closed inside the block by
+its own sign-off on ``pdvc_shift.sdc`` (run 10: setup WNS +0.937 ns, and a
+hold WNS of +0.082 ns over both modes). The top times its scan connections to
+the budgets of ``pdvc_shift.sdc``, where every clocked port has 20 ns of the
+40 ns period for input and for output, counted from the mean register
+arrival as in section 5.2.
+
+10.4 Comparison with the flat block
+-----------------------------------
+
+``make views`` compares each model at ss and ff with the flat routed block
+(``checks/model_compare.tcl``). The flat side runs in the layout tool on the
+final layout with the views' SPEF, and the model side in OpenSTA on the model
+inside a wrapper. Both sides get the same conditions, listed in the following
+table.
+
+==========================  ====================================================
+Item                        Setting
+==========================  ====================================================
+Clocks                      at their pins, propagated, asynchronous to each
+                            other, periods of the function mode
+Test pins                   ``test_mode`` and ``scan_en`` at 0
+Port transition             0.15 ns on every input, clocks included
+Output loads                15 fF on ``dec_*``, 30 fF on ``ring_out_*``, 10 fF
+                            on ``scan_out*``, as in the block's constraints
+Port delays                 0 on every input and output, against its clock
+Derates                     those of the function-mode constraints
+Uncertainty                 none
+==========================  ====================================================
+
+For every port and clock, an input gives its setup and hold requirement and an
+output its late and early clock-to-output time, 442 rows in all. The check
+fails on a difference over the tolerance, on a row that is timed on one side
+only, on a flat row without a model row, on a line of the flat table that it
+cannot read, and on a missing input.
+
+The tolerance is 25 ps, half of the 0.05 ns hold uncertainty, which is the
+smallest margin that any port check carries. The known sources of difference
+stay well below it.
+
+* Table lookup. The model's tables are exact at their index points and
+  interpolated between them. The port transition of 0.15 ns lies between the
+  points 0.079 and 0.224 ns, and the loads between the first two load points,
+  1.1 and 33.5 fF. The largest difference seen was 5.1 ps, on ``dec_*`` at ss.
+  The same comparison at port transitions of 0.05 and 0.4 ns, made once with
+  a copy of the script, gave at most 6 ps.
+* SRAMs. No port path runs through an SRAM, so the typical-only view and its
+  own derate add nothing.
+* OCV. Both sides are derated alike. A derate lost or applied twice moves an
+  output by 5 %, at least 0.042 ns on the fastest output (``ring_out_*``, early,
+  at ff), which is 1.7 times the tolerance.
+* Rounding. The model holds five significant digits, under 0.1 ps.
+
+The results on the views of the run 10 layout are given in the following
+table, as the largest difference of any row in each group. The two test pins
+were untimed on both sides, as they must be.
+
+============================  ====  ==========  ==========
+Group                         Rows  ss, ps      ff, ps
+============================  ====  ==========  ==========
+``br<b>_*`` setup, hold       256   0.1         0.2
+``dec_*`` late, early         68    5.1         1.3
+``ring_in_*`` setup, hold     34    0.1         0.1
+``ring_out_*`` late, early    34    2.6         0.7
+``scan_*[7:0]``               32    2.8         1.8
+``scan_*[8]``                 4     3.7         2.4
+``rst_sym_n``                 4     0.2         0.2
+``rst_ring_n``                2     0.0         0.1
+============================  ====  ==========  ==========
+
+Both corners passed with 24 passed and 0 failed. ``make model-compare-moved``
+runs the comparison on a copy of the ss model whose setup arc on ``br2_i[7]``
+is moved 0.1 ns later, and succeeds only when the check fails on that arc. On
+the views of the run 10 layout it ended as follows.
+
+.. code-block:: text
+
+   FAIL  branch setup             128 rows, 128 timed, worst +0.100 ns (br2_i[7] clk_sym
+         flat -1.040 model -0.940); 1 off: br2_i[7] clk_sym: flat -1.040, model -0.940, +0.100 ns
+   23 passed, 1 failed
+
+11 Abstract check
+=================
+
+``make views`` also checks the abstract against the final DEF and the feed
+points of the floorplan (``checks/lef_check.py``). The items are listed in the
+following table.
+
+====================  =================================================================
+Item                  Target
+====================  =================================================================
+Files read            every LEF rectangle, DEF pin and feed point understood
+Outline               macro ``pdvc``, ``CLASS BLOCK``, size equal to the die, origin 0
+Pin names             the same signal pins in the LEF and the DEF
+Pin directions        equal for every pin
+Pin shapes            layer and rectangle equal to the DEF for every pin
+Pin edges             every pin on the edge and layer of its group (section 3)
+Signal layers         no signal pin on met5
+``VDD``, ``VSS`` pin  ``USE POWER`` and ``USE GROUND``, a square at both ends of every
+                      met5 strap that spans the die in the DEF, and nothing else
+Feed points           every sign-off source at the centre of a square of its net, and
+                      every square with a source
+Obstructions          met1 to met4 obstructed over the whole die
+Supply pins open      no met5 obstruction over a supply pin
+====================  =================================================================
+
+On the views of the run 10 layout all 13 items passed, and OpenROAD read the
+abstract back with 66 ``VDD`` and 68 ``VSS`` squares. ``make lef-check-moved``
+runs the check on a copy with ``dec_valid`` moved 10 um north and the first
+``VDD`` square taken out, and succeeds only when both faults are found. It
+ended with ``FAIL pin shapes`` (219 of 220 equal), ``FAIL VDD pin`` (65 end
+squares, 1 missing), ``FAIL VDD feed points`` and ``10 passed, 3 failed``.
+
+12 Known weakness
+=================
+
+A branch that rejoins the sum starts at weight 0, and sign-error LMS raises its
+weight only through the other branches' noise, with a time constant of about
+2 to the power MU_SHIFT times 900 symbols (Pabna-DVC design review, section
+4). A good branch that rejoins therefore adds little for a long time. In the
+model study of run 4, its weight was 12 to 20 of a steady 4,045 after 1,700
+symbols, and the output symbol error rate at 40 dB per branch was 0.47 %
+against 0.06 %. The top's link control should expect a slow gain after a
+branch is enabled again.
+
+13 Not signed off
+=================
+
+The following items are open or were not checked.
+
+* The sign-off of run 10 ended as SIGNOFF FAIL. Its DRC showed nine npc.2
+  markers where an ``o21ai_0`` abuts an ``and2_0`` or a ``nand2_1``. Its RTL
+  check failed on 78 registers that synthesis rebuilds, and passed alone after
+  they were listed as retimed. Its record had no row for the block.
+* On sign-off's parasitics, the clock offset of ``u_intake0.u_bank_a.u_sram``
+  against its capture registers is +0.100 ns, outside the plan of +0.25 ns
+  within 0.15 ns (run 10).
+* The SRAMs are timed from a typical view with a 10 % derate at ss and ff, and
+  their power is the specification's 7 mW, so the drop and power figures are
+  estimates.
+* The models are compared with the flat block at ss and ff only, at one port
+  transition (once also at 0.05 and 0.4 ns) and the block's own loads. The tt
+  model is written the same way but was not compared.
+* Shift mode has no model, and the top's scan connections are timed against
+  the shift budgets only.
+* The abstract and the models have not yet been read into a modem top, and
+  the top's own drop up to the feed points is unknown.
+* The figures are those of run 10 and its layout, and are to be taken again
+  from the closing run.
