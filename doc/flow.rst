@@ -54,15 +54,23 @@ draws a PNG of a placed or routed DEF in OpenROAD (``PDVC_DEF``, ``PDVC_PNG``,
 with ``QT_QPA_PLATFORM=offscreen``).
 
 The floorplan and place stages time the ss corner alone (100 C, 1.60 V). The
-clock, route and ECO stages and the clock check add the ff corner
-(``ff_n40C_1v95``) for hold, and the views stage loads one corner at a time,
+clock, route and ECO stages add the ff corner (``ff_n40C_1v95``) for hold, the
+clock check adds tt and ff, and the views stage loads one corner at a time,
 ss, tt (``tt_025C_1v80``) or ff. The SRAM has a typical view only, which every
-corner reads. Wire R and C of each corner come from sky130A's extraction
-rules for it, max at ss, nominal at tt and min at ff. For each metal, C is
-that of a wire over substrate with a neighbour on each side at twice the least
-spacing, and R is the rules' own figure. The rules hold no via resistance, so
-the kit's per-cut figures are set. Signals and clocks route on met1 to met4,
-clocks from met3 up, and met5 carries the grid alone.
+corner reads. Before routing, wire R and C of each corner come from sky130A's
+extraction rules for it, max at ss, nominal at tt and min at ff. For each
+metal, C is that of a wire over substrate with a neighbour on each side at
+twice the least spacing, and R is the rules' own figure. The rules hold no via
+resistance, so the kit's per-cut figures are set. Signals and clocks route on
+met1 to met4, clocks from met3 up, and met5 carries the grid alone.
+
+A routed layout is extracted by ``flow/extract.tcl`` in OpenROAD, one process
+a corner, from the DEF that the stage writes, with the same rules, the same
+per-cut via resistance and the same extraction corner as sign-off. The
+router's own extraction of the run 10 layout read every SRAM clock offset 0.03
+to 0.06 ns higher than sign-off's and setup slack 0.15 ns lower, while this
+extraction gives sign-off's figures exactly (run 11). The route and ECO stages
+and the clock check use it.
 
 2 Settings
 ==========
@@ -73,6 +81,7 @@ shape the layout are listed in the following table.
 =============================  =========  =================================================
 Setting                        Value      Use
 =============================  =========  =================================================
+``floorplan(die)``             table      2767.36 x 1846.88 um, fixed at RTL freeze
 ``floorplan(utilization)``     0.46       target at sign-off, cells, taps and macros
 ``floorplan(aspect)``          1.5        core width over height
 ``floorplan(place_growth)``    0.25       cell area added by placement repair
@@ -86,6 +95,8 @@ Setting                        Value      Use
 ``floorplan(sram_top_low)``    0.5 um     SRAM top edge above a 6.9 um gcell line, least
 ``floorplan(sram_top_high)``   1.5 um     the same, most
 ``floorplan(tap_distance)``    14 um      tap rule of the cell library
+``floorplan(padded_cells)``    list       ``conb_1`` and ``and2_0``, a site of room on
+                                          both sides at every legalization
 ``grid(met4_width)``           1.6 um     met4 strap width, north-south
 ``grid(met4_pitch)``           54.28 um   met4 strap pitch of each net pair
 ``grid(met5_width)``           4.8 um     met5 strap width, east-west
@@ -104,7 +115,13 @@ Setting                        Value      Use
 3.1 Outline
 -----------
 
-The core is sized so that standard cells, taps and the eight SRAMs fill 46 %
+The die is fixed at 2767.36 x 1846.88 um (1.498:1), because the modem top
+reserves that outline. It was derived at RTL freeze as below and is now held
+in ``floorplan(die)``. The floorplan stage still computes the estimate for the
+present netlist and reports it against the fixed core, together with the
+utilization that it reaches.
+
+The core was sized so that standard cells, taps and the eight SRAMs fill 46 %
 of it once the tree, repair and hold buffers are in. The cell area ``A_c`` at
 sign-off is planned from the netlist as its synthesized area, plus the growth
 of every flop into its scan twin, times the placement growth and the late
@@ -148,9 +165,11 @@ at 2.5 and 3.6 um, so the window is 0.5 to 1.5 um. The south edge takes the
 first row step past the 10 um margin that puts the south SRAM tops in the
 window (10.88 um, tops 1.28 um above a line). The north edge takes the row
 step nearest the planned height that does the same for the north tops
-(1836.00 um, 0.60 um above a line). The width then restores the planned area.
+(1836.00 um, 0.60 um above a line). The width then restored the planned area.
 The west margin is the south margin raised to the site grid, and the die has
-equal margins on opposite sides.
+equal margins on opposite sides. With the die fixed, the north and east core
+edges are the die edges less those margins, and the stage stops if they fall
+off the row or site grid or out of the gcell window.
 
 3.2 SRAMs
 ---------
@@ -312,7 +331,7 @@ before legal placement, so the tree and repairs are free to move cells.
 The place stage reads the floorplan and the constraints, forms the guides,
 runs the two global placements, writes ``place/global.odb``, stitches the
 scan chains, puts a buffer on every port, repairs slew and load, and legalizes
-with a site of room beside every tie cell. It then writes ``placed.odb`` and
+with a site of room on both sides of every tie cell and every ``and2_0``. It then writes ``placed.odb`` and
 ``placed.def`` and reports area, the distance of every SRAM register group
 from its pins, setup and hold slack with ideal clocks, power, the static IR
 drop and the global routing overflow in ``place/place.rpt``.
@@ -324,6 +343,13 @@ switches, and repair had left 37 ports without one. Clock inputs and
 sign-off checks all the same. Design repair, here and in the route stage,
 therefore runs with ``scan_en`` freed and held again afterwards. It stays held
 in the clock stage, where freeing it made every tree about 0.3 ns later.
+
+Both cells break the npc.2 spacing rule against some neighbours when they
+abut. In run 10 all 9 markers stood at the west edge of an ``and2_0`` (in N
+and FS) whose neighbour was an ``o21ai_0``, an ``o21ai_1`` or a ``buf_1``, and
+the tie cell had shown the same against ``o21ai_0`` and ``and3_1``. The
+padding is set before every legalization, in the clock, route and ECO stages
+too, so that no later stage can place them side by side again (run 11).
 
 6 Scan
 ======
@@ -380,7 +406,8 @@ chain, position, domain and instance name.
 ---------------
 
 The clock stage builds the trunk, the quadrant taps and the leaf trees, sets
-the skew plan and repairs setup with a margin of 0.1 ns and hold with a margin
+the skew plan (moving a bank's capture registers to an earlier buffer where
+no SRAM-pin choice reaches the plan) and repairs setup with a margin of 0.1 ns and hold with a margin
 of 0.1 ns at ss and ff on the placement estimate. The tree and the skew plan
 are described in the Pabna-DVC clock tree document.
 
@@ -397,23 +424,25 @@ combiner (run 5). Design repair keeps a slew margin of 10 %, because one data
 pin came to 1.04 ns against the 1.0 ns limit at sign-off without it (run 9). The stage then routes in detail, places the fill cells and
 writes ``route/route.odb`` and ``route/route.def``.
 
-After routing, the stage extracts the layout with the max rules for setup at
-ss and with the min rules for hold at ff, and writes the figures that the ECO
-stage needs to ``route/violations.txt``, one a line: the setup WNS at ss, the
-hold WNS at ff, the router's violations, the antenna violations and the count
-of SRAM clock offsets off their tolerance at ss.
+After routing, the stage extracts the layout as sign-off does (section 1),
+with the max rules for setup at ss and the min rules for hold at ff, and
+writes the figures that the ECO stage needs to ``route/violations.txt``, one a
+line: the setup WNS at ss, the hold WNS at ff, the router's violations, the
+antenna violations and the count of SRAM clock offsets further than the aim
+of 0.075 ns from plan at ss.
 
 7.3 ECO stage
 -------------
 
 The ECO stage runs ``flow/eco.tcl`` only where ``route/violations.txt`` shows a
-negative slack, a violation or an offset off its tolerance, and otherwise
+negative slack, a violation or an offset outside its aim, and otherwise
 copies the routed layout to ``final/``. A list that lacks one of its five
 lines, or holds a line that make cannot read, stops the stage. The script
-extracts the routed layout with each corner's rules (or reads sign-off's SPEF
-files where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them). It swaps the cell
-before each SRAM clock pin for the master that brings the pin's offset nearest
-the plan (Pabna-DVC clock tree, section 3), repairs setup, hold with a margin
+extracts the routed layout as sign-off does (or reads sign-off's SPEF files
+where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them). It swaps the cell before
+each SRAM clock pin for the master that brings the pin's offset nearest the
+plan, or adds one where the pin has none and a cell comes nearer (Pabna-DVC
+clock tree, section 3), repairs setup, hold with a margin
 of 0.05 ns, and slew and load, legalizes with every unchanged cell locked,
 reroutes the nets whose pins or cells changed, and repeats the antenna repair
 and the detailed route up to three times until no antenna violation is left.
@@ -432,8 +461,14 @@ empty via.
 abstract LEF, the final netlist, the constraints as applied, and a SPEF file and
 a Liberty timing model at each of ss, tt and ff. Each corner's views come from
 a session of ``flow/views.tcl`` that loads that corner alone, and the models
-are written from the function-mode constraints without ``set_driving_cell``.
-Their use at the modem top is described in the Pabna-DVC integration notes.
+are written from the function-mode constraints without ``set_driving_cell``,
+and their SPEF comes from the same extraction as sign-off's. ``make views``
+then checks the abstract against the final DEF (``checks/lef_check.py``) and
+each model at ss and ff against the flat routed block
+(``checks/model_compare.tcl``), and ``make lef-check-moved`` and ``make
+model-compare-moved`` show both checks failing on a planted fault. Their use
+at the modem top, the checks and the tolerance are described in the Pabna-DVC
+integration notes.
 
 9 Sign-off
 ==========
@@ -448,7 +483,7 @@ Step                     Runs
 =======================  ==========================================================
 ``signoff-run``          ``signoff run signoff/pdvc.toml`` on the final DEF and GDS,
                          log in ``build/signoff/pdvc.log``
-``clock-check-signoff``  the clock check at ss and ff on sign-off's SPEF files
+``clock-check-signoff``  the clock check at ss, tt and ff on sign-off's SPEF files
 ``floorplan-check``      the floorplan check on the placed layout
 ``xprop``                the four-state workload run of the RTL
 ``p-variants``           the workload run at 16 and 64 points
@@ -460,9 +495,12 @@ Step                     Runs
 A whole run takes more than half an hour, and the sign-off command's own
 output goes to its log, so the target can be left running with its output in a
 file, for example ``make signoff THREADS=4 > build/signoff.out 2>&1 &``.
+With ``SIGNOFF_FLAGS=--record`` the sign-off command also writes its main
+figures to ``runs/signoff.csv``, which is committed, and every later run is
+held to within 2 % of them.
 
-The grid's feed points follow the die, and so the netlist. Before each run,
-``make feed-points`` copies the floorplan stage's list into the ``[power]``
+The grid's feed points are the ends of the met5 straps that the floorplan
+stage draws. Before each run, ``make feed-points`` copies the floorplan stage's list into the ``[power]``
 table of ``signoff/pdvc.toml``, between its two marker lines, and rewrites the
 file only when the points have changed.
 
