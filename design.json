@@ -33,7 +33,7 @@
     "seconds": 40,
     "plusargs": ["+case=workload +cpe_kick=1288 +lms_kick=2633", "+case=reset_sym", "+case=reset_ring", "+case=branch_events",
                  "+case=loops", "+case=recovery", "+case=rejoin_weak", "+case=no_branch",
-                 "+case=ring_deadlock"]
+                 "+case=ring_deadlock", "+case=coef_table", "+case=restart_low", "+case=ring_slow"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pdvc_model.py",

@@ -106,7 +106,12 @@ taken frame, so only a complete frame is acted on. The access succeeds when the 
 the data word enters the node's output register, 8 cycles after the data word
 arrived. The worst-case round trip is 4 ring cycles (two symbol-clock
 synchronizer stages, one access cycle and two ring-clock stages), so a
-healthy access always succeeds.
+healthy access always succeeds. This holds while three symbol-clock periods
+are shorter than four ring-clock periods (``clk_sym`` above 18.75 MHz with the
+25 MHz ring clock), because the symbol side performs the access at its third
+edge after the request and the node must have sampled the acknowledge by the
+fourth ring edge after it. Every rule of this section assumes such a symbol
+clock.
 
 The access fails, and is answered with ERR, when:
 
@@ -220,7 +225,11 @@ follows.
   cycle. The datapath runs on with its configuration. The ring master must
   leave at least three idle ring cycles after it releases the reset, because
   a frame whose first word arrives within two ring cycles of the release can
-  be forwarded in part.
+  be forwarded in part. Counting the ring edges that sample ``rst_ring_n``
+  high, words at the first two edges are lost. A frame whose header arrives
+  at the third edge, right after an idle cycle, leaves as a one-word partial
+  frame: its header is forwarded unchanged with ``ring_out_valid`` high, its
+  other words are dropped up to the next idle cycle, and it is not acted on.
 
 After its own reset, each side ignores the synchronized handshake signal from
 the other side for two cycles, and then starts or accepts a transfer only after

@@ -27,6 +27,8 @@ KIND_SYM_RESET = 1
 KIND_RING_RESET = 2
 KIND_WRITE = 3
 KIND_READ = 4
+KIND_PERIOD = 6
+MAX_EVENTS = 1024
 FLAG_ERR = 1
 FLAG_OPEN = 2
 
@@ -209,8 +211,14 @@ def drop_pilot_flags(link, branches, first, count):
 
 class Case:
 
-    def __init__(self, name, link, summary, sections):
+    def __init__(self, name, link, summary, sections, period_ps=None, land=RING_LAND,
+                 spacing=ACCESS_SPACING):
         self.name = name
+        # A case made for another symbol clock carries its period, and its
+        # accesses land after fewer symbol cycles.
+        self.period_ps = period_ps
+        self.land = land
+        self.spacing = spacing
         self.link = link
         self.length = link.length
         self.summary = summary
@@ -226,6 +234,10 @@ class Case:
 
     def ring_reset(self, cycle, length):
         self.ring_resets.append((cycle, length))
+
+    @property
+    def period(self):
+        return self.period_ps or SYM_PERIOD_PS
 
     def write(self, cycle, addr, data, outcome="ok"):
         self.events.append({"kind": KIND_WRITE, "cycle": cycle, "addr": addr,
@@ -279,7 +291,8 @@ def harmless(ev):
 
 def check_events(case):
     case.events.sort(key=lambda ev: ev["cycle"])
-    spacing = {"ok": ACCESS_SPACING, "err": REFUSED_SPACING, "open": OPEN_SPACING}
+    spacing = {"ok": case.spacing, "err": REFUSED_SPACING, "open": OPEN_SPACING,
+               "lost": OPEN_SPACING}
     previous = None
     gap = 0
     for ev in case.events:
@@ -295,13 +308,13 @@ def check_events(case):
         together = (previous is not None and "train" in ev
                     and ev["train"] == previous.get("train"))
         if together:
-            gap = max(gap, spacing[ev["outcome"]], ACCESS_SPACING)
+            gap = max(gap, spacing[ev["outcome"]], case.spacing)
         else:
             if previous is not None and ev["cycle"] - previous["cycle"] < gap:
                 raise AssertionError("%s: accesses at %d and %d are too close"
                                      % (case.name, previous["cycle"], ev["cycle"]))
             gap = spacing[ev["outcome"]]
-        if ev["cycle"] + RING_LAND + LAND_TOLERANCE >= case.length:
+        if ev["cycle"] + case.land + LAND_TOLERANCE >= case.length:
             raise AssertionError("%s: access at %d lands after the end" % (case.name, ev["cycle"]))
         previous = ev
 
@@ -311,9 +324,9 @@ def check_events(case):
 # ---------------------------------------------------------------------------
 
 
-def ring_edge_after(cycle):
+def ring_edge_after(cycle, period=SYM_PERIOD_PS):
     """Ring edge that captures the header of a frame sent for `cycle`."""
-    rise = sym_rise(cycle)
+    rise = sym_rise(cycle, period)
     if rise < RING_START_PS:
         return 0
     return (rise - RING_START_PS) // RING_PERIOD_PS + 1
@@ -323,13 +336,13 @@ def ring_time(edge):
     return RING_START_PS + RING_PERIOD_PS * edge
 
 
-def sym_rise(cycle):
-    return (2 * cycle + 1) * SYM_PERIOD_PS // 2
+def sym_rise(cycle, period=SYM_PERIOD_PS):
+    return (2 * cycle + 1) * period // 2
 
 
-def pin_time(cycle):
+def pin_time(cycle, period=SYM_PERIOD_PS):
     """Reset pins change at the clk_sym falling edge before rising edge `cycle`."""
-    return cycle * SYM_PERIOD_PS
+    return cycle * period
 
 
 def first_edge_after(time):
@@ -418,6 +431,36 @@ def expired_train(case, cycle):
     return start
 
 
+HEAD_RESET_LENGTH = 40
+
+
+def lone_header(case, cycle):
+    """A write of 0 to CTRL whose header is the first word that the node
+    captures out of a ring reset, right after an idle cycle.  The node
+    leaves reset at the third ring edge that samples the pin high; it takes
+    the word there as a header, but it has not yet seen an idle cycle of its
+    own, so it drops the other words up to the next idle cycle.  The header
+    leaves unchanged as a one-word partial frame and the write is not
+    performed."""
+    edge = ring_edge_after(cycle, case.period)
+    window = [n for n in range(cycle - 16, cycle)
+              if ring_time(edge - 3) + EDGE_MARGIN_PS < pin_time(n, case.period)
+              < ring_time(edge - 2) - EDGE_MARGIN_PS]
+    if not window:
+        raise AssertionError("%s: no release two ring edges before %d" % (case.name, cycle))
+    release = window[len(window) // 2]
+    if first_edge_after(pin_time(release, case.period)) + 2 != edge:
+        raise AssertionError("%s: lone header at %d is not at the node's first edge"
+                             % (case.name, cycle))
+    case.ring_reset(release - HEAD_RESET_LENGTH, HEAD_RESET_LENGTH)
+    case.train(cycle, [(KIND_WRITE, pm.REG_CTRL, 0x0000, "lost")])
+    case.trains.append((cycle, "write of 0 to CTRL",
+                        "header forwarded unchanged alone, the other words dropped and the"
+                        " write not performed, because the node leaves the ring reset released"
+                        " at %d at the header's edge" % release))
+    return release
+
+
 def check_cut_tags(case, lines):
     """The cut train writes the TAG of its second and third headers into
     BR_EN, so neither may end in 0xF."""
@@ -437,7 +480,7 @@ def landing_schedule(case, moved=None, shift=0):
     writes = {}
     reads = {}
     for index, ev in enumerate(case.events):
-        land = ev["cycle"] + RING_LAND + (shift if index == moved else 0)
+        land = ev["cycle"] + case.land + (shift if index == moved else 0)
         if ev["outcome"] != "ok":
             continue
         if ev["kind"] == KIND_WRITE:
@@ -451,7 +494,7 @@ def landing_probes(case):
     """Register samples around each checked read and each open write."""
     probes = {}
     for index, ev in enumerate(case.events):
-        land = ev["cycle"] + RING_LAND
+        land = ev["cycle"] + case.land
         if ev["kind"] == KIND_READ and ev["outcome"] == "ok":
             window = range(land - LAND_TOLERANCE, land + LAND_TOLERANCE + 1)
         elif (ev["kind"] == KIND_WRITE and ev["outcome"] == "open"
@@ -507,7 +550,7 @@ def check_writes_steady(case, pins, saved):
     for index, ev in enumerate(case.events):
         if ev["kind"] != KIND_WRITE or ev["outcome"] != "ok":
             continue
-        land = ev["cycle"] + RING_LAND
+        land = ev["cycle"] + case.land
         start = land - LAND_TOLERANCE
         runs = []
         for shift in (0, -LAND_TOLERANCE, LAND_TOLERANCE):
@@ -560,12 +603,14 @@ def event_lines(case, read_values):
         entries.append((cycle, KIND_SYM_RESET, 0, 0, length, 0))
     for cycle, length in case.ring_resets:
         entries.append((cycle, KIND_RING_RESET, 0, 0, length, 0))
-    flags = {"ok": 0, "err": FLAG_ERR, "open": FLAG_OPEN}
+    flags = {"ok": 0, "err": FLAG_ERR, "open": FLAG_OPEN, "lost": FLAG_OPEN}
     for index, ev in enumerate(case.events):
         expect = read_values.get(index, 0) if ev["kind"] == KIND_READ else 0
         entries.append((ev["cycle"], ev["kind"], flags[ev["outcome"]], ev["addr"], ev["data"], expect))
+    if case.period_ps:
+        entries.append((0, KIND_PERIOD, 0, case.period_ps >> 16, case.period_ps & 0xFFFF, 0))
     entries.sort(key=lambda entry: (entry[0], entry[1]))
-    if len(entries) >= 512:
+    if len(entries) >= MAX_EVENTS:
         raise AssertionError("%s: too many events" % case.name)
     lines = ["%x%x%06x%04x%04x%04x" % (kind, flag, cycle, addr, data, expect)
              for cycle, kind, flag, addr, data, expect in entries]
@@ -690,17 +735,22 @@ def reset_sym():
 
 RING_RESET_LENGTH = 150
 CUT_TRAIN = frame(18) + 60
+LONE_HEADER = frame(22) + 60
 
 
 def reset_ring():
-    link = Link(2900, 303)
+    link = Link(3300, 303)
     traffic(link, 303)
     case = Case("reset_ring", link,
                 "A 150-cycle ring-domain reset in mid-traffic with a write in flight, an"
                 " access in the first cycle after it and later accesses.  A 40-cycle ring"
                 " reset released in the middle of the first of four frames sent back to back,"
                 " whose words read as writes to CTRL when a frame is taken to start at the"
-                " second or third word.  The outputs run on unchanged.",
+                " second or third word.  A third ring reset released so that the header of"
+                " a write of 0 to CTRL is the first word the node captures out of reset,"
+                " right after an idle cycle: the header leaves alone and unchanged, the"
+                " rest is dropped and the write is not performed.  The outputs run on"
+                " unchanged.",
                 "I 6, I 3.1, I 3.3")
     case.read(frame(9) + 50, pm.REG_STATUS)
     case.write(frame(10) + 50, pm.REG_PILOT, pm.RESET_PILOT)
@@ -720,6 +770,11 @@ def reset_ring():
     cut_train(case, CUT_TRAIN)
     case.read(CUT_TRAIN + OPEN_SPACING + 30, pm.REG_CTRL)
     case.read(frame(21) + 50, pm.REG_STATUS)
+
+    # header at the node's first edge out of a ring reset
+    lone_header(case, LONE_HEADER)
+    case.read(LONE_HEADER + OPEN_SPACING + 30, pm.REG_CTRL)
+    case.read(frame(24) + 50, pm.REG_STATUS)
     return case
 
 
@@ -1014,6 +1069,263 @@ def ring_deadlock():
 
 
 # ---------------------------------------------------------------------------
+# 10 coef_table
+# ---------------------------------------------------------------------------
+
+# Every coefficient of the four tables is written with its own value, a
+# Wiener tap moved by a few LSB, and read back.  Most writes land while the
+# branches are included, each where no track point reads its row within
+# COEF_MARGIN cycles, so the outputs after the rewrite follow the new tables.
+COEF_SPACING = 48
+COEF_MARGIN = 12
+COEF_JITTER = 24
+COEF_SEED = 1010
+COEF_ERROR_RATIO = 1.25
+
+
+def coef_values():
+    """A distinct value for every entry, none equal to its reset value."""
+    rng = random.Random(COEF_SEED)
+    base = wiener.table(POINTS, 0.002, 35.0)
+    linear = pm.linear_table(POINTS)
+    used = set()
+    values = {}
+    for b in range(4):
+        for p in range(POINTS):
+            for j in range(4):
+                v = base[p][j] + rng.randint(-COEF_JITTER, COEF_JITTER)
+                while v in used or v == linear[p][j]:
+                    v += 1
+                used.add(v)
+                values[(b, p, j)] = v
+    return values
+
+
+def read_position(edge):
+    """Interval position of the symbol whose track point stage I1 reads at `edge`."""
+    return (edge - pm.TRACK_LEAD - frame(0)) % 128
+
+
+def row_clear(point, position):
+    span = 128 // POINTS
+    first = span * point
+    return all(min((position - n) % 128, (n - position) % 128) > COEF_MARGIN
+               for n in range(first, first + span))
+
+
+def coef_table():
+    link = Link(1, 1010)
+    case = Case("coef_table", link,
+                "Four branches at 35 dB with independent phase noise (0.002 rad per symbol)."
+                "  Every coefficient of the four tables is written with its own value, a"
+                " Wiener tap for this link moved by up to %d LSB, most of them while the"
+                " branches are included, each write landing where no track point reads its"
+                " row, and then"
+                " every coefficient is read back.  The outputs after the rewrite follow the"
+                " new tables." % COEF_JITTER,
+                "2.7, I 4.1, I 4.2", spacing=COEF_SPACING)
+    values = coef_values()
+    pending = sorted(values)
+    cycle = 150
+    while pending:
+        position = read_position(cycle + case.land)
+        entry = next((e for e in pending if row_clear(e[1], position)), None)
+        if entry is not None:
+            case.write(cycle, coef_address(*entry), values[entry] & 0x3FFF)
+            pending.remove(entry)
+        cycle += COEF_SPACING
+    for entry in sorted(values):
+        case.read(cycle, coef_address(*entry))
+        cycle += COEF_SPACING
+    length = cycle + 200
+
+    link = Link(length, 1010)
+    traffic(link, 1010, snr_db=35.0, step_sd=0.002)
+    case.link = link
+    case.length = length
+    case.values = values
+    return case
+
+
+def check_coef_table(case, pins, outputs, read_values, saved):
+    """Every read gives the written value, and each branch's new table reaches
+    the outputs: a run without that branch's writes differs."""
+    written = {}
+    for index, ev in enumerate(case.events):
+        if ev["kind"] == KIND_WRITE:
+            written[ev["addr"]] = ev["data"]
+    for index, ev in enumerate(case.events):
+        if ev["kind"] == KIND_READ:
+            want = pm.sign_extend(written[ev["addr"]], 14) & 0xFFFF
+            if read_values[index] != want:
+                raise AssertionError("coef_table: read of 0x%04x gives 0x%04x, not 0x%04x"
+                                     % (ev["addr"], read_values[index], want))
+    reset = case.reset_cycles()
+    differ = []
+    for b in range(4):
+        mine = [i for i, ev in enumerate(case.events)
+                if ev["kind"] == KIND_WRITE and (ev["addr"] - pm.REG_COEF) >> 8 == b]
+        start = case.events[mine[0]]["cycle"] + case.land - LAND_TOLERANCE
+        stop = min(case.length, case.events[mine[-1]]["cycle"] + case.land + 2048)
+        model = copy.deepcopy(saved[start])
+        writes, reads = landing_schedule(case)
+        dropped = {case.events[i]["cycle"] + case.land for i in mine}
+        count = 0
+        for n in range(start, stop):
+            out, _ = model.step(pins[n], reset[n],
+                                () if n in dropped else writes.get(n, ()),
+                                [case.events[i]["addr"] for i in reads.get(n, [])])
+            count += out != outputs[n]
+        if count == 0:
+            raise AssertionError("coef_table: the table of branch %d does not reach the outputs" % b)
+        differ.append((b, len(mine), start, stop, count))
+
+    # The new tables track as well as the reset ones: decision errors after
+    # the rewrite against a run that keeps the linear tables.
+    plain = copy.copy(case)
+    plain.events = [ev for ev in case.events if ev["kind"] != KIND_WRITE]
+    linear = simulate(plain, pins, POINTS)[1]
+    after = max(ev["cycle"] for ev in case.events if ev["kind"] == KIND_WRITE) + case.land
+    errors = [decision_errors(case.link, run, after, case.length) for run in (outputs, linear)]
+    if errors[0][0] > COEF_ERROR_RATIO * max(errors[1][0], 1):
+        raise AssertionError("coef_table: %d decision errors with the new tables, %d with the"
+                             " linear ones" % (errors[0][0], errors[1][0]))
+    unread = sum(1 for (b, p, j) in case.values if j == (1 if p < POINTS // 2 else 2))
+    return {"branches": differ, "errors": errors, "after": after, "unread": unread}
+
+
+# ---------------------------------------------------------------------------
+# 11 restart_low
+# ---------------------------------------------------------------------------
+
+# Pilot-only LMS at full step (PILOT_SHIFT 0, MU_SHIFT 15) turns every weight
+# negative when the track of the pilots is half a turn off: a common phase
+# ramp of RESTART_TURN per interval, and point 0 of each table set to
+# extrapolate half a turn further.  Point 0 covers the pilots.  Data
+# decisions do not care about the sign.  The branches run at RESTART_GAIN
+# with AGC tag 64, so the weights settle near -16384 / RESTART_GAIN together,
+# and three branches that leave give the fourth a sum below -32768.
+RESTART_TURN = 2 * math.pi / 5
+RESTART_GAIN = 0.3
+RESTART_LMS = 0x000F
+RESTART_GROUPS = (18, 30, 42, 54)
+
+
+def restart_taps():
+    """Point 0 taps: theta = w1 + (c2*d2 + c3*d3) / 4096, with d2 one ramp
+    step and d3 two, gives the mean phase of the point's symbols plus half a
+    turn."""
+    centre = (128 // POINTS - 1) / 2.0 - 1.5
+    c3 = 4096
+    c2 = int(math.floor(4096 * ((math.pi + RESTART_TURN * centre / 128) / RESTART_TURN - 2)
+                        + 0.5))
+    linear = pm.linear_table(POINTS)[0]
+    return [linear[0], linear[1], c2, c3]
+
+
+def restart_low():
+    groups = RESTART_GROUPS
+    length = frame(groups[-1]) + LATENCY + 3 * 128
+    link = Link(length, 1111)
+    rng = random.Random(1111)
+    for b in range(4):
+        link.add_phase([b], 0, link.length, rng.uniform(-math.pi, math.pi))
+        link.fill(link.gain, [b], 0, link.length, RESTART_GAIN)
+        link.fill(link.snr_db, [b], 0, link.length, 40.0)
+    link.add_ramp(range(4), 0, RESTART_TURN / 128)
+    case = Case("restart_low", link,
+                "Four branches at 40 dB and %.1f of their nominal level with AGC tag 64,"
+                " under a common phase ramp of %.0f degrees per interval.  Point 0 of every table is written to"
+                " extrapolate half a turn further, so the pilots leave the derotators negated,"
+                " and LMS runs on the pilots alone at full step (LMS 0x%04x), which turns every"
+                " weight negative.  Four times, three branches leave together while every"
+                " weight is negative, and the one that stays, branch 0, 1, 2 and 3 in turn,"
+                " takes their weights with a sum below -32768."
+                % (RESTART_GAIN, math.degrees(RESTART_TURN), RESTART_LMS),
+                "2.7, 2.9 LMS, 2.9 weight restart, sat16")
+    case.write(150, pm.REG_LMS, RESTART_LMS)
+    taps = restart_taps()
+    cycle = 150 + ACCESS_SPACING
+    for b in range(4):
+        for j in range(4):
+            if taps[j] != pm.linear_table(POINTS)[0][j]:
+                case.write(cycle, coef_address(b, 0, j), taps[j] & 0x3FFF)
+                cycle += ACCESS_SPACING
+    for n, b in enumerate(range(4)):
+        drop_last_pilot_flag(link, [c for c in range(4) if c != b], groups[n])
+        case.read(frame(groups[n]) + 50, pm.REG_WEIGHT + b)
+    case.read(frame(groups[-1]) + 200, pm.REG_STATUS)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 12 ring_slow
+# ---------------------------------------------------------------------------
+
+# The slowest symbol clock for which the interface's access rules hold: the
+# acknowledge of a request must reach the node's first synchronizer stage by
+# the fourth ring edge after the request, and the symbol side performs the
+# access at its third edge after the request, so three symbol periods must be
+# shorter than four ring periods (53.3 ns).  The case runs at 52 ns.
+SLOW_PERIOD_PS = 52000
+SLOW_LAND = 6
+SLOW_LENGTH = 2400
+
+
+def access_margin(case, cycle):
+    """Time from the symbol edge that performs the access of a frame sent
+    for `cycle` to the ring edge by which the node must have sampled the
+    acknowledge, in ps."""
+    header = ring_edge_after(cycle, case.period)
+    request = ring_time(header + 3)
+    n = next(n for n in range(cycle, cycle + 64) if sym_rise(n, case.period) > request)
+    perform = sym_rise(n + 2, case.period)
+    return ring_time(header + 7) - perform
+
+
+def check_margins(case):
+    margins = []
+    for ev in case.events:
+        if ev["outcome"] != "ok":
+            continue
+        margin = access_margin(case, ev["cycle"])
+        if margin <= 0:
+            raise AssertionError("%s: access at %d misses its deadline by %d ps"
+                                 % (case.name, ev["cycle"], -margin))
+        margins.append(margin)
+    return min(margins), max(margins)
+
+
+def ring_slow():
+    link = Link(SLOW_LENGTH, 1212)
+    traffic(link, 1212)
+    case = Case("ring_slow", link,
+                "The symbol clock at %.0f ns (%.2f MHz), just inside the slowest that the"
+                " interface allows against the 40 ns ring clock.  Accesses at a range of clock"
+                " phases succeed, one of them with the symbol side performing it %%.0f ns"
+                " before the node's deadline sample.  A write of 0 to CTRL sent right behind"
+                " a write to CPE is refused, and CPE and CTRL read back as the first write"
+                " left them." % (SLOW_PERIOD_PS / 1000.0, 1e6 / SLOW_PERIOD_PS),
+                "I 3.3", period_ps=SLOW_PERIOD_PS, land=SLOW_LAND)
+    case.read(frame(9) + 50, pm.REG_STATUS)
+    case.write(frame(10) + 20, pm.REG_CPE, CLR_ONLY_48)
+    case.read(frame(10) + 90, pm.REG_CPE)
+
+    # the pair at the phase with the least margin in interval 11
+    slots = range(frame(11) + 30, frame(11) + 80)
+    pair = min(slots, key=lambda n: access_margin(case, n))
+    busy_pair(case, pair, (pm.REG_CPE, CLR_ONLY_64), (pm.REG_CTRL, 0x0000))
+    case.read(pair + 70, pm.REG_CPE)
+    case.read(pair + 140, pm.REG_CTRL)
+    for k, addr in enumerate((pm.REG_STATUS, pm.REG_CTRL, pm.REG_CPE, pm.REG_LMS,
+                              pm.REG_PILOT, pm.REG_MISSED)):
+        case.read(frame(13) + 50 + 67 * k, addr)
+    case.read(frame(17) + 50, pm.REG_STATUS)
+    case.summary = case.summary % (access_margin(case, pair) / 1000.0)
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Checks on what each case is meant to show
 # ---------------------------------------------------------------------------
 
@@ -1055,6 +1367,19 @@ def decisions_correct(link, outputs, start, stop):
         if pm.slice_level(i) != li or pm.slice_level(q) != lq:
             return False
     return True
+
+
+def decision_errors(link, outputs, start, stop):
+    """Wrong data decisions, and data decisions, among the valid outputs."""
+    wrong = total = 0
+    for n in range(start, stop):
+        valid, pilot, rel, q, i = outputs[n]
+        if not valid or pilot:
+            continue
+        li, lq = link.levels[n - LATENCY]
+        total += 1
+        wrong += pm.slice_level(i) != li or pm.slice_level(q) != lq
+    return wrong, total
 
 
 def kick_reactions(pins, kicked, plain):
@@ -1114,6 +1439,38 @@ def check_erasures(outputs, trace):
         else:
             run = 0
     raise AssertionError("no_branch: no run of erasures with dec_valid high")
+
+
+def low_restarts(trace):
+    """Weight restarts at which the receiving weight saturates at -32768, as
+    (edge, receiver, weights before, include set before)."""
+    found = []
+    for n in range(1, len(trace)):
+        present, coming = trace[n - 1][4], trace[n - 1][3]
+        stay = present & coming
+        if coming == present or not stay:
+            continue
+        before = trace[n - 1][2]
+        receiver = max((b for b in range(4) if (stay >> b) & 1), key=lambda b: (before[b], -b))
+        total = before[receiver] + sum(before[b] for b in range(4) if (present & ~coming) >> b & 1)
+        if total < -32768:
+            if trace[n][2][receiver] != -32768:
+                raise AssertionError("restart at %d leaves weight %d" % (n, trace[n][2][receiver]))
+            found.append((n, receiver, before, present))
+    return found
+
+
+def check_restart_low(trace):
+    """Each branch in turn receives at a restart that saturates low, with every
+    included weight negative."""
+    found = low_restarts(trace)
+    if [receiver for _, receiver, _, _ in found] != list(range(4)):
+        raise AssertionError("restart_low: low restarts at %s"
+                             % [(n, r) for n, r, _, _ in found])
+    for n, receiver, before, present in found:
+        if present != 0xF or any(w >= 0 for w in before):
+            raise AssertionError("restart_low: restart at %d with weights %s" % (n, before))
+    return [(n, receiver, sum(before)) for n, receiver, before, _ in found]
 
 
 def low_transfers(trace):
@@ -1209,11 +1566,20 @@ def write_readme(directory, facts):
     lines += _list_table(("Case", "Cycles", "First dec_valid", "Exercises", "Sections"),
                          rows, (14, 7, 8, 55, 16))
     sized = dict(SIZES).values()
-    total = sum(e["case"].length for n, e in facts.items() if n not in sized)
+    plain = [n for n in facts if n not in sized]
+    total = sum(facts[n]["case"].length for n in plain)
+    words = {9: "nine", 10: "ten", 11: "eleven", 12: "twelve"}
     lines += _para(
-        "The nine cases without a size suffix hold %d cycles together.  The cases"
+        "The %s cases without a size suffix hold %d cycles together.  The cases"
         " workload_p32 and workload_p64 have no params file, so the script that runs"
-        " them must set INTERP_POINTS for the build." % total)
+        " them must set INTERP_POINTS for the build." % (words.get(len(plain), len(plain)), total))
+    slow = [n for n in plain if facts[n]["case"].period_ps]
+    for n in slow:
+        lines += _para(
+            "The case %s is made for a symbol clock of %.3f ns, which its events.hex"
+            " carries as a kind 6 line at cycle 0 (the period in picoseconds, address"
+            " field high and data field low).  The testbench runs it at that period"
+            " whatever +period_ns says." % (n, facts[n]["case"].period_ps / 1000.0))
 
     work = facts.get("workload")
     if work:
@@ -1265,6 +1631,10 @@ def write_readme(directory, facts):
     if "loops" in facts:
         for n in facts["loops"]["low_transfers"]:
             rows.append(("``loops``", "Branches 1 to 3 leave, weight 0 saturates at -32768", n))
+    if "restart_low" in facts:
+        for n, receiver, total in facts["restart_low"]["low_restarts"]:
+            rows.append(("``restart_low``", "Every weight negative, the three other branches"
+                         " leave and weight %d saturates at -32768 (sum %d)" % (receiver, total), n))
     if rows:
         lines += _title("3 Expected events")
         lines += _para("The events below are given by the edge at which they happen.")
@@ -1273,13 +1643,16 @@ def write_readme(directory, facts):
     lines += _title("4 Ring accesses")
     lines += _para(
         "The model performs a ring write %d cycles after its event cycle and samples a"
-        " read at the same cycle.  For every access with flags 0, the generator"
+        " read at the same cycle (%d cycles in ring_slow, whose symbol clock is"
+        " slower).  For every access with flags 0, the generator"
         " confirmed that landing %d cycles earlier or later gives the same outputs and"
         " read data.  An access whose outcome depends on the phase of the clocks"
         " against a reset carries flags[1].  It is a read, a write of 0 to MISSED, a"
         " write to an unlisted address or a write of the value already held, so it"
-        " changes nothing either way.  Every access is a full frame with HOP 0."
-        % (RING_LAND, LAND_TOLERANCE))
+        " changes nothing either way.  The lone header of reset_ring (below) carries"
+        " flags[1] too, although its outcome is certain, because it is never answered."
+        "  Every access is a full frame with HOP 0."
+        % (RING_LAND, SLOW_LAND, LAND_TOLERANCE))
     lines += _para(
         "Some accesses are placed on consecutive cycles, so that the testbench sends"
         " their frames back to back.  Their outcomes follow from the clock phases of"
@@ -1301,10 +1674,93 @@ def write_readme(directory, facts):
         " request of the first frame is withdrawn at its deadline, 10 ring cycles after"
         " its header, and the third status word comes one ring cycle later, inside the"
         " wait of 6 ring cycles and after the node has seen the reset's release.")
+    lines += _para(
+        "The node leaves a ring reset at the third ring edge that samples rst_ring_n"
+        " high.  The lone header in reset_ring is captured at that edge, after idle"
+        " cycles, and carries flags[1] because it is never answered.  The testbench"
+        " finds such a header from the pin and the ring edges alone and checks that it"
+        " leaves unchanged with ring_out_valid high and that the three words behind it"
+        " leave with ring_out_valid low.  Had the node acted on it, every branch would"
+        " be disabled.")
+    if "ring_slow" in facts:
+        low, high = facts["ring_slow"]["margins"]
+        lines += _para(
+            "The node must have sampled the acknowledge of a request by the fourth ring"
+            " edge after the request, and the symbol side performs the access at its"
+            " third edge after the request.  In ring_slow, at %.0f ns, the symbol edge that"
+            " performs each access comes %.0f to %.0f ns before that ring edge, the least"
+            " for the first write of the pair, which the generator places at the phase with"
+            " the least time.  The status word of a frame right behind arrives at that same"
+            " ring edge, after the access, so the frame cannot disturb it.  The interface"
+            " (section 3.3) bounds the symbol clock there: three symbol periods must be"
+            " shorter than four ring periods, so under %.1f ns."
+            % (SLOW_PERIOD_PS / 1000.0, low / 1000.0, high / 1000.0,
+               4 * RING_PERIOD_PS / 3000.0))
+
+    section = 5
+    if "coef_table" in facts:
+        coef = facts["coef_table"]["coef"]
+        case = facts["coef_table"]["case"]
+        values = case.values
+        writes = [ev for ev in case.events if ev["kind"] == KIND_WRITE]
+        lines += _title("5 Coefficient tables")
+        lines += _para(
+            "coef_table writes all %d coefficients, %d points by 4 taps of each branch,"
+            " %d cycles apart from cycle %d to %d, and reads each back in the same order"
+            " from cycle %d.  Every value is the tap of a Wiener table for 0.002 rad per"
+            " symbol and 35 dB moved by a random amount of up to %d LSB, bumped until it"
+            " differs from every other written value and from the entry's reset value, so"
+            " a write that is lost, or that lands in another entry, is seen in the read"
+            " back.  The values run from %d to %d.  Each write lands at least %d cycles"
+            " from the cycles at which stage I1 reads its point, so the table is never"
+            " read in the window in which the write may land.  All but the first %d"
+            " writes land after the first valid output, while the branches are included."
+            % (len(values), POINTS, case.spacing, writes[0]["cycle"], writes[-1]["cycle"],
+               writes[-1]["cycle"] + case.spacing, COEF_JITTER, min(values.values()),
+               max(values.values()), COEF_MARGIN,
+               sum(1 for ev in writes if ev["cycle"] + case.land < facts["coef_table"]["valid"])))
+        lines += _para(
+            "The tap of the nearest pilot phase multiplies a difference of 0 (section 2.7"
+            " of the specification), so %d of the entries, tap 1 of points 0 to %d and tap"
+            " 2 of points %d to %d, can reach no output and are checked by the read back"
+            " alone.  For each branch the generator ran the model without that branch's"
+            " writes, from its first write to 2048 cycles after its last, and counted the"
+            " outputs that differ, as listed in the following table."
+            % (coef["unread"], POINTS // 2 - 1, POINTS // 2, POINTS - 1))
+        rows = [(b, count_writes, start, stop, count)
+                for b, count_writes, start, stop, count in coef["branches"]]
+        lines += _list_table(("Branch", "Writes", "From cycle", "To cycle", "Outputs that differ"),
+                             rows, (10, 10, 12, 12, 16))
+        (wrong, total), (wrong_linear, _) = coef["errors"]
+        lines += _para(
+            "From cycle %d, after the last write, %d of %d data decisions are wrong with the"
+            " new tables and %d with the reset tables, so the loops work as before.  The"
+            " generator stops when the new tables give more than %.2f times as many."
+            % (coef["after"], wrong, total, wrong_linear, COEF_ERROR_RATIO))
+        section += 1
+
+    if "restart_low" in facts:
+        lines += _title("%d Weight restarts that saturate low" % section)
+        lines += _para(
+            "restart_low makes every weight negative on purpose.  Under a common phase"
+            " ramp of %.0f degrees per interval the pilot phases of groups k-1, k+1 and k+2"
+            " differ from that of group k by -1, 1 and 2 steps.  Point 0, which covers the"
+            " pilots, is written with taps %s in every table, which put its track half a turn"
+            " beyond the mean phase of its symbols, so every pilot leaves the derotator"
+            " negated.  LMS runs on the pilots alone (LMS 0x%04x: PILOT_SHIFT 0, and"
+            " MU_SHIFT 15, which leaves the data symbols without effect) and drives the"
+            " weights together until their sum times the branch gain of %.1f is -1.  Data"
+            " decisions do not care about the sign.  The last pilot flag of a group is"
+            " cleared on three branches at groups %s, so the fourth branch, 0, 1, 2 and 3"
+            " in turn, receives their weights.  The events are listed in section 3."
+            % (math.degrees(RESTART_TURN), restart_taps(), RESTART_LMS, RESTART_GAIN,
+               ", ".join(str(g) for g in RESTART_GROUPS)))
+        section += 1
 
     if "loops" in facts:
         stats = facts["loops"]["stats"]
-        lines += _title("5 Limits")
+        lines += _title("%d Limits" % section)
+        section += 1
         lines += _para(
             "The loop integrator and the loop filter output never reach their 20-bit"
             " limits (%d and %d saturated updates in loops), so the saturating add of"
@@ -1323,19 +1779,21 @@ def write_readme(directory, facts):
         lines += _para(
             "The low weight limit is reached by the random walk of MU_SHIFT 0 and by one"
             " weight restart, where three branches leave while every weight is negative"
-            " and the sum of all four is below -32768.  No weight restart saturates high."
+            " and the sum of all four is below -32768, and in restart_low by four more,"
+            " one for each branch.  No weight restart saturates high."
             "  A frame-timing switch happens only at acquisition, while no branch is"
             " included, and no case changes PILOT.PATTERN.")
 
-    lines += _title("6 Generation")
+    lines += _title("%d Generation" % section)
     lines += _para(
         "``python3 model/gen_cases.py`` rebuilds every folder and this page.  For each"
         " case it runs the model and checks the ring rules above and the purpose of the"
         " case: dec_valid within %d cycles of power-on (%d after a later reset), the"
         " kick reactions, the recovery, the saturations, the saturating restart, the"
         " erasures, the loss of frame lock, the joins at weight 0, the ring timing of"
-        " the trains and the TAGs of the cut train.  It stops with an error when a"
-        " check fails."
+        " the trains and the lone header, the TAGs of the cut train, the read back and"
+        " the reach of every coefficient table, the four low restarts of restart_low and"
+        " the access timing of ring_slow.  It stops with an error when a check fails."
         % (ACQUISITION_LIMIT, REACQUISITION_LIMIT))
     with open(os.path.join(directory, "README.rst"), "w") as f:
         f.write("\n".join(lines).rstrip() + "\n")
@@ -1346,7 +1804,7 @@ def write_readme(directory, facts):
 # ---------------------------------------------------------------------------
 
 CASES = (workload, reset_sym, reset_ring, branch_events, loops, recovery,
-         rejoin_weak, no_branch, ring_deadlock)
+         rejoin_weak, no_branch, ring_deadlock, coef_table, restart_low, ring_slow)
 SIZES = ((32, "workload_p32"), (64, "workload_p64"))
 POINTS = 16
 
@@ -1354,7 +1812,7 @@ POINTS = 16
 def build(case, points, directory, entry):
     check_events(case)
     pins = case.link.pins()
-    starts = {ev["cycle"] + RING_LAND - LAND_TOLERANCE for ev in case.events
+    starts = {ev["cycle"] + case.land - LAND_TOLERANCE for ev in case.events
               if ev["kind"] == KIND_WRITE and ev["outcome"] == "ok"}
     model, outputs, read_values, saved, trace, sampled = simulate(
         case, pins, points, starts, landing_probes(case))
@@ -1362,6 +1820,8 @@ def build(case, points, directory, entry):
     check_writes_steady(case, pins, saved)
     entry["valid"] = check_acquisition(case, outputs)
     entry["stats"] = dict(model.stats)
+    entry["read_values"] = read_values
+    entry["saved"] = saved
     lines = event_lines(case, read_values)
     check_cut_tags(case, lines)
     write_case(os.path.join(directory, case.name), pins, outputs, lines)
@@ -1399,6 +1859,14 @@ def generate(directory, only=None):
             entry["lock_loss"] = check_lock_loss(outputs)
         elif make is rejoin_weak:
             entry["joins"] = check_join(trace, 3)
+        elif make is coef_table:
+            entry["coef"] = check_coef_table(case, pins, outputs, entry["read_values"],
+                                               entry["saved"])
+        elif make is restart_low:
+            entry["low_restarts"] = check_restart_low(trace)
+        elif make is ring_slow:
+            entry["margins"] = check_margins(case)
+        entry.pop("saved", None)
         print("%-14s %6d cycles, dec_valid at %d" % (case.name, case.length, entry["valid"]))
     return facts
 

@@ -11,7 +11,7 @@ module pdvc_tb;
   // ==========================================================================
 
   localparam int  MAX_CYCLES      = 65536;
-  localparam int  MAX_EVENTS      = 512;
+  localparam int  MAX_EVENTS      = 1024;
   localparam int  SHOWN           = 8;
   localparam real RING_PERIOD_NS  = 40.0;
   localparam real RING_START_NS   = 7.0;
@@ -98,6 +98,7 @@ module pdvc_tb;
   string        case_name   = "";
   string        case_root   = "tests/cases";
   real          period_ns   = 11.904;
+  bit           period_own  = 1'b0;
   int           cycle_cap   = 0;
   int           case_length = 0;
   int           last_cycle  = 0;
@@ -218,7 +219,18 @@ module pdvc_tb;
       event_count++;
     end
     if (event_count == MAX_EVENTS)
-      fail("events.hex has no end line within 512 events");
+      fail($sformatf("events.hex has no end line within %0d events", MAX_EVENTS));
+
+    // A case made for another symbol clock carries its period in picoseconds
+    // (kind 6), which replaces +period_ns, since the ring timing of its
+    // accesses was worked out for that period.
+    for (int k = 0; k < event_count; k++)
+      if (event_kind[k] == 6) begin
+        period_ns = real'({event_addr[k], event_data[k]}) / 1000.0;
+        period_own = 1'b1;
+      end
+    if (period_ns < 1.0 || period_ns > 1000.0)
+      fail($sformatf("period_ns %f out of range", period_ns));
 
     last_cycle = case_length - 1;
     sym_power_on = 1'b0;
@@ -226,7 +238,7 @@ module pdvc_tb;
     for (int k = 0; k < event_count; k++) begin
       if (k > 0 && event_cycle[k] < event_cycle[k-1])
         fail($sformatf("event %0d is out of cycle order", k));
-      if (event_kind[k] > 5)
+      if (event_kind[k] > 6)
         fail($sformatf("event %0d has unknown kind %0d", k, event_kind[k]));
       if (event_kind[k] == 1 && event_cycle[k] == 0)
         sym_power_on = 1'b1;
@@ -250,8 +262,12 @@ module pdvc_tb;
 
     figures_on = (case_name.len() >= 8 && case_name.substr(0, 7) == "workload") && !shortened;
 
-    $display("case %s: %0d cycles, %0d events, clk_sym %0.3f ns, run to cycle %0d",
-             case_name, case_length, event_count, period_ns, last_cycle);
+    if (period_own)
+      $display("case %s: %0d cycles, %0d events, clk_sym %0.3f ns (the case's own), run to cycle %0d",
+               case_name, case_length, event_count, period_ns, last_cycle);
+    else
+      $display("case %s: %0d cycles, %0d events, clk_sym %0.3f ns, run to cycle %0d",
+               case_name, case_length, event_count, period_ns, last_cycle);
   endtask
 
   // ==========================================================================
@@ -440,6 +456,8 @@ module pdvc_tb;
   localparam int CHECK_PLAIN  = 0;
   localparam int CHECK_READ   = 1;
   localparam int CHECK_STATUS = 2;
+  localparam int CHECK_HEAD   = 3;
+  localparam int CHECK_DROP   = 4;
 
   int          ring_edges      = 0;
   int          last_reset_edge = -1000;
@@ -452,6 +470,7 @@ module pdvc_tb;
   // one entry per ring edge, by the edge at which the word is captured
   logic        hist_valid      [0:15];
   logic [15:0] hist_data       [0:15];
+  logic [15:0] hist_raw        [0:15];
   int          hist_check      [0:15];
   int          hist_frame      [0:15];
   int          hist_event      [0:15];
@@ -467,6 +486,8 @@ module pdvc_tb;
   int          ring_event      = 0;
   int          idle_edges      = 0;
   logic [15:0] read_seen       = '0;
+  bit          dropping        = 1'b0;
+  int          lone_headers    = 0;
 
   task automatic ring_fail(input string message);
     ring_errors++;
@@ -479,6 +500,7 @@ module pdvc_tb;
     for (int n = 0; n < 16; n++) begin
       hist_valid[n] = 1'b0;
       hist_data[n]  = 16'h0000;
+      hist_raw[n]   = 16'h0000;
       hist_check[n] = CHECK_PLAIN;
       hist_frame[n] = -1;
       hist_event[n] = -1;
@@ -554,6 +576,7 @@ module pdvc_tb;
     ring_in_data  = data;
     hist_valid[edge_index % 16] = valid;
     hist_data[edge_index % 16]  = output_data;
+    hist_raw[edge_index % 16]   = data;
     hist_check[edge_index % 16] = check;
     hist_frame[edge_index % 16] = valid ? frame_count - 1 : -1;
     hist_event[edge_index % 16] = valid ? frame_event : -1;
@@ -693,11 +716,27 @@ module pdvc_tb;
     if (!rst_ring_n || ring_reset_seen) begin
       last_reset_edge = edge_index;
       ring_reset_seen = 1'b0;
+      dropping = 1'b0;
       for (int k = 0; k <= RING_DELAY; k++)
         taint(edge_index - k);
     end
     if (edge_index - last_reset_edge <= 2)
       taint(edge_index);
+
+    // The node leaves reset at the third edge that samples rst_ring_n high.
+    // A word captured there right after an idle cycle is taken as a header,
+    // but the node has not yet seen an idle cycle of its own, so the words
+    // after it are dropped up to the next idle cycle: the header leaves
+    // unchanged as a one-word partial frame and nothing is acted on.
+    if (edge_index == last_reset_edge + 3 && edge_index > 0
+        && hist_valid[edge_index % 16] && !hist_valid[(edge_index - 1) % 16]) begin
+      hist_check[edge_index % 16] = CHECK_HEAD;
+      dropping = 1'b1;
+      lone_headers++;
+    end else if (dropping && hist_valid[edge_index % 16])
+      hist_check[edge_index % 16] = CHECK_DROP;
+    else
+      dropping = 1'b0;
 
     if (!rst_ring_n && edge_index > 0 && ring_out_valid !== 1'b0)
       ring_fail($sformatf("ring_out_valid %b while rst_ring_n is low", ring_out_valid));
@@ -720,10 +759,18 @@ module pdvc_tb;
     if (source >= 0 && last_reset_edge + 2 < source
         && !(hist_frame[source % 16] >= 0 && frame_lost(hist_frame[source % 16]))) begin
       ring_checked++;
-      if (ring_out_valid !== hist_valid[source % 16])
+      if (hist_check[source % 16] == CHECK_DROP) begin
+        if (ring_out_valid !== 1'b0)
+          ring_fail($sformatf("ring_out_valid %b, expected 0 from edge %0d, a word dropped behind a lone header",
+                              ring_out_valid, source));
+      end else if (ring_out_valid !== hist_valid[source % 16])
         ring_fail($sformatf("ring_out_valid %b, expected %b from edge %0d",
                             ring_out_valid, hist_valid[source % 16], source));
-      else if (hist_check[source % 16] == CHECK_PLAIN) begin
+      else if (hist_check[source % 16] == CHECK_HEAD) begin
+        if (ring_out_data !== hist_raw[source % 16])
+          ring_fail($sformatf("ring_out_data 0x%04h, expected the lone header 0x%04h unchanged from edge %0d",
+                              ring_out_data, hist_raw[source % 16], source));
+      end else if (hist_check[source % 16] == CHECK_PLAIN) begin
         if (ring_out_data !== hist_data[source % 16])
           ring_fail($sformatf("ring_out_data 0x%04h, expected 0x%04h from edge %0d",
                               ring_out_data, hist_data[source % 16], source));
@@ -873,8 +920,8 @@ module pdvc_tb;
       $display("figures not measured: run shortened to %0d cycles", last_cycle + 1);
 
     $display("cycles compared %0d, mismatches %0d, unknowns %0d", compared, mismatches, unknowns);
-    $display("ring words checked %0d, ring errors %0d, case frames %0d, other frames %0d (%0d partial)",
-             ring_checked, ring_errors, frames_sent, frames_passed, frames_partial);
+    $display("ring words checked %0d, ring errors %0d, case frames %0d, other frames %0d (%0d partial), lone headers %0d",
+             ring_checked, ring_errors, frames_sent, frames_passed, frames_partial, lone_headers);
     if (errors == 0)
       $display("BENCH PASS");
     else
