@@ -252,6 +252,8 @@ foreach row $rows {
 puts $handle $rule
 close $handle
 
+# The skew plan goes to the hand-off views as well
+file mkdir $build_dir/views
 set handle [open $build_dir/reports/skew_plan.rst w]
 puts $handle "Skew plan with achieved offsets"
 puts $handle "==============================="
@@ -301,6 +303,7 @@ foreach row $insertion_rows {
 }
 puts $handle $rule
 close $handle
+file copy -force $build_dir/reports/skew_plan.rst $build_dir/views/skew_plan.rst
 
 set summary [list \
   [format "parasitics                  %s" $parasitics] \

@@ -112,6 +112,10 @@ Master                                Pin        Data pins   Offset    Tolerance
 sky130_sram_1kbyte_1rw1r_32x256_8     ``clk0``   ``dout0*``  +0.25 ns  0.15 ns
 ====================================  =========  ==========  ========  =========
 
+The flow aims every offset within 0.075 ns of plan, half the tolerance, so
+that the repairs and routing that follow cannot push one out. The aim is
+``skew_plan_aim`` in the same file.
+
 In the RTL the capture registers ``rd_a_q`` and ``rd_b_q`` are clocked by the
 branch's gate, while the SRAM pin is never gated, so the two cannot share a
 leaf buffer. The script gives a bank a local buffer for both only where they
@@ -128,44 +132,69 @@ above lands near the leaf's own arrival in steps of a few tens of
 picoseconds, and the choice nearest the plan is kept. A leaf buffer that is
 left without loads is removed.
 
+Where every choice leaves the offset short of the plan by more than the aim,
+the bank's capture registers are clocked too late for any SRAM-pin choice,
+and the tree is changed for that bank. Its capture registers leave their leaf
+buffers for a clkbuf_16 of their own, placed at their centre and fed from the
+gated tree's net two or more stages above their leaf net with the same
+polarity, and the SRAM-pin choices are tried again. In run 11 this was done
+for ``u_intake1.u_bank_a`` and ``u_intake1.u_bank_b``, whose best choices had
+been 0.097 and 0.120 ns.
+
 The arrivals of the balance and the offsets are read on a global route of the
-design. At 16 points the placement estimate left offsets up to 0.17 ns short
-of the extracted layout (run 6), and even on global routes an SRAM pin behind
-a delay cell came out up to 0.24 ns later once extracted (run 8). The route
-stage therefore counts the offsets that are off their tolerance on its own
-extraction, and where there is one the ECO stage swaps each SRAM pin's cell
-for the master that brings its offset nearest the plan, timed on the
+design, which can differ from the extracted layout by 0.1 ns or more at a pin
+behind a delay cell (runs 6 and 8). The route stage therefore counts the
+offsets outside the aim on an extraction of the routed layout made as
+sign-off makes it (Pabna-DVC flow, section 1), and where there is one the ECO
+stage swaps each SRAM pin's cell for the master that brings its offset
+nearest the plan, or adds a cell where that comes nearer, timed on the
 extracted wires, which a swap leaves in place. The changed cells are then
 legalized and their nets routed again.
 
-The achieved offsets of run 9, written by the clock check to
-``reports/skew_offsets.rst`` with this flow's extraction of the final layout,
+Until run 10 the route and ECO stages timed the offsets on the router's own
+extraction, which read them 0.03 to 0.06 ns higher than sign-off. On the run
+10 layout ``u_intake0.u_bank_a`` was 0.143 ns there and 0.100 ns at sign-off,
+at the edge of its window, so the ECO saw nothing to mend. The extraction
+made as sign-off's gives sign-off's offsets to the picosecond on the same
+layout, as the following table shows (ns at ss).
+
+==============================  ==========  ==========  ==============
+SRAM ``clk0``                   Sign-off    Router      As sign-off's
+==============================  ==========  ==========  ==============
+``u_intake0.u_bank_a.u_sram``   0.100       0.143       0.100
+``u_intake0.u_bank_b.u_sram``   0.219       0.250       0.219
+``u_intake1.u_bank_a.u_sram``   0.208       0.254       0.208
+``u_intake1.u_bank_b.u_sram``   0.166       0.201       0.166
+``u_intake2.u_bank_a.u_sram``   0.142       0.203       0.142
+``u_intake2.u_bank_b.u_sram``   0.211       0.259       0.211
+``u_intake3.u_bank_a.u_sram``   0.282       0.338       0.282
+``u_intake3.u_bank_b.u_sram``   0.296       0.358       0.296
+==============================  ==========  ==========  ==============
+
+The achieved offsets, written by the clock check with
+sign-off's parasitics to ``reports/skew_plan.rst`` and to the hand-off views,
 are given in the following table. Lead is the time by which the latest
 capture register is clocked before the SRAM pin.
 
-====================================  ========  =========  ========  ========
-SRAM ``clk0``                         Planned   Achieved   Lead ss   Lead ff
-====================================  ========  =========  ========  ========
-``u_intake0.u_bank_a.u_sram``         0.25      0.151      0.147     0.085
-``u_intake0.u_bank_b.u_sram``         0.25      0.254      0.250     0.133
-``u_intake1.u_bank_a.u_sram``         0.25      0.205      0.201     0.094
-``u_intake1.u_bank_b.u_sram``         0.25      0.206      0.200     0.102
-``u_intake2.u_bank_a.u_sram``         0.25      0.294      0.292     0.121
-``u_intake2.u_bank_b.u_sram``         0.25      0.201      0.199     0.088
-``u_intake3.u_bank_a.u_sram``         0.25      0.248      0.245     0.121
-``u_intake3.u_bank_b.u_sram``         0.25      0.240      0.232     0.109
-====================================  ========  =========  ========  ========
+==============================  ========  =========  ========  ========
+SRAM ``clk0``                   Planned   Achieved   Lead ss   Lead ff
+==============================  ========  =========  ========  ========
+``u_intake0.u_bank_a.u_sram``   0.25      0.268      0.265     0.159
+``u_intake0.u_bank_b.u_sram``   0.25      0.217      0.209     0.114
+``u_intake1.u_bank_a.u_sram``   0.25      0.300      0.298     0.136
+``u_intake1.u_bank_b.u_sram``   0.25      0.251      0.248     0.153
+``u_intake2.u_bank_a.u_sram``   0.25      0.180      0.172     0.079
+``u_intake2.u_bank_b.u_sram``   0.25      0.240      0.237     0.105
+``u_intake3.u_bank_a.u_sram``   0.25      0.297      0.293     0.143
+``u_intake3.u_bank_b.u_sram``   0.25      0.291      0.288     0.134
+==============================  ========  =========  ========  ========
 
-Every offset is within its tolerance and every capture register is clocked
-before its SRAM at both corners. The worst lies 0.099 ns from plan
-(``u_intake0.u_bank_a``), whose slowest choice at the clock stage was still
-short of the plan and which the ECO stage could not bring further.
-
-With the parasitics of sign-off's own extraction of the same layout the
-offsets came out 0.03 to 0.10 ns lower, from 0.051 to 0.219 ns, and
-``u_intake0.u_bank_a`` missed its tolerance at 0.051 ns. That check, which
-``make signoff`` runs, therefore fails on run 9. The same run gave 3.279 ns of
-insertion delay and 0.523 ns of skew.
+These are the figures of run 12, the whole sign-off of commit ``11cefe9``
+from an empty build folder, and they equal those of the flow's own
+extraction in run 11 to the picosecond. Every offset is within the aim, the
+worst 0.070 ns from plan (``u_intake2.u_bank_a``, on the slowest sink cell of
+the list), and every capture register is clocked before its SRAM at both
+corners, by 0.079 ns or more at ff.
 
 4 Hold budget
 =============
@@ -188,12 +217,15 @@ layout, 0.50 % of 732,420 um2.
 =============
 
 ``checks/clock_check.tcl`` reads ``final/final.odb`` with the functional
-constraints at ss and ff. It takes the parasitics of a sign-off run when
-``PDVC_SPEF_SS`` and ``PDVC_SPEF_FF`` name them, and otherwise the estimate
-of a global route of the final layout. It writes ``reports/clock_check.rpt``
-and ``reports/skew_offsets.rst`` and exits 1 on any miss. A missing hold list
-of the clock stage, an SRAM without reference registers or a sink without an
-arrival stops it with an error.
+constraints at ss, tt and ff. It takes the parasitics of a sign-off run when
+``PDVC_SPEF_SS``, ``PDVC_SPEF_TT`` and ``PDVC_SPEF_FF`` name them, and
+otherwise extracts the final layout as sign-off does. It writes
+``reports/clock_check.rpt``, ``reports/skew_offsets.rst`` and the skew plan
+with achieved offsets, loop slack and insertion delay by clock and corner
+(``reports/skew_plan.rst``, also copied to ``views/``), and exits 1 on any
+miss. A missing hold list of the clock stage, an SRAM without reference
+registers, a sink without an arrival or a loop without a timed path stops it
+with an error.
 
 The checks and their limits are listed in the following table.
 
@@ -202,13 +234,14 @@ Check                                       Limit
 ==========================================  ===========================
 Latest arrival at any sink of ``clk_sym``   3.5 ns at ss
 Spread of the unscheduled registers         0.6 ns at ss
-Each planned offset                         plan within its tolerance
+Each planned offset                         plan within its tolerance,
+                                            and within the aim
 Latest reference register before the sink   at ss and at ff
 Hold cells of the clock, route and ECO      under 8 % of cell area
 stages
 ==========================================  ===========================
 
-``make clock-check`` runs it on the global-route estimate, and
+``make clock-check`` runs it on its own extraction, and
 ``make clock-check-signoff``, one of the steps of ``make signoff``, on the
 parasitics of the sign-off run in ``build/signoff/pdvc``. The first can be
 run alone as follows.
@@ -222,7 +255,11 @@ It was seen to fail on a bad input. ``checks/skew_plan_impossible.tcl`` plans
 check reported eight offset misses, and nothing else, and exited 1 on the
 layout of run D, which passes with the committed plan. On the layout of run 9
 it reported eight offset misses, from 0.151 to 0.294 ns against +2.0 ns, and
-exited 1.
+exited 1, and on the layout of run 11 eight misses from 0.180 to 0.300 ns. The
+aim was seen to fail on the layout of run 11 with the same plan moved to
++0.33 ns within 0.15 ns, which every offset meets: the check reported the four
+offsets below 0.255 ns (0.180 to 0.251 ns) as outside the aim, and nothing
+else, and exited 1.
 
 6 Runs and results
 ==================
@@ -230,8 +267,8 @@ exited 1.
 Runs C and D were made at 32 points in a scratch build folder, on a netlist
 synthesized from the repository's RTL by ``tools/synth.tcl`` (71,301 cells,
 12,587 registers) and taken through the flow's own floorplan and placement
-stages. Run 9 is the flow of ``make gds`` at 16 points (run records in the
-runs directory). The runs are described in the following table.
+stages. Runs 9 and 12 are the flow of ``make gds`` at 16 points (run records
+in the runs directory). The runs are described in the following table.
 
 =====  ==================================================================
 Run    Clock stage
@@ -241,31 +278,36 @@ C      a trunk of two clkbuf_16, then ``flow/route.tcl``,
        check again
 D      the same with the two trunk buffers made clkinv_16, then
        ``flow/route.tcl`` and the clock check
-9      ``flow/cts.tcl`` as committed, with the whole flow to the hand-off
+9      ``flow/cts.tcl`` of that time, with the whole flow to the hand-off
        views, the clock check and sign-off's timing and layout checks
+12     ``flow/cts.tcl`` as committed, with the earlier capture buffers, the
+       extraction made as sign-off's and the ECO that centres the
+       offsets, then the whole sign-off
 =====  ==================================================================
 
 The results are given in the following table. In runs C and D, insertion
-delay and skew are from the global-route estimate at ss, and in run 9 from
-this flow's extraction. Slack is from this flow's extraction in all three.
+delay and skew are from the global-route estimate at ss, in run 9 from the
+router's extraction and in run 12 from sign-off's. Slack is from the router's
+extraction in the first three and from sign-off's in run 12.
 
-======================================  ================  ================  ================
-Figure                                  Run C             Run D             Run 9
-======================================  ================  ================  ================
-Latest insertion delay                  3.774 ns (miss)   3.334 ns          3.363 ns
-Unscheduled skew                        0.453 ns          0.410 ns          0.577 ns
-Offsets within tolerance                8 of 8            8 of 8            8 of 8
-Hold cells after the clock stage        0.35 %            0.36 %            0.29 %
-Global-route gcells over the adjusted   315, by 4 tracks  435, by 5 tracks  640, by 3 tracks
+======================================  ================  ================  ================  ================
+Figure                                  Run C             Run D             Run 9             Run 12
+======================================  ================  ================  ================  ================
+Latest insertion delay                  3.774 ns (miss)   3.334 ns          3.363 ns          3.049 ns
+Unscheduled skew                        0.453 ns          0.410 ns          0.577 ns          0.452 ns
+Offsets within tolerance                8 of 8            8 of 8            8 of 8            8 of 8, all
+                                                                                              within the aim
+Hold cells after the clock stage        0.35 %            0.36 %            0.29 %            0.18 %
+Global-route gcells over the adjusted   315, by 4 tracks  435, by 5 tracks  640, by 3 tracks  648, by 4 tracks
 capacity
-Router violations, antenna violations   0, 0              0, 0              0, 0
-Signal wire length                      5.23 m            5.22 m            3.69 m
-Setup WNS at ss after route             +0.146 ns         +0.084 ns         +0.921 ns
-Hold WNS at ff after route              +0.009 ns         +0.007 ns         +0.105 ns
-Hold WNS at ff after the ECO            +0.066 ns         not run           +0.135 ns
-Clock check                             fails             passes            passes, fails on
-                                                                            sign-off's SPEF
-======================================  ================  ================  ================
+Router violations, antenna violations   0, 0              0, 0              0, 0              0, 0
+Signal wire length                      5.23 m            5.22 m            3.69 m            3.68 m
+Setup WNS at ss after route             +0.146 ns         +0.084 ns         +0.921 ns         +0.916 ns
+Hold WNS at ff after route              +0.009 ns         +0.007 ns         +0.105 ns         +0.089 ns
+Hold WNS at ff after the ECO            +0.066 ns         not run           +0.135 ns         +0.107 ns
+Clock check                             fails             passes            passes, fails on  passes on
+                                                                            sign-off's SPEF   sign-off's SPEF
+======================================  ================  ================  ================  ================
 
 No gcell was over its full capacity in any run, and the over-capacity
 figures are against the cuts that the route stage sets on each layer.
@@ -282,14 +324,16 @@ on the trial netlist at placement, before routing.
 
 Some figures were not taken, or are close to their limits.
 
-* The unscheduled skew of run 9 is 0.577 ns against the 0.6 ns limit. The
+* The unscheduled skew of run 9 was 0.577 ns against the 0.6 ns limit, and
+  0.452 ns in run 12. The
   balance cells add 0.2 to 0.4 ns a step at ss, so the tree means stay up to
   0.15 ns apart, and bounding the leaf clusters to 100 um, which the clock
   slew at tt needs, made the trees about 0.3 ns later and their spread wider.
   A run with a balance aim of 0.08 ns in place of 0.04 ns missed at 0.611 ns.
-* This flow's extraction and sign-off's disagree by up to 0.1 ns at an SRAM
-  clock pin, which is two thirds of the tolerance. The ECO stage can trim on
-  sign-off's SPEF files (``ECO_SPEF_SS``, ``ECO_SPEF_FF``), but only on the
-  routed layout that those files were extracted from, and that round was not
-  run.
+* Until run 10 the router's extraction and sign-off's disagreed by up to
+  0.06 ns at an SRAM clock pin. The flow now extracts as sign-off does
+  (section 3), and the two agree exactly.
+* ``u_intake2.u_bank_a`` is 0.070 ns from plan in run 12, 5 ps inside the
+  aim, on the slowest cell of the sink list, and within the tolerance by
+  0.080 ns.
 * The shift mode was not judged by the clock check.
