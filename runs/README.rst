@@ -32,4 +32,6 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 8     ``r08_flow_at_16_points.rst``        sign-off    0.793     0         0.096    0         0      67,380       0.713
 9     ``r09_flow_with_eco.rst``            eco         0.921     0         0.135    0         0      69,117       0.733
 10    ``r10_full_signoff.rst``             sign-off    0.860     0         0.082    0         9      n/a          0.736
+11    ``r11_npc_and_extraction.rst``       eco         0.916     0         0.107    0         0      71,984       0.739
+12    ``r12_closing_signoff.rst``          sign-off    0.916     0         0.107    0         0      71,984       0.739
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
