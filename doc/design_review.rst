@@ -131,3 +131,44 @@ weight was 12 to 20 of a steady 4,045 (model study, run 4), and the output
 SER at 40 dB per branch was 0.47 % against 0.06 %. No step size fixes this
 without costing the steady-state error, so only the restart rule could, and
 S4 asks for this one.
+
+5 State
+=======
+
+The state of every finding in the release run (run 13, runs directory) is
+given in the following table. A bench case passes when it passes in the
+sign-off's bench, gate-level and mutant checks.
+
+=====  ==============================================  ==========================================
+ID     Covering test or run                            State in run 13
+=====  ==============================================  ==========================================
+R1     clock check on sign-off's parasitics            every capture register clocked before its
+                                                       SRAM, by 0.172 ns at ss and 0.079 ns at ff
+R2     ``checks/p_variants.sh``, bench at P = 16       passes at 16 and 64 points
+R3     bench case ``branch_events``                    passes
+R4     bench cases ``branch_events``, ``rejoin_weak``  pass
+R5     bench case ``branch_events``                    passes
+R6     bench cases ``reset_sym``, ``reset_ring``,      pass
+       ``ring_deadlock``
+R7     shift-mode timing, scan shift run               shift setup +1.010 ns at ss; all nine
+                                                       chains shift
+R8     clock check                                     latest sink 3.049 ns at ss (limit 3.5),
+                                                       latest unscheduled flop 2.918 ns
+                                                       against the planned 2.8 ns
+R9     floorplan check, macro-pin list, electrical     pass; worst address-pin slew 0.333 ns
+       check                                           at ss
+R10    floorplan stage report, floorplan check         utilization 46.3 % after routing
+S1     bench case ``recovery``                         passes
+S2     bench case ``ring_deadlock``                    passes
+S3     bench case ``no_branch``                        passes
+S4     bench case ``rejoin_weak``                      passes; weakness of section 4 stands
+W1     bench cases ``branch_events``, ``rejoin_weak``  pass
+W2     bench case ``branch_events``                    passes
+W3     bench latency figure                            288 of 290 cycles
+W4     bench cases ``workload``, ``loops``             pass
+W5     bench case ``recovery``                         passes
+=====  ==============================================  ==========================================
+
+R8's plan put the latest unscheduled flop at 2.8 ns, and the tree reaches
+2.918 ns. The limit that it served, 3.5 ns at every sink with the offsets,
+is met with 0.451 ns to spare.

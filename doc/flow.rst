@@ -560,53 +560,47 @@ items.
 11 Results
 ==========
 
-The figures below come from run 9 (runs directory): ``make gds views`` from a
-clean build folder at 4 threads, on the netlist that the synthesis script made
-from the RTL of the time at 16 points (57,956 cells, 9,003 registers), with the
-functional constraints. They are given in the following table.
+The figures below come from run 13 (runs directory): ``make signoff`` and
+``make views`` from a clean build folder at 8 threads, on the frozen RTL at 16
+points (58,532 cells, 8,985 registers after synthesis), with the function-mode
+constraints. Sign-off figures are those of the sign-off command's own
+extraction. They are given in the following table.
 
 =====================================  ===========================================
 Figure                                 Value
 =====================================  ===========================================
-Die                                    2761.38 x 1846.88 um
-Core                                   2739.30 x 1825.12 um
-Cells after placement, without taps    62,134
-Cell area after placement              652,568 um2
+Die                                    2767.36 x 1846.88 um (fixed)
+Core                                   2745.28 x 1825.12 um
+Cells after placement, without taps    62,653
+Cell area after placement              657,232 um2
 Utilization after placement            44.7 % (46.0 % with the late growth)
-Cell area, final                       732,755 um2 in 69,117 cells
+Cell area, final                       738,512 um2
 Utilization, final                     46.3 %
-Bank registers from their pins         at most 31.3 um
-Capture registers from ``dout0``       at most 44.8 um
+Bank registers from their pins         at most 30.4 um
+Capture registers from ``dout0``       at most 46.1 um
 Setup WNS, TNS at ss, ideal clocks     0.000 ns, 0.000 ns after placement
-Setup WNS at ss, extracted             +0.921 ns (sign-off: +1.041 ns)
-Hold WNS at ff, extracted              +0.135 ns (sign-off: +0.129 ns)
+Setup WNS at ss, route stage           +0.916 ns (sign-off: +0.916 ns)
+Hold WNS at ff, final                  +0.107 ns (sign-off: +0.107 ns)
 Router violations, antenna violations  0, 0
-Power at ss, activity 0.1              55.1 mW after placement, SRAMs at their
-                                       Liberty figure
-Static IR drop at ss, 1.60 V, final    8.3 mV (0.52 %) VDD, 7.3 mV (0.46 %) VSS
-Scan chains                            8 of 1098 or 1099 flops, 1 of 213
-``scan_en`` tree                       528 buffers in 2 levels, port fanout 16
-Port buffers                           155 input, 60 output
-Whole flow, synthesis to views         12 min 8 s
+DRC markers at sign-off                0
+Static IR drop at tt, final            6.15 mV (0.34 %) VDD, 6.40 mV (0.36 %) VSS
+Scan chains                            8 of 1096 or 1097 flops, 1 of 213
+Whole flow, synthesis to GDS           about 17 min
 Floorplan check                        65 passed, 0 failed
-Clock check, this flow's extraction    passed, 3.363 ns latest, 0.577 ns skew
-Clock check, sign-off's parasitics     one SRAM offset at 0.051 ns, off its
-                                       tolerance
-Sign-off, timing and layout groups     13 passed, power and drop not run (the
-                                       workload fails on the RTL)
+Clock check, sign-off's parasitics     passed, 3.049 ns latest, 0.452 ns skew,
+                                       offsets within 0.070 ns of plan
+Sign-off                               SIGNOFF PASS in both modes
 =====================================  ===========================================
 
-The final cell area grew by 12.3 % from placement, more than the 10 % of the
-late growth setting, after the slew margin of the design repair and the ECO
-were added (run 9), and the routed layout came to 46.3 % against the 46 %
-target.
+The final cell area grew by 12.4 % from placement, more than the 10 % of the
+late growth setting, after the slew margin of the design repair and the ECO,
+and the routed layout came to 46.3 % against the 46 % target.
 
 Some figures were not taken, or rest on estimates.
 
-* The drop was analysed at ss with a uniform activity of 0.1 and each SRAM at
-  7 mW. Sign-off takes the workload's activity at the typical corner, and its
-  power and drop checks could not run in runs 8 and 9 because the workload
-  failed on the RTL of the time.
+* The placement report's drop (8.1 mV VDD, 7.2 mV VSS) is taken at ss with a
+  uniform activity of 0.1 and each SRAM at 7 mW. Sign-off takes the
+  workload's activity at the typical corner.
 * The gcell window for the SRAM tops follows earlier routed layouts, and the
   16-point layouts routed with no violation, but a top edge at 0.60 um above a
   line lies near the low end of the window.

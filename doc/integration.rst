@@ -16,9 +16,9 @@ straps carry the supply. Signals and clocks are routed on met1 to met4 over
 the whole die, and met5 holds only the grid, so the top routes no signal
 across the block. The outline is fixed at this size.
 
-The figures below come from run 10 (runs directory), the whole sign-off of the
-16-point layout. Figures of the hand-off views and their checks were taken
-from views made of the run 10 layout, and are marked so.
+The figures below come from run 13 (runs directory), the release run: the
+whole sign-off of commit ``476122a`` from an empty build folder, which gave
+SIGNOFF PASS in both modes, and the hand-off views made from its layout.
 
 2 Hand-off views
 ================
@@ -128,7 +128,7 @@ top's grid drops up to the feed points comes on top of it. The figures are
 given in the following table.
 
 =======  ============================  ===================
-Rail     Drop, run 10                  Limit
+Rail     Drop, run 13                  Limit
 =======  ============================  ===================
 ``VDD``  6.15 mV, 0.34 % of 1.80 V     3 %
 ``VSS``  6.40 mV, 0.36 % of 1.80 V     3 %
@@ -145,7 +145,7 @@ north edge at x = 1369.19 um. Inside the block, ``clk_sym`` runs on a trunk of
 large clock inverters in pairs to the centre of the logic band and then
 through four quadrant trees and eight clock gates (Pabna-DVC clock tree,
 section 1). The latency from each pin to the register clock pins is given in
-the following table. It was measured on the views of the run 10 layout, with
+the following table. It was measured on the views of run 13, with
 an ideal edge at the pin and the block's OCV derates (early 0.95, late 1.05),
 so the earliest figure is an early arrival and the latest a late one.
 
@@ -153,18 +153,21 @@ so the earliest figure is an early arrival and the latest a late one.
 Clock         Corner  Flops: earliest, mean, latest   SRAM ``clk0``,
                                                       latest
 ============  ======  ==============================  ==================
-``clk_sym``   ss      1.976, 2.368, 2.622 ns          2.755 ns
-``clk_sym``   tt      1.118, 1.375, 1.543 ns          1.583 ns
-``clk_sym``   ff      0.755, 0.945, 1.073 ns          1.075 ns
-``clk_ring``  ss      0.719, 0.764, 0.807 ns
-``clk_ring``  tt      0.426, 0.452, 0.478 ns
-``clk_ring``  ff      0.304, 0.323, 0.342 ns
+``clk_sym``   ss      1.964, 2.367, 2.623 ns          2.753 ns
+``clk_sym``   tt      1.111, 1.374, 1.543 ns          1.583 ns
+``clk_sym``   ff      0.750, 0.945, 1.073 ns          1.075 ns
+``clk_ring``  ss      0.717, 0.762, 0.805 ns
+``clk_ring``  tt      0.424, 0.451, 0.477 ns
+``clk_ring``  ff      0.303, 0.323, 0.341 ns
 ============  ======  ==============================  ==================
 
 The SRAM clock pins are clocked 0.25 ns after their capture registers by plan
 (Pabna-DVC block specification, section 6), which is why they are the latest
 sinks. With the driving cell of the block's own constraints at the pin, the
-clock check of run 10 put the latest sink at 3.050 ns at ss. The models carry
+clock check of run 13 put the latest sink at 3.049 ns at ss. The clock check
+also writes the skew plan with the achieved offsets, the loops' slack and the
+insertion delay of both clocks at ss, tt and ff into the views
+(``skew_plan.rst``, Pabna-DVC clock tree, section 3). The models carry
 the latency as clock tree path tables, indexed by the edge rate at the pin.
 
 5.2 Port budgets
@@ -187,8 +190,8 @@ The top therefore clocks the registers that face the block at the block's
 mean register latency (section 5.1), for example by giving each clock pin that
 insertion delay in its clock tree. The model's hold requirement at the branch
 inputs (section 10.1) is then covered by the budget's minimum of 0 ns: it is
-1.78 ns after the edge at the pin against a mean latency of 2.37 ns at ss, and
-0.81 ns against 0.95 ns at ff.
+1.76 ns after the edge at the pin against a mean latency of 2.37 ns at ss, and
+0.79 ns against 0.95 ns at ff.
 
 6 Resets
 ========
@@ -251,7 +254,7 @@ Shift mode holds ``test_mode`` and ``scan_en`` at 1. ``clk_scan`` on the
 the reset pins act directly, and they are held inactive through the shift. The
 SRAM chip selects are inactive while ``scan_en`` is 1, and every clock gate
 takes ``scan_en`` on its test enable. In function mode both test pins are held
-at 0. The chains of the run 10 layout are given in the following table.
+at 0. The chains of the run 13 layout are given in the following table.
 
 =======  ================  ===============================  ============
 Chain    Clock             Ports                            Flops
@@ -262,15 +265,17 @@ Chain    Clock             Ports                            Flops
 =======  ================  ===============================  ============
 
 No chain crosses a domain or ends on a synchronizer's first stage. The scan
-shift run through all nine chains passed on the run 10 layout.
+shift run through all nine chains passed on the run 13 layout.
 
 9 Power
 =======
 
 Sign-off's power analysis at tt, with the activity of the bench workload, gave
-92 mW in run 10, of which 56 mW are the eight SRAMs at 7 mW each. The SRAM
-share is the specification's figure, not an analysis, so the total is an
-estimate.
+148.7 mW in run 13: 20.2 mW in the clock tree, 38.5 mW in sequential and
+20.9 mW in combinational cells, and 69.1 mW in the eight SRAMs. The SRAM share
+comes from the internal power of their typical-only view, not from an
+analysis at tt, so the total is an estimate. The drop analysis of section 4.2
+takes each SRAM at the specification's 7 mW.
 
 10 Timing model
 ===============
@@ -292,34 +297,33 @@ times again with its own. Its contents are the following.
 * Clock-to-output arcs on all 60 outputs, twice each. The arc in the group with
   an ``sdf_cond`` holds the early times and the other the late times.
 * Minimum period and pulse width on both clocks, and the clock tree path
-  tables. At ss the minimum period is 11.044 ns for ``clk_sym`` (period
-  11.904 ns) and 5.257 ns for ``clk_ring``, in the views of the run 10
-  layout.
+  tables. At ss the minimum period is 10.988 ns for ``clk_sym`` (period
+  11.904 ns) and 5.194 ns for ``clk_ring``, in the views of run 13.
 
 The worst port figures of the models, at a port transition of 0.15 ns and the
 loads of section 10.4, are given in the following table. They were taken from
-the views of the run 10 layout. Setup and hold are the times that the data
+the views of run 13. Setup and hold are the times that the data
 must arrive before and stay after the clock edge at the block's pin. A
 negative setup figure means the data may arrive after the edge.
 
 ==============================  ==========  ===============  ===============
 Ports                           Figure      ss, ns           ff, ns
 ==============================  ==========  ===============  ===============
-``br<b>_*``                     setup       1.581            0.321
-``br<b>_*``                     hold        1.782            0.807
-``dec_*``                       clock to    3.245 to 4.038   1.258 to 1.563
+``br<b>_*``                     setup       1.686            0.344
+``br<b>_*``                     hold        1.755            0.789
+``dec_*``                       clock to    3.236 to 4.030   1.254 to 1.562
                                 output
-``ring_in_*``                   setup       3.140            0.854
-``ring_in_*``                   hold        0.303            0.170
-``ring_out_*``                  clock to    2.348 to 3.300   0.840 to 1.182
+``ring_in_*``                   setup       3.137            0.852
+``ring_in_*``                   hold        0.300            0.169
+``ring_out_*``                  clock to    2.346 to 3.261   0.842 to 1.169
                                 output
-``scan_in[7:0]``                setup       0.012            -0.187
-``scan_in[7:0]``                hold        1.771            0.771
-``scan_out[7:0]``               clock to    4.047 to 5.904   1.476 to 2.184
+``scan_in[7:0]``                setup       -0.261           -0.264
+``scan_in[7:0]``                hold        1.774            0.772
+``scan_out[7:0]``               clock to    4.049 to 5.863   1.477 to 2.171
                                 output
-``scan_in[8]``                  setup       0.300            0.050
-``scan_in[8]``                  hold        0.157            0.129
-``scan_out[8]``                 clock to    4.218 to 4.883   1.463 to 1.652
+``scan_in[8]``                  setup       0.295            0.047
+``scan_in[8]``                  hold        0.167            0.133
+``scan_out[8]``                 clock to    4.198 to 4.847   1.444 to 1.625
                                 output
 ==============================  ==========  ===============  ===============
 
@@ -350,8 +354,8 @@ top's own drivers and loads on the block's ports. The following rules apply.
 ---------------
 
 No model is delivered for shift mode. Shift mode is closed inside the block by
-its own sign-off on ``pdvc_shift.sdc`` (run 10: setup WNS +0.937 ns, and a
-hold WNS of +0.082 ns over both modes). The top times its scan connections to
+its own sign-off on ``pdvc_shift.sdc`` (run 13: setup WNS +1.010 ns, and a
+hold WNS of +0.107 ns over both modes). The top times its scan connections to
 the budgets of ``pdvc_shift.sdc``, where every clocked port has 20 ns of the
 40 ns period for input and for output, counted from the mean register
 arrival as in section 5.2.
@@ -392,9 +396,10 @@ stay well below it.
 * Table lookup. The model's tables are exact at their index points and
   interpolated between them. The port transition of 0.15 ns lies between the
   points 0.079 and 0.224 ns, and the loads between the first two load points,
-  1.1 and 33.5 fF. The largest difference seen was 5.1 ps, on ``dec_*`` at ss.
-  The same comparison at port transitions of 0.05 and 0.4 ns, made once with
-  a copy of the script, gave at most 6 ps.
+  1.1 and 33.5 fF. The largest difference seen was 5.0 ps, on ``dec_*`` at ss
+  (run 13). The same comparison at port transitions of 0.05 and 0.4 ns, made
+  once with a copy of the script on the views of the run 10 layout, gave at
+  most 6 ps.
 * SRAMs. No port path runs through an SRAM, so the typical-only view and its
   own derate add nothing.
 * OCV. Both sides are derated alike. A derate lost or applied twice moves an
@@ -402,32 +407,32 @@ stay well below it.
   at ff), which is 1.7 times the tolerance.
 * Rounding. The model holds five significant digits, under 0.1 ps.
 
-The results on the views of the run 10 layout are given in the following
-table, as the largest difference of any row in each group. The two test pins
-were untimed on both sides, as they must be.
+The results on the views of run 13 are given in the following table, as the
+largest difference of any row in each group. The two test pins were untimed
+on both sides, as they must be.
 
 ============================  ====  ==========  ==========
 Group                         Rows  ss, ps      ff, ps
 ============================  ====  ==========  ==========
 ``br<b>_*`` setup, hold       256   0.1         0.2
-``dec_*`` late, early         68    5.1         1.3
+``dec_*`` late, early         68    5.0         1.3
 ``ring_in_*`` setup, hold     34    0.1         0.1
 ``ring_out_*`` late, early    34    2.6         0.7
-``scan_*[7:0]``               32    2.8         1.8
+``scan_*[7:0]``               32    2.7         1.8
 ``scan_*[8]``                 4     3.7         2.4
-``rst_sym_n``                 4     0.2         0.2
+``rst_sym_n``                 4     0.1         0.3
 ``rst_ring_n``                2     0.0         0.1
 ============================  ====  ==========  ==========
 
 Both corners passed with 24 passed and 0 failed. ``make model-compare-moved``
 runs the comparison on a copy of the ss model whose setup arc on ``br2_i[7]``
 is moved 0.1 ns later, and succeeds only when the check fails on that arc. On
-the views of the run 10 layout it ended as follows.
+the views of run 13 it ended as follows.
 
 .. code-block:: text
 
    FAIL  branch setup             128 rows, 128 timed, worst +0.100 ns (br2_i[7] clk_sym
-         flat -1.040 model -0.940); 1 off: br2_i[7] clk_sym: flat -1.040, model -0.940, +0.100 ns
+         flat -1.055 model -0.955); 1 off: br2_i[7] clk_sym: flat -1.055, model -0.955, +0.100 ns
    23 passed, 1 failed
 
 11 Abstract check
@@ -455,7 +460,7 @@ Obstructions          met1 to met4 obstructed over the whole die
 Supply pins open      no met5 obstruction over a supply pin
 ====================  =================================================================
 
-On the views of the run 10 layout all 13 items passed, and OpenROAD read the
+On the views of run 13 all 13 items passed, and OpenROAD read the
 abstract back with 66 ``VDD`` and 68 ``VSS`` squares. ``make lef-check-moved``
 runs the check on a copy with ``dec_valid`` moved 10 um north and the first
 ``VDD`` square taken out, and succeeds only when both faults are found. It
@@ -474,27 +479,22 @@ symbols, and the output symbol error rate at 40 dB per branch was 0.47 %
 against 0.06 %. The top's link control should expect a slow gain after a
 branch is enabled again.
 
-13 Not signed off
+13 Sign-off state
 =================
 
-The following items are open or were not checked.
+Run 13 gave SIGNOFF PASS in modes ``func`` and ``shift``, and every check of
+the project's own passed: clock and skew plan, floorplan and scan, scan shift
+through all nine chains, the four-state reset check and the size variants.
+Nothing is pending. The following are estimates or were not checked.
 
-* The sign-off of run 10 ended as SIGNOFF FAIL. Its DRC showed nine npc.2
-  markers where an ``o21ai_0`` abuts an ``and2_0`` or a ``nand2_1``. Its RTL
-  check failed on 78 registers that synthesis rebuilds, and passed alone after
-  they were listed as retimed. Its record had no row for the block.
-* On sign-off's parasitics, the clock offset of ``u_intake0.u_bank_a.u_sram``
-  against its capture registers is +0.100 ns, outside the plan of +0.25 ns
-  within 0.15 ns (run 10).
 * The SRAMs are timed from a typical view with a 10 % derate at ss and ff, and
-  their power is the specification's 7 mW, so the drop and power figures are
-  estimates.
+  their power comes from that view (and the drop analysis takes the
+  specification's 7 mW), so the drop and power figures are estimates.
 * The models are compared with the flat block at ss and ff only, at one port
-  transition (once also at 0.05 and 0.4 ns) and the block's own loads. The tt
-  model is written the same way but was not compared.
+  transition (once also at 0.05 and 0.4 ns, on the run 10 layout) and the
+  block's own loads. The tt model is written the same way but was not
+  compared.
 * Shift mode has no model, and the top's scan connections are timed against
   the shift budgets only.
 * The abstract and the models have not yet been read into a modem top, and
   the top's own drop up to the feed points is unknown.
-* The figures are those of run 10 and its layout, and are to be taken again
-  from the closing run.
