@@ -190,8 +190,8 @@ SRAM ``clk0``                   Planned   Achieved   Lead ss   Lead ff
 ==============================  ========  =========  ========  ========
 
 These are the figures of run 12, the whole sign-off of commit ``11cefe9``
-from an empty build folder, and they equal those of the flow's own
-extraction in run 11 to the picosecond. Every offset is within the aim, the
+from an empty build folder. They equal those of the flow's own extraction in
+run 11 to the picosecond, and the release run (run 13) gave them again. Every offset is within the aim, the
 worst 0.070 ns from plan (``u_intake2.u_bank_a``, on the slowest sink cell of
 the list), and every capture register is clocked before its SRAM at both
 corners, by 0.079 ns or more at ff.
