@@ -197,11 +197,13 @@ foreach {name clock_name} [list clk_sym $clock clk_ring clk_ring] {
 }
 
 # The loops close with no planned offset. Their worst setup slack at ss is
-# read at the registers that close them.
+# read at every register of the derotators and the combiner, which hold both
+# loops, and apart at the integrator, the filter output and the weights.
 set loop_groups {
-  {common-phase loop, integrator and filter}  {u_combiner.integrator* u_combiner.cpe*}
-  {common-phase loop, broadcast}              {u_derot*.broadcast*}
-  {LMS weight loop}                           {u_combiner.weight*}
+  {both loops, derotator registers}           {u_derot*.*}
+  {both loops, combiner registers}            {u_combiner.*}
+  {loop integrator and filter output}         {u_combiner.integrator* u_combiner.cpe*}
+  {LMS weights}                               {u_combiner.weight*}
 }
 set loop_rows {}
 foreach {label patterns} $loop_groups {
@@ -278,7 +280,8 @@ foreach row $rows {
 puts $handle $rule
 puts $handle ""
 puts $handle "The loops close with no planned offset. Their worst setup slack at ss, in ns,"
-puts $handle "is read at the registers that close them."
+puts $handle "is read at every register of the derotators and the combiner, which hold"
+puts $handle "both loops, and apart at the integrator, the filter output and the weights."
 puts $handle ""
 set rule "[string repeat = 42]  =========  ======="
 puts $handle $rule
