@@ -196,6 +196,39 @@ worst 0.070 ns from plan (``u_intake2.u_bank_a``, on the slowest sink cell of
 the list), and every capture register is clocked before its SRAM at both
 corners, by 0.079 ns or more at ff.
 
+The common-phase and LMS loops and the integrator close with no planned
+offset. Their worst setup slack at ss in run 13 is given in the following
+table, read at every register of the derotators and the combiner, which hold
+both loops, and apart at the registers that close them.
+
+=====================================  =========  ========
+Registers                              Count      Slack
+=====================================  =========  ========
+Derotators (both loops)                980        1.035 ns
+Combiner (both loops)                  997        1.179 ns
+Loop integrator and filter output      36         1.812 ns
+LMS weights                            64         1.207 ns
+=====================================  =========  ========
+
+The insertion delay of each clock from its pin to its earliest, mean and
+latest sink, SRAM clock pins included, is given in the following table for
+run 13, with the driving cell of the block's constraints at the pin. The
+modem clock generator balances against it.
+
+========  ======  =====  ========  ========  ========
+Clock     Corner  Sinks  Earliest  Mean      Latest
+========  ======  =====  ========  ========  ========
+clk_sym   ss      8780   2.466     2.781     3.049
+clk_sym   tt      8780   1.396     1.611     1.751
+clk_sym   ff      8780   0.944     1.106     1.190
+clk_ring  ss      213    0.975     0.982     0.987
+clk_ring  tt      213    0.569     0.573     0.576
+clk_ring  ff      213    0.400     0.404     0.406
+========  ======  =====  ========  ========  ========
+
+The loop table comes from the clock check of commit ``2246e36`` run on the
+layout and sign-off parasitics of run 13, and the rest from run 13 itself.
+
 4 Hold budget
 =============
 
