@@ -34,4 +34,5 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 10    ``r10_full_signoff.rst``             sign-off    0.860     0         0.082    0         9      n/a          0.736
 11    ``r11_npc_and_extraction.rst``       eco         0.916     0         0.107    0         0      71,984       0.739
 12    ``r12_closing_signoff.rst``          sign-off    0.916     0         0.107    0         0      71,984       0.739
+13    ``r13_release.rst``                  sign-off    0.916     0         0.107    0         0      71,984       0.739
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
