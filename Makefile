@@ -438,23 +438,24 @@ test: ci
 # ---------------------------------------------------------------------------
 
 # The grid's feed points are the ends of the met5 straps that the floorplan stage draws, so they
-# are copied into the sign-off configuration from that stage's list, between its two marker lines.
+# are copied into the block's sign-off settings from that stage's list, between its two marker lines.
 FEED_BEGIN    := \# Feed points, written by make from the floorplan stage
 FEED_END      := \# End of feed points
+FEED_CONFIG   := signoff/$(TOP)_block.toml
 
 .PHONY: feed-points
 feed-points: $(BUILD)/floorplan/power_sources.txt
-	@test "$$(grep -c '^$(FEED_BEGIN)' $(SIGNOFF_CONFIG))" = 1
-	@test "$$(grep -c '^$(FEED_END)' $(SIGNOFF_CONFIG))" = 1
+	@test "$$(grep -c '^$(FEED_BEGIN)' $(FEED_CONFIG))" = 1
+	@test "$$(grep -c '^$(FEED_END)' $(FEED_CONFIG))" = 1
 	@awk -v list=$< '\
 	    index($$0, "$(FEED_BEGIN)") == 1 { print; while ((getline line < list) > 0) print line; skip = 1; next } \
 	    index($$0, "$(FEED_END)") == 1 { skip = 0 } \
-	    !skip { print }' $(SIGNOFF_CONFIG) > $(BUILD)/floorplan/signoff.toml
-	@if cmp -s $(BUILD)/floorplan/signoff.toml $(SIGNOFF_CONFIG); then \
-	    echo "feed-points: $(SIGNOFF_CONFIG) up to date"; \
+	    !skip { print }' $(FEED_CONFIG) > $(BUILD)/floorplan/signoff.toml
+	@if cmp -s $(BUILD)/floorplan/signoff.toml $(FEED_CONFIG); then \
+	    echo "feed-points: $(FEED_CONFIG) up to date"; \
 	else \
-	    cat $(BUILD)/floorplan/signoff.toml > $(SIGNOFF_CONFIG); \
-	    echo "feed-points: $(SIGNOFF_CONFIG) renewed from $<"; \
+	    cat $(BUILD)/floorplan/signoff.toml > $(FEED_CONFIG); \
+	    echo "feed-points: $(FEED_CONFIG) renewed from $<"; \
 	fi
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, which is then committed.
