@@ -372,11 +372,20 @@ C3, C4), against the 8 allowed.
 ----------------------------------
 
 A branch's intake and derotator flops sit behind one clock gate whose enable
-is ``BR_EN[b]`` or a drain counter that stays nonzero for 320 cycles after
-``BR_EN[b]`` falls, long enough for the delayed stream to leave the branch.
+is ``BR_EN[b]`` or a drain counter. The counter is loaded with 320 at every
+edge that samples ``BR_EN[b]`` high, counts down to 0 at the edges after, and
+is cleared by the symbol-domain reset. With ``F`` the first edge that samples
+``BR_EN[b]`` low, the gate passes every edge up to ``F + 319`` and none from
+``F + 320`` until an edge samples ``BR_EN[b]`` high again. The 320 cycles are
+long enough for the delayed stream to leave the branch.
+
 The SRAMs are never clock-gated. A bank's chip select is active for a write
-while the branch is enabled and for a read while the branch's clock gate is
-open, and always inactive while ``scan_en`` is 1.
+at edge ``e`` only when edge ``e - 1`` sampled ``BR_EN[b]`` high, and for a
+read only at an edge that the clock gate passes. The bank that is read at an
+edge (section 2.5) is selected at every edge that the gate passes, except the
+first edge that samples ``BR_EN[b]`` high after it was low, so the last read
+of a drain is at edge ``F + 319``. Both chip selects are inactive while
+``scan_en`` is 1.
 
 3 Clocks, resets and modes
 ==========================

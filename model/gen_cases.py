@@ -950,6 +950,8 @@ def loops():
 WRONG_ANGLE = 6.0
 TURN_INTERVALS = (9, 16)
 RECOVERY_FADE = 18
+GATE_INTERVAL = 28
+DRAIN_CYCLES = 320
 
 
 def recovery():
@@ -960,8 +962,9 @@ def recovery():
                 " while the common-phase loop (KI_SHIFT 2, CLR_LEVEL 255) follows part of the"
                 " turn.  A deep fade with a lost pilot flag freezes the loop, the defaults are"
                 " restored and clean signal returns with the loop at a wrong angle of about"
-                " 3.8 degrees.",
-                "2.9 wrong-angle recovery, 2.9 weight restart")
+                " 3.8 degrees.  After the recovery, branch 0 is disabled and its clock gate"
+                " closes before the end.",
+                "2.9 wrong-angle recovery, 2.9 weight restart, 2.10")
     case.write(150, pm.REG_CPE, 0xFF21)
     fade = frame(RECOVERY_FADE)
     link.turn_data(frame(TURN_INTERVALS[0]), frame(TURN_INTERVALS[1]), fade,
@@ -971,6 +974,12 @@ def recovery():
     drop_last_pilot_flag(link, range(4), RECOVERY_FADE)
     case.write(fade + 60, pm.REG_CPE, pm.RESET_CPE)
     case.read(fade + 140, pm.REG_CPE_PHASE)
+
+    # branch 0 off, with time left for its clock gate to close
+    off = frame(GATE_INTERVAL) + 40
+    case.write(off, pm.REG_CTRL, 0x000E)
+    if off + RING_LAND + LAND_TOLERANCE + DRAIN_CYCLES + 16 >= link.length:
+        raise AssertionError("recovery: the clock gate of branch 0 closes after the end")
     return case
 
 

@@ -43,6 +43,7 @@ output_ns = [0.0, 20.0]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/pdvc/kit/sram.lef"
+model = ["tb/pdvc_sram_model.sv"]
 
 [[timing.macro_pin]]
 name   = ["u_intake*.u_bank_*.u_sram/addr0*"]
