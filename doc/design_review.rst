@@ -14,7 +14,9 @@ work, by working concrete cases through it. Each fault below comes with the
 case that shows it. The fixes are part of the Pabna-DVC block specification,
 and the last column names the test or run that covers each one. Findings R1 to
 R10 come from the first review, S1 to S4 from a second review of the plan, and
-W1 to W5 from writing the specification and the reference model.
+W1 to W5 from writing the specification and the reference model. F1 to F8
+come from the review of the settle of release 1.1 (section 6), in which the
+changed specification was worked through against the requirements alone.
 
 2 Findings
 ==========
@@ -123,14 +125,20 @@ hold-buffer budget.
 4 Known weakness
 ================
 
-A branch that rejoins starts at weight 0 (S4), and sign-error LMS then raises
-its weight only through the other branches' noise, with a time constant of
-about 2**MU_SHIFT times 900 symbols. A good branch that rejoins therefore
-adds little to the sum for a long time: 1,700 symbols after a rejoin its
-weight was 12 to 20 of a steady 4,045 (model study, run 4), and the output
-SER at 40 dB per branch was 0.47 % against 0.06 %. No step size fixes this
-without costing the steady-state error, so only the restart rule could, and
-S4 asks for this one.
+In release 1.0 a branch that rejoins starts at weight 0 (S4), and sign-error
+LMS then raises its weight only through the other branches' noise. A good
+branch that rejoins therefore adds little to the sum for a long time: in the
+study of release 1.1 its weight 1,700 symbols after the join was -10 to 20 of
+a steady 4,098, and the output SER over the 2,000 symbols after the join at
+40 dB per branch was 0.413 % against 0.069 % steady (48 against 8 errors over
+six seeds). Release 1.1 removes this with the settle (block specification,
+section 2.9): 7 errors against the same 8, and every joiner at 0.748 or more
+of its steady weight at the end of the window (run 14, runs directory).
+
+What remains is given with the findings of section 6. The grading is biased
+against a joiner when few branches stay (F1), a joiner can miss its share
+when the only reference leaves while two branches are pending (F2), and a
+share taken from spread weights leaves them off equal (F6).
 
 5 State
 =======
@@ -172,3 +180,64 @@ W5     bench case ``recovery``                         passes
 R8's plan put the latest unscheduled flop at 2.8 ns, and the tree reaches
 2.918 ns. The limit that it served, 3.5 ns at every sink with the offsets,
 is met with 0.451 ns to spare.
+
+6 Review of the release 1.1 settle
+==================================
+
+The settle of a joining branch changes the architecture, so the changed
+specification was given with the requirements to a reviewer who had no part
+in it, and who worked the cases below through it edge by edge: a join at the
+edge of a leave, all four joining from an empty set, a leave and rejoin
+within the hold-off, saturation of the share, joins during erasures and while
+the ring writes LMS settings, two joins at once, frame switches and resets
+while a branch is pending, and the cycle budgets. The findings are listed in
+the following table.
+
+=====  ========  =====================================  ======================================  ========================================
+ID     Severity  Failing case                           Fix, or reason for none                 Covered by
+=====  ========  =====================================  ======================================  ========================================
+F1     medium    With one staying branch, that branch   None in 1.1. The bias only grades a     Model study of run 14 (joiners at 37,
+                 makes the decisions, so its own        joiner down, never up, so no joiner     34 and 30 dB give 15, 31 and 44 errors
+                 error is small and an equally good     does worse than in 1.0. At 40 dB with   against 48, 52 and 45 in 1.0); not
+                 joiner is graded down: grade 2 at      three staying branches 97 % of equal    covered at low SNR with one staying
+                 36 dB, grade 3 at 34 dB and no share   joiners take grade 1. The proposed      branch; listed in section 4
+                 at 30 dB per branch                    pilot-only error over four intervals
+                                                        would settle three intervals later
+                                                        and miss the SER target of the window
+F2     low       Two branches pending and the only      None in 1.1: it needs two joins in one  Not covered by a test; listed in
+                 non-pending branch leaves: its weight  interval and the reference's leave      section 4
+                 goes to a pending branch, and the      within the next, and the branch left
+                 other pending branch can end near 0    near 0 then behaves as in release 1.0
+F3     low       Unclear whether ``first & ~pending``   Text: ``pending`` as held before the    Model and RTL agree on every case
+                 uses ``pending`` before or after       edge, so ``r`` never equals ``j``       (bench, run 14)
+                 ``pending[j]`` is cleared; the after
+                 reading lets ``r`` equal ``j``
+F4     low       "keeps its start at 0" reads as a      Text: ``w[j]`` is left to LMS           Bench case ``rejoin_weak`` (no share,
+                 reset of ``w[j]``                                                              outputs equal to release 1.0)
+F5     low       ``steady``, the restart guards at S0   Text states the invariant; the logic    Not reachable by any input; stated in
+                 and the edge after it, and bit 16 of   is kept so that the rule does not rest  the specification, section 2.9
+                 ``acc`` never act, so they cannot be   on it
+                 tested
+F6     low       A share of half the largest weight     Text narrows the claim; no rule         Model study of run 14; bench case
+                 restores equal weights only when the   change, since the total is kept and     ``branch_events``
+                 joiner's old weight went wholly to     the result is still 0.7 dB better
+                 that branch; otherwise 0.46 to 0.51    than release 1.0
+                 dB below equal combining
+F7     low       Which ``w[r]`` forms ``T``, when a     Text: the weight before the edge;       Bench cases ``branch_events``,
+                 second joiner settles, and whether     the second joiner one interval later;   ``loops``, ``restart_low``
+                 ``j`` and ``r`` take an LMS step at    no LMS step for ``j`` and ``r``
+                 the transfer are not stated
+F8     low       Section 2.7 says the window never      Text qualifies the sentence; no         Not covered by a test (the window
+                 shifts on a phase arrival, which a     change, since the window touched has    touched is never used)
+                 frame switch that shortens an          its valid bits at 0
+                 interval to 5 symbols or less breaks
+=====  ========  =====================================  ======================================  ========================================
+
+The reviewer found sound: a join at the edge of a leave in every order, all
+four joining from an empty set (equal shares, nothing pending), the hold-off
+(the shortest outage is seven intervals), saturation (``w[r] - T`` never
+saturates, and ``w[j] + T`` stays below 17,200 at the default shifts), joins
+during erasures and lock changes, ring writes of MU_SHIFT and PILOT_SHIFT
+(which the settle does not use), resets of either domain, and the budgets
+(LMS loop 5 registers, common-phase loop 11, latency 288 cycles).
+

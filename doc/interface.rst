@@ -15,6 +15,10 @@ combined stream to the LDPC decoder on its east edge, both on the symbol clock
 register ring on the north edge, on the ring clock ``clk_ring``. Function and
 cycle timing are given in the Pabna-DVC block specification.
 
+Releases 1.0 and 1.1 have the same ports, framing and registers. The weights
+that WEIGHT<b> reads follow the settle of a joining branch in release 1.1
+(block specification, section 2.9).
+
 2 Ports
 =======
 

@@ -23,6 +23,10 @@ The block is one flat level named ``pdvc``. It holds about 40,000 standard cells
 and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and is signed off in
 sky130hd at 84 MHz (ss, 1.60 V, 100 C).
 
+This document describes release 1.1, which differs from release 1.0 only in
+the settle of a joining branch (section 2.9). The ports, the ring framing and
+the register map are the same in both releases.
+
 The ports, the ring framing and the register map are given in the interface
 document (Pabna-DVC interface, sections 2 to 5). This document gives the
 function, the cycle timing, the arithmetic, the clocks and the physical plan.
@@ -199,7 +203,10 @@ register holds the newest phase. At the window shift for interval ``k``, all
 four interpolators shift together: ``w[0..2] = w[1..3]`` and ``w[3]`` takes the
 newest phase, so the window becomes the phases of groups ``k-1`` to ``k+2``.
 The shift happens at edge ``T_k + 276``, three cycles before position 0 of the
-interval reaches ``X0``, and never on the arrival of a phase. The newest phase
+interval reaches ``X0``, and never on the arrival of a phase, except after a
+frame switch that shortens interval ``k`` to ``d`` symbols with ``d + b`` of 5
+or less for branch ``b``. The window that such a meeting touches belongs to an
+interval whose valid bits are already 0, so no included interval sees it. The newest phase
 of branch 3 arrives at ``T_{k+2} + 18 = T_k + 274``, so the shift has two cycles
 in hand at every value of ``P``. The include bit of interval ``k`` is the AND
 of the four valid bits after the shift.
@@ -353,15 +360,92 @@ the weights are set at this edge instead of updated:
   and their own weights become 0. A joining branch starts at 0 and leaves the
   other weights unchanged. If no branch stays, ``N`` gets equal shares.
 
-A weak branch that rejoins therefore cannot disturb the weights that LMS has
+A branch that joins while ``O`` and ``N`` share a branch settles at the end of
+its first full interval (a second branch that joins at the same boundary, one
+interval after the first). It then takes a share of the largest weight, sized
+by its error against that branch's error, and a weak branch gets no share. A
+weak branch that rejoins therefore cannot disturb the weights that LMS has
 found for the others, and the combined gain stays near unity when a branch
-leaves.
+leaves or joins, because neither step changes the total of the weights. A good
+branch that left and rejoins while the others stayed gets back about half of
+the weight that its leave gave away. Where the weights were spread, the share
+leaves the weights somewhat off equal, which LMS evens out slowly.
 
 **Restart details.** The leaving weights and the receiving weight are added
 and saturated once. The largest weight is chosen by signed comparison. Every
 branch outside ``N`` is set to 0, which equals the rule above because the
-weights outside a non-empty set are already 0. Both loops run with or without
-``dec_valid``, gated only by the include set.
+weights outside a non-empty set are already 0. At a restart ``pending`` (see
+Settle) becomes ``(pending & O & N) | (N & ~O)`` when ``O & N`` is not empty,
+and 0 otherwise. Both loops and the settle run with or without ``dec_valid``,
+gated only by the include set.
+
+**Settle.** For the symbol in C4, with its include set ``inc``, its delayed
+position ``pos``, its levels ``L`` (the known pilot on positions 0 to 3) and
+the derotated symbols ``y[b]`` delayed to meet them, the error of every branch
+is
+
+``a[b] = min(|y_i[b] - 16*L_i|, 255) + min(|y_q[b] - 16*L_q|, 255)``.
+
+The settle keeps the registers listed in the following table. The
+symbol-domain reset clears them all.
+
+============  ========  =====================================================
+Register      Format    Content
+============  ========  =====================================================
+``acc[b]``    ``u17``   sum of ``a[b]`` over the interval so far
+``first``     4 bits    include set of the first symbol of the interval
+``steady``    1 bit     the include set has not changed within the interval
+``pending``   4 bits    branches that joined a non-empty set and have not
+                        settled
+``go``        1 bit     a transfer is due at the next edge
+``j``, ``r``  2 bits    branch that takes and branch that gives
+``T``         ``s16``   amount of the transfer
+============  ========  =====================================================
+
+An edge at which ``pos`` is 0 is called S0, and the registers then describe
+the interval that has just ended. If ``steady`` is 1 and ``pending & first``
+is not empty, ``j`` is its lowest-numbered branch and ``pending[j]`` is
+cleared. If ``first & ~pending`` is not empty too, with ``pending`` as held
+before this edge, ``r`` is its branch with the largest weight held before this
+edge (signed comparison, ties to the lowest number), and the first grade of
+the following table whose condition holds registers ``T`` with ``go`` = 1.
+``w[r]`` in the table is the weight held before this edge, before the LMS
+step that this edge takes.
+
+=====  ==========================  ====================
+Grade  Condition                   ``T``
+=====  ==========================  ====================
+1      ``16*acc[j] <= 19*acc[r]``  ``w[r] >>> 1``
+2      ``16*acc[j] <= 27*acc[r]``  ``(3*w[r]) >>> 3``
+3      ``8*acc[j] <= 19*acc[r]``   ``w[r] >>> 3``
+=====  ==========================  ====================
+
+The error ratios 19/16, 27/16 and 19/8 are about 1.5, 4.5 and 7.5 dB of noise
+power. ``3*w[r]`` is formed exactly before the shift. In every other case, and
+when ``N`` differs from ``O`` at S0, ``go`` is 0 and ``w[j]`` is left to LMS
+(``pending[j]`` is cleared all the same). Then the next interval starts with ``acc[b] = a[b]``,
+``first = inc`` and ``steady`` = 1. At every other edge
+``acc[b] = acc[b] + a[b]``, ``steady`` stays 1 only while ``inc`` equals
+``first``, and ``go`` is 0.
+
+At the edge after S0, when ``N`` equals ``O`` and ``go`` is 1,
+``w[j] = sat16(w[j] + T)`` and ``w[r] = sat16(w[r] - T)``. ``j`` and ``r``
+take no LMS step at this edge, and every other branch takes its LMS step. A restart at that edge drops the transfer. Two
+branches that join at once settle one per interval, the lower number first,
+and the second takes its share from the largest weight that is not pending at
+its own S0. A frame switch can stretch an interval to 255 symbols, whose error
+sum of at most 130,050 still fits ``acc``. A branch is included only for
+intervals whose four pilot groups were measured at the frame position, so an
+included interval holds exactly 128 symbols with one include set, and a
+restart falls five edges before S0. The ``steady`` flag, the seventeenth bit
+of ``acc`` and the two guards against a restart at S0 and at the edge after it
+therefore never act in operation. They are kept so that the rule does not rest
+on that argument, and no test reaches them. The transfer uses only registered
+values, so the LMS loop keeps its 5 registers and the latency stays 288
+cycles.
+
+Release 1.0 has no settle and none of its registers, so a branch that joins a
+non-empty set keeps its start at 0 and regains weight only through LMS.
 
 **Loop delays.** The common-phase loop holds 11 registers (R1, R2, R3, R4, C1,
 C2, C3, C4, C5, C6, C7), against the 12 allowed: the correction applied to
