@@ -160,10 +160,12 @@ result "all placed" [expr {$unplaced == 0}] "$unplaced unplaced instances"
 # land on the target.
 set core_area [expr {$width * $height}]
 set now       [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-set projected [expr {100.0 * ($cell_area * (1.0 + $setting(floorplan,late_growth)) + $tap_area + $macro_area) / $core_area}]
+# A routed layout, given as DEF, has had that growth already
+set growth    [expr {$check_def eq "" ? $setting(floorplan,late_growth) : 0.0}]
+set projected [expr {100.0 * ($cell_area * (1.0 + $growth) + $tap_area + $macro_area) / $core_area}]
 result "utilization projected" [expr {abs($projected - $target(utilization)) <= $target(utilization_slack)}] \
   [format "%.2f %% with %.0f %% growth (now %.2f %%), target %.1f +- %.1f" $projected \
-    [expr {100 * $setting(floorplan,late_growth)}] $now $target(utilization) $target(utilization_slack)]
+    [expr {100 * $growth}] $now $target(utilization) $target(utilization_slack)]
 result "utilization now" [expr {$now <= $target(utilization) + $target(utilization_slack)}] \
   [format "%.2f %%, at most %.1f %%" $now [expr {$target(utilization) + $target(utilization_slack)}]]
 
@@ -376,21 +378,26 @@ proc single_input {inst} {
   return $inputs
 }
 
-# Net of the first driver behind any buffers, which repair may have put on
-# a chain's links.
+# Net of the first driver behind any buffers and an even number of
+# inverters, which repair may have put on a chain's links.
 proc source_net {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  set start $net
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || [is_port $driver]} {
-      return $net
+      break
     }
     set inst [$driver getInst]
-    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
-      return $net
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(inv|clkinv)_} $master]} {
+      incr inversions
+    } elseif {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
+      break
     }
     set net [[lindex [single_input $inst] 0] getNet]
   }
-  return $net
+  expr {$inversions % 2 == 0 ? $net : $start}
 }
 
 proc clock_root {iterm} {
@@ -525,7 +532,7 @@ if {[llength $sizes] > 0} {
 # feeds only the D of one flop of its own domain.
 proc first_stage {inst} {
   global root
-  set driver [driver_of [[$inst findITerm D] getNet]]
+  set driver [driver_of [source_net [[$inst findITerm D] getNet]]]
   if {$driver eq "NULL" || [is_port $driver]} {
     return 0
   }
