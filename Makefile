@@ -17,6 +17,7 @@ PYTHON        ?= $(or $(PYTHON_EXE),python3)
 .DEFAULT_GOAL := gds
 
 include tools/tools.mk
+include tools/eco.mk
 
 # ---------------------------------------------------------------------------
 # Sources and kit views
@@ -207,7 +208,12 @@ $(BUILD)/final/pdvc.gds: $(BUILD)/gds/inputs.sha
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF       := $(BUILD)/views
+# VIEW_BUILD names the layout whose views are written: release 1.0's by default, and the ECO's
+# build folder for release 1.1 (make eco-views).
+VIEW_BUILD    ?= $(BUILD)
+VIEW_ENV       = PDVC_BUILD=$(VIEW_BUILD) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS)
+VIEW_SOURCES  := $(BUILD)/floorplan/power_sources.txt
+HANDOFF       := $(VIEW_BUILD)/views
 VIEW_CORNERS  := ss tt ff
 VIEW_MODES    := func shift
 VIEW_SDC      := $(HANDOFF)/constraints.sdc
@@ -230,15 +236,15 @@ $(VIEW_SDC): $(SDC_FUNC)
 	@test "$$(grep -c '^ *set_driving_cell ' $<)" -ge 1
 	{ echo '# Made by make from $<, without set_driving_cell'; grep -v '^ *set_driving_cell ' $<; } > $@
 
-$(HANDOFF)/inputs.sha: FORCE $(BUILD)/final/final.odb $(VIEW_SDC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
-	$(call stamp,$@,$(BUILD)/final/final.odb $(VIEW_SDC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) \
+$(HANDOFF)/inputs.sha: FORCE $(VIEW_BUILD)/final/final.odb $(VIEW_SDC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
+	$(call stamp,$@,$(VIEW_BUILD)/final/final.odb $(VIEW_SDC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) \
 	    flow/setup.tcl flow/extract.tcl flow/views.tcl)
 
 # $(call write_views,CORNER,LOG,MODE) writes one corner's views in a session that loads that corner
 # alone, or with MODE only that mode's constraints as applied
 define write_views
 	@echo "views: $(or $(3),$(1)), log in $(HANDOFF)/$(2).log"
-	@$(if $(3),PDVC_VIEW_MODE=$(3)) PDVC_CORNER=$(1) PDVC_VIEW_SDC=$(VIEW_SDC) $(STAGE_ENV) $(LAYOUT) flow/views.tcl \
+	@$(if $(3),PDVC_VIEW_MODE=$(3)) PDVC_CORNER=$(1) PDVC_VIEW_SDC=$(VIEW_SDC) $(VIEW_ENV) $(LAYOUT) flow/views.tcl \
 	    > $(HANDOFF)/$(2).log 2>&1 || { tail -n 30 $(HANDOFF)/$(2).log; exit 1; }
 endef
 
@@ -257,7 +263,7 @@ $(HANDOFF)/modes.sha: FORCE $(HANDOFF)/inputs.sha
 $(HANDOFF)/pdvc_%.sdc: $(HANDOFF)/modes.sha $(HANDOFF)/pdvc_ss.spef
 	$(call write_views,ss,views_$*,$*)
 
-$(HANDOFF)/pdvc.gds: $(BUILD)/final/pdvc.gds
+$(HANDOFF)/pdvc.gds: $(VIEW_BUILD)/final/pdvc.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -268,14 +274,14 @@ $(HANDOFF)/lef.sha: FORCE $(HANDOFF)/abstract.lef
 $(HANDOFF)/pdvc.lef: $(HANDOFF)/lef.sha
 	@$(PYTHON) flow/lef_power.py $(HANDOFF)/abstract.lef $@
 
-LEF_CHECK_INPUTS := $(HANDOFF)/pdvc.lef $(BUILD)/final/pdvc.def $(BUILD)/floorplan/power_sources.txt
+LEF_CHECK_INPUTS := $(HANDOFF)/pdvc.lef $(VIEW_BUILD)/final/pdvc.def $(VIEW_SOURCES)
 
 $(HANDOFF)/lef_check.sha: FORCE $(LEF_CHECK_INPUTS)
 	$(call stamp,$@,$(LEF_CHECK_INPUTS) checks/lef_check.py)
 
 $(HANDOFF)/lef_check.rpt: $(HANDOFF)/lef_check.sha
 	@echo "lef-check: checks/lef_check.py, report in $@"
-	@PDVC_BUILD=$(BUILD) $(PYTHON) checks/lef_check.py > $@.new 2>&1 \
+	@PDVC_BUILD=$(VIEW_BUILD) PDVC_CHECK_SOURCES=$(VIEW_SOURCES) $(PYTHON) checks/lef_check.py > $@.new 2>&1 \
 	    || { grep -E '^FAIL|Error' $@.new; tail -n 1 $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $@
@@ -283,12 +289,12 @@ $(HANDOFF)/lef_check.rpt: $(HANDOFF)/lef_check.sha
 # The check must fail on a copy of the abstract with the pin dec_valid moved 10 um north and the
 # first VDD square taken out.
 .PHONY: lef-check-moved
-lef-check-moved: $(HANDOFF)/pdvc.lef $(BUILD)/final/pdvc.def $(BUILD)/floorplan/power_sources.txt
+lef-check-moved: $(HANDOFF)/pdvc.lef $(VIEW_BUILD)/final/pdvc.def $(VIEW_SOURCES)
 	@mkdir -p $(MOVED_DIR)
 	@awk '/^ *PIN dec_valid$$/ { pin = 1 } /^ *PIN VDD$$/ { vdd = 1 } \
 	    pin && $$1 == "RECT" { $$3 += 10; $$5 += 10; pin = 0 } \
 	    vdd && $$1 == "RECT" { vdd = 0; next } { print }' $< > $(MOVED_DIR)/pdvc.lef
-	@status=0; PDVC_BUILD=$(BUILD) PDVC_CHECK_LEF=$(MOVED_DIR)/pdvc.lef $(PYTHON) checks/lef_check.py \
+	@status=0; PDVC_BUILD=$(VIEW_BUILD) PDVC_CHECK_SOURCES=$(VIEW_SOURCES) PDVC_CHECK_LEF=$(MOVED_DIR)/pdvc.lef $(PYTHON) checks/lef_check.py \
 	    > $(MOVED_DIR)/lef_check.rpt 2>&1 || status=$$?; \
 	    grep -E '^FAIL' $(MOVED_DIR)/lef_check.rpt || true; tail -n 1 $(MOVED_DIR)/lef_check.rpt; \
 	    if [ $$status -eq 1 ] && grep -q '^FAIL  pin shapes .*dec_valid' $(MOVED_DIR)/lef_check.rpt \
@@ -310,7 +316,7 @@ $(COMPARE_DIR)/flat_%.sha: FORCE $(HANDOFF)/inputs.sha
 
 $(COMPARE_DIR)/flat_%.tsv: $(COMPARE_DIR)/flat_%.sha $(HANDOFF)/pdvc_%.spef
 	@echo "model-compare: flat timing at $*, log in $(COMPARE_DIR)/flat_$*.log"
-	@PDVC_CORNER=$* PDVC_COMPARE_SIDE=flat PDVC_VIEW_DIR=$(HANDOFF) $(STAGE_ENV) $(LAYOUT) checks/model_compare.tcl \
+	@PDVC_CORNER=$* PDVC_COMPARE_SIDE=flat PDVC_VIEW_DIR=$(HANDOFF) $(VIEW_ENV) $(LAYOUT) checks/model_compare.tcl \
 	    > $(COMPARE_DIR)/flat_$*.log 2>&1 || { tail -n 20 $(COMPARE_DIR)/flat_$*.log; exit 1; }
 
 $(COMPARE_DIR)/model_%.sha: FORCE $(HANDOFF)/pdvc_%.lib $(COMPARE_DIR)/flat_%.tsv $(HANDOFF)/pdvc.v
@@ -409,7 +415,7 @@ scan-shift: $(BUILD)/final/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS      := tools bench xprop p-variants place equivalence early floorplan-check
+CI_STEPS      := tools bench eco-bench xprop p-variants place equivalence early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
 # $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and
@@ -488,6 +494,172 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_RECORD))
 
 # ---------------------------------------------------------------------------
+# Release 1.1: functional ECO on the release 1.0 layout
+# ---------------------------------------------------------------------------
+
+# Release 1.0's RTL and layout scripts stay as they are, so the stages above still rebuild and sign
+# off its layout. The RTL and test change of release 1.1 is a patch that make applies to a copy of
+# the sources, whose patched generator then writes the copy's test cases. Synthesis of that copy
+# gives the new netlist, and flow/functional_eco.tcl patches 1.0's final layout with it.
+ECO            := build/$(TOP)-eco
+ECO_SRC        := $(ECO)/src
+ECO_PATCH      := eco/rejoin.patch
+ECO_SOURCES    := design.json rtl tb model tests tools flow/pdvc_func.sdc
+ECO_CONFIG     := signoff/$(TOP)_eco.toml
+ECO_OUT        := build/signoff/$(TOP)-eco
+ECO_KIT        := $(ECO)/kit/sram.lib $(ECO)/kit/sram.lef
+
+.PHONY: eco-source eco-synth eco-layout eco-gds
+eco-source: $(ECO)/design.json
+eco-synth: $(ECO)/synth/pdvc.v
+eco-layout: $(ECO)/final/final.odb
+eco-gds: $(ECO)/final/pdvc.gds
+
+$(ECO)/src.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' | sort))
+
+$(ECO_SRC)/design.json: $(ECO)/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/flow
+	@cp -r $(filter-out flow/%,$(ECO_SOURCES)) $(ECO_SRC)/
+	@cp $(filter flow/%,$(ECO_SOURCES)) $(ECO_SRC)/flow/
+	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC), cases from its generator"
+	@cd $(ECO_SRC) && python3 model/gen_cases.py > $(abspath $(ECO))/cases.log 2>&1 \
+	    || { tail -n 20 $(abspath $(ECO))/cases.log; exit 1; }
+
+# The sign-off command reads the design's files from the project's root, so the copy's list is
+# rewritten with the copy's folder in front, and the bench reads the copy's cases.
+$(ECO)/design.json: $(ECO_SRC)/design.json
+	@python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); folder = sys.argv[2]; bench = design["bench"]; \
+	    design["files"] = [folder + name for name in design["files"]]; \
+	    design["inc"] = [folder + name for name in design["inc"]]; \
+	    design["model"] = folder + design["model"]; \
+	    bench["files"] = [folder + name for name in bench["files"]]; \
+	    bench["data"] = [folder + name for name in bench["data"]]; \
+	    bench["plusargs"] = [args + " +cases=" + folder + "tests/cases" for args in bench["plusargs"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(ECO_SRC)/ $@
+
+$(ECO)/kit/%: $(KIT_COPIES)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO)/synth/inputs.sha: FORCE $(ECO_SRC)/design.json $(ECO_KIT)
+	$(call stamp,$@,$(ECO)/src.sha $(SYNTH_SCRIPT) tools/tools.mk tools/eco.mk $(ECO_KIT))
+
+$(ECO)/synth/pdvc.v: $(ECO)/synth/inputs.sha
+	@echo "eco-synth: the patched copy, log in $(@D)/synth.log"
+	@($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO))) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/reports/results.txt
+
+ECO_STAGE_INPUTS := $(BUILD)/final/final.odb $(BUILD)/synth/pdvc.v $(BUILD)/place/scan_chains.txt \
+                    $(ECO)/synth/pdvc.v $(SDC_FUNC) $(ECO_KIT) flow/setup.tcl flow/clock_plan.tcl \
+                    flow/skew_plan.tcl flow/functional_eco.tcl flow/eco_diff.py $(ECO_REPAIR_SETTINGS)
+$(ECO)/patch/inputs.sha: FORCE $(BUILD)/final/final.odb $(ECO)/synth/pdvc.v $(ECO_KIT)
+	$(call stamp,$@,$(ECO_STAGE_INPUTS))
+
+$(ECO)/final/final.odb $(ECO)/final/pdvc.def $(ECO)/place/scan_chains.txt &: $(ECO)/patch/inputs.sha
+	@rm -rf $(ECO)/final $(ECO)/patch/*.odb $(ECO)/patch/*.def
+	@mkdir -p $(ECO)/patch $(ECO)/final
+	@echo "eco-layout: flow/functional_eco.tcl, log in $(ECO)/patch/patch.log"
+	@PDVC_START=$(BUILD)/final/final.odb PDVC_START_CHAINS=$(BUILD)/place/scan_chains.txt \
+	    PDVC_OLD_NETLIST=$(BUILD)/synth/pdvc.v PDVC_NEW_NETLIST=$(ECO)/synth/pdvc.v \
+	    PDVC_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) \
+	    PDVC_BUILD=$(ECO) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) $(LAYOUT) flow/functional_eco.tcl \
+	    > $(ECO)/patch/patch.log 2>&1 || { tail -n 30 $(ECO)/patch/patch.log; exit 1; }
+	@grep -E '^(patch|dead|scan|repair|routed|after|detailed)' $(ECO)/reports/patch.rpt
+	@cp $(ECO)/patch/patch.odb $(ECO)/final/final.odb
+	@cp $(ECO)/patch/patch.def $(ECO)/final/pdvc.def
+	@for list in $(BUILD)/*/hold_buffers.txt; do \
+	    stage=$$(basename $$(dirname $$list)); mkdir -p $(ECO)/$$stage; cp $$list $(ECO)/$$stage/; \
+	done
+
+$(ECO)/gds/inputs.sha: FORCE $(ECO)/final/pdvc.def $(ECO_KIT)
+	$(call stamp,$@,$(ECO)/final/pdvc.def $(ECO_KIT) flow/gds.py)
+
+$(ECO)/final/pdvc.gds: $(ECO)/gds/inputs.sha
+	@echo "eco-gds: flow/gds.py, log in $(ECO)/gds/gds.log"
+	@PDVC_BUILD=$(ECO) $(PYTHON) flow/gds.py > $(ECO)/gds/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO)/gds/gds.log; exit 1; }
+	@tail -n 1 $(ECO)/gds/gds.log
+
+# The cells that the patch removes and the registers that it adds to the clock tree are listed
+# under the frozen table's exceptions. The ECO stage writes both lists, and make copies them into
+# the configuration between its marker lines.
+FROZEN_BEGIN   := \# Exceptions, written by make from the ECO stage
+FROZEN_END     := \# End of exceptions
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO)/final/final.odb
+	@test "$$(grep -c '^$(FROZEN_BEGIN)' $(ECO_CONFIG))" = 1
+	@test "$$(grep -c '^$(FROZEN_END)' $(ECO_CONFIG))" = 1
+	@cat $(ECO)/patch/removed.txt $(ECO)/patch/registers.txt | sed 's/\\//g' | sort \
+	    | awk 'BEGIN { print "except = [" } { printf "  \"%s\",\n", $$0 } END { print "]" }' > $(ECO)/patch/except.toml
+	@awk '/^diff: predicted by synthesis:/ { added = $$5; removed = $$8 } END { \
+	    if (added == "" || removed == "") exit 1; \
+	    printf "\n[[goal]]\nfigure = \"cells_added\"\nmax = %d\n", 2 * added; \
+	    printf "\n[[goal]]\nfigure = \"cells_removed\"\nmax = %d\n", 2 * removed }' \
+	    $(ECO)/reports/patch.rpt >> $(ECO)/patch/except.toml \
+	    || { echo "eco-frozen: no prediction in $(ECO)/reports/patch.rpt"; exit 1; }
+	@awk -v list=$(ECO)/patch/except.toml '\
+	    index($$0, "$(FROZEN_BEGIN)") == 1 { print; while ((getline line < list) > 0) print line; skip = 1; next } \
+	    index($$0, "$(FROZEN_END)") == 1 { skip = 0 } \
+	    !skip { print }' $(ECO_CONFIG) > $(ECO)/patch/signoff.toml
+	@if cmp -s $(ECO)/patch/signoff.toml $(ECO_CONFIG); then \
+	    echo "eco-frozen: $(ECO_CONFIG) up to date"; \
+	else \
+	    cat $(ECO)/patch/signoff.toml > $(ECO_CONFIG); \
+	    echo "eco-frozen: $(ECO_CONFIG) renewed from the ECO stage's lists"; \
+	fi
+
+.PHONY: eco-signoff-run eco-clock-check eco-floorplan-check eco-xprop eco-scan-shift eco-signoff
+eco-signoff-run: $(ECO)/final/pdvc.gds $(ECO)/design.json kit feed-points eco-frozen
+	@mkdir -p $(dir $(ECO_OUT))
+	@echo "eco-signoff-run: log in $(ECO_OUT).log"
+	@status=0; $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    < /dev/null > $(ECO_OUT).log 2>&1 || status=$$?; \
+	    grep -E '^(FAIL|OPEN|ERROR)' $(ECO_OUT).log || true; \
+	    tail -n 1 $(ECO_OUT).log; \
+	    exit $$status
+
+eco-clock-check: $(ECO)/final/final.odb
+	@mkdir -p $(ECO)/reports
+	@PDVC_SPEF_SS=$(ECO_OUT)/parasitics/ss_100C_1v60.spef PDVC_SPEF_TT=$(ECO_OUT)/parasitics/tt_025C_1v80.spef \
+	    PDVC_SPEF_FF=$(ECO_OUT)/parasitics/ff_n40C_1v95.spef PDVC_BUILD=$(ECO) PDVC_SDC=$(SDC_FUNC) \
+	    PDVC_THREADS=$(THREADS) $(LAYOUT) checks/clock_check.tcl > $(ECO)/reports/clock_check.log 2>&1 \
+	    || { grep -E '^(MISS|Error)' $(ECO)/reports/clock_check.log; tail -n 3 $(ECO)/reports/clock_check.log; exit 1; }
+	@tail -n 8 $(ECO)/reports/clock_check.log
+
+eco-floorplan-check: $(ECO)/final/pdvc.def $(ECO)/place/scan_chains.txt
+	@PDVC_BUILD=$(ECO) PDVC_CHECK_DEF=$(ECO)/final/pdvc.def PDVC_CHECK_CHAINS=$(ECO)/place/scan_chains.txt \
+	    PDVC_THREADS=$(THREADS) $(LAYOUT) checks/floorplan_check.tcl
+
+eco-xprop: $(ECO_SRC)/design.json
+	@BUILD_DIR=$(abspath $(ECO)) bash $(ECO_SRC)/$(XPROP_SCRIPT)
+
+eco-scan-shift: $(ECO)/final/final.odb $(ECO)/place/scan_chains.txt
+	@test -f $(SCAN_SHIFT_SCRIPT) || { echo "eco-scan-shift: $(SCAN_SHIFT_SCRIPT) is missing"; exit 1; }
+	@PDVC_BUILD=$(ECO) bash $(SCAN_SHIFT_SCRIPT) $(ECO)/final/final.odb
+
+# The patched copy's bench, which continuous integration runs beside release 1.0's
+.PHONY: eco-bench
+eco-bench: $(ECO)/design.json kit
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_OUT).bench -j $(THREADS)
+
+# Hand-off views of the ECO layout, with the abstract check and the model comparison, and both
+# checks seen to fail on their planted faults
+.PHONY: eco-views
+eco-views:
+	@$(MAKE) --no-print-directory views lef-check-moved model-compare-moved VIEW_BUILD=$(ECO)
+
+ECO_STEPS      := eco-signoff-run eco-clock-check eco-floorplan-check eco-xprop eco-scan-shift
+ECO_RECORD     := build/signoff/eco_steps.tsv
+
+eco-signoff:
+	$(call run_steps,$(ECO_STEPS),$(ECO_RECORD))
+
+# ---------------------------------------------------------------------------
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
@@ -499,5 +671,5 @@ picture: $(BUILD)/final/pdvc.def
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
-	    build/signoff/$(TOP).log $(SIGNOFF_RECORD)
+	rm -rf $(BUILD) $(ECO) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
+	    build/signoff/$(TOP).log $(SIGNOFF_RECORD) $(ECO_OUT) $(ECO_OUT).log $(ECO_OUT).bench $(ECO_RECORD)

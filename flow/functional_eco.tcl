@@ -1,0 +1,750 @@
+# ===========================================================================
+# functional_eco.tcl : functional patch on a signed-off layout
+# ===========================================================================
+
+read_db $::env(PDVC_START)
+set pdvc_scenes {ss ff}
+source flow/setup.tcl
+source flow/skew_plan.tcl
+source flow/clock_plan.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set out_dir $build_dir/patch
+file mkdir $out_dir $build_dir/reports $build_dir/place
+set report [open $build_dir/reports/patch.rpt w]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ---------------------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------------------
+
+extract_corners $pdvc_scenes $out_dir/start
+foreach scene $pdvc_scenes {
+  note "start, [scene_timing $scene]"
+}
+
+remove_fillers
+
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set before_places [dict create]
+foreach inst [$block getInsts] {
+  dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set round_pins   $before_pins
+set round_places $before_places
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Patch
+# ---------------------------------------------------------------------------
+
+# The patch names nets by a driver that the layout has (a cell pin or a
+# port), by a cell that the patch adds, or by the pin of an old register
+# whose net a new register's clock or reset joins.
+set net_count 0
+proc driven_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "eco_net_[incr ::net_count]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc patch_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "patch names port $name, which the layout lacks"
+      }
+      return [$bterm getNet]
+    }
+    pin - new {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "patch names cell $name, which the layout lacks"
+      }
+      return [driven_net $inst $pin]
+    }
+    like {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "patch names the $pin net of $name, which the layout lacks"
+      }
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  error "patch reference $reference not understood"
+}
+
+proc scan_twin {master} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d+)$} $master -> kind drive]} {
+    error "no scan twin for $master"
+  }
+  return sky130_fd_sc_hd__s${kind}_$drive
+}
+
+# The patch comes from the two synthesized netlists and the layout's cells
+set handle [open $out_dir/cells.tsv w]
+foreach inst [$block getInsts] {
+  puts $handle "[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $handle
+set summary [exec python3 flow/eco_diff.py $::env(PDVC_OLD_NETLIST) $::env(PDVC_NEW_NETLIST) \
+               $out_dir/cells.tsv $out_dir/edits.tsv $corner_lib(ss)]
+foreach line [split $summary "\n"] {
+  if {![string match "  *" $line]} { note "diff: $line" }
+}
+
+set added_cells {}
+set added_registers {}
+set cut_drivers {}
+set endpoints {}
+set removed_registers {}
+set handle [open $out_dir/edits.tsv]
+set edits [split [read $handle] "\n"]
+close $handle
+
+# Cells first, so that every reference finds its driver
+foreach line $edits {
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    cell {
+      lassign $fields - name master
+      odb::dbInst_create $block [$db findMaster $master] $name
+      lappend added_cells $name
+    }
+    register {
+      lassign $fields - name master
+      odb::dbInst_create $block [$db findMaster [scan_twin $master]] $name
+      lappend added_registers $name
+    }
+    connect - endpoint - port - remove {}
+    default {
+      error "patch line not understood: $line"
+    }
+  }
+}
+
+foreach line $edits {
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    connect {
+      lassign $fields - name pin reference
+      set iterm [[$block findInst $name] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "$name has no pin $pin"
+      }
+      $iterm connect [patch_net $reference]
+    }
+    endpoint {
+      lassign $fields - name pin reference
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "patch names register $name, which the layout lacks"
+      }
+      set iterm [$inst findITerm $pin]
+      set old_net [$iterm getNet]
+      if {$old_net ne "NULL"} {
+        foreach other [$old_net getITerms] {
+          if {[$other isOutputSignal]} { lappend cut_drivers [[$other getInst] getName] }
+        }
+      }
+      $iterm disconnect
+      $iterm connect [patch_net $reference]
+      lappend endpoints "$name/$pin"
+    }
+    port {
+      error "the patch changes output port [lindex $fields 1], which this stage does not handle"
+    }
+    remove {
+      set inst [$block findInst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && ![string match *diode* [[[$load getInst] getMaster] getName]]} {
+              error "removed register [$inst getName] still drives [[$load getInst] getName]"
+            }
+          }
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} { continue }
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { lappend cut_drivers [[$other getInst] getName] }
+        }
+      }
+      lappend removed_registers [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+note "patch: [llength $added_cells] cells and [llength $added_registers] registers added,\
+  [llength $endpoints] register inputs moved, [llength $removed_registers] registers removed"
+
+# ---------------------------------------------------------------------------
+# Dead logic
+# ---------------------------------------------------------------------------
+
+# A cell whose outputs drive nothing is removed, until none is left. Clock
+# tree cells, taps and macros stay, and antenna diodes go with their net.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+    return 0
+  }
+  set name [$master getName]
+  expr {![string match *diode* $name] && ![string match *tapvpwr* $name]
+        && ![regexp {__(s?e?df|dl|sdl)} $name]}
+}
+
+proc drives_something {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![string match *diode* [[[$load getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set removed_cells {}
+set candidates [lsort -unique $cut_drivers]
+while {[llength $candidates] > 0} {
+  set next {}
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_logic $inst] || [drives_something $inst]} { continue }
+    if {$name in $added_cells} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} { odb::dbInst_destroy [$load getInst] }
+        }
+        odb::dbNet_destroy $net
+      } else {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { lappend next [[$other getInst] getName] }
+        }
+      }
+    }
+    lappend removed_cells $name
+    odb::dbInst_destroy $inst
+  }
+  set candidates [lsort -unique $next]
+}
+note "dead logic: [llength $removed_cells] cells removed"
+
+# ---------------------------------------------------------------------------
+# Placement of the new cells
+# ---------------------------------------------------------------------------
+
+# Each new cell starts at the centre of the cells it connects to, new cells
+# taking the places that earlier passes gave them, and is then legalized
+# with every other cell locked.
+set new_cells [concat $added_cells $added_registers]
+set placed [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} { continue }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} { continue }
+        set key [$neighbour getName]
+        if {[dict exists $placed $key]} {
+          lassign [dict get $placed $key] x y
+        } elseif {[dict exists $before_places $key] && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+          lassign [location $neighbour] x y
+        } else {
+          continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set placed $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+set unplaced 0
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  if {![dict exists $placed $name]} {
+    incr unplaced
+    continue
+  }
+  lassign [dict get $placed $name] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+if {$unplaced > 0} {
+  error "$unplaced new cells have no placed neighbour"
+}
+
+proc hold_old_cells {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[dict exists $::before_places $name] &&
+        [lindex [dict get $::before_places $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_old_cells {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# New cells keep a site free on each side, because the patch lands among
+# old cells and wires, and the router met too few pin accesses where new
+# cells abutted there (run 15).
+proc pad_new_cells {} {
+  pad_cells
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::before_places [$inst getName]] && [[$inst getMaster] isCore]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  }
+}
+
+proc legalize_new {} {
+  set held [hold_old_cells]
+  pad_new_cells
+  detailed_placement
+  release_old_cells $held
+}
+
+# Placed by their neighbours alone, the new cells stood in one clump that
+# the router could not wire. Global placement spreads them over the free
+# sites around their neighbours while every old cell stays locked.
+set eco_density 0.4
+set held [hold_old_cells]
+pad_new_cells
+global_placement -skip_initial_place -skip_io -timing_driven -density $eco_density
+detailed_placement
+release_old_cells $held
+
+# ---------------------------------------------------------------------------
+# Clock, reset and scan enable of the new registers
+# ---------------------------------------------------------------------------
+
+# The patch hangs a new register's clock, reset and scan enable on the root
+# net of its tree. Each is moved to the leaf net of the nearest old register
+# whose same pin has that root, found through buffers and inverters with the
+# same polarity.
+proc tree_root {net} {
+  set inversions 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] [expr {$inversions % 2}]]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(clk)?inv_\d+$} $master]} {
+      incr inversions
+    } elseif {![regexp {__(clk)?buf_\d+$} $master]} {
+      return [list [$net getName] [expr {$inversions % 2}]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set old_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {__s?e?df} [[$inst getMaster] getName]] && [dict exists $before_places [$inst getName]]} {
+    lappend old_registers [list $inst {*}[location $inst]]
+  }
+}
+
+set roots [dict create]
+
+# A clock leaf takes two new registers at most, which keeps its slew within
+# the tree's limit; more on one leaf broke the 150 ps clock slew at tt.
+set new_sinks [dict create]
+proc cached_root {net} {
+  set name [$net getName]
+  if {![dict exists $::roots $name]} {
+    dict set ::roots $name [tree_root $net]
+  }
+  dict get $::roots $name
+}
+
+proc nearest_leaf {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set root [cached_root [$iterm getNet]]
+  lassign [location $inst] x y
+  set ranked {}
+  foreach entry $::old_registers {
+    lassign $entry other ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set other_iterm [[lindex $entry 1] findITerm $pin]
+    if {$other_iterm eq "NULL" || [$other_iterm getNet] eq "NULL"} { continue }
+    if {[cached_root [$other_iterm getNet]] ne $root} { continue }
+    set leaf [$other_iterm getNet]
+    if {$pin eq "CLK" && [dict exists $::new_sinks [$leaf getName]] && [dict get $::new_sinks [$leaf getName]] >= 2} {
+      continue
+    }
+    dict incr ::new_sinks [$leaf getName]
+    $iterm disconnect
+    $iterm connect $leaf
+    return [$leaf getName]
+  }
+  error "no old register shares the $pin root of [$inst getName]"
+}
+
+set enable_net [[$block findBTerm $scan(enable_port)] getNet]
+foreach name $added_registers {
+  set inst [$block findInst $name]
+  [$inst findITerm SCE] connect $enable_net
+  foreach pin {CLK RESET_B SET_B SCE} {
+    if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      nearest_leaf $inst $pin
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Scan chain
+# ---------------------------------------------------------------------------
+
+# The new registers are shared out over the symbol-domain chains so that
+# their lengths stay within one flop of each other, and each chain takes its
+# share at its end, in nearest-neighbour order from its last flop, ahead of
+# its output buffer.
+set handle [open $::env(PDVC_START_CHAINS)]
+set chain_lines [split [string trim [read $handle]] "\n"]
+close $handle
+array set chain_length {}
+array set chain_last {}
+foreach line $chain_lines {
+  if {[string index $line 0] eq "#"} { continue }
+  # Split on spaces, since list parsing would drop the escapes in the names
+  lassign [regexp -all -inline {\S+} $line] chain position domain name
+  if {$domain ne $scan(symbol_clock)} { continue }
+  incr chain_length($chain)
+  set chain_last($chain) $name
+}
+set chains [lsort -integer [array names chain_length]]
+set total [llength $added_registers]
+foreach chain $chains {
+  incr total $chain_length($chain)
+}
+set base [expr {$total / [llength $chains]}]
+set extra [expr {$total % [llength $chains]}]
+array set share {}
+foreach entry [lsort -integer -decreasing -index 1 [lmap chain $chains {list $chain $chain_length($chain)}]] {
+  lassign $entry chain length
+  set goal [expr {$base + ($extra > 0 ? 1 : 0)}]
+  if {$extra > 0} { incr extra -1 }
+  set share($chain) [expr {$goal - $length}]
+  if {$share($chain) < 0} {
+    error "chain $chain already holds more than $goal flops"
+  }
+}
+
+set remaining $added_registers
+set chain_file [open $build_dir/place/scan_chains.txt w]
+foreach line $chain_lines {
+  puts $chain_file $line
+}
+foreach chain $chains {
+  set previous [$block findInst $chain_last($chain)]
+
+  # The buffer that drives the chain's output port, which repair may have
+  # replaced since the chains were stitched
+  set out_buffer ""
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set out_buffer [$iterm getInst] }
+  }
+  if {$out_buffer eq "" || ![regexp {__(clk)?buf_\d+$} [[$out_buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] is not driven by a buffer"
+  }
+  set tail_net [[$out_buffer findITerm A] getNet]
+  set position $chain_length($chain)
+  for {set count 0} {$count < $share($chain)} {incr count} {
+    lassign [location $previous] px py
+    set ranked [lsort -integer -index 0 [lmap name $remaining {
+      lassign [location [$block findInst $name]] x y
+      list [expr {abs($x - $px) + abs($y - $py)}] $name
+    }]]
+    set name [lindex $ranked 0 1]
+    set remaining [lsearch -all -inline -not -exact $remaining $name]
+    set inst [$block findInst $name]
+    [$inst findITerm SCD] connect $tail_net
+    set tail_net [driven_net $inst Q]
+    puts $chain_file "$chain $position $scan(symbol_clock) $name"
+    incr position
+    set previous $inst
+  }
+  if {$share($chain) > 0} {
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect $tail_net
+  }
+  note "scan: chain $chain takes $share($chain) new registers, now $position flops"
+}
+close $chain_file
+if {[llength $remaining] > 0} {
+  error "[llength $remaining] new registers left out of the chains"
+}
+
+# ---------------------------------------------------------------------------
+# Route and repair
+# ---------------------------------------------------------------------------
+
+# Pins of every net and places of every cell, so that a round of edits
+# reroutes only what it touched
+proc snapshot {} {
+  set ::round_pins [dict create]
+  foreach net [$::block getNets] {
+    dict set ::round_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  set ::round_places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::round_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
+# Wires of every net whose pins changed or whose cells moved since the
+# snapshot are rerouted
+proc reroute_touched {} {
+  set moved [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::round_places $name] ||
+        [dict get $::round_places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      dict set moved $name 1
+    }
+  }
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    set touched [expr {![dict exists $::round_pins $name] || [dict get $::round_pins $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1 }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Old cells whose master or place differs from the start
+proc old_cells_changed {} {
+  set resized 0
+  set moved 0
+  set removed 0
+  dict for {name entry} $::before_places {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      incr removed
+      continue
+    }
+    lassign $entry place master
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    if {[$inst getLocation] ne $place} { incr moved }
+  }
+  return "old cells: $resized resized, $moved moved, $removed removed"
+}
+
+proc cells_since {names} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::before_places [$inst getName]] && [$inst getName] ni $names} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+set rerouted [reroute_touched]
+global_route -end_incremental
+note "global route: $rerouted nets with wires rerouted"
+
+# Old nets, the clock tree among them, keep the parasitics of the start's
+# extraction, and only the patch's nets take estimates. With estimates on
+# every net, the clock skew of the combiner came out about 0.5 ns kinder
+# than on the extraction, and the weight paths that met on global routes
+# missed by up to 1.1 ns once routed (run 15).
+proc estimate_patch {} {
+  estimate_parasitics -global_routing
+  foreach scene $::pdvc_scenes {
+    read_spef -corner $scene $::out_dir/start/$scene.spef
+  }
+}
+estimate_patch
+foreach scene $pdvc_scenes {
+  note "patched, global routes, [scene_timing $scene]"
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {capacitance slew fanout}
+
+# Old cells keep their masters and places through repair. Repair mends slew
+# and load, sizes the new cells and buffers their nets, and the buffers it
+# places do not push old cells aside.
+# The router's own repair settings, where make names a file of them
+if {[info exists ::env(PDVC_REPAIR_SETTINGS)]} {
+  source $::env(PDVC_REPAIR_SETTINGS)
+}
+
+proc repair_new {margin} {
+  set touch {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before_places [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touch $inst
+    }
+  }
+  set held [hold_old_cells]
+  repair_design_with_scan
+  repair_timing -setup -setup_margin $margin
+  repair_timing -hold -hold_margin 0.05
+  release_old_cells $held
+  foreach inst $touch {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Repair on the old nets' extraction and the new nets' estimates, aiming a
+# little above zero for the step to detailed routes
+set gr_margin 0.2
+snapshot
+global_route -start_incremental
+repair_new $gr_margin
+set repair_cells [cells_since $new_cells]
+legalize_new
+note "repair on global routes: [old_cells_changed]"
+reroute_touched
+global_route -end_incremental
+note "repair on global routes: [llength $repair_cells] cells added"
+
+# Rerouted long nets can break the antenna rule again, so the repair and
+# the route repeat until the check is clean, three rounds at most.
+proc route_clean {} {
+  for {set round 0} {$round < 3} {incr round} {
+    detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $::out_dir/antenna.rpt]
+    if {$antennas == 0} { break }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    legalize_new
+  }
+  list [drt::detailed_route_num_drvs] $antennas
+}
+lassign [route_clean] violations antennas
+
+# Further rounds on extracted wires, while a miss is left. Repair aims a
+# little above zero, since the new wires of a round move the slack again.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_corners $pdvc_scenes $out_dir/routed
+  set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
+  set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
+  note "routed, extracted, setup WNS [format %.3f $setup_wns] ns at ss, hold WNS [format %.3f $hold_wns] ns at ff"
+  report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
+  if {$setup_wns >= 0.0 && $hold_wns >= 0.0} { break }
+  snapshot
+  global_route -start_incremental
+  repair_new 0.1
+  legalize_new
+  reroute_touched
+  global_route -end_incremental
+  lassign [route_clean] violations antennas
+  set repair_cells [cells_since $new_cells]
+  note "repair round $round on extracted wires: [llength $repair_cells] repair cells in all, [old_cells_changed]"
+}
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+write_db  $out_dir/patch.odb
+write_def $out_dir/patch.def
+
+# ---------------------------------------------------------------------------
+# Lists and results
+# ---------------------------------------------------------------------------
+
+proc write_list {file names} {
+  set handle [open $file w]
+  foreach name $names {
+    puts $handle $name
+  }
+  close $handle
+}
+write_list $out_dir/hold_buffers.txt $repair_cells
+write_list $out_dir/added.txt        [concat $new_cells $repair_cells]
+# Every start cell that the patch, the sweep or repair took out
+set gone {}
+dict for {name entry} $before_places {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend gone $name
+  }
+}
+write_list $out_dir/removed.txt      $gone
+write_list $out_dir/registers.txt    $added_registers
+
+extract_corners $pdvc_scenes $out_dir/after
+foreach scene $pdvc_scenes {
+  note "after, extracted, [scene_timing $scene]"
+}
+note "detailed route: $violations violations, $antennas antenna violations"
+close $report
