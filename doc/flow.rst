@@ -448,6 +448,70 @@ reroutes the nets whose pins or cells changed, and repeats the antenna repair
 and the detailed route up to three times until no antenna violation is left.
 It lists every cell that it added in ``eco/hold_buffers.txt``.
 
+7.4 Functional ECO of release 1.1
+---------------------------------
+
+Release 1.1 is made by a functional ECO on release 1.0's final layout, whose
+RTL and scripts stay as they are. ``eco/rejoin.patch`` holds the RTL, model,
+generator and testbench change. ``make eco-source`` applies it to a copy of
+the sources in ``build/pdvc-eco/src``, where the patched generator writes the
+copy's test cases, and ``make eco-synth`` synthesizes the copy with the
+release's synthesis script. ``make eco-layout`` then runs
+``flow/functional_eco.tcl`` on ``build/pdvc/final/final.odb`` in the following
+steps.
+
+1. The layout is extracted as sign-off does, for the start figures.
+2. ``flow/eco_diff.py`` compares the netlist that the layout was built from
+   with the new one. Every net of both is simulated on 8,192 random patterns,
+   with the same random values on registers, macros and ports of the same
+   name, so nets of equal function get equal signatures whatever structure
+   synthesis gave them. A register, clock gate, macro input or output port
+   whose input net changed its signature is a changed endpoint. Its new fan-in
+   cone is copied whole from the new netlist, down to register, macro and port
+   outputs that the layout has, and registers that only the new netlist has
+   are added. The copy reuses no inner net of the old logic, because old
+   cells stay locked and could not be sized where they fell on a new
+   critical path (run 15).
+3. The patch is applied: new cells and registers (scan twins of the new
+   netlist's flops) are created, changed register inputs are moved to their
+   new nets, and cells left driving nothing are removed until none is left.
+4. The new cells are spread by timing-driven global placement at a density
+   of 0.45 around their neighbours, with every old cell locked, and legalized
+   with a free site on each side of every new cell. Placed by their
+   neighbours alone, they stood in one clump that the router could not wire
+   (run 15).
+5. Each new register's clock, reset and scan enable move from the root of
+   their tree to the leaf net of the nearest old register with the same root
+   and polarity. The new registers join the shortest symbol-domain scan chain
+   ahead of its output buffer, in nearest-neighbour order, and the stage
+   writes the chain list.
+6. Nets whose pins changed or whose cells moved lose their wires and are
+   routed again globally. The old nets, the clock tree among them, keep the
+   parasitics of the start's extraction, and only the patch's nets take
+   estimates from the global routes: with estimates on every net, the
+   combiner's clock skew came out about 0.5 ns kinder than extracted and the
+   weight paths missed by up to 1.1 ns once routed (run 15). Slew and load
+   are then repaired with the margin of the route stage, setup with a margin
+   of 0.2 ns and hold with 0.05 ns. Old cells stay locked and keep their
+   masters through repair, so repair sizes only new cells and buffers their
+   nets. The router's own repair settings for the ECO
+   (``tools/eco_repair.tcl``) let it spend area and go on with the ends
+   within reach.
+7. The changed nets are routed in detail, with up to three rounds of antenna
+   repair. The layout is extracted as sign-off does, and while setup or hold
+   misses, up to three more rounds repair with a setup margin of 0.1 ns,
+   reroute what they touched and extract again.
+8. Fill and supply connections follow, and the stage writes
+   ``patch/patch.odb``, ``patch/patch.def``, the lists of added, removed and
+   repair cells and new registers, and ``reports/patch.rpt``.
+
+``make eco-gds`` writes the GDS as for release 1.0, and ``make eco-views`` the
+hand-off views of the ECO layout. ``make eco-signoff`` rebuilds release 1.0's
+layout where it is missing, then the ECO, and runs the sign-off command on
+``signoff/pdvc_eco.toml`` and the project's own checks on the ECO layout
+(section 9). ``make eco-frozen`` copies the removed cells and the new
+registers into that configuration's frozen table.
+
 8 GDS and hand-off views
 ========================
 
@@ -556,6 +620,15 @@ u_intake2.in_agc[3] not on the previous link`` on chain 0, ``63 passed, 2
 failed`` and exit status 1. That one was seen on the 32-point layout of run 2
 and not repeated at 16 points. The unchanged layout of run 9 passed all 65
 items.
+
+The check also serves the routed layouts of both releases, given as DEF
+(``make eco-floorplan-check`` for the ECO). There the utilization is taken
+without growth, and a chain's links are traced through any buffers and an
+even number of inverters, since repair after placement puts both on them.
+On release 1.0's final layout it passed all 65 items. On the first ECO
+layout whose new registers all joined one chain it failed ``scan balance``
+(symbol chains of 1,096 to 1,194 flops), and the ECO now shares them out so
+that every symbol chain holds 1,108 or 1,109.
 
 11 Results
 ==========

@@ -470,14 +470,17 @@ squares, 1 missing), ``FAIL VDD feed points`` and ``10 passed, 3 failed``.
 12 Known weakness
 =================
 
-A branch that rejoins the sum starts at weight 0, and sign-error LMS raises its
-weight only through the other branches' noise, with a time constant of about
-2 to the power MU_SHIFT times 900 symbols (Pabna-DVC design review, section
-4). A good branch that rejoins therefore adds little for a long time. In the
-model study of run 4, its weight was 12 to 20 of a steady 4,045 after 1,700
-symbols, and the output symbol error rate at 40 dB per branch was 0.47 %
-against 0.06 %. The top's link control should expect a slow gain after a
-branch is enabled again.
+In release 1.0 a branch that rejoins the sum starts at weight 0, and
+sign-error LMS raises its weight only through the other branches' noise, so
+the top's link control should expect a slow gain after a branch is enabled
+again. Release 1.1 settles a joining branch at the end of its first full
+interval (Pabna-DVC block specification, section 2.9): in the model study a
+good branch that rejoins ends its 2,000-symbol window at 0.748 or more of its
+steady weight, and the window's errors stay within twice the steady count
+(run 14). The settle grades a joiner against the largest staying branch, which
+makes the decisions when few branches stay, so at low SNR with one staying
+branch an equally good joiner gets a smaller share than it should, though
+never a larger one (Pabna-DVC design review, section 6, F1).
 
 13 Sign-off state
 =================
@@ -498,3 +501,15 @@ Nothing is pending. The following are estimates or were not checked.
   the shift budgets only.
 * The abstract and the models have not yet been read into a modem top, and
   the top's own drop up to the feed points is unknown.
+
+14 Later changes
+================
+
+The layout holds no spare cells, so every change after release 1.0,
+release 1.1 included, is an ECO on all layers: new cells are placed in the
+free sites beside the old ones and their nets are routed on met1 to met4,
+while every old cell keeps its place and master. Release 1.1 was made so
+(Pabna-DVC flow, section 7.4). A change that must leave the base layers alone
+would need spare cells placed before routing, which this layout does not
+have.
+
