@@ -465,21 +465,23 @@ foreach name $added_registers {
 # ---------------------------------------------------------------------------
 
 # The new registers are shared out over the symbol-domain chains so that
-# their lengths stay within one flop of each other, and each chain takes its
-# share at its end, in nearest-neighbour order from its last flop, ahead of
-# its output buffer.
+# their lengths stay within one flop of each other. Each chain takes its share
+# into the link whose flop lies nearest the new registers, in nearest-neighbour
+# order, so that no scan link runs from the chain's end at the south edge to
+# the combiner and back. Joined at the chains' ends, such links came out over
+# the slew limit, since their old drivers are held as they were (run 15).
 set handle [open $::env(PDVC_START_CHAINS)]
 set chain_lines [split [string trim [read $handle]] "\n"]
 close $handle
 array set chain_length {}
-array set chain_last {}
+array set members {}
 foreach line $chain_lines {
   if {[string index $line 0] eq "#"} { continue }
   # Split on spaces, since list parsing would drop the escapes in the names
   lassign [regexp -all -inline {\S+} $line] chain position domain name
   if {$domain ne $scan(symbol_clock)} { continue }
   incr chain_length($chain)
-  set chain_last($chain) $name
+  lappend members($chain) $name
 }
 set chains [lsort -integer [array names chain_length]]
 set total [llength $added_registers]
@@ -499,25 +501,40 @@ foreach entry [lsort -integer -decreasing -index 1 [lmap chain $chains {list $ch
   }
 }
 
-set remaining $added_registers
-set chain_file [open $build_dir/place/scan_chains.txt w]
-foreach line $chain_lines {
-  puts $chain_file $line
+# Centre of the new registers
+set sum_x 0
+set sum_y 0
+foreach name $added_registers {
+  lassign [location [$block findInst $name]] x y
+  incr sum_x $x
+  incr sum_y $y
 }
-foreach chain $chains {
-  set previous [$block findInst $chain_last($chain)]
+set centre_x [expr {$sum_x / max(1, [llength $added_registers])}]
+set centre_y [expr {$sum_y / max(1, [llength $added_registers])}]
 
-  # The buffer that drives the chain's output port, which repair may have
-  # replaced since the chains were stitched
-  set out_buffer ""
-  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set out_buffer [$iterm getInst] }
+set remaining $added_registers
+array set inserted {}
+foreach chain $chains {
+  set inserted($chain) {}
+  if {$share($chain) == 0} { continue }
+
+  # The link after the flop nearest the new registers, the last flop excluded
+  set flops $members($chain)
+  set best 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    lassign [location [$block findInst [lindex $flops $index]]] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
   }
-  if {$out_buffer eq "" || ![regexp {__(clk)?buf_\d+$} [[$out_buffer getMaster] getName]]} {
-    error "scan_out\[$chain\] is not driven by a buffer"
-  }
-  set tail_net [[$out_buffer findITerm A] getNet]
-  set position $chain_length($chain)
+  set previous [$block findInst [lindex $flops $best]]
+  set next [$block findInst [lindex $flops [expr {$best + 1}]]]
+  set link [$next findITerm SCD]
+  set tail_net [$link getNet]
+
   for {set count 0} {$count < $share($chain)} {incr count} {
     lassign [location $previous] px py
     set ranked [lsort -integer -index 0 [lmap name $remaining {
@@ -529,20 +546,37 @@ foreach chain $chains {
     set inst [$block findInst $name]
     [$inst findITerm SCD] connect $tail_net
     set tail_net [driven_net $inst Q]
-    puts $chain_file "$chain $position $scan(symbol_clock) $name"
-    incr position
+    lappend inserted($chain) $name
     set previous $inst
   }
-  if {$share($chain) > 0} {
-    [$out_buffer findITerm A] disconnect
-    [$out_buffer findITerm A] connect $tail_net
-  }
-  note "scan: chain $chain takes $share($chain) new registers, now $position flops"
+  $link disconnect
+  $link connect $tail_net
+  set members($chain) [concat [lrange $flops 0 $best] $inserted($chain) [lrange $flops [expr {$best + 1}] end]]
+  note "scan: chain $chain takes $share($chain) new registers after [lindex $flops $best], now [llength $members($chain)] flops"
 }
-close $chain_file
 if {[llength $remaining] > 0} {
   error "[llength $remaining] new registers left out of the chains"
 }
+
+# The chain list with the new registers in their places
+set chain_file [open $build_dir/place/scan_chains.txt w]
+set written {}
+foreach line $chain_lines {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[string index $line 0] eq "#" || [lindex $fields 2] ne $scan(symbol_clock)} {
+    puts $chain_file $line
+    continue
+  }
+  set chain [lindex $fields 0]
+  if {$chain in $written} { continue }
+  lappend written $chain
+  set position 0
+  foreach name $members($chain) {
+    puts $chain_file "$chain $position $scan(symbol_clock) $name"
+    incr position
+  }
+}
+close $chain_file
 
 # ---------------------------------------------------------------------------
 # Route and repair
