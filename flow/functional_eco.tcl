@@ -424,6 +424,13 @@ proc cached_root {net} {
   dict get $::roots $name
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 proc nearest_leaf {inst pin} {
   set iterm [$inst findITerm $pin]
   set root [cached_root [$iterm getNet]]
@@ -433,20 +440,47 @@ proc nearest_leaf {inst pin} {
     lassign $entry other ox oy
     lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
   }
+  set leaves {}
   foreach entry [lsort -integer -index 0 $ranked] {
     set other_iterm [[lindex $entry 1] findITerm $pin]
     if {$other_iterm eq "NULL" || [$other_iterm getNet] eq "NULL"} { continue }
     if {[cached_root [$other_iterm getNet]] ne $root} { continue }
     set leaf [$other_iterm getNet]
-    if {$pin eq "CLK" && [dict exists $::new_sinks [$leaf getName]] && [dict get $::new_sinks [$leaf getName]] >= 2} {
+    if {$pin ne "CLK"} {
+      $iterm disconnect
+      $iterm connect $leaf
+      return [$leaf getName]
+    }
+    if {[dict exists $::new_sinks [$leaf getName]] && [dict get $::new_sinks [$leaf getName]] >= 2} {
       continue
     }
-    dict incr ::new_sinks [$leaf getName]
-    $iterm disconnect
-    $iterm connect $leaf
-    return [$leaf getName]
+    # A clock pin goes to the leaf whose buffer is nearest, among the leaves
+    # of the nearest old registers, so that no leaf wire is stretched
+    if {[lsearch -exact $leaves $leaf] < 0} {
+      lappend leaves $leaf
+    }
+    if {[llength $leaves] >= 6} { break }
   }
-  error "no old register shares the $pin root of [$inst getName]"
+  if {[llength $leaves] == 0} {
+    error "no old register shares the $pin root of [$inst getName]"
+  }
+  set best ""
+  set best_distance -1
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} { continue }
+    lassign [location $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { set best [lindex $leaves 0] }
+  dict incr ::new_sinks [$best getName]
+  $iterm disconnect
+  $iterm connect $best
+  return [$best getName]
 }
 
 set enable_net [[$block findBTerm $scan(enable_port)] getNet]
