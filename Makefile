@@ -663,10 +663,17 @@ eco-signoff:
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
-# The picture is generated and committed; OpenROAD draws it from the final DEF
+# The picture is generated and committed; OpenROAD draws it from the final DEF. The README shows
+# the latest release's layout.
 .PHONY: picture
 picture: $(BUILD)/final/pdvc.def
 	PDVC_BUILD=$(BUILD) PDVC_DEF=$(BUILD)/final/pdvc.def PDVC_PNG=doc/pdvc_layout.png PDVC_PNG_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# The picture of the release 1.1 layout, from the ECO's final DEF
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/pdvc.def
+	PDVC_BUILD=$(ECO) PDVC_DEF=$(ECO)/final/pdvc.def PDVC_PNG=doc/pdvc_layout.png PDVC_PNG_WIDTH=900 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 .PHONY: clean
