@@ -35,4 +35,10 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 11    ``r11_npc_and_extraction.rst``       eco         0.916     0         0.107    0         0      71,984       0.739
 12    ``r12_closing_signoff.rst``          sign-off    0.916     0         0.107    0         0      71,984       0.739
 13    ``r13_release.rst``                  sign-off    0.916     0         0.107    0         0      71,984       0.739
+14    ``r14_rejoin_settle.rst``            model       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+15    ``r15_functional_eco.rst`` trial 4   eco         -0.560    n/a       0.107    n/a       0      n/a          n/a
+15    ``r15_functional_eco.rst`` trial 9   eco         0.473     0         0.108    n/a       0      n/a          n/a
+15    ``r15_functional_eco.rst`` trial 14  eco         -0.360    -4.87     0.107    n/a       0      n/a          n/a
+16    ``r16_release_10_again.rst``         sign-off    0.916     0         0.107    0         0      71,984       0.739
+17    ``r17_release_11.rst``               sign-off    -0.380    -7.02     0.107    0         0      75,797       0.776
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
