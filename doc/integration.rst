@@ -16,9 +16,14 @@ straps carry the supply. Signals and clocks are routed on met1 to met4 over
 the whole die, and met5 holds only the grid, so the top routes no signal
 across the block. The outline is fixed at this size.
 
-The figures below come from run 13 (runs directory), the release run: the
-whole sign-off of commit ``476122a`` from an empty build folder, which gave
-SIGNOFF PASS in both modes, and the hand-off views made from its layout.
+These notes follow release 1.1, a functional ECO on release 1.0's final
+layout that adds the settle of a joining branch. The outline, the pins, the
+power grid, the SRAMs and every cell of release 1.0 stay where they were, so
+sections 3 and 4 hold for both releases. The figures of release 1.1 come
+from run 17 (runs directory): the whole sign-off of the ECO layout from a
+clean clone, which left setup at ss 0.4 ns short on the weight registers
+(section 13), and the hand-off views made from that layout. Figures marked
+as release 1.0's come from run 13, whose sign-off passed in both modes.
 
 2 Hand-off views
 ================
@@ -145,17 +150,20 @@ north edge at x = 1369.19 um. Inside the block, ``clk_sym`` runs on a trunk of
 large clock inverters in pairs to the centre of the logic band and then
 through four quadrant trees and eight clock gates (Pabna-DVC clock tree,
 section 1). The latency from each pin to the register clock pins is given in
-the following table. It was measured on the views of run 13, with
-an ideal edge at the pin and the block's OCV derates (early 0.95, late 1.05),
-so the earliest figure is an early arrival and the latest a late one.
+the following table. It was measured on the views of the release 1.1 layout
+(run 17), with an ideal edge at the pin and the block's OCV derates (early
+0.95, late 1.05), so the earliest figure is an early arrival and the latest a
+late one. The 98 registers that release 1.1 adds hang on release 1.0's leaf
+nets, which moved the latest flop from 2.623 to 2.712 ns at ss and the mean
+from 2.367 to 2.386 ns.
 
 ============  ======  ==============================  ==================
 Clock         Corner  Flops: earliest, mean, latest   SRAM ``clk0``,
                                                       latest
 ============  ======  ==============================  ==================
-``clk_sym``   ss      1.964, 2.367, 2.623 ns          2.753 ns
-``clk_sym``   tt      1.111, 1.374, 1.543 ns          1.583 ns
-``clk_sym``   ff      0.750, 0.945, 1.073 ns          1.075 ns
+``clk_sym``   ss      1.964, 2.386, 2.712 ns          2.753 ns
+``clk_sym``   tt      1.111, 1.383, 1.580 ns          1.583 ns
+``clk_sym``   ff      0.750, 0.950, 1.089 ns          1.075 ns
 ``clk_ring``  ss      0.717, 0.762, 0.805 ns
 ``clk_ring``  tt      0.424, 0.451, 0.477 ns
 ``clk_ring``  ff      0.303, 0.323, 0.341 ns
@@ -254,25 +262,29 @@ Shift mode holds ``test_mode`` and ``scan_en`` at 1. ``clk_scan`` on the
 the reset pins act directly, and they are held inactive through the shift. The
 SRAM chip selects are inactive while ``scan_en`` is 1, and every clock gate
 takes ``scan_en`` on its test enable. In function mode both test pins are held
-at 0. The chains of the run 13 layout are given in the following table.
+at 0. The chains of the release 1.1 layout are given in the following table.
+Release 1.1 adds its 98 new registers to the symbol chains, 12 or 13 each,
+so chains 0 to 3 of release 1.0 held 1097 flops and chains 4 to 7 held 1096.
 
 =======  ================  ===============================  ============
 Chain    Clock             Ports                            Flops
 =======  ================  ===============================  ============
-0 to 3   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1097 each
-4 to 7   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1096 each
+0 to 5   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1109 each
+6, 7     ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1108 each
 8        ``clk_ring``      ``scan_in[8]``, ``scan_out[8]``  213
 =======  ================  ===============================  ============
 
-No chain crosses a domain or ends on a synchronizer's first stage. The scan
-shift run through all nine chains passed on the run 13 layout.
+No chain crosses a domain or ends on a synchronizer's first stage. The test
+pattern files of release 1.0 do not fit release 1.1, since chain lengths and
+orders changed.
 
 9 Power
 =======
 
 Sign-off's power analysis at tt, with the activity of the bench workload, gave
-148.7 mW in run 13: 20.2 mW in the clock tree, 38.5 mW in sequential and
-20.9 mW in combinational cells, and 69.1 mW in the eight SRAMs. The SRAM share
+152.6 mW for release 1.1 in run 17: 20.5 mW in the clock tree, 39.0 mW in
+sequential and 23.9 mW in combinational cells, and 69.1 mW in the eight
+SRAMs (release 1.0, run 13: 148.7 mW). The SRAM share
 comes from the internal power of their typical-only view, not from an
 analysis at tt, so the total is an estimate. The drop analysis of section 4.2
 takes each SRAM at the specification's 7 mW.
@@ -485,10 +497,20 @@ never a larger one (Pabna-DVC design review, section 6, F1).
 13 Sign-off state
 =================
 
-Run 13 gave SIGNOFF PASS in modes ``func`` and ``shift``, and every check of
-the project's own passed: clock and skew plan, floorplan and scan, scan shift
-through all nine chains, the four-state reset check and the size variants.
-Nothing is pending. The following are estimates or were not checked.
+Release 1.1 is not signed off. Run 17 passed 27 of the sign-off's checks on
+the ECO layout and left these open, each in ``signoff/pending``:
+
+* setup at ss misses by 0.380 ns on 35 endpoints of the weight registers;
+* 7 clock pins of new registers have 193 ps of slew at tt against 150 ps;
+* the equivalence proof leaves 7 phase-detector registers undecided (the RTL
+  check and gate-level simulation pass);
+* utilization is 47.05 %, over the floorplan check's 47 %;
+* two SRAM clock offsets (+0.352 and +0.333 ns) lie outside the flow's aim of
+  0.075 ns, though inside the specification's 0.15 ns.
+
+Release 1.0 gave SIGNOFF PASS in modes ``func`` and ``shift`` (runs 13 and 16),
+and every check of the project's own passed. The following are estimates or
+were not checked, in both releases.
 
 * The SRAMs are timed from a typical view with a 10 % derate at ss and ff, and
   their power comes from that view (and the drop analysis takes the

@@ -7,65 +7,107 @@ interpolates a phase track per branch, derotates the delayed symbols and
 combines them with real LMS weights under a decision-directed common-phase
 loop. One combined 4096-QAM symbol leaves per clock toward the LDPC decoder
 (84 MBd). The block is one flat level, `pdvc`, in sky130hd at 84 MHz (ss,
-1.60 V, 100 C): 58,532 cells after synthesis and eight 1 KB SRAMs.
+1.60 V, 100 C): 58,532 cells after synthesis (61,762 in release 1.1) and
+eight 1 KB SRAMs.
 
 ![Routed layout](doc/pdvc_layout.png)
 
+**Release 1.1: commit `d6b5a8c`, not signed off.** Release 1.1 adds the
+settle of a joining branch (specification, section 2.9): a branch that joins
+a non-empty set takes, one interval later, a share of the largest weight
+graded by its error against that branch's, so a good branch regains its
+weight at once while the total of the weights stays put. It was made as a
+functional ECO on release 1.0's final layout (flow, section 7.4), with the
+RTL and test change as the patch `eco/rejoin.patch` and its own sign-off
+configuration `signoff/pdvc_eco.toml`. `make eco-signoff` from a clean clone
+beside the locked limits gave SIGNOFF FAIL (run 17): 27 checks passed, lock,
+frozen, DRC, LVS, gate-level simulation and the RTL check among them, while
+setup at ss misses by 0.380 ns on the LMS step into the weight registers, 7
+clock pins of new registers exceed the 150 ps clock slew at tt, and the
+equivalence proof leaves 7 phase-detector registers undecided. These, the
+floorplan check's utilization (47.05 %) and two SRAM offsets outside the
+flow's aim stand in `signoff/pending` with their causes.
+
 **Release 1.0: commit `476122a`.** `make signoff` from an empty build folder on
 that commit gave SIGNOFF PASS in modes `func` and `shift`, and every own check
-passed (run 13, `runs/r13_release.rst`). `signoff run --release` on the same
-build gave SIGNOFF PASS with the release bars as well. `signoff/pending` is empty.
+passed (run 13). `signoff run --release` on the same build gave SIGNOFF PASS
+with the release bars as well. Run 16 repeated `make signoff` from a clean
+clone of commit `8c4a096` beside the locked limits, with the lock check
+passing and the SRAM model's clock gate check added to the bench: SIGNOFF
+PASS and every own check passing. Release 1.0 is rebuilt and signed off with
+`make signoff`, which never touches the ECO; release 1.1 with
+`make eco-signoff`, which builds release 1.0's layout first where it is
+missing.
 
 ## Targets and results
 
-Measured by `make signoff` on commit `476122a` (run 13): the sign-off command's
-whole run and the project's own checks, the clock check on sign-off's
-parasitics.
+Release 1.1 was measured by `make eco-signoff` on commit `d6b5a8c` (run 17):
+the sign-off command's whole run on the ECO layout and the project's own
+checks, the clock check on sign-off's parasitics. Release 1.0's figures are
+those of run 13, which run 16 repeated.
 
-| Target (specification) | Limit | Measured | Result |
-|---|---|---|---|
-| Throughput (bench workload) | at least 84.0 MBd | 84.005 MBd | met |
-| Branch pin to `dec_*` latency | at most 290 cycles | 288 cycles | met |
-| Common-phase loop | at most 12 cycles | 11 cycles | met |
-| LMS weight loop | at most 8 cycles | 5 cycles | met |
-| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0 | +0.916 ns / +1.010 ns | met |
-| Hold at ss, tt and ff, both modes (0.05 ns uncertainty) | slack at least 0 | +0.107 ns worst (ff) | met |
-| Port budgets: branch inputs 5.4 ns, decoder outputs 4.8 ns, ring 20 ns | as specified | sdc, constrained and slack checks pass | met |
-| Symbol-clock insertion delay at ss, offsets included | at most 3.5 ns | 3.049 ns | met |
-| Skew among unscheduled flops at ss | at most 0.6 ns | 0.452 ns | met |
-| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns | 8 of 8, +0.180 to +0.300 ns (within 0.075 ns of plan) | met |
-| Capture register clocked before its SRAM, ss and ff | all eight banks | all eight, by 0.079 ns or more at ff | met |
-| Hold buffers | under 8 % of cell area | 0.39 % | met |
-| Outline | 1.5:1, long side east-west, 46 % | 2767.36 x 1846.88 um (1.498), fixed at RTL freeze | met |
-| Utilization (cells, taps, macros over core) | 46 % | 46.3 % after routing | met |
-| Layers | signals met1-met4, met5 grid | routing check passes | met |
-| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.34 % VDD (6.15 mV), 0.36 % VSS (6.40 mV) | met |
-| DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | met |
-| Size | about 40,000 cells planned; after trial synthesis about 58,500 at 16 points (run 1) | 58,532 cells | as planned |
+| Target (specification) | Limit | Release 1.1 | Release 1.0 | Result 1.1 |
+|---|---|---|---|---|
+| Throughput (bench workload) | at least 84.0 MBd | 84.005 MBd | 84.005 MBd | met |
+| Branch pin to `dec_*` latency | at most 290 cycles | 288 cycles | 288 cycles | met |
+| Common-phase loop | at most 12 cycles | 11 cycles | 11 cycles | met |
+| LMS weight loop | at most 8 cycles | 5 cycles | 5 cycles | met |
+| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0 | -0.380 ns / +0.727 ns | +0.916 ns / +1.010 ns | missed (func), pending |
+| Hold at ss, tt and ff, both modes (0.05 ns uncertainty) | slack at least 0 | +0.107 ns worst (ff) | +0.107 ns worst (ff) | met |
+| Port budgets: branch inputs 5.4 ns, decoder outputs 4.8 ns, ring 20 ns | as specified | sdc, constrained and slack checks pass | same | met |
+| Symbol-clock insertion delay at ss, offsets included | at most 3.5 ns | 3.049 ns | 3.049 ns | met |
+| Skew among unscheduled flops at ss | at most 0.6 ns | 0.541 ns | 0.452 ns | met |
+| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns | 8 of 8, +0.180 to +0.352 ns | 8 of 8, +0.180 to +0.300 ns | met (two outside the flow's 0.075 ns aim) |
+| Hold buffers | under 8 % of cell area | 2.43 % (every repair cell counted) | 0.39 % | met |
+| Outline | 1.5:1, long side east-west, 46 % | 2767.36 x 1846.88 um (1.498), unchanged | same | met |
+| Utilization (cells, taps, macros over core) | 46 % | 47.05 % after the ECO | 46.3 % | over the floorplan check's 47 %, pending |
+| Layers | signals met1-met4, met5 grid | routing check passes | same | met |
+| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.343 % VDD, 0.357 % VSS | 0.34 % / 0.36 % | met |
+| DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | same | met |
+| Clock slew (sign-off's limit) | at most 150 ps at tt | 193 ps on 7 new-register pins | met | missed, pending |
+| Size | about 58,500 cells after trial synthesis (run 1) | 61,762 cells (synthesis of the patched copy) | 58,532 | as planned plus the settle |
 
 The requirements' estimate of about 40,000 cells was corrected by the trial
 synthesis of run 1 (57,956, 71,301 and 97,373 cells at 16, 32 and 64
 interpolation points), which set the size at 16 points and about 58,500 cells.
 
-Other sign-off checks passed in the same run: bench, coverage (100 % of lines,
-273 of 276 branches), mutants (30 of 30 and 17 of 20 caught), gate-level simulation, RTL, size,
-structure, crossings, equivalence, placement, grid, parasitics, corners,
-macros, clocks, electrical, sdc, constrained, exceptions, goals and record.
-Power at tt on the workload is 148.7 mW (69.1 mW of it in the SRAMs), an estimate, since the SRAM view is
-typical only.
+The ECO's own targets, all met in run 17: no cell of release 1.0 moved or
+changed its master, 9,272 cells were added (at most 12,434, twice what the
+patch's synthesis predicts) and 5,464 removed (at most 6,550), and the
+throughput, latency and loop delays equal release 1.0's. Frozen ports, pins,
+pin order, outline, placement and clock tree passed, with the removed cells
+and the 98 new clock sinks excepted.
+
+Rejoin of a good branch at 40 dB per branch (run 14): over the 2,000 symbols
+after the join, summed over six seeds, 7 symbol errors against 8 in steady
+four-branch operation (release 1.0: 48), and every joiner at 0.748 or more of
+its steady weight (release 1.0: about 0). The weak branch of `rejoin_weak`
+gets no share and gives release 1.0's output bit for bit. The bench measures
+the same over six windows on the RTL: 15 errors against a bound of 20, and a
+lowest weight ratio of 0.751.
 
 ## Open items and known weaknesses
 
-Nothing is pending. These are known and documented:
-
-* A branch that rejoins at weight 0 regains weight slowly (design review,
-  section 4).
-* Three mutants survive (verification plan, section 7.2): 92 shows only with
-  a symbol clock below the 18.75 MHz that the interface requires, and 98 and
-  99 change power alone.
+* Release 1.1 misses setup at ss by 0.380 ns on the LMS step into the
+  weight registers (`signoff/pending`, row `pdvc-eco:slack`). The weight and
+  error registers stay as release 1.0 placed and sized them, about 0.4 ns
+  apart on the clock, and the copied logic between them takes the rest.
+  Four repair strategies missed (run 15); the skew plan's loop-register
+  offset (up to +0.3 ns) would cover it but moves release 1.0's clock sinks,
+  and was not tried. The clock slew of 7 new-register clock pins, the
+  equivalence proof of the phase detector, the ECO layout's utilization and
+  two SRAM offsets outside the flow's aim are also open (run 17).
+* The settle grades a joiner against the branch that makes the decisions, so
+  with one staying branch at low SNR an equal joiner gets a smaller share
+  than it should (design review, section 6, F1); a second joiner can miss
+  its share when the only reference leaves (F2).
+* Mutant 92 survives: it shows only with a symbol clock below the 18.75 MHz
+  that the interface requires (verification plan, section 7.2).
 * The SRAMs are timed and powered from a typical-only view with a 10 %
   derate, so the paths through them, the power and the IR drop are
   estimates.
+* The layout has no spare cells, so every later change is an ECO on all
+  layers (integration notes, section 14).
 
 ## RTL freeze
 
@@ -84,11 +126,13 @@ It runs the bench through the sign-off command (lock, design, bench, coverage
 and mutants), the four-state reset check, the size variants, synthesis,
 floorplan and placement, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the placed layout and the floorplan and scan
-check. `make signoff` rebuilds from a clean checkout to GDS, runs the whole
-sign-off and the project's own checks (clock and skew plan, floorplan and
-scan, scan shift through every chain, four-state reset check, size variants),
-and `make views` then writes the hand-off views and checks the abstract and
-the timing models (integration notes). `make` keeps a database per stage in
+check. `make signoff` rebuilds release 1.0 from a clean checkout to GDS, runs the
+whole sign-off and the project's own checks (clock and skew plan, floorplan
+and scan, scan shift through every chain, four-state reset check, size
+variants), and `make views` then writes the hand-off views and checks the
+abstract and the timing models (integration notes). `make eco-signoff` does
+the same for release 1.1 on the ECO layout, and `make eco-views` writes its
+views. CI also runs the bench of the patched copy (`make eco-bench`). `make` keeps a database per stage in
 `build/pdvc/` and redoes a stage only when the content of its inputs changes.
 
 Required tools: the machine's sign-off command `signoff`, which is the
@@ -110,5 +154,6 @@ under `$PDK_ROOT`.
 | `flow/` | constraints by mode and the layout scripts (OpenROAD commands) |
 | `checks/` | the project's own checks: floorplan and scan, clock and skew plan, size variants, abstract, timing model |
 | `tools/` | tool-specific scripts, make include and versions |
-| `signoff/` | sign-off configuration, locked limits, open items, the record of figures |
+| `signoff/` | sign-off configurations of both releases, shared block settings, locked limits, open items, the record of figures |
+| `eco/` | the RTL and test change of release 1.1, applied by make to a copy |
 | `runs/` | run table, run records and `signoff.csv` |
