@@ -2,13 +2,14 @@
 # ===========================================================================
 # eco_diff.py : functional patch from two synthesized netlists
 # ===========================================================================
-"""Usage: eco_diff.py OLD.v NEW.v CELLS.tsv EDITS.tsv CELLS.lib
+"""Usage: eco_diff.py OLD.v NEW.v CELLS.tsv EDITS.tsv CELLS.lib PATCHED.v
 
 OLD.v is the netlist that the layout was built from, NEW.v the synthesized
 netlist of the changed RTL, CELLS.tsv the instances of the layout (name and
 master, as the database names them), and CELLS.lib the Liberty view whose
 functions the cells follow. EDITS.tsv receives the patch that
-flow/functional_eco.tcl applies to the layout.
+flow/functional_eco.tcl applies to the layout, and PATCHED.v the old netlist
+with the same patch applied, which the layout is then compared with.
 """
 
 import hashlib
@@ -77,6 +78,9 @@ class Netlist:
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)
         body = text[text.index(");") + 2:]
+        self.header = text[:text.index(");") + 2]
+        self.body = body
+        self.spans = {}
         for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][\w$]*)\s*;", body, re.M):
             direction, high, low, name = match.groups()
             if high is None:
@@ -93,6 +97,7 @@ class Netlist:
             master, name = match.group(1), database_name(match.group(2))
             end = self._close(body, match.end())
             self.cells[name] = (master, self._connections(body[match.end():end]))
+            self.spans[name] = (match.start(), body.index(";", end) + 1)
             index = end + 1
         for name, (master, pins) in self.cells.items():
             for pin, bits in pins.items():
@@ -456,6 +461,8 @@ def main():
         for edit in edits:
             handle.write("\t".join(edit) + "\n")
 
+    write_patched(old, new, edits, sys.argv[6])
+
     counts = {kind: sum(1 for edit in edits if edit[0] == kind)
               for kind in ("cell", "register", "endpoint", "port", "remove", "connect")}
     print(f"registers: {len(added)} added, {len(removed)} removed, "
@@ -464,6 +471,117 @@ def main():
     print(f"predicted by synthesis: {counts['cell'] + len(added)} cells added, {len(dead)} removed")
     for key, cell, net in changed[:40]:
         print(f"  changed {key[0]} {key[1]}")
+
+
+# ---------------------------------------------------------------------------
+# Patched netlist
+# ---------------------------------------------------------------------------
+
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][\w$]*(\[\d+\])?$")
+
+
+def verilog_name(name):
+    if "\\" in name or not SIMPLE_NAME.match(name):
+        return "\\" + name.replace("\\[", "[").replace("\\]", "]") + " "
+    return name
+
+
+def render(name, master, pins):
+    connections = []
+    for pin, bits in pins.items():
+        if len(bits) == 0:
+            connections.append(f"    .{pin}()")
+        elif len(bits) == 1:
+            connections.append(f"    .{pin}({verilog_name(bits[0])})")
+        else:
+            connections.append(f"    .{pin}({{ {', '.join(verilog_name(bit) for bit in bits)} }})")
+    return f"  {master} {verilog_name(name)} (\n" + ",\n".join(connections) + "\n  );"
+
+
+def set_pin(pins, label, net):
+    match = re.match(r"(\w+)\[(\d+)\]$", label)
+    if label in pins or not match:
+        pins[label] = [net]
+        return
+    base, bit = match.group(1), int(match.group(2))
+    bits = pins[base]
+    bits[len(bits) - 1 - bit] = net
+
+
+def write_patched(old, new, edits, path):
+    """The old netlist with the patch that the layout receives: new cells and
+    registers, register inputs moved to the new cones, and the cells that are
+    left driving nothing swept out."""
+    nets = {}
+
+    def net_of(reference):
+        kind, name, *rest = reference.split(" ")
+        if kind == "port":
+            return name
+        if kind in ("pin", "like"):
+            return old.pin_net(name, rest[0])
+        if reference not in nets:
+            nets[reference] = f"eco_net_{len(nets)}"
+        return nets[reference]
+
+    cells = {name: (master, {pin: list(bits) for pin, bits in pins.items()})
+             for name, (master, pins) in old.cells.items()}
+    changed = set()
+    added = []
+    for edit in edits:
+        if edit[0] in ("cell", "register"):
+            cells[edit[1]] = (edit[2], {})
+            added.append(edit[1])
+    for edit in edits:
+        if edit[0] == "connect" or edit[0] == "endpoint":
+            set_pin(cells[edit[1]][1], edit[2], net_of(edit[3]))
+            if edit[0] == "endpoint":
+                changed.add(edit[1])
+        elif edit[0] == "remove":
+            del cells[edit[1]]
+        elif edit[0] == "port":
+            raise SystemExit(f"the patch changes output port {edit[1]}, which the netlist writer does not handle")
+    for reference, net in nets.items():
+        kind, name, pin = reference.split(" ")
+        cells[name][1][pin] = [net]
+
+    # Sweep of the logic left driving nothing, as in the layout
+    while True:
+        loaded = {name for name, direction in old.ports.items() if direction == "output"}
+        for name, (master, pins) in cells.items():
+            for pin, bits in pins.items():
+                if not Netlist.is_output(master, pin):
+                    loaded.update(bits)
+        dead = [name for name, (master, pins) in cells.items()
+                if not is_source(master) and not master.startswith("sky130_sram")
+                and not any(bit in loaded for pin, bits in pins.items() if Netlist.is_output(master, pin) for bit in bits)]
+        if not dead:
+            break
+        for name in dead:
+            del cells[name]
+
+    pieces = [old.header, "\n"]
+    pieces += [f"  wire {net};\n" for net in nets.values()]
+    position = 0
+    for name, (start, end) in sorted(old.spans.items(), key=lambda item: item[1][0]):
+        pieces.append(old.body[position:start])
+        position = end
+        if name not in cells:
+            continue
+        if name in changed:
+            pieces.append("\n" + render(name, *cells[name]))
+        else:
+            pieces.append(old.body[start:end])
+    tail = old.body[position:]
+    closing = tail.rindex("endmodule")
+    pieces.append(tail[:closing])
+    for name in added:
+        if name in cells:
+            pieces.append(render(name, *cells[name]) + "\n")
+    pieces.append(tail[closing:])
+    with open(path, "w") as handle:
+        handle.write("/* Made by flow/eco_diff.py: the old netlist with the functional patch */\n")
+        handle.write("".join(pieces))
 
 
 if __name__ == "__main__":
