@@ -508,6 +508,7 @@ ECO_SOURCES    := design.json rtl tb model tests tools flow/pdvc_func.sdc
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 ECO_OUT        := build/signoff/$(TOP)-eco
 ECO_KIT        := $(ECO)/kit/sram.lib $(ECO)/kit/sram.lef
+ECO_SKEW_PLAN  := flow/eco_skew_plan.tcl
 
 .PHONY: eco-source eco-synth eco-layout eco-gds
 eco-source: $(ECO)/design.json
@@ -555,7 +556,8 @@ $(ECO)/synth/pdvc.v: $(ECO)/synth/inputs.sha
 
 ECO_STAGE_INPUTS := $(BUILD)/final/final.odb $(BUILD)/synth/pdvc.v $(BUILD)/place/scan_chains.txt \
                     $(ECO)/synth/pdvc.v $(SDC_FUNC) $(ECO_KIT) flow/setup.tcl flow/clock_plan.tcl \
-                    flow/skew_plan.tcl flow/functional_eco.tcl flow/eco_diff.py $(ECO_REPAIR_SETTINGS)
+                    flow/skew_plan.tcl flow/eco_skew_plan.tcl flow/functional_eco.tcl flow/eco_diff.py \
+                    $(ECO_REPAIR_SETTINGS)
 $(ECO)/patch/inputs.sha: FORCE $(BUILD)/final/final.odb $(ECO)/synth/pdvc.v $(ECO_KIT)
 	$(call stamp,$@,$(ECO_STAGE_INPUTS))
 
@@ -565,7 +567,7 @@ $(ECO)/final/final.odb $(ECO)/final/pdvc.def $(ECO)/place/scan_chains.txt &: $(E
 	@echo "eco-layout: flow/functional_eco.tcl, log in $(ECO)/patch/patch.log"
 	@PDVC_START=$(BUILD)/final/final.odb PDVC_START_CHAINS=$(BUILD)/place/scan_chains.txt \
 	    PDVC_OLD_NETLIST=$(BUILD)/synth/pdvc.v PDVC_NEW_NETLIST=$(ECO)/synth/pdvc.v \
-	    PDVC_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) \
+	    PDVC_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) PDVC_SKEW_PLAN=$(ECO_SKEW_PLAN) \
 	    PDVC_BUILD=$(ECO) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) $(LAYOUT) flow/functional_eco.tcl \
 	    > $(ECO)/patch/patch.log 2>&1 || { tail -n 30 $(ECO)/patch/patch.log; exit 1; }
 	@grep -E '^(patch|dead|scan|repair|routed|after|detailed)' $(ECO)/reports/patch.rpt
@@ -584,9 +586,9 @@ $(ECO)/final/pdvc.gds: $(ECO)/gds/inputs.sha
 	    || { tail -n 20 $(ECO)/gds/gds.log; exit 1; }
 	@tail -n 1 $(ECO)/gds/gds.log
 
-# The cells that the patch removes and the registers that it adds to the clock tree are listed
-# under the frozen table's exceptions. The ECO stage writes both lists, and make copies them into
-# the configuration between its marker lines.
+# The cells that the patch removes, and the registers and leaf buffers that it adds to the clock
+# tree, are listed under the frozen table's exceptions. The ECO stage writes the lists, and make
+# copies them into the configuration between its marker lines.
 FROZEN_BEGIN   := \# Exceptions, written by make from the ECO stage
 FROZEN_END     := \# End of exceptions
 
@@ -594,7 +596,7 @@ FROZEN_END     := \# End of exceptions
 eco-frozen: $(ECO)/final/final.odb
 	@test "$$(grep -c '^$(FROZEN_BEGIN)' $(ECO_CONFIG))" = 1
 	@test "$$(grep -c '^$(FROZEN_END)' $(ECO_CONFIG))" = 1
-	@cat $(ECO)/patch/removed.txt $(ECO)/patch/registers.txt | sed 's/\\//g' | sort \
+	@cat $(ECO)/patch/removed.txt $(ECO)/patch/registers.txt $(ECO)/patch/clock_cells.txt | sed 's/\\//g' | sort \
 	    | awk 'BEGIN { print "except = [" } { printf "  \"%s\",\n", $$0 } END { print "]" }' > $(ECO)/patch/except.toml
 	@awk '/^diff: predicted by synthesis:/ { added = $$5; removed = $$8 } END { \
 	    if (added == "" || removed == "") exit 1; \
@@ -627,6 +629,7 @@ eco-clock-check: $(ECO)/final/final.odb
 	@mkdir -p $(ECO)/reports
 	@PDVC_SPEF_SS=$(ECO_OUT)/parasitics/ss_100C_1v60.spef PDVC_SPEF_TT=$(ECO_OUT)/parasitics/tt_025C_1v80.spef \
 	    PDVC_SPEF_FF=$(ECO_OUT)/parasitics/ff_n40C_1v95.spef PDVC_BUILD=$(ECO) PDVC_SDC=$(SDC_FUNC) \
+	    PDVC_SKEW_PLAN=$(ECO_SKEW_PLAN) \
 	    PDVC_THREADS=$(THREADS) $(LAYOUT) checks/clock_check.tcl > $(ECO)/reports/clock_check.log 2>&1 \
 	    || { grep -E '^(MISS|Error)' $(ECO)/reports/clock_check.log; tail -n 3 $(ECO)/reports/clock_check.log; exit 1; }
 	@tail -n 8 $(ECO)/reports/clock_check.log

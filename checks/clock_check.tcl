@@ -148,7 +148,7 @@ foreach entry $plan {
                 [get_full_name $pin] [expr {-$margin}] $scene]
       }
     }
-    lappend rows [list [get_full_name $pin] [llength $reference] $planned $achieved {*}$lead $result]
+    lappend rows [list [get_full_name $pin] [llength $reference] $planned $achieved {*}$lead $result $tolerance]
   }
 }
 
@@ -196,9 +196,9 @@ foreach {name clock_name} [list clk_sym $clock clk_ring clk_ring] {
   }
 }
 
-# The loops close with no planned offset. Their worst setup slack at ss is
-# read at every register of the derotators and the combiner, which hold both
-# loops, and apart at the integrator, the filter output and the weights.
+# The worst setup slack of the loops at ss is read at every register of the
+# derotators and the combiner, which hold both loops, and apart at the
+# integrator, the filter output and the weights.
 set loop_groups {
   {both loops, derotator registers}           {u_derot*.*}
   {both loops, combiner registers}            {u_combiner.*}
@@ -261,25 +261,39 @@ puts $handle "Skew plan with achieved offsets"
 puts $handle "==============================="
 puts $handle ""
 puts $handle "Written by the clock check from [file tail $database] with $parasitics."
-puts $handle "Every planned offset is an SRAM clk0 pin, late against the mean of its"
-puts $handle "bank's capture registers at ss. The read data is held only until shortly"
-puts $handle "after the SRAM's next rising edge, so each capture register must be clocked"
-puts $handle "before its SRAM (design review, R1). Lead is the time by which the latest"
-puts $handle "capture register is clocked before the SRAM."
+puts $handle "Every SRAM clk0 pin is planned late against the mean of its bank's capture"
+puts $handle "registers at ss. The read data is held only until shortly after the SRAM's"
+puts $handle "next rising edge, so each capture register must be clocked before its SRAM"
+puts $handle "(design review, R1). Lead is the time by which the latest reference"
+puts $handle "register is clocked before the sink."
+if {[llength [plan_rows $skew_plan_registers]] > 0} {
+  puts $handle ""
+  puts $handle "Loop registers are planned late against the registers that launch the loop"
+  puts $handle "stage into them:"
+  puts $handle ""
+  foreach row [plan_rows $skew_plan_registers] {
+    lassign $row pattern reference offset tolerance
+    puts $handle [format "* ``%s`` against ``%s``, %.2f +- %.2f ns" $pattern $reference $offset $tolerance]
+  }
+}
 puts $handle ""
 set rule "[string repeat = 36]  =======  =========  ========  =======  ======="
 puts $handle $rule
 puts $handle [format "%-36s  %7s  %9s  %8s  %7s  %7s" Sink "Planned" Tolerance "Achieved" "Lead ss" "Lead ff"]
 puts $handle $rule
 foreach row $rows {
-  lassign $row name count planned achieved lead_ss lead_ff result
-  set tolerance [dict get [lindex $plan 0] tolerance]
+  lassign $row name count planned achieved lead_ss lead_ff result tolerance
   puts $handle [format "%-36s  %7.2f  %9.2f  %8.3f  %7.3f  %7.3f" \
                   "``[string map {/clk0 {}} $name]``" $planned $tolerance $achieved $lead_ss $lead_ff]
 }
 puts $handle $rule
 puts $handle ""
-puts $handle "The loops close with no planned offset. Their worst setup slack at ss, in ns,"
+if {[llength [plan_rows $skew_plan_registers]] == 0} {
+  puts $handle "The loops close with no planned offset. Their worst setup slack at ss, in ns,"
+} else {
+  puts $handle "The loops close with the loop offsets above. Their worst setup slack at ss,"
+  puts $handle "in ns,"
+}
 puts $handle "is read at every register of the derotators and the combiner, which hold"
 puts $handle "both loops, and apart at the integrator, the filter output and the weights."
 puts $handle ""

@@ -112,6 +112,23 @@ Master                                Pin        Data pins   Offset    Tolerance
 sky130_sram_1kbyte_1rw1r_32x256_8     ``clk0``   ``dout0*``  +0.25 ns  0.15 ns
 ====================================  =========  ==========  ========  =========
 
+Release 1.1 keeps that row and adds one loop-register row in
+``flow/eco_skew_plan.tcl``, given in the following table. The settle of a
+joining branch puts a priority multiplexer into the LMS step, which the
+weight registers take in the same cycle, and the ECO keeps release 1.0's
+weight and error registers where they were. The weight registers close the
+LMS loop and cannot take another register, so, as the architecture allows
+for such a register (up to +0.3 ns), they are clocked late against the
+error registers that launch the step. Each leaf net of weight registers gets
+a delay cell before them, trimmed on the extracted layout (Pabna-DVC layout
+flow, section 7.4).
+
+=======================  ========================  ========  =========
+Registers                Reference registers       Offset    Tolerance
+=======================  ========================  ========  =========
+``u_combiner.weight*``   ``u_combiner.error_*``    +0.30 ns  0.15 ns
+=======================  ========================  ========  =========
+
 The flow aims every offset within 0.075 ns of plan, half the tolerance, so
 that the repairs and routing that follow cannot push one out. The aim is
 ``skew_plan_aim`` in the same file.

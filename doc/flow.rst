@@ -476,16 +476,30 @@ steps.
    netlist's flops) are created, changed register inputs are moved to their
    new nets, and cells left driving nothing are removed until none is left.
 4. The new cells are spread by timing-driven global placement at a density
-   of 0.45 around their neighbours, with every old cell locked, and legalized
+   of 0.4 around their neighbours, with every old cell locked, and legalized
    with a free site on each side of every new cell. Placed by their
    neighbours alone, they stood in one clump that the router could not wire
-   (run 15).
-5. Each new register's clock, reset and scan enable move from the root of
-   their tree to the leaf net of the nearest old register with the same root
-   and polarity. The new registers join the shortest symbol-domain scan chain
-   ahead of its output buffer, in nearest-neighbour order, and the stage
-   writes the chain list.
-6. Nets whose pins changed or whose cells moved lose their wires and are
+   (run 15); started from the places of old cells of the same function, or
+   spread incrementally at a density of 0.6 or 0.7, they came out 0.2 to
+   1.6 ns slower once routed (run 18).
+5. Each new register's reset and scan enable move from the root of their
+   tree to the leaf net of the nearest old register with the same root and
+   polarity. Its clock goes to a leaf buffer of its own: the new registers
+   are grouped by the leaf of the nearest old registers, up to twelve
+   within 100 um, and each group gets a ``clkinv_4`` or ``clkbuf_4``, with
+   the polarity of that leaf's buffer, on the input net of that buffer.
+   Nets on the way to an SRAM's clock pin take no new leaf where another is
+   at hand. Joined to the old leaves, the new registers broke the clock slew
+   limit and moved two SRAM offsets (run 17). The new registers join the
+   symbol-domain scan chains at the link nearest to them, so that the
+   chains stay within one flop of each other, and the stage writes the
+   chain list.
+6. The skew plan of release 1.1 (``flow/eco_skew_plan.tcl``) clocks the
+   weight registers 0.3 ns late against the error registers, as the
+   architecture allows for a loop register that cannot take another
+   register (Pabna-DVC clock tree, section 3). Each leaf net of weight registers
+   gets a delay cell before them.
+7. Nets whose pins changed or whose cells moved lose their wires and are
    routed again globally. The old nets, the clock tree among them, keep the
    parasitics of the start's extraction, and only the patch's nets take
    estimates from the global routes: with estimates on every net, the
@@ -494,23 +508,37 @@ steps.
    are then repaired with the margin of the route stage, setup with a margin
    of 0.2 ns and hold with 0.05 ns. Old cells stay locked and keep their
    masters through repair, so repair sizes only new cells and buffers their
-   nets. The router's own repair settings for the ECO
-   (``tools/eco_repair.tcl``) let it spend area and go on with the ends
-   within reach.
-7. The changed nets are routed in detail, with up to three rounds of antenna
-   repair. The layout is extracted as sign-off does, and while setup or hold
-   misses, up to three more rounds repair with a setup margin of 0.1 ns,
-   reroute what they touched and extract again.
-8. Fill and supply connections follow, and the stage writes
+   nets, with the router's own repair settings for the ECO
+   (``tools/eco_repair.tcl``).
+8. The changed nets are routed in detail, with up to three rounds of antenna
+   repair. Then, in up to eight rounds, the layout is extracted as sign-off
+   does; the loop delay cells, and an SRAM's delay cell or the clock buffer
+   of its capture registers, are trimmed where an offset lies outside the
+   aim of 0.075 ns; setup and hold are repaired with a margin of 0.2 ns
+   where they miss; the first round that meets timing gives area back on
+   the patch's cells where slack is over 0.2 ns; and what changed is routed
+   again. The rounds end when timing is met with no trim left after that
+   round.
+9. Fill and supply connections follow, and the stage writes
    ``patch/patch.odb``, ``patch/patch.def``, the lists of added, removed and
-   repair cells and new registers, and ``reports/patch.rpt``.
+   repair cells, new registers and changed clock cells, and
+   ``reports/patch.rpt``.
+10. ``flow/eco_diff.py`` also writes ``patch/patched.v``: release 1.0's
+    synthesized netlist with the same patch, the copied cones, the new
+    registers, the moved register inputs and the swept cells. It is the
+    netlist that the ECO layout implements, and the ECO's sign-off
+    configuration proves it against the patched RTL and against the layout.
+    Against the patched copy's own netlist, whose phase detector synthesis
+    had structured afresh, seven registers stayed undecided (run 17); against
+    the patched netlist the proof passed in 80 s (run 18).
 
 ``make eco-gds`` writes the GDS as for release 1.0, and ``make eco-views`` the
 hand-off views of the ECO layout. ``make eco-signoff`` rebuilds release 1.0's
 layout where it is missing, then the ECO, and runs the sign-off command on
 ``signoff/pdvc_eco.toml`` and the project's own checks on the ECO layout
 (section 9). ``make eco-frozen`` copies the removed cells and the new
-registers into that configuration's frozen table.
+registers, leaf and delay cells and trimmed cells into that configuration's
+frozen table.
 
 8 GDS and hand-off views
 ========================

@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
 }
 close $handle
 set summary [exec python3 flow/eco_diff.py $::env(PDVC_OLD_NETLIST) $::env(PDVC_NEW_NETLIST) \
-               $out_dir/cells.tsv $out_dir/edits.tsv $corner_lib(ss)]
+               $out_dir/cells.tsv $out_dir/edits.tsv $corner_lib(ss) $out_dir/patched.v]
 foreach line [split $summary "\n"] {
   if {![string match "  *" $line]} { note "diff: $line" }
 }
@@ -328,8 +328,7 @@ proc hold_old_cells {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} { continue }
-    if {[dict exists $::before_places $name] &&
-        [lindex [dict get $::before_places $name] 1] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::before_places $name]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -368,11 +367,12 @@ proc legalize_new {} {
 
 # Placed by their neighbours alone, the new cells stood in one clump that
 # the router could not wire. Global placement spreads them over the free
-# sites around their neighbours while every old cell stays locked.
-set eco_density 0.4
+# sites around their neighbours while every old cell stays locked. Started
+# from the places of old cells of the same function and spread at a density
+# of 0.6 or 0.7, the patch came out 0.2 to 1.6 ns slower once routed (run 18).
 set held [hold_old_cells]
 pad_new_cells
-global_placement -skip_initial_place -skip_io -timing_driven -density $eco_density
+global_placement -skip_initial_place -skip_io -timing_driven -density 0.4
 detailed_placement
 release_old_cells $held
 
@@ -412,10 +412,6 @@ foreach inst [$block getInsts] {
 }
 
 set roots [dict create]
-
-# A clock leaf takes two new registers at most, which keeps its slew within
-# the tree's limit; more on one leaf broke the 150 ps clock slew at tt.
-set new_sinks [dict create]
 proc cached_root {net} {
   set name [$net getName]
   if {![dict exists $::roots $name]} {
@@ -431,6 +427,9 @@ proc net_driver {net} {
   return ""
 }
 
+# The leaf net of a nearby old register whose same pin has the same root.
+# A reset or scan enable pin joins it. For a clock pin the leaf whose buffer
+# is nearest is returned, among the leaves of the six nearest such registers.
 proc nearest_leaf {inst pin} {
   set iterm [$inst findITerm $pin]
   set root [cached_root [$iterm getNet]]
@@ -449,13 +448,8 @@ proc nearest_leaf {inst pin} {
     if {$pin ne "CLK"} {
       $iterm disconnect
       $iterm connect $leaf
-      return [$leaf getName]
+      return $leaf
     }
-    if {[dict exists $::new_sinks [$leaf getName]] && [dict get $::new_sinks [$leaf getName]] >= 2} {
-      continue
-    }
-    # A clock pin goes to the leaf whose buffer is nearest, among the leaves
-    # of the nearest old registers, so that no leaf wire is stretched
     if {[lsearch -exact $leaves $leaf] < 0} {
       lappend leaves $leaf
     }
@@ -464,7 +458,19 @@ proc nearest_leaf {inst pin} {
   if {[llength $leaves] == 0} {
     error "no old register shares the $pin root of [$inst getName]"
   }
-  set best ""
+  # Leaves whose buffer hangs on a net that clocks an SRAM are passed over
+  # where another is at hand, so that the SRAM's offset keeps its place
+  set kept {}
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver ne "" && [[[$driver findITerm A] getNet] getName] ni $::sram_clock_nets} {
+      lappend kept $leaf
+    }
+  }
+  if {[llength $kept] > 0} {
+    set leaves $kept
+  }
+  set best [lindex $leaves 0]
   set best_distance -1
   foreach leaf $leaves {
     set driver [net_driver $leaf]
@@ -476,23 +482,147 @@ proc nearest_leaf {inst pin} {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { set best [lindex $leaves 0] }
-  dict incr ::new_sinks [$best getName]
-  $iterm disconnect
-  $iterm connect $best
-  return [$best getName]
+  return $best
+}
+
+# The clock nets on the way to each SRAM's clock pin, three levels up
+set sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set iterm [$inst findITerm clk0]
+  if {$iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    lappend sram_clock_nets [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 set enable_net [[$block findBTerm $scan(enable_port)] getNet]
+set clock_groups [dict create]
 foreach name $added_registers {
   set inst [$block findInst $name]
   [$inst findITerm SCE] connect $enable_net
-  foreach pin {CLK RESET_B SET_B SCE} {
+  foreach pin {RESET_B SET_B SCE} {
     if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
       nearest_leaf $inst $pin
     }
   }
+  dict lappend clock_groups [[nearest_leaf $inst CLK] getName] $inst
 }
+
+# The new registers get leaf buffers of their own, so that release 1.0's
+# leaves keep their loads. Joined to the old leaves, two new registers a
+# leaf broke the 150 ps clock slew at tt on seven pins and moved two SRAM
+# offsets outside the aim (run 17). Each new leaf buffer hangs on the input
+# net of the buffer of the old leaf nearest its registers, with that
+# buffer's polarity, as a clkinv_4 or clkbuf_4, and passes over the nets
+# that clock an SRAM. Twins of the old leaf buffers, up to inv_16, loaded
+# those nets, and the one above u_intake1's bank b came out 0.03 ns slower,
+# the bank's offset 0.09 ns later in all (run 18). The registers under one input net are gathered from
+# the west, each group taking up to twelve that lie within 100 um of its
+# first.
+set clock_cells {}
+set leaf_size 12
+set leaf_span [expr {100 * $dbu}]
+set parents [dict create]
+dict for {leaf_name registers} $clock_groups {
+  set driver [net_driver [$block findNet $leaf_name]]
+  set key [list [[[$driver findITerm A] getNet] getName] [[$driver getMaster] getName]]
+  foreach inst $registers {
+    dict lappend parents $key $inst
+  }
+}
+dict for {key registers} $parents {
+  lassign $key parent_name master_name
+  set left [lsort -integer -index 1 [lmap inst $registers {concat [list $inst] [location $inst]}]]
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] - first_x first_y
+    set ranked [lsort -integer -index 0 [lmap entry $left {
+      lassign $entry inst x y
+      list [expr {abs($x - $first_x) + abs($y - $first_y)}] $entry
+    }]]
+    set group {}
+    foreach entry $ranked {
+      if {[llength $group] >= $leaf_size || [lindex $entry 0] > $leaf_span} { break }
+      lappend group [lindex $entry 1]
+    }
+    set rest {}
+    foreach entry $left {
+      if {$entry ni $group} { lappend rest $entry }
+    }
+    set left $rest
+
+    set name clk_eco_leaf_[llength $clock_cells]
+    if {[regexp {inv} $master_name]} {
+      set master [$db findMaster sky130_fd_sc_hd__clkinv_4]
+    } else {
+      set master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+    }
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$block findNet $parent_name]
+    [$cell findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry inst x y
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $cell setPlacementStatus PLACED
+    lappend clock_cells $name
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+note "clock: [llength $clock_cells] leaf buffers for [llength $added_registers] new registers"
+legalize_new
+
+# ---------------------------------------------------------------------------
+# Loop offsets
+# ---------------------------------------------------------------------------
+
+# Registers that the skew plan of the ECO clocks late get a delay cell on
+# each leaf net that they share. The cells are trimmed on the extracted
+# layout, since global routes put these sinks up to 0.12 ns off (run 18).
+source $::env(PDVC_SKEW_PLAN)
+set loop_plan [resolve_skew_plan {{master clock_pin data_pins offset tolerance}} $skew_plan_registers]
+set loop_cells {}
+set loop_entries {}
+set loop_sinks {}
+proc pins_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [location [[sta::sta_to_db_pin $pin] getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {double($sum_x) / [llength $pins] / $::dbu}] [expr {double($sum_y) / [llength $pins] / $::dbu}]
+}
+foreach entry $loop_plan {
+  set groups [dict create]
+  foreach pin [dict get $entry sinks] {
+    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    lappend loop_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]
+  }
+  dict for {leaf pins} $groups {
+    set name clk_loop_[llength $loop_cells]
+    set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
+                -location [pins_centre $pins] -buffer_name $name -net_name $name]
+    lappend loop_cells [get_full_name $inst]
+    lappend loop_entries [list [get_full_name $inst] $pins [dict get $entry reference] [dict get $entry offset]]
+  }
+}
+set_dont_touch [get_cells $loop_cells]
+note "loop offsets: [llength $loop_cells] delay cells for [llength $loop_sinks] registers"
+legalize_new
 
 # ---------------------------------------------------------------------------
 # Scan chain
@@ -707,6 +837,7 @@ foreach scene $pdvc_scenes {
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -fields {capacitance slew fanout}
 
+
 # Old cells keep their masters and places through repair. Repair mends slew
 # and load, sizes the new cells and buffers their nets, and the buffers it
 # places do not push old cells aside.
@@ -739,7 +870,7 @@ set gr_margin 0.2
 snapshot
 global_route -start_incremental
 repair_new $gr_margin
-set repair_cells [cells_since $new_cells]
+set repair_cells [cells_since [concat $new_cells $clock_cells $loop_cells]]
 legalize_new
 note "repair on global routes: [old_cells_changed]"
 reroute_touched
@@ -760,24 +891,214 @@ proc route_clean {} {
 }
 lassign [route_clean] violations antennas
 
-# Further rounds on extracted wires, while a miss is left. Repair aims a
-# little above zero, since the new wires of a round move the slack again.
-for {set round 1} {$round <= 3} {incr round} {
+# Delay cells are trimmed on the extracted layout, where their offsets read
+# as sign-off reads them, and only where an offset lies outside the aim, so
+# that the rounds settle: trimmed in every round, a few cells swapped their
+# masters back and forth as the wires moved (run 18). The loop delay cells
+# of the ECO may take any master of their list. An SRAM's delay cell of release 1.0 is trimmed only where the
+# patch has moved its offset outside the aim, and only to masters of its own
+# footprint, so that it keeps its place. The wires of the patch slowed the
+# branch that clocks u_intake1's banks by 0.05 to 0.1 ns (run 18).
+set loop_trim_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+}
+set sram_trim_cells {
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set capture_trim_cells {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set sram_plan [resolve_skew_plan $skew_plan_macros {{registers reference offset tolerance}}]
+set trimmed_old {}
+
+proc entry_offset {pins reference} {
+  expr {[mean_arrival $pins ss] - [mean_arrival $reference ss]}
+}
+
+# The largest distance of a pin's offset from the target, since the clock
+# check holds each pin to the aim: a group's mean within the aim left one
+# weight register at 0.225 ns against 0.30 (run 18)
+proc entry_error {pins reference target} {
+  set mean [mean_arrival $reference ss]
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([clock_arrival $pin ss] - $mean - $target))}]
+  }
+  return $worst
+}
+
+# The master of the list that brings the offsets nearest their target;
+# returns 1 if the master changed
+proc trim_cell {inst masters pins reference target} {
+  set start [[$inst getMaster] getName]
+  set best $start
+  set best_error [entry_error $pins $reference $target]
+  foreach master $masters {
+    $inst swapMaster [$::db findMaster $master]
+    set error [entry_error $pins $reference $target]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$::db findMaster $best]
+  expr {$best ne $start}
+}
+
+proc trim_offsets {} {
+  set changed 0
+  foreach entry $::loop_entries {
+    lassign $entry name pins reference planned
+    set inst [$::block findInst $name]
+    if {[entry_error $pins $reference $planned] > $::skew_plan_aim} {
+      $inst setDoNotTouch 0
+      incr changed [trim_cell $inst $::loop_trim_cells $pins $reference $planned]
+      $inst setDoNotTouch 1
+    }
+    note [format "loop offset: %s, %s, %.3f ns" $name [[$inst getMaster] getName] [entry_offset $pins $reference]]
+  }
+  foreach entry $::sram_plan {
+    set pins      [dict get $entry sinks]
+    set reference [dict get $entry reference]
+    set planned   [dict get $entry offset]
+    set offset    [entry_offset $pins $reference]
+    if {abs($offset - $planned) <= $::skew_plan_aim} { continue }
+    set driver [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+    if {$driver ne "" && [[$driver getMaster] getName] in $::sram_trim_cells} {
+      set masters $::sram_trim_cells
+    } else {
+      # Without a delay cell before the SRAM, the buffer that clocks all its
+      # capture registers is trimmed among the clock buffers that fit its
+      # place. The patch's wires put u_intake1's bank b, which has no delay
+      # cell, 0.08 to 0.1 ns later against its capture registers (run 18).
+      set drivers [lsort -unique [lmap pin $reference {
+        [net_driver [[sta::sta_to_db_pin $pin] getNet]] getName
+      }]]
+      set driver [expr {[llength $drivers] == 1 ? [$::block findInst [lindex $drivers 0]] : ""}]
+      if {$driver eq "" || ![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]]} {
+        note [format "SRAM offset: %s, %.3f ns, no delay cell or capture buffer to trim" [dict get $entry label] $offset]
+        continue
+      }
+      set width [[$driver getMaster] getWidth]
+      set masters {}
+      foreach master $::capture_trim_cells {
+        if {[[$::db findMaster $master] getWidth] <= $width} {
+          lappend masters $master
+        }
+      }
+    }
+    # Release 1.0 holds its clock cells dont_touch, and they stay so
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    incr changed [trim_cell $driver $masters $pins $reference $planned]
+    $driver setDoNotTouch $held
+    if {[$driver getName] ni $::trimmed_old} {
+      lappend ::trimmed_old [$driver getName]
+    }
+    note [format "SRAM offset: %s, %.3f ns, %s now %s, %.3f ns" [dict get $entry label] $offset \
+            [$driver getName] [[$driver getMaster] getName] [entry_offset $pins $reference]]
+  }
+  return $changed
+}
+
+# Utilization as the floorplan check counts it: cells, taps and macros over
+# the core, fillers and decaps left out
+proc utilization {} {
+  set area 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$::block getCoreArea]
+  expr {100.0 * $area / (double([$core dx]) * [$core dy])}
+}
+
+# Area that the patch's cells can give back: cells that repair sized or
+# buffered on estimated wires, and the synthesized cells of the patch, are
+# made smaller where the extracted slack allows. Old cells keep their
+# masters. The router takes the step back whole where it costs the worst
+# path slack, as it did in each trial of run 18, and the patch kept within
+# the floorplan check's 47 % by the price of area in repair instead.
+proc recover_new {} {
+  set touch {}
+  foreach inst [$::block getInsts] {
+    if {([dict exists $::before_places [$inst getName]] || [$inst getName] in $::clock_cells
+         || [$inst getName] in $::loop_cells) && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touch $inst
+    }
+  }
+  # Buffers and delay cells on scan links, which function mode does not
+  # time, keep their masters, so that shift keeps its hold
+  foreach inst [$::block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL"} { continue }
+    set net [$scan_in getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {__(buf|inv|dlygate|dlymetal|clkbuf|clkdlybuf)} [[$driver getMaster] getName]]} {
+        break
+      }
+      if {![$driver isDoNotTouch]} {
+        $driver setDoNotTouch 1
+        lappend touch $driver
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set held [hold_old_cells]
+  repair_timing -recover_power 100 -setup_margin $::recover_margin
+  release_old_cells $held
+  foreach inst $touch {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Rounds on extracted wires, while a miss or a trim is left. Repair aims
+# 0.2 ns above zero, since the new wires of a round move the slack again:
+# aimed at 0.1 ns, the weight paths swung between -0.08 and -0.01 ns from
+# round to round (run 18). The first round that meets timing with no trim
+# left gives area back, on the paths whose slack is over that aim, and the
+# rounds go on until timing is met after it. Given back in a round that
+# missed, the area was taken back whole, since it cost the worst path slack
+# (run 18).
+set round_margin 0.2
+set recover_margin $round_margin
+set recovered 0
+note [format "utilization before the extracted rounds: %.2f %%" [utilization]]
+for {set round 1} {$round <= 8} {incr round} {
   extract_corners $pdvc_scenes $out_dir/routed
-  set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
-  set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
-  note "routed, extracted, setup WNS [format %.3f $setup_wns] ns at ss, hold WNS [format %.3f $hold_wns] ns at ff"
-  report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
-  if {$setup_wns >= 0.0 && $hold_wns >= 0.0} { break }
   snapshot
   global_route -start_incremental
-  repair_new 0.1
+  set trims [trim_offsets]
+  set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
+  set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
+  note "routed, extracted, $trims delay cells trimmed, setup WNS [format %.3f $setup_wns] ns at ss,\
+    hold WNS [format %.3f $hold_wns] ns at ff"
+  report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
+  set met [expr {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $trims == 0}]
+  if {$met && $recovered} {
+    global_route -end_incremental
+    break
+  }
+  if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+    repair_new $round_margin
+  } elseif {$met} {
+    set recovered 1
+    recover_new
+    note [format "area recovery at a setup margin of %.2f ns: utilization %.2f %%" $recover_margin [utilization]]
+  }
   legalize_new
   reroute_touched
   global_route -end_incremental
   lassign [route_clean] violations antennas
-  set repair_cells [cells_since $new_cells]
+  set repair_cells [cells_since [concat $new_cells $clock_cells $loop_cells]]
   note "repair round $round on extracted wires: [llength $repair_cells] repair cells in all, [old_cells_changed]"
+  note [format "utilization after round %d: %.2f %%" $round [utilization]]
 }
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -799,7 +1120,7 @@ proc write_list {file names} {
   close $handle
 }
 write_list $out_dir/hold_buffers.txt $repair_cells
-write_list $out_dir/added.txt        [concat $new_cells $repair_cells]
+write_list $out_dir/added.txt        [concat $new_cells $clock_cells $loop_cells $repair_cells]
 # Every start cell that the patch, the sweep or repair took out
 set gone {}
 dict for {name entry} $before_places {
@@ -809,6 +1130,7 @@ dict for {name entry} $before_places {
 }
 write_list $out_dir/removed.txt      $gone
 write_list $out_dir/registers.txt    $added_registers
+write_list $out_dir/clock_cells.txt  [concat $clock_cells $loop_cells $loop_sinks $trimmed_old]
 
 extract_corners $pdvc_scenes $out_dir/after
 foreach scene $pdvc_scenes {
