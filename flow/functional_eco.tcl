@@ -562,7 +562,9 @@ dict for {key registers} $parents {
       set master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
     }
     set cell [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # The net takes a name of its own, since a netlist cannot give a cell
+    # and a wire one name (run 18)
+    set net [odb::dbNet_create $block clknet_eco_leaf_[llength $clock_cells]]
     $net setSigType CLOCK
     [$cell findITerm A] connect [$block findNet $parent_name]
     [$cell findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]] connect $net
@@ -1077,15 +1079,19 @@ for {set round 1} {$round <= 8} {incr round} {
   set trims [trim_offsets]
   set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
   set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
+  # Slew and load limits on the extracted wires too: a repair cell of the
+  # patch drove 1.06 ns of slew at ss into a register, against the limit of
+  # 1 ns, where the global routes had kept it within (run 18)
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   note "routed, extracted, $trims delay cells trimmed, setup WNS [format %.3f $setup_wns] ns at ss,\
-    hold WNS [format %.3f $hold_wns] ns at ff"
+    hold WNS [format %.3f $hold_wns] ns at ff, $electrical slew and load violations"
   report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
-  set met [expr {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $trims == 0}]
+  set met [expr {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $electrical == 0 && $trims == 0}]
   if {$met && $recovered} {
     global_route -end_incremental
     break
   }
-  if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+  if {$setup_wns < 0.0 || $hold_wns < 0.0 || $electrical > 0} {
     repair_new $round_margin
   } elseif {$met} {
     set recovered 1
