@@ -277,13 +277,19 @@ if {[llength [plan_rows $skew_plan_registers]] > 0} {
   }
 }
 puts $handle ""
-set rule "[string repeat = 36]  =======  =========  ========  =======  ======="
+# The sink column is as wide as its longest name, so that the table stays
+# a table with register sinks in it
+set width 36
+foreach row $rows {
+  set width [expr {max($width, [string length [lindex $row 0]] + 4)}]
+}
+set rule "[string repeat = $width]  =======  =========  ========  =======  ======="
 puts $handle $rule
-puts $handle [format "%-36s  %7s  %9s  %8s  %7s  %7s" Sink "Planned" Tolerance "Achieved" "Lead ss" "Lead ff"]
+puts $handle [format "%-*s  %7s  %9s  %8s  %7s  %7s" $width Sink "Planned" Tolerance "Achieved" "Lead ss" "Lead ff"]
 puts $handle $rule
 foreach row $rows {
   lassign $row name count planned achieved lead_ss lead_ff result tolerance
-  puts $handle [format "%-36s  %7.2f  %9.2f  %8.3f  %7.3f  %7.3f" \
+  puts $handle [format "%-*s  %7.2f  %9.2f  %8.3f  %7.3f  %7.3f" $width \
                   "``[string map {/clk0 {}} $name]``" $planned $tolerance $achieved $lead_ss $lead_ff]
 }
 puts $handle $rule
