@@ -518,7 +518,10 @@ foreach name $added_registers {
 # leaf broke the 150 ps clock slew at tt on seven pins and moved two SRAM
 # offsets outside the aim (run 17). Each new leaf buffer hangs on the input
 # net of the buffer of the old leaf nearest its registers, with that
-# buffer's polarity, as a clkinv_4 or clkbuf_4, and passes over the nets
+# buffer's polarity, as a clkinv_4 or clkbuf_4 for up to four registers and
+# a clkinv_8 or clkbuf_8 for more (a clkinv_4 on nine registers reached
+# 0.26 ns of slew at ss, over the tt limit of 150 ps, in run 18), and passes
+# over the nets
 # that clock an SRAM. Twins of the old leaf buffers, up to inv_16, loaded
 # those nets, and the one above u_intake1's bank b came out 0.03 ns slower,
 # the bank's offset 0.09 ns later in all (run 18). The registers under one input net are gathered from
@@ -556,10 +559,11 @@ dict for {key registers} $parents {
     set left $rest
 
     set name clk_eco_leaf_[llength $clock_cells]
+    set drive [expr {[llength $group] > 4 ? 8 : 4}]
     if {[regexp {inv} $master_name]} {
-      set master [$db findMaster sky130_fd_sc_hd__clkinv_4]
+      set master [$db findMaster sky130_fd_sc_hd__clkinv_$drive]
     } else {
-      set master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+      set master [$db findMaster sky130_fd_sc_hd__clkbuf_$drive]
     }
     set cell [odb::dbInst_create $block $master $name]
     # The net takes a name of its own, since a netlist cannot give a cell
@@ -608,18 +612,26 @@ proc pins_centre {pins} {
   }
   list [expr {double($sum_x) / [llength $pins] / $::dbu}] [expr {double($sum_y) / [llength $pins] / $::dbu}]
 }
+set loop_group 4
 foreach entry $loop_plan {
   set groups [dict create]
   foreach pin [dict get $entry sinks] {
     dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
     lappend loop_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]
   }
+  # Four registers a delay cell at most, taken from the west, so that a delay
+  # cell keeps the clock slew limit: with up to ten on one cell, 27 clock
+  # pins came out over 150 ps at tt (run 18)
   dict for {leaf pins} $groups {
-    set name clk_loop_[llength $loop_cells]
-    set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
-                -location [pins_centre $pins] -buffer_name $name -net_name $name]
-    lappend loop_cells [get_full_name $inst]
-    lappend loop_entries [list [get_full_name $inst] $pins [dict get $entry reference] [dict get $entry offset]]
+    set ordered [lsort -real -index 0 [lmap pin $pins {list [lindex [pins_centre [list $pin]] 0] $pin}]]
+    for {set first 0} {$first < [llength $ordered]} {incr first $loop_group} {
+      set chunk [lmap item [lrange $ordered $first [expr {$first + $loop_group - 1}]] {lindex $item 1}]
+      set name clk_loop_[llength $loop_cells]
+      set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $chunk \
+                  -location [pins_centre $chunk] -buffer_name $name -net_name $name]
+      lappend loop_cells [get_full_name $inst]
+      lappend loop_entries [list [get_full_name $inst] $chunk [dict get $entry reference] [dict get $entry offset]]
+    }
   }
 }
 set_dont_touch [get_cells $loop_cells]
@@ -932,14 +944,32 @@ proc entry_error {pins reference target} {
   return $worst
 }
 
-# The master of the list that brings the offsets nearest their target;
-# returns 1 if the master changed
-proc trim_cell {inst masters pins reference target} {
+# Worst slew at ss over the pins
+proc pins_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# A master that leaves the loop registers' clock slew at ss over this bound
+# is passed over. Slews at ss came out 1.64 times those at tt, whose limit
+# is 150 ps (run 18), so 0.2 ns at ss leaves about 30 ps in hand.
+set trim_slew 0.2
+
+# The master of the list that brings the offsets nearest their target, with
+# the slew within the bound; returns 1 if the master changed
+proc trim_cell {inst masters pins reference target {slew_bound 1e9}} {
   set start [[$inst getMaster] getName]
   set best $start
   set best_error [entry_error $pins $reference $target]
+  if {[pins_slew $pins] > $slew_bound} {
+    set best_error 1e9
+  }
   foreach master $masters {
     $inst swapMaster [$::db findMaster $master]
+    if {[pins_slew $pins] > $slew_bound} { continue }
     set error [entry_error $pins $reference $target]
     if {$error < $best_error} {
       set best $master
@@ -955,12 +985,13 @@ proc trim_offsets {} {
   foreach entry $::loop_entries {
     lassign $entry name pins reference planned
     set inst [$::block findInst $name]
-    if {[entry_error $pins $reference $planned] > $::skew_plan_aim} {
+    if {[entry_error $pins $reference $planned] > $::skew_plan_aim || [pins_slew $pins] > $::trim_slew} {
       $inst setDoNotTouch 0
-      incr changed [trim_cell $inst $::loop_trim_cells $pins $reference $planned]
+      incr changed [trim_cell $inst $::loop_trim_cells $pins $reference $planned $::trim_slew]
       $inst setDoNotTouch 1
     }
-    note [format "loop offset: %s, %s, %.3f ns" $name [[$inst getMaster] getName] [entry_offset $pins $reference]]
+    note [format "loop offset: %s, %s, %.3f ns, clock slew %.3f ns at ss" $name [[$inst getMaster] getName] \
+            [entry_offset $pins $reference] [pins_slew $pins]]
   }
   foreach entry $::sram_plan {
     set pins      [dict get $entry sinks]
