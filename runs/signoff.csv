@@ -25,17 +25,17 @@ pdvc-eco,bench_rejoin_ser_percent,0.129
 pdvc-eco,bench_rejoin_steady_errors,10
 pdvc-eco,bench_rejoin_weight_min_ratio,0.7514
 pdvc-eco,bench_throughput_mbd,84.005
-pdvc-eco,cell_area_um2,775824
+pdvc-eco,cell_area_um2,770878
 pdvc-eco,core_area_um2,5.01047e+06
 pdvc-eco,die_area_um2,5.11098e+06
 pdvc-eco,die_aspect,1.4984
 pdvc-eco,excepted_endpoints,24482
 pdvc-eco,exceptions,22
-pdvc-eco,hold_slack_ns,0.107246
+pdvc-eco,hold_slack_ns,0.107118
 pdvc-eco,max_delays_ns,31.904
 pdvc-eco,period_ns,11.904
-pdvc-eco,power_mw,152.573
-pdvc-eco,setup_slack_ns,-0.379781
-pdvc-eco,synth_cells,61754
+pdvc-eco,power_mw,152.389
+pdvc-eco,setup_slack_ns,0.013181
+pdvc-eco,synth_cells,61466
 pdvc-eco,timed_endpoints,47480
-pdvc-eco,wire_length_um,3.9207e+06
+pdvc-eco,wire_length_um,3.90269e+06
