@@ -246,24 +246,27 @@ clk_ring  ff      213    0.400     0.404     0.406
 The loop table comes from the clock check of commit ``2246e36`` run on the
 layout and sign-off parasitics of run 13, and the rest from run 13 itself.
 
-The offsets of release 1.1, from the clock check on run 17's sign-off
-parasitics of the ECO layout, are listed in the following table. The new
-registers hang on release 1.0's leaf nets near the combiner, which moved
-both banks of ``u_intake1`` later against their capture registers, past the
-flow's aim but inside the specification's tolerance. Insertion delay stayed
-at 3.049 ns and the unscheduled skew rose from 0.452 to 0.541 ns.
+The offsets of release 1.1, from the clock check on run 18's sign-off
+parasitics of the ECO layout, are listed in the following table. The patch's
+wires and the new leaf buffers put the branch above ``u_intake1``'s banks
+0.04 to 0.1 ns later; the ECO stage trimmed bank a's delay cell in its place
+(``clkdlybuf4s25_1`` to ``clkdlybuf4s18_1``), and bank b, which has no delay
+cell, stayed within the aim at +0.323 ns. The 64 weight registers, planned
+at +0.30 ns against the error registers, came out at +0.226 to +0.364 ns,
+all within the aim. Insertion delay rose from 3.049 to 3.326 ns, at a
+weight register, and the unscheduled skew from 0.452 to 0.561 ns.
 
 ========================  =======  ========  =======  =======
 Sink                      Planned  Achieved  Lead ss  Lead ff
 ========================  =======  ========  =======  =======
-``u_intake0.u_bank_a``    0.25     0.267     0.265    0.159
-``u_intake0.u_bank_b``    0.25     0.216     0.208    0.114
-``u_intake1.u_bank_a``    0.25     0.352     0.351    0.147
-``u_intake1.u_bank_b``    0.25     0.333     0.331    0.172
+``u_intake0.u_bank_a``    0.25     0.268     0.265    0.159
+``u_intake0.u_bank_b``    0.25     0.217     0.209    0.114
+``u_intake1.u_bank_a``    0.25     0.222     0.220    0.109
+``u_intake1.u_bank_b``    0.25     0.323     0.321    0.170
 ``u_intake2.u_bank_a``    0.25     0.180     0.172    0.079
 ``u_intake2.u_bank_b``    0.25     0.240     0.237    0.105
-``u_intake3.u_bank_a``    0.25     0.300     0.296    0.144
-``u_intake3.u_bank_b``    0.25     0.293     0.290    0.135
+``u_intake3.u_bank_a``    0.25     0.299     0.296    0.144
+``u_intake3.u_bank_b``    0.25     0.292     0.289    0.135
 ========================  =======  ========  =======  =======
 
 4 Hold budget

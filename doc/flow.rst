@@ -486,8 +486,9 @@ steps.
    tree to the leaf net of the nearest old register with the same root and
    polarity. Its clock goes to a leaf buffer of its own: the new registers
    are grouped by the leaf of the nearest old registers, up to twelve
-   within 100 um, and each group gets a ``clkinv_4`` or ``clkbuf_4``, with
-   the polarity of that leaf's buffer, on the input net of that buffer.
+   within 100 um, and each group gets a ``clkinv_4`` or ``clkbuf_4`` (a
+   ``clkinv_8`` or ``clkbuf_8`` above four registers), with the polarity of
+   that leaf's buffer, on the input net of that buffer.
    Nets on the way to an SRAM's clock pin take no new leaf where another is
    at hand. Joined to the old leaves, the new registers broke the clock slew
    limit and moved two SRAM offsets (run 17). The new registers join the
@@ -497,8 +498,10 @@ steps.
 6. The skew plan of release 1.1 (``flow/eco_skew_plan.tcl``) clocks the
    weight registers 0.3 ns late against the error registers, as the
    architecture allows for a loop register that cannot take another
-   register (Pabna-DVC clock tree, section 3). Each leaf net of weight registers
-   gets a delay cell before them.
+   register (Pabna-DVC clock tree, section 3). The weight registers of each
+   leaf net get delay cells before them, one for every four registers or
+   fewer, so that the clock slew stays within its limit: with up to ten on
+   one cell, 27 clock pins came out over 150 ps at tt (run 18).
 7. Nets whose pins changed or whose cells moved lose their wires and are
    routed again globally. The old nets, the clock tree among them, keep the
    parasitics of the start's extraction, and only the patch's nets take
@@ -514,11 +517,14 @@ steps.
    repair. Then, in up to eight rounds, the layout is extracted as sign-off
    does; the loop delay cells, and an SRAM's delay cell or the clock buffer
    of its capture registers, are trimmed where an offset lies outside the
-   aim of 0.075 ns; setup and hold are repaired with a margin of 0.2 ns
-   where they miss; the first round that meets timing gives area back on
-   the patch's cells where slack is over 0.2 ns; and what changed is routed
-   again. The rounds end when timing is met with no trim left after that
-   round.
+   aim of 0.075 ns, a loop delay cell only among masters that keep its
+   registers' clock slew at ss within 0.2 ns; setup, hold, slew and load are
+   repaired, with a setup margin of 0.2 ns, where any of them misses; the
+   first round that meets all of them tries to give area back on the patch's
+   cells where slack is over 0.2 ns (the router took that back in every run
+   of run 18, since it cost the worst path slack); and what changed is
+   routed again. The rounds end when all are met with no trim left after
+   that round.
 9. Fill and supply connections follow, and the stage writes
    ``patch/patch.odb``, ``patch/patch.def``, the lists of added, removed and
    repair cells, new registers and changed clock cells, and

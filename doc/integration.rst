@@ -20,10 +20,10 @@ These notes follow release 1.1, a functional ECO on release 1.0's final
 layout that adds the settle of a joining branch. The outline, the pins, the
 power grid, the SRAMs and every cell of release 1.0 stay where they were, so
 sections 3 and 4 hold for both releases. The figures of release 1.1 come
-from run 17 (runs directory): the whole sign-off of the ECO layout from a
-clean clone, which left setup at ss 0.4 ns short on the weight registers
-(section 13), and the hand-off views made from that layout. Figures marked
-as release 1.0's come from run 13, whose sign-off passed in both modes.
+from run 18 (runs directory): the whole sign-off of the ECO layout from a
+clean clone beside the locked limits, which passed (section 13), and the
+hand-off views made from that layout. Figures marked as release 1.0's come
+from run 13, whose sign-off passed in both modes, and run 18 repeated it.
 
 2 Hand-off views
 ================
@@ -132,12 +132,12 @@ not an analysis, and the drop is an estimate. Whatever the
 top's grid drops up to the feed points comes on top of it. The figures are
 given in the following table.
 
-=======  ============================  ===================
-Rail     Drop, run 13                  Limit
-=======  ============================  ===================
-``VDD``  6.15 mV, 0.34 % of 1.80 V     3 %
-``VSS``  6.40 mV, 0.36 % of 1.80 V     3 %
-=======  ============================  ===================
+=======  ============================  ============================  ===================
+Rail     Drop, release 1.0 (run 13)    Drop, release 1.1 (run 18)    Limit
+=======  ============================  ============================  ===================
+``VDD``  6.15 mV, 0.34 % of 1.80 V     6.18 mV, 0.343 % of 1.80 V    3 %
+``VSS``  6.40 mV, 0.36 % of 1.80 V     6.43 mV, 0.357 % of 1.80 V    3 %
+=======  ============================  ============================  ===================
 
 5 Clocks
 ========
@@ -151,28 +151,32 @@ large clock inverters in pairs to the centre of the logic band and then
 through four quadrant trees and eight clock gates (Pabna-DVC clock tree,
 section 1). The latency from each pin to the register clock pins is given in
 the following table. It was measured on the views of the release 1.1 layout
-(run 17), with an ideal edge at the pin and the block's OCV derates (early
+(run 18), with an ideal edge at the pin and the block's OCV derates (early
 0.95, late 1.05), so the earliest figure is an early arrival and the latest a
-late one. The 98 registers that release 1.1 adds hang on release 1.0's leaf
-nets, which moved the latest flop from 2.623 to 2.712 ns at ss and the mean
-from 2.367 to 2.386 ns.
+late one. The 98 registers that release 1.1 adds hang on leaf buffers of
+their own, and its 64 weight registers are clocked 0.3 ns late by plan, which
+moved the latest flop from 2.623 to 3.030 ns at ss and the mean from 2.367
+to 2.394 ns.
 
 ============  ======  ==============================  ==================
 Clock         Corner  Flops: earliest, mean, latest   SRAM ``clk0``,
                                                       latest
 ============  ======  ==============================  ==================
-``clk_sym``   ss      1.964, 2.386, 2.712 ns          2.753 ns
-``clk_sym``   tt      1.111, 1.383, 1.580 ns          1.583 ns
-``clk_sym``   ff      0.750, 0.950, 1.089 ns          1.075 ns
+``clk_sym``   ss      1.964, 2.394, 3.030 ns          2.753 ns
+``clk_sym``   tt      1.110, 1.388, 1.769 ns          1.583 ns
+``clk_sym``   ff      0.750, 0.953, 1.212 ns          1.075 ns
 ``clk_ring``  ss      0.717, 0.762, 0.805 ns
 ``clk_ring``  tt      0.424, 0.451, 0.477 ns
 ``clk_ring``  ff      0.303, 0.323, 0.341 ns
 ============  ======  ==============================  ==================
 
 The SRAM clock pins are clocked 0.25 ns after their capture registers by plan
-(Pabna-DVC block specification, section 6), which is why they are the latest
-sinks. With the driving cell of the block's own constraints at the pin, the
-clock check of run 13 put the latest sink at 3.049 ns at ss. The clock check
+(Pabna-DVC block specification, section 6), and in release 1.1 the weight
+registers 0.3 ns after the error registers (Pabna-DVC clock tree, section
+3), which is why they are the latest sinks. With the driving cell of the
+block's own constraints at the pin, the clock check put the latest sink at
+3.049 ns at ss in release 1.0 (run 13) and at 3.326 ns, a weight register,
+in release 1.1 (run 18). The clock check
 also writes the skew plan with the achieved offsets, the loops' slack and the
 insertion delay of both clocks at ss, tt and ff into the views
 (``skew_plan.rst``, Pabna-DVC clock tree, section 3). The models carry
@@ -282,9 +286,9 @@ orders changed.
 =======
 
 Sign-off's power analysis at tt, with the activity of the bench workload, gave
-152.6 mW for release 1.1 in run 17: 20.5 mW in the clock tree, 39.0 mW in
-sequential and 23.9 mW in combinational cells, and 69.1 mW in the eight
-SRAMs (release 1.0, run 13: 148.7 mW). The SRAM share
+152.4 mW for release 1.1 in run 18: 20.9 mW in the clock tree, 39.0 mW in
+sequential and 23.3 mW in combinational cells, and 69.1 mW in the eight
+SRAMs (release 1.0, runs 13 and 18: 148.7 mW). The SRAM share
 comes from the internal power of their typical-only view, not from an
 analysis at tt, so the total is an estimate. The drop analysis of section 4.2
 takes each SRAM at the specification's 7 mW.
@@ -314,7 +318,9 @@ times again with its own. Its contents are the following.
 
 The worst port figures of the models, at a port transition of 0.15 ns and the
 loads of section 10.4, are given in the following table. They were taken from
-the views of run 13. Setup and hold are the times that the data
+the views of release 1.0 (run 13) and were not taken again for release 1.1,
+whose views of run 18 passed the same comparison with the flat block (24 of
+24 rows at ss and at ff) and the abstract check (13 of 13). Setup and hold are the times that the data
 must arrive before and stay after the clock edge at the block's pin. A
 negative setup figure means the data may arrive after the edge.
 
@@ -497,20 +503,16 @@ never a larger one (Pabna-DVC design review, section 6, F1).
 13 Sign-off state
 =================
 
-Release 1.1 is not signed off. Run 17 passed 27 of the sign-off's checks on
-the ECO layout and left these open, each in ``signoff/pending``:
-
-* setup at ss misses by 0.380 ns on 35 endpoints of the weight registers;
-* 7 clock pins of new registers have 193 ps of slew at tt against 150 ps;
-* the equivalence proof leaves 7 phase-detector registers undecided (the RTL
-  check and gate-level simulation pass);
-* utilization is 47.05 %, over the floorplan check's 47 %;
-* two SRAM clock offsets (+0.352 and +0.333 ns) lie outside the flow's aim of
-  0.075 ns, though inside the specification's 0.15 ns.
-
-Release 1.0 gave SIGNOFF PASS in modes ``func`` and ``shift`` (runs 13 and 16),
-and every check of the project's own passed. The following are estimates or
-were not checked, in both releases.
+Release 1.1 gave SIGNOFF PASS in modes ``func`` and ``shift`` on its own
+configuration (run 18), with the frozen check holding every cell of release
+1.0 in place; the run with the release bars is given in run 18's record. Every check of the project's
+own passed on the ECO layout: the clock check on sign-off's parasitics, the
+floorplan and scan check, the scan shift through all nine chains and the
+four-state reset check. Setup at ss in function mode has +0.013 ns in hand,
+on the LMS step into the weight registers, which the ECO could not move.
+Release 1.0 gave SIGNOFF PASS in modes ``func`` and ``shift`` (runs 13, 16
+and 18), and every check of the project's own passed. The following are
+estimates or were not checked, in both releases.
 
 * The SRAMs are timed from a typical view with a 10 % derate at ss and ff, and
   their power comes from that view (and the drop analysis takes the
@@ -533,5 +535,8 @@ free sites beside the old ones and their nets are routed on met1 to met4,
 while every old cell keeps its place and master. Release 1.1 was made so
 (Pabna-DVC flow, section 7.4). A change that must leave the base layers alone
 would need spare cells placed before routing, which this layout does not
-have.
+have. Release 1.1 stands at 46.95 % utilization against the 47 % that the
+floorplan check allows, so a later change has about 2,500 um2 of cells to
+spend, and its setup slack at ss is +0.013 ns on the weight registers, which
+a change near the combiner would have to keep (run 18).
 

@@ -41,4 +41,7 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 15    ``r15_functional_eco.rst`` trial 14  eco         -0.360    -4.87     0.107    n/a       0      n/a          n/a
 16    ``r16_release_10_again.rst``         sign-off    0.916     0         0.107    0         0      71,984       0.739
 17    ``r17_release_11.rst``               sign-off    -0.380    -7.02     0.107    0         0      75,797       0.776
+18    ``r18_eco_closure.rst`` trial 9      eco         0.010     0         0.107    n/a       0      n/a          n/a
+18    ``r18_eco_closure.rst`` 1.0          sign-off    0.916     0         0.107    0         0      71,984       0.739
+18    ``r18_eco_closure.rst`` 1.1          sign-off    0.013     0         0.107    0         0      75,071       0.771
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
