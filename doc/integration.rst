@@ -505,7 +505,7 @@ never a larger one (Pabna-DVC design review, section 6, F1).
 
 Release 1.1 gave SIGNOFF PASS in modes ``func`` and ``shift`` on its own
 configuration (run 18), with the frozen check holding every cell of release
-1.0 in place; the run with the release bars is given in run 18's record. Every check of the project's
+1.0 in place, and SIGNOFF PASS with the release bars as well. Every check of the project's
 own passed on the ECO layout: the clock check on sign-off's parasitics, the
 floorplan and scan check, the scan shift through all nine chains and the
 four-state reset check. Setup at ss in function mode has +0.013 ns in hand,

@@ -334,8 +334,8 @@ in the SRAMs, an estimate; release 1.0: 148.7 mW), and the static drop
 0.343 % on VDD and 0.357 % on VSS.
 
 ``.ci/run`` with an empty HOME passed 9 of 9 steps (tools, bench, eco-bench,
-xprop, p-variants, place, equivalence, early, floorplan-check) on a fresh
-clone of commit ``cb2a657``.
+xprop, p-variants, place, equivalence, early, floorplan-check) on fresh
+clones of commits ``cb2a657`` and ``bfd447b``.
 
 9 Release bars
 ==============
@@ -343,3 +343,23 @@ clone of commit ``cb2a657``.
 ``signoff run signoff/pdvc_eco.toml --release`` ran on the build of section
 5 in the same clone, moved to commit ``bfd447b``, which adds the recorded
 figures and the renewed exceptions, with an empty pending list.
+It took 65 minutes and ended as follows, with ``release: true`` and
+nothing left out in its report::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 557 s
+    PASS  drc          3 of 3 items passed, 3909 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pdvc-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+10 What is left
+===============
+
+Nothing of release 1.1 stands in ``signoff/pending``. Its setup slack at ss
+is +0.013 ns on the weight registers, whose clock takes the most offset that
+the architecture allows, and its utilization 46.95 % against the floorplan
+check's 47 %, so a later change near the combiner has little room. The area
+recovery step of the ECO stage gave nothing back in any run. The port table
+of the integration notes is release 1.0's; release 1.1's models pass the
+same comparison.
