@@ -815,10 +815,11 @@ def branch_events():
                 " written, read back and restored, the first write to branch 0 refused"
                 " because it follows the write to branch 3 back to back.  Branch 0 fades and"
                 " loses its pilot flags for two groups, branch 1 misses one pilot group and"
-                " branch 3 runs three symbols late for four intervals.  STATUS and MISSED are"
-                " read at safe times.  Writes of the held values to PILOT, CPE and LMS, and"
-                " a read of branch 0 coefficients 0 to 12, which share their low address"
-                " bits with the registers.",
+                " branch 3 runs three symbols late for four intervals.  Each branch that"
+                " rejoins a non-empty set settles one interval later with a share of the"
+                " largest weight.  STATUS and MISSED are read at safe times.  Writes of the"
+                " held values to PILOT, CPE and LMS, and a read of branch 0 coefficients 0 to"
+                " 12, which share their low address bits with the registers.",
                 "2.2, 2.3, 2.4, 2.7, I 3.3, I 4.1, I 4.2")
     case.write(frame(7) + 50, pm.REG_MISSED, 0x000F)
 
@@ -900,9 +901,10 @@ def loops():
                 " 0.003 rad per symbol.  Default loop gains with MU_SHIFT 0, where branch 1"
                 " runs at three times full scale with AGC tag 127 (derotator, output and"
                 " weights saturate).  Branch 0 alone at 0.4 of its level with inner-point"
-                " data (weight saturates high), branch 1 rejoining, then both at three times"
-                " full scale (sum saturates).  Gains and enables change only while no branch"
-                " is included.  Branches 1 to 3 leave together while every weight is"
+                " data (weight saturates high), branch 1 rejoining and settling with half of"
+                " the saturated weight of branch 0, then both at three times full scale (sum"
+                " saturates).  Gains and enables change only while no branch is included."
+                "  Branches 1 to 3 leave together while every weight is"
                 " negative, and branch 0 takes their weights with a sum below -32768.",
                 "2.9 loop filter, LMS, weight restart, sat16, sat13, sat14, sat12")
     case.write(150, pm.REG_CPE, 0x2000)
@@ -997,9 +999,9 @@ def rejoin_weak():
     link.fill(link.snr_db, [3], 0, link.length, 20.0)
     case = Case("rejoin_weak", link,
                 "Branches 0 to 2 at 40 dB and branch 3 at 20 dB.  Branch 3 sends no pilot"
-                " flags for its first groups, joins at weight 0 and is held low by LMS.  It"
-                " then misses one pilot group, is left out and rejoins at weight 0 while the"
-                " other weights run on.",
+                " flags for its first groups, joins at weight 0, gets no share when it settles"
+                " and is held low by LMS.  It then misses one pilot group, is left out and"
+                " rejoins at weight 0 while the other weights run on, again with no share.",
                 "2.2, 2.4, 2.9 weight restart")
     drop_pilot_flags(link, [3], 0, WEAK_LATE)
     drop_pilot_flags(link, [3], WEAK_MISS, 1)
@@ -1249,7 +1251,8 @@ def restart_low():
                 " and LMS runs on the pilots alone at full step (LMS 0x%04x), which turns every"
                 " weight negative.  Four times, three branches leave together while every"
                 " weight is negative, and the one that stays, branch 0, 1, 2 and 3 in turn,"
-                " takes their weights with a sum below -32768."
+                " takes their weights with a sum below -32768.  The three rejoin at weight 0"
+                " and settle one per interval with shares of the largest, negative, weight."
                 % (RESTART_GAIN, math.degrees(RESTART_TURN), RESTART_LMS),
                 "2.7, 2.9 LMS, 2.9 weight restart, sat16")
     case.write(150, pm.REG_LMS, RESTART_LMS)
@@ -1332,6 +1335,264 @@ def ring_slow():
     case.read(frame(17) + 50, pm.REG_STATUS)
     case.summary = case.summary % (access_margin(case, pair) / 1000.0)
     return case
+
+
+# ---------------------------------------------------------------------------
+# 13 rejoin_good
+# ---------------------------------------------------------------------------
+
+# Four good branches with the Wiener table of their link loaded over the
+# ring.  Once the table is in, the branches of REJOIN_BRANCHES in turn miss
+# one pilot group, are left out for seven intervals and join again.  The
+# testbench counts symbol errors over the REJOIN_WINDOW output cycles from
+# each join against the transmitted points, and reads the joiner's WEIGHT
+# just after its window.
+REJOIN_SEED = 1313
+REJOIN_SNR = 40.0
+REJOIN_STEP = 0.002
+REJOIN_BRANCHES = (3, 2, 1, 0, 3, 2)
+REJOIN_WINDOW = 2000
+REJOIN_SPACING = 48
+LEAVE_MARGIN = 512
+INTERVALS_OUT = 7
+INNER_SPAN = 24
+REJOIN_TAIL = 64
+
+# The next leave reaches the outputs LEAVE_GAP cycles after a read lands at
+# the earliest, so the inner points and the landing tolerance of the read
+# stay in the full set.
+LEAVE_GAP = 64
+
+GRADE_NAMES = {1: "half", 2: "three eighths", 3: "one eighth"}
+
+
+class Rejoin:
+
+    def __init__(self, branch, group, landing):
+        self.branch = branch
+        self.group = group
+        self.join = frame(group + 5) + LATENCY
+        self.window = (self.join, self.join + REJOIN_WINDOW - 1)
+        self.landing = landing
+
+    @property
+    def read(self):
+        return self.landing - RING_LAND
+
+
+def rejoin_schedule():
+    """Table writes (cycle, branch, point, tap, value), each landing where no
+    track point reads its row, as in coef_table."""
+    taps = wiener.table(POINTS, REJOIN_STEP, REJOIN_SNR)
+    linear = pm.linear_table(POINTS)
+    pending = [(b, p, j) for b in range(4) for p in range(POINTS) for j in range(4)
+               if taps[p][j] != linear[p][j]]
+    writes = []
+    cycle = 150
+    while pending:
+        position = read_position(cycle + RING_LAND)
+        entry = next((e for e in pending if row_clear(e[1], position)), None)
+        if entry is not None:
+            writes.append((cycle,) + entry + (taps[entry[1]][entry[2]],))
+            pending.remove(entry)
+        cycle += REJOIN_SPACING
+    return writes
+
+
+def weight_read_landing(after):
+    """First landing cycle from `after` around which INNER_SPAN symbols on
+    each side in C4 are data symbols."""
+    n = after
+    while any(Link.position(t) < 4
+              for t in range(n - LATENCY - INNER_SPAN, n - LATENCY + INNER_SPAN)):
+        n += 1
+    return n
+
+
+def rejoin_events(first_group):
+    rejoins = []
+    group = first_group
+    for branch in REJOIN_BRANCHES:
+        end = frame(group + 5) + LATENCY + REJOIN_WINDOW - 1
+        rejoins.append(Rejoin(branch, group, weight_read_landing(end + INNER_SPAN + 1)))
+        group = next(k for k in range(group, group + 1000)
+                     if frame(k - 2) + LATENCY >= rejoins[-1].landing + LEAVE_GAP)
+    return rejoins
+
+
+def rejoin_good(leave=True):
+    writes = rejoin_schedule()
+    last = writes[-1][0] + RING_LAND
+    rejoins = rejoin_events(next(k for k in range(1000) if frame(k - 2) >= last + LEAVE_MARGIN))
+    length = rejoins[-1].landing + REJOIN_TAIL
+
+    link = Link(length, REJOIN_SEED)
+    traffic(link, REJOIN_SEED, snr_db=REJOIN_SNR, step_sd=REJOIN_STEP)
+    for k, rejoin in enumerate(rejoins):
+        if leave:
+            drop_last_pilot_flag(link, [rejoin.branch], rejoin.group)
+
+        # Inner points around each read keep the data step of LMS at 0, so
+        # the weight holds over the landing tolerance.  They follow the window.
+        centre = rejoin.landing - LATENCY
+        link.inner_data(centre - INNER_SPAN, centre + INNER_SPAN, REJOIN_SEED + k)
+
+    groups = [r.group for r in rejoins]
+    case = Case("rejoin_good", link,
+                "Four branches at %.0f dB with independent phase noise (%.3f rad per symbol)"
+                " and the Wiener table of this link written over the ring (%d coefficients)."
+                "  Branches %s in turn then miss pilot flag 3 of groups %s, are left out"
+                " for %d intervals, join at weight 0 and settle one interval later.  The"
+                " testbench counts symbol errors over the %d outputs from each join and"
+                " reads the joiner's WEIGHT after them.  It runs in the run of rejoin_weak."
+                % (REJOIN_SNR, REJOIN_STEP, len(writes), _series(REJOIN_BRANCHES),
+                   _series(groups), INTERVALS_OUT, REJOIN_WINDOW),
+                "2.7, 2.9 weight restart", spacing=REJOIN_SPACING)
+    for cycle, b, p, j, value in writes:
+        case.write(cycle, coef_address(b, p, j), value & 0x3FFF)
+    for rejoin in rejoins:
+        case.read(rejoin.read, pm.REG_WEIGHT + rejoin.branch)
+    case.rejoins = rejoins
+    return case
+
+
+def _series(values):
+    values = [str(v) for v in values]
+    return ", ".join(values[:-1]) + " and " + values[-1]
+
+
+def window_figures(case, outputs, read_values):
+    """Wrong and total data decisions of each window, and the joiner's WEIGHT
+    read after it."""
+    reads = {case.events[i]["cycle"]: value for i, value in read_values.items()}
+    return [(decision_errors(case.link, outputs, r.window[0], r.window[1] + 1),
+             pm.sign_extend(reads[r.read], 16)) for r in case.rejoins]
+
+
+def rejoin_figures(case, outputs, read_values, steady, release):
+    """Window figures of the case against the run without the leaves, and
+    of the release 1.0 restart against the same bounds."""
+    rows = []
+    runs = zip(window_figures(case, outputs, read_values), window_figures(case, *steady),
+               window_figures(case, *release))
+    for rejoin, (now, plain, old) in zip(case.rejoins, runs):
+        start, stop = rejoin.window
+        if not outputs[start - 1][0] or any(not out[0] for out in outputs[start:stop + 1]):
+            raise AssertionError("rejoin_good: dec_valid low in the window from %d" % start)
+        if now[0][1] != plain[0][1] or old[0][1] != plain[0][1]:
+            raise AssertionError("rejoin_good: the runs differ in data decisions in the"
+                                 " window from %d" % start)
+        if plain[1] <= 0:
+            raise AssertionError("rejoin_good: WEIGHT%d is %d without the leaves"
+                                 % (rejoin.branch, plain[1]))
+        rows.append({"wrong": now[0][0], "steady": plain[0][0], "old": old[0][0],
+                     "total": plain[0][1], "weight": now[1], "steady_weight": plain[1],
+                     "old_weight": old[1]})
+    figures = {"rows": rows}
+    for key in ("wrong", "steady", "old", "total"):
+        figures[key] = sum(row[key] for row in rows)
+    figures["bound"] = 2 * figures["steady"]
+    for key, weight in (("ratio", "weight"), ("old_ratio", "old_weight")):
+        figures[key] = min(row[weight] / row["steady_weight"] for row in rows)
+    figures["errors_met"] = figures["wrong"] <= figures["bound"]
+    figures["weights_met"] = all(2 * row["weight"] >= row["steady_weight"] for row in rows)
+    figures["old_errors_met"] = figures["old"] <= figures["bound"]
+    figures["old_weights_met"] = all(2 * row["old_weight"] >= row["steady_weight"]
+                                     for row in rows)
+    if figures["old_errors_met"] and figures["old_weights_met"]:
+        raise AssertionError("rejoin_good: the release 1.0 restart meets the rejoin bounds"
+                             " (%d wrong, bound %d), so the check cannot tell the rules apart"
+                             % (figures["old"], figures["bound"]))
+    return figures
+
+
+def window_lines(case, figures):
+    """Lines of the testbench's window file, laid out as the README gives them."""
+    head = [len(case.rejoins), figures["steady"], figures["total"], figures["bound"]]
+    for rejoin, row in zip(case.rejoins, figures["rows"]):
+        head += [rejoin.window[0], rejoin.window[1], rejoin.branch, rejoin.read,
+                 row["steady_weight"] & 0xFFFF]
+    lines = ["%06x" % value for value in head]
+    for rejoin in case.rejoins:
+        for n in range(rejoin.window[0], rejoin.window[1] + 1):
+            li, lq = case.link.levels[n - LATENCY]
+            lines.append("00%02x%02x" % (li & 0xFF, lq & 0xFF))
+    return lines
+
+
+def settle_rows(name, model):
+    """Settle decisions as README events, at the edge where the weights move."""
+    rows = []
+    for edge, joiner, ref, error, ref_error, grade, amount in model.settle_decisions:
+        if ref < 0:
+            rows.append((name, "Branch %d settles with no other branch to take from" % joiner,
+                         edge))
+        elif grade:
+            rows.append((name, "Branch %d settles against branch %d (errors %d and %d):"
+                         " %s of the weight of branch %d, %d, moves to it"
+                         % (joiner, ref, error, ref_error, GRADE_NAMES[grade], ref, amount),
+                         edge + 1))
+        else:
+            rows.append((name, "Branch %d settles against branch %d (errors %d and %d):"
+                         " no share, it keeps the 1.0 start" % (joiner, ref, error, ref_error),
+                         edge))
+    return rows
+
+
+# clk_sym and clk_ring return to the phases of time 0 every 625 symbol
+# cycles (7.44 us, 186 ring cycles).
+PHASE_REPEAT = 625
+
+
+def release_run(case, pins):
+    """Outputs and reads of the case with the release 1.0 restart."""
+    held = pm.REJOIN_SETTLE
+    pm.REJOIN_SETTLE = False
+    try:
+        return simulate(case, pins, POINTS)[1:3]
+    finally:
+        pm.REJOIN_SETTLE = held
+
+
+def release_change(case, outputs, read_values, old_outputs, old_reads):
+    """Outputs and reads that differ from a run with the release 1.0 restart."""
+    differ = [n for n, (a, b) in enumerate(zip(outputs, old_outputs)) if a != b]
+    reads = [case.events[i]["cycle"] for i in sorted(read_values)
+             if read_values[i] != old_reads.get(i)]
+    return {"first": differ[0] if differ else None, "count": len(differ), "reads": reads}
+
+
+def check_no_share(model):
+    if not model.settle_decisions:
+        raise AssertionError("rejoin_weak: branch 3 never settles")
+    for decision in model.settle_decisions:
+        if decision[5]:
+            raise AssertionError("rejoin_weak: the weak branch gets a share at %d" % decision[0])
+
+
+# A join reaches the outputs five edges after the weight restart.
+JOIN_TO_OUTPUT = 5
+
+
+def check_rejoins(case, trace, model):
+    """Each window opens at a join of its branch, the four branches stay in
+    the set until the read has landed, and the joiner settles in the window."""
+    edges = []
+    for rejoin in case.rejoins:
+        edge = rejoin.join - JOIN_TO_OUTPUT
+        if edge not in check_join(trace, rejoin.branch):
+            raise AssertionError("rejoin_good: branch %d does not join at %d"
+                                 % (rejoin.branch, edge))
+        for n in range(edge, rejoin.landing + LAND_TOLERANCE + 1):
+            if trace[n][3] != 0xF or trace[n][4] != 0xF:
+                raise AssertionError("rejoin_good: a branch is left out at %d, after the"
+                                     " join at %d" % (n, edge))
+        if not any(d[1] == rejoin.branch and edge < d[0] <= rejoin.window[1]
+                   for d in model.settle_decisions):
+            raise AssertionError("rejoin_good: branch %d does not settle in the window"
+                                 " from %d" % (rejoin.branch, rejoin.window[0]))
+        edges.append(edge)
+    return edges
 
 
 # ---------------------------------------------------------------------------
@@ -1553,6 +1814,149 @@ def _list_table(header, rows, widths):
     return lines + [""]
 
 
+def workload_settle(work):
+    decisions = [d for d in work["decisions"] if d[1] == 3]
+    if not decisions or not decisions[0][5]:
+        return ""
+    edge, _, ref, _, _, grade, amount = decisions[0]
+    text = ("  It settles at cycle %d, where %s of the weight of branch %d (%d) moves to it."
+            % (edge + 1, GRADE_NAMES[grade], ref, amount))
+    if work["release"]["first"] is None:
+        text += ("  The branches are noise-free and equal there, so no output differs from"
+                 " the release 1.0 restart.")
+    return text
+
+
+def settle_section(facts):
+    lines = _para(
+        "A branch that joins a non-empty set starts at weight 0 and settles one interval"
+        " later: its error over its first full interval is compared with that of the"
+        " largest weight, and it takes a share of that weight (specification 2.9).  The"
+        " settles are listed with the events in section 3.  The generator runs every"
+        " case again with the release 1.0 restart, and the following table gives, for"
+        " each case, the settles with and without a share, the first output that"
+        " differs, the number of outputs that differ and the ring reads that differ.")
+    rows = []
+    for name, entry in facts.items():
+        if "release" not in entry:
+            continue
+        decisions = entry["decisions"]
+        change = entry["release"]
+        rows.append(("``%s``" % name, sum(1 for d in decisions if d[5]),
+                     sum(1 for d in decisions if not d[5]),
+                     "none" if change["first"] is None else change["first"], change["count"],
+                     ", ".join(str(c) for c in change["reads"]) or "none"))
+    lines += _list_table(("Case", "With a share", "Without", "First output that differs",
+                          "Outputs that differ", "Reads that differ (event cycle)"),
+                         rows, (16, 8, 8, 12, 10, 16))
+    text = ("A case without a settle, or whose settles give no share, gives the same bits"
+            " as with the release 1.0 restart.")
+    work = facts.get("workload")
+    if work and any(d[5] for d in work["decisions"]) and work["release"]["first"] is None:
+        text += ("  The workload settles once in its noise-free start, where every branch"
+                 " carries the same symbols, so its outputs do not change and it does not"
+                 " show the settle at the ports.")
+    return lines + _para(text)
+
+
+def settle_cell(entry, rejoin):
+    edge, _, ref, error, ref_error, grade, amount = next(
+        d for d in entry["decisions"] if d[1] == rejoin.branch and d[0] > rejoin.join)
+    if not grade:
+        return "%d, against branch %d (errors %d and %d), no share" % (edge, ref, error,
+                                                                      ref_error)
+    return ("%d, against branch %d (errors %d and %d), %s of its weight (%d)"
+            % (edge + 1, ref, error, ref_error, GRADE_NAMES[grade], amount))
+
+
+def bounds_verdict(errors, weights):
+    if errors and weights:
+        return "meets both bounds"
+    if errors:
+        return "meets the error bound and misses the weight bound"
+    if weights:
+        return "misses the error bound and meets the weight bound"
+    return "misses both bounds"
+
+
+def rejoin_section(entry):
+    case = entry["case"]
+    figures = entry["rejoin"]
+    writes = sum(1 for ev in case.events if ev["kind"] == KIND_WRITE)
+    count = len(case.rejoins)
+    lines = _para(
+        "rejoin_good runs four branches at %.0f dB with phase noise of %.3f rad per symbol."
+        "  The %d coefficients of the Wiener table for that link that differ from the reset"
+        " table are written from cycle %d, %d cycles apart, each landing where no track"
+        " point reads its row.  Branches %s then miss pilot flag 3 of one group each in"
+        " turn, so that the symbols of each leave the sum for %d intervals, and join again"
+        " at weight 0.  The window of a join is the %d outputs from its first output."
+        "  The joiner's WEIGHT is read just after the window, and the next leave reaches"
+        " the outputs at least %d cycles after that read has landed, so every window and"
+        " every read sees all four branches.  Inner points (levels of 1) are sent for %d"
+        " data symbols on each side of the symbol in C4 at each landing, so the data step"
+        " of LMS is 0 there and the read does not depend on the landing cycle.  The joins"
+        " are listed in the following table, with the settle of each joiner (cycle at"
+        " which the weights move)."
+        % (REJOIN_SNR, REJOIN_STEP, writes, case.events[0]["cycle"], REJOIN_SPACING,
+           _series(REJOIN_BRANCHES), INTERVALS_OUT, REJOIN_WINDOW, LEAVE_GAP, INNER_SPAN))
+    rows = [(k, r.branch, r.group, "%d to %d" % r.window, settle_cell(entry, r), r.read)
+            for k, r in enumerate(case.rejoins)]
+    lines += _list_table(("Window", "Branch", "Group missed", "Outputs", "Settle",
+                          "Read of WEIGHT"), rows, (8, 8, 8, 14, 40, 10))
+    lines += _para(
+        "The same case without the leaves gives the steady figures, and the same case"
+        " with the release 1.0 restart the figures of that rule.  The window file"
+        " window.hex holds the lines listed in the following table, in hexadecimal,"
+        " with n windows.")
+    lines += _list_table(("Line", "Content"), [
+        (0, "Number of windows, n"),
+        (1, "Wrong data decisions over the windows without the leaves"),
+        (2, "Data decisions over the windows, the same in every run"),
+        (3, "Bound on the wrong data decisions with the leaves, twice line 1"),
+        ("4 + 5k to 8 + 5k", "Window k: first and last output cycle, branch, event cycle of"
+                             " the read of its WEIGHT, and that WEIGHT without the leaves"
+                             " (16 bits)"),
+        ("4 + 5n on", "Transmitted point of each output cycle of the windows in turn, the I"
+                      " level in bits 15:8 and the Q level in bits 7:0 (8-bit two's"
+                      " complement)")],
+        (16, 60))
+    lines += _para(
+        "The testbench slices dec_i and dec_q of every valid data output of the windows"
+        " and counts the decisions that differ from the transmitted point.  It fails when"
+        " the count over all windows is above the bound, when its number of data"
+        " decisions differs from line 2, or when the WEIGHT of a joiner is below half of"
+        " its value without the leaves.  The bound is held in whole decisions, twice the"
+        " steady count, so a steady count of 0 allows no error.  The model's figures are"
+        " given in the following tables.")
+    rows = [(k, rejoin.branch, row["wrong"], row["steady"], row["old"], row["weight"],
+             row["steady_weight"], row["old_weight"])
+            for k, (rejoin, row) in enumerate(zip(case.rejoins, figures["rows"]))]
+    lines += _list_table(("Window", "Branch", "Wrong", "Wrong without the leaves",
+                          "Wrong with the 1.0 restart", "WEIGHT", "WEIGHT without the leaves",
+                          "WEIGHT with the 1.0 restart"), rows, (8, 8, 8, 10, 10, 8, 10, 10))
+    total = float(figures["total"])
+    lines += _list_table(("Over the %d windows" % count, "Release 1.1", "Without the leaves",
+                          "Release 1.0 restart", "Bound"), [
+        ("Wrong data decisions (of %d)" % figures["total"], figures["wrong"],
+         figures["steady"], figures["old"], "at most %d" % figures["bound"]),
+        ("SER (%)", "%.3f" % (100.0 * figures["wrong"] / total),
+         "%.3f" % (100.0 * figures["steady"] / total), "%.3f" % (100.0 * figures["old"] / total),
+         "at most %.3f" % (100.0 * figures["bound"] / total)),
+        ("Lowest ratio of a joiner's WEIGHT to its value without the leaves",
+         "%.4f" % figures["ratio"], "1", "%.4f" % figures["old_ratio"], "at least 0.5")],
+        (30, 12, 12, 12, 12))
+    met = figures["errors_met"] and figures["weights_met"]
+    lines += _para(
+        "Release 1.1 %s and the release 1.0 restart %s, %s  The generator stops when the"
+        " release 1.0 restart meets both bounds."
+        % (bounds_verdict(figures["errors_met"], figures["weights_met"]),
+           bounds_verdict(figures["old_errors_met"], figures["old_weights_met"]),
+           "so the check tells the two rules apart." if met else
+           "so rejoin_good fails in the testbench and is listed as a miss."))
+    return lines
+
+
 def write_readme(directory, facts):
     lines = ["=" * 20, "Pabna-DVC test cases", "=" * 20, ""]
     lines += _para(
@@ -1577,11 +1981,18 @@ def write_readme(directory, facts):
     sized = dict(SIZES).values()
     plain = [n for n in facts if n not in sized]
     total = sum(facts[n]["case"].length for n in plain)
-    words = {9: "nine", 10: "ten", 11: "eleven", 12: "twelve"}
+    words = {9: "nine", 10: "ten", 11: "eleven", 12: "twelve", 13: "thirteen"}
     lines += _para(
         "The %s cases without a size suffix hold %d cycles together.  The cases"
         " workload_p32 and workload_p64 have no params file, so the script that runs"
         " them must set INTERP_POINTS for the build." % (words.get(len(plain), len(plain)), total))
+    if "rejoin_good" in facts:
+        lines += _para(
+            "The bench runs rejoin_good in the run of rejoin_weak (plusargs +case=rejoin_weak"
+            " +then=rejoin_good).  After rejoin_weak the testbench waits for a symbol cycle"
+            " that is a multiple of %d, where the two clocks have the phases of time 0 again,"
+            " and starts rejoin_good there with the power-on resets of both domains."
+            % PHASE_REPEAT)
     slow = [n for n in plain if facts[n]["case"].period_ps]
     for n in slow:
         lines += _para(
@@ -1615,8 +2026,9 @@ def write_readme(directory, facts):
             " update and only the common-phase loop reacts.  On the diagonal corner the"
             " amplitude kick gives a phase detector output of 0, so only the LMS loop"
             " reacts.  The sized cases show the same kicks and delays.  Branch 3 rejoins"
-            " at weight 0 at cycle %d."
-            % (QUIET_BEFORE_KICK, LATENCY, LEAVE_GROUP, work["joins"][0]))
+            " at weight 0 at cycle %d.%s"
+            % (QUIET_BEFORE_KICK, LATENCY, LEAVE_GROUP, work["joins"][0],
+               workload_settle(work)))
         lines += _para(
             "Noise, phase noise and branch gains start at input cycle %d.  Pilot flag 3"
             " of group %d is cleared on every branch, so intervals %d to %d are erasures"
@@ -1637,9 +2049,15 @@ def write_readme(directory, facts):
     if "rejoin_weak" in facts:
         for n in facts["rejoin_weak"]["joins"]:
             rows.append(("``rejoin_weak``", "Branch 3 joins at weight 0, others unchanged", n))
+    if "rejoin_good" in facts:
+        for rejoin, n in zip(facts["rejoin_good"]["case"].rejoins, facts["rejoin_good"]["joins"]):
+            rows.append(("``rejoin_good``", "Branch %d joins at weight 0, others unchanged"
+                         % rejoin.branch, n))
     if "loops" in facts:
         for n in facts["loops"]["low_transfers"]:
             rows.append(("``loops``", "Branches 1 to 3 leave, weight 0 saturates at -32768", n))
+    for name, entry in facts.items():
+        rows += entry.get("settles", [])
     if "restart_low" in facts:
         for n, receiver, total in facts["restart_low"]["low_restarts"]:
             rows.append(("``restart_low``", "Every weight negative, the three other branches"
@@ -1707,6 +2125,7 @@ def write_readme(directory, facts):
                4 * RING_PERIOD_PS / 3000.0))
 
     section = 5
+    settle_at = None
     if "coef_table" in facts:
         coef = facts["coef_table"]["coef"]
         case = facts["coef_table"]["case"]
@@ -1766,6 +2185,17 @@ def write_readme(directory, facts):
                ", ".join(str(g) for g in RESTART_GROUPS)))
         section += 1
 
+    if any("release" in entry for entry in facts.values()):
+        lines += _title("%d Weight settle" % section)
+        settle_at = section
+        section += 1
+        lines += settle_section(facts)
+
+    if "rejoin_good" in facts:
+        lines += _title("%d Rejoin window" % section)
+        section += 1
+        lines += rejoin_section(facts["rejoin_good"])
+
     if "loops" in facts:
         stats = facts["loops"]["stats"]
         lines += _title("%d Limits" % section)
@@ -1789,7 +2219,7 @@ def write_readme(directory, facts):
             "The low weight limit is reached by the random walk of MU_SHIFT 0 and by one"
             " weight restart, where three branches leave while every weight is negative"
             " and the sum of all four is below -32768, and in restart_low by four more,"
-            " one for each branch.  No weight restart saturates high."
+            " one for each branch.  No weight restart or settle saturates high."
             "  A frame-timing switch happens only at acquisition, while no branch is"
             " included, and no case changes PILOT.PATTERN.")
 
@@ -1799,11 +2229,15 @@ def write_readme(directory, facts):
         " case it runs the model and checks the ring rules above and the purpose of the"
         " case: dec_valid within %d cycles of power-on (%d after a later reset), the"
         " kick reactions, the recovery, the saturations, the saturating restart, the"
-        " erasures, the loss of frame lock, the joins at weight 0, the ring timing of"
+        " erasures, the loss of frame lock, the joins at weight 0, the settles without"
+        " a share in rejoin_weak, the joins and settles in the windows of rejoin_good"
+        " and the release 1.0 restart missing its bounds, the ring timing of"
         " the trains and the lone header, the TAGs of the cut train, the read back and"
         " the reach of every coefficient table, the four low restarts of restart_low and"
         " the access timing of ring_slow.  It stops with an error when a check fails."
-        % (ACQUISITION_LIMIT, REACQUISITION_LIMIT))
+        "  It also runs every case with the release 1.0 restart for section %d, and"
+        " writes the window file of rejoin_good."
+        % (ACQUISITION_LIMIT, REACQUISITION_LIMIT, settle_at))
     with open(os.path.join(directory, "README.rst"), "w") as f:
         f.write("\n".join(lines).rstrip() + "\n")
 
@@ -1813,7 +2247,8 @@ def write_readme(directory, facts):
 # ---------------------------------------------------------------------------
 
 CASES = (workload, reset_sym, reset_ring, branch_events, loops, recovery,
-         rejoin_weak, no_branch, ring_deadlock, coef_table, restart_low, ring_slow)
+         rejoin_weak, no_branch, ring_deadlock, coef_table, restart_low, ring_slow,
+         rejoin_good)
 SIZES = ((32, "workload_p32"), (64, "workload_p64"))
 POINTS = 16
 
@@ -1850,6 +2285,10 @@ def generate(directory, only=None):
         case = make()
         entry = facts.setdefault(case.name, {"case": case})
         pins, outputs, model, trace = build(case, POINTS, directory, entry)
+        entry["settles"] = settle_rows("``%s``" % case.name, model)
+        entry["decisions"] = list(model.settle_decisions)
+        old = release_run(case, pins)
+        entry["release"] = release_change(case, outputs, entry["read_values"], *old)
         if make is workload:
             entry["kicks"] = kick_reactions(pins, outputs, plain_workload(POINTS))
             entry["joins"] = check_join(trace, 3)
@@ -1868,6 +2307,14 @@ def generate(directory, only=None):
             entry["lock_loss"] = check_lock_loss(outputs)
         elif make is rejoin_weak:
             entry["joins"] = check_join(trace, 3)
+            check_no_share(model)
+        elif make is rejoin_good:
+            entry["joins"] = check_rejoins(case, trace, model)
+            plain = rejoin_good(leave=False)
+            steady = simulate(plain, plain.link.pins(), POINTS)[1:3]
+            entry["rejoin"] = rejoin_figures(case, outputs, entry["read_values"], steady, old)
+            with open(os.path.join(directory, case.name, "window.hex"), "w") as f:
+                f.write("\n".join(window_lines(case, entry["rejoin"])) + "\n")
         elif make is coef_table:
             entry["coef"] = check_coef_table(case, pins, outputs, entry["read_values"],
                                                entry["saved"])

@@ -78,6 +78,18 @@ CLEAR_SECOND_ONLY = False
 LEAVE_SUM_SAT_ONCE = True
 ALIGNED_NEEDS_EN = False
 
+# Release 1.1 settles a joining branch one interval after the restart.  False
+# gives the release 1.0 weights exactly.
+REJOIN_SETTLE = True
+
+# Settle grades, tested in turn: the first (a, b, m, s) with
+# a*err[j] <= b*err[r] moves (m*w[r]) >>> s from branch r to branch j.
+SETTLE_GRADES = ((16, 19, 1, 1), (16, 27, 3, 3), (8, 19, 1, 3))
+
+# The interval error sums are 17 bits.  A frame switch can stretch an
+# interval to 255 symbols, whose sum of 510 per symbol needs 17 bits.
+ERROR_SUM_MASK = 0x1FFFF
+
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -165,9 +177,10 @@ class PdvcModel:
         self.edge = 0
         self.stats = {"integ_sat": 0, "lf_sat": 0, "weight_high": 0, "weight_low": 0,
                       "y_sat": 0, "z_sat": 0, "out_sat": 0, "clears": 0,
-                      "switches": 0, "restarts": 0}
+                      "switches": 0, "restarts": 0, "settles": 0}
         self.clear_edges = []
         self.switch_edges = []
+        self.settle_decisions = []
         self._reset_state()
 
     # -----------------------------------------------------------------------
@@ -231,6 +244,11 @@ class PdvcModel:
         self.lf = 0
         self.cpe = zero4
         self.w = zero4
+        self.err_sum = zero4
+        self.first_set = 0
+        self.steady = 0
+        self.pending = 0
+        self.settle = (0, 0, 0, 0)
 
     # -----------------------------------------------------------------------
     # Register access
@@ -624,15 +642,71 @@ class PdvcModel:
         else:
             new_out = ZERO_OUTPUT
 
-        # W: LMS update or weight restart
+        # W: branch errors against the decision
         tag_r3 = self.r3[1]
         set_old = tag_r4[0]
         set_new = tag_r3[0]
+        level_i = 16 * li
+        level_q = 16 * lq
+        errors = tuple(min(abs(yd_i[b] - level_i), 255) + min(abs(yd_q[b] - level_q), 255)
+                       for b in range(4))
+
+        # W: settle decision at delayed position 0
+        pending = self.pending
+        go = self.settle[0]
+        new_settle = (0,) + self.settle[1:]
+        if pos == 0:
+            first_set = self.first_set
+            joiners = pending & first_set
+            refs = first_set & ~pending
+            if self.steady and joiners:
+                j = (joiners & -joiners).bit_length() - 1
+                pending &= ~(1 << j)
+                decision = [e, j, -1, self.err_sum[j], None, 0, 0]
+                if refs:
+                    r = -1
+                    for b in range(4):
+                        if (refs >> b) & 1 and (r < 0 or w[b] > w[r]):
+                            r = b
+                    grade = 0
+                    for k, (scale_j, scale_r, times, shift) in enumerate(SETTLE_GRADES):
+                        if scale_j * self.err_sum[j] <= scale_r * self.err_sum[r]:
+                            grade = k + 1
+                            amount = (times * w[r]) >> shift
+                            break
+                    # A restart at this same edge changes the weights that
+                    # the transfer was sized from, so it drops the transfer.
+                    if grade and set_new == set_old:
+                        new_settle = (1, j, r, amount)
+                    decision[2:] = [r, self.err_sum[j], self.err_sum[r], grade,
+                                    new_settle[3] if new_settle[0] else 0]
+                if REJOIN_SETTLE:
+                    self.settle_decisions.append(tuple(decision))
+            new_err_sum = errors
+            new_first_set = inc
+            new_steady = 1
+        else:
+            new_err_sum = tuple((self.err_sum[b] + errors[b]) & ERROR_SUM_MASK
+                                for b in range(4))
+            new_first_set = self.first_set
+            new_steady = self.steady & (inc == self.first_set)
+        if not REJOIN_SETTLE:
+            go = 0
+            new_settle = (0, 0, 0, 0)
+
+        # W: LMS update, weight restart or settle transfer
         if set_new != set_old:
             self.stats["restarts"] += 1
             new_w = self._restart(w, set_old, set_new)
+            stay = set_old & set_new
+            pending = (pending & stay) | ((set_new & ~set_old) if stay else 0)
+            if not REJOIN_SETTLE:
+                pending = 0
         else:
             both = inc & set_old
+            if go:
+                _, j, r, amount = self.settle
+                both &= ~((1 << j) | (1 << r))
             if both:
                 # PILOT_SHIFT on pilot symbols, MU_SHIFT on data symbols
                 shift = (self.lms >> 4) & 0xF if pos < 4 else self.lms & 0xF
@@ -654,6 +728,12 @@ class PdvcModel:
                 new_w = tuple(new_w)
             else:
                 new_w = w
+            if go:
+                new_w = list(new_w)
+                new_w[j] = self._settle_sat(w[j] + amount)
+                new_w[r] = self._settle_sat(w[r] - amount)
+                new_w = tuple(new_w)
+                self.stats["settles"] += 1
 
         # C6: loop filter
         if self.clear:
@@ -721,6 +801,11 @@ class PdvcModel:
         self.lf = new_lf
         self.cpe = new_cpe
         self.w = new_w
+        self.err_sum = new_err_sum
+        self.first_set = new_first_set
+        self.steady = new_steady
+        self.pending = pending
+        self.settle = new_settle
         self.missed |= new_miss
 
         if not READ_BEFORE_EDGE:
@@ -728,6 +813,13 @@ class PdvcModel:
         for addr, data in writes:
             self._write(addr, data, new_miss)
         return new_out, read_data
+
+    def _settle_sat(self, value):
+        if value > 32767:
+            self.stats["weight_high"] += 1
+        elif value < -32768:
+            self.stats["weight_low"] += 1
+        return sat(value, 16)
 
     def _restart(self, w, set_old, set_new):
         members_new = [b for b in range(4) if (set_new >> b) & 1]
@@ -767,7 +859,8 @@ class PdvcModel:
     # -----------------------------------------------------------------------
 
     def state_key(self):
-        skip = ("edge", "stats", "clear_edges", "switch_edges", "position", "symbols")
+        skip = ("edge", "stats", "clear_edges", "switch_edges", "settle_decisions", "position",
+                "symbols")
         items = tuple((k, repr(v)) for k, v in sorted(self.__dict__.items()) if k not in skip)
         e = self.edge
         recent = tuple(self.position[(e - k) & 511] for k in range(1, 300))

@@ -479,6 +479,181 @@ module pdvc_combiner (
     end
   end
 
+  // ==========================================================================
+  // W: settle of a joining branch
+  // ==========================================================================
+
+  function automatic logic [7:0] level_error(input logic signed [12:0] value, input logic signed [6:0] level);
+    logic signed [13:0] difference;
+    logic        [13:0] size;
+    difference = 14'(value) - 14'(level) * 14'sd16;
+    size       = difference[13] ? 14'(-difference) : 14'(difference);
+    return (size > 14'd255) ? 8'd255 : size[7:0];
+  endfunction
+
+  logic [8:0]         symbol_error   [4];
+  logic [16:0]        interval_error [4];
+  logic [3:0]         first_set;
+  logic               steady;
+  logic [3:0]         pending;
+  logic [3:0]         pending_next;
+  logic               interval_start;
+  logic [3:0]         candidates;
+  logic [3:0]         references;
+  logic               settle_now;
+  logic [3:0]         settled;
+  logic [1:0]         joiner_next;
+  logic [3:0]         donor_select;
+  logic [1:0]         donor_next;
+  logic [16:0]        joiner_sum;
+  logic [20:0]        joiner_16;
+  logic [20:0]        joiner_8;
+  logic [21:0]        error_19    [4];
+  logic [21:0]        error_27    [4];
+  logic [1:0]         share_shift [4];
+  logic signed [17:0] triple      [4];
+  logic signed [15:0] share       [4];
+  logic [3:0]         shared;
+  logic signed [15:0] transfer_next;
+  logic               transfer_due;
+  logic [1:0]         joiner;
+  logic [1:0]         donor;
+  logic signed [15:0] transfer;
+  logic signed [15:0] raised;
+  logic signed [15:0] lowered;
+
+  assign interval_start = pos_c4 == 7'd0;
+  assign candidates     = pending & first_set;
+  assign references     = first_set & ~pending;
+  assign settle_now     = interval_start && steady && candidates != 4'd0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_symbol_error
+    assign symbol_error[b] = 9'(level_error(lms_i[3][b], level_i)) + 9'(level_error(lms_q[3][b], level_q));
+  end
+
+  // lowest pending branch
+  always_comb begin
+    joiner_next = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (candidates[b]) begin
+        joiner_next = 2'(b);
+      end
+    end
+  end
+
+  // largest reference weight, ties to the lowest branch
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      donor_select[b] = references[b];
+      for (int c = 0; c < 4; c++) begin
+        if (c != b && references[c]) begin
+          if (c < b) begin
+            donor_select[b] = donor_select[b] & (weight[b] > weight[c]);
+          end else begin
+            donor_select[b] = donor_select[b] & (weight[b] >= weight[c]);
+          end
+        end
+      end
+    end
+  end
+
+  assign donor_next = {donor_select[3] | donor_select[2], donor_select[3] | donor_select[1]};
+  assign joiner_sum = interval_error[joiner_next];
+  assign joiner_16  = {joiner_sum, 4'd0};
+  assign joiner_8   = {1'b0, joiner_sum, 3'd0};
+
+  // The share is formed for every branch and picked by the donor afterwards,
+  // so the weight comparisons run beside the error thresholds, not ahead.
+  for (genvar b = 0; b < 4; b++) begin : g_share
+    assign error_19[b] = {1'b0, interval_error[b], 4'd0} + {4'd0, interval_error[b], 1'b0} + {5'd0, interval_error[b]};
+    assign error_27[b] = error_19[b] + {2'd0, interval_error[b], 3'd0};
+
+    always_comb begin
+      if (22'(joiner_16) <= error_19[b]) begin
+        share_shift[b] = 2'd1;
+      end else if (22'(joiner_16) <= error_27[b]) begin
+        share_shift[b] = 2'd2;
+      end else if (22'(joiner_8) <= error_19[b]) begin
+        share_shift[b] = 2'd3;
+      end else begin
+        share_shift[b] = 2'd0;
+      end
+    end
+
+    // the middle share is three eighths
+    assign triple[b] = 18'(weight[b]) * 18'sd3;
+
+    always_comb begin
+      case (share_shift[b])
+        2'd1:    share[b] = weight[b] >>> 1;
+        2'd2:    share[b] = 16'(triple[b] >>> 3);
+        default: share[b] = weight[b] >>> 3;
+      endcase
+    end
+
+    assign shared[b] = donor_select[b] && share_shift[b] != 2'd0;
+  end
+
+  always_comb begin
+    transfer_next = '0;
+    for (int b = 0; b < 4; b++) begin
+      transfer_next = transfer_next | (donor_select[b] ? share[b] : 16'sd0);
+    end
+  end
+
+  // a branch that joins beside a staying branch waits for its settle
+  assign settled = settle_now ? 4'd1 << joiner_next : 4'd0;
+
+  always_comb begin
+    pending_next = pending & ~settled;
+    if (new_set != old_set) begin
+      pending_next = pending_next & staying;
+      if (staying != 4'd0) begin
+        pending_next = pending_next | (new_set & ~old_set);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        interval_error[b] <= '0;
+      end
+      first_set    <= '0;
+      steady       <= 1'b0;
+      pending      <= '0;
+      transfer_due <= 1'b0;
+      joiner       <= '0;
+      donor        <= '0;
+      transfer     <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        interval_error[b] <= (interval_start ? 17'd0 : interval_error[b]) + 17'(symbol_error[b]);
+      end
+      if (interval_start) begin
+        first_set <= inc_c4;
+        steady    <= 1'b1;
+      end else begin
+        steady <= steady && inc_c4 == first_set;
+      end
+      pending      <= pending_next;
+      transfer_due <= settle_now && shared != 4'd0 && new_set == old_set;
+
+      // Loaded at every edge to keep enables off the threshold path. Only the
+      // values taken at a settle are used, at the next edge.
+      joiner   <= joiner_next;
+      donor    <= donor_next;
+      transfer <= transfer_next;
+    end
+  end
+
+  assign raised  = sat16(18'(weight[joiner]) + 18'(transfer));
+  assign lowered = sat16(18'(weight[donor]) - 18'(transfer));
+
+  // ==========================================================================
+  // W: weight register
+  // ==========================================================================
+
   // While the old set is not empty, every weight outside it is already 0,
   // because a leaving branch is cleared and an empty old set clears all but
   // the new set. Every branch that does not stay can therefore be cleared.
@@ -501,7 +676,11 @@ module pdvc_combiner (
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (inc_c4[b] && old_set[b]) begin
+        if (transfer_due && joiner == 2'(b)) begin
+          weight[b] <= raised;
+        end else if (transfer_due && donor == 2'(b)) begin
+          weight[b] <= lowered;
+        end else if (inc_c4[b] && old_set[b]) begin
           weight[b] <= stepped[b];
         end
       end

@@ -23,6 +23,12 @@ module pdvc_tb;
   localparam int  CPE_LOOP_MAX    = 12;
   localparam int  LMS_LOOP_MAX    = 8;
   localparam int  INTERVAL        = 128;
+  localparam int  WINDOW_COUNT    = 8;
+  localparam int  WINDOW_POINTS   = 16384;
+  localparam int  WINDOW_HEAD     = 4;
+  localparam int  WINDOW_FIELDS   = 5;
+  localparam int  WINDOW_LINES    = WINDOW_HEAD + WINDOW_FIELDS * WINDOW_COUNT + WINDOW_POINTS;
+  localparam int  ALIGN_LIMIT     = 100000;
 
   // Interval k is combined only once pilot group k+2 has arrived, so no
   // output pilot group can belong to an input group less than two intervals
@@ -96,6 +102,7 @@ module pdvc_tb;
   // ==========================================================================
 
   string        case_name   = "";
+  string        then_name   = "";
   string        case_root   = "tests/cases";
   real          period_ns   = 11.904;
   bit           period_own  = 1'b0;
@@ -106,6 +113,12 @@ module pdvc_tb;
   bit           figures_on  = 1'b0;
   int           cpe_kick    = -1;
   int           lms_kick    = -1;
+
+  // A second case starts at a symbol cycle where the ring edges have the
+  // same phase as at time 0, so the ring timing of its events still holds.
+  int           base_cycle  = 0;
+  real          base_ns     = 0.0;
+  int           ring_base   = 0;
 
   // The top bit of each stimulus line and the top nibble of each expect line
   // are never written by $readmemh, so they mark the unwritten lines.
@@ -123,6 +136,25 @@ module pdvc_tb;
   int           event_edge   [0:MAX_EVENTS-1];
   bit           event_sent   [0:MAX_EVENTS-1];
   bit           event_done   [0:MAX_EVENTS-1];
+
+  // rejoin windows, from the case's window.hex
+  logic [24:0]  window_line   [0:WINDOW_LINES];
+  bit           window_on     = 1'b0;
+  int           window_count  = 0;
+  int           steady_wrong  = 0;
+  int           steady_total  = 0;
+  int           wrong_bound   = 0;
+  int           window_wrong  = 0;
+  int           window_total  = 0;
+  int           window_first  [0:WINDOW_COUNT-1];
+  int           window_last   [0:WINDOW_COUNT-1];
+  int           window_branch [0:WINDOW_COUNT-1];
+  int           window_read   [0:WINDOW_COUNT-1];
+  int           window_point  [0:WINDOW_COUNT-1];
+  int           window_errors [0:WINDOW_COUNT-1];
+  logic [15:0]  steady_weight [0:WINDOW_COUNT-1];
+  logic [15:0]  weight_seen   [0:WINDOW_COUNT-1];
+  bit           weight_read   [0:WINDOW_COUNT-1];
 
   // ==========================================================================
   // Error accounting
@@ -158,13 +190,10 @@ module pdvc_tb;
     return (edge_ps - 7000) / 40000 + 1;
   endfunction
 
-  task automatic load_case();
-    string path;
-    bit    sym_power_on;
-    bit    ring_power_on;
-
+  task automatic read_plusargs();
     if (!$value$plusargs("case=%s", case_name))
       fail("no +case=NAME given");
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cpe_kick=%d", cpe_kick));
@@ -173,6 +202,15 @@ module pdvc_tb;
       shortened = 1'b1;
     if (period_ns < 1.0 || period_ns > 1000.0)
       fail($sformatf("period_ns %f out of range", period_ns));
+  endtask
+
+  task automatic load_case();
+    string path;
+    bit    sym_power_on;
+    bit    ring_power_on;
+    real   clock_ns;
+
+    clock_ns = period_ns;
 
     for (int n = 0; n <= MAX_CYCLES; n++) begin
       stim[n]     = {1'b1, 128'd0};
@@ -232,6 +270,13 @@ module pdvc_tb;
     if (period_ns < 1.0 || period_ns > 1000.0)
       fail($sformatf("period_ns %f out of range", period_ns));
 
+    // clk_sym already runs for a second case, so its period must stay
+    if (base_cycle > 0 && period_ns != clock_ns) begin
+      fail($sformatf("case %s needs clk_sym at %0.3f ns, but it runs at %0.3f ns",
+                     case_name, period_ns, clock_ns));
+      period_ns = clock_ns;
+    end
+
     last_cycle = case_length - 1;
     sym_power_on = 1'b0;
     ring_power_on = 1'b0;
@@ -250,7 +295,7 @@ module pdvc_tb;
         else
           last_cycle = event_cycle[k];
       end
-      event_edge[k] = int'(ring_edge_after(event_cycle[k]));
+      event_edge[k] = ring_base + int'(ring_edge_after(event_cycle[k]));
     end
     if (!sym_power_on || !ring_power_on)
       fail("events.hex does not start with the power-on resets of both domains");
@@ -261,6 +306,7 @@ module pdvc_tb;
       shortened = 1'b0;
 
     figures_on = (case_name.len() >= 8 && case_name.substr(0, 7) == "workload") && !shortened;
+    load_window();
 
     if (period_own)
       $display("case %s: %0d cycles, %0d events, clk_sym %0.3f ns (the case's own), run to cycle %0d",
@@ -268,6 +314,71 @@ module pdvc_tb;
     else
       $display("case %s: %0d cycles, %0d events, clk_sym %0.3f ns, run to cycle %0d",
                case_name, case_length, event_count, period_ns, last_cycle);
+  endtask
+
+  task automatic load_window();
+    string path;
+    int    file;
+    int    field;
+    int    point;
+
+    window_on = 1'b0;
+    window_count = 0;
+    window_wrong = 0;
+    window_total = 0;
+    path = {case_root, "/", case_name, "/window.hex"};
+    file = $fopen(path, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+
+    for (int n = 0; n <= WINDOW_LINES; n++)
+      window_line[n] = {1'b1, 24'd0};
+    $readmemh(path, window_line);
+    for (int n = 0; n < WINDOW_HEAD; n++)
+      if (window_line[n][24]) begin
+        fail($sformatf("%s has %0d header lines, not %0d", path, n, WINDOW_HEAD));
+        return;
+      end
+    window_count = int'(window_line[0][23:0]);
+    steady_wrong = int'(window_line[1][23:0]);
+    steady_total = int'(window_line[2][23:0]);
+    wrong_bound  = int'(window_line[3][23:0]);
+    if (window_count < 1 || window_count > WINDOW_COUNT || steady_total == 0
+        || wrong_bound != 2 * steady_wrong) begin
+      fail($sformatf("%s: %0d windows, %0d steady decisions, bound %0d for %0d steady errors",
+                     path, window_count, steady_total, wrong_bound, steady_wrong));
+      return;
+    end
+
+    // window fields, then the points of every window in turn
+    field = WINDOW_HEAD;
+    point = WINDOW_HEAD + WINDOW_FIELDS * window_count;
+    for (int k = 0; k < window_count; k++) begin
+      window_first[k]  = int'(window_line[field][23:0]);
+      window_last[k]   = int'(window_line[field + 1][23:0]);
+      window_branch[k] = int'(window_line[field + 2][23:0]);
+      window_read[k]   = int'(window_line[field + 3][23:0]);
+      steady_weight[k] = window_line[field + 4][15:0];
+      window_point[k]  = point;
+      window_errors[k] = 0;
+      weight_read[k]   = 1'b0;
+      point += window_last[k] - window_first[k] + 1;
+      if (window_line[field + 4][24] || window_last[k] < window_first[k]
+          || window_last[k] >= case_length || window_branch[k] > 3
+          || (k > 0 && window_first[k] <= window_last[k - 1])
+          || $signed(steady_weight[k]) <= 0 || point > WINDOW_LINES) begin
+        fail($sformatf("%s: window %0d (cycles %0d to %0d, branch %0d, steady WEIGHT %0d) out of range or order",
+                       path, k, window_first[k], window_last[k], window_branch[k],
+                       $signed(steady_weight[k])));
+        return;
+      end
+      field += WINDOW_FIELDS;
+    end
+    if (window_line[point - 1][24] || !window_line[point][24])
+      fail($sformatf("%s does not hold one point for each window cycle", path));
+    else
+      window_on = 1'b1;
   endtask
 
   // ==========================================================================
@@ -333,9 +444,20 @@ module pdvc_tb;
                      $signed(value[23:12]), $signed(value[11:0]));
   endfunction
 
+  function automatic logic [7:0] slice_level(input logic [11:0] value);
+    int level;
+    level = 2 * int'($signed(value) >>> 5) + 1;
+    if (level > 63)
+      level = 63;
+    if (level < -63)
+      level = -63;
+    return 8'(level);
+  endfunction
+
   task automatic check_cycle(input int m);
     logic [33:0] seen;
     logic [39:0] line;
+    logic [24:0] point;
     int          found;
 
     seen = {dec_valid, dec_pilot, dec_rel, dec_q, dec_i};
@@ -395,6 +517,62 @@ module pdvc_tb;
     end
     last_dec_pilot = dec_pilot;
     seen_line[m] = seen;
+
+    // decisions of the rejoin windows against the transmitted points
+    if (window_on && dec_valid === 1'b1 && dec_pilot === 1'b0)
+      for (int k = 0; k < window_count; k++)
+        if (m >= window_first[k] && m <= window_last[k]) begin
+          point = window_line[window_point[k] + m - window_first[k]];
+          window_total++;
+          if (slice_level(dec_i) !== point[15:8] || slice_level(dec_q) !== point[7:0]) begin
+            window_wrong++;
+            window_errors[k]++;
+          end
+        end
+  endtask
+
+  task automatic report_window();
+    real ratio;
+    real lowest;
+    bit  weights_all;
+
+    lowest = 0.0;
+    weights_all = 1'b1;
+    for (int k = 0; k < window_count; k++) begin
+      if (!weight_read[k]) begin
+        fail($sformatf("rejoin window %0d: WEIGHT%0d not read at cycle %0d", k,
+                       window_branch[k], window_read[k]));
+        weights_all = 1'b0;
+        continue;
+      end
+      ratio = real'($signed(weight_seen[k])) / real'($signed(steady_weight[k]));
+      if (k == 0 || ratio < lowest)
+        lowest = ratio;
+      $display("rejoin window %0d: branch %0d, cycles %0d to %0d, %0d wrong, WEIGHT%0d %0d against %0d without the leaves",
+               k, window_branch[k], window_first[k], window_last[k], window_errors[k],
+               window_branch[k], $signed(weight_seen[k]), $signed(steady_weight[k]));
+      if (2 * int'($signed(weight_seen[k])) < int'($signed(steady_weight[k])))
+        fail($sformatf("rejoin window %0d: WEIGHT%0d %0d below half of the %0d without the leaves",
+                       k, window_branch[k], $signed(weight_seen[k]), $signed(steady_weight[k])));
+    end
+
+    if (window_total == 0) begin
+      fail("rejoin windows: no valid data output in the windows");
+      return;
+    end
+    $display("rejoin windows: %0d wrong of %0d data decisions, %0d without the leaves, bound %0d",
+             window_wrong, window_total, steady_wrong, wrong_bound);
+    $display("FIGURE rejoin_errors %0d", window_wrong);
+    $display("FIGURE rejoin_steady_errors %0d", steady_wrong);
+    $display("FIGURE rejoin_ser_percent %0.3f", 100.0 * window_wrong / window_total);
+    if (weights_all)
+      $display("FIGURE rejoin_weight_min_ratio %0.4f", lowest);
+    if (window_total != steady_total)
+      fail($sformatf("rejoin windows: %0d data decisions, but %0d without the leaves",
+                     window_total, steady_total));
+    if (window_wrong > wrong_bound)
+      fail($sformatf("rejoin windows: %0d wrong decisions, above the bound of %0d (twice the %0d without the leaves)",
+                     window_wrong, wrong_bound, steady_wrong));
   endtask
 
   // ==========================================================================
@@ -554,7 +732,7 @@ module pdvc_tb;
         ring_reset_next++;
         continue;
       end
-      end_ns = (event_cycle[ring_reset_next] + event_data[ring_reset_next]) * period_ns;
+      end_ns = base_ns + (event_cycle[ring_reset_next] + event_data[ring_reset_next]) * period_ns;
       if (end_ns + 16 * RING_PERIOD_NS < now_ns)
         ring_reset_next++;
       else
@@ -562,7 +740,7 @@ module pdvc_tb;
     end
     if (ring_reset_next >= event_count)
       return 1'b0;
-    start_ns = event_cycle[ring_reset_next] * period_ns;
+    start_ns = base_ns + event_cycle[ring_reset_next] * period_ns;
     return start_ns < now_ns + 10 * RING_PERIOD_NS;
   endfunction
 
@@ -776,6 +954,12 @@ module pdvc_tb;
                               ring_out_data, hist_data[source % 16], source));
       end else if (hist_check[source % 16] == CHECK_READ) begin
         read_seen = ring_out_data;
+        for (int k = 0; k < window_count; k++)
+          if (window_on && event_cycle[hist_event[source % 16]] == window_read[k]
+              && event_addr[hist_event[source % 16]] == 16'h0008 + 16'(window_branch[k])) begin
+            weight_seen[k] = ring_out_data;
+            weight_read[k] = 1'b1;
+          end
         if ((event_flags[hist_event[source % 16]] & 2) == 0
             && ring_out_data !== event_expect[hist_event[source % 16]])
           ring_fail($sformatf("event %0d (cycle %0d, address 0x%04h): read 0x%04h, expected 0x%04h",
@@ -855,36 +1039,19 @@ module pdvc_tb;
     end
   endtask
 
-  initial begin : main
-    real limit_ns;
+  // --------------------------------------------------------------------------
+  // One case
+  // --------------------------------------------------------------------------
 
-    load_case();
-    if (errors > 0) begin
-      $display("BENCH FAIL: case not loaded");
-      $finish;
-    end
+  real watchdog_ns = 0.0;
 
-    // clocks and watchdog
-    clear_ring_model();
-    limit_ns = (last_cycle + 2) * period_ns + (RING_DRAIN + 8) * RING_PERIOD_NS + 1000.0;
-    running = 1'b1;
-    fork
-      forever #(period_ns / 2.0) clk_sym = ~clk_sym;
-      begin
-        #(RING_START_NS);
-        forever begin
-          clk_ring = 1'b1;
-          #(RING_PERIOD_NS / 2.0);
-          clk_ring = 1'b0;
-          #(RING_PERIOD_NS / 2.0);
-        end
-      end
-      begin
-        #(limit_ns);
-        $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
-        $finish;
-      end
-    join_none
+  task automatic run_case();
+    int compared_before;
+    int mismatches_before;
+
+    compared_before = compared;
+    mismatches_before = mismatches;
+    watchdog_ns = base_ns + (last_cycle + 2) * period_ns + (RING_DRAIN + 8) * RING_PERIOD_NS + 1000.0;
 
     // symbol cycles, then the ring drains
     for (int n = 0; n <= last_cycle + 1; n++) begin
@@ -910,15 +1077,125 @@ module pdvc_tb;
                        event_sent[k] ? " (frame lost in a ring reset)" : " (frame not sent)"));
     end
 
-    if (compared == 0)
-      fail("no output cycle was compared");
+    if (compared == compared_before)
+      fail($sformatf("case %s: no output cycle was compared", case_name));
 
-    // figures and verdict
+    // figures
     if (figures_on)
       report_figures();
     else if (shortened)
       $display("figures not measured: run shortened to %0d cycles", last_cycle + 1);
+    if (window_on && !shortened)
+      report_window();
+    else if (window_on)
+      $display("rejoin windows not measured: run shortened to %0d cycles", last_cycle + 1);
 
+    $display("case %s: cycles compared %0d, mismatches %0d", case_name,
+             compared - compared_before, mismatches - mismatches_before);
+  endtask
+
+  // Both domains are reset by the second case's own power-on events. Only
+  // the state of the testbench is cleared here.
+  task automatic clear_case_state();
+    sym_event = 0;
+    sym_release = 0;
+    ring_release = 0;
+    last_pilot = '0;
+    group_count = 0;
+    valid_count = 0;
+    valid_first = -1;
+    valid_last = -1;
+    last_dec_pilot = 1'b0;
+    latency_max = -1;
+    latency_min = 1 << 30;
+    pilot_groups = 0;
+    unmatched = 0;
+    cpe_loop = -1;
+    lms_loop = -1;
+    ring_event = 0;
+    ring_reset_next = 0;
+    frame_event = -1;
+    sym_done = 1'b0;
+  endtask
+
+  // Waits on clk_sym falling edges for one whose time is a whole number of
+  // ring periods, where clk_ring has the phase of time 0.
+  task automatic align_to_ring(output bit aligned);
+    real phase;
+    aligned = 1'b0;
+    for (int n = 0; n < ALIGN_LIMIT && !aligned; n++) begin
+      @(negedge clk_sym);
+      phase = $realtime - RING_PERIOD_NS * $floor($realtime / RING_PERIOD_NS);
+      if (phase < 0.0005 || RING_PERIOD_NS - phase < 0.0005) begin
+        base_cycle = int'($realtime / period_ns + 0.5);
+        base_ns = $realtime;
+        ring_base = int'($realtime / RING_PERIOD_NS + 0.5);
+        aligned = 1'b1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : main
+    int errors_before;
+    bit aligned;
+
+    read_plusargs();
+    load_case();
+    if (errors > 0) begin
+      $display("BENCH FAIL: case not loaded");
+      $finish;
+    end
+
+    // clocks and watchdog
+    clear_ring_model();
+    running = 1'b1;
+    fork
+      forever #(period_ns / 2.0) clk_sym = ~clk_sym;
+      begin
+        #(RING_START_NS);
+        forever begin
+          clk_ring = 1'b1;
+          #(RING_PERIOD_NS / 2.0);
+          clk_ring = 1'b0;
+          #(RING_PERIOD_NS / 2.0);
+        end
+      end
+      forever begin
+        #(1000.0);
+        if ($realtime > watchdog_ns) begin
+          $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
+          $finish;
+        end
+      end
+    join_none
+
+    run_case();
+
+    // The simulator may run on to the end of the time step after $finish,
+    // so a failed start of the second case goes straight to the verdict.
+    if (then_name != "") begin
+      watchdog_ns = $realtime + (ALIGN_LIMIT + 2) * period_ns;
+      align_to_ring(aligned);
+      errors_before = errors;
+      if (!aligned)
+        fail($sformatf("no clk_sym edge in phase with clk_ring within %0d cycles", ALIGN_LIMIT));
+      else begin
+        case_name = then_name;
+        load_case();
+      end
+      if (errors == errors_before) begin
+        clear_case_state();
+        $display("case %s starts at symbol cycle %0d (%0.3f ns)", case_name, base_cycle, base_ns);
+        run_case();
+      end else
+        $display("case %s not run", then_name);
+    end
+
+    // verdict
     $display("cycles compared %0d, mismatches %0d, unknowns %0d", compared, mismatches, unknowns);
     $display("ring words checked %0d, ring errors %0d, case frames %0d, other frames %0d (%0d partial), lone headers %0d",
              ring_checked, ring_errors, frames_sent, frames_passed, frames_partial, lone_headers);
