@@ -17,7 +17,6 @@ PYTHON        ?= $(or $(PYTHON_EXE),python3)
 .DEFAULT_GOAL := gds
 
 include tools/tools.mk
-include tools/eco.mk
 
 # ---------------------------------------------------------------------------
 # Sources and kit views
@@ -208,8 +207,6 @@ $(BUILD)/final/pdvc.gds: $(BUILD)/gds/inputs.sha
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# VIEW_BUILD names the layout whose views are written: release 1.0's by default, and the ECO's
-# build folder for release 1.1 (make eco-views).
 VIEW_BUILD    ?= $(BUILD)
 VIEW_ENV       = PDVC_BUILD=$(VIEW_BUILD) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS)
 VIEW_SOURCES  := $(BUILD)/floorplan/power_sources.txt
@@ -415,7 +412,7 @@ scan-shift: $(BUILD)/final/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS      := tools bench eco-bench xprop p-variants place equivalence early floorplan-check
+CI_STEPS      := tools bench xprop p-variants place equivalence early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
 # $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and
@@ -494,192 +491,17 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_RECORD))
 
 # ---------------------------------------------------------------------------
-# Release 1.1: functional ECO on the release 1.0 layout
-# ---------------------------------------------------------------------------
-
-# Release 1.0's RTL and layout scripts stay as they are, so the stages above still rebuild and sign
-# off its layout. The RTL and test change of release 1.1 is a patch that make applies to a copy of
-# the sources, whose patched generator then writes the copy's test cases. Synthesis of that copy
-# gives the new netlist, and flow/functional_eco.tcl patches 1.0's final layout with it.
-ECO            := build/$(TOP)-eco
-ECO_SRC        := $(ECO)/src
-ECO_PATCH      := eco/rejoin.patch
-ECO_SOURCES    := design.json rtl tb model tests tools flow/pdvc_func.sdc
-ECO_CONFIG     := signoff/$(TOP)_eco.toml
-ECO_OUT        := build/signoff/$(TOP)-eco
-ECO_KIT        := $(ECO)/kit/sram.lib $(ECO)/kit/sram.lef
-ECO_SKEW_PLAN  := flow/eco_skew_plan.tcl
-
-.PHONY: eco-source eco-synth eco-layout eco-gds
-eco-source: $(ECO)/design.json
-eco-synth: $(ECO)/synth/pdvc.v
-eco-layout: $(ECO)/final/final.odb
-eco-gds: $(ECO)/final/pdvc.gds
-
-$(ECO)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' | sort))
-
-$(ECO_SRC)/design.json: $(ECO)/src.sha
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/flow
-	@cp -r $(filter-out flow/%,$(ECO_SOURCES)) $(ECO_SRC)/
-	@cp $(filter flow/%,$(ECO_SOURCES)) $(ECO_SRC)/flow/
-	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	@echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC), cases from its generator"
-	@cd $(ECO_SRC) && python3 model/gen_cases.py > $(abspath $(ECO))/cases.log 2>&1 \
-	    || { tail -n 20 $(abspath $(ECO))/cases.log; exit 1; }
-
-# The sign-off command reads the design's files from the project's root, so the copy's list is
-# rewritten with the copy's folder in front, and the bench reads the copy's cases.
-$(ECO)/design.json: $(ECO_SRC)/design.json
-	@python3 -c 'import json, sys; \
-	    design = json.load(open(sys.argv[1])); folder = sys.argv[2]; bench = design["bench"]; \
-	    design["files"] = [folder + name for name in design["files"]]; \
-	    design["inc"] = [folder + name for name in design["inc"]]; \
-	    design["model"] = folder + design["model"]; \
-	    bench["files"] = [folder + name for name in bench["files"]]; \
-	    bench["data"] = [folder + name for name in bench["data"]]; \
-	    bench["plusargs"] = [args + " +cases=" + folder + "tests/cases" for args in bench["plusargs"]]; \
-	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(ECO_SRC)/ $@
-
-$(ECO)/kit/%: $(KIT_COPIES)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO)/synth/inputs.sha: FORCE $(ECO_SRC)/design.json $(ECO_KIT)
-	$(call stamp,$@,$(ECO)/src.sha $(SYNTH_SCRIPT) tools/tools.mk tools/eco.mk $(ECO_KIT))
-
-$(ECO)/synth/pdvc.v: $(ECO)/synth/inputs.sha
-	@echo "eco-synth: the patched copy, log in $(@D)/synth.log"
-	@($(call SYNTHESIZE_IN,$(ECO_SRC),$(ECO))) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(@D)/reports/results.txt
-
-ECO_STAGE_INPUTS := $(BUILD)/final/final.odb $(BUILD)/synth/pdvc.v $(BUILD)/place/scan_chains.txt \
-                    $(ECO)/synth/pdvc.v $(SDC_FUNC) $(ECO_KIT) flow/setup.tcl flow/clock_plan.tcl \
-                    flow/skew_plan.tcl flow/eco_skew_plan.tcl flow/functional_eco.tcl flow/eco_diff.py \
-                    $(ECO_REPAIR_SETTINGS)
-$(ECO)/patch/inputs.sha: FORCE $(BUILD)/final/final.odb $(ECO)/synth/pdvc.v $(ECO_KIT)
-	$(call stamp,$@,$(ECO_STAGE_INPUTS))
-
-$(ECO)/final/final.odb $(ECO)/final/pdvc.def $(ECO)/place/scan_chains.txt &: $(ECO)/patch/inputs.sha
-	@rm -rf $(ECO)/final $(ECO)/patch/*.odb $(ECO)/patch/*.def
-	@mkdir -p $(ECO)/patch $(ECO)/final
-	@echo "eco-layout: flow/functional_eco.tcl, log in $(ECO)/patch/patch.log"
-	@PDVC_START=$(BUILD)/final/final.odb PDVC_START_CHAINS=$(BUILD)/place/scan_chains.txt \
-	    PDVC_OLD_NETLIST=$(BUILD)/synth/pdvc.v PDVC_NEW_NETLIST=$(ECO)/synth/pdvc.v \
-	    PDVC_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) PDVC_SKEW_PLAN=$(ECO_SKEW_PLAN) \
-	    PDVC_BUILD=$(ECO) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) $(LAYOUT) flow/functional_eco.tcl \
-	    > $(ECO)/patch/patch.log 2>&1 || { tail -n 30 $(ECO)/patch/patch.log; exit 1; }
-	@grep -E '^(patch|dead|scan|repair|routed|after|detailed)' $(ECO)/reports/patch.rpt
-	@cp $(ECO)/patch/patch.odb $(ECO)/final/final.odb
-	@cp $(ECO)/patch/patch.def $(ECO)/final/pdvc.def
-	@for list in $(BUILD)/*/hold_buffers.txt; do \
-	    stage=$$(basename $$(dirname $$list)); mkdir -p $(ECO)/$$stage; cp $$list $(ECO)/$$stage/; \
-	done
-
-$(ECO)/gds/inputs.sha: FORCE $(ECO)/final/pdvc.def $(ECO_KIT)
-	$(call stamp,$@,$(ECO)/final/pdvc.def $(ECO_KIT) flow/gds.py)
-
-$(ECO)/final/pdvc.gds: $(ECO)/gds/inputs.sha
-	@echo "eco-gds: flow/gds.py, log in $(ECO)/gds/gds.log"
-	@PDVC_BUILD=$(ECO) $(PYTHON) flow/gds.py > $(ECO)/gds/gds.log 2>&1 \
-	    || { tail -n 20 $(ECO)/gds/gds.log; exit 1; }
-	@tail -n 1 $(ECO)/gds/gds.log
-
-# The cells that the patch removes, and the registers and leaf buffers that it adds to the clock
-# tree, are listed under the frozen table's exceptions. The ECO stage writes the lists, and make
-# copies them into the configuration between its marker lines.
-FROZEN_BEGIN   := \# Exceptions, written by make from the ECO stage
-FROZEN_END     := \# End of exceptions
-
-.PHONY: eco-frozen
-eco-frozen: $(ECO)/final/final.odb
-	@test "$$(grep -c '^$(FROZEN_BEGIN)' $(ECO_CONFIG))" = 1
-	@test "$$(grep -c '^$(FROZEN_END)' $(ECO_CONFIG))" = 1
-	@cat $(ECO)/patch/removed.txt $(ECO)/patch/registers.txt $(ECO)/patch/clock_cells.txt | sed 's/\\//g' | sort \
-	    | awk 'BEGIN { print "except = [" } { printf "  \"%s\",\n", $$0 } END { print "]" }' > $(ECO)/patch/except.toml
-	@awk '/^diff: predicted by synthesis:/ { added = $$5; removed = $$8 } END { \
-	    if (added == "" || removed == "") exit 1; \
-	    printf "\n[[goal]]\nfigure = \"cells_added\"\nmax = %d\n", 2 * added; \
-	    printf "\n[[goal]]\nfigure = \"cells_removed\"\nmax = %d\n", 2 * removed }' \
-	    $(ECO)/reports/patch.rpt >> $(ECO)/patch/except.toml \
-	    || { echo "eco-frozen: no prediction in $(ECO)/reports/patch.rpt"; exit 1; }
-	@awk -v list=$(ECO)/patch/except.toml '\
-	    index($$0, "$(FROZEN_BEGIN)") == 1 { print; while ((getline line < list) > 0) print line; skip = 1; next } \
-	    index($$0, "$(FROZEN_END)") == 1 { skip = 0 } \
-	    !skip { print }' $(ECO_CONFIG) > $(ECO)/patch/signoff.toml
-	@if cmp -s $(ECO)/patch/signoff.toml $(ECO_CONFIG); then \
-	    echo "eco-frozen: $(ECO_CONFIG) up to date"; \
-	else \
-	    cat $(ECO)/patch/signoff.toml > $(ECO_CONFIG); \
-	    echo "eco-frozen: $(ECO_CONFIG) renewed from the ECO stage's lists"; \
-	fi
-
-.PHONY: eco-signoff-run eco-clock-check eco-floorplan-check eco-xprop eco-scan-shift eco-signoff
-eco-signoff-run: $(ECO)/final/pdvc.gds $(ECO)/design.json kit feed-points eco-frozen
-	@mkdir -p $(dir $(ECO_OUT))
-	@echo "eco-signoff-run: log in $(ECO_OUT).log"
-	@status=0; $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    < /dev/null > $(ECO_OUT).log 2>&1 || status=$$?; \
-	    grep -E '^(FAIL|OPEN|ERROR)' $(ECO_OUT).log || true; \
-	    tail -n 1 $(ECO_OUT).log; \
-	    exit $$status
-
-eco-clock-check: $(ECO)/final/final.odb
-	@mkdir -p $(ECO)/reports
-	@PDVC_SPEF_SS=$(ECO_OUT)/parasitics/ss_100C_1v60.spef PDVC_SPEF_TT=$(ECO_OUT)/parasitics/tt_025C_1v80.spef \
-	    PDVC_SPEF_FF=$(ECO_OUT)/parasitics/ff_n40C_1v95.spef PDVC_BUILD=$(ECO) PDVC_SDC=$(SDC_FUNC) \
-	    PDVC_SKEW_PLAN=$(ECO_SKEW_PLAN) \
-	    PDVC_THREADS=$(THREADS) $(LAYOUT) checks/clock_check.tcl > $(ECO)/reports/clock_check.log 2>&1 \
-	    || { grep -E '^(MISS|Error)' $(ECO)/reports/clock_check.log; tail -n 3 $(ECO)/reports/clock_check.log; exit 1; }
-	@tail -n 8 $(ECO)/reports/clock_check.log
-
-eco-floorplan-check: $(ECO)/final/pdvc.def $(ECO)/place/scan_chains.txt
-	@PDVC_BUILD=$(ECO) PDVC_CHECK_DEF=$(ECO)/final/pdvc.def PDVC_CHECK_CHAINS=$(ECO)/place/scan_chains.txt \
-	    PDVC_THREADS=$(THREADS) $(LAYOUT) checks/floorplan_check.tcl
-
-eco-xprop: $(ECO_SRC)/design.json
-	@BUILD_DIR=$(abspath $(ECO)) bash $(ECO_SRC)/$(XPROP_SCRIPT)
-
-eco-scan-shift: $(ECO)/final/final.odb $(ECO)/place/scan_chains.txt
-	@test -f $(SCAN_SHIFT_SCRIPT) || { echo "eco-scan-shift: $(SCAN_SHIFT_SCRIPT) is missing"; exit 1; }
-	@PDVC_BUILD=$(ECO) bash $(SCAN_SHIFT_SCRIPT) $(ECO)/final/final.odb
-
-# The patched copy's bench, which continuous integration runs beside release 1.0's
-.PHONY: eco-bench
-eco-bench: $(ECO)/design.json kit
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_OUT).bench -j $(THREADS)
-
-# Hand-off views of the ECO layout, with the abstract check and the model comparison, and both
-# checks seen to fail on their planted faults
-.PHONY: eco-views
-eco-views:
-	@$(MAKE) --no-print-directory views lef-check-moved model-compare-moved VIEW_BUILD=$(ECO)
-
-ECO_STEPS      := eco-signoff-run eco-clock-check eco-floorplan-check eco-xprop eco-scan-shift
-ECO_RECORD     := build/signoff/eco_steps.tsv
-
-eco-signoff:
-	$(call run_steps,$(ECO_STEPS),$(ECO_RECORD))
-
-# ---------------------------------------------------------------------------
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
 # The picture is generated and committed; OpenROAD draws it from the final DEF. The README shows
-# the latest release's layout.
+# the release's layout.
 .PHONY: picture
 picture: $(BUILD)/final/pdvc.def
 	PDVC_BUILD=$(BUILD) PDVC_DEF=$(BUILD)/final/pdvc.def PDVC_PNG=doc/pdvc_layout.png PDVC_PNG_WIDTH=900 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# The picture of the release 1.1 layout, from the ECO's final DEF
-.PHONY: eco-picture
-eco-picture: $(ECO)/final/pdvc.def
-	PDVC_BUILD=$(ECO) PDVC_DEF=$(ECO)/final/pdvc.def PDVC_PNG=doc/pdvc_layout.png PDVC_PNG_WIDTH=900 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
-
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(ECO) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
-	    build/signoff/$(TOP).log $(SIGNOFF_RECORD) $(ECO_OUT) $(ECO_OUT).log $(ECO_OUT).bench $(ECO_RECORD)
+	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
+	    build/signoff/$(TOP).log $(SIGNOFF_RECORD)
