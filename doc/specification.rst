@@ -23,9 +23,12 @@ The block is one flat level named ``pdvc``. It holds about 40,000 standard cells
 and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and is signed off in
 sky130hd at 84 MHz (ss, 1.60 V, 100 C).
 
-This document describes release 1.1, which differs from release 1.0 only in
-the settle of a joining branch (section 2.9). The ports, the ring framing and
-the register map are the same in both releases.
+This document describes release 2.0. Its function is that of release 1.1,
+which added the settle of a joining branch to release 1.0 (section 2.9).
+Release 2.0 adds clock gates to the register groups that load on few edges
+(section 2.10), and its ports give the same bits as release 1.1's in every
+cycle. The ports, the ring framing and the register map are the same in all
+three releases.
 
 The ports, the ring framing and the register map are given in the interface
 document (Pabna-DVC interface, sections 2 to 5). This document gives the
@@ -455,18 +458,75 @@ C3, C4), against the 8 allowed.
 2.10 Clock gating and chip selects
 ----------------------------------
 
-A branch's intake and derotator flops sit behind one clock gate whose enable
-is ``BR_EN[b]`` or a drain counter. The counter is loaded with 320 at every
-edge that samples ``BR_EN[b]`` high, counts down to 0 at the edges after, and
-is cleared by the symbol-domain reset. With ``F`` the first edge that samples
-``BR_EN[b]`` low, the gate passes every edge up to ``F + 319`` and none from
-``F + 320`` until an edge samples ``BR_EN[b]`` high again. The 320 cycles are
-long enough for the delayed stream to leave the branch.
+Every clock gate is the ``pdvc_icg`` wrapper of a
+``sky130_fd_sc_hd__sdlclkp`` cell. The cell latches its enable while the
+clock is low, and ``scan_en`` on its test enable opens it in shift mode. A
+gate passes edge ``e`` when its enable is 1 in the cycle before ``e``. The
+SRAMs are never clock-gated.
 
-The SRAMs are never clock-gated. A bank's chip select is active for a write
-at edge ``e`` only when edge ``e - 1`` sampled ``BR_EN[b]`` high, and for a
-read only at an edge that the clock gate passes. The bank that is read at an
-edge (section 2.5) is selected at every edge that the gate passes, except the
+**Unit gates.** The register groups in the table below load on few edges, so
+each sits behind gates of its own and holds its value without a multiplexer
+between loads. A gate drives at most 36 flops, with no clock buffer below it.
+The counts are those of the whole block, and the duty is the share of the
+edges at which the enable is 1 in the power workload of the testbench. ``R``
+stands for the symbol-domain reset being asserted.
+
+=========================  =====  ======  ================================  =======
+Group                      Gates  Flops   Enable                            Duty
+=========================  =====  ======  ================================  =======
+Coefficient word           256    3,584   ``R`` or a ring write to the      0
+(one ``s14`` each)                        word (``coef_we`` and its
+                                          address)
+Newest phase               4      68      ``R`` or the branch's new phase   0.78 %
+Window                     8      272     ``R`` or the window shift         0.78 %
+Track stage I1             20     544     ``load_i1``, below                12.5 %
+Track stage I2             20     544     ``load_i1`` one edge later        12.5 %
+Track register I3          4      64      ``load_i1`` two edges later       12.5 %
+Pilot sums                 4      128     ``R`` or positions 0 to 3         3.1 %
+CORDIC fold register       1      35      the sum of a branch enters        3.1 %
+CORDIC stages 1 to 8       15     408     the stage before holds a vector   3.1 %
+Estimator phase output     1      16      the CORDIC's last stage is valid  3.1 %
+=========================  =====  ======  ================================  =======
+
+The 333 unit gates hold 5,663 of the block's 9,115 flops. Stage I1 reads the
+window, the table row of the current point and the point number, so its
+enable ``load_i1`` is 1 in the cycle after any of them changed: after a
+window shift, after a write to the branch's table, or when the point number
+differs from that of the edge before. Stages I2 and I3 load one and two edges
+after I1. The flags behind ``load_i1`` are 1 while the symbol-domain reset is
+asserted and at the first edge after it, so every stage of the pipeline loads
+as an ungated one would. A stage that holds its value therefore holds what it
+would have loaded, and ``theta`` is the same in every cycle.
+
+A gate whose flops have a reset value is open while the reset is asserted. A
+flop behind a closed gate is still cleared by its asynchronous reset in
+silicon, but a simulator clears it only on an edge of its clock or of its
+reset, and the reset may be low from time zero.
+
+A coefficient word is written at the edge that performs the ring access, as
+before. A read of the word by stage I1 at that edge gets the old value, and
+the edge after it gets the new one, since ``load_i1`` is 1 after every write
+to the table. The enable of a word gate comes from the ring node's held
+address, which is stable for two symbol cycles before the edge, through the
+same bounded crossing as the table's data.
+
+**Branch gates.** A branch's intake and derotator flops sit behind one clock
+gate whose enable is ``BR_EN[b]`` or a drain counter. The counter is loaded
+with 320 at every edge that samples ``BR_EN[b]`` high, counts down to 0 at the
+edges after, and is cleared by the symbol-domain reset. With ``F`` the first
+edge that samples ``BR_EN[b]`` low, the gate passes every edge up to
+``F + 319`` and none from ``F + 320`` until an edge samples ``BR_EN[b]`` high
+again. The 320 cycles are long enough for the delayed stream to leave the
+branch. The branch's input registers, its pilot flag, its write index and
+count and its chip selects stay on the free clock, so a disabled branch
+still checks its pilots and the first symbol after ``BR_EN`` rises is
+written; the bank controls, read addresses, read-data capture and the
+derotator sit behind the gate. No unit gate sits behind a branch gate.
+
+**Chip selects.** A bank's chip select is active for a write at edge ``e``
+only when edge ``e - 1`` sampled ``BR_EN[b]`` high, and for a read only at an
+edge that the branch gate passes. The bank that is read at an edge
+(section 2.5) is selected at every edge that the gate passes, except the
 first edge that samples ``BR_EN[b]`` high after it was low, so the last read
 of a drain is at edge ``F + 319``. Both chip selects are inactive while
 ``scan_en`` is 1.

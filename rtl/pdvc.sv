@@ -237,6 +237,7 @@ module pdvc #(
   pdvc_pilot_est u_pilot_est (
     .clk           (clk_sym),
     .rst_n         (rst_sym),
+    .scan_en       (scan_en),
     .in_i          (in_i),
     .in_q          (in_q),
     .pilot_pattern (pilot_pattern),
@@ -259,6 +260,7 @@ module pdvc #(
   ) u_interp0 (
     .clk        (clk_sym),
     .rst_n      (rst_sym),
+    .scan_en    (scan_en),
     .new_valid  (new_valid[0]),
     .new_phase  (new_phase),
     .new_ok     (new_ok),
@@ -277,6 +279,7 @@ module pdvc #(
   ) u_interp1 (
     .clk        (clk_sym),
     .rst_n      (rst_sym),
+    .scan_en    (scan_en),
     .new_valid  (new_valid[1]),
     .new_phase  (new_phase),
     .new_ok     (new_ok),
@@ -295,6 +298,7 @@ module pdvc #(
   ) u_interp2 (
     .clk        (clk_sym),
     .rst_n      (rst_sym),
+    .scan_en    (scan_en),
     .new_valid  (new_valid[2]),
     .new_phase  (new_phase),
     .new_ok     (new_ok),
@@ -313,6 +317,7 @@ module pdvc #(
   ) u_interp3 (
     .clk        (clk_sym),
     .rst_n      (rst_sym),
+    .scan_en    (scan_en),
     .new_valid  (new_valid[3]),
     .new_phase  (new_phase),
     .new_ok     (new_ok),

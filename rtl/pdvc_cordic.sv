@@ -7,6 +7,7 @@ module pdvc_cordic #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [15:0] in_x,
   input  logic signed [15:0] in_y,
@@ -59,8 +60,17 @@ module pdvc_cordic #(
   logic signed [16:0] x_fold;
   logic signed [16:0] y_fold;
   logic               half_turn;
+  logic               fold_clk;
 
-  always_ff @(posedge clk) begin
+  // Each stage loads only when the stage before it holds a valid vector
+  pdvc_icg u_icg_fold (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
     if (in_x < 0) begin
       x_fold    <= -17'(in_x);
       y_fold    <= -17'(in_y);
@@ -88,13 +98,26 @@ module pdvc_cordic #(
     logic               turn_second;
     logic signed [19:0] y_mid;
     logic [15:0]        z_mid;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [1:0]         stage_clk;
+    // verilator lint_on UNUSEDSIGNAL
+
+    // x and z on one gate, y on another
+    pdvc_icg #(
+      .DRIVE (k < STAGES ? 4 : 2)
+    ) u_icg (
+      .clk     (clk),
+      .enable  (valid[k-1]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[0])
+    );
 
     assign turn_first  = y[k-1] < 0;
     assign y_mid       = turn_first ? y[k-1] + (x[k-1] >>> FIRST) : y[k-1] - (x[k-1] >>> FIRST);
     assign z_mid       = turn_first ? z[k-1] - ANGLE[FIRST] : z[k-1] + ANGLE[FIRST];
     assign turn_second = y_mid < 0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       z[k] <= turn_second ? z_mid - ANGLE[SECOND] : z_mid + ANGLE[SECOND];
     end
 
@@ -104,12 +127,27 @@ module pdvc_cordic #(
 
       assign x_mid = turn_first ? x[k-1] - (y[k-1] >>> FIRST) : x[k-1] + (y[k-1] >>> FIRST);
 
-      always_ff @(posedge clk) begin
+      pdvc_icg #(
+        .DRIVE (2)
+      ) u_icg_y (
+        .clk     (clk),
+        .enable  (valid[k-1]),
+        .scan_en (scan_en),
+        .gclk    (stage_clk[1])
+      );
+
+      always_ff @(posedge stage_clk[0]) begin
         if (turn_second) begin
           x[k] <= x_mid - (y_mid >>> SECOND);
-          y[k] <= y_mid + (x_mid >>> SECOND);
         end else begin
           x[k] <= x_mid + (y_mid >>> SECOND);
+        end
+      end
+
+      always_ff @(posedge stage_clk[1]) begin
+        if (turn_second) begin
+          y[k] <= y_mid + (x_mid >>> SECOND);
+        end else begin
           y[k] <= y_mid - (x_mid >>> SECOND);
         end
       end

@@ -7,6 +7,7 @@ module pdvc_interp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        new_valid,
   input  logic [15:0] new_phase,
   input  logic        new_ok,
@@ -42,15 +43,34 @@ module pdvc_interp #(
 
   logic signed [13:0] coef [POINTS][4];
 
+  // Each word has its own gate, opened only by a write to it, so the
+  // table holds its value without a multiplexer. Every gate with reset
+  // flops behind it also opens during reset, because a simulator clears
+  // such a flop only on an edge of its clock or of the reset, and the
+  // reset may be low from time zero.
   for (genvar p = 0; p < POINTS; p++) begin : g_point
     for (genvar j = 0; j < 4; j++) begin : g_tap
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic               word_clk;
+      logic signed [13:0] word;
+
+      pdvc_icg #(
+        .DRIVE (2)
+      ) u_icg (
+        .clk     (clk),
+        .enable  (!rst_n || (coef_we && coef_addr == 8'(4 * p + j))),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
-          coef[p][j] <= linear_coef(p, j);
-        end else if (coef_we && coef_addr == 8'(4 * p + j)) begin
-          coef[p][j] <= coef_wdata;
+          word <= linear_coef(p, j);
+        end else begin
+          word <= coef_wdata;
         end
       end
+
+      assign coef[p][j] = word;
     end
   end
 
@@ -69,50 +89,154 @@ module pdvc_interp #(
   logic        newest_ok;
   logic [15:0] window [4];
   logic [3:0]  window_ok;
+  logic        newest_clk;
+  logic [1:0]  window_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pdvc_icg #(
+    .DRIVE (2)
+  ) u_icg_newest (
+    .clk     (clk),
+    .enable  (!rst_n || new_valid),
+    .scan_en (scan_en),
+    .gclk    (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest    <= '0;
       newest_ok <= 1'b0;
-    end else if (new_valid) begin
+    end else begin
       newest    <= new_phase;
       newest_ok <= new_ok;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // two gates of about 34 flops each, like every gate below
+  for (genvar half = 0; half < 2; half++) begin : g_window
+    pdvc_icg u_icg (
+      .clk     (clk),
+      .enable  (!rst_n || shift),
+      .scan_en (scan_en),
+      .gclk    (window_clk[half])
+    );
+  end
+
+  always_ff @(posedge window_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 0; j < 4; j++) begin
-        window[j] <= '0;
-      end
-      window_ok <= '0;
-    end else if (shift) begin
-      window[0] <= window[1];
-      window[1] <= window[2];
-      window[2] <= window[3];
-      window[3] <= newest;
-      window_ok <= {newest_ok, window_ok[3:1]};
+      window[0]    <= '0;
+      window[1]    <= '0;
+      window_ok[0] <= 1'b0;
+      window_ok[1] <= 1'b0;
+    end else begin
+      window[0]    <= window[1];
+      window[1]    <= window[2];
+      window_ok[0] <= window_ok[1];
+      window_ok[1] <= window_ok[2];
     end
   end
+
+  always_ff @(posedge window_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      window[2]    <= '0;
+      window[3]    <= '0;
+      window_ok[2] <= 1'b0;
+      window_ok[3] <= 1'b0;
+    end else begin
+      window[2]    <= window[3];
+      window[3]    <= newest;
+      window_ok[2] <= window_ok[3];
+      window_ok[3] <= newest_ok;
+    end
+  end
+
+  // ==========================================================================
+  // Track pipeline loads
+  // ==========================================================================
+
+  // I1 reads the window, the table and the point, so it loads only at the
+  // edge after one of them changed, and I2 and I3 follow one and two edges
+  // later. The flags reset to one, so that every stage loads during and
+  // right after a reset, as an ungated pipeline would.
+  logic [POINT_BITS-1:0] point;
+  logic [POINT_BITS-1:0] point_q;
+  logic                  window_moved_q;
+  logic                  table_written_q;
+  logic                  load_i1;
+  logic                  load_i2;
+  logic                  load_i3;
+
+  assign point   = ipos[6 -: POINT_BITS];
+  assign load_i1 = window_moved_q || table_written_q || point != point_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_q         <= '0;
+      window_moved_q  <= 1'b1;
+      table_written_q <= 1'b1;
+      load_i2         <= 1'b1;
+      load_i3         <= 1'b1;
+    end else begin
+      point_q         <= point;
+      window_moved_q  <= shift;
+      table_written_q <= coef_we;
+      load_i2         <= load_i1;
+      load_i3         <= load_i2;
+    end
+  end
+
+  // I1 and I2 have a gate for each tap and one for the near phase
+  logic [4:0] i1_clk;
+  logic [4:0] i2_clk;
+  logic       i3_clk;
+
+  for (genvar part = 0; part < 5; part++) begin : g_track_gate
+    pdvc_icg #(
+      .DRIVE (part < 4 ? 4 : 2)
+    ) u_icg_i1 (
+      .clk     (clk),
+      .enable  (load_i1),
+      .scan_en (scan_en),
+      .gclk    (i1_clk[part])
+    );
+
+    pdvc_icg #(
+      .DRIVE (part < 4 ? 4 : 2)
+    ) u_icg_i2 (
+      .clk     (clk),
+      .enable  (load_i2),
+      .scan_en (scan_en),
+      .gclk    (i2_clk[part])
+    );
+  end
+
+  pdvc_icg #(
+    .DRIVE (2)
+  ) u_icg_i3 (
+    .clk     (clk),
+    .enable  (load_i3),
+    .scan_en (scan_en),
+    .gclk    (i3_clk)
+  );
 
   // ==========================================================================
   // I1: differences and coefficients
   // ==========================================================================
 
-  logic [POINT_BITS-1:0] point;
   logic [15:0]           near;
   logic signed [15:0]    difference_i1 [4];
   logic signed [13:0]    coef_i1 [4];
   logic [15:0]           near_i1;
 
-  assign point = ipos[6 -: POINT_BITS];
-  assign near  = ipos[6] ? window[2] : window[1];
+  assign near = ipos[6] ? window[2] : window[1];
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : g_i1
+    always_ff @(posedge i1_clk[j]) begin
       difference_i1[j] <= window[j] - near;
       coef_i1[j]       <= coef[point][j];
     end
+  end
+
+  always_ff @(posedge i1_clk[4]) begin
     near_i1 <= near;
   end
 
@@ -123,10 +247,13 @@ module pdvc_interp #(
   logic signed [29:0] product_i2 [4];
   logic [15:0]        near_i2;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : g_i2
+    always_ff @(posedge i2_clk[j]) begin
       product_i2[j] <= coef_i1[j] * difference_i1[j];
     end
+  end
+
+  always_ff @(posedge i2_clk[4]) begin
     near_i2 <= near_i1;
   end
 
@@ -139,7 +266,7 @@ module pdvc_interp #(
     return base + 16'((sum + 32'sd2048) >>> 12);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge i3_clk) begin
     theta <= track(near_i2, 32'(product_i2[0]) + 32'(product_i2[1]) + 32'(product_i2[2]) + 32'(product_i2[3]));
   end
 

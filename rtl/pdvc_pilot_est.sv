@@ -5,6 +5,7 @@
 module pdvc_pilot_est (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [4*12-1:0] in_i,
   input  logic [4*12-1:0] in_q,
   input  logic [7:0]      pilot_pattern,
@@ -20,6 +21,7 @@ module pdvc_pilot_est (
   // ==========================================================================
 
   logic               accumulating;
+  logic [3:0]         sum_clk;
   logic               first_symbol;
   logic               negate_i;
   logic               negate_q;
@@ -30,6 +32,7 @@ module pdvc_pilot_est (
   assign first_symbol = group_step == 4'd0;
   assign negate_i     = pilot_pattern[{group_step[1:0], 1'b0}];
   assign negate_q     = pilot_pattern[{group_step[1:0], 1'b1}];
+
 
   for (genvar b = 0; b < 4; b++) begin : g_branch
     logic signed [15:0] symbol_i;
@@ -58,11 +61,19 @@ module pdvc_pilot_est (
                   + 16'(negate_i)
                   + 16'(!negate_q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // open during reset too, so that a simulator clears the sums
+    pdvc_icg u_icg (
+      .clk     (clk),
+      .enable  (!rst_n || accumulating),
+      .scan_en (scan_en),
+      .gclk    (sum_clk[b])
+    );
+
+    always_ff @(posedge sum_clk[b] or negedge rst_n) begin
       if (!rst_n) begin
         sum_i[b] <= 16'sd0;
         sum_q[b] <= 16'sd0;
-      end else if (accumulating) begin
+      end else begin
         sum_i[b] <= next_i;
         sum_q[b] <= next_q;
       end
@@ -101,6 +112,7 @@ module pdvc_pilot_est (
   ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (feeding),
     .in_x      (sum_i[turn]),
     .in_y      (sum_q[turn]),
@@ -124,7 +136,19 @@ module pdvc_pilot_est (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the phase is read only with new_valid, so it loads only with the angle
+  logic phase_clk;
+
+  pdvc_icg #(
+    .DRIVE (2)
+  ) u_icg_phase (
+    .clk     (clk),
+    .enable  (cordic_valid),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     new_phase <= cordic_angle;
   end
 
