@@ -140,6 +140,13 @@ against a joiner when few branches stay (F1), a joiner can miss its share
 when the only reference leaves while two branches are pending (F2), and a
 share taken from spread weights leaves them off equal (F6).
 
+The review of release 2.0's gating (section 7) adds two cases that no test
+reaches: a branch enabled again fewer than about 142 cycles after it was
+disabled skips one live read at the first edge that samples ``BR_EN`` high
+(G3, as in releases 1.0 and 1.1), and a ring reset in the cycle of a pending
+table write lets the write go to the word that the cleared address names
+(G5, as in release 1.1).
+
 5 State
 =======
 
@@ -241,3 +248,62 @@ during erasures and lock changes, ring writes of MU_SHIFT and PILOT_SHIFT
 (which the settle does not use), resets of either domain, and the budgets
 (LMS loop 5 registers, common-phase loop 11, latency 288 cycles).
 
+
+7 Review of the release 2.0 clock gating
+========================================
+
+The unit gates of release 2.0 change the architecture, so the changed
+specification (section 2.10) was given with the requirements to a reviewer
+who had no part in it, and who worked these cases through it edge by edge: a
+coefficient write at the first edge after each domain's reset ends; a ring
+write to a row that stage I1 reads in that cycle; a pilot at the edge at
+which ``BR_EN`` changes; entry into scan shift with gates closed and the
+return to function mode; a gate's enable at reset and in the four-state
+check; the enables' setup at ss and hold at ff; and gated flops against the
+0.6 ns skew bound. The findings are listed in the following table.
+
+=====  ========  =====================================  ======================================  ========================================
+ID     Severity  Failing case                           Fix, or reason for none                 Covered by
+=====  ========  =====================================  ======================================  ========================================
+G1     high      The tree plan counts no gate delay:    The flow hangs every unit gate on a     The flow's clock check and sign-off's
+                 a gated flop is a gate's delay and     gate tap of its quadrant, which the     clock and insertion checks in the
+                 its own small tree later than its      tree balances against the other taps    release run (run 19): insertion and
+                 ungated neighbours, which threatens    with the gate and the gated net         unscheduled skew within the limits
+                 the 3.5 ns insertion limit and the     included, and keeps the gated nets      at every sink
+                 0.6 ns skew bound                      short (the clocking document,
+                                                        section on gates)
+G2     medium    Section 2.10 does not say whether a    Text: the input registers, the pilot    Bench case ``branch_events`` (branch 2
+                 branch's input registers and pilot     check and the write index stay on the   disabled mid-interval and enabled
+                 check sit behind the branch gate; if   free clock, as in releases 1.0 and      again, outputs equal to the model's)
+                 they did, a branch enabled again       1.1; no logic change
+                 would see a false group start two
+                 edges later
+G3     medium    A branch disabled for fewer than       None in 2.0: the branch gate and the    Not covered by a test at that length;
+                 about 142 cycles and enabled again     chip selects are those of release 1.0   listed in section 4 of this document
+                 skips the read at the first edge       and 1.1, whose outputs 2.0 keeps bit
+                 that samples ``BR_EN`` high, so one    for bit; the branch rejoins through
+                 live symbol of the delayed stream is   the settle of section 2.9 in any case
+                 not read
+G4     medium    The capture registers behind a         None in the logic: the layout keeps     Sign-off's hold check at ff, all modes
+                 branch gate and the ungated SRAM       the SRAM offsets of the skew plan and   (release run, run 19)
+                 clock cannot share a local branch,     repairs hold at ff from the buffer
+                 so the read data's hold at ff rests    budget
+                 on the tree
+G5     low       A ring reset while a table write is    None: the word gate's enable and the    Not covered by a test at that timing;
+                 pending clears the held address, so    table write use the same held address   listed in section 4
+                 the enable moves to word 0 in the      and strobe, so the word that loads is
+                 cycle of the reset                     the one that release 1.1 writes
+=====  ========  =====================================  ======================================  ========================================
+
+The reviewer found sound: a coefficient write at the first edge after either
+domain's reset (the word gate opens during reset and for the write, and
+``load_i1`` follows the write); a ring write to the row that stage I1 reads
+at that edge (I1 gets the old word, and loads the new one at the next edge);
+a pilot at the edge at which ``BR_EN`` changes (no unit gate sits behind a
+branch gate, so no two gates are in series); scan entry with gates closed
+and the return (``scan_en`` opens every gate, and must settle a cycle ahead
+of the first capture edge); the gates' enables at reset, which hold no X at
+a control output in the four-state check; and the enables' timing, which
+comes from registers a full cycle ahead. The counts of section 2.10 agree
+with the RTL; the estimator's phase output counts 16 flops without its
+valid bit.

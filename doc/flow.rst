@@ -448,103 +448,14 @@ reroutes the nets whose pins or cells changed, and repeats the antenna repair
 and the detailed route up to three times until no antenna violation is left.
 It lists every cell that it added in ``eco/hold_buffers.txt``.
 
-7.4 Functional ECO of release 1.1
----------------------------------
+7.4 Release 1.1's functional ECO
+--------------------------------
 
-Release 1.1 is made by a functional ECO on release 1.0's final layout, whose
-RTL and scripts stay as they are. ``eco/rejoin.patch`` holds the RTL, model,
-generator and testbench change. ``make eco-source`` applies it to a copy of
-the sources in ``build/pdvc-eco/src``, where the patched generator writes the
-copy's test cases, and ``make eco-synth`` synthesizes the copy with the
-release's synthesis script. ``make eco-layout`` then runs
-``flow/functional_eco.tcl`` on ``build/pdvc/final/final.odb`` in the following
-steps.
-
-1. The layout is extracted as sign-off does, for the start figures.
-2. ``flow/eco_diff.py`` compares the netlist that the layout was built from
-   with the new one. Every net of both is simulated on 8,192 random patterns,
-   with the same random values on registers, macros and ports of the same
-   name, so nets of equal function get equal signatures whatever structure
-   synthesis gave them. A register, clock gate, macro input or output port
-   whose input net changed its signature is a changed endpoint. Its new fan-in
-   cone is copied whole from the new netlist, down to register, macro and port
-   outputs that the layout has, and registers that only the new netlist has
-   are added. The copy reuses no inner net of the old logic, because old
-   cells stay locked and could not be sized where they fell on a new
-   critical path (run 15).
-3. The patch is applied: new cells and registers (scan twins of the new
-   netlist's flops) are created, changed register inputs are moved to their
-   new nets, and cells left driving nothing are removed until none is left.
-4. The new cells are spread by timing-driven global placement at a density
-   of 0.4 around their neighbours, with every old cell locked, and legalized
-   with a free site on each side of every new cell. Placed by their
-   neighbours alone, they stood in one clump that the router could not wire
-   (run 15); started from the places of old cells of the same function, or
-   spread incrementally at a density of 0.6 or 0.7, they came out 0.2 to
-   1.6 ns slower once routed (run 18).
-5. Each new register's reset and scan enable move from the root of their
-   tree to the leaf net of the nearest old register with the same root and
-   polarity. Its clock goes to a leaf buffer of its own: the new registers
-   are grouped by the leaf of the nearest old registers, up to twelve
-   within 100 um, and each group gets a ``clkinv_4`` or ``clkbuf_4`` (a
-   ``clkinv_8`` or ``clkbuf_8`` above four registers), with the polarity of
-   that leaf's buffer, on the input net of that buffer.
-   Nets on the way to an SRAM's clock pin take no new leaf where another is
-   at hand. Joined to the old leaves, the new registers broke the clock slew
-   limit and moved two SRAM offsets (run 17). The new registers join the
-   symbol-domain scan chains at the link nearest to them, so that the
-   chains stay within one flop of each other, and the stage writes the
-   chain list.
-6. The skew plan of release 1.1 (``flow/eco_skew_plan.tcl``) clocks the
-   weight registers 0.3 ns late against the error registers, as the
-   architecture allows for a loop register that cannot take another
-   register (Pabna-DVC clock tree, section 3). The weight registers of each
-   leaf net get delay cells before them, one for every four registers or
-   fewer, so that the clock slew stays within its limit: with up to ten on
-   one cell, 27 clock pins came out over 150 ps at tt (run 18).
-7. Nets whose pins changed or whose cells moved lose their wires and are
-   routed again globally. The old nets, the clock tree among them, keep the
-   parasitics of the start's extraction, and only the patch's nets take
-   estimates from the global routes: with estimates on every net, the
-   combiner's clock skew came out about 0.5 ns kinder than extracted and the
-   weight paths missed by up to 1.1 ns once routed (run 15). Slew and load
-   are then repaired with the margin of the route stage, setup with a margin
-   of 0.2 ns and hold with 0.05 ns. Old cells stay locked and keep their
-   masters through repair, so repair sizes only new cells and buffers their
-   nets, with the router's own repair settings for the ECO
-   (``tools/eco_repair.tcl``).
-8. The changed nets are routed in detail, with up to three rounds of antenna
-   repair. Then, in up to eight rounds, the layout is extracted as sign-off
-   does; the loop delay cells, and an SRAM's delay cell or the clock buffer
-   of its capture registers, are trimmed where an offset lies outside the
-   aim of 0.075 ns, a loop delay cell only among masters that keep its
-   registers' clock slew at ss within 0.2 ns; setup, hold, slew and load are
-   repaired, with a setup margin of 0.2 ns, where any of them misses; the
-   first round that meets all of them tries to give area back on the patch's
-   cells where slack is over 0.2 ns (the router took that back in every run
-   of run 18, since it cost the worst path slack); and what changed is
-   routed again. The rounds end when all are met with no trim left after
-   that round.
-9. Fill and supply connections follow, and the stage writes
-   ``patch/patch.odb``, ``patch/patch.def``, the lists of added, removed and
-   repair cells, new registers and changed clock cells, and
-   ``reports/patch.rpt``.
-10. ``flow/eco_diff.py`` also writes ``patch/patched.v``: release 1.0's
-    synthesized netlist with the same patch, the copied cones, the new
-    registers, the moved register inputs and the swept cells. It is the
-    netlist that the ECO layout implements, and the ECO's sign-off
-    configuration proves it against the patched RTL and against the layout.
-    Against the patched copy's own netlist, whose phase detector synthesis
-    had structured afresh, seven registers stayed undecided (run 17); against
-    the patched netlist the proof passed in 80 s (run 18).
-
-``make eco-gds`` writes the GDS as for release 1.0, and ``make eco-views`` the
-hand-off views of the ECO layout. ``make eco-signoff`` rebuilds release 1.0's
-layout where it is missing, then the ECO, and runs the sign-off command on
-``signoff/pdvc_eco.toml`` and the project's own checks on the ECO layout
-(section 9). ``make eco-frozen`` copies the removed cells and the new
-registers, leaf and delay cells and trimmed cells into that configuration's
-frozen table.
+Release 1.1 was made by a functional ECO on release 1.0's final layout, with
+its own stage, netlist comparison, skew plan and sign-off configuration. That
+machinery stays at release 1.1's commit, from which the README tells how to
+rebuild the release. Release 2.0 holds release 1.1's function in its sources
+and is built from RTL by the stages of this document.
 
 8 GDS and hand-off views
 ========================
@@ -655,14 +566,13 @@ failed`` and exit status 1. That one was seen on the 32-point layout of run 2
 and not repeated at 16 points. The unchanged layout of run 9 passed all 65
 items.
 
-The check also serves the routed layouts of both releases, given as DEF
-(``make eco-floorplan-check`` for the ECO). There the utilization is taken
-without growth, and a chain's links are traced through any buffers and an
-even number of inverters, since repair after placement puts both on them.
-On release 1.0's final layout it passed all 65 items. On the first ECO
-layout whose new registers all joined one chain it failed ``scan balance``
-(symbol chains of 1,096 to 1,194 flops), and the ECO now shares them out so
-that every symbol chain holds 1,108 or 1,109.
+The check also serves a routed layout, given as DEF. There the utilization
+is taken without growth, and a chain's links are traced through any buffers
+and an even number of inverters, since repair after placement puts both on
+them. On release 1.0's final layout it passed all 65 items; on release 1.1's
+ECO layout, whose new registers first all joined one chain, it failed
+``scan balance`` (symbol chains of 1,096 to 1,194 flops) until the ECO shared
+them out.
 
 11 Results
 ==========
