@@ -117,9 +117,15 @@ module pdvc_cordic #(
     assign z_mid       = turn_first ? z[k-1] - ANGLE[FIRST] : z[k-1] + ANGLE[FIRST];
     assign turn_second = y_mid < 0;
 
+    // each stage's registers are its own, so that no array is written from
+    // two clocks
+    logic [15:0] z_q;
+
     always_ff @(posedge stage_clk[0]) begin
-      z[k] <= turn_second ? z_mid - ANGLE[SECOND] : z_mid + ANGLE[SECOND];
+      z_q <= turn_second ? z_mid - ANGLE[SECOND] : z_mid + ANGLE[SECOND];
     end
+
+    assign z[k] = z_q;
 
     // the output register keeps only the angle
     if (k < STAGES) begin : g_vector
@@ -136,21 +142,27 @@ module pdvc_cordic #(
         .gclk    (stage_clk[1])
       );
 
+      logic signed [19:0] x_q;
+      logic signed [19:0] y_q;
+
       always_ff @(posedge stage_clk[0]) begin
         if (turn_second) begin
-          x[k] <= x_mid - (y_mid >>> SECOND);
+          x_q <= x_mid - (y_mid >>> SECOND);
         end else begin
-          x[k] <= x_mid + (y_mid >>> SECOND);
+          x_q <= x_mid + (y_mid >>> SECOND);
         end
       end
 
       always_ff @(posedge stage_clk[1]) begin
         if (turn_second) begin
-          y[k] <= y_mid + (x_mid >>> SECOND);
+          y_q <= y_mid + (x_mid >>> SECOND);
         end else begin
-          y[k] <= y_mid - (x_mid >>> SECOND);
+          y_q <= y_mid - (x_mid >>> SECOND);
         end
       end
+
+      assign x[k] = x_q;
+      assign y[k] = y_q;
     end
   end
 

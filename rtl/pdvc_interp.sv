@@ -121,33 +121,45 @@ module pdvc_interp #(
     );
   end
 
+  // Each half is a register of its own, written from its own gate, and the
+  // window is their concatenation, so that no array is written from two
+  // clocks.
+  logic [15:0] window_0;
+  logic [15:0] window_1;
+  logic [15:0] window_2;
+  logic [15:0] window_3;
+  logic [1:0]  window_ok_lo;
+  logic [1:0]  window_ok_hi;
+
   always_ff @(posedge window_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      window[0]    <= '0;
-      window[1]    <= '0;
-      window_ok[0] <= 1'b0;
-      window_ok[1] <= 1'b0;
+      window_0     <= '0;
+      window_1     <= '0;
+      window_ok_lo <= 2'b00;
     end else begin
-      window[0]    <= window[1];
-      window[1]    <= window[2];
-      window_ok[0] <= window_ok[1];
-      window_ok[1] <= window_ok[2];
+      window_0     <= window_1;
+      window_1     <= window_2;
+      window_ok_lo <= {window_ok_hi[0], window_ok_lo[1]};
     end
   end
 
   always_ff @(posedge window_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      window[2]    <= '0;
-      window[3]    <= '0;
-      window_ok[2] <= 1'b0;
-      window_ok[3] <= 1'b0;
+      window_2     <= '0;
+      window_3     <= '0;
+      window_ok_hi <= 2'b00;
     end else begin
-      window[2]    <= window[3];
-      window[3]    <= newest;
-      window_ok[2] <= window_ok[3];
-      window_ok[3] <= newest_ok;
+      window_2     <= window_3;
+      window_3     <= newest;
+      window_ok_hi <= {newest_ok, window_ok_hi[1]};
     end
   end
+
+  assign window[0] = window_0;
+  assign window[1] = window_1;
+  assign window[2] = window_2;
+  assign window[3] = window_3;
+  assign window_ok = {window_ok_hi, window_ok_lo};
 
   // ==========================================================================
   // Track pipeline loads
@@ -229,11 +241,18 @@ module pdvc_interp #(
 
   assign near = ipos[6] ? window[2] : window[1];
 
+  // each tap's registers are its own, on the tap's gate
   for (genvar j = 0; j < 4; j++) begin : g_i1
+    logic signed [15:0] difference;
+    logic signed [13:0] coef_q;
+
     always_ff @(posedge i1_clk[j]) begin
-      difference_i1[j] <= window[j] - near;
-      coef_i1[j]       <= coef[point][j];
+      difference <= window[j] - near;
+      coef_q     <= coef[point][j];
     end
+
+    assign difference_i1[j] = difference;
+    assign coef_i1[j]       = coef_q;
   end
 
   always_ff @(posedge i1_clk[4]) begin
@@ -248,9 +267,13 @@ module pdvc_interp #(
   logic [15:0]        near_i2;
 
   for (genvar j = 0; j < 4; j++) begin : g_i2
+    logic signed [29:0] product;
+
     always_ff @(posedge i2_clk[j]) begin
-      product_i2[j] <= coef_i1[j] * difference_i1[j];
+      product <= coef_i1[j] * difference_i1[j];
     end
+
+    assign product_i2[j] = product;
   end
 
   always_ff @(posedge i2_clk[4]) begin

@@ -69,15 +69,23 @@ module pdvc_pilot_est (
       .gclk    (sum_clk[b])
     );
 
+    // each branch's sums are its own, so that no array is written from
+    // two clocks
+    logic signed [15:0] sum_i_q;
+    logic signed [15:0] sum_q_q;
+
     always_ff @(posedge sum_clk[b] or negedge rst_n) begin
       if (!rst_n) begin
-        sum_i[b] <= 16'sd0;
-        sum_q[b] <= 16'sd0;
+        sum_i_q <= 16'sd0;
+        sum_q_q <= 16'sd0;
       end else begin
-        sum_i[b] <= next_i;
-        sum_q[b] <= next_q;
+        sum_i_q <= next_i;
+        sum_q_q <= next_q;
       end
     end
+
+    assign sum_i[b] = sum_i_q;
+    assign sum_q[b] = sum_q_q;
   end
 
   // ==========================================================================
