@@ -47,6 +47,17 @@ proc is_clock_gate {inst} {
   string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]
 }
 
+proc loads_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [sink_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
 proc sink_location {iterm} {
   set box [[$iterm getInst] getBBox]
   if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
@@ -177,32 +188,100 @@ note [format "trunk of %d clkinv_16 over %.0f um, %d inversions to the branch po
         $spans $length $inversions]
 
 # The branch point at the centre holds a tap for each quadrant, whose net
-# gets the leaf tree. The clock gates move there and take the trunk itself,
-# a tap's delay ahead of the registers, which pays for their own delay.
-set branch_offset 20.0
+# gets the leaf tree. The branch gates, each ahead of a whole branch's
+# derotator or intake, move there and take the trunk itself, a tap's delay
+# ahead of the registers, which pays for their own delay. The unit gates
+# drive at most a few dozen flops each. Each stands at the centre of its flops and hangs on a gate tap of its
+# quadrant, whose tree reaches the gates a gate's delay ahead of the
+# quadrant's other registers.
+set branch_offset   20.0
+set unit_gate_loads 48
+
+# Placement spreads a gate's flops along their data, up to a few hundred um
+# apart, and a tree below each gate then cost about 0.4 ns at ss on top of
+# the gate's own delay. The flops are drawn in to within a radius of their
+# centre, so that each gated net stays short and shallow. Their data paths
+# are in most cases a full period long or loaded once per pilot interval.
+set gather_radius 20.0
+
+# A gate drives its flops through one clock buffer beside them: a
+# sky130_fd_sc_hd__sdlclkp_4 alone drove 34 gathered flops with 0.6 ns of
+# slew at ss, and the tree builder, given the gate's net, put two inverters
+# there (0.27 ns) where one buffer takes about as long and drives the flops
+# with at most 0.18 ns.
+set unit_big    sky130_fd_sc_hd__clkbuf_16
+set unit_small  sky130_fd_sc_hd__clkbuf_8
+
+proc gather_flops {loads x y} {
+  foreach iterm $loads {
+    set flop [$iterm getInst]
+    if {[$flop getPlacementStatus] ne "PLACED"} { continue }
+    lassign [sink_location $iterm] fx fy
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$distance <= $::gather_radius} { continue }
+    set scale [expr {$::gather_radius / $distance}]
+    set box [$flop getBBox]
+    set dx [expr {($x + ($fx - $x) * $scale) - $fx}]
+    set dy [expr {($y + ($fy - $y) * $scale) - $fy}]
+    $flop setLocation [expr {[$box xMin] + [dbu $dx]}] [expr {[$box yMin] + [dbu $dy]}]
+  }
+}
 set tap_sinks [dict create]
 set gates {}
+set unit_gates {}
 foreach iterm $sinks {
-  if {[is_clock_gate [$iterm getInst]]} {
-    lappend gates [$iterm getInst]
-    continue
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst]} {
+    set loads [net_loads [[$inst findITerm GCLK] getNet]]
+    if {[llength $loads] > $unit_gate_loads} {
+      lappend gates $inst
+      continue
+    }
+    lassign [loads_centre $loads] x y
+    gather_flops $loads $x $y
+    set master [$inst getMaster]
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+    lappend unit_gates $inst
+    set tap gates_
+  } else {
+    lassign [sink_location $iterm] x y
+    set tap ""
   }
-  lassign [sink_location $iterm] x y
-  dict lappend tap_sinks [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}] $iterm
+  dict lappend tap_sinks $tap[expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}] $iterm
 }
 
 set tap_nets {}
+set gate_tap_nets {}
+set gate_tap_gates [dict create]
 foreach quadrant [lsort [dict keys $tap_sinks]] {
-  set x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -1 : 1) * $branch_offset}]
-  set y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -1 : 1) * $branch_offset}]
+  set corner [string range $quadrant end-1 end]
+  set spread [expr {[string match gates_* $quadrant] ? 3.0 : 1.0}]
+  set x [expr {$centre_x + ([string index $corner 1] eq "w" ? -1 : 1) * $branch_offset * $spread}]
+  set y [expr {$centre_y + ([string index $corner 0] eq "s" ? -1 : 1) * $branch_offset}]
   set tap_net [trunk_cell $tap_buffer clk_tap_$quadrant $x $y $branch_net]
   foreach iterm [dict get $tap_sinks $quadrant] {
     $iterm disconnect
     $iterm connect $tap_net
   }
   lappend tap_nets $tap_net
+  if {[string match gates_* $quadrant]} {
+    lappend gate_tap_nets $tap_net
+    dict set gate_tap_gates [$tap_net getName] [lmap iterm [dict get $tap_sinks $quadrant] {$iterm getInst}]
+  }
   note [format "tap %s, %d sinks" $quadrant [llength [dict get $tap_sinks $quadrant]]]
 }
+note "[llength $unit_gates] unit clock gates at the centres of their flops"
+set unit_buffers {}
+foreach gate $unit_gates {
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] < 4} { continue }
+  lassign [loads_centre $loads] x y
+  set cell [expr {[llength $loads] > 16 ? $unit_big : $unit_small}]
+  set name clk_unit_[llength $unit_buffers]
+  lappend unit_buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap it $loads {$it getName}]] \
+                          -location [list $x $y] -buffer_name $name -net_name $name]
+}
+note "[llength $unit_buffers] unit gate buffers"
 
 set step 0
 foreach gate $gates {
@@ -214,7 +293,7 @@ foreach gate $gates {
   [$gate findITerm CLK] connect $branch_net
   incr step
 }
-note "[llength $gates] clock gates at the branch point"
+note "[llength $gates] branch clock gates at the branch point"
 
 global_connect
 legalize
@@ -259,7 +338,9 @@ legalize
 # Leaf trees
 # ---------------------------------------------------------------------------
 
-# Every gated branch and the ring clock are listed, or they get no tree
+# Every branch gate's net and the ring clock are listed, or they get no
+# tree. The unit gates' nets are not: each gate drives its gathered flops
+# through its own buffer, and the tree of a gate tap ends at the gates.
 set gated_nets {}
 foreach gate $gates {
   lappend gated_nets [[$gate findITerm GCLK] getNet]
@@ -273,7 +354,10 @@ note "leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of them gat
 # bound at ss alone left 24 pins at up to 153 ps, behind two leaf clusters
 # that spread over 600 and 700 um of wire, so the cluster span is bounded
 # too.
-clock_tree_synthesis \
+# The tree builder otherwise counts the time behind each gate and makes the
+# gate tap's tree wait for its slowest gate, which put gate taps up to
+# 0.8 ns apart; the balance below sees the registers themselves.
+clock_tree_synthesis -no_insertion_delay \
   -clk_nets [lmap net $leaf_nets {$net getName}] \
   -sink_clustering_size 40 \
   -sink_clustering_max_diameter 100 \
@@ -295,6 +379,9 @@ proc estimate_clock {} {
   estimate_parasitics -global_routing
 }
 estimate_clock
+
+# The trees as built, before any balance or offset, for study of the tree
+write_db $out_dir/tree.odb
 
 # ---------------------------------------------------------------------------
 # Delay cells
@@ -439,11 +526,26 @@ proc tree_registers {net} {
   return $pins
 }
 
+# The tree builder has put buffers between a gate tap and its gates, so the
+# gates are those that the tap took.
+proc gate_tap_registers {net} {
+  set pins {}
+  foreach gate [dict get $::gate_tap_gates [$net getName]] {
+    lappend pins {*}[tree_registers [[$gate findITerm GCLK] getNet]]
+  }
+  return $pins
+}
+
 set trees {}
 foreach net $tap_nets {
   set driver [[lindex [lsearch -all -inline -exact -index 1 \
                 [lmap iterm [$net getITerms] {list $iterm [$iterm getIoType]}] OUTPUT] 0 0] getInst]
-  lappend trees [list [$net getName] [get_pins [$driver getName]/A] [tree_registers $net]]
+  if {[lsearch -exact $gate_tap_nets $net] >= 0} {
+    set registers [gate_tap_registers $net]
+  } else {
+    set registers [tree_registers $net]
+  }
+  lappend trees [list [$net getName] [get_pins [$driver getName]/A] $registers]
 }
 foreach gate $gates {
   lappend trees [list [$gate getName] [get_pins [$gate getName]/CLK] \
@@ -455,6 +557,9 @@ set gates_held [lmap gate $gates {$gate isDoNotTouch}]
 foreach gate $gates { $gate setDoNotTouch 0 }
 set latest_mean -1e9
 foreach tree $trees {
+  if {[llength [lindex $tree 2]] == 0} {
+    error "tree [lindex $tree 0] reaches no register"
+  }
   set latest_mean [expr {max($latest_mean, [mean_arrival [lindex $tree 2] $slow_scene])}]
 }
 set reference_offset [dict create]
