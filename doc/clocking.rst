@@ -14,10 +14,25 @@ to the centre of the logic band by a trunk of large clock inverters
 (``sky130_fd_sc_hd__clkinv_16``) in pairs, which ``flow/cts.tcl`` places by
 script. The trunk runs north from the entry to the middle of the band and then
 east to its centre, where it ends in a branch point. The branch point holds
-one tap buffer for each quadrant and the eight clock gates
+one tap buffer for each quadrant's ungated registers, one gate tap for each
+quadrant's unit clock gates, and the eight branch clock gates
 (``u_intake<b>.u_icg`` and ``u_icg_derot<b>``), which the script moves there
 from their placed positions. The tree builder then clusters the leaves of each
-quadrant tap, of each gate output and of ``clk_ring`` under a skew bound.
+tap, of each branch gate's output and of ``clk_ring`` under a skew bound.
+
+The 333 unit clock gates of release 2.0 (Pabna-DVC block specification,
+section 2.10) each drive 1 to 36 flops. Placement spreads a gate's flops
+along their data, so the script first draws every flop that lies more than
+20 um from its gate's flops' centre in to that radius, and places the gate
+at the centre. A gate with four or more flops drives them through one clock
+buffer beside them (``clk_unit_<n>``, clkbuf_16 above 16 flops, clkbuf_8
+below): a gate alone drove 34 gathered flops with 0.6 ns of slew at ss. The
+gates of each quadrant hang on that quadrant's gate tap, whose tree ends at
+the gates; the gated flops are balanced with the rest through their gate
+tap's tree (section 3). The tree builder is told to ignore the time behind
+the gates (``-no_insertion_delay``): counting it, it made each gate tap's
+tree wait for its slowest gate, and the gate taps' trees came out up to
+0.8 ns apart.
 
 The trunk always holds an even number of inverters, so the branch point, and
 every tap and gate on it, sees the clock in its own polarity. The script
@@ -34,13 +49,20 @@ Trunk                  ``clk_trunk_<n>``, clkinv_16,    script, one inverter per
                                                         ``clk_trunk``
 Quadrant taps          ``clk_tap_<q>``, clkbuf_16       script, 20 um from the centre towards
                                                         each quadrant, also under ``clk_trunk``
-Clock gates            8 sdlclkp_4                      moved to the branch point and clocked
+Branch clock gates     8 sdlclkp_4                      moved to the branch point and clocked
                                                         by the trunk itself
+Gate taps              ``clk_tap_gates_<q>``,           script, 60 um east or west and 20 um
+                       clkbuf_16                        north or south of the centre
+Unit clock gates       333 sdlclkp_2 and sdlclkp_4      script, at the centre of their flops,
+                                                        which it draws to within 20 um
+Unit gate buffers      ``clk_unit_<n>``, clkbuf_8 and   script, beside the flops of each unit
+                       clkbuf_16                        gate with four or more
 Leaf trees             ``clkbuf_*`` of the tree         ``clock_tree_synthesis -clk_nets`` on the
-                       builder                          four tap nets, the eight gate outputs
-                                                        and ``clk_ring``, with
+                       builder                          eight tap nets, the eight branch gate
+                                                        outputs and ``clk_ring``, with
                                                         ``-sink_clustering_size 40``, a skew bound
-                                                        of 0.25 ns and a sink slew bound of 0.25 ns
+                                                        of 0.25 ns, a sink slew bound of 0.25 ns
+                                                        and ``-no_insertion_delay``
 Balance cells          ``skew_*``                       script, before a tap or a gate's clock pin
 SRAM clock cells       ``skew_u_intake<b>_u_bank_*``    script, before an SRAM ``clk0`` pin
 =====================  ===============================  ===========================================
@@ -51,10 +73,13 @@ and met4, and every clock net is routed on met3 and met4. The sink slew bound
 holds the register clock pins at ss to about 0.2 ns, which keeps them under the
 150 ps that sign-off allows at tt, where slews are about 0.63 of those at ss.
 
-The clock gates are placed on the trunk because a gate costs about 0.4 ns
-at ss. Hung on a tap, the gated registers would arrive that much later than
-the registers of the quadrant trees. On the trunk they arrive early, and
-balance cells make up the rest.
+The branch clock gates are placed on the trunk because a gate costs about
+0.4 ns at ss. Hung on a tap, the gated registers would arrive that much later
+than the registers of the quadrant trees. On the trunk they arrive early, and
+balance cells make up the rest. A unit gate and its buffer cost about 0.7 ns
+at ss; their gate taps' trees reach the gates in two or three levels, where
+the trees of the ungated taps take four or five to reach their flops, and
+balance cells make up the rest there too.
 
 ``clk_ring`` has its own small tree from its pin, and the tree builder
 balances it alone.

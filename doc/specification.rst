@@ -466,7 +466,8 @@ SRAMs are never clock-gated.
 
 **Unit gates.** The register groups in the table below load on few edges, so
 each sits behind gates of its own and holds its value without a multiplexer
-between loads. A gate drives at most 36 flops, with no clock buffer below it.
+between loads. A gate drives at most 36 flops, through one clock buffer
+beside them where it has four or more (Pabna-DVC clock tree, section 1).
 The counts are those of the whole block, and the duty is the share of the
 edges at which the enable is 1 in the power workload of the testbench. ``R``
 stands for the symbol-domain reset being asserted.
