@@ -137,22 +137,14 @@ Master                                Pin        Data pins   Offset    Tolerance
 sky130_sram_1kbyte_1rw1r_32x256_8     ``clk0``   ``dout0*``  +0.25 ns  0.15 ns
 ====================================  =========  ==========  ========  =========
 
-Release 1.1 keeps that row and adds one loop-register row in
-``flow/eco_skew_plan.tcl``, given in the following table. The settle of a
-joining branch puts a priority multiplexer into the LMS step, which the
-weight registers take in the same cycle, and the ECO keeps release 1.0's
-weight and error registers where they were. The weight registers close the
-LMS loop and cannot take another register, so, as the architecture allows
-for such a register (up to +0.3 ns), they are clocked late against the
-error registers that launch the step. Each leaf net of weight registers gets
-a delay cell before them, trimmed on the extracted layout (Pabna-DVC layout
-flow, section 7.4).
-
-=======================  ========================  ========  =========
-Registers                Reference registers       Offset    Tolerance
-=======================  ========================  ========  =========
-``u_combiner.weight*``   ``u_combiner.error_*``    +0.30 ns  0.15 ns
-=======================  ========================  ========  =========
+Release 1.1 added one loop-register row in its ECO's own plan: the weight
+registers were clocked 0.3 ns late against the error registers, because its
+ECO kept release 1.0's weight and error registers where they were and the
+settle's priority multiplexer had made the LMS step +0.013 ns short of
+closing without it. Release 2.0 is placed anew from RTL, the LMS step closes
+with +1.213 ns at ss (run 19), and no path needs a loop offset, so the plan
+holds the SRAM row alone and every register but the SRAMs' capture registers
+is an unscheduled sink.
 
 The flow aims every offset within 0.075 ns of plan, half the tolerance, so
 that the repairs and routing that follow cannot push one out. The aim is
@@ -294,6 +286,49 @@ Sink                      Planned  Achieved  Lead ss  Lead ff
 ``u_intake3.u_bank_b``    0.25     0.292     0.289    0.135
 ========================  =======  ========  =======  =======
 
+The offsets of release 2.0, from the clock check on run 19's sign-off
+parasitics of the release build, are listed in the following table, with
+the loops' slack and the insertion delay. ``u_intake1``'s gated tree came out
+0.15 ns later than the plan wanted for its banks, so the clock stage moved
+that branch's capture registers to a buffer of their own fed from higher in
+the tree (section 3 above); they are the block's earliest registers, at
+2.523 ns, and set the unscheduled skew at 0.600 ns, the limit, with every
+other register between 2.7 and 3.13 ns. Sign-off's own skew figure is
+0.570 ns.
+
+========================  =======  ========  =======  =======
+Sink                      Planned  Achieved  Lead ss  Lead ff
+========================  =======  ========  =======  =======
+``u_intake0.u_bank_a``    0.25     0.216     0.205    0.091
+``u_intake0.u_bank_b``    0.25     0.315     0.306    0.142
+``u_intake1.u_bank_a``    0.25     0.293     0.291    0.143
+``u_intake1.u_bank_b``    0.25     0.284     0.281    0.138
+``u_intake2.u_bank_a``    0.25     0.199     0.195    0.115
+``u_intake2.u_bank_b``    0.25     0.203     0.199    0.127
+``u_intake3.u_bank_a``    0.25     0.288     0.287    0.081
+``u_intake3.u_bank_b``    0.25     0.289     0.281    0.109
+========================  =======  ========  =======  =======
+
+=====================================  =========  ========
+Registers (release 2.0)                Count      Slack
+=====================================  =========  ========
+Derotators (both loops)                980        0.983 ns
+Combiner (both loops)                  1095       0.728 ns
+Loop integrator and filter output      36         1.696 ns
+LMS weights                            64         1.213 ns
+=====================================  =========  ========
+
+========  ======  =====  ========  ========  ========
+Clock     Corner  Sinks  Earliest  Mean      Latest
+========  ======  =====  ========  ========  ========
+clk_sym   ss      8910   2.523     2.968     3.160
+clk_sym   tt      8910   1.425     1.691     1.797
+clk_sym   ff      8910   0.955     1.149     1.224
+clk_ring  ss      213    0.982     0.989     0.996
+clk_ring  tt      213    0.562     0.567     0.572
+clk_ring  ff      213    0.391     0.395     0.399
+========  ======  =====  ========  ========  ========
+
 4 Hold budget
 =============
 
@@ -309,7 +344,9 @@ standard-cell area, without fill, decap and taps.
 In run 9 the clock stage added 340 cells, the route stage 267 and the ECO stage
 156 (the ECO's list holds every cell that it added, setup and slew repair
 included). The clock check counted 763 cells of 3,687 um2 in the final
-layout, 0.50 % of 732,420 um2.
+layout, 0.50 % of 732,420 um2. In release 2.0 (run 19) the clock stage added
+251 cells, the route stage 232 and the ECO stage 114, and the clock check
+counted 597 cells of 2,809 um2 in the final layout, 0.38 % of 743,184 um2.
 
 5 Clock check
 =============

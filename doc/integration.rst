@@ -16,14 +16,15 @@ straps carry the supply. Signals and clocks are routed on met1 to met4 over
 the whole die, and met5 holds only the grid, so the top routes no signal
 across the block. The outline is fixed at this size.
 
-These notes follow release 1.1, a functional ECO on release 1.0's final
-layout that adds the settle of a joining branch. The outline, the pins, the
-power grid, the SRAMs and every cell of release 1.0 stay where they were, so
-sections 3 and 4 hold for both releases. The figures of release 1.1 come
-from run 18 (runs directory): the whole sign-off of the ECO layout from a
-clean clone beside the locked limits, which passed (section 13), and the
-hand-off views made from that layout. Figures marked as release 1.0's come
-from run 13, whose sign-off passed in both modes, and run 18 repeated it.
+These notes follow release 2.0, which has release 1.1's function and adds
+clock gates to the register groups that load on few edges (Pabna-DVC block
+specification, section 2.10). It was built anew from RTL on release 1.1's
+outline, pins, SRAM places and power grid, so sections 3 and 4 hold for all
+three releases, while the cells, the clock tree and the scan chains are new.
+The figures of release 2.0 come from run 19 (runs directory): the whole
+sign-off of the build of a clean clone beside the locked limits (section
+13), and the hand-off views made from that layout. Figures marked as
+release 1.1's or 1.0's come from runs 18 and 13.
 
 2 Hand-off views
 ================
@@ -265,33 +266,39 @@ Shift mode holds ``test_mode`` and ``scan_en`` at 1. ``clk_scan`` on the
 ``clk_ring`` shifts chain 8 at 25 MHz. The reset synchronizers are bypassed, so
 the reset pins act directly, and they are held inactive through the shift. The
 SRAM chip selects are inactive while ``scan_en`` is 1, and every clock gate
-takes ``scan_en`` on its test enable. In function mode both test pins are held
-at 0. The chains of the release 1.1 layout are given in the following table.
-Release 1.1 adds its 98 new registers to the symbol chains, 12 or 13 each,
-so chains 0 to 3 of release 1.0 held 1097 flops and chains 4 to 7 held 1096.
+takes ``scan_en`` on its test enable, the 333 unit gates of release 2.0 as
+well as the eight branch gates, so every gated flop shifts. In function mode
+both test pins are held at 0. The chains of release 2.0 are given in the
+following table; the gated flops sit in them like any other, stitched by
+place.
 
 =======  ================  ===============================  ============
 Chain    Clock             Ports                            Flops
 =======  ================  ===============================  ============
-0 to 5   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1109 each
-6, 7     ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1108 each
+0 to 5   ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1113 each
+6, 7     ``clk_scan``      ``scan_in[k]``, ``scan_out[k]``  1112 each
 8        ``clk_ring``      ``scan_in[8]``, ``scan_out[8]``  213
 =======  ================  ===============================  ============
 
 No chain crosses a domain or ends on a synchronizer's first stage. The test
-pattern files of release 1.0 do not fit release 1.1, since chain lengths and
-orders changed.
+pattern files of releases 1.0 and 1.1 do not fit release 2.0, since chain
+lengths and orders changed. The scan shift simulation of run 19 shifted all
+nine chains of the final netlist with no mismatch.
 
 9 Power
 =======
 
 Sign-off's power analysis at tt, with the activity of the bench workload, gave
-152.4 mW for release 1.1 in run 18: 20.9 mW in the clock tree, 39.0 mW in
-sequential and 23.3 mW in combinational cells, and 69.1 mW in the eight
-SRAMs (release 1.0, runs 13 and 18: 148.7 mW). The SRAM share
-comes from the internal power of their typical-only view, not from an
-analysis at tt, so the total is an estimate. The drop analysis of section 4.2
-takes each SRAM at the specification's 7 mW.
+123.75 mW for release 2.0 in run 19: 13.82 mW in the clock tree, 18.74 mW in
+sequential and 22.06 mW in combinational cells, and 69.13 mW in the eight
+SRAMs (release 1.1: 152.39 mW, of which 20.87, 39.05, 23.34 and 69.13 mW;
+release 1.0: 148.7 mW). The cells and clock tree draw 54.62 mW against
+83.26 mW in release 1.1. The SRAM share comes from the internal power of
+their typical-only view, not from an analysis at tt, so the total is an
+estimate. The drop analysis of section 4.2 takes each SRAM at the
+specification's 7 mW. The unit gates close on a workload whose register
+ring is idle: a workload that writes the coefficient tables often, or whose
+pilots come more often, draws more.
 
 10 Timing model
 ===============

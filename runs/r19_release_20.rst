@@ -1,0 +1,201 @@
+.. ===========================================================================
+.. r19_release_20.rst : power study, clock gating and sign-off of release 2.0
+.. ===========================================================================
+
+=========================================================
+Run 19: power study, clock gating and release 2.0
+=========================================================
+
+1 Cause
+=======
+
+Release 1.1 (commit ``bfd447b``) draws 152.4 mW at tt on the power workload,
+83.3 mW of it in cells and clock tree. Of its 9,083 symbol-domain flops, the
+coefficient tables are written only from the register ring but are clocked at
+every edge behind hold multiplexers, the CORDIC and pilot estimator work on 4
+symbols in 128, and each interpolator steps once every 8 symbols. Release 2.0
+recovers that power with clock gates and keeps release 1.1's outputs bit for
+bit.
+
+2 Power study of release 1.1
+============================
+
+2.1 The run
+-----------
+
+Release 1.1 was rebuilt on this machine from a clone of commit ``bfd447b``
+(``make eco-gds eco-source THREADS=4``) and the sign-off command's power
+check ran alone on it (``signoff run signoff/pdvc_eco.toml --only power``).
+It gave the power of run 18 to the last digit::
+
+    PASS  power        4 of 4 items passed, 343 s
+    figures: power_mw=152.39
+
+    power_mw                152.389   internal_power_mw      61.164
+    clock_power_mw           20.866   switching_power_mw     35.149
+    sequential_power_mw      39.049   leakage_power_mw        0.076
+    combinational_power_mw   23.345   macro_power_mw         69.130
+
+The cells and clock tree, the total less the SRAMs' share, draw 83.26 mW.
+
+2.2 Power by register group
+---------------------------
+
+``flow/power_groups.py`` reads that run's ``power/instances.tsv`` and
+``activity/activity.tcl``, groups the flops by register name with indices
+and unit numbers taken out, and gives each group's flop count, power and the
+largest share of edges at which one of its bits changes (Q share). The
+groups of 64 flops or more and all that the plan below gates are:
+
+=================================  =====  ========  =======
+Group                              Flops  mW        Q share
+=================================  =====  ========  =======
+``u_interp.coef``                  3,584  13.998    0.0000
+``u_interp.product_i2``            448    1.512     0.0337
+``u_combiner.lms_i``               208    1.192     0.5077
+``u_combiner.lms_q``               208    1.190     0.4971
+``u_interp.window``                256    1.018     0.0039
+``u_interp.difference_i1``         256    0.866     0.0080
+``u_interp.coef_i1``               224    0.765     0.1250
+``u_intake.bank_din_b``            128    0.716     0.2563
+``u_intake.rd_b_q``                124    0.716     0.9994
+``u_intake.bank_din_a``            128    0.709     0.2593
+``u_intake.rd_a_q``                124    0.679     0.9995
+``u_derot.q_cos`` (and three more  108    0.554 to  0.50
+products of 108)                          0.589
+``u_pilot_est.u_cordic.z``         128    0.442     0.0367
+``u_pilot_est.u_cordic.y``         121    0.423     0.0327
+``u_pilot_est.u_cordic.x``         120    0.414     0.0416
+``u_pilot_est.sum_i``, ``sum_q``   64     0.257     0.031
+``u_interp.newest``                64     0.254     0.0039
+``u_interp.theta``                 64     0.222     0.0579
+``u_interp.near_i1``, ``near_i2``  64     0.214     0.0039
+``u_pilot_est.u_cordic.tag``       27     0.110     0.0622
+``u_interp.window_ok``             16     0.063     0.0002
+``u_pilot_est.u_cordic.x_fold``,   17     0.058,    0.046,
+``y_fold``                                0.060     0.036
+``u_pilot_est.new_phase``          16     0.059     0.0334
+=================================  =====  ========  =======
+
+A register group that loads rarely draws most of its power at the clock
+pin, whatever its data does: the coefficient tables change at no edge of the
+workload and draw 14.0 mW, 36 % of the sequential power. The intake,
+derotator and combiner groups change at a third to all of the edges and
+gain nothing from a gate. By unit, over the groups of 16 flops or more,
+the four interpolators hold 5,040 flops and 19.13 mW, the derotators 964 and
+5.37 mW, the intakes 928 and 5.02 mW, the combiner 892 and 4.88 mW, and the
+pilot estimator 574 and 2.08 mW.
+
+2.3 Gating plan
+---------------
+
+The loads come from the architecture: a ring write for a coefficient word
+(none in the workload), a pilot group for the sums, the CORDIC and the
+estimator's output (4 edges in 128, 3.1 %), a window shift once per pilot
+interval (0.78 %), and an interpolator step once every 8 symbols (12.5 %).
+Each group's enable is the register or strobe that already selects the load
+in release 1.1, so the hold multiplexers go and no new timing path is made:
+the enables are registers or their decodes, a cycle ahead of the gate. A
+coefficient word gets a gate of its own (14 flops): a write loads one word,
+so a wider gate would clock three idle words with it. The other groups get
+gates of 16 to 36 flops, so that one cell with one buffer drives them.
+
+The saving of a group is predicted as its flop power times the share of
+edges at which its gate stays closed, since a closed gate stops the clock
+pins and the data does not change:
+
+========================  =====  ============  ======  ==============
+Group                     Flops  1.1 power mW  Duty    Saving mW
+========================  =====  ============  ======  ==============
+Coefficient words         3,584  13.998        0       13.998
+Newest phase              64     0.254         0.78 %  0.252
+Window                    272    1.081         0.78 %  1.073
+Track stage I1            544    1.845         12.5 %  1.614
+Track stage I2            512    1.726         12.5 %  1.510
+Track register I3         64     0.222         12.5 %  0.194
+Pilot sums                128    0.514         3.1 %   0.498
+CORDIC fold               34     0.118         3.1 %   0.114
+CORDIC stages             396    1.389         3.1 %   1.346
+Estimator phase output    16     0.059         3.1 %   0.057
+Total                     5,614  21.206                20.657
+========================  =====  ============  ======  ==============
+
+The gates cost power of their own: a closed ``sdlclkp`` still switches its
+clock input at every edge (the eight branch gates of release 1.1, open,
+take 6.7 uW each in internal power), counted at 3 uW a gate, 1.0 mW for 333
+gates; the load flags of the interpolators add about 0.13 mW. The clock
+tree drives 3,793 sinks in place of 9,091: its leaf level (12.81 mW in
+release 1.1) falls in proportion, 7.5 mW, and a quarter of the upper levels
+(6.97 mW) goes with it, 1.7 mW. The prediction is 83.26 - 20.66 + 1.0 +
+0.13 - 9.2 = 54.5 mW for cells and tree and 123.7 mW in all, against the
+targets of 66 and 135 mW. The goals of the configuration are the prediction
+plus 5 %: 57.3 mW and 129.8 mW.
+
+3 RTL
+=====
+
+The unit gates of the specification's section 2.10 went into the RTL at
+commit ``e995f41``: 333 gates, 5,663 of the 9,115 flops behind them, and no
+hold multiplexer left in front of a gated group. A gate with reset flops
+behind it is open while the symbol-domain reset is asserted, since a
+simulator clears such a flop only on an edge of its clock or reset, and the
+locked bench failed without that term. The sign-off's mutant check then
+could not model the design: an array written from several gated clocks (the
+window, the I1 and I2 taps, the CORDIC stages and the pilot sums) reached
+its prover as a memory with four or nine write clocks (``$mem_v2``), which it
+cannot read, so no survivor was tried for equivalence or set aside, and the
+counts fell to 27 of 30 and 16 of 20. Commit ``134a124`` gives every such
+register a variable of its own; the prover then read the design, and the
+counts came back to 30 of 30 (2 proved equivalent, 1 set aside by rule) and
+18 of 20 (2 set aside), with mutants 92 and 108 surviving (section 6).
+
+Synthesis gives 57,386 cells, 9,115 registers and 2,099,518 um2 with the
+SRAMs (release 1.1: 61,762 cells and 2,129,219 um2): 341 clock gates
+(``sdlclkp_2`` 281, ``sdlclkp_4`` 60), and the hold multiplexers gone.
+
+4 Clock tree trials
+===================
+
+The tree of release 1.0 and 1.1 ends the trunk in a branch point with a tap
+for each quadrant and the eight branch gates. The trials below were run on
+one placement of commit ``e995f41`` (utilization 44.60 %), each to the tree
+as built, before balance cells (``flow/cts.tcl`` writes it as
+``cts/tree.odb``), and read at ss on global routes. The figure that decides
+is the latest tree mean, since the balance brings every tree up to it.
+
+=====  =============================================  ==================  ================  ================
+Trial  Unit gates                                     Gated flops (ns)    Ungated taps      Slew at gated
+                                                                          (means, ns)       flops, ss
+=====  =============================================  ==================  ================  ================
+C      on gate taps, a tree below each gate by the    3.10 to 4.03        3.26 to 3.45      up to 163 ps
+       tree builder (each gate's net listed)
+I      on gate taps, drawn in to 20 um, gate alone    3.29 to 3.70        3.42 to 3.70      455 to 673 ps
+       (``sdlclkp_4``)
+A      in the quadrant trees, one buffer below each   3.34 to 4.41        means 3.48 to     up to 284 ps
+       gate                                                               4.27
+B      on gate taps, one ``clkbuf_4`` or ``_8``       3.31 to 3.59        3.14 to 3.65      up to 284 ps
+       below each gate
+E      as B, with ``clkbuf_8`` or ``_16``             3.27 to 3.78        3.28 to 3.68      up to 179 ps
+F      as E, trunk in four spans                      3.13 to 3.72        2.85 to 3.53      up to 179 ps
+N2     as E, tree builder with                        2.85 to 3.54        3.04 to 3.70      up to 179 ps
+       ``-no_insertion_delay``
+=====  =============================================  ==================  ================  ================
+
+The tree builder, left to count the time behind the gates, made a gate
+tap's tree wait for its slowest gate: the same 92 gates gave trees 1.26 and
+2.04 ns long in two trials that differed only in how far the flops were
+drawn in. With ``-no_insertion_delay`` it builds to the gates and the
+balance, which reads the registers, does the rest. A gate alone cannot drive
+its flops (``sdlclkp_4`` on 34 flops: 0.6 ns of slew at ss), and the tree
+builder's own tree below a gate (two inverters, 0.27 ns) took as long as one
+buffer but left the gate's own net to the builder. More trunk stages (F, and
+six spans) did not bring the branch point earlier: the last stage's load, not
+the span, sets it. Taps moved to their registers' centres loaded the branch
+net and made every tree 0.3 to 0.5 ns later; the taps' bypass, tried after
+the tree was built, did the same.
+
+Trial N2 was taken through the clock stage with its balance (N3) and routed,
+and the clock check on the extracted layout gave a latest insertion of
+3.465 ns (an SRAM pin with its offset still untrimmed at +0.411 ns), the
+unscheduled flops from 2.914 to 3.415 ns (skew 0.502 ns), setup +0.769 ns at
+ss and hold +0.106 ns at ff. Its settings are those of commit ``fa0b628``.
