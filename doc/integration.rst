@@ -133,12 +133,12 @@ not an analysis, and the drop is an estimate. Whatever the
 top's grid drops up to the feed points comes on top of it. The figures are
 given in the following table.
 
-=======  ============================  ============================  ===================
-Rail     Drop, release 1.0 (run 13)    Drop, release 1.1 (run 18)    Limit
-=======  ============================  ============================  ===================
-``VDD``  6.15 mV, 0.34 % of 1.80 V     6.18 mV, 0.343 % of 1.80 V    3 %
-``VSS``  6.40 mV, 0.36 % of 1.80 V     6.43 mV, 0.357 % of 1.80 V    3 %
-=======  ============================  ============================  ===================
+=======  ============================  ============================  ============================  ========
+Rail     Drop, release 1.0 (run 13)    Drop, release 1.1 (run 18)    Drop, release 2.0 (run 19)    Limit
+=======  ============================  ============================  ============================  ========
+``VDD``  6.15 mV, 0.34 % of 1.80 V     6.18 mV, 0.343 % of 1.80 V    5.92 mV, 0.329 % of 1.80 V    3 %
+``VSS``  6.40 mV, 0.36 % of 1.80 V     6.43 mV, 0.357 % of 1.80 V    6.16 mV, 0.342 % of 1.80 V    3 %
+=======  ============================  ============================  ============================  ========
 
 5 Clocks
 ========
@@ -150,34 +150,31 @@ Rail     Drop, release 1.0 (run 13)    Drop, release 1.1 (run 18)    Limit
 north edge at x = 1369.19 um. Inside the block, ``clk_sym`` runs on a trunk of
 large clock inverters in pairs to the centre of the logic band and then
 through four quadrant trees and eight clock gates (Pabna-DVC clock tree,
-section 1). The latency from each pin to the register clock pins is given in
-the following table. It was measured on the views of the release 1.1 layout
-(run 18), with an ideal edge at the pin and the block's OCV derates (early
-0.95, late 1.05), so the earliest figure is an early arrival and the latest a
-late one. The 98 registers that release 1.1 adds hang on leaf buffers of
-their own, and its 64 weight registers are clocked 0.3 ns late by plan, which
-moved the latest flop from 2.623 to 3.030 ns at ss and the mean from 2.367
-to 2.394 ns.
+section 1). The 333 unit gates of release 2.0 hang on four gate taps at the
+branch point, each gate at the centre of its flops. The latency from each pin
+to the register clock pins is given in the following table. It was measured
+on the views of the release 2.0 layout (run 19), with an ideal edge at the
+pin and the block's OCV derates (early 0.95, late 1.05), so the earliest
+figure is an early arrival and the latest a late one.
 
 ============  ======  ==============================  ==================
 Clock         Corner  Flops: earliest, mean, latest   SRAM ``clk0``,
                                                       latest
 ============  ======  ==============================  ==================
-``clk_sym``   ss      1.964, 2.394, 3.030 ns          2.753 ns
-``clk_sym``   tt      1.110, 1.388, 1.769 ns          1.583 ns
-``clk_sym``   ff      0.750, 0.953, 1.212 ns          1.075 ns
-``clk_ring``  ss      0.717, 0.762, 0.805 ns
-``clk_ring``  tt      0.424, 0.451, 0.477 ns
-``clk_ring``  ff      0.303, 0.323, 0.341 ns
+``clk_sym``   ss      2.015, 2.545, 2.827 ns          2.864 ns
+``clk_sym``   tt      1.138, 1.451, 1.616 ns          1.629 ns
+``clk_sym``   ff      0.760, 0.985, 1.109 ns          1.092 ns
+``clk_ring``  ss      0.713, 0.757, 0.802 ns
+``clk_ring``  tt      0.414, 0.440, 0.467 ns
+``clk_ring``  ff      0.293, 0.312, 0.331 ns
 ============  ======  ==============================  ==================
 
 The SRAM clock pins are clocked 0.25 ns after their capture registers by plan
-(Pabna-DVC block specification, section 6), and in release 1.1 the weight
-registers 0.3 ns after the error registers (Pabna-DVC clock tree, section
-3), which is why they are the latest sinks. With the driving cell of the
+(Pabna-DVC block specification, section 6), which is why they are the latest
+sinks; release 2.0 has no loop-register offset. With the driving cell of the
 block's own constraints at the pin, the clock check put the latest sink at
-3.049 ns at ss in release 1.0 (run 13) and at 3.326 ns, a weight register,
-in release 1.1 (run 18). The clock check
+3.160 ns at ss in release 2.0 (run 19), against 3.049 ns in release 1.0 (run
+13) and 3.326 ns, a weight register, in release 1.1 (run 18). The clock check
 also writes the skew plan with the achieved offsets, the loops' slack and the
 insertion delay of both clocks at ss, tt and ff into the views
 (``skew_plan.rst``, Pabna-DVC clock tree, section 3). The models carry
@@ -203,8 +200,8 @@ The top therefore clocks the registers that face the block at the block's
 mean register latency (section 5.1), for example by giving each clock pin that
 insertion delay in its clock tree. The model's hold requirement at the branch
 inputs (section 10.1) is then covered by the budget's minimum of 0 ns: it is
-1.76 ns after the edge at the pin against a mean latency of 2.37 ns at ss, and
-0.79 ns against 0.95 ns at ff.
+1.79 ns after the edge at the pin against a mean latency of 2.55 ns at ss, and
+0.80 ns against 0.99 ns at ff, in release 2.0's views (run 19).
 
 6 Resets
 ========
@@ -320,35 +317,36 @@ times again with its own. Its contents are the following.
 * Clock-to-output arcs on all 60 outputs, twice each. The arc in the group with
   an ``sdf_cond`` holds the early times and the other the late times.
 * Minimum period and pulse width on both clocks, and the clock tree path
-  tables. At ss the minimum period is 10.988 ns for ``clk_sym`` (period
-  11.904 ns) and 5.194 ns for ``clk_ring``, in the views of run 13.
+  tables. At ss the minimum period is 11.223 ns for ``clk_sym`` (period
+  11.904 ns) and 4.757 ns for ``clk_ring`` in the views of run 19 (release
+  1.0, run 13: 10.988 and 5.194 ns).
 
 The worst port figures of the models, at a port transition of 0.15 ns and the
-loads of section 10.4, are given in the following table. They were taken from
-the views of release 1.0 (run 13) and were not taken again for release 1.1,
-whose views of run 18 passed the same comparison with the flat block (24 of
-24 rows at ss and at ff) and the abstract check (13 of 13). Setup and hold are the times that the data
-must arrive before and stay after the clock edge at the block's pin. A
-negative setup figure means the data may arrive after the edge.
+loads of section 10.4, are given in the following table, from the views of
+release 2.0 (run 19), which passed the comparison with the flat block (24 of
+24 rows at ss and at ff) and the abstract check (13 of 13). Setup and hold
+are the times that the data must arrive before and stay after the clock edge
+at the block's pin. A negative setup figure means the data may arrive after
+the edge.
 
 ==============================  ==========  ===============  ===============
 Ports                           Figure      ss, ns           ff, ns
 ==============================  ==========  ===============  ===============
-``br<b>_*``                     setup       1.686            0.344
-``br<b>_*``                     hold        1.755            0.789
-``dec_*``                       clock to    3.236 to 4.030   1.254 to 1.562
+``br<b>_*``                     setup       1.105            0.194
+``br<b>_*``                     hold        1.790            0.797
+``dec_*``                       clock to    3.454 to 4.264   1.303 to 1.609
                                 output
-``ring_in_*``                   setup       3.137            0.852
-``ring_in_*``                   hold        0.300            0.169
-``ring_out_*``                  clock to    2.346 to 3.261   0.842 to 1.169
+``ring_in_*``                   setup       2.979            0.879
+``ring_in_*``                   hold        0.319            0.167
+``ring_out_*``                  clock to    2.260 to 3.346   0.802 to 1.191
                                 output
-``scan_in[7:0]``                setup       -0.261           -0.264
-``scan_in[7:0]``                hold        1.774            0.772
-``scan_out[7:0]``               clock to    4.049 to 5.863   1.477 to 2.171
+``scan_in[7:0]``                setup       -0.472           -0.330
+``scan_in[7:0]``                hold        1.774            0.797
+``scan_out[7:0]``               clock to    4.062 to 5.763   1.540 to 2.089
                                 output
-``scan_in[8]``                  setup       0.295            0.047
-``scan_in[8]``                  hold        0.167            0.133
-``scan_out[8]``                 clock to    4.198 to 4.847   1.444 to 1.625
+``scan_in[8]``                  setup       0.560            0.146
+``scan_in[8]``                  hold        -0.096           0.044
+``scan_out[8]``                 clock to    2.539 to 2.833   0.855 to 1.014
                                 output
 ==============================  ==========  ===============  ===============
 
@@ -449,7 +447,10 @@ Group                         Rows  ss, ps      ff, ps
 ``rst_ring_n``                2     0.0         0.1
 ============================  ====  ==========  ==========
 
-Both corners passed with 24 passed and 0 failed. ``make model-compare-moved``
+Both corners passed with 24 passed and 0 failed. On the views of release
+2.0 (run 19) both passed again, 24 of 24 at each corner, the largest
+difference 5 ps (``dec_*`` early at ss) and at most 2 ps at ff.
+``make model-compare-moved``
 runs the comparison on a copy of the ss model whose setup arc on ``br2_i[7]``
 is moved 0.1 ns later, and succeeds only when the check fails on that arc. On
 the views of run 13 it ended as follows.
@@ -485,7 +486,8 @@ Obstructions          met1 to met4 obstructed over the whole die
 Supply pins open      no met5 obstruction over a supply pin
 ====================  =================================================================
 
-On the views of run 13 all 13 items passed, and OpenROAD read the
+On the views of run 13 all 13 items passed, as they did on those of
+release 2.0 (run 19), and OpenROAD read the
 abstract back with 66 ``VDD`` and 68 ``VSS`` squares. ``make lef-check-moved``
 runs the check on a copy with ``dec_valid`` moved 10 um north and the first
 ``VDD`` square taken out, and succeeds only when both faults are found. It
@@ -505,21 +507,25 @@ steady weight, and the window's errors stay within twice the steady count
 (run 14). The settle grades a joiner against the largest staying branch, which
 makes the decisions when few branches stay, so at low SNR with one staying
 branch an equally good joiner gets a smaller share than it should, though
-never a larger one (Pabna-DVC design review, section 6, F1).
+never a larger one (Pabna-DVC design review, section 6, F1). Release 2.0
+keeps this behaviour. Its clock gates close on a workload that leaves the
+register ring idle; coefficient writes and denser pilots open them more often
+and draw more power than section 9 gives.
 
 13 Sign-off state
 =================
 
-Release 1.1 gave SIGNOFF PASS in modes ``func`` and ``shift`` on its own
-configuration (run 18), with the frozen check holding every cell of release
-1.0 in place, and SIGNOFF PASS with the release bars as well. Every check of the project's
-own passed on the ECO layout: the clock check on sign-off's parasitics, the
-floorplan and scan check, the scan shift through all nine chains and the
-four-state reset check. Setup at ss in function mode has +0.013 ns in hand,
-on the LMS step into the weight registers, which the ECO could not move.
-Release 1.0 gave SIGNOFF PASS in modes ``func`` and ``shift`` (runs 13, 16
-and 18), and every check of the project's own passed. The following are
-estimates or were not checked, in both releases.
+Release 2.0 gave SIGNOFF_VERDICT in modes ``func`` and ``shift`` (run 19), from
+``make signoff`` in a clean clone beside the locked limits, and
+RELEASE_VERDICT with the release bars on the same build. Every check of the
+project's own passed: the clock check on sign-off's parasitics, the floorplan
+and scan check, the scan shift through all nine chains, the four-state reset
+check and the size variants. Setup at ss has +0.612 ns in hand in both
+modes, on the register ring's read-back into ``u_regs.rdata``, and hold at ff
++0.121 ns. The unscheduled skew at ss is 0.600 ns in the clock check, at its
+limit (Pabna-DVC clock tree, section 3). Releases 1.1 (run 18) and 1.0 (runs
+13, 16 and 18) gave SIGNOFF PASS on their own builds. The following are
+estimates or were not checked, in all releases.
 
 * The SRAMs are timed from a typical view with a 10 % derate at ss and ff, and
   their power comes from that view (and the drop analysis takes the
@@ -536,14 +542,10 @@ estimates or were not checked, in both releases.
 14 Later changes
 ================
 
-The layout holds no spare cells, so every change after release 1.0,
-release 1.1 included, is an ECO on all layers: new cells are placed in the
-free sites beside the old ones and their nets are routed on met1 to met4,
-while every old cell keeps its place and master. Release 1.1 was made so
-(Pabna-DVC flow, section 7.4). A change that must leave the base layers alone
-would need spare cells placed before routing, which this layout does not
-have. Release 1.1 stands at 46.95 % utilization against the 47 % that the
-floorplan check allows, so a later change has about 2,500 um2 of cells to
-spend, and its setup slack at ss is +0.013 ns on the weight registers, which
-a change near the combiner would have to keep (run 18).
-
+The layout holds no spare cells, so every change after release 2.0 is an ECO
+on all layers, as release 1.1 was on release 1.0 (its commit's flow,
+section 7.4), or a new build from RTL, as release 2.0 was. A change that
+must leave the base layers alone would need spare cells placed before
+routing, which this layout does not have. Release 2.0 leaves +0.612 ns of
+setup at ss, and the LMS step into the weight registers +1.213 ns, where
+release 1.1 had +0.013 ns.
