@@ -405,7 +405,9 @@ chain, position, domain and instance name.
 7.1 Clock stage
 ---------------
 
-The clock stage builds the trunk, the quadrant taps and the leaf trees, sets
+The clock stage builds the trunk, the quadrant taps and the gate taps, draws
+each unit clock gate's flops in around it and gives the gate one buffer,
+builds the leaf trees, balances them, sets
 the skew plan (moving a bank's capture registers to an earlier buffer where
 no SRAM-pin choice reaches the plan) and repairs setup with a margin of 0.1 ns and hold with a margin
 of 0.1 ns at ss and ff on the placement estimate. The tree and the skew plan

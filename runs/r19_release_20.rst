@@ -199,3 +199,40 @@ and the clock check on the extracted layout gave a latest insertion of
 3.465 ns (an SRAM pin with its offset still untrimmed at +0.411 ns), the
 unscheduled flops from 2.914 to 3.415 ns (skew 0.502 ns), setup +0.769 ns at
 ss and hold +0.106 ns at ff. Its settings are those of commit ``fa0b628``.
+
+5 Layout of release 2.0
+=======================
+
+The flow of commit ``fa0b628`` was run from synthesis to GDS (``make place
+route gds``, 8 threads; the placement at 6 and at 8 threads came out the
+same, as did every later stage in the clean clone of section 6). Placement
+gave 61,597 cells at 44.59 % utilization with setup met on ideal clocks. The
+clock stage drew the unit gates' flops in and placed 333 gates and 332 gate
+buffers; its trees before balance lay at 3.02 to 3.45 ns (gate taps 3.18 to
+3.45 ns, ungated taps 3.22 to 3.39 ns, branch gates 2.84 to 3.36 ns) on the
+global-route estimate, and balance cells brought them to 3.20 to 3.47 ns. It
+added 251 hold cells (0.20 %) and ended with setup +0.498 ns at ss and hold
++0.100 ns at ff. Two banks of ``u_intake1`` could not reach their SRAM
+offsets from their gated tree, which came out later than the plan wanted,
+and their capture registers moved to a buffer of their own fed from higher
+in the tree (clock tree, section 3).
+
+The route stage gave 0 router and 0 antenna violations, 4.19 m of signal
+wire, and on the extraction made as sign-off's setup +0.615 ns at ss and
+hold +0.094 ns at ff, with three SRAM offsets outside the aim of 0.075 ns.
+The ECO stage set each SRAM pin's cell (offsets +0.194 to +0.303 ns on its
+extraction), added 114 cells, rerouted 88 nets and ended with setup +0.611
+ns at ss, hold +0.121 ns at ff and 0 router violations.
+
+The worst setup path at ss is the same in both modes, the register ring's
+read-back from ``u_ring_node.req_addr[5]`` into ``u_regs.rdata[2]`` (+0.612
+ns), a crossing timed by ``set_max_delay`` without clock latency. In release
+1.1 the worst was the LMS step into the weight registers (+0.013 ns), whose
+copied cone the ECO had placed among release 1.0's locked cells with wires
+twice as long as 1.0's. Placed anew by the placer with the rest of the
+combiner, the settle logic and the weight registers go where the data flow
+puts them, and the LMS step closes with +1.213 ns at ss with no loop offset
+(the clock check's loop table), so the skew plan has no loop row. The worst
+path of the symbol domain alone runs from the frame position
+``u_frame.ipos[6]`` through the near-phase select into stage I1 of
+interpolator 1 (+0.682 ns).
