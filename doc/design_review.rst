@@ -307,3 +307,19 @@ a control output in the four-state check; and the enables' timing, which
 comes from registers a full cycle ahead. The counts of section 2.10 agree
 with the RTL; the estimator's phase output counts 16 flops without its
 valid bit.
+
+The state of each finding in the release run of release 2.0 (run 19, runs
+directory) is given in the following table.
+
+=====  ==============================================  ==========================================
+ID     Covering test or run                            State in run 19
+=====  ==============================================  ==========================================
+G1     clock check on sign-off's parasitics            latest sink 3.160 ns (limit 3.5); unscheduled
+                                                       skew 0.600 ns, at its 0.6 ns limit
+G2     bench case ``branch_events``                    passes
+G3     none                                            open, listed in section 4
+G4     sign-off's hold check at ff, clock check        hold +0.121 ns worst at ff; every capture
+                                                       register clocked before its SRAM, by
+                                                       0.081 ns or more at ff
+G5     none                                            open, listed in section 4
+=====  ==============================================  ==========================================

@@ -615,6 +615,15 @@ The final cell area grew by 12.4 % from placement, more than the 10 % of the
 late growth setting, after the slew margin of the design repair and the ECO,
 and the routed layout came to 46.3 % against the 46 % target.
 
+Release 2.0 (run 19) ran the same flow with the clock stage of its unit
+gates, from an empty build folder in a clean clone at 8 threads: synthesis
+to GDS in about 20 minutes, 57,378 cells after synthesis (sign-off's
+count), 44.59 % utilization after placement and 46.40 % final, cell area
+743,414 um2, setup +0.611 ns at ss and hold +0.121 ns at ff on sign-off's
+extraction, 0 router, antenna and DRC violations, and SIGNOFF PASS in both
+modes. Placement, clock, route and ECO stages gave the same reports at 6 and
+at 8 threads.
+
 Some figures were not taken, or rest on estimates.
 
 * The placement report's drop (8.1 mV VDD, 7.2 mV VSS) is taken at ss with a

@@ -515,7 +515,7 @@ and draw more power than section 9 gives.
 13 Sign-off state
 =================
 
-Release 2.0 gave SIGNOFF_VERDICT in modes ``func`` and ``shift`` (run 19), from
+Release 2.0 gave SIGNOFF PASS in modes ``func`` and ``shift`` (run 19), from
 ``make signoff`` in a clean clone beside the locked limits, and
 RELEASE_VERDICT with the release bars on the same build. Every check of the
 project's own passed: the clock check on sign-off's parasitics, the floorplan

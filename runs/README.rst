@@ -44,4 +44,6 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 18    ``r18_eco_closure.rst`` trial 9      eco         0.010     0         0.107    n/a       0      n/a          n/a
 18    ``r18_eco_closure.rst`` 1.0          sign-off    0.916     0         0.107    0         0      71,984       0.739
 18    ``r18_eco_closure.rst`` 1.1          sign-off    0.013     0         0.107    0         0      75,071       0.771
+19    ``r19_release_20.rst`` trial N3      route       0.769     0         0.106    n/a       0      n/a          n/a
+19    ``r19_release_20.rst`` 2.0           sign-off    0.612     0         0.121    0         0      71,198       0.743
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================

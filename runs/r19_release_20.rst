@@ -236,3 +236,134 @@ puts them, and the LMS step closes with +1.213 ns at ss with no loop offset
 path of the symbol domain alone runs from the frame position
 ``u_frame.ipos[6]`` through the near-phase select into stage I1 of
 interpolator 1 (+0.682 ns).
+
+6 Sign-off of release 2.0
+=========================
+
+6.1 The runs
+------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit ``7e60d9e`` beside the locked limits, from an empty build folder, after
+``make gds kit feed-points THREADS=8`` (synthesis to GDS in 20 minutes; every
+stage's report equal to the main build's). The sign-off command ended as
+follows::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 16 s
+    PASS  coverage     3 of 3 items passed, 23 s
+    PASS  structure    6 of 6 items passed, 40 s
+    PASS  crossings    9 of 9 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  grid         7 of 7 items passed, 220 s
+    PASS  placement    4 of 4 items passed, 236 s
+    PASS  macros       7 of 7 items passed, 236 s
+    PASS  antenna      1 of 1 items passed, 295 s
+    PASS  parasitics   3 of 3 items passed, 321 s
+    PASS  electrical   19 of 19 items passed, 322 s
+    PASS  slack        45 of 45 items passed, 324 s
+    PASS  corners      12 of 12 items passed, 326 s
+    PASS  gatesim      24 of 24 items passed, 491 s
+    PASS  constrained  19 of 19 items passed, 491 s
+    PASS  clocks       16 of 16 items passed, 491 s
+    PASS  exceptions   3 of 3 items passed, 491 s
+    PASS  sdc          21 of 21 items passed, 493 s
+    PASS  power        4 of 4 items passed, 526 s
+    PASS  ir           2 of 2 items passed, 681 s
+    PASS  routing      6 of 6 items passed, 695 s
+    PASS  mutants      2 of 2 items passed, 752 s
+    PASS  rtl          7 of 7 items passed, 1040 s
+    PASS  lvs          10 of 10 items passed, 1227 s
+    PASS  drc          3 of 3 items passed, 2131 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pdvc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own steps of ``make signoff`` all passed (``build/signoff/
+steps.tsv``): ``signoff-run``, ``clock-check-signoff``, ``floorplan-check``,
+``xprop``, ``p-variants`` and ``scan-shift``. The recorded figures were
+committed as ``63ceba1`` (release 1.1's configuration's rows left with it),
+the clone moved to that commit, which changes no input of any stage, and
+``signoff run signoff/pdvc.toml --release`` ran on the same build
+(section 6.4). ``make views THREADS=4`` ran on the same build: LEF check 13
+of 13, model comparison 24 of 24 at ss and at ff.
+
+6.2 Figures
+-----------
+
+=========================================  ==================================================
+Figure                                     Release 2.0 (run 19)
+=========================================  ==================================================
+Power at tt, workload                      123.75 mW (goal 129.8, target 135)
+Cells and clock tree                       54.62 mW (goal 57.3, target 66)
+Clock, sequential, combinational, SRAMs    13.82, 18.74, 22.06, 69.13 mW (1.1: 20.87, 39.05,
+                                           23.34, 69.13)
+Setup WNS func: ss, tt, ff                 +0.611, +4.166, +4.759 ns
+Setup WNS shift: ss, tt, ff                +0.611, +6.392, +8.628 ns
+Hold WNS func: ss, tt, ff                  +0.394, +0.197, +0.121 ns
+Hold WNS shift: ss, tt, ff                 +0.426, +0.218, +0.126 ns
+SRAM offsets at ss (plan +0.25 ns)         +0.199 to +0.315 ns, all within the 0.075 ns aim
+Latest insertion at ss (clock check)       3.160 ns at ``u_intake0.u_bank_b.u_sram/clk0``
+Unscheduled skew at ss (clock check)       0.600 ns (2.523 to 3.123 ns); sign-off's
+                                           ``clock_skew_ns`` 0.570 ns
+Mean latency at ss (sign-off)              2.826 ns; port skew 0.140 ns
+Clock slew at tt                           143.3 ps (limit 150)
+Hold cells                                 597 cells, 2,809 um2, 0.38 % of 743,184 um2
+IR drop at tt                              5.92 mV (0.329 %) VDD, 6.16 mV (0.342 %) VSS
+Utilization, final                         46.40 %; cell area 743,414 um2
+Cells                                      57,378 after synthesis (sign-off's count),
+                                           71,198 placed with taps and fill
+Wire                                       4.19 m; DRC 0, router 0, LVS and antenna clean
+Mutants                                    30 of 30 (100 %), 18 of 20 (90 %); 92 and 108 survive
+Coverage                                   100 % of 774 lines, 99.0 % of 307 branches
+=========================================  ==================================================
+
+The three worst setup paths at ss in each mode, and hold paths at ff::
+
+    func  ss setup  +0.612  u_ring_node.req_addr[5] -> u_regs.rdata[2]   (ring crossing)
+                    +0.682  u_frame.ipos[6] -> u_interp1.g_i1[1].difference[15]
+                    +0.698  u_ring_node.req_addr[1] -> u_regs.rdata[12]  (ring crossing)
+    shift ss setup  +0.612  u_ring_node.req_addr[5] -> u_regs.rdata[2]
+                    +0.698  u_ring_node.req_addr[1] -> u_regs.rdata[12]
+                    +0.874  u_ring_node.req_addr[5] -> u_regs.rdata[9]
+    func  ff hold   +0.121  u_rst_ring.stage2_q -> u_ring_node.word_tag_q[2] (removal)
+                    +0.121  u_rst_ring.stage2_q -> u_ring_node.word_tag_q[0] (removal)
+                    +0.121  u_rst_ring.stage2_q -> u_ring_node.word_q[1]     (removal)
+    shift ff hold   +0.126  scan_in[2] -> u_intake3.in_q[6]
+                    +0.133  u_intake1.rd_b_q[11] -> u_intake1.bank_din_b[22]
+                    +0.133  u_intake1.rd_a_q[19] -> u_intake1.bank_addr_a[0]
+
+6.3 Power by group
+------------------
+
+``flow/power_groups.py`` on the release run's power report, against the
+rebuilt release 1.1 of section 2 (flops, mW):
+
+========================  ==============  ==============
+Group                     Release 1.1     Release 2.0
+========================  ==============  ==============
+Coefficient words         3,584, 13.998   3,584, 0.000
+Newest phase              68, 0.270       68, 0.003
+Window                    272, 1.081      272, 0.012
+Track stage I1            544, 1.845      544, 0.262
+Track stage I2            512, 1.726      512, 0.235
+Track register I3         64, 0.222       64, 0.034
+Pilot sums                128, 0.514      128, 0.042
+CORDIC fold               35, 0.121       35, 0.006
+CORDIC stages             369, 1.279      369, 0.063
+Estimator phase output    16, 0.059       16, 0.003
+Gated groups              5,592, 21.115   5,592, 0.660
+All flops                 9,083, 39.054   9,115, 18.738
+========================  ==============  ==============
+
+The gated groups save 20.46 mW against the 20.66 mW predicted, and the clock
+tree 7.05 mW against 9.2 mW; the 341 gates (the eight branch gates
+included) draw 0.94 mW and the 332 unit gate buffers 0.21 mW. The enables' duty on the workload, read from the same
+run's activity at each gate's output, is 0.05 % for the coefficient words
+(the reset edges alone: the workload writes no coefficient), 0.83 % for the
+newest phase and the window, 12.55 % for stages I1 and I2 and 12.56 % for
+I3, 3.16 % for the pilot sums and 3.11 % for the CORDIC and the phase output.
+Synthesis keeps 369 of the CORDIC stages' 408 flops and 512 of stage I2's
+544, the rest being constant bits.

@@ -12,7 +12,7 @@ release 1.1, 58,532 in release 1.0) and eight 1 KB SRAMs.
 
 ![Routed layout](doc/pdvc_layout.png)
 
-**Release 2.0: commit `RELEASE_COMMIT`.** Release 2.0 recovers power by clock
+**Release 2.0: commit `63ceba1`.** Release 2.0 recovers power by clock
 gating and is rebuilt from RTL with release 1.1's function: its ports give
 release 1.1's bits in every cycle, and the locked bench passes unchanged
 (throughput 84.005 MBd, latency 288 cycles, loops 11 and 5 cycles, rejoin 15
@@ -25,8 +25,8 @@ its flops' centre with one buffer below it and hangs the gates of each
 quadrant on a gate tap of their own (clock tree, section 1). Power at tt on
 the workload is 123.75 mW against 152.39 mW in release 1.1, and the cells
 and clock tree draw 54.62 mW against 83.26 mW (run 19). `make signoff` from a
-clean clone beside the locked limits gave SIGNOFF_VERDICT, with every own
-check passing, and `signoff run --release` on the same build gave
+clean clone beside the locked limits gave SIGNOFF PASS (29 checks passed), with
+every own check passing, and `signoff run --release` on the same build gave
 RELEASE_VERDICT (run 19). What changed from release 1.1: the unit gates,
 their enables and load flags, and no hold multiplexers; the layout is built
 anew on the same outline, pins, SRAM places and grid, and the skew plan
@@ -73,7 +73,7 @@ sign-off's parasitics. Release 1.1's are those of run 18.
 | Outline | 1.5:1, long side east-west, 46 % | 2767.36 x 1846.88 um (1.498), unchanged | same | met |
 | Layers | signals met1-met4, met5 grid | routing check passes | same | met |
 | Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.329 % VDD, 0.342 % VSS | 0.343 % / 0.357 % | met |
-| DRC, LVS, antenna, routing | clean | DRC_FIGURE | same | met |
+| DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | same | met |
 | Clock slew (sign-off's limit) | at most 150 ps at tt | 143.3 ps | 136.6 ps | met |
 | Size (reported, not a target of release 2.0) | about 58,500 cells after trial synthesis (run 1) | 57,386 cells, 2,099,518 um2 with SRAMs | 61,762 cells, 2,129,219 um2 | reported |
 
