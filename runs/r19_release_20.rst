@@ -367,3 +367,61 @@ newest phase and the window, 12.55 % for stages I1 and I2 and 12.56 % for
 I3, 3.16 % for the pilot sums and 3.11 % for the CORDIC and the phase output.
 Synthesis keeps 369 of the CORDIC stages' 408 flops and 512 of stage I2's
 544, the rest being constant bits.
+
+6.4 Release run
+---------------
+
+``signoff run signoff/pdvc.toml --release --out build/signoff/pdvc.release
+-j 8`` ran in the same clone at commit ``63ceba1`` on the same build. It ended
+as follows; every figure of the record equalled the committed one::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  coverage     3 of 3 items passed, 24 s
+    PASS  structure    6 of 6 items passed, 48 s
+    PASS  crossings    9 of 9 items passed, 143 s
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  grid         7 of 7 items passed, 214 s
+    PASS  antenna      1 of 1 items passed, 216 s
+    PASS  placement    4 of 4 items passed, 269 s
+    PASS  macros       7 of 7 items passed, 296 s
+    PASS  parasitics   3 of 3 items passed, 338 s
+    PASS  electrical   19 of 19 items passed, 338 s
+    PASS  slack        45 of 45 items passed, 341 s
+    PASS  corners      12 of 12 items passed, 342 s
+    PASS  gatesim      24 of 24 items passed, 541 s
+    PASS  clocks       16 of 16 items passed, 560 s
+    PASS  constrained  19 of 19 items passed, 560 s
+    PASS  exceptions   3 of 3 items passed, 563 s
+    PASS  sdc          21 of 21 items passed, 564 s
+    PASS  power        4 of 4 items passed, 566 s
+    PASS  ir           2 of 2 items passed, 665 s
+    PASS  routing      6 of 6 items passed, 690 s
+    PASS  mutants      2 of 2 items passed, 769 s
+    PASS  rtl          7 of 7 items passed, 1040 s
+    PASS  lvs          10 of 10 items passed, 1227 s
+    PASS  drc          3 of 3 items passed, 2061 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pdvc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` holds ``verdict`` PASS and ``release`` true.
+
+7 State
+=======
+
+Release 2.0 is commit ``63ceba1``. Its targets are met: power 123.75 mW
+(target 135, goal 129.8) and cells and tree 54.62 mW (target 66, goal 57.3)
+against release 1.1's 152.39 and 83.26 mW, every locked limit in both modes
+at every corner, and every own check. Two items are met with no margin or
+below release 1.1 and are listed in the README: the unscheduled skew at ss
+is 0.600 ns against 0.6 ns, set by ``u_intake1``'s capture registers, which
+the clock stage moved to an earlier net to keep that branch's SRAM offsets;
+and the control-logic mutant draw is 18 of 20 against release 1.1's 19 of
+20, the new survivor 108 being a reset of a load flag that no port can show
+(verification plan, section 9.2). The clock gating review's cases G3 and G5
+have no test, and release 1.1's settle weaknesses F1 and F2 and mutant 92
+stand as they were.
+

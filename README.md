@@ -24,10 +24,12 @@ multiplexers in front of them are gone. The clock stage places each gate at
 its flops' centre with one buffer below it and hangs the gates of each
 quadrant on a gate tap of their own (clock tree, section 1). Power at tt on
 the workload is 123.75 mW against 152.39 mW in release 1.1, and the cells
-and clock tree draw 54.62 mW against 83.26 mW (run 19). `make signoff` from a
-clean clone beside the locked limits gave SIGNOFF PASS (29 checks passed), with
-every own check passing, and `signoff run --release` on the same build gave
-RELEASE_VERDICT (run 19). What changed from release 1.1: the unit gates,
+and clock tree draw 54.62 mW against 83.26 mW (run 19). `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of `7e60d9e` beside the locked
+limits gave SIGNOFF PASS (29 checks passed), with every own check passing;
+its recorded figures are commit `63ceba1`, which changes no input of the
+build, and `signoff run --release` there on the same build gave SIGNOFF PASS
+with the release bars (30 checks passed, record 25 of 25, release true). What changed from release 1.1: the unit gates,
 their enables and load flags, and no hold multiplexers; the layout is built
 anew on the same outline, pins, SRAM places and grid, and the skew plan
 keeps only the SRAM offsets, since the LMS step now closes with +1.213 ns
