@@ -320,6 +320,13 @@ Mutants                                    30 of 30 (100 %), 18 of 20 (90 %); 92
 Coverage                                   100 % of 774 lines, 99.0 % of 307 branches
 =========================================  ==================================================
 
+The clock-gating checks are the setup and hold checks at each gate's
+``GATE`` pin, which the sign-off's timing (``timing/<mode>/<corner>/sta.tsv``)
+lists for all 341 gates in both modes: setup +2.908 ns or more at ss (the
+coefficient word gates, whose enables come from the ring node's held
+address; +8.825 ns at ff) and hold +1.211 ns at ss and +0.393 ns or more at
+ff.
+
 The three worst setup paths at ss in each mode, and hold paths at ff::
 
     func  ss setup  +0.612  u_ring_node.req_addr[5] -> u_regs.rdata[2]   (ring crossing)

@@ -66,6 +66,7 @@ sign-off's parasitics. Release 1.1's are those of run 18.
 | LMS weight loop | at most 8 cycles | 5 cycles | 5 cycles | met |
 | Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0 | +0.612 ns / +0.612 ns | +0.013 ns / +0.766 ns | met |
 | Hold at ss, tt and ff, both modes (0.05 ns uncertainty) | slack at least 0 | +0.121 ns worst (ff, func) | +0.107 ns worst (ff) | met |
+| Clock-gating checks, every gate, both modes at ss and ff | slack at least 0 | 341 of 341 gates timed; setup +2.908 ns at ss, hold +0.393 ns at ff, worst | not timed apart | met |
 | Port budgets: branch inputs 5.4 ns, decoder outputs 4.8 ns, ring 20 ns | as specified | sdc, constrained and slack checks pass | same | met |
 | Symbol-clock insertion delay at ss, offsets included | at most 3.5 ns | 3.160 ns (an SRAM pin) | 3.326 ns | met |
 | Skew among unscheduled flops at ss | at most 0.6 ns | 0.600 ns (clock check; sign-off's `clock_skew_ns` 0.570) | 0.561 ns | met, no margin |
