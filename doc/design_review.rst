@@ -252,9 +252,9 @@ during erasures and lock changes, ring writes of MU_SHIFT and PILOT_SHIFT
 7 Review of the release 2.0 clock gating
 ========================================
 
-The unit gates of release 2.0 change the architecture, so the changed
-specification (section 2.10) was given with the requirements to a reviewer
-who had no part in it, and who worked these cases through it edge by edge: a
+The unit gates of release 2.0 change the architecture, so an independent
+review, given only the requirements and the changed specification (section
+2.10), worked these cases through it edge by edge: a
 coefficient write at the first edge after each domain's reset ends; a ring
 write to a row that stage I1 reads in that cycle; a pilot at the edge at
 which ``BR_EN`` changes; entry into scan shift with gates closed and the
@@ -295,7 +295,7 @@ G5     low       A ring reset while a table write is    None: the word gate's en
                  cycle of the reset                     the one that release 1.1 writes
 =====  ========  =====================================  ======================================  ========================================
 
-The reviewer found sound: a coefficient write at the first edge after either
+The review found sound: a coefficient write at the first edge after either
 domain's reset (the word gate opens during reset and for the write, and
 ``load_i1`` follows the write); a ring write to the row that stage I1 reads
 at that edge (I1 gets the old word, and loads the new one at the next edge);
