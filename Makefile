@@ -109,7 +109,7 @@ endef
 FLOORPLAN_INPUTS := $(BUILD)/synth/pdvc.v $(SDC_FUNC) $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) \
                     flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) \
-                    flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+                    flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_INPUTS       := $(BUILD)/place/placed.odb $(SDC_FUNC) \
                     flow/setup.tcl flow/cts.tcl flow/clock_plan.tcl flow/skew_plan.tcl
 ROUTE_INPUTS     := $(BUILD)/cts/cts.odb $(SDC_FUNC) flow/setup.tcl flow/route.tcl flow/clock_plan.tcl \
@@ -500,6 +500,11 @@ signoff:
 picture: $(BUILD)/final/pdvc.def
 	PDVC_BUILD=$(BUILD) PDVC_DEF=$(BUILD)/final/pdvc.def PDVC_PNG=doc/pdvc_layout.png PDVC_PNG_WIDTH=900 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Map of the spare-cell clusters, generated and committed with the integration notes
+.PHONY: spare-map
+spare-map: $(BUILD)/place/placed.def $(SRAM_LEF_COPY)
+	$(PYTHON) flow/spare_map.py $(BUILD)/place/placed.def $(SRAM_LEF_COPY) doc/pdvc_spares.png
 
 .PHONY: clean
 clean:

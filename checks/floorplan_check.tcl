@@ -31,6 +31,13 @@ set target(signal_top)         met4
 set target(supply_top)         met5
 set target(pin_layer_h)        met3
 set target(pin_layer_v)        met2
+set target(spare_prefix)       spare
+set target(spare_kinds)        {inv_2 inv_4 buf_2 buf_4 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1
+                                a21oi_1 o21ai_1 mux2_1 sdfrtp_1}
+set target(spare_reach)        150.0
+set target(spare_share_min)    1.0
+set target(spare_share_max)    3.0
+set target(pin_band)           15.0
 
 set passed 0
 set failed 0
@@ -504,14 +511,19 @@ foreach chain [lsort -integer [array names listed]] {
   set last($chain) [lindex $order end]
 }
 
+# Spare flops stand in no chain
 set missing 0
+set spare_flops 0
 foreach inst $scan_flops {
-  if {![dict exists $seen [$inst getName]]} {
+  if {[string match $target(spare_prefix)_* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $seen [$inst getName]]} { incr missing }
+  } elseif {![dict exists $seen [$inst getName]]} {
     incr missing
   }
 }
-result "scan coverage" [expr {$missing == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, $missing in no chain"
+result "scan coverage" [expr {$missing == 0 && [llength $scan_flops] > $spare_flops}] \
+  "[expr {[llength $scan_flops] - $spare_flops}] scan flops, $missing in no chain or spares in one; $spare_flops spare flops apart"
 
 set non_scan 0
 foreach inst [$block getInsts] {
@@ -542,8 +554,13 @@ proc first_stage {inst} {
   if {!$from_tie && !$from_other} {
     return 0
   }
+  # A spare flop's output is open
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
   set d_loads 0
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+  foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
       set load [$iterm getInst]
       if {[info exists root([$load getName])] && $root([$load getName]) eq $root([$inst getName])} {
@@ -582,6 +599,183 @@ foreach chain [array names last] {
 }
 result "chain ends" [expr {[llength $bad_ends] == 0}] \
   "$first_stages synchronizer first stages in the design, [llength $bad_ends] end a chain $bad_ends"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters by the number in their names, with the kinds each holds and the
+# centre and radius of its cells
+set cluster_kinds [dict create]
+set cluster_cells [dict create]
+set spare_area 0.0
+set logic_area 0.0
+set untied {}
+set misplaced_spares {}
+set centre_x [expr {($core_west + $core_east) / 2.0}]
+set channel_boxes {}
+foreach {left right} {0a 0b 0b 1a 1a 1b 2a 2b 2b 3a 3a 3b} {
+  if {[info exists sram_box($left)] && [info exists sram_box($right)]} {
+    lassign $sram_box($left) - y0 x0 y1
+    lassign $sram_box($right) x1
+    lappend channel_boxes [list $x0 $y0 $x1 $y1]
+  }
+}
+proc in_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set logic_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [$master isFiller]} {
+    continue
+  }
+  if {[string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$inst getName]
+  if {![regexp "^$target(spare_prefix)_(c\\d+)_(.*)$" $name -> cluster rest]} {
+    set logic_area [expr {$logic_area + $area}]
+    lappend logic_cells $inst
+    continue
+  }
+  set spare_area [expr {$spare_area + $area}]
+  dict lappend cluster_cells $cluster $inst
+  set kind [regsub {^sky130_fd_sc_hd__} [$master getName] ""]
+  dict set cluster_kinds $cluster $kind 1
+
+  # Inputs on the cluster's own tie nets, outputs open
+  if {$rest ne "tie"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} { continue }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![string match $target(spare_prefix)_${cluster}_* [$net getName]]} {
+          lappend untied $name/[[$iterm getMTerm] getName]
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend untied $name/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+
+  # None in an SRAM channel, an SRAM keep-out or a pin band
+  lassign [inst_centre $inst] x y
+  set bad [expr {$x < $core_west + $target(pin_band) || $x > $core_east - $target(pin_band) ||
+                 $y < $core_south + $target(pin_band) || $y > $core_north - $target(pin_band)}]
+  foreach box $channel_boxes {
+    if {[in_box $x $y $box]} { set bad 1 }
+  }
+  foreach key [array names sram_box] {
+    lassign $sram_box($key) x0 y0 x1 y1
+    set halo $setting(floorplan,sram_halo)
+    if {[in_box $x $y [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]]} {
+      set bad 1
+    }
+  }
+  if {$bad} { lappend misplaced_spares $name }
+}
+
+set incomplete {}
+set centres {}
+foreach cluster [lsort [dict keys $cluster_cells]] {
+  set missing_kinds {}
+  foreach kind $target(spare_kinds) {
+    if {![dict exists $cluster_kinds $cluster $kind]} { lappend missing_kinds $kind }
+  }
+  if {[llength $missing_kinds] > 0} {
+    lappend incomplete "$cluster lacks $missing_kinds"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set cells [dict get $cluster_cells $cluster]
+  foreach inst $cells {
+    lassign [inst_centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {$sum_x / [llength $cells]}]
+  set cy [expr {$sum_y / [llength $cells]}]
+  set radius 0.0
+  foreach inst $cells {
+    lassign [inst_centre $inst] x y
+    set radius [expr {max($radius, hypot($x - $cx, $y - $cy))}]
+  }
+  lappend centres [list $cx $cy $radius $cluster]
+}
+
+# Distance from a point to the farthest of the nearest cells of each kind in
+# a cluster
+proc cluster_reach {x y cluster} {
+  global cluster_cells
+  set nearest [dict create]
+  foreach inst [dict get $cluster_cells $cluster] {
+    set kind [[$inst getMaster] getName]
+    lassign [inst_centre $inst] cx cy
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {![dict exists $nearest $kind] || [dict get $nearest $kind] > $distance} {
+      dict set nearest $kind $distance
+    }
+  }
+  tcl::mathfunc::max {*}[dict values $nearest]
+}
+result "spare clusters" [expr {[dict size $cluster_cells] > 0 && [llength $incomplete] == 0}] \
+  "[dict size $cluster_cells] clusters, [llength $incomplete] without every kind [lrange $incomplete 0 2]"
+result "spare ties" [expr {[dict size $cluster_cells] > 0 && [llength $untied] == 0}] \
+  "[llength $untied] spare pins off their cluster's tie nets or driving a net [lrange $untied 0 4]"
+result "spare sites" [expr {[dict size $cluster_cells] > 0 && [llength $misplaced_spares] == 0}] \
+  "[llength $misplaced_spares] spares in an SRAM channel, keep-out or pin band [lrange $misplaced_spares 0 4]"
+set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]
+result "spare area" [expr {$share >= $target(spare_share_min) && $share <= $target(spare_share_max)}] \
+  [format "%.1f um2, %.2f %% of %.1f um2 of other standard cells, target %.0f to %.0f %%" \
+    $spare_area $share $logic_area $target(spare_share_min) $target(spare_share_max)]
+
+# Every cell within reach of every kind in one cluster. The distance to a
+# cluster's centre, less and plus its radius, settles most cells; the rest
+# are measured to each kind. Cells in the SRAM channels, where no cluster
+# may stand, are counted apart.
+set beyond 0
+set beyond_names {}
+set in_channels 0
+set channel_farthest 0.0
+foreach inst $logic_cells {
+  lassign [inst_centre $inst] x y
+  set nearest 1e12
+  set near_clusters {}
+  foreach centre $centres {
+    lassign $centre cx cy radius cluster
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    set nearest [expr {min($nearest, $distance + $radius)}]
+    if {$distance - $radius <= $target(spare_reach)} { lappend near_clusters $cluster }
+  }
+  if {$nearest > $target(spare_reach)} {
+    foreach cluster $near_clusters {
+      set nearest [expr {min($nearest, [cluster_reach $x $y $cluster])}]
+    }
+  }
+  if {$nearest <= $target(spare_reach)} { continue }
+  set channel 0
+  foreach box $channel_boxes {
+    if {[in_box $x $y $box]} { set channel 1 }
+  }
+  if {$channel} {
+    incr in_channels
+    set channel_farthest [expr {max($channel_farthest, $nearest)}]
+  } else {
+    incr beyond
+    lappend beyond_names [$inst getName]
+  }
+}
+result "spare reach" [expr {[llength $centres] > 0 && $beyond == 0}] \
+  [format "%d of %d cells beyond %.0f um of a whole cluster %s; %d in SRAM channels beyond it, at most %.0f um" \
+    $beyond [llength $logic_cells] $target(spare_reach) [lrange $beyond_names 0 2] $in_channels $channel_farthest]
 
 # ---------------------------------------------------------------------------
 # Layers

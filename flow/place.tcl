@@ -378,6 +378,15 @@ pad_cells
 # The chains' new links and the scan_en tree get their slew repair here.
 estimate_parasitics -placement
 repair_design_with_scan
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The clusters come after the port buffers and repair, so that they serve
+# those cells too, and they are legalized with the rest.
+source flow/spares.tcl
+
 detailed_placement
 check_placement -verbose
 
@@ -394,9 +403,13 @@ set cell_area  0.0
 set tap_area   0.0
 set macro_area 0.0
 set cell_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match $spare(prefix)_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -412,7 +425,9 @@ puts $report [format "cell area          %12.1f um2" $cell_area]
 puts $report [format "tap area           %12.1f um2" $tap_area]
 puts $report [format "macro area         %12.1f um2" $macro_area]
 puts $report [format "core area          %12.1f um2" $core_area]
+puts $report [format "spare area         %12.1f um2, tie cells included" $spare_area]
 puts $report [format "utilization        %12.2f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $report [format "without spares     %12.2f %%" [expr {100.0 * ($cell_area - $spare_area + $tap_area + $macro_area) / $core_area}]]
 puts $report [format "planned at signoff %12.2f %%" [expr {100.0 * ($cell_area * (1.0 + $floorplan(late_growth)) + $tap_area + $macro_area) / $core_area}]]
 
 # Registers that serve an SRAM, by their distance to the span of the pins

@@ -263,6 +263,32 @@ set place(capture_reach)     100.0
 set place(edge_reach)        60.0
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Every cluster holds the basic set and added sets by the logic it serves;
+# the mix is derived in the integration notes. Every cell must lie within
+# cluster, and sites are chosen for a shorter reach, since legal placement
+# spreads a cluster over a few rows.
+set spare(prefix)           spare
+set spare(basic)            {inv_2 1 inv_4 1 buf_2 1 buf_4 1 nand2_1 1 nor2_1 1 and2_1 1 or2_1 1
+                             xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1 mux2_1 1 sdfrtp_1 1}
+set spare(added)            {inv_2 1 nand2_1 2 nor2_1 1 o21ai_1 1 sdfrtp_1 1}
+set spare(max_added)        3
+set spare(gate)             sdlclkp_1
+set spare(reach)            150.0
+set spare(plan_reach)       132.0
+set spare(bin)              10.0
+set spare(site_pitch)       20.0
+set spare(edge_clearance)   30.0
+set spare(macro_clearance)  25.0
+set spare(area_share)       0.025
+set spare(row_length)       16.0
+set spare(busy_units)       {{^u_combiner\W} {^u_intake\d\W} {^u_icg_derot\d\W} {^u_ring_node\W}
+                             {^u_regs\W} {^u_interp\d\W}}
+set spare(busy_weight)      2.0
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
