@@ -21,6 +21,10 @@ file mkdir $build_dir/reports
 
 set insertion_limit 3.5
 set skew_limit      0.6
+
+# Release 2.1 keeps 0.1 ns of the limit for a later metal-only change that
+# clocks a spare flop from the nearest leaf buffer.
+set skew_goal       0.5
 set hold_share      0.08
 set clock           clk_sym
 
@@ -108,13 +112,22 @@ set early 1e9
 set late -1e9
 foreach pin $unscheduled {
   set arrival [clock_arrival $pin ss]
-  set early [expr {min($early, $arrival)}]
-  set late  [expr {max($late, $arrival)}]
+  if {$arrival < $early} {
+    set early $arrival
+    set early_pin [get_full_name $pin]
+  }
+  if {$arrival > $late} {
+    set late $arrival
+    set late_pin [get_full_name $pin]
+  }
 }
 set skew [expr {$late - $early}]
 if {$skew > $skew_limit} {
   miss [format "skew %.3f ns among %d unscheduled registers, limit %.1f ns" \
           $skew [llength $unscheduled] $skew_limit]
+} elseif {$skew > $skew_goal} {
+  miss [format "skew %.3f ns among %d unscheduled registers, over the release's goal of %.2f ns" \
+          $skew [llength $unscheduled] $skew_goal]
 }
 
 # ---------------------------------------------------------------------------
@@ -332,7 +345,8 @@ set summary [list \
   [format "parasitics                  %s" $parasitics] \
   [format "sinks of %-8s            %d, %d unscheduled" $clock [llength $sinks] [llength $unscheduled]] \
   [format "latest insertion delay, ss  %.3f ns at %s" $latest $latest_pin] \
-  [format "unscheduled skew, ss        %.3f ns (%.3f to %.3f)" $skew $early $late] \
+  [format "unscheduled skew, ss        %.3f ns (%.3f to %.3f), goal %.2f ns" $skew $early $late $skew_goal] \
+  [format "earliest and latest         %s, %s" $early_pin $late_pin] \
   [format "planned sinks               %d" [llength $rows]] \
   [format "hold buffers                %d, %.0f um2, %.2f %% of %.0f um2" \
      $hold_count $hold_area $hold_percent $cell_area] \

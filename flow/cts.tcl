@@ -211,6 +211,7 @@ set gather_radius 20.0
 # with at most 0.18 ns.
 set unit_big    sky130_fd_sc_hd__clkbuf_16
 set unit_small  sky130_fd_sc_hd__clkbuf_8
+set unit_least  sky130_fd_sc_hd__clkbuf_4
 
 proc gather_flops {loads x y} {
   foreach iterm $loads {
@@ -274,9 +275,8 @@ note "[llength $unit_gates] unit clock gates at the centres of their flops"
 set unit_buffers {}
 foreach gate $unit_gates {
   set loads [net_loads [[$gate findITerm GCLK] getNet]]
-  if {[llength $loads] < 4} { continue }
   lassign [loads_centre $loads] x y
-  set cell [expr {[llength $loads] > 16 ? $unit_big : $unit_small}]
+  set cell [expr {[llength $loads] > 16 ? $unit_big : [llength $loads] >= 4 ? $unit_small : $unit_least}]
   set name clk_unit_[llength $unit_buffers]
   lappend unit_buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap it $loads {$it getName}]] \
                           -location [list $x $y] -buffer_name $name -net_name $name]
@@ -357,15 +357,19 @@ note "leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of them gat
 # The tree builder otherwise counts the time behind each gate and makes the
 # gate tap's tree wait for its slowest gate, which put gate taps up to
 # 0.8 ns apart; the balance below sees the registers themselves.
-clock_tree_synthesis -no_insertion_delay \
-  -clk_nets [lmap net $leaf_nets {$net getName}] \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 100 \
-  -max_skew 0.25 \
-  -max_sink_slew 0.25
+set first_clusters  {-sink_clustering_size 40 -sink_clustering_max_diameter 100}
+set second_clusters {-sink_clustering_size 20 -sink_clustering_max_diameter 60}
 
-set_propagated_clock [all_clocks]
-legalize
+proc build_trees {nets clusters} {
+  clock_tree_synthesis -no_insertion_delay \
+    -clk_nets [lmap net $nets {$net getName}] \
+    {*}$clusters \
+    -max_skew 0.25 \
+    -max_sink_slew 0.25
+  set_propagated_clock [all_clocks]
+  legalize
+}
+build_trees $leaf_nets $first_clusters
 
 # Arrivals for the balance and the offsets are read on global routes. The
 # placement estimate left SRAM offsets up to 0.17 ns short of the extracted
@@ -379,6 +383,44 @@ proc estimate_clock {} {
   estimate_parasitics -global_routing
 }
 estimate_clock
+
+# ---------------------------------------------------------------------------
+# Late trees
+# ---------------------------------------------------------------------------
+
+# Every tree is balanced up to the latest one below, so a tree that comes
+# out late costs insertion delay everywhere. With the spares in place, the
+# builder gave the north-west and north-east quadrants trees 0.4 to 0.5 ns
+# later than the rest, through weak inverters on their upper levels, where
+# release 2.0's placement had given them trees in line with the others. A
+# tree more than the margin later than the median is built again with
+# smaller sink clusters, and the earlier of the two is kept.
+set rebuild_margin 0.10
+
+proc tree_mean {net} {
+  set pins {}
+  foreach pin [get_fanout -from [get_nets [$net getName]] -endpoints_only] {
+    if {[get_property $pin is_register_clock]} { lappend pins $pin }
+  }
+  mean_arrival $pins [lindex $::pdvc_scenes 0]
+}
+
+set tree_nets [concat $tap_nets $gated_nets]
+set means [lmap net $tree_nets {tree_mean $net}]
+set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+foreach net $tree_nets before $means {
+  if {$before <= $median + $rebuild_margin} { continue }
+  build_trees [list $net] $second_clusters
+  estimate_clock
+  set after [tree_mean $net]
+  if {$after >= $before} {
+    build_trees [list $net] $first_clusters
+    estimate_clock
+  }
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}] 0]
+  note [format "tree of %s: mean %.3f ns against a median of %.3f ns, %.3f ns with smaller clusters, %.3f ns kept" \
+          $driver $before $median $after [tree_mean $net]]
+}
 
 # The trees as built, before any balance or offset, for study of the tree
 write_db $out_dir/tree.odb
@@ -396,6 +438,10 @@ set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2   1.00
 }
 set balance_aim  0.04
+
+# A tree may end this much after the latest mean, where that comes nearer
+# than leaving it short
+set balance_late 0.08
 
 # Masters of one footprint family, tried on the last cell for the final trim
 set trim_cells {
@@ -463,9 +509,12 @@ proc delay_to_target {tag pins measure target aim late} {
     set previous $error
     set error [expr {$target - [{*}$measure]}]
     puts [format "%s: %.3f ns short of target after %s" $tag $error [[[lindex $added end] getMaster] getName]]
-    # Where the shortest cell overshoots, the nearer of the two is kept
+    # Where the shortest cell overshoots, the nearer of the two is kept. A
+    # first cell stays for the final trim, whose smaller masters can land
+    # between the two.
     if {$error < -$aim && $previous > 0 && abs($previous) < abs($error)
         && [[[lindex $added end] getMaster] getName] eq [lindex $::delay_cells 0]} {
+      if {[llength $added] == 1} { break }
       set pins [get_pins [lmap iterm [net_loads [[[lindex $added end] findITerm X] getNet]] {$iterm getName}]]
       remove_delay_cell [lindex $added end]
       set added [lrange $added 0 end-1]
@@ -507,11 +556,11 @@ proc delay_to_target {tag pins measure target aim late} {
 # ---------------------------------------------------------------------------
 
 # The quadrant and gated trees are built apart, so their mean arrivals
-# differ. Each root gets delay cells up to the latest tree's mean. A tree
-# that holds the reference registers of planned sinks aims at that mean
-# less the planned lead, or later where its sinks would otherwise arrive
-# more than the plan after it. The sinks then need no delay cells of their
-# own in most cases, and the latest arrival stays that of the trees.
+# differ. Each root gets delay cells up to the latest tree's mean, the
+# intake trees with the SRAMs' capture registers too. Aiming those trees
+# 0.25 ns early instead, so that the SRAM pins need no cells, spends that
+# much of the 0.6 ns skew limit on the capture registers alone, so the SRAM
+# pins take their offsets from cells of their own.
 set planned_sinks [dict create]
 foreach entry $plan {
   foreach pin [dict get $entry sinks] { dict set planned_sinks [get_full_name $pin] 1 }
@@ -562,44 +611,12 @@ foreach tree $trees {
   }
   set latest_mean [expr {max($latest_mean, [mean_arrival [lindex $tree 2] $slow_scene])}]
 }
-set reference_offset [dict create]
-foreach entry $plan {
-  foreach pin [dict get $entry reference] {
-    set name [get_full_name $pin]
-    set offset [dict get $entry offset]
-    if {![dict exists $reference_offset $name] || [dict get $reference_offset $name] < $offset} {
-      dict set reference_offset $name $offset
-    }
-  }
-}
 foreach tree $trees {
   lassign $tree name root registers
-  set lead 0.0
-  foreach pin $registers {
-    set pin_name [get_full_name $pin]
-    if {[dict exists $reference_offset $pin_name]} {
-      set lead [expr {max($lead, [dict get $reference_offset $pin_name])}]
-    }
-  }
   set before [mean_arrival $registers $slow_scene]
   set target $latest_mean
-  if {$lead > 0} {
-    set members [dict create]
-    foreach pin $registers { dict set members [get_full_name $pin] 1 }
-    set shifts {}
-    foreach entry $plan {
-      foreach pin [dict get $entry reference] {
-        if {[dict exists $members [get_full_name $pin]]} {
-          lappend shifts [expr {[achieved_offset $entry $slow_scene] - [dict get $entry offset]}]
-          break
-        }
-      }
-    }
-    set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
-    set target [expr {min($latest_mean, max($latest_mean - $lead, $before + $shift))}]
-  }
   set count [delay_to_target [regsub -all {[^A-Za-z0-9]+} $name _] $root \
-               [list mean_arrival $registers $slow_scene] $target $balance_aim $balance_aim]
+               [list mean_arrival $registers $slow_scene] $target $balance_aim $balance_late]
   note [format "tree %s: %d registers, mean %.3f ns, %.3f ns after %d delay cells" \
           $name [llength $registers] $before [mean_arrival $registers $slow_scene] $count]
 }
@@ -608,11 +625,11 @@ foreach tree $trees {
 # Planned offsets
 # ---------------------------------------------------------------------------
 
-# The shortest delay cell adds 0.3 ns or more at ss, the whole width of the
-# tolerance window, so a cell alone cannot trim an offset. Each sink is
-# tried on its leaf net, on the nearest net above it of the same polarity,
-# and behind one cell fed from that net, which comes back to about the leaf
-# arrival in finer steps. The choice nearest the plan is kept.
+# Each SRAM pin needs about +0.25 ns over its capture registers, which now
+# sit at the common mean. The shortest delay cell adds 0.3 ns or more at ss,
+# the whole width of the tolerance window, so each sink is tried on its leaf
+# net and on the nearest net above it of the same polarity, each bare and
+# behind one sink cell of every master. The choice nearest the plan is kept.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -641,125 +658,63 @@ proc attach {iterm net} {
   $iterm connect $net
 }
 
-# The net two or more cells above a leaf net, of the leaf's polarity, and
-# no higher than the output of a clock gate
-proc earlier_net {net} {
-  set inversions 0
-  set stages 0
-  while {$stages < 6} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [is_clock_gate $driver]} { break }
-    set inputs [lsearch -all -inline -exact -index 1 \
-                  [lmap iterm [$driver getITerms] {list $iterm [$iterm isInputSignal]}] 1]
-    if {[llength $inputs] != 1} { break }
-    if {[[$driver getMaster] findMTerm Y] ne "NULL"} { incr inversions }
-    set net [[lindex $inputs 0 0] getNet]
-    incr stages
-    if {$stages >= 2 && $inversions % 2 == 0} { return $net }
-  }
-  return ""
-}
-
-# Capture registers move from their leaf nets to a buffer of their own,
-# fed from higher up in the same tree, so that they are clocked earlier.
-proc move_capture_earlier {entry tag} {
-  set reference [dict get $entry reference]
-  set counts [dict create]
-  foreach pin $reference {
-    dict incr counts [[[sta::sta_to_db_pin $pin] getNet] getName]
-  }
-  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
-  set source [earlier_net [$::block findNet $leaf]]
-  if {$source eq ""} { return "" }
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  lassign [pins_centre $reference] x y
-  set inst [odb::dbInst_create $::block $master clk_capture_$tag]
-  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $source
-  set output [odb::dbNet_create $::block clk_capture_${tag}_out]
-  $output setSigType CLOCK
-  [$inst findITerm X] connect $output
-  foreach pin $reference {
-    attach [sta::sta_to_db_pin $pin] $output
-  }
-  # Leaf buffers left without loads go
-  foreach {name count} $counts {
-    set net [$::block findNet $name]
-    if {$net ne "NULL" && [llength [net_loads $net]] == 0} {
-      remove_delay_cell [net_driver $net]
-    }
-  }
-  global_connect
-  return $inst
-}
-
-# Each planned sink is tried on its leaf, on the parent net and behind each
-# sink cell. Where every choice leaves the offset short of the plan by more
-# than the aim, the capture registers move to an earlier buffer and the
-# choices are tried again.
-set capture_cells {}
 foreach entry $plan {
   set label [dict get $entry label]
   set tag   [regsub -all {[^A-Za-z0-9]+} $label _]
   set pin   [lindex [dict get $entry sinks] 0]
   set iterm [sta::sta_to_db_pin $pin]
   set plan_offset [dict get $entry offset]
-  for {set attempt 0} {$attempt < 2} {incr attempt} {
-    set leaf  [$iterm getNet]
-    set options [list [list leaf none [achieved_offset $entry $slow_scene]]]
-    set parent [same_polarity_parent $leaf]
-    set cell ""
-    if {$parent ne ""} {
-      attach $iterm $parent
-      estimate_clock
-      lappend options [list parent none [achieved_offset $entry $slow_scene]]
-      set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
-                  -load_pins $pin -location [pins_centre $pin] -buffer_name skew_$tag -net_name skew_$tag]]]
-      foreach master $sink_cells {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        estimate_clock
-        lappend options [list parent $master [achieved_offset $entry $slow_scene]]
-      }
-    }
-    set best [lindex [lsort -real -index 0 [lmap option $options \
-                {list [expr {abs([lindex $option 2] - $plan_offset)}] {*}$option}]] 0]
-    lassign $best - net_choice master offset
-    set latest [tcl::mathfunc::max {*}[lmap option $options {lindex $option 2}]]
-    set short [expr {$attempt == 0 && abs($offset - $plan_offset) > $skew_plan_aim
-                     && $latest < $plan_offset}]
-    if {$cell ne ""} {
-      if {$master eq "none" || $short} {
-        remove_delay_cell $cell
-      } else {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        lappend skew_cells $cell
-      }
-    }
-    if {$net_choice eq "leaf" || $short} {
-      attach $iterm $leaf
-    } elseif {[llength [net_loads $leaf]] == 0} {
-      # A leaf buffer left without loads goes
-      remove_delay_cell [net_driver $leaf]
-    }
+  set leaf  [$iterm getNet]
+  set options [list [list leaf none [achieved_offset $entry $slow_scene]]]
+  set parent [same_polarity_parent $leaf]
+  if {$parent ne ""} {
+    attach $iterm $parent
     estimate_clock
-    if {!$short} { break }
-    set capture [move_capture_earlier $entry $tag]
-    if {$capture eq ""} {
-      note "$label: no earlier net for the capture registers"
-      break
-    }
-    lappend capture_cells $capture
-    estimate_clock
-    note [format "%s: every choice short of plan, at most %.3f ns, so the capture registers move to %s" \
-            $label $latest [$capture getName]]
+    lappend options [list parent none [achieved_offset $entry $slow_scene]]
+    attach $iterm $leaf
   }
+  # Trials stop at the first choice within half the aim
+  set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
+              -load_pins $pin -location [pins_centre $pin] -buffer_name skew_$tag -net_name skew_$tag]]]
+  set cell_input [$cell findITerm A]
+  set close 0
+  foreach net_choice [list leaf parent] net [list $leaf $parent] {
+    if {$net eq "" || $close} { continue }
+    attach $cell_input $net
+    foreach master $sink_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_clock
+      set offset [achieved_offset $entry $slow_scene]
+      lappend options [list $net_choice $master $offset]
+      if {abs($offset - $plan_offset) <= $skew_plan_aim / 2} {
+        set close 1
+        break
+      }
+    }
+  }
+  set best [lindex [lsort -real -index 0 [lmap option $options \
+              {list [expr {abs([lindex $option 2] - $plan_offset)}] {*}$option}]] 0]
+  lassign $best - net_choice master offset
+  set chosen_net [expr {$net_choice eq "leaf" ? $leaf : $parent}]
+  if {$master eq "none"} {
+    remove_delay_cell $cell
+    attach $iterm $chosen_net
+  } else {
+    attach $cell_input $chosen_net
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    lappend skew_cells $cell
+  }
+  # A leaf buffer left without loads goes
+  if {[llength [net_loads $leaf]] == 0} {
+    remove_delay_cell [net_driver $leaf]
+  }
+  estimate_clock
   note [format "%s: offset %.3f ns against %.3f ns planned, on the %s net, %s cell" \
           $label [achieved_offset $entry $slow_scene] $plan_offset $net_choice $master]
 }
 
 set fixed_names [concat $trunk_names [lmap cell $local_cells {get_full_name $cell}] \
-                   [lmap inst [concat $skew_cells $capture_cells] {$inst getName}]]
+                   [lmap inst $skew_cells {$inst getName}]]
 legalize
 set_dont_touch [get_cells $fixed_names]
 foreach gate $gates held $gates_held {
