@@ -64,7 +64,9 @@ esac
 
 # Every chain must be numbered without a gap, and every scan flop of the
 # netlist must sit in exactly one chain, because the shift sees only the
-# flops that are stitched.
+# flops that are stitched. The spare flops (named spare_*) are the exception:
+# they stay out of every chain, with their clocks tied, until a change uses
+# them.
 python3 - "$chains" "$netlist" "$work/scan_lengths.hex" <<'PYTHON'
 import re
 import sys
@@ -109,10 +111,14 @@ for line in open(netlist_path):
 
 if plain_flops:
     sys.exit(f"scan shift: {len(plain_flops)} flops without scan, first {plain_flops[0]}")
-outside = sorted(scan_flops - set(members))
+spares = {name for name in scan_flops if name.startswith("spare_")}
+outside = sorted(scan_flops - set(members) - spares)
 missing = sorted(set(members) - scan_flops)
+stitched = sorted(spares & set(members))
 if outside:
     sys.exit(f"scan shift: {len(outside)} scan flops in no chain, first {outside[0]}")
+if stitched:
+    sys.exit(f"scan shift: {len(stitched)} spare flops in a chain, first {stitched[0]}")
 if missing:
     sys.exit(f"scan shift: {len(missing)} chain members not in the netlist, first {missing[0]}")
 
@@ -120,7 +126,7 @@ with open(lengths_path, "w") as handle:
     handle.write(f"// Made by tools/scan_shift.sh from {chains_path}\n")
     for chain in range(chain_count):
         handle.write(f"{len(positions[chain]):x}\n")
-print(f"scan shift: {len(scan_flops)} scan flops, chains of "
+print(f"scan shift: {len(scan_flops) - len(spares)} scan flops and {len(spares)} spare flops, chains of "
       + ", ".join(str(len(positions[chain])) for chain in range(chain_count)))
 PYTHON
 
