@@ -9,7 +9,7 @@ SHELL         := bash
 
 TOP           := pdvc
 BUILD         := build/$(TOP)
-THREADS       ?= 2
+THREADS       ?= 8
 SYNTH_THREADS ?= 4
 PDK_ROOT      ?= /opt/pdk
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
