@@ -7,18 +7,18 @@ pdvc,bench_rejoin_ser_percent,0.129
 pdvc,bench_rejoin_steady_errors,10
 pdvc,bench_rejoin_weight_min_ratio,0.7514
 pdvc,bench_throughput_mbd,84.005
-pdvc,cell_area_um2,743414
-pdvc,cells_and_tree_power_mw,54.6158
+pdvc,cell_area_um2,758496
+pdvc,cells_and_tree_power_mw,54.3225
 pdvc,core_area_um2,5.01047e+06
 pdvc,die_area_um2,5.11098e+06
 pdvc,die_aspect,1.4984
-pdvc,excepted_endpoints,26136
+pdvc,excepted_endpoints,26144
 pdvc,exceptions,22
-pdvc,hold_slack_ns,0.121049
+pdvc,hold_slack_ns,0.119612
 pdvc,max_delays_ns,31.904
 pdvc,period_ns,11.904
-pdvc,power_mw,123.75
-pdvc,setup_slack_ns,0.611493
+pdvc,power_mw,123.461
+pdvc,setup_slack_ns,0.663757
 pdvc,synth_cells,57378
-pdvc,timed_endpoints,48341
-pdvc,wire_length_um,4.18619e+06
+pdvc,timed_endpoints,48345
+pdvc,wire_length_um,4.11172e+06
