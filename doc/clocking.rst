@@ -24,13 +24,17 @@ The 333 unit clock gates of release 2.0 (Pabna-DVC block specification,
 section 2.10) each drive 1 to 36 flops. Placement spreads a gate's flops
 along their data, so the script first draws every flop that lies more than
 20 um from its gate's flops' centre in to that radius, and places the gate
-at the centre. A gate with four or more flops drives them through one clock
-buffer beside them (``clk_unit_<n>``, clkbuf_16 above 16 flops, clkbuf_8
-below): a gate alone drove 34 gathered flops with 0.6 ns of slew at ss. The
-gates of each quadrant hang on that quadrant's gate tap, whose tree ends at
-the gates; the gated flops are balanced with the rest through their gate
-tap's tree (section 3). The tree builder is told to ignore the time behind
-the gates (``-no_insertion_delay``): counting it, it made each gate tap's
+at the centre. Each gate drives its flops through one clock buffer beside
+them (``clk_unit_<n>``), a clkbuf_16 above 16 flops, a clkbuf_8 for 4 to 16
+and a clkbuf_4 below 4. A gate alone drove 34 gathered flops with 0.6 ns of
+slew at ss. In release 2.0 a gate with fewer than four flops drove them
+directly, and one such flop
+(``u_pilot_est.u_cordic.g_stage[7].g_vector.y_q[19]``) was the earliest
+register outside the intakes, at 2.618 ns (run 19). The gates of each
+quadrant hang on that quadrant's gate tap, whose tree ends at the gates, and
+the gated flops are balanced with the rest through their gate tap's tree
+(section 3). The tree builder is told to ignore the time behind the gates
+(``-no_insertion_delay``). Counting it, the builder made each gate tap's
 tree wait for its slowest gate, and the gate taps' trees came out up to
 0.8 ns apart.
 
@@ -55,16 +59,19 @@ Gate taps              ``clk_tap_gates_<q>``,           script, 60 um east or we
                        clkbuf_16                        north or south of the centre
 Unit clock gates       333 sdlclkp_2 and sdlclkp_4      script, at the centre of their flops,
                                                         which it draws to within 20 um
-Unit gate buffers      ``clk_unit_<n>``, clkbuf_8 and   script, beside the flops of each unit
-                       clkbuf_16                        gate with four or more
+Unit gate buffers      ``clk_unit_<n>``, clkbuf_4,      script, beside the flops of each unit
+                       clkbuf_8 and clkbuf_16           gate
 Leaf trees             ``clkbuf_*`` of the tree         ``clock_tree_synthesis -clk_nets`` on the
                        builder                          eight tap nets, the eight branch gate
-                                                        outputs and ``clk_ring``, with
-                                                        ``-sink_clustering_size 40``, a skew bound
-                                                        of 0.25 ns, a sink slew bound of 0.25 ns
-                                                        and ``-no_insertion_delay``
+                                                        outputs and ``clk_ring``, with sink
+                                                        clusters of 40 sinks and 100 um, a skew
+                                                        bound of 0.25 ns, a sink slew bound of
+                                                        0.25 ns and ``-no_insertion_delay``
+Rebuilt leaf trees     ``clkbuf_*`` of the tree         the same on one late tree alone, with sink
+                       builder                          clusters of 20 sinks and 60 um
 Balance cells          ``skew_*``                       script, before a tap or a gate's clock pin
-SRAM clock cells       ``skew_u_intake<b>_u_bank_*``    script, before an SRAM ``clk0`` pin
+SRAM clock cells       ``skew_u_intake<b>_u_bank_*``    script, between an SRAM ``clk0`` pin and
+                                                        its leaf net or the net above it
 =====================  ===============================  ===========================================
 
 The output net of each trunk and tap cell is named after the cell with
@@ -83,6 +90,27 @@ balance cells make up the rest there too.
 
 ``clk_ring`` has its own small tree from its pin, and the tree builder
 balances it alone.
+
+The tree builder does not give every tree of a placement the same depth. On
+release 2.1's placement it gave the north-west, north-east and south-west
+quadrant trees means 0.26 to 0.52 ns above the median of the 16 trees of the
+taps and branch gates, with weak inverters (inv_1, clkinvlp_4, inv_2) on
+their upper levels, and ``u_intake1``'s gated tree 0.17 ns above it. Every
+tree is balanced up to the latest one (section 3), so a late tree delays
+every register of the block. The script therefore builds again, alone, each tree whose mean at ss
+lies more than 0.10 ns above the median, with the smaller sink clusters, and
+keeps the earlier of the two builds. The rebuilt trees of run 20 are given in
+the following table, as means at ss on the global-route estimate, against a
+median of 3.295 ns.
+
+==============================  ===========  ===========
+Tree                            First (ns)   Kept (ns)
+==============================  ===========  ===========
+``clk_tap_ne``                  3.748        3.312
+``clk_tap_nw``                  3.818        3.204
+``clk_tap_sw``                  3.558        3.022
+``u_intake1.u_icg``, gated      3.463        3.018
+==============================  ===========  ===========
 
 2 Trunk sizing
 ==============
@@ -141,39 +169,54 @@ Release 1.1 added one loop-register row in its ECO's own plan: the weight
 registers were clocked 0.3 ns late against the error registers, because its
 ECO kept release 1.0's weight and error registers where they were and the
 settle's priority multiplexer had made the LMS step +0.013 ns short of
-closing without it. Release 2.0 is placed anew from RTL, the LMS step closes
-with +1.213 ns at ss (run 19), and no path needs a loop offset, so the plan
-holds the SRAM row alone and every register but the SRAMs' capture registers
-is an unscheduled sink.
+closing without it. Release 2.0 was placed anew from RTL, the LMS step closed
+with +1.213 ns at ss (run 19), and no path needed a loop offset. Release 2.1
+keeps release 2.0's RTL, so the plan holds the SRAM row alone. Only the SRAM
+``clk0`` pins are planned, and every register, the capture registers
+included, is an unscheduled sink.
 
 The flow aims every offset within 0.075 ns of plan, half the tolerance, so
 that the repairs and routing that follow cannot push one out. The aim is
 ``skew_plan_aim`` in the same file.
 
+The trees of the quadrant taps, the gate taps and the branch gates are built
+apart, so their mean arrivals differ. The balance step adds delay cells
+before each tree's root until the mean of its registers at ss comes within
+0.04 ns of the latest tree mean (``balance_aim``). A first cell that
+overshoots is kept for the final trim, which tries the smaller masters of the
+same footprint on it. A tree may then end up to 0.08 ns after the latest mean
+(``balance_late``) where that comes nearer than leaving it short. In run 20
+the tree means after balance lay between 3.265 and 3.418 ns on the
+global-route estimate.
+
 In the RTL the capture registers ``rd_a_q`` and ``rd_b_q`` are clocked by the
 branch's gate, while the SRAM pin is never gated, so the two cannot share a
 leaf buffer. The script gives a bank a local buffer for both only where they
-share a net. Otherwise the capture registers stay in the gated tree, and the
-balance step aligns that tree 0.25 ns ahead of the latest tree mean, or later
-where its SRAM pins arrive more than the plan after it.
+share a net. Otherwise the capture registers stay in their leaf clusters of
+the gated tree, which is balanced to the latest tree mean as every other
+tree is, and they are never moved.
 
-The shortest delay cell adds 0.3 ns or more at ss, which is the whole width of
-the tolerance window, so a cell alone cannot set an offset. Each SRAM pin is
-therefore tried on its leaf net, on the nearest net above the leaf with the
-same polarity, and behind one clock buffer or delay cell fed from that net,
-with seven masters from clkbuf_1 to clkdlybuf4s25_1. A cell fed from the net
-above lands near the leaf's own arrival in steps of a few tens of
-picoseconds, and the choice nearest the plan is kept. A leaf buffer that is
-left without loads is removed.
+Each SRAM pin then needs about 0.25 ns over its capture registers, and takes
+it from a sink cell of its own. The shortest delay cell adds 0.3 ns or more
+at ss, which is the whole width of the tolerance window, so a cell alone
+cannot set an offset. Each SRAM pin is therefore tried on its leaf net and on
+the nearest net above the leaf with the same polarity, both bare and behind
+one cell of each of ten sink masters (clkbuf_1, clkbuf_2, clkbuf_4 and
+clkbuf_8, and clkdlybuf4s15, clkdlybuf4s18 and clkdlybuf4s25 at drives 1 and
+2). The trials stop at the first choice within half the aim, and the choice
+nearest the plan is kept. A leaf buffer that is left without loads is
+removed.
 
-Where every choice leaves the offset short of the plan by more than the aim,
-the bank's capture registers are clocked too late for any SRAM-pin choice,
-and the tree is changed for that bank. Its capture registers leave their leaf
-buffers for a clkbuf_16 of their own, placed at their centre and fed from the
-gated tree's net two or more stages above their leaf net with the same
-polarity, and the SRAM-pin choices are tried again. In run 11 this was done
-for ``u_intake1.u_bank_a`` and ``u_intake1.u_bank_b``, whose best choices had
-been 0.097 and 0.120 ns.
+Release 2.0 balanced the four intake trees 0.25 ns ahead of the latest tree
+mean instead, so that the SRAM pins needed no cells of their own in most
+banks. That lead spent 0.25 ns of the 0.6 ns skew limit on the capture
+registers alone. Where every SRAM-pin choice still fell short of the plan by
+more than the aim, release 2.0's clock stage moved the bank's capture
+registers from their leaf buffers to a clkbuf_16 of their own, fed from the
+gated tree two or more stages higher. In run 11 this was done for
+``u_intake1.u_bank_a`` and ``u_intake1.u_bank_b``, whose best choices had
+been 0.097 and 0.120 ns, and release 2.0 did it again for ``u_intake1``
+(below). Release 2.1's clock stage holds no such move.
 
 The arrivals of the balance and the offsets are read on a global route of the
 design, which can differ from the extracted layout by 0.1 ns or more at a pin
@@ -289,12 +332,12 @@ Sink                      Planned  Achieved  Lead ss  Lead ff
 The offsets of release 2.0, from the clock check on run 19's sign-off
 parasitics of the release build, are listed in the following table, with
 the loops' slack and the insertion delay. ``u_intake1``'s gated tree came out
-0.15 ns later than the plan wanted for its banks, so the clock stage moved
-that branch's capture registers to a buffer of their own fed from higher in
-the tree (section 3 above); they are the block's earliest registers, at
-2.523 ns, and set the unscheduled skew at 0.600 ns, the limit, with every
-other register between 2.7 and 3.13 ns. Sign-off's own skew figure is
-0.570 ns.
+0.34 ns later than that of ``u_intake3``, its mirror image, and 0.15 ns later
+than the plan wanted for its banks, so release 2.0's clock stage moved that
+branch's capture registers to a buffer of their own fed from higher in the
+tree. They were the block's earliest registers, at 2.523 ns, and set the
+unscheduled skew at 0.600 ns, the limit, with every other register between
+2.7 and 3.13 ns. Sign-off's own skew figure is 0.570 ns.
 
 ========================  =======  ========  =======  =======
 Sink                      Planned  Achieved  Lead ss  Lead ff
@@ -329,6 +372,46 @@ clk_ring  tt      213    0.562     0.567     0.572
 clk_ring  ff      213    0.391     0.395     0.399
 ========  ======  =====  ========  ========  ========
 
+The offsets of release 2.1, from the clock check on run 20's sign-off
+parasitics of the release build, are listed in the following table, with the
+loops' slack and the insertion delay. Every SRAM pin takes its offset from a
+cell of its own on its leaf net, trimmed by the ECO stage, and the capture
+registers stay in their trees. The latest sink is an SRAM pin, which arrives
+after its capture registers by plan.
+
+========================  =======  ========  =======  =======
+Sink                      Planned  Achieved  Lead ss  Lead ff
+========================  =======  ========  =======  =======
+``u_intake0.u_bank_a``    0.25     0.274     0.264    0.125
+``u_intake0.u_bank_b``    0.25     0.278     0.271    0.120
+``u_intake1.u_bank_a``    0.25     0.260     0.252    0.145
+``u_intake1.u_bank_b``    0.25     0.260     0.248    0.144
+``u_intake2.u_bank_a``    0.25     0.193     0.191    0.096
+``u_intake2.u_bank_b``    0.25     0.309     0.306    0.141
+``u_intake3.u_bank_a``    0.25     0.247     0.246    0.134
+``u_intake3.u_bank_b``    0.25     0.203     0.198    0.110
+========================  =======  ========  =======  =======
+
+=====================================  =========  ========
+Registers (release 2.1)                Count      Slack
+=====================================  =========  ========
+Derotators (both loops)                980        1.057 ns
+Combiner (both loops)                  1095       0.724 ns
+Loop integrator and filter output      36         1.578 ns
+LMS weights                            64         1.257 ns
+=====================================  =========  ========
+
+========  ======  =====  ========  ========  ========
+Clock     Corner  Sinks  Earliest  Mean      Latest
+========  ======  =====  ========  ========  ========
+clk_sym   ss      8910   2.708     2.927     3.220
+clk_sym   tt      8910   1.548     1.660     1.830
+clk_sym   ff      8910   1.041     1.124     1.247
+clk_ring  ss      213    0.991     0.997     1.007
+clk_ring  tt      213    0.570     0.574     0.581
+clk_ring  ff      213    0.397     0.400     0.405
+========  ======  =====  ========  ========  ========
+
 4 Hold budget
 =============
 
@@ -347,6 +430,8 @@ included). The clock check counted 763 cells of 3,687 um2 in the final
 layout, 0.50 % of 732,420 um2. In release 2.0 (run 19) the clock stage added
 251 cells, the route stage 232 and the ECO stage 114, and the clock check
 counted 597 cells of 2,809 um2 in the final layout, 0.38 % of 743,184 um2.
+In release 2.1 (run 20) the clock stage added 306 cells, and the clock check
+counted 686 cells of 3,462 um2 in the final layout, 0.46 % of 758,246 um2.
 
 5 Clock check
 =============
@@ -360,7 +445,8 @@ with achieved offsets, loop slack and insertion delay by clock and corner
 (``reports/skew_plan.rst``, also copied to ``views/``), and exits 1 on any
 miss. A missing hold list of the clock stage, an SRAM without reference
 registers, a sink without an arrival or a loop without a timed path stops it
-with an error.
+with an error. The summary names the earliest and the latest unscheduled
+register along with the skew.
 
 The checks and their limits are listed in the following table.
 
@@ -368,13 +454,22 @@ The checks and their limits are listed in the following table.
 Check                                       Limit
 ==========================================  ===========================
 Latest arrival at any sink of ``clk_sym``   3.5 ns at ss
-Spread of the unscheduled registers         0.6 ns at ss
+Spread of the unscheduled registers         0.6 ns at ss, the
+                                            specification's limit, and
+                                            0.50 ns, release 2.1's goal
 Each planned offset                         plan within its tolerance,
                                             and within the aim
 Latest reference register before the sink   at ss and at ff
 Hold cells of the clock, route and ECO      under 8 % of cell area
 stages
 ==========================================  ===========================
+
+Release 2.1 keeps 0.1 ns of the skew limit for a later change on the metal
+layers that clocks a spare flop from the nearest leaf buffer (Pabna-DVC
+integration notes, section 15). A spread between the goal and the limit
+gives a ``MISS`` line of its own, which names the goal, and fails the check
+as any miss does. The sign-off configuration holds sign-off's own skew
+figure (``clock_skew_ns``) to the same 0.50 ns.
 
 ``make clock-check`` runs it on its own extraction, and
 ``make clock-check-signoff``, one of the steps of ``make signoff``, on the
@@ -396,6 +491,12 @@ aim was seen to fail on the layout of run 11 with the same plan moved to
 offsets below 0.255 ns (0.180 to 0.251 ns) as outside the aim, and nothing
 else, and exited 1.
 
+The skew goal was seen to fail on release 2.0's final layout (run 19), read
+with that run's sign-off parasitics. The check printed ``MISS skew 0.600 ns
+among 8902 unscheduled registers, over the release's goal of 0.50 ns``, named
+``u_intake1.rd_a_q[14]`` (2.523 ns) and ``u_intake0.wr_index[1]`` (3.123 ns)
+as the earliest and latest registers, and exited 1.
+
 6 Runs and results
 ==================
 
@@ -415,9 +516,12 @@ D      the same with the two trunk buffers made clkinv_16, then
        ``flow/route.tcl`` and the clock check
 9      ``flow/cts.tcl`` of that time, with the whole flow to the hand-off
        views, the clock check and sign-off's timing and layout checks
-12     ``flow/cts.tcl`` as committed, with the earlier capture buffers, the
-       extraction made as sign-off's and the ECO that centres the
+12     ``flow/cts.tcl`` of that time, with the earlier capture buffers,
+       the extraction made as sign-off's and the ECO that centres the
        offsets, then the whole sign-off
+20     ``flow/cts.tcl`` of release 2.1, on the placement with the spare
+       cells, at 8 threads, with the flow to the final layout and the
+       clock check on the flow's own extraction
 =====  ==================================================================
 
 The results are given in the following table. In runs C and D, insertion
@@ -447,6 +551,64 @@ Clock check                             fails             passes            pass
 No gcell was over its full capacity in any run, and the over-capacity
 figures are against the cuts that the route stage sets on each layer.
 
+Release 2.1 (run 20) dropped release 2.0's capture-register lead and move,
+rebuilt the late trees and gave every unit gate its buffer. The two releases
+are compared in the following table, from the clock check and sign-off on
+each release build's sign-off parasitics. Arrivals and setup are at ss, hold
+at ff. The flow's own extraction of run 20's layout gave the same clock
+figures.
+
+======================  ===================  ===================
+Figure                  Release 2.0, run 19  Release 2.1, run 20
+======================  ===================  ===================
+Unscheduled skew        0.600 ns             0.413 ns
+Earliest register       2.523 ns             2.708 ns
+Latest register         3.123 ns             3.121 ns
+Latest insertion delay  3.160 ns             3.220 ns
+SRAM offsets            +0.199 to +0.315 ns  +0.193 to +0.309 ns
+Sign-off's clock skew   0.570 ns             0.394 ns
+Setup WNS at ss         +0.611 ns            +0.664 ns
+Hold WNS at ff          +0.121 ns            +0.120 ns
+Hold and repair cells   597, 0.38 %          686, 0.46 %
+======================  ===================  ===================
+
+In release 2.0 the earliest registers were ``u_intake1``'s moved capture
+registers, and the latest ``u_intake0.wr_index[1]``. In run 20 the earliest
+register is ``u_pilot_est.u_cordic.g_stage[7].g_vector.y_q[19]``, now behind
+its gate's clkbuf_4, and the latest is
+``u_interp3.g_point[3].g_tap[3].word[13]``. The latest sink of all is an SRAM
+pin, ``u_intake2.u_bank_b.u_sram/clk0``, which arrives after its capture
+registers by plan.
+
+The sign-off configuration of release 2.1 asks for at least +0.30 ns of
+setup at ss and +0.10 ns of hold at ff in both modes, and at most 0.50 ns of
+sign-off's clock skew; run 20 met all 15 goals.
+
+The trials of release 2.1's tree study that did not help are listed in the
+following table. Each was run on release 2.1's placement and compared by
+the means of the trees before balance, on the global-route estimate at ss.
+
+=============================================  ==================================================
+Trial                                          Result
+=============================================  ==================================================
+Intake branch gates at the centre of their     intake trees 3.37 to 3.78 ns, against 2.96 to
+registers, fed by a buffer of their own at     3.38 ns with the gates at the branch point, so
+the branch point                               the gates stay there
+Tree builder limited to clkbuf_8 and           every tree 0.3 to 0.4 ns later
+clkbuf_16
+The same with a buffer distance of 400 um      every tree 0.6 to 1.0 ns later
+Quadrant taps at their sinks' centres,         north-west 3.63 ns, south-west 3.79 ns, no gain
+behind a feed buffer
+Every tree built with the smaller clusters     ``u_icg_derot3``'s tree came out late at 3.561 ns
+at once                                        and ``u_intake0``'s at 3.504 ns instead
+=============================================  ==================================================
+
+On release 2.0's placement the same script gave the north-west tree
+3.26 ns, against 3.78 ns with the spares in place, both at 8 threads. With
+the spare cells removed from release 2.1's placement, the north-east tree
+came back to 3.14 ns but the north-west tree stayed at 3.77 ns, so the spare
+cells themselves do not explain the late north-west tree.
+
 Three structures were tried with clkbuf_16 trunk buffers before the one
 committed, on a trial netlist with a stand-in combiner. Taps at the
 quadrants' centroids, fed from a buffer at the centre, gave 4.7 to 5.3 ns at
@@ -472,3 +634,9 @@ Some figures were not taken, or are close to their limits.
   aim, on the slowest cell of the sink list, and within the tolerance by
   0.080 ns.
 * The shift mode was not judged by the clock check.
+* The cause of the late trees is not known. The rebuild with smaller
+  clusters mends them in run 20, but a tree that both builds leave late would
+  raise the insertion delay of every register.
+* The tree builder's results depend on the thread count, so every stage of
+  release 2.1 is run at 8 threads, the make default. A build at another
+  count can give other trees.

@@ -25,7 +25,8 @@ floorplan    ``flow/floorplan.tcl``    ``synth/pdvc.v``, ``kit/sram.lef``,      
                                                                                    ``power_sources.txt``
 place        ``flow/place.tcl``        ``floorplan/floorplan.odb``, the SDC        ``place/global.odb``,
                                                                                    ``placed.odb``, ``placed.def``,
-                                                                                   ``scan_chains.txt``, ``place.rpt``
+                                                                                   ``scan_chains.txt``, ``place.rpt``,
+                                                                                   ``spares.rpt``
 cts          ``flow/cts.tcl``          ``place/placed.odb``, the SDC, the skew     ``cts/cts.odb``, ``cts.def``,
                                        plan                                        ``hold_buffers.txt``,
                                                                                    ``skew_cells.txt``,
@@ -46,8 +47,9 @@ views        ``flow/views.tcl``        ``final/final.odb``, the SDC without     
 Every stage sources ``flow/setup.tcl``, which reads the kit and the libraries
 and holds every setting of the flow. The floorplan stage sources
 ``flow/scan_swap.tcl`` and ``flow/pdn.tcl``, the place stage
-``flow/scan_stitch.tcl``, and the clock stage ``flow/skew_plan.tcl`` and
-``flow/clock_plan.tcl``. The environment gives the build folder
+``flow/scan_stitch.tcl`` and ``flow/spares.tcl``, and the clock stage
+``flow/skew_plan.tcl`` and ``flow/clock_plan.tcl``. The environment gives the
+build folder
 (``PDVC_BUILD``), the netlist (``PDVC_NETLIST``), the constraints
 (``PDVC_SDC``) and the thread count (``PDVC_THREADS``). ``flow/picture.tcl``
 draws a PNG of a placed or routed DEF in OpenROAD (``PDVC_DEF``, ``PDVC_PNG``,
@@ -108,6 +110,8 @@ Setting                        Value      Use
 ``route(adjustment)``          table      global-route capacity cut: 0.45 on met1,
                                           0.35 on met2, 0.10 on met3 and met4
 =============================  =========  =================================================
+
+The settings of the spare cells are given in section 5.3.
 
 3 Floorplan
 ===========
@@ -330,11 +334,14 @@ before legal placement, so the tree and repairs are free to move cells.
 
 The place stage reads the floorplan and the constraints, forms the guides,
 runs the two global placements, writes ``place/global.odb``, stitches the
-scan chains, puts a buffer on every port, repairs slew and load, and legalizes
-with a site of room on both sides of every tie cell and every ``and2_0``. It then writes ``placed.odb`` and
-``placed.def`` and reports area, the distance of every SRAM register group
-from its pins, setup and hold slack with ideal clocks, power, the static IR
-drop and the global routing overflow in ``place/place.rpt``.
+scan chains, puts a buffer on every port and repairs slew and load. It then
+adds the spare-cell clusters (section 5.3) and legalizes them with the
+design, with a site of room on both sides of every tie cell and every
+``and2_0``. It writes ``placed.odb`` and ``placed.def`` and reports area, the
+spare area, the utilization with and without the spares, the distance of
+every SRAM register group from its pins, setup and hold slack with ideal
+clocks, power, the static IR drop and the global routing overflow in
+``place/place.rpt``. The clusters are listed in ``place/spares.rpt``.
 
 Port buffers are added because sign-off asks for a buffer at every port that
 switches, and repair had left 37 ports without one. Clock inputs and
@@ -350,6 +357,81 @@ and FS) whose neighbour was an ``o21ai_0``, an ``o21ai_1`` or a ``buf_1``, and
 the tie cell had shown the same against ``o21ai_0`` and ``and3_1``. The
 padding is set before every legalization, in the clock, route and ECO stages
 too, so that no later stage can place them side by side again (run 11).
+
+5.3 Spare cells
+---------------
+
+Release 2.1 holds clusters of unused cells, so that a later change can be
+made on the metal layers alone. Their plan, mix, names and ties are given in
+the Pabna-DVC integration notes, section 15. ``flow/spares.tcl`` places them
+after placement repair and before legal placement, so that the clusters also
+serve the port buffers and the repair cells. In development the floorplan
+check's reach item failed on two placements, with 97 and then 43 cells out
+of reach. These were the port buffers and the cells of the north row's middle
+channel, which led to the present order and to that channel being treated as
+a channel.
+
+Cluster sites lie on a 20 um grid. No site may lie in an SRAM channel (every
+gap between the SRAMs of a row, the 120 um middle channel included), within
+25 um of an SRAM, within 30 um of a core edge or in a placement blockage. The
+standard cells are binned at 10 um, and the sites are chosen one at a time,
+each where it covers the most cell area not yet within 132 um of a chosen
+site. The check allows 150 um, and legal placement spreads a cluster by up to
+17 um, so the plan keeps the difference in hand. A site left with no bin of
+its own is dropped, the last chosen first. The cells that no allowed site
+reaches lie deep in the SRAM channels (bank-side registers and the ring pins'
+buffers).
+
+Each cluster holds the basic set, one cell of each kind, and up to three
+added sets. The added sets are given out in proportion to the weighted cell
+area nearest each site until the spares come to 2.5 % of the placed logic.
+Cells of ``u_combiner``, ``u_intake*``, ``u_icg_derot*``, ``u_ring_node``,
+``u_regs`` and ``u_interp*`` weigh twice. A cluster whose cells lie more than
+half in those units also gets a clock gate, and every cluster gets one tie
+cell. The cells are laid in rows 16 um long about the site and legalized with
+the design. Inputs are tied low and flop resets high, outputs are left open,
+and every spare but the flops carries ``dont_touch``, as do the tie nets.
+
+The settings are listed in the following table.
+
+=============================  =========  =================================================
+Setting                        Value      Use
+=============================  =========  =================================================
+``spare(prefix)``              spare      first part of every spare's instance name
+``spare(basic)``               list       basic set, one of each kind
+``spare(added)``               list       added set
+``spare(max_added)``           3          added sets in one cluster, most
+``spare(gate)``                sdlclkp_1  clock gate of a cluster in the weighted units
+``spare(site_pitch)``          20 um      grid of cluster sites
+``spare(bin)``                 10 um      bin of the cell area
+``spare(plan_reach)``          132 um     reach of a site in the plan
+``spare(edge_clearance)``      30 um      least distance of a site from a core edge
+``spare(macro_clearance)``     25 um      least distance of a site from an SRAM
+``spare(area_share)``          0.025      spare area over the placed logic
+``spare(row_length)``          16 um      row length of a cluster before legalization
+``spare(busy_units)``          list       units whose cells weigh more
+``spare(busy_weight)``         2.0        weight of those cells
+=============================  =========  =================================================
+
+The spares of run 20's placement are given in the following table, from
+``place/spares.rpt``, ``place/place.rpt`` and the floorplan check.
+
+=======================================  ===========================================
+Figure                                   Run 20
+=======================================  ===========================================
+Clusters                                 106, 45 with a clock gate
+Spare cells                              2,039, 17,141 um2
+Tie cells                                106, 398 um2
+Share of the placed logic (652,699 um2)  2.63 %, 2.69 % with the tie cells
+Utilization after placement              44.94 %, 44.59 % without the spares
+Cells beyond 150 um of a whole cluster   0 of 61,597
+Cells in SRAM channels beyond it         213, at most 450 um away
+=======================================  ===========================================
+
+``make spare-map`` draws the clusters on the placed DEF with
+``flow/spare_map.py`` into ``doc/pdvc_spares.png``. Cell density is drawn in
+grey and the SRAMs in blue, and each cluster is a square, red with a clock
+gate and orange without, inside a circle of its 150 um reach.
 
 6 Scan
 ======
@@ -406,12 +488,19 @@ chain, position, domain and instance name.
 ---------------
 
 The clock stage builds the trunk, the quadrant taps and the gate taps, draws
-each unit clock gate's flops in around it and gives the gate one buffer,
-builds the leaf trees, balances them, sets
-the skew plan (moving a bank's capture registers to an earlier buffer where
-no SRAM-pin choice reaches the plan) and repairs setup with a margin of 0.1 ns and hold with a margin
-of 0.1 ns at ss and ff on the placement estimate. The tree and the skew plan
-are described in the Pabna-DVC clock tree document.
+each unit clock gate's flops in around it and gives every gate one buffer,
+and builds the leaf trees. It builds again, alone and with smaller sink
+clusters, each tree that comes out more than 0.10 ns later than the median
+tree, and keeps the earlier build. It then balances every tree, the intake
+trees included, to the latest tree mean, gives each SRAM ``clk0`` pin its
+planned offset from a sink cell of its own, and repairs setup with a margin
+of 0.1 ns and hold with a margin of 0.1 ns at ss and ff on the placement
+estimate. The capture registers of the SRAMs stay in their leaf clusters.
+The tree and the skew plan are described in the Pabna-DVC clock tree
+document, sections 1 and 3.
+
+The tree builder's results depend on the thread count, so every stage runs
+at 8 threads, the Makefile's default ``THREADS``.
 
 7.2 Route stage
 ---------------
@@ -457,7 +546,8 @@ Release 1.1 was made by a functional ECO on release 1.0's final layout, with
 its own stage, netlist comparison, skew plan and sign-off configuration. That
 machinery stays at release 1.1's commit, from which the README tells how to
 rebuild the release. Release 2.0 holds release 1.1's function in its sources
-and is built from RTL by the stages of this document.
+and is built from RTL by the stages of this document, and release 2.1 is
+built in the same way from release 2.0's RTL.
 
 8 GDS and hand-off views
 ========================
@@ -505,7 +595,7 @@ Step                     Runs
 
 A whole run takes more than half an hour, and the sign-off command's own
 output goes to its log, so the target can be left running with its output in a
-file, for example ``make signoff THREADS=4 > build/signoff.out 2>&1 &``.
+file, for example ``make signoff > build/signoff.out 2>&1 &``.
 With ``SIGNOFF_FLAGS=--record`` the sign-off command also writes its main
 figures to ``runs/signoff.csv``, which is committed, and every later run is
 held to within 2 % of them.
@@ -519,7 +609,8 @@ file only when the points have changed.
 ==================
 
 ``checks/floorplan_check.tcl`` holds the placed design and the flow's
-settings to the floorplan and scan targets of the specification. It reads
+settings to the floorplan and scan targets of the specification and to the
+spare-cell rules of release 2.1. It reads
 ``place/placed.odb`` (or the DEF named by ``PDVC_CHECK_DEF``, with the kit's
 LEFs), ``place/scan_chains.txt`` (or ``PDVC_CHECK_CHAINS``) and the settings
 in ``flow/setup.tcl``, prints one line for each item, and exits with 1 on any
@@ -544,10 +635,19 @@ Pins                         every signal pin on the edge and layer of its inter
                              north middle channel, test pins west of the south SRAM row
 Scan                         9 chains, each traced in the netlist from ``scan_in`` through every
                              ``SCD`` to ``scan_out`` in the listed order, every scan flop in one
-                             chain, every ``SCE`` on ``scan_en``, one domain a chain, symbol chains
+                             chain except the spare flops (named ``spare_*``), which are in none,
+                             every ``SCE`` on ``scan_en``, one domain a chain, symbol chains
                              within one flop, no plain flop left
-First stages                 every flop named ``stage1_q`` found by the first-stage rule, and no
-                             chain ending on a first stage
+First stages                 every flop named ``stage1_q`` found by the first-stage rule, which
+                             skips a flop whose output is open, and no chain ending on a first stage
+Spare clusters               at least one cluster, and every kind of the basic set in each
+Spare ties                   every spare input on its own cluster's tie nets, every spare output
+                             open
+Spare sites                  no spare in an SRAM channel, within 10 um of an SRAM or within 15 um
+                             of a core edge
+Spare area                   spares 1 to 3 % of the area of the other standard cells
+Spare reach                  every cell outside the SRAM channels within 150 um of every kind of
+                             one whole cluster, the cells in the channels counted apart
 Layers                       no signal pin on met5
 ===========================  ==========================================================================
 
@@ -566,7 +666,16 @@ chain 0 exchanged (``PDVC_CHECK_CHAINS``), which ended with ``SCD of
 u_intake2.in_agc[3] not on the previous link`` on chain 0, ``63 passed, 2
 failed`` and exit status 1. That one was seen on the 32-point layout of run 2
 and not repeated at 16 points. The unchanged layout of run 9 passed all 65
-items.
+items of that time.
+
+The spare items brought the check to 70 items, and run 20's placement passed
+all 70. The check was seen to fail on a bad copy of run 20's placed database, in
+which one ``xor2_1`` of cluster c01 was removed, an input of
+``spare_c02_nand2_1_0`` was cut from its tie net and ``spare_c03_inv_2_0``
+was moved to (300, 1700) um, onto the branch 0 bank A SRAM. It failed
+``sram keep-out``, ``spare clusters`` (c01 lacks ``xor2_1``), ``spare ties``
+(``spare_c02_nand2_1_0/A``), ``spare sites`` (``spare_c03_inv_2_0``) and
+``spare reach`` (171 cells), and ended with ``65 passed, 5 failed``.
 
 The check also serves a routed layout, given as DEF. There the utilization
 is taken without growth, and a chain's links are traced through any buffers
@@ -624,6 +733,38 @@ extraction, 0 router, antenna and DRC violations, and SIGNOFF PASS in both
 modes. Placement, clock, route and ECO stages gave the same reports at 6 and
 at 8 threads.
 
+Release 2.1 (run 20) ran the same flow on release 2.0's RTL with the spare
+cells (section 5.3) and release 2.1's clock stage (section 7.1), from an
+empty build folder in a clean clone at 8 threads. The sign-off configuration
+of release 2.1 keeps release 2.0's power goals (129.8 mW in all and 57.3 mW
+in cells and tree) and adds goals of at least +0.30 ns of setup at ss and
++0.10 ns of hold at ff in both modes, and at most 0.50 ns of sign-off's clock
+skew. The results are given in the following table, with sign-off's figures
+from its own extraction.
+
+=====================================  ============================================================
+Figure                                 Release 2.1, run 20
+=====================================  ============================================================
+Commits                                built at ``aa9b190``, signed off at ``5273c87``, recorded as
+                                       ``10d1c2a``
+Cells after synthesis                  57,378 (sign-off's count), as in release 2.0
+Utilization after placement            44.94 %, 44.59 % without the spares
+Cell area and utilization, final       758,496 um2, 46.70 %; 46.35 % without the spares
+Setup WNS at ss, sign-off              +0.664 ns in ``func``, +0.948 ns in ``shift``
+Hold WNS at ff, sign-off               +0.120 ns in ``func``, +0.134 ns in ``shift``
+Router, antenna and DRC violations     0, 0, 0
+Power at tt, all and cells and tree    123.46 mW, 54.32 mW
+Floorplan check                        70 passed, 0 failed
+Clock check, sign-off's parasitics     latest insertion 3.220 ns, skew 0.413 ns, offsets +0.193
+                                       to +0.309 ns
+Sign-off's clock skew                  0.394 ns
+Whole flow, synthesis to GDS           about 24 minutes, 15 of them in the clock stage
+Sign-off                               SIGNOFF PASS in both modes, 29 checks, goals 15 of 15
+=====================================  ============================================================
+
+The development build of the same commit, with placement at 4 threads,
+gave the same placement, clock stage and routing reports.
+
 Some figures were not taken, or rest on estimates.
 
 * The placement report's drop (8.1 mV VDD, 7.2 mV VSS) is taken at ss with a
@@ -634,3 +775,9 @@ Some figures were not taken, or rest on estimates.
   line lies near the low end of the window.
 * The placer holds the cells of a guide region inside it as in a fence, which
   is why the unit guides are removed after the first pass.
+* The cells deep in the SRAM channels lie beyond the reach of every cluster
+  (section 5.3), so a change to the bank-side registers or the ring pins'
+  buffers needs long wires to its spares.
+* The tree builder's results depend on the thread count, so a build at
+  another count than the make default of 8 can give other trees than run
+  20's.

@@ -46,4 +46,5 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 18    ``r18_eco_closure.rst`` 1.1          sign-off    0.013     0         0.107    0         0      75,071       0.771
 19    ``r19_release_20.rst`` trial N3      route       0.769     0         0.106    n/a       0      n/a          n/a
 19    ``r19_release_20.rst`` 2.0           sign-off    0.612     0         0.121    0         0      71,198       0.743
+20    ``r20_release_21.rst`` 2.1           sign-off    0.664     0         0.120    0         0      74,282       0.758
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
