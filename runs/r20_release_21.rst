@@ -60,6 +60,29 @@ net and ``spare_c03_inv_2_0`` moved onto the branch 0 bank A SRAM:
    FAIL  spare reach                  171 of 61597 cells beyond 150 um of a whole cluster _054439_ _055155_ _055347_; ...
    65 passed, 5 failed
 
+The spares by master, from ``place/spares.rpt`` of the release build:
+
+=====================  =====  ==========
+Master                 Cells  Area, um2
+=====================  =====  ==========
+``inv_2``              191    716.9
+``inv_4``              106    663.1
+``buf_2``              106    530.5
+``buf_4``              106    795.8
+``nand2_1``            276    1,036.0
+``nor2_1``             191    716.9
+``and2_1``             106    663.1
+``or2_1``              106    663.1
+``xor2_1``             106    928.4
+``xnor2_1``            106    928.4
+``a21oi_1``            106    530.5
+``o21ai_1``            191    955.9
+``mux2_1``             106    1,193.6
+``sdfrtp_1``           191    5,974.5
+``sdlclkp_1``          45     844.6
+``conb_1`` (tie)       106    397.9
+=====================  =====  ==========
+
 The placement at 4 threads and the release run's at 8 gave the same
 ``place/spares.rpt``: 106 clusters, 45 with a clock gate, 85 added sets,
 2,039 spare cells of 17,141 um2 and 106 tie cells of 398 um2 (2.63 % of the
@@ -325,6 +348,33 @@ Wire, vias                                 4.11 m, 657,613                  4.19
 Mutants, coverage                          30/30, 18/20; 100 % lines,       same
                                            99.0 % branches
 =========================================  ===============================  ===============================
+
+The offsets and insertion delay from the clock check on the release run's
+sign-off parasitics (``reports/skew_plan.rst``, also in the hand-off views):
+
+========================  =======  ========  =======  =======
+Sink                      Planned  Achieved  Lead ss  Lead ff
+========================  =======  ========  =======  =======
+``u_intake0.u_bank_a``    0.25     0.274     0.264    0.125
+``u_intake0.u_bank_b``    0.25     0.278     0.271    0.120
+``u_intake1.u_bank_a``    0.25     0.260     0.252    0.145
+``u_intake1.u_bank_b``    0.25     0.260     0.248    0.144
+``u_intake2.u_bank_a``    0.25     0.193     0.191    0.096
+``u_intake2.u_bank_b``    0.25     0.309     0.306    0.141
+``u_intake3.u_bank_a``    0.25     0.247     0.246    0.134
+``u_intake3.u_bank_b``    0.25     0.203     0.198    0.110
+========================  =======  ========  =======  =======
+
+========  ======  =====  ========  ========  ========
+Clock     Corner  Sinks  Earliest  Mean      Latest
+========  ======  =====  ========  ========  ========
+clk_sym   ss      8910   2.708     2.927     3.220
+clk_sym   tt      8910   1.548     1.660     1.830
+clk_sym   ff      8910   1.041     1.124     1.247
+clk_ring  ss      213    0.991     0.997     1.007
+clk_ring  tt      213    0.570     0.574     0.581
+clk_ring  ff      213    0.397     0.400     0.405
+========  ======  =====  ========  ========  ========
 
 The three worst setup paths at ss in each mode, and hold paths at ff::
 
