@@ -65,3 +65,10 @@ EQ_JOB        = sed -e 's/@THREADS@/$(THREADS)/' -e 's/@BUDGET@/$(EQ_BUDGET)/' $
 
 # Run inside the job folder, whose real path must hold no link
 EQ_PROVE      = $(EQCHECK) --config $(1)
+
+# ---------------------------------------------------------------------------
+# Patched copy of the sources (release 2.2)
+# ---------------------------------------------------------------------------
+
+# Synthesis of a copy that holds its own design.json and constraints, run inside it
+SYNTHESIZE_COPY = (cd $(1) && PDVC_BUILD=$(abspath $(2)) PDVC_THREADS=$(SYNTH_THREADS) $(GATESYN) $(abspath $(SYNTH_SCRIPT)))

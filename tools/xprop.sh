@@ -10,11 +10,12 @@ cases=${1:-tests/cases}
 pdk=${PDK_ROOT:-/opt/pdk}
 cycles=${XPROP_CYCLES:-2000}
 work=${BUILD_DIR:-$root/build}/xprop
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+design=${PDVC_DESIGN:-design.json}
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 cells=$pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram_model=$pdk/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
