@@ -370,9 +370,10 @@ by its error against that branch's error, and a weak branch gets no share. A
 weak branch that rejoins therefore cannot disturb the weights that LMS has
 found for the others, and the combined gain stays near unity when a branch
 leaves or joins, because neither step changes the total of the weights. A good
-branch that left and rejoins while the others stayed gets back about half of
-the weight that its leave gave away. Where the weights were spread, the share
-leaves the weights somewhat off equal, which LMS evens out slowly.
+branch that left and rejoins while the others stayed at equal weights gets
+back, at grade 1, the weight that its leave gave away. Where the weights were
+spread, the share leaves the weights somewhat off equal, which LMS evens out
+slowly.
 
 **Restart details.** The leaving weights and the receiving weight are added
 and saturated once. The largest weight is chosen by signed comparison. Every
@@ -412,24 +413,30 @@ cleared. If ``first & ~pending`` is not empty too, with ``pending`` as held
 before this edge, ``r`` is its branch with the largest weight held before this
 edge (signed comparison, ties to the lowest number), and the first grade of
 the following table whose condition holds registers ``T`` with ``go`` = 1.
-``w[r]`` in the table is the weight held before this edge, before the LMS
-step that this edge takes.
+When ``first & ~pending``, with ``pending`` as held before this edge, has
+exactly one bit set, ``T`` is taken from the last column, which raises grades
+2 and 3 by one step. ``w[r]`` in the table
+is the weight held before this edge, before the LMS step that this edge
+takes.
 
-=====  ==========================  ====================
-Grade  Condition                   ``T``
-=====  ==========================  ====================
-1      ``16*acc[j] <= 19*acc[r]``  ``w[r] >>> 1``
-2      ``16*acc[j] <= 27*acc[r]``  ``(3*w[r]) >>> 3``
-3      ``8*acc[j] <= 19*acc[r]``   ``w[r] >>> 3``
-=====  ==========================  ====================
+=====  ==========================  ====================  ====================
+Grade  Condition                   ``T``                 ``T``, one reference
+=====  ==========================  ====================  ====================
+1      ``16*acc[j] <= 19*acc[r]``  ``w[r] >>> 1``        ``w[r] >>> 1``
+2      ``16*acc[j] <= 27*acc[r]``  ``(3*w[r]) >>> 3``    ``w[r] >>> 1``
+3      ``8*acc[j] <= 19*acc[r]``   ``w[r] >>> 3``        ``(3*w[r]) >>> 3``
+=====  ==========================  ====================  ====================
 
 The error ratios 19/16, 27/16 and 19/8 are about 1.5, 4.5 and 7.5 dB of noise
-power. ``3*w[r]`` is formed exactly before the shift. In every other case, and
-when ``N`` differs from ``O`` at S0, ``go`` is 0 and ``w[j]`` is left to LMS
-(``pending[j]`` is cleared all the same). Then the next interval starts with ``acc[b] = a[b]``,
-``first = inc`` and ``steady`` = 1. At every other edge
-``acc[b] = acc[b] + a[b]``, ``steady`` stays 1 only while ``inc`` equals
-``first``, and ``go`` is 0.
+power. A single staying branch makes the decisions by itself, so its own error
+reads low against the joiner's, and the last column makes up one grade step of
+that bias. Releases 1.1 to 2.1 take ``T`` from the third column whatever the
+reference set holds. ``3*w[r]`` is formed exactly before the shift. In every
+other case, and when ``N`` differs from ``O`` at S0, ``go`` is 0 and ``w[j]``
+is left to LMS (``pending[j]`` is cleared all the same). Then the next
+interval starts with ``acc[b] = a[b]``, ``first = inc`` and ``steady`` = 1. At
+every other edge ``acc[b] = acc[b] + a[b]``, ``steady`` stays 1 only while
+``inc`` equals ``first``, and ``go`` is 0.
 
 At the edge after S0, when ``N`` equals ``O`` and ``go`` is 1,
 ``w[j] = sat16(w[j] + T)`` and ``w[r] = sat16(w[r] - T)``. ``j`` and ``r``
@@ -528,9 +535,10 @@ derotator sit behind the gate. No unit gate sits behind a branch gate.
 only when edge ``e - 1`` sampled ``BR_EN[b]`` high, and for a read only at an
 edge that the branch gate passes. The bank that is read at an edge
 (section 2.5) is selected at every edge that the gate passes, except the
-first edge that samples ``BR_EN[b]`` high after it was low, so the last read
-of a drain is at edge ``F + 319``. Both chip selects are inactive while
-``scan_en`` is 1.
+first edge that samples ``BR_EN[b]`` high after the gate has closed, so the
+last read of a drain is at edge ``F + 319``. A branch enabled again before
+``F + 320``, while its drain still runs, keeps every read. Both chip selects
+are inactive while ``scan_en`` is 1.
 
 3 Clocks, resets and modes
 ==========================

@@ -86,6 +86,10 @@ REJOIN_SETTLE = True
 # a*err[j] <= b*err[r] moves (m*w[r]) >>> s from branch r to branch j.
 SETTLE_GRADES = ((16, 19, 1, 1), (16, 27, 3, 3), (8, 19, 1, 3))
 
+# Release 2.2 raises grades 2 and 3 by one step when the reference set holds
+# a single branch.  False gives releases 1.1 to 2.1.
+SETTLE_22 = False
+
 # The interval error sums are 17 bits.  A frame switch can stretch an
 # interval to 255 symbols, whose sum of 510 per symbol needs 17 bits.
 ERROR_SUM_MASK = 0x1FFFF
@@ -668,16 +672,12 @@ class PdvcModel:
                     for b in range(4):
                         if (refs >> b) & 1 and (r < 0 or w[b] > w[r]):
                             r = b
-                    grade = 0
-                    for k, (scale_j, scale_r, times, shift) in enumerate(SETTLE_GRADES):
-                        if scale_j * self.err_sum[j] <= scale_r * self.err_sum[r]:
-                            grade = k + 1
-                            amount = (times * w[r]) >> shift
-                            break
+                    grade = self._grade(self.err_sum[j], self.err_sum[r], refs)
                     # A restart at this same edge changes the weights that
                     # the transfer was sized from, so it drops the transfer.
                     if grade and set_new == set_old:
-                        new_settle = (1, j, r, amount)
+                        times, shift = SETTLE_GRADES[grade - 1][2:]
+                        new_settle = (1, j, r, (times * w[r]) >> shift)
                     decision[2:] = [r, self.err_sum[j], self.err_sum[r], grade,
                                     new_settle[3] if new_settle[0] else 0]
                 if REJOIN_SETTLE:
@@ -813,6 +813,18 @@ class PdvcModel:
         for addr, data in writes:
             self._write(addr, data, new_miss)
         return new_out, read_data
+
+    def _grade(self, error, ref_error, refs):
+        for k, (scale_j, scale_r, _, _) in enumerate(SETTLE_GRADES):
+            if scale_j * error <= scale_r * ref_error:
+                break
+        else:
+            return 0
+        # A single reference makes the decisions by itself, so its own error
+        # reads low against the joiner's.
+        if SETTLE_22 and k and not refs & (refs - 1):
+            k -= 1
+        return k + 1
 
     def _settle_sat(self, value):
         if value > 32767:
