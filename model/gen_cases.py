@@ -239,9 +239,13 @@ class Case:
     def period(self):
         return self.period_ps or SYM_PERIOD_PS
 
-    def write(self, cycle, addr, data, outcome="ok"):
-        self.events.append({"kind": KIND_WRITE, "cycle": cycle, "addr": addr,
-                            "data": data & 0xFFFF, "outcome": outcome})
+    def write(self, cycle, addr, data, outcome="ok", land=None):
+        ev = {"kind": KIND_WRITE, "cycle": cycle, "addr": addr, "data": data & 0xFFFF,
+              "outcome": outcome}
+        # An exact landing is the edge that the ring timing gives (perform_edge).
+        if land is not None:
+            ev["land"] = land
+        self.events.append(ev)
 
     def read(self, cycle, addr, outcome="ok"):
         self.events.append({"kind": KIND_READ, "cycle": cycle, "addr": addr,
@@ -281,18 +285,29 @@ def unlisted(addr):
     return addr in (0x0006, 0x0007) or 0x000D <= addr < pm.REG_COEF or addr >= pm.REG_COEF + 1024
 
 
+def coefficient(addr):
+    return pm.REG_COEF <= addr < pm.REG_COEF + 1024 and not unlisted(addr)
+
+
+def held_value(ev):
+    """Read value of the register once the write is performed."""
+    if coefficient(ev["addr"]):
+        return pm.sign_extend(ev["data"], 14) & 0xFFFF
+    return ev["data"]
+
+
 def harmless(ev):
     if ev["kind"] == KIND_READ or unlisted(ev["addr"]):
         return True
     if ev["addr"] == pm.REG_MISSED and ev["data"] == 0:
         return True
-    return ev["addr"] in CONFIG_REGISTERS
+    return ev["addr"] in CONFIG_REGISTERS or coefficient(ev["addr"])
 
 
 def check_events(case):
     case.events.sort(key=lambda ev: ev["cycle"])
     spacing = {"ok": case.spacing, "err": REFUSED_SPACING, "open": OPEN_SPACING,
-               "lost": OPEN_SPACING}
+               "lost": OPEN_SPACING, "performed": OPEN_SPACING}
     previous = None
     gap = 0
     for ev in case.events:
@@ -334,6 +349,23 @@ def ring_edge_after(cycle, period=SYM_PERIOD_PS):
 
 def ring_time(edge):
     return RING_START_PS + RING_PERIOD_PS * edge
+
+
+def perform_edge(cycle, period=SYM_PERIOD_PS):
+    """Symbol edge that performs the access of a frame sent for `cycle`.  The
+    node requests at the ring edge of the status word, and the symbol side
+    performs at its third edge after the request."""
+    request = ring_time(ring_edge_after(cycle, period) + 3)
+    n = next(n for n in range(cycle, cycle + 64) if sym_rise(n, period) > request)
+    return n + 2
+
+
+def request_clearance(cycle):
+    """Time between the request of a frame sent for `cycle` and the nearer
+    symbol edge, in ps."""
+    request = ring_time(ring_edge_after(cycle) + 3)
+    n = perform_edge(cycle) - 2
+    return min(sym_rise(n) - request, request - sym_rise(n - 1))
 
 
 def sym_rise(cycle, period=SYM_PERIOD_PS):
@@ -480,8 +512,8 @@ def landing_schedule(case, moved=None, shift=0):
     writes = {}
     reads = {}
     for index, ev in enumerate(case.events):
-        land = ev["cycle"] + case.land + (shift if index == moved else 0)
-        if ev["outcome"] != "ok":
+        land = ev.get("land", ev["cycle"] + case.land) + (shift if index == moved else 0)
+        if ev["outcome"] not in ("ok", "performed"):
             continue
         if ev["kind"] == KIND_WRITE:
             writes.setdefault(land, []).append((ev["addr"], ev["data"]))
@@ -498,7 +530,7 @@ def landing_probes(case):
         if ev["kind"] == KIND_READ and ev["outcome"] == "ok":
             window = range(land - LAND_TOLERANCE, land + LAND_TOLERANCE + 1)
         elif (ev["kind"] == KIND_WRITE and ev["outcome"] == "open"
-              and ev["addr"] in CONFIG_REGISTERS):
+              and (ev["addr"] in CONFIG_REGISTERS or coefficient(ev["addr"]))):
             window = range(ev["cycle"], land + 2 * LAND_TOLERANCE + 1)
         else:
             continue
@@ -538,7 +570,7 @@ def check_probes(case, read_values, sampled):
         if ev["kind"] == KIND_READ and values != {read_values[index]}:
             raise AssertionError("%s: read at %d of 0x%04x depends on the landing cycle"
                                  % (case.name, ev["cycle"], ev["addr"]))
-        if ev["kind"] == KIND_WRITE and values != {ev["data"]}:
+        if ev["kind"] == KIND_WRITE and values != {held_value(ev)}:
             raise AssertionError("%s: open write at %d would change 0x%04x"
                                  % (case.name, ev["cycle"], ev["addr"]))
 
@@ -548,7 +580,7 @@ def check_writes_steady(case, pins, saved):
     LAND_TOLERANCE cycles early or late, until the three runs join again."""
     reset = case.reset_cycles()
     for index, ev in enumerate(case.events):
-        if ev["kind"] != KIND_WRITE or ev["outcome"] != "ok":
+        if ev["kind"] != KIND_WRITE or ev["outcome"] != "ok" or "land" in ev:
             continue
         land = ev["cycle"] + case.land
         start = land - LAND_TOLERANCE
@@ -603,7 +635,8 @@ def event_lines(case, read_values):
         entries.append((cycle, KIND_SYM_RESET, 0, 0, length, 0))
     for cycle, length in case.ring_resets:
         entries.append((cycle, KIND_RING_RESET, 0, 0, length, 0))
-    flags = {"ok": 0, "err": FLAG_ERR, "open": FLAG_OPEN, "lost": FLAG_OPEN}
+    flags = {"ok": 0, "err": FLAG_ERR, "open": FLAG_OPEN, "lost": FLAG_OPEN,
+             "performed": FLAG_OPEN}
     for index, ev in enumerate(case.events):
         expect = read_values.get(index, 0) if ev["kind"] == KIND_READ else 0
         entries.append((ev["cycle"], ev["kind"], flags[ev["outcome"]], ev["addr"], ev["data"], expect))
@@ -618,14 +651,21 @@ def event_lines(case, read_values):
     return lines
 
 
-def write_case(directory, pins, outputs, events):
+def file_text(lines):
+    return "\n".join(lines) + "\n"
+
+
+def case_files(pins, outputs, events):
+    return {"stim.hex": file_text(pack_pins(row) for row in pins),
+            "expect.hex": file_text(pack_output(out) for out in outputs),
+            "events.hex": file_text(events)}
+
+
+def write_files(directory, files):
     os.makedirs(directory, exist_ok=True)
-    with open(os.path.join(directory, "stim.hex"), "w") as f:
-        f.write("\n".join(pack_pins(row) for row in pins) + "\n")
-    with open(os.path.join(directory, "expect.hex"), "w") as f:
-        f.write("\n".join(pack_output(out) for out in outputs) + "\n")
-    with open(os.path.join(directory, "events.hex"), "w") as f:
-        f.write("\n".join(events) + "\n")
+    for name, text in files.items():
+        with open(os.path.join(directory, name), "w") as f:
+            f.write(text)
 
 
 # ---------------------------------------------------------------------------
@@ -1289,9 +1329,7 @@ def access_margin(case, cycle):
     for `cycle` to the ring edge by which the node must have sampled the
     acknowledge, in ps."""
     header = ring_edge_after(cycle, case.period)
-    request = ring_time(header + 3)
-    n = next(n for n in range(cycle, cycle + 64) if sym_rise(n, case.period) > request)
-    perform = sym_rise(n + 2, case.period)
+    perform = sym_rise(perform_edge(cycle, case.period), case.period)
     return ring_time(header + 7) - perform
 
 
@@ -1593,6 +1631,551 @@ def check_rejoins(case, trace, model):
                                  " from %d" % (rejoin.branch, rejoin.window[0]))
         edges.append(edge)
     return edges
+
+
+# ---------------------------------------------------------------------------
+# 14 reenable
+# ---------------------------------------------------------------------------
+
+# One branch at a time is disabled and enabled again by two CTRL writes while
+# all four are included.  F is the first edge that samples BR_EN low and E
+# the first that samples it high again.  The lengths come from the edges that
+# perform the two writes, so the model lands them at those edges exactly.
+# Symbol n is read at edge n + 277, and its interval k stays included only if
+# group k+2 was measured before F, at frame(k + 2) + 5.  The symbol read at E
+# can therefore be live only for E - F of 142 or less, with F right after that
+# decision.  The headers of two accesses must lie REENABLE_HEADERS ring cycles
+# apart, so the shortest disables are 40 and 41 cycles, and 143 and 321 are
+# never the distance between two performing edges.
+REENABLE_SEED = 1414
+REENABLE_LENGTHS = (41, 141, 319, 322, 142, 320, 144, 40)
+REENABLE_BRANCHES = (0, 1, 2, 3, 0, 1, 2, 3)
+REENABLE_SPACING = 36
+REENABLE_HEADERS = 12
+REENABLE_START = 8
+READ_LAG = 277
+R4_LAG = pm.DELAY_TO_X0 + 4
+LIVE_LIMIT = 142
+SHORT_OFFSET = 38
+REJOIN_CYCLES = 1200
+REENABLE_TAIL = 128
+DRAIN_LAST = 319
+NEAR_OFFSETS = 8
+CLEARANCE_PS = 500
+
+
+def request_cycle(edge):
+    """Event cycle of a write that the symbol side performs at `edge`, with
+    the widest clearance of its request from the symbol edges, or None."""
+    cycles = [c for c in range(edge - 20, edge - 10) if perform_edge(c) == edge]
+    return max(cycles, key=request_clearance) if cycles else None
+
+
+def reenable_slot(first_k, length):
+    """Interval k, F, E and the two write cycles of the first disable of
+    `length` cycles whose F lies just after the decision of group k+2, or for
+    a short disable while interval k is read.  A live disable ends while the
+    last symbols of interval k are still read.  Of the slots in one interval
+    the one whose requests lie farthest from a symbol edge is taken."""
+    if length <= LIVE_LIMIT:
+        offsets = range(min(SHORT_OFFSET, LIVE_LIMIT - length), LIVE_LIMIT - length + 1)
+    else:
+        offsets = range(NEAR_OFFSETS)
+    for k in range(first_k, first_k + 128):
+        slots = []
+        for offset in offsets:
+            fall = frame(k + 2) + pm.DECISION + 1 + offset
+            rise = fall + length
+            off, on = request_cycle(fall - 1), request_cycle(rise - 1)
+            if (off is not None and on is not None and on - off >= REENABLE_SPACING
+                    and ring_edge_after(on) - ring_edge_after(off) >= REENABLE_HEADERS):
+                clearance = min(request_clearance(off), request_clearance(on))
+                slots.append((clearance, -offset, k, fall, rise, off, on))
+        if slots and max(slots)[0] >= CLEARANCE_PS:
+            return max(slots)[2:]
+    raise AssertionError("reenable: no ring timing gives a disable of %d cycles" % length)
+
+
+def reenable():
+    episodes = []
+    first_k = REENABLE_START
+    for branch, length in zip(REENABLE_BRANCHES, REENABLE_LENGTHS):
+        k, fall, rise, off, on = reenable_slot(first_k, length)
+        episodes.append({"branch": branch, "length": length, "k": k, "fall": fall,
+                         "rise": rise, "off": off, "on": on})
+        first_k = next(n for n in range(k, k + 64)
+                       if frame(n + 2) + pm.DECISION + 1 >= rise + REJOIN_CYCLES)
+    length = episodes[-1]["rise"] + REJOIN_CYCLES + REENABLE_TAIL
+
+    link = Link(length, REENABLE_SEED)
+    traffic(link, REENABLE_SEED, snr_db=35.0, step_sd=0.001)
+    case = Case("reenable", link,
+                "All four branches included, then one branch at a time disabled by a CTRL"
+                " write and enabled again after %s symbol cycles, counted from the first"
+                " edge that samples BR_EN low, branches %s in turn.  The writes are placed"
+                " by the ring timing, so the edges that perform them are exact.  After the"
+                " disables of %d cycles or less the symbol read at the re-enable edge is"
+                " still live, the last of its interval for %s cycles, and each branch"
+                " rejoins and settles before the next disable."
+                % (_series(REENABLE_LENGTHS), _series(REENABLE_BRANCHES), LIVE_LIMIT,
+                   _series([n for n in REENABLE_LENGTHS if LIVE_LIMIT - SHORT_OFFSET
+                            < n <= LIVE_LIMIT])),
+                "2.4, 2.5, 2.10, I 4.2", spacing=REENABLE_SPACING)
+    for ep in episodes:
+        enables = 0xF & ~(1 << ep["branch"])
+        case.write(ep["off"], pm.REG_CTRL, enables, land=ep["fall"] - 1)
+        case.write(ep["on"], pm.REG_CTRL, 0xF, land=ep["rise"] - 1)
+    case.episodes = episodes
+    return case
+
+
+def check_reenable(case, trace, model):
+    """All four included at F; the symbol read at E live exactly for the
+    short disables; every live symbol read within the drain; and the branch
+    back in the sum, settled, before the next disable."""
+    def included(n, branch):
+        return (trace[n + R4_LAG][4] >> branch) & 1
+
+    rows = []
+    ends = [ep["fall"] for ep in case.episodes[1:]] + [case.length]
+    for ep, end in zip(case.episodes, ends):
+        b, fall, rise = ep["branch"], ep["fall"], ep["rise"]
+        if trace[fall][4] != 0xF:
+            raise AssertionError("reenable: set 0x%x at F %d" % (trace[fall][4], fall))
+        symbol = rise - READ_LAG
+        live = included(symbol, b)
+        if live != (ep["length"] <= LIVE_LIMIT):
+            raise AssertionError("reenable: symbol %d read at E %d is %s"
+                                 % (symbol, rise, "live" if live else "dead"))
+        gap = next(n for n in range(fall - READ_LAG, end - R4_LAG) if not included(n, b))
+        last = gap - 1
+        if last + READ_LAG > fall + DRAIN_LAST:
+            raise AssertionError("reenable: live symbol %d read after the drain" % last)
+        back = next((n for n in range(gap, end - R4_LAG) if included(n, b)), None)
+        if back is None:
+            raise AssertionError("reenable: branch %d does not rejoin after %d" % (b, rise))
+        join = back + R4_LAG
+        settle = next((d for d in model.settle_decisions if d[1] == b and join < d[0] < end),
+                      None)
+        if settle is None or any(trace[n][4] != 0xF for n in range(settle[0], end)):
+            raise AssertionError("reenable: branch %d not settled and included before %d"
+                                 % (b, end))
+        position = (symbol - frame(0)) % 128
+        rows.append(dict(ep, symbol=symbol, position=position, live=live,
+                         last_read=last + READ_LAG, join=join, settle=settle[0]))
+    return rows
+
+
+# ---------------------------------------------------------------------------
+# 15 ring_reset_write
+# ---------------------------------------------------------------------------
+
+# A coefficient write is pending on the symbol side from the ring edge that
+# samples its status word, where the node raises the request, to the third
+# symbol edge after it, which performs the write.  A ring reset falls in each
+# symbol cycle of that span and in the cycle before and after it.  Before the
+# request the frame is lost and the word keeps its value, and after the
+# performing edge the write is done.  In between the interface leaves open
+# whether the symbol side performs the write, so those writes carry the value
+# that the word already holds.  Either way the table keeps it, and only a
+# write that lands in another word or register can change the outputs.
+PENDING_SEED = 1515
+PENDING_BRANCH = 1
+PENDING_WORD = (10, 0)
+NEXT_WORD = (5, 3)
+PENDING_FIRST = 0x0213
+PENDING_VALUES = {"before": 0x02C6, "after": 0x0375}
+NEXT_VALUES = (0x0151, 0x01E4, 0x0262, 0x02D9, 0x0348)
+PENDING_TIMINGS = ("before", "request", "first", "second", "after")
+PENDING_START = frame(9)
+PENDING_RESET = 40
+PIN_MARGIN_PS = 2000
+AFTER_RELEASE = 80
+
+
+def pending_slot(timing, cycle):
+    """Ring reset cycle for a write frame sent for `cycle`, or None when the
+    clock phases leave less than PIN_MARGIN_PS around the request."""
+    request = ring_time(ring_edge_after(cycle) + 3)
+    n = perform_edge(cycle) - 2
+    if request_clearance(cycle) < PIN_MARGIN_PS:
+        return None
+    if timing == "before":
+        reset = max(m for m in range(n - 2, n + 1) if pin_time(m) <= request - PIN_MARGIN_PS)
+    elif timing == "request":
+        reset = n
+        if pin_time(n) < request + PIN_MARGIN_PS:
+            return None
+    else:
+        reset = n + {"first": 1, "second": 2, "after": 3}[timing]
+    fall = pin_time(reset)
+    edge = first_edge_after(fall)
+    if min(ring_time(edge) - fall, fall - ring_time(edge - 1)) < PIN_MARGIN_PS:
+        return None
+    return reset
+
+
+def reset_length(start):
+    """Reset length from PENDING_RESET on whose release keeps EDGE_MARGIN_PS
+    from the ring edges."""
+    for length in range(PENDING_RESET, PENDING_RESET + 8):
+        edge = first_edge_after(pin_time(start + length))
+        if (ring_time(edge) - pin_time(start + length) >= EDGE_MARGIN_PS
+                and pin_time(start + length) - ring_time(edge - 1) >= EDGE_MARGIN_PS):
+            return length
+    raise AssertionError("ring_reset_write: no release clear of the ring edges after %d" % start)
+
+
+def quiet_write(cycle, point, exact=False):
+    """First cycle from `cycle` whose write lands where no track point reads
+    the row of `point`, at the modelled landing or at the performing edge."""
+    while True:
+        land = perform_edge(cycle) if exact else cycle + RING_LAND
+        if row_clear(point, read_position(land)):
+            return cycle
+        cycle += 1
+
+
+def ring_reset_write():
+    link = Link(1, PENDING_SEED)
+    case = Case("ring_reset_write", link,
+                "Four branches at 35 dB with independent phase noise (0.002 rad per symbol)."
+                "  A coefficient write of branch %d is followed by a ring-domain reset alone,"
+                " falling in each symbol cycle in which the write is pending on the symbol"
+                " side and in the cycles before and after.  The word keeps its value when the"
+                " reset comes before the request and takes the new one when it comes after"
+                " the performing edge.  Writes whose outcome the interface leaves open carry"
+                " the value already held.  After each reset the word is read back and the"
+                " next write, to another word, is performed and read back.  Word 0 of the"
+                " table, word 0 of branch 0 and CTRL are read at the end." % PENDING_BRANCH,
+                "I 3.3, I 4.1, I 6, 2.7")
+    word = coef_address(PENDING_BRANCH, *PENDING_WORD)
+    other = coef_address(PENDING_BRANCH, *NEXT_WORD)
+    case.write(150, word, PENDING_FIRST)
+    held = PENDING_FIRST
+    cycle = PENDING_START
+    case.resets = []
+    for timing, value in zip(PENDING_TIMINGS, NEXT_VALUES):
+        exact = timing == "after"
+        while True:
+            cycle = quiet_write(cycle, PENDING_WORD[0], exact)
+            reset = pending_slot(timing, cycle)
+            if reset is not None:
+                break
+            cycle += 1
+        data = PENDING_VALUES.get(timing, held)
+        outcome = {"before": "lost", "after": "performed"}.get(timing, "open")
+        case.train(cycle, [(KIND_WRITE, word, data, outcome)])
+        if exact:
+            case.events[-1]["land"] = perform_edge(cycle)
+            held = data
+        length = reset_length(reset)
+        case.ring_reset(reset, length)
+        case.resets.append({"timing": timing, "cycle": cycle, "reset": reset, "length": length,
+                            "data": data, "outcome": outcome})
+
+        after = reset + length + AFTER_RELEASE
+        case.read(after, word)
+        after = quiet_write(after + ACCESS_SPACING, NEXT_WORD[0])
+        case.write(after, other, value)
+        case.read(after + ACCESS_SPACING, other)
+        cycle = after + 2 * ACCESS_SPACING
+    for addr in (coef_address(PENDING_BRANCH, 0, 0), coef_address(0, 0, 0), pm.REG_CTRL,
+                 word, other):
+        case.read(cycle, addr)
+        cycle += ACCESS_SPACING
+    length = cycle + 200
+
+    link = Link(length, PENDING_SEED)
+    traffic(link, PENDING_SEED, snr_db=35.0, step_sd=0.002)
+    case.link = link
+    case.length = length
+    return case
+
+
+def check_ring_reset_write(case, pins, outputs, read_values):
+    """Read back as the rules give it, and outputs that would show the other
+    outcome of a certain write, or an open write landing in word 0 of the
+    table or in CTRL."""
+    word = coef_address(PENDING_BRANCH, *PENDING_WORD)
+    reset = pm.PdvcModel(POINTS)
+    held = {}
+    for index, ev in enumerate(case.events):
+        if ev["kind"] == KIND_WRITE and ev["outcome"] in ("ok", "performed"):
+            held[ev["addr"]] = held_value(ev)
+        elif ev["kind"] == KIND_READ:
+            want = held.get(ev["addr"], reset.read(ev["addr"]))
+            if read_values[index] != want:
+                raise AssertionError("ring_reset_write: read at %d of 0x%04x gives 0x%04x,"
+                                     " not 0x%04x" % (ev["cycle"], ev["addr"],
+                                                      read_values[index], want))
+
+    def differ(index, addr, outcome):
+        variant = copy.copy(case)
+        variant.events = [dict(ev) for ev in case.events]
+        ev = variant.events[index]
+        ev["addr"], ev["outcome"] = addr, outcome
+        ev["land"] = perform_edge(ev["cycle"])
+        other = simulate(variant, pins, POINTS)[1]
+        return sum(1 for a, b in zip(outputs, other) if a != b)
+
+    rows = []
+    for entry in case.resets:
+        index = next(i for i, ev in enumerate(case.events) if ev["cycle"] == entry["cycle"])
+        if entry["outcome"] == "lost":
+            shown = {"performed": differ(index, word, "performed")}
+        elif entry["outcome"] == "performed":
+            shown = {"lost": differ(index, word, "lost")}
+        else:
+            shown = {"in word 0": differ(index, coef_address(PENDING_BRANCH, 0, 0),
+                                         "performed"),
+                     "in CTRL": differ(index, pm.REG_CTRL, "performed")}
+        if min(shown.values()) == 0:
+            raise AssertionError("ring_reset_write: the outputs do not show the write at %d"
+                                 % entry["cycle"])
+        rows.append(dict(entry, shown=shown, perform=perform_edge(entry["cycle"])))
+    return rows
+
+
+# ---------------------------------------------------------------------------
+# 16 double_join
+# ---------------------------------------------------------------------------
+
+# Three branches miss one group together, so the fourth stays alone with
+# every weight.  Two of the three return in one interval beside it and the
+# staying branch leaves in the next, while the third is still out.  LMS runs
+# on the pilots alone, so the weights hold between pilot groups and can be
+# read over the ring.  The staying branch runs at a gain of 1.1 with AGC tag
+# 64, too strong, so the pilot steps lower both joiners and the one with the
+# smaller gain keeps the larger weight.  That is branch 2, at half gain with
+# AGC tag 64.  In the first episode it joins second and receives the leaving
+# weight, so the first joiner is left near 0.  In the second it joins first,
+# receives the weight and gives a share to the other.  Data symbols are inner
+# points, so the gains do not turn data decisions.
+JOIN_SEED = 1616
+JOIN_SNR = 45.0
+JOIN_LMS = 0x007F
+JOIN_GAINS = (1.1, 1.0, 0.5, 1.0)
+JOIN_EPISODES = ((12, 0, 1, 2, 3), (29, 0, 2, 3, 1))
+JOIN_READ = (290, 354)
+
+
+def double_join():
+    length = frame(JOIN_EPISODES[-1][0] + 14) + LATENCY + 200
+    link = Link(length, JOIN_SEED)
+    rng = random.Random(JOIN_SEED)
+    for b in range(4):
+        link.add_phase([b], 0, link.length, rng.uniform(-math.pi, math.pi))
+        link.fill(link.gain, [b], 0, link.length, JOIN_GAINS[b])
+        link.fill(link.snr_db, [b], 0, link.length, JOIN_SNR)
+    link.inner_data(0, link.length, JOIN_SEED)
+    case = Case("double_join", link,
+                "Four branches at %.0f dB with inner-point data and LMS on the pilots alone (LMS"
+                " 0x%04x).  Three branches miss one pilot group together, so branch 0 stays"
+                " alone, two of the three return at one interval boundary beside it, and"
+                " branch 0 leaves one interval later, while the third is still out.  The"
+                " weight of branch 0 goes to the larger of the two pending weights, and the"
+                " joiners settle one per interval.  Branches 0 and 2 run at 1.1 and 0.5 of"
+                " their level with AGC tag 64.  With branches 1 and 2 joining, branch 2"
+                " receives and branch 1 is left near 0; with branches 2 and 3, branch 2"
+                " receives and branch 3 takes a share of it.  The weights are read over the"
+                " ring between pilot groups." % (JOIN_SNR, JOIN_LMS),
+                "2.4, 2.9 weight restart, 2.9 settle, I 4.1")
+    case.write(150, pm.REG_LMS, JOIN_LMS)
+    case.episodes = []
+    for g, stay, early, late, out in JOIN_EPISODES:
+        drop_last_pilot_flag(link, [early, late, out], g)
+        drop_last_pilot_flag(link, [out], g + 3)
+        drop_last_pilot_flag(link, [stay], g + 8)
+        reads = ((g + 5, early, late), (g + 6, stay, late), (g + 7, early, late),
+                 (g + 9, out, late), (g + 14, stay, early))
+        for k, *branches in reads:
+            for offset, b in zip(JOIN_READ, branches):
+                case.read(frame(k) + offset, pm.REG_WEIGHT + b)
+        case.episodes.append({"group": g, "stay": stay, "early": early, "late": late,
+                              "out": out})
+    return case
+
+
+def check_double_join(case, trace, model):
+    """Each episode: the join of two branches beside the one that stays, its
+    leave one interval later with the weight going to a pending branch, and
+    the two settles that follow."""
+    rows = []
+    restarts = [(n, trace[n - 1][4], trace[n - 1][3], trace[n - 1][2], trace[n][2])
+                for n in range(1, len(trace)) if trace[n - 1][3] != trace[n - 1][4]]
+    for ep in case.episodes:
+        stay, early, late = ep["stay"], ep["early"], ep["late"]
+        pair = (1 << early) | (1 << late)
+        join = next((r for r in restarts if r[1] == 1 << stay and r[2] == (1 << stay) | pair),
+                    None)
+        if join is None:
+            raise AssertionError("double_join: branches %d and %d never join beside %d"
+                                 % (early, late, stay))
+        leave = next((r for r in restarts if r[0] > join[0]), None)
+        if leave is None or leave[0] != join[0] + 128 or leave[1] != join[2] or leave[2] != pair:
+            raise AssertionError("double_join: branch %d does not leave one interval after"
+                                 " the join at %d" % (stay, join[0]))
+        before, after = leave[3], leave[4]
+        receiver = max((early, late), key=lambda b: (before[b], -b))
+        if receiver != min((early, late), key=lambda b: JOIN_GAINS[b]):
+            raise AssertionError("double_join: branch %d receives at %d" % (receiver, leave[0]))
+        if after[receiver] != pm.sat(before[receiver] + before[stay], 16) or after[stay] != 0:
+            raise AssertionError("double_join: the weight of branch %d does not go to %d"
+                                 % (stay, receiver))
+        settles = [d for d in model.settle_decisions if join[0] < d[0] < leave[0] + 2 * 128 + 8]
+        if [d[1] for d in settles] != [early, late] or settles[0][2] != stay:
+            raise AssertionError("double_join: settles %s after the join at %d"
+                                 % (settles, join[0]))
+        final = trace[settles[1][0] + 1][2]
+        rows.append(dict(ep, join=join[0], leave=leave[0], before=before, after=after,
+                         receiver=receiver, settles=settles, final=final))
+    return rows
+
+
+# ---------------------------------------------------------------------------
+# 17 single_join, release 2.2 only
+# ---------------------------------------------------------------------------
+
+# Only branches 0 and 1 are enabled, at one SNR, so when branch 1 misses a
+# pilot group branch 0 stays alone and is the single reference of the settle
+# that follows the rejoin.  The SNR of each episode puts the joiner at no
+# grade, grade 2 and grade 3 of release 2.1.  WEIGHT1 and WEIGHT0 are read
+# after each settle, each landing inside inner points, as in rejoin_good.
+SINGLE_SEED = 1717
+SINGLE_ENABLES = 0x0003
+SINGLE_STAY = 0
+SINGLE_JOINER = 1
+SINGLE_FIRST = 9
+SINGLE_SPACING = 9
+SINGLE_SNRS = (30.0, 36.0, 34.0)
+SINGLE_GRADES = (0, 2, 3)
+SINGLE_TAIL = 64
+
+# The joiner's first full interval is g + 5 for a miss of group g, and its
+# settle is decided where position 0 of interval g + 6 reaches C4.
+SETTLE_AFTER_MISS = 6
+
+
+def single_join():
+    groups = [SINGLE_FIRST + SINGLE_SPACING * k for k in range(len(SINGLE_SNRS))]
+    landings = []
+    for g in groups:
+        decision = frame(g + SETTLE_AFTER_MISS) + LATENCY
+        joiner = weight_read_landing(decision + LAND_TOLERANCE)
+        landings.append((joiner, weight_read_landing(joiner + ACCESS_SPACING)))
+    length = landings[-1][1] + LAND_TOLERANCE + SINGLE_TAIL
+
+    link = Link(length, SINGLE_SEED)
+    traffic(link, SINGLE_SEED, snr_db=SINGLE_SNRS[0], step_sd=0.0)
+    pair = [SINGLE_STAY, SINGLE_JOINER]
+    for k, (g, snr) in enumerate(zip(groups, SINGLE_SNRS)):
+        link.fill(link.snr_db, pair, frame(g - 2), length, snr)
+        drop_last_pilot_flag(link, [SINGLE_JOINER], g)
+        for n, landing in enumerate(landings[k]):
+            centre = landing - LATENCY
+            link.inner_data(centre - INNER_SPAN, centre + INNER_SPAN, SINGLE_SEED + 2 * k + n)
+    case = Case("single_join", link,
+                "Only branches %d and %d enabled, at one SNR with fixed phase offsets and"
+                " own gains.  Branch %d misses pilot flag 3 of groups %s, joins beside branch"
+                " %d alone at weight 0 and settles one interval later with branch %d as the"
+                " single reference, at %s dB per branch.  Release 2.1 gives these joins %s;"
+                " release 2.2 raises grades 2 and 3 one step.  WEIGHT%d and WEIGHT%d are read"
+                " after each settle."
+                % (SINGLE_STAY, SINGLE_JOINER, SINGLE_JOINER, _series(groups), SINGLE_STAY,
+                   SINGLE_STAY, _series("%.0f" % snr for snr in SINGLE_SNRS),
+                   _series(grade_word(grade) for grade in SINGLE_GRADES), SINGLE_JOINER,
+                   SINGLE_STAY),
+                "2.9 weight restart, 2.9 settle, I 4.1")
+    case.write(150, pm.REG_CTRL, SINGLE_ENABLES)
+    for joiner, stay in landings:
+        case.read(joiner - RING_LAND, pm.REG_WEIGHT + SINGLE_JOINER)
+        case.read(stay - RING_LAND, pm.REG_WEIGHT + SINGLE_STAY)
+    case.groups = groups
+    case.landings = landings
+    return case
+
+
+def grade_word(grade):
+    return "grade %d" % grade if grade else "no grade"
+
+
+def plain_grade(error, ref_error):
+    """Grade of releases 1.1 to 2.1 from the two interval error sums."""
+    for k, (scale_j, scale_r, _, _) in enumerate(pm.SETTLE_GRADES):
+        if scale_j * error <= scale_r * ref_error:
+            return k + 1
+    return 0
+
+
+def raised_grade(grade):
+    return grade - 1 if grade > 1 else grade
+
+
+def check_single_join(case, trace, model, read_values, base):
+    """Each episode: branch 1 joins beside branch 0 alone, the pair stays
+    included until both reads have landed, and the settle against branch 0
+    takes the release 2.1 grade raised one step, with a share that differs
+    from release 2.1 wherever that grade is 2 or 3."""
+    pair = (1 << SINGLE_STAY) | (1 << SINGLE_JOINER)
+    joins = check_join(trace, SINGLE_JOINER)
+    if len(joins) != len(case.groups):
+        raise AssertionError("single_join: %d joins for %d episodes" % (len(joins),
+                                                                        len(case.groups)))
+    reads = {case.events[i]["cycle"]: i for i in read_values}
+    bit = 1 << SINGLE_JOINER
+    leaves = [n for n in range(1, len(trace))
+              if trace[n - 1][4] & bit and not trace[n - 1][3] & bit]
+    rows = []
+    for k, (g, join) in enumerate(zip(case.groups, joins)):
+        leave = max((n for n in leaves if n < join), default=None)
+        if leave is None or (join - leave) % 128:
+            raise AssertionError("single_join: no leave of whole intervals before the join"
+                                 " at %d" % join)
+        if trace[join - 1][4] != 1 << SINGLE_STAY:
+            raise AssertionError("single_join: branch %d joins beside set 0x%x at %d"
+                                 % (SINGLE_JOINER, trace[join - 1][4], join))
+        last = case.landings[k][1] + LAND_TOLERANCE
+        if any(trace[n][3] != pair or trace[n][4] != pair for n in range(join, last + 1)):
+            raise AssertionError("single_join: the pair is not included from %d to %d"
+                                 % (join, last))
+        edge = frame(g + SETTLE_AFTER_MISS) + LATENCY
+        found = [d for d in model.settle_decisions if d[0] == edge]
+        old = [d for d in base["decisions"] if d[0] == edge]
+        for rule, decisions in (("2.2", found), ("2.1", old)):
+            if [d[1:3] for d in decisions] != [(SINGLE_JOINER, SINGLE_STAY)]:
+                raise AssertionError("single_join: release %s settles %s at %d"
+                                     % (rule, decisions, edge))
+        now, then = found[0], old[0]
+        want = SINGLE_GRADES[k]
+        if then[5] != want or plain_grade(now[3], now[4]) != want:
+            raise AssertionError("single_join: the join at %d takes grade %d in release 2.1"
+                                 " and %d from the release 2.2 errors, not %d"
+                                 % (join, then[5], plain_grade(now[3], now[4]), want))
+        if now[5] != raised_grade(want):
+            raise AssertionError("single_join: release 2.2 grades the join at %d %d"
+                                 % (join, now[5]))
+        if want > 1 and now[6] == then[6]:
+            raise AssertionError("single_join: share %d in both releases at %d"
+                                 % (now[6], edge))
+        weights = []
+        for landing in case.landings[k]:
+            index = reads[landing - RING_LAND]
+            weights.append((pm.sign_extend(base["read_values"][index], 16),
+                            pm.sign_extend(read_values[index], 16)))
+        if want > 1 and weights[0][0] == weights[0][1]:
+            raise AssertionError("single_join: WEIGHT%d after the settle at %d reads %d in"
+                                 " both releases" % (SINGLE_JOINER, edge, weights[0][0]))
+        rows.append({"group": g, "snr": SINGLE_SNRS[k], "out": (join - leave) // 128,
+                     "join": join, "settle": edge,
+                     "now": now, "then": then, "weights": weights,
+                     "landings": case.landings[k]})
+    raised = min(row["settle"] for row in rows if row["now"][5] != row["then"][5])
+    first = base["change"]["first"]
+    if first is None or first <= raised:
+        raise AssertionError("single_join: first output that differs from release 2.1 at %s,"
+                             " the first raised settle at %d" % (first, raised))
+    return rows
 
 
 # ---------------------------------------------------------------------------
@@ -1957,6 +2540,162 @@ def rejoin_section(entry):
     return lines
 
 
+def _against(value):
+    if value == 0:
+        return "at"
+    return "%d %s" % (abs(value), "before" if value < 0 else "after")
+
+
+def reenable_section(entry):
+    rows = entry["reenable"]
+    lines = _para(
+        "reenable disables one branch at a time with a write of CTRL and enables it again"
+        " with a second write, while all four branches are included.  F is the first edge"
+        " that samples BR_EN low and E the first that samples it high again, so the branch"
+        " is disabled for E - F cycles.  The model lands both writes at the edges that"
+        " perform them: the node raises the request at the ring edge that samples the"
+        " status word, and the symbol side performs the access at its third edge after"
+        " the request (interface, section 3.3).  Every request lies at least %.1f ns from"
+        " a symbol edge." % (CLEARANCE_PS / 1000.0))
+    lines += _para(
+        "Symbol n is read at edge n + %d.  Its interval k is included only if pilot group"
+        " k+2 was measured, at edge %d + 128(k+2) + %d, so the symbol read at E is live"
+        " only when that decision came before F.  This holds for E - F of up to %d cycles,"
+        " with F right after the decision and the last symbol of interval k read at E."
+        "  The gate of section 2.10 passes every edge up to F + %d and every edge from E"
+        " on, and the section selects the read bank at every edge that the gate passes"
+        " except E.  When E - F is %d or less and the symbol due at E is live, a read that"
+        " is not selected there puts a stale or unknown word into the sum.  The model"
+        " reads every symbol, so the testbench finds such a skip at the outputs.  The"
+        " disables are listed in the following table, with the symbol due at E (input"
+        " cycle and interval position), the edge at which the last live symbol of the"
+        " branch is read, and the edges at which the branch rejoins the sum in R4 and"
+        " settles." % (READ_LAG, frame(0), pm.DECISION, LIVE_LIMIT, DRAIN_LAST, LIVE_LIMIT))
+    table = []
+    for row in rows:
+        table.append((row["branch"], row["fall"], row["rise"], row["length"],
+                      _against(row["rise"] - row["fall"] - DRAIN_LAST),
+                      "%d (%d)" % (row["symbol"], row["position"]),
+                      "yes" if row["live"] else "no",
+                      "F + %d" % (row["last_read"] - row["fall"]), row["join"],
+                      row["settle"] + 1))
+    lines += _list_table(("Branch", "F", "E", "E - F", "E against F + %d" % DRAIN_LAST,
+                          "Symbol due at E", "Live", "Last live read", "Rejoins",
+                          "Settles"), table, (7, 7, 7, 6, 10, 12, 6, 9, 8, 8))
+    lines += _para(
+        "The last live symbol of a disabled branch is read by F + %d at the latest, well"
+        " inside the drain to F + %d." % (max(row["last_read"] - row["fall"] for row in rows),
+                                           DRAIN_LAST))
+    lines += _para(
+        "Disables of 1, 2, 143 and 321 cycles cannot be made on this testbench.  Two"
+        " accesses need their headers at least %d ring cycles apart, one deadline and"
+        " one round trip of the handshake, so that the node is idle again when the"
+        " second status word arrives, which gives at least %d cycles.  The edges that"
+        " perform accesses follow the ring edges, %.2f symbol cycles apart, so two of"
+        " them j ring cycles apart differ by j times %.2f rounded down or up: 141 or 142"
+        " for 42 ring cycles, 144 or 145 for 43, 319 or 320 for 95 and 322 or 323 for"
+        " 96.  The case uses %d and %d for the shortest disables, for which the symbol"
+        " due at E can be live at any interval position of E - F - 15 or more, 144 for the"
+        " shortest after 142, whose symbol due at E is dead at every placement, and 322,"
+        " after which the gate stays closed for the two edges F + 320 and F + 321"
+        " instead of one.  Each branch settles before the next disable, so every"
+        " disable starts from four included branches."
+        % (REENABLE_HEADERS, min(REENABLE_LENGTHS), RING_PERIOD_PS / SYM_PERIOD_PS,
+           RING_PERIOD_PS / SYM_PERIOD_PS, min(REENABLE_LENGTHS),
+           sorted(REENABLE_LENGTHS)[1]))
+    return lines
+
+
+def pending_section(entry):
+    rows = entry["pending"]
+    point, tap = PENDING_WORD
+    lines = _para(
+        "ring_reset_write writes coefficient %d of point %d of branch %d and follows the"
+        " write with a ring-domain reset alone, five times.  The write is pending on the"
+        " symbol side from the ring edge that samples its status word, where the node"
+        " raises the request, up to the third symbol edge after the request, which"
+        " performs it (interface, section 3.3).  With n the first symbol edge after the"
+        " request, the reset pin falls before the request, between the request and n,"
+        " between n and n + 1, between n + 1 and the performing edge n + 2, and just after"
+        " that edge.  Every fall keeps %.0f ns from the ring edges, every release %.0f ns,"
+        " and every request keeps %.0f ns from the symbol edges."
+        % (tap, point, PENDING_BRANCH, PIN_MARGIN_PS / 1000.0, EDGE_MARGIN_PS / 1000.0,
+           PIN_MARGIN_PS / 1000.0))
+    lines += _para(
+        "A reset before the request loses the frame (interface, section 6), so the word"
+        " keeps its value.  A reset after the performing edge comes after the write, and"
+        " only the answer is lost.  Between them the interface leaves open whether the"
+        " symbol side performs the write, but the node holds the address, the data and"
+        " the command in registers without reset (section 3.3), so a write that is"
+        " performed goes to the word that its frame names.  These writes carry the value"
+        " that the word already holds, so both outcomes leave the same table.  Every"
+        " write of the five carries flags[1], because its answer is lost, and the model"
+        " lands the one after the performing edge at that edge.  After each reset the word"
+        " is read back, a write to coefficient %d of point %d follows as the next write,"
+        " and that word is read back too.  Word 0 of the table, word 0 of branch 0 and"
+        " CTRL are read at the end.  The resets are listed in the following table, with"
+        " the outputs that differ in a model run with the other outcome of a certain"
+        " write, or with an open write landing in word 0 of the table or in CTRL."
+        % (NEXT_WORD[1], NEXT_WORD[0]))
+    names = {"before": "before the request", "request": "between the request and n",
+             "first": "between n and n + 1", "second": "between n + 1 and n + 2",
+             "after": "just after n + 2"}
+    outcomes = {"lost": "not performed", "open": "open, value held",
+                "performed": "performed"}
+    table = []
+    for row in rows:
+        shown = ", ".join("%s: %d" % item for item in row["shown"].items())
+        table.append((names[row["timing"]], row["cycle"], row["perform"], row["reset"],
+                      row["length"], "0x%04x" % row["data"], outcomes[row["outcome"]], shown))
+    lines += _list_table(("Reset falls", "Write cycle", "Performing edge", "Reset cycle",
+                          "Length", "Value", "Outcome", "Outputs that differ, with the write"),
+                         table,
+                         (16, 8, 10, 8, 7, 8, 12, 16))
+    return lines
+
+
+def double_join_section(entry):
+    rows = entry["double"]
+    lines = _para(
+        "double_join runs LMS on the pilots alone (LMS 0x%04x) with inner-point data, so"
+        " the weights move only at pilot groups, restarts and settles, and each read of a"
+        " WEIGHT lands between pilot groups.  Branches 0 and 2 run at %.1f and %.1f of"
+        " their level with AGC tag 64.  Three branches miss pilot flag 3 of one group"
+        " together, so branch 0 stays alone with every weight.  Two of the three join at"
+        " one boundary beside it, and branch 0 misses flag 3 of the group that makes it"
+        " leave one interval later, while the third branch is still out.  Alone, branch"
+        " 0 is too strong, so the pilot steps lower the weights of both joiners, and the"
+        " one with the smaller gain, branch 2, holds the larger weight when branch 0 leaves"
+        " and receives its weight (specification, section 2.9).  The first joiner settles"
+        " at the next S0 against branch 0, whose weight is then 0, and the second one"
+        " interval later against the first.  The episodes are listed in the following"
+        " table, with the weights before and after the leave and after the second"
+        " settle." % (JOIN_LMS, JOIN_GAINS[0], JOIN_GAINS[2]))
+    table = []
+    for row in rows:
+        settles = []
+        for edge, joiner, ref, error, ref_error, grade, amount in row["settles"]:
+            share = ("%s of its weight, %d" % (GRADE_NAMES[grade], amount) if grade
+                     else "no share")
+            settles.append("%d: branch %d against branch %d, %s" % (edge + 1, joiner, ref,
+                                                                    share))
+        table.append((row["group"], "%d and %d" % (row["early"], row["late"]), row["join"],
+                      row["leave"], "%s to %s" % (row["before"], row["after"]),
+                      "; ".join(settles), "%s" % (row["final"],)))
+    lines += _list_table(("Group missed", "Joiners", "Join", "Leave", "Weights at the leave",
+                          "Settles", "Weights after"), table, (8, 8, 7, 7, 24, 30, 16))
+    first = rows[0]
+    lines += _para(
+        "In the first episode branch %d receives, and branch %d, as good a branch as the"
+        " others, settles against the weight of 0 that branch 0 left and keeps a weight of"
+        " %d, as the design review describes for this order of events (Pabna-DVC design"
+        " review, section 6).  In the second branch %d receives and branch %d takes a"
+        " share of it."
+        % (first["receiver"], first["early"], first["final"][first["early"]],
+           rows[1]["receiver"], rows[1]["late"]))
+    return lines
+
+
 def write_readme(directory, facts):
     lines = ["=" * 20, "Pabna-DVC test cases", "=" * 20, ""]
     lines += _para(
@@ -1981,7 +2720,8 @@ def write_readme(directory, facts):
     sized = dict(SIZES).values()
     plain = [n for n in facts if n not in sized]
     total = sum(facts[n]["case"].length for n in plain)
-    words = {9: "nine", 10: "ten", 11: "eleven", 12: "twelve", 13: "thirteen"}
+    words = {9: "nine", 10: "ten", 11: "eleven", 12: "twelve", 13: "thirteen",
+             14: "fourteen", 15: "fifteen", 16: "sixteen"}
     lines += _para(
         "The %s cases without a size suffix hold %d cycles together.  The cases"
         " workload_p32 and workload_p64 have no params file, so the script that runs"
@@ -2056,6 +2796,13 @@ def write_readme(directory, facts):
     if "loops" in facts:
         for n in facts["loops"]["low_transfers"]:
             rows.append(("``loops``", "Branches 1 to 3 leave, weight 0 saturates at -32768", n))
+    if "double_join" in facts:
+        for row in facts["double_join"]["double"]:
+            rows.append(("``double_join``", "Branches %d and %d join beside branch %d at"
+                         " weight 0" % (row["early"], row["late"], row["stay"]), row["join"]))
+            rows.append(("``double_join``", "Branch %d leaves, its weight %d goes to"
+                         " pending branch %d" % (row["stay"], row["before"][row["stay"]],
+                                                 row["receiver"]), row["leave"]))
     for name, entry in facts.items():
         rows += entry.get("settles", [])
     if "restart_low" in facts:
@@ -2080,6 +2827,18 @@ def write_readme(directory, facts):
         " flags[1] too, although its outcome is certain, because it is never answered."
         "  Every access is a full frame with HOP 0."
         % (RING_LAND, SLOW_LAND, LAND_TOLERANCE))
+    if "reenable" in facts or "ring_reset_write" in facts:
+        lines += _para(
+            "Two cases land writes at the exact edge that performs them, which the"
+            " generator finds from the ring timing of the testbench given below: the"
+            " node raises the request at the ring edge that samples the status word, and"
+            " the symbol side performs the access at its third edge after the request."
+            "  These are the CTRL writes of reenable, which set the length of each"
+            " disable and are not moved by %d cycles, and the write of ring_reset_write"
+            " that a ring reset follows just after its performing edge.  That write and"
+            " the other writes followed by a ring reset carry flags[1], because the reset"
+            " loses their answers.  The section on the ring reset at a pending table"
+            " write gives their outcomes." % LAND_TOLERANCE)
     lines += _para(
         "Some accesses are placed on consecutive cycles, so that the testbench sends"
         " their frames back to back.  Their outcomes follow from the clock phases of"
@@ -2196,6 +2955,21 @@ def write_readme(directory, facts):
         section += 1
         lines += rejoin_section(facts["rejoin_good"])
 
+    if "reenable" in facts:
+        lines += _title("%d Branch re-enable" % section)
+        section += 1
+        lines += reenable_section(facts["reenable"])
+
+    if "ring_reset_write" in facts:
+        lines += _title("%d Ring reset at a pending table write" % section)
+        section += 1
+        lines += pending_section(facts["ring_reset_write"])
+
+    if "double_join" in facts:
+        lines += _title("%d Two joins beside one branch" % section)
+        section += 1
+        lines += double_join_section(facts["double_join"])
+
     if "loops" in facts:
         stats = facts["loops"]["stats"]
         lines += _title("%d Limits" % section)
@@ -2233,11 +3007,165 @@ def write_readme(directory, facts):
         " a share in rejoin_weak, the joins and settles in the windows of rejoin_good"
         " and the release 1.0 restart missing its bounds, the ring timing of"
         " the trains and the lone header, the TAGs of the cut train, the read back and"
-        " the reach of every coefficient table, the four low restarts of restart_low and"
-        " the access timing of ring_slow.  It stops with an error when a check fails."
+        " the reach of every coefficient table, the four low restarts of restart_low,"
+        " the access timing of ring_slow, the length of every disable in reenable with"
+        " the symbol due at its re-enable live or dead and the branch back and settled"
+        " before the next, the ring timing of the resets in ring_reset_write with the read"
+        " back and the reach of each outcome, and the joins, leaves, receivers and settles"
+        " of double_join.  It stops with an error when a check fails."
         "  It also runs every case with the release 1.0 restart for section %d, and"
         " writes the window file of rejoin_good."
         % (ACQUISITION_LIMIT, REACQUISITION_LIMIT, settle_at))
+    with open(os.path.join(directory, "README.rst"), "w") as f:
+        f.write("\n".join(lines).rstrip() + "\n")
+
+
+def share_text(grade, amount):
+    return "%s, %d" % (GRADE_NAMES[grade], amount) if grade else "none"
+
+
+def settle_pairs(name, entry):
+    """Settle decisions of release 2.1 and 2.2 side by side, which must fall at
+    the same edges with the same joiners and references."""
+    now, then = entry["decisions"], entry["base"]["decisions"]
+    if [d[:3] for d in now] != [d[:3] for d in then]:
+        raise AssertionError("%s: the settles of release 2.1 and 2.2 fall apart: %s against %s"
+                             % (name, then, now))
+    return list(zip(then, now))
+
+
+def write_readme_22(directory, facts):
+    title = "Pabna-DVC test cases of release 2.2"
+    lines = ["=" * len(title), title, "=" * len(title), ""]
+    lines += _para(
+        "Release 2.2 changes the settle of a joining branch (specification, section 2.9)."
+        "  When the reference set ``first & ~pending`` holds a single branch, grades 2 and"
+        " 3 are raised one step, so grade 2 moves half of the reference's weight and grade"
+        " 3 three eighths.  A joiner that meets no grade still gets nothing.  A single"
+        " staying branch makes the decisions itself, so its own error reads low and an"
+        " equally good joiner was graded down (Pabna-DVC design review, section 6, finding"
+        " F1).  Each folder holds one case in the layout of the release 2.1 cases in"
+        " tests/cases.  The .hex files and this page are generated by model/gen_cases.py"
+        " and must not be edited by hand.")
+
+    own = [n for n, entry in facts.items() if entry.get("own")]
+    changed = [n for n, entry in facts.items() if not entry.get("own") and entry["changed"]]
+    same = [n for n, entry in facts.items() if not entry.get("own") and not entry["changed"]]
+
+    lines += _title("1 Cases")
+    lines += _para(
+        "The generator builds every release 2.1 case with both settles and keeps here the"
+        " cases whose files differ, together with %s, which release 2.2 alone has.  The"
+        " testbench reads them with +cases=tests/cases_22.  They are listed in the"
+        " following table." % (_series(own) if len(own) > 1 else own[0]))
+    rows = []
+    for name in changed + own:
+        entry = facts[name]
+        case = entry["case"]
+        if entry.get("own"):
+            files, why = "new", case.summary
+        else:
+            pairs = settle_pairs(name, entry)
+            raised = sum(1 for _, d in pairs if d[5] != plain_grade(d[3], d[4]))
+            files = ", ".join(entry["changed"])
+            why = ("%d of its %d settles %s raised against a single reference, and the"
+                   " later settles follow from the changed weights."
+                   % (raised, len(pairs), "is" if raised == 1 else "are"))
+        rows.append(("``%s``" % name, case.length, entry["valid"], files, why))
+    lines += _list_table(("Case", "Cycles", "First dec_valid", "Files that differ from"
+                          " release 2.1", "Why here"), rows, (14, 7, 8, 12, 55))
+    settles = sum(len(facts[n]["decisions"]) for n in same)
+    lines += _para(
+        "The other %d release 2.1 cases give the same files under release 2.2 and are run"
+        " from tests/cases: %s."
+        "  None of their %d settles meets grade 2 or 3 against a single reference."
+        % (len(same), ", ".join(same), settles))
+    for name in same:
+        entry = facts[name]
+        if any(d[5] != plain_grade(d[3], d[4]) for d in entry["decisions"]):
+            raise AssertionError("%s: a settle is raised, but the files do not change" % name)
+
+    lines += _title("2 Settle events")
+    lines += _para(
+        "The settles of the cases in this folder are listed in the following table, by the"
+        " edge of the decision (S0), with the interval error sums of joiner and reference"
+        " and the share in each release.  A share moves at the next edge.  A settle is"
+        " raised where release 2.2 gives a higher grade than the release 2.1 table for"
+        " the same error sums.")
+    rows = []
+    for name in changed + own:
+        for then, now in settle_pairs(name, facts[name]):
+            rows.append(("``%s``" % name, now[0], "%d against %d" % (now[1], now[2]),
+                         "%d and %d, %s" % (then[3], then[4], share_text(then[5], then[6])),
+                         "%d and %d, %s" % (now[3], now[4], share_text(now[5], now[6])),
+                         "yes" if now[5] != plain_grade(now[3], now[4]) else "no"))
+    lines += _list_table(("Case", "S0", "Joiner against reference", "Release 2.1: errors,"
+                          " share", "Release 2.2: errors, share", "Raised"),
+                         rows, (14, 7, 10, 25, 25, 7))
+    lines += _para("The outputs and ring reads that differ from release 2.1 are given in the"
+                   " following table.")
+    rows = []
+    for name in changed + own:
+        change = facts[name]["base"]["change"]
+        rows.append(("``%s``" % name, change["first"], change["count"],
+                     ", ".join(str(c) for c in change["reads"]) or "none"))
+    lines += _list_table(("Case", "First output that differs", "Outputs that differ",
+                          "Reads that differ (event cycle)"), rows, (14, 12, 12, 30))
+
+    if "single_join" in facts:
+        rows = facts["single_join"]["single"]
+        lines += _title("3 Single staying branch")
+        lines += _para(
+            "single_join enables branches %d and %d alone (CTRL 0x%04x at cycle 150), with"
+            " fixed phase offsets, own gains with the AGC tag that undoes them, and the"
+            " default loop settings.  Branch %d misses pilot flag 3 of groups %s, is left"
+            " out for %s intervals and joins beside branch %d alone at weight 0.  It settles"
+            " one interval later, and its reference set is branch %d alone.  Both branches"
+            " change SNR together at the first interval that branch %d misses.  WEIGHT%d is"
+            " read after each settle and WEIGHT%d %d cycles later, each landing inside %d"
+            " inner-point data symbols on each side of the symbol in C4, so the data step"
+            " of LMS is 0 around it.  The episodes are listed in the following table, with"
+            " the error ratio of joiner to reference in the release 2.2 run."
+            % (SINGLE_STAY, SINGLE_JOINER, SINGLE_ENABLES, SINGLE_JOINER,
+               _series(r["group"] for r in rows),
+               " or ".join(str(n) for n in sorted({r["out"] for r in rows})),
+               SINGLE_STAY, SINGLE_STAY,
+               SINGLE_JOINER, SINGLE_JOINER, SINGLE_STAY,
+               rows[0]["landings"][1] - rows[0]["landings"][0], INNER_SPAN))
+        table = []
+        for r in rows:
+            then, now = r["then"], r["now"]
+            table.append((r["group"], "%.0f" % r["snr"], r["join"], r["settle"],
+                          "%.3f" % (now[3] / now[4]),
+                          "%s, %s" % (grade_word(then[5]), share_text(then[5], then[6])),
+                          "%s, %s" % (grade_word(now[5]), share_text(now[5], now[6])),
+                          "%d and %d" % (r["weights"][0][0], r["weights"][1][0]),
+                          "%d and %d" % (r["weights"][0][1], r["weights"][1][1])))
+        lines += _list_table(("Group missed", "SNR (dB)", "Join", "S0", "Error ratio",
+                              "Release 2.1", "Release 2.2", "WEIGHT%d and WEIGHT%d, 2.1"
+                              % (SINGLE_JOINER, SINGLE_STAY), "WEIGHT%d and WEIGHT%d, 2.2"
+                              % (SINGLE_JOINER, SINGLE_STAY)),
+                             table, (7, 6, 7, 7, 7, 16, 16, 12, 12))
+        lines += _para(
+            "Grade 1 needs an error ratio of at most 19/16, grade 2 at most 27/16 and grade"
+            " 3 at most 19/8.  The joiner at %.0f dB meets no grade and keeps its start at"
+            " 0 in both releases, and the outputs agree up to the first raised settle."
+            % rows[0]["snr"])
+
+    lines += _title("%d Generation" % (4 if "single_join" in facts else 3))
+    lines += _para(
+        "``python3 model/gen_cases.py --release 2.2`` rebuilds this folder and this page,"
+        " and without the option the generator writes tests/cases for release 2.1.  With"
+        " the option it runs every case with the settle of release 2.2, checks it as for"
+        " release 2.1, runs it again with the settle of release 2.1 and writes it only"
+        " when a file differs.  For single_join it also checks that branch %d joins"
+        " beside branch %d alone, that the pair stays included until both reads have"
+        " landed, that release 2.1 gives the joins %s, that release 2.2 raises grades 2"
+        " and 3 one step from the same error sums, and that the shares, the WEIGHT%d"
+        " reads and the outputs differ between the releases wherever a grade is raised."
+        "  It stops with an error when a check fails."
+        % (SINGLE_JOINER, SINGLE_STAY, _series(grade_word(g) for g in SINGLE_GRADES),
+           SINGLE_JOINER))
     with open(os.path.join(directory, "README.rst"), "w") as f:
         f.write("\n".join(lines).rstrip() + "\n")
 
@@ -2248,16 +3176,18 @@ def write_readme(directory, facts):
 
 CASES = (workload, reset_sym, reset_ring, branch_events, loops, recovery,
          rejoin_weak, no_branch, ring_deadlock, coef_table, restart_low, ring_slow,
-         rejoin_good)
+         rejoin_good, reenable, ring_reset_write, double_join)
+CASES_22 = (single_join,)
 SIZES = ((32, "workload_p32"), (64, "workload_p64"))
 POINTS = 16
+RELEASE_FOLDERS = {"2.1": "cases", "2.2": "cases_22"}
 
 
-def build(case, points, directory, entry):
+def build(case, points, entry):
     check_events(case)
     pins = case.link.pins()
     starts = {ev["cycle"] + case.land - LAND_TOLERANCE for ev in case.events
-              if ev["kind"] == KIND_WRITE and ev["outcome"] == "ok"}
+              if ev["kind"] == KIND_WRITE and ev["outcome"] == "ok" and "land" not in ev}
     model, outputs, read_values, saved, trace, sampled = simulate(
         case, pins, points, starts, landing_probes(case))
     check_probes(case, read_values, sampled)
@@ -2268,7 +3198,7 @@ def build(case, points, directory, entry):
     entry["saved"] = saved
     lines = event_lines(case, read_values)
     check_cut_tags(case, lines)
-    write_case(os.path.join(directory, case.name), pins, outputs, lines)
+    entry["files"] = case_files(pins, outputs, lines)
     return pins, outputs, model, trace
 
 
@@ -2277,14 +3207,64 @@ def plain_workload(points):
     return simulate(plain, plain.link.pins(), points)[1]
 
 
-def generate(directory, only=None):
+def rule_run(case, pins, points, settle_22):
+    held = pm.SETTLE_22
+    pm.SETTLE_22 = settle_22
+    try:
+        return simulate(case, pins, points)
+    finally:
+        pm.SETTLE_22 = held
+
+
+def base_run(case, pins, points, entry, outputs):
+    """Files, settles and reads of the case with the settle of release 2.1."""
+    model, base_outputs, read_values = rule_run(case, pins, points, False)[:3]
+    files = dict(entry["files"])
+    files["expect.hex"] = file_text(pack_output(out) for out in base_outputs)
+    files["events.hex"] = file_text(event_lines(case, read_values))
+    return {"files": files, "decisions": list(model.settle_decisions),
+            "outputs": base_outputs, "read_values": read_values,
+            "change": release_change(case, outputs, entry["read_values"], base_outputs,
+                                     read_values)}
+
+
+def keep_case(directory, entry, release):
+    """Write the case, or for release 2.2 only a case of its own or one whose
+    files differ from release 2.1."""
+    name = entry["case"].name
+    if release == "2.2":
+        base = entry["base"]
+        base.pop("outputs", None)
+        entry["changed"] = [n for n in sorted(entry["files"])
+                            if entry["files"][n] != base["files"].get(n)]
+        base.pop("files")
+        if not entry["changed"] and not entry.get("own"):
+            drop_files(os.path.join(directory, name), entry.pop("files"))
+            return
+    write_files(os.path.join(directory, name), entry.pop("files"))
+
+
+def drop_files(directory, files):
+    """Remove what an earlier run left of a case that no longer differs."""
+    for name in files:
+        path = os.path.join(directory, name)
+        if os.path.exists(path):
+            os.remove(path)
+    if os.path.isdir(directory) and not os.listdir(directory):
+        os.rmdir(directory)
+
+
+def generate(directory, only=None, release="2.1"):
     facts = {}
-    for make in CASES:
+    makers = CASES + (CASES_22 if release == "2.2" else ())
+    for make in makers:
         if only and make.__name__ not in only:
             continue
         case = make()
-        entry = facts.setdefault(case.name, {"case": case})
-        pins, outputs, model, trace = build(case, POINTS, directory, entry)
+        entry = facts.setdefault(case.name, {"case": case, "own": make in CASES_22})
+        pins, outputs, model, trace = build(case, POINTS, entry)
+        if release == "2.2":
+            entry["base"] = base_run(case, pins, POINTS, entry, outputs)
         entry["settles"] = settle_rows("``%s``" % case.name, model)
         entry["decisions"] = list(model.settle_decisions)
         old = release_run(case, pins)
@@ -2295,8 +3275,14 @@ def generate(directory, only=None):
             for points, name in SIZES:
                 sized = workload(name)
                 facts[name] = {"case": sized}
-                sized_pins, sized_out, _, _ = build(sized, points, directory, facts[name])
+                sized_pins, sized_out, sized_model, _ = build(sized, points, facts[name])
+                facts[name]["decisions"] = list(sized_model.settle_decisions)
                 facts[name]["kicks"] = kick_reactions(sized_pins, sized_out, plain_workload(points))
+                if release == "2.2":
+                    facts[name]["base"] = base_run(sized, sized_pins, points, facts[name],
+                                                   sized_out)
+                facts[name].pop("saved", None)
+                keep_case(directory, facts[name], release)
         elif make is recovery:
             entry["recovery"] = check_recovery(case, outputs, model)
         elif make is loops:
@@ -2311,10 +3297,15 @@ def generate(directory, only=None):
         elif make is rejoin_good:
             entry["joins"] = check_rejoins(case, trace, model)
             plain = rejoin_good(leave=False)
-            steady = simulate(plain, plain.link.pins(), POINTS)[1:3]
+            plain_pins = plain.link.pins()
+            steady = simulate(plain, plain_pins, POINTS)[1:3]
             entry["rejoin"] = rejoin_figures(case, outputs, entry["read_values"], steady, old)
-            with open(os.path.join(directory, case.name, "window.hex"), "w") as f:
-                f.write("\n".join(window_lines(case, entry["rejoin"])) + "\n")
+            entry["files"]["window.hex"] = file_text(window_lines(case, entry["rejoin"]))
+            if release == "2.2":
+                base = entry["base"]
+                steady = rule_run(plain, plain_pins, POINTS, False)[1:3]
+                figures = rejoin_figures(case, base["outputs"], base["read_values"], steady, old)
+                base["files"]["window.hex"] = file_text(window_lines(case, figures))
         elif make is coef_table:
             entry["coef"] = check_coef_table(case, pins, outputs, entry["read_values"],
                                                entry["saved"])
@@ -2322,20 +3313,51 @@ def generate(directory, only=None):
             entry["low_restarts"] = check_restart_low(trace)
         elif make is ring_slow:
             entry["margins"] = check_margins(case)
+        elif make is reenable:
+            entry["reenable"] = check_reenable(case, trace, model)
+        elif make is ring_reset_write:
+            entry["pending"] = check_ring_reset_write(case, pins, outputs, entry["read_values"])
+        elif make is double_join:
+            entry["double"] = check_double_join(case, trace, model)
+        elif make is single_join:
+            entry["single"] = check_single_join(case, trace, model, entry["read_values"],
+                                                entry["base"])
         entry.pop("saved", None)
-        print("%-14s %6d cycles, dec_valid at %d" % (case.name, case.length, entry["valid"]))
+        keep_case(directory, entry, release)
+        print("%-14s %6d cycles, dec_valid at %d%s" % (case.name, case.length, entry["valid"],
+                                                      written_note(entry, release)))
     return facts
+
+
+def written_note(entry, release):
+    if release != "2.2":
+        return ""
+    if entry.get("own"):
+        return ", release 2.2 only"
+    if entry["changed"]:
+        return ", differs from release 2.1 in %s" % ", ".join(entry["changed"])
+    return ", as in release 2.1"
 
 
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Generate the Pabna-DVC test cases.")
-    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--release", choices=("2.1", "2.2"), default="2.1",
+                        help="settle rule of the cases; 2.2 writes only the cases that"
+                        " differ from 2.1, and its own")
+    parser.add_argument("--out", help="case folder, by default tests/cases for 2.1 and"
+                        " tests/cases_22 for 2.2")
     parser.add_argument("--only", nargs="*", help="build only these cases and no README")
     args = parser.parse_args()
-    facts = generate(args.out, args.only)
-    if not args.only:
-        write_readme(args.out, facts)
+    out = args.out or os.path.join(here, "..", "tests", RELEASE_FOLDERS[args.release])
+    pm.SETTLE_22 = args.release == "2.2"
+    facts = generate(out, args.only, args.release)
+    if args.only:
+        return
+    if args.release == "2.2":
+        write_readme_22(out, facts)
+    else:
+        write_readme(out, facts)
 
 
 if __name__ == "__main__":
