@@ -16,7 +16,9 @@ and the last column names the test or run that covers each one. Findings R1 to
 R10 come from the first review, S1 to S4 from a second review of the plan, and
 W1 to W5 from writing the specification and the reference model. F1 to F8
 come from the review of the settle of release 1.1 (section 6), in which the
-changed specification was worked through against the requirements alone.
+changed specification was worked through against the requirements alone, G1
+to G5 from the review of release 2.0's clock gating (section 7), and H1 to H7
+from the review of release 2.2's grading (section 8).
 
 2 Findings
 ==========
@@ -140,12 +142,12 @@ against a joiner when few branches stay (F1), a joiner can miss its share
 when the only reference leaves while two branches are pending (F2), and a
 share taken from spread weights leaves them off equal (F6).
 
-The review of release 2.0's gating (section 7) adds two cases that no test
-reaches: a branch enabled again fewer than about 142 cycles after it was
-disabled skips one live read at the first edge that samples ``BR_EN`` high
-(G3, as in releases 1.0 and 1.1), and a ring reset in the cycle of a pending
-table write lets the write go to the word that the cleared address names
-(G5, as in release 1.1).
+The review of release 2.0's gating (section 7) named two cases that no test
+reached, a branch enabled again fewer than about 142 cycles after it was
+disabled (G3) and a ring reset in the cycle of a pending table write (G5).
+Bench cases on release 2.1's RTL decided both in run 21: neither arises. A
+third case showed F2 as the specification gives it, so F2 remains a weakness
+of the rule, not of the RTL.
 
 5 State
 =======
@@ -211,10 +213,10 @@ F1     medium    With one staying branch, that branch   None in 1.1. The bias on
                  at 30 dB per branch                    pilot-only error over four intervals
                                                         would settle three intervals later
                                                         and miss the SER target of the window
-F2     low       Two branches pending and the only      None in 1.1: it needs two joins in one  Not covered by a test; listed in
-                 non-pending branch leaves: its weight  interval and the reference's leave      section 4
-                 goes to a pending branch, and the      within the next, and the branch left
-                 other pending branch can end near 0    near 0 then behaves as in release 1.0
+F2     low       Two branches pending and the only      None in 1.1: it needs two joins in one  Bench case ``double_join`` (run 21):
+                 non-pending branch leaves: its weight  interval and the reference's leave      the RTL gives the shares of section
+                 goes to a pending branch, and the      within the next, and the branch left    2.9, and the second joiner keeps 9;
+                 other pending branch can end near 0    near 0 then behaves as in release 1.0   listed in section 4
 F3     low       Unclear whether ``first & ~pending``   Text: ``pending`` as held before the    Model and RTL agree on every case
                  uses ``pending`` before or after       edge, so ``r`` never equals ``j``       (bench, run 14)
                  ``pending[j]`` is cleared; the after
@@ -278,20 +280,20 @@ G2     medium    Section 2.10 does not say whether a    Text: the input register
                  they did, a branch enabled again       1.1; no logic change
                  would see a false group start two
                  edges later
-G3     medium    A branch disabled for fewer than       None in 2.0: the branch gate and the    Not covered by a test at that length;
-                 about 142 cycles and enabled again     chip selects are those of release 1.0   listed in section 4 of this document
-                 skips the read at the first edge       and 1.1, whose outputs 2.0 keeps bit
-                 that samples ``BR_EN`` high, so one    for bit; the branch rejoins through
-                 live symbol of the delayed stream is   the settle of section 2.9 in any case
+G3     medium    A branch disabled for fewer than       None in 2.0: the branch gate and the    Bench case ``reenable`` (run 21): does
+                 about 142 cycles and enabled again     chip selects are those of release 1.0   not arise, since the read select
+                 skips the read at the first edge       and 1.1, whose outputs 2.0 keeps bit    stays active while the drain runs;
+                 that samples ``BR_EN`` high, so one    for bit; the branch rejoins through     section 2.10 of the specification
+                 live symbol of the delayed stream is   the settle of section 2.9 in any case   now says so
                  not read
 G4     medium    The capture registers behind a         None in the logic: the layout keeps     Sign-off's hold check at ff, all modes
                  branch gate and the ungated SRAM       the SRAM offsets of the skew plan and   (release run, run 19)
                  clock cannot share a local branch,     repairs hold at ff from the buffer
                  so the read data's hold at ff rests    budget
                  on the tree
-G5     low       A ring reset while a table write is    None: the word gate's enable and the    Not covered by a test at that timing;
-                 pending clears the held address, so    table write use the same held address   listed in section 4
-                 the enable moves to word 0 in the      and strobe, so the word that loads is
+G5     low       A ring reset while a table write is    None: the word gate's enable and the    Bench case ``ring_reset_write`` (run
+                 pending clears the held address, so    table write use the same held address   21): does not arise, since the held
+                 the enable moves to word 0 in the      and strobe, so the word that loads is   address has no reset
                  cycle of the reset                     the one that release 1.1 writes
 =====  ========  =====================================  ======================================  ========================================
 
@@ -308,18 +310,79 @@ comes from registers a full cycle ahead. The counts of section 2.10 agree
 with the RTL; the estimator's phase output counts 16 flops without its
 valid bit.
 
-The state of each finding in the release run of release 2.0 (run 19, runs
-directory) is given in the following table.
+The state of each finding is given in the following table, from the release
+run of release 2.0 (run 19, runs directory), and for G3 and G5 from the cases
+that run 21 added on release 2.1.
 
 =====  ==============================================  ==========================================
-ID     Covering test or run                            State in run 19
+ID     Covering test or run                            State
 =====  ==============================================  ==========================================
 G1     clock check on sign-off's parasitics            latest sink 3.160 ns (limit 3.5); unscheduled
                                                        skew 0.600 ns, at its 0.6 ns limit
 G2     bench case ``branch_events``                    passes
-G3     none                                            open, listed in section 4
+G3     bench case ``reenable`` (run 21, release 2.1)   passes: does not arise
 G4     sign-off's hold check at ff, clock check        hold +0.121 ns worst at ff; every capture
                                                        register clocked before its SRAM, by
                                                        0.081 ns or more at ff
-G5     none                                            open, listed in section 4
+G5     bench case ``ring_reset_write`` (run 21,        passes: does not arise
+       release 2.1)
 =====  ==============================================  ==========================================
+
+
+8 Review of the release 2.2 grading
+===================================
+
+Release 2.2 raises the settle's grades 2 and 3 by one step when a single
+branch stays (block specification, section 2.9, finding F1). The changed
+section was given with the requirements alone to a reviewer who had no part
+in it, who worked through a join with one, two and three staying branches, a
+leave and each domain's reset during the settle, two joins in one interval,
+saturation of the share and the cycle budgets, with numbers from a small
+simulation of the reviewer's own. The findings are listed in the following
+table, with the fix or the reason for none.
+
+=====  ========  =====================================  ======================================  ========================================
+ID     Severity  Failing case                           Fix, or reason for none                 Covered by
+=====  ========  =====================================  ======================================  ========================================
+H1     medium    The raise acts at every SNR, but the   None in 2.2: telling a noisy reference  Model study of run 22: beside a 40 dB
+                 bias that it corrects shows only at    from a good one needs a comparator on   branch the 34 dB joiner has 537 errors
+                 low SNR; beside a 44 dB branch a       the reference's error, which the spare  against 561 in 1.1, the 37 dB joiner
+                 joiner 7 dB worse is raised to 3/8     cells cannot hold (run 22, rule         317 against 316 over six seeds and
+                 and the combined SNR falls below the   ``noisy``); listed in section 4         more over 24; listed in section 4
+                 staying branch's
+H2     low       After two joins beside one branch,     None: the sequence keeps release        Not covered by a test; listed in
+                 a leave of the second joiner at the    2.1's grading, which is never worse     section 4
+                 next boundary leaves it in             than in 2.1
+                 ``first & ~pending``, so the third
+                 column is used although one branch
+                 decides
+H3     low       A weak branch that rejoined with no    None: the rule counts included          Not covered by a test; listed in
+                 share still counts as staying, so a    branches, and a weight test would       section 4
+                 later equal joiner beside the strong   need comparators
+                 branch is not raised
+H4     low       The single test did not say which      Text: ``pending`` as held before the    Bench case ``single_join`` (run 24):
+                 ``pending`` it reads, and the same     edge, as for the donor                  the shares of the model, 8197 at the
+                 edge clears ``pending[j]``                                                     raised grade 2
+H5     medium    Section 2.9 gives reset values for     None: each domain's reset is given in   Bench cases ``reset_sym``,
+                 the settle's registers only            the interface document, section 6,      ``reset_ring``, ``ring_reset_write``
+                                                        and section 3; the change adds no       (release 2.2 bench, run 24)
+                                                        register
+H6     low       "Gets back about half of the weight    Text: with equal weights the branch     Bench case ``branch_events``
+                 that its leave gave away" is wrong:    gets back, at grade 1, what its leave
+                 with (8192, 8192) the rejoiner gets    gave away
+                 all 8192 back
+H7     medium    ``steady``, bit 16 of ``acc`` and      None: as F5 (section 6), unchanged      Mutant draws of the release 2.2 bench
+                 the two restart guards never act, so   by release 2.2                          (run 24)
+                 no test reaches them
+=====  ========  =====================================  ======================================  ========================================
+
+The reviewer found sound: the transfer at the end of the joiner's first full
+interval from the last column with one staying branch and from the third with
+two or three, the order of two joins at one boundary, a join at the settle
+boundary, a leave of the joiner before it settles and of the single staying
+branch, whose weight is then 0, a symbol-domain reset between S0 and the edge
+after it, which clears ``go``, and a ring-domain reset, which cannot reach
+the settle. ``T`` fits 16 bits, ``w[r] - T`` never saturates, ``w[j] + T``
+saturates only as it could in release 2.1, and the raise never gives a share
+where release 2.1 gave none. The change adds no register, so the LMS loop
+keeps 5 registers, the common-phase loop 11 and the latency 288 cycles.
