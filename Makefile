@@ -412,7 +412,7 @@ scan-shift: $(BUILD)/final/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS      := tools bench xprop p-variants place equivalence early floorplan-check
+CI_STEPS      := tools bench change-bench xprop p-variants place equivalence early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
 # $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and
@@ -491,6 +491,159 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_RECORD))
 
 # ---------------------------------------------------------------------------
+# Release 2.2: metal-only change on release 2.1's final layout
+# ---------------------------------------------------------------------------
+
+# Release 2.1's sources and scripts stay as they are. The change's RTL is a copy with
+# eco/$(CHANGE).patch applied, which synthesis reads from inside the copy, and its
+# layout is release 2.1's final database with spare cells wired in on the metal layers.
+CHANGE         := settle_single
+CHANGE_BUILD   := build/$(TOP)22
+CHANGE_SRC     := $(CHANGE_BUILD)/src
+CHANGE_PATCH   := eco/$(CHANGE).patch
+CHANGE_DESIGN  := eco/$(CHANGE).json
+CHANGE_CONFIG  := signoff/$(TOP)22.toml
+CHANGE_OUT     := build/signoff/$(TOP)22
+CHANGE_KIT     := $(CHANGE_BUILD)/kit/sram.lib $(CHANGE_BUILD)/kit/sram.lef
+
+.PHONY: change-source change-synth change-layout change-gds
+change-source: $(CHANGE_SRC)/design.json
+change-synth: $(CHANGE_BUILD)/synth/pdvc.v
+change-layout: $(CHANGE_BUILD)/final/final.odb
+change-gds: $(CHANGE_BUILD)/final/pdvc.gds
+
+$(CHANGE_BUILD)/source.sha: FORCE
+	$(call stamp,$@,design.json $(RTL) $(SDC_FUNC) $(CHANGE_PATCH))
+
+$(CHANGE_SRC)/design.json: $(CHANGE_BUILD)/source.sha
+	@rm -rf $(CHANGE_SRC)
+	@mkdir -p $(CHANGE_SRC)/flow
+	@cp -r rtl design.json $(CHANGE_SRC)/
+	@cp $(SDC_FUNC) $(CHANGE_SRC)/flow/
+	@patch -p1 -s -d $(CHANGE_SRC) < $(CHANGE_PATCH)
+	@echo "change-source: $(CHANGE_PATCH) applied to a copy in $(CHANGE_SRC)"
+
+$(CHANGE_BUILD)/kit/%: $(KIT_COPIES)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CHANGE_BUILD)/synth/inputs.sha: FORCE $(CHANGE_SRC)/design.json $(CHANGE_KIT)
+	$(call stamp,$@,$(CHANGE_SRC)/design.json $(CHANGE_SRC)/rtl/*.sv $(CHANGE_SRC)/flow/*.sdc \
+	    $(SYNTH_SCRIPT) tools/tools.mk $(CHANGE_KIT))
+
+$(CHANGE_BUILD)/synth/pdvc.v: $(CHANGE_BUILD)/synth/inputs.sha
+	@mkdir -p $(@D)
+	@echo "change-synth: the patched copy, log in $(@D)/synth.log"
+	@$(call SYNTHESIZE_COPY,$(CHANGE_SRC),$(CHANGE_BUILD)) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/reports/results.txt
+
+# The stage starts from release 2.1's final database and never writes into its folder.
+# The clock check reads the hold-buffer lists of the stages that made it.
+CHANGE_LAYOUT_INPUTS := $(BUILD)/final/final.odb $(SDC_FUNC) flow/setup.tcl flow/clock_plan.tcl \
+                        flow/metal_eco.tcl flow/eco_nets.py flow/netlist_sim.py \
+                        eco/$(CHANGE).plan eco/$(CHANGE).py $(CHANGE_KIT)
+
+$(CHANGE_BUILD)/eco/inputs.sha: FORCE $(BUILD)/final/final.odb $(CHANGE_KIT)
+	$(call stamp,$@,$(CHANGE_LAYOUT_INPUTS))
+
+$(CHANGE_BUILD)/final/final.odb $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_BUILD)/eco/edits.tsv &: \
+        $(CHANGE_BUILD)/eco/inputs.sha
+	@rm -rf $(CHANGE_BUILD)/final $(CHANGE_BUILD)/eco/*.odb $(CHANGE_BUILD)/eco/*.def
+	@mkdir -p $(CHANGE_BUILD)/eco $(CHANGE_BUILD)/final
+	@for stage in cts route eco; do \
+	    if [ -f $(BUILD)/$$stage/hold_buffers.txt ]; then \
+	        mkdir -p $(CHANGE_BUILD)/$$stage; \
+	        cp $(BUILD)/$$stage/hold_buffers.txt $(CHANGE_BUILD)/$$stage/; \
+	    fi; \
+	done
+	@echo "change-layout: flow/metal_eco.tcl, log in $(CHANGE_BUILD)/eco/eco.log"
+	@PDVC_BUILD=$(CHANGE_BUILD) PDVC_START=$(BUILD)/final/final.odb PDVC_CHANGE=eco/$(CHANGE) \
+	    PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) $(LAYOUT) flow/metal_eco.tcl \
+	    > $(CHANGE_BUILD)/eco/eco.log 2>&1 || { tail -n 30 $(CHANGE_BUILD)/eco/eco.log; exit 1; }
+	@grep -E '^(after|detailed|[0-9]+ passed)' $(CHANGE_BUILD)/reports/metal_eco.rpt
+	@cp $(CHANGE_BUILD)/eco/eco.odb $(CHANGE_BUILD)/final/final.odb
+	@cp $(CHANGE_BUILD)/eco/eco.def $(CHANGE_BUILD)/final/pdvc.def
+
+$(CHANGE_BUILD)/gds/inputs.sha: FORCE $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_KIT)
+	$(call stamp,$@,$(CHANGE_BUILD)/final/pdvc.def $(CHANGE_KIT) flow/gds.py)
+
+$(CHANGE_BUILD)/final/pdvc.gds: $(CHANGE_BUILD)/gds/inputs.sha
+	@mkdir -p $(CHANGE_BUILD)/gds
+	@echo "change-gds: flow/gds.py, log in $(CHANGE_BUILD)/gds/gds.log"
+	@PDVC_BUILD=$(CHANGE_BUILD) $(PYTHON) flow/gds.py > $(CHANGE_BUILD)/gds/gds.log 2>&1 \
+	    || { tail -n 20 $(CHANGE_BUILD)/gds/gds.log; exit 1; }
+	@tail -n 1 $(CHANGE_BUILD)/gds/gds.log
+
+# Checks of the change. The bench runs on the patched copy, and the layout checks on
+# the changed layout, the floorplan check with the stage's edit list.
+.PHONY: change-bench change-signoff-run change-clock-check change-floorplan-check change-bad-edit \
+        change-xprop change-scan-shift change-signoff
+
+change-bench: change-source kit
+	$(SIGNOFF) run $(CHANGE_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/$(TOP)22.bench -j $(THREADS)
+
+change-signoff-run: change-gds change-synth kit feed-points
+	@mkdir -p $(dir $(CHANGE_OUT))
+	@echo "change-signoff-run: log in $(CHANGE_OUT).log"
+	@status=0; $(SIGNOFF) run $(CHANGE_CONFIG) --out $(CHANGE_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    < /dev/null > $(CHANGE_OUT).log 2>&1 || status=$$?; \
+	    grep -E '^(FAIL|OPEN|ERROR)' $(CHANGE_OUT).log || true; \
+	    tail -n 1 $(CHANGE_OUT).log; \
+	    exit $$status
+
+change-clock-check: $(CHANGE_BUILD)/final/final.odb
+	@mkdir -p $(CHANGE_BUILD)/reports
+	@PDVC_SPEF_SS=$(CHANGE_OUT)/parasitics/ss_100C_1v60.spef PDVC_SPEF_TT=$(CHANGE_OUT)/parasitics/tt_025C_1v80.spef \
+	    PDVC_SPEF_FF=$(CHANGE_OUT)/parasitics/ff_n40C_1v95.spef PDVC_BUILD=$(CHANGE_BUILD) \
+	    PDVC_NETLIST=$(CHANGE_BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
+	    $(LAYOUT) checks/clock_check.tcl > $(CHANGE_BUILD)/reports/clock_check.log 2>&1 \
+	    || { grep -E '^(MISS|Error)' $(CHANGE_BUILD)/reports/clock_check.log; \
+	         tail -n 3 $(CHANGE_BUILD)/reports/clock_check.log; exit 1; }
+	@tail -n 8 $(CHANGE_BUILD)/reports/clock_check.log
+
+CHANGE_CHECK_ENV = PDVC_BUILD=$(BUILD) PDVC_CHECK_DEF=$(CHANGE_BUILD)/final/pdvc.def PDVC_THREADS=$(THREADS)
+
+change-floorplan-check: $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_BUILD)/eco/edits.tsv $(BUILD)/place/scan_chains.txt
+	@$(CHANGE_CHECK_ENV) PDVC_CHECK_EDITS=$(CHANGE_BUILD)/eco/edits.tsv $(LAYOUT) checks/floorplan_check.tcl
+
+# The check must fail on a copy of the edit list in which the first gate's first pin
+# names another net.
+change-bad-edit: $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_BUILD)/eco/edits.tsv
+	@awk -F '\t' -v OFS='\t' '/^#/ { print; next } !done { sub(/=[^ ]*/, "=eco_wrong_net", $$6); done = 1 } { print }' \
+	    $(CHANGE_BUILD)/eco/edits.tsv > $(CHANGE_BUILD)/eco/edits_bad.tsv
+	@status=0; $(CHANGE_CHECK_ENV) PDVC_CHECK_EDITS=$(CHANGE_BUILD)/eco/edits_bad.tsv $(LAYOUT) checks/floorplan_check.tcl \
+	    > $(CHANGE_BUILD)/eco/bad_edit.log 2>&1 || status=$$?; \
+	    grep -E '^FAIL' $(CHANGE_BUILD)/eco/bad_edit.log || true; \
+	    pin=$$(awk -F '\t' '!/^#/ { split($$6, pair, "="); print $$2 "/" pair[1]; exit }' $(CHANGE_BUILD)/eco/edits_bad.tsv); \
+	    if [ $$status -ne 0 ] && grep '^FAIL  spare ties ' $(CHANGE_BUILD)/eco/bad_edit.log | grep -qF "$$pin"; then \
+	        echo "change-bad-edit: the wrong net was found"; \
+	    else \
+	        echo "change-bad-edit: exit $$status, the wrong net was missed"; exit 1; \
+	    fi
+
+change-xprop: change-source
+	@PDVC_DESIGN=$(CHANGE_DESIGN) BUILD_DIR=$(CHANGE_BUILD) bash $(XPROP_SCRIPT)
+
+change-scan-shift: $(CHANGE_BUILD)/final/final.odb $(BUILD)/place/scan_chains.txt
+	@test -f $(SCAN_SHIFT_SCRIPT) || { echo "change-scan-shift: $(SCAN_SHIFT_SCRIPT) is missing"; exit 1; }
+	@PDVC_BUILD=$(CHANGE_BUILD) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt bash $(SCAN_SHIFT_SCRIPT) \
+	    $(CHANGE_BUILD)/final/final.odb
+
+# Hand-off views of the changed layout, with release 2.1's feed points and abstract check
+.PHONY: change-views
+change-views: $(CHANGE_BUILD)/final/final.odb $(CHANGE_BUILD)/final/pdvc.gds
+	@$(MAKE) --no-print-directory views VIEW_BUILD=$(CHANGE_BUILD)
+
+CHANGE_STEPS   := change-signoff-run change-clock-check change-floorplan-check change-bad-edit \
+                  change-xprop change-scan-shift
+CHANGE_RECORD  := build/signoff/steps22.tsv
+
+change-signoff:
+	$(call run_steps,$(CHANGE_STEPS),$(CHANGE_RECORD))
+
+# ---------------------------------------------------------------------------
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
@@ -509,4 +662,5 @@ spare-map: $(BUILD)/place/placed.def $(SRAM_LEF_COPY)
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
-	    build/signoff/$(TOP).log $(SIGNOFF_RECORD)
+	    build/signoff/$(TOP).log $(SIGNOFF_RECORD) $(CHANGE_BUILD) $(CHANGE_OUT) $(CHANGE_OUT).log \
+	    build/signoff/$(TOP)22.bench $(CHANGE_RECORD)

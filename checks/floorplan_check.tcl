@@ -611,6 +611,7 @@ set cluster_cells [dict create]
 set spare_area 0.0
 set logic_area 0.0
 set untied {}
+set edits_seen [dict create]
 set misplaced_spares {}
 set centre_x [expr {($core_west + $core_east) / 2.0}]
 set channel_boxes {}
@@ -629,6 +630,25 @@ proc inst_centre {inst} {
   set box [$inst getBBox]
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A metal-only change wires some spares in; its edit list gives each one's pins and nets
+set edits [dict create]
+if {[info exists ::env(PDVC_CHECK_EDITS)]} {
+  set handle [open $::env(PDVC_CHECK_EDITS)]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} { continue }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} { error "edit list line not understood: $line" }
+    set pins [dict create]
+    foreach pair [split [lindex $fields 5] " "] {
+      if {![regexp {^(\w+)=(\S+)$} $pair -> pin net]} { error "edit list pin not understood: $pair" }
+      dict set pins $pin $net
+    }
+    dict set edits [lindex $fields 1] $pins
+  }
+  close $handle
+  if {[dict size $edits] == 0} { error "edit list $::env(PDVC_CHECK_EDITS) is empty" }
+}
+
 set logic_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -650,12 +670,20 @@ foreach inst [$block getInsts] {
   set kind [regsub {^sky130_fd_sc_hd__} [$master getName] ""]
   dict set cluster_kinds $cluster $kind 1
 
-  # Inputs on the cluster's own tie nets, outputs open
+  # Inputs on the cluster's own tie nets, outputs open, but for the pins that
+  # the edit list gives, which must be on their listed nets
   if {$rest ne "tie"} {
+    set edit_pins_of [expr {[dict exists $edits $name] ? [dict get $edits $name] : {}}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} { continue }
       set net [$iterm getNet]
-      if {[$iterm isInputSignal]} {
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $edit_pins_of $pin]} {
+        if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne [string map {\\ {}} [dict get $edit_pins_of $pin]]} {
+          lappend untied $name/$pin
+        }
+        dict incr edits_seen $name/$pin
+      } elseif {[$iterm isInputSignal]} {
         if {$net eq "NULL" || ![string match $target(spare_prefix)_${cluster}_* [$net getName]]} {
           lappend untied $name/[[$iterm getMTerm] getName]
         }
@@ -728,8 +756,16 @@ proc cluster_reach {x y cluster} {
 }
 result "spare clusters" [expr {[dict size $cluster_cells] > 0 && [llength $incomplete] == 0}] \
   "[dict size $cluster_cells] clusters, [llength $incomplete] without every kind [lrange $incomplete 0 2]"
+set edit_pins 0
+dict for {name pins} $edits {
+  foreach pin [dict keys $pins] {
+    incr edit_pins
+    if {![dict exists $edits_seen $name/$pin]} { lappend untied $name/$pin }
+  }
+}
 result "spare ties" [expr {[dict size $cluster_cells] > 0 && [llength $untied] == 0}] \
-  "[llength $untied] spare pins off their cluster's tie nets or driving a net [lrange $untied 0 4]"
+  "[llength $untied] spare pins off their cluster's tie nets or driving a net, or off the net of the edit list\
+   ([dict size $edits] spares and $edit_pins pins in the edit list) [lrange $untied 0 4]"
 result "spare sites" [expr {[dict size $cluster_cells] > 0 && [llength $misplaced_spares] == 0}] \
   "[llength $misplaced_spares] spares in an SRAM channel, keep-out or pin band [lrange $misplaced_spares 0 4]"
 set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]

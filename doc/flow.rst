@@ -549,6 +549,71 @@ rebuild the release. Release 2.0 holds release 1.1's function in its sources
 and is built from RTL by the stages of this document, and release 2.1 is
 built in the same way from release 2.0's RTL.
 
+7.5 Release 2.2's metal-only change
+-----------------------------------
+
+Release 2.2 changes the settle's grading (Pabna-DVC block specification,
+section 2.9) on release 2.1's final layout, from its spare cells, on the metal
+layers. Release 2.1's sources and stages stay as they are, so ``make`` builds
+release 2.1 first. The change then takes three steps, which ``make
+change-signoff`` runs with the sign-off of the change and the project's own
+checks on the changed layout.
+
+* ``make change-source`` copies the RTL with ``eco/settle_single.patch``
+  applied into ``build/pdvc22/src``, and ``make change-synth`` synthesizes the
+  copy with the release's own script. That netlist is the reference of the
+  sign-off's equivalence check.
+* ``make change-layout`` runs ``flow/metal_eco.tcl`` on release 2.1's
+  ``final/final.odb`` and writes ``build/pdvc22/final``. No cell is added,
+  removed, sized or moved.
+* ``make change-gds`` merges the changed DEF as ``flow/gds.py`` does for
+  every release.
+
+No tool computes a functional patch, so the change is written by hand as a
+plan of gates, ``eco/settle_single.plan``, on named spare cells. The plan names
+the signals of release 2.1 that it reads or replaces by their function, as
+roles: the three grade conditions of each branch, the four reference bits and
+two registers. ``eco/settle_single.py`` gives each role's function of the
+combiner's registers. ``flow/eco_nets.py`` simulates the release netlist with
+512 random patterns at the registers, SRAM outputs and ports
+(``flow/netlist_sim.py``, with the functions of the kit's Liberty), and finds
+the nets that carry each role and its root, the one whose driver reads no
+other net of the role. A role that no net carries, or one with two roots,
+stops the stage.
+
+The stage then makes the edits. A replaced role is cut at a stage of its chain
+from the root, the nets that follow the root through one load each. The cut
+net keeps its name and its loads, its old driver moves to a net of its own,
+and the plan's gate drives the cut net. Loads next to the old driver may keep
+the old signal where the plan gives a distance (``local=``), which is sound
+only where they do not feed the changed registers, and the check below shows
+it. Each used spare's inputs are taken off the cluster's tie net and joined to
+their nets, and the edit list ``eco/edits.tsv`` records the gate, spare,
+distance to the logic that it joins and every pin. The nets whose pins
+changed, the tie nets among them, lose their wires and are routed again by
+incremental global and detailed routing, with every cell in place. The stage
+stops on a router violation or an antenna violation, since no diode may be
+added.
+
+Before it times anything, the stage writes the changed netlist and simulates
+it against release 2.1's with the same patterns. Every register, clock gate
+and SRAM input must see what it saw before, but the transfer register of the
+settle, whose next state must be release 2.2's in every pattern and release
+2.1's before the change. The stage then extracts the layout as sign-off does,
+and reports the slack at ss and ff of the worst path through each used spare
+and the slew, load and fanout violations.
+
+The spares stand 37 to 144 um from the logic that they join, so the plan was
+laid out for timing (run 23). Each branch takes one cluster beside its
+comparators. The long wires to a cluster and back are driven by drive-2 or
+stronger cells, by cutting a role after the existing inverter or buffer that
+drives it and by ending each changed condition in an inverter or buffer of
+the cluster. The single-reference test is formed beside the reference
+registers and leaves on a ``buf_4`` and an ``inv_4``. Two reference bits
+have drivers too weak for the 110 um to the nearest cluster (1.3 ns of slew
+against the 1.0 ns limit), so one is read inverted and the other is formed
+again from its two registers.
+
 8 GDS and hand-off views
 ========================
 
