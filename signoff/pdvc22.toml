@@ -75,3 +75,23 @@ min    = 0.10
 [[goal]]
 figure = "clock_skew_ns"
 max    = 0.50
+
+# ---------------------------------------------------------------------------
+# Faults of the change
+# ---------------------------------------------------------------------------
+
+# Each edits the change's RTL patch, and the patched copy is made again
+[[fault]]
+patch = "tests/faults/settle_no_raise.patch"
+build = "make change-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/settle_raise_always.patch"
+build = "make change-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/settle_grade2_only.patch"
+build = "make change-source"
+fails = "bench"
