@@ -22,3 +22,26 @@ pdvc,setup_slack_ns,0.663757
 pdvc,synth_cells,57378
 pdvc,timed_endpoints,48345
 pdvc,wire_length_um,4.11172e+06
+pdvc22,bench_cpe_loop_cycles,11
+pdvc22,bench_latency_cycles,288
+pdvc22,bench_lms_loop_cycles,5
+pdvc22,bench_rejoin_errors,15
+pdvc22,bench_rejoin_ser_percent,0.129
+pdvc22,bench_rejoin_steady_errors,10
+pdvc22,bench_rejoin_weight_min_ratio,0.7514
+pdvc22,bench_throughput_mbd,84.005
+pdvc22,cell_area_um2,758496
+pdvc22,cells_and_tree_power_mw,54.327
+pdvc22,core_area_um2,5.01047e+06
+pdvc22,die_area_um2,5.11098e+06
+pdvc22,die_aspect,1.4984
+pdvc22,excepted_endpoints,26144
+pdvc22,exceptions,22
+pdvc22,hold_slack_ns,0.119612
+pdvc22,max_delays_ns,31.904
+pdvc22,period_ns,11.904
+pdvc22,power_mw,123.465
+pdvc22,setup_slack_ns,0.066413
+pdvc22,synth_cells,57151
+pdvc22,timed_endpoints,48345
+pdvc22,wire_length_um,4.11462e+06
