@@ -140,7 +140,12 @@ of its steady weight at the end of the window (run 14, runs directory).
 What remains is given with the findings of section 6. The grading is biased
 against a joiner when few branches stay (F1), a joiner can miss its share
 when the only reference leaves while two branches are pending (F2), and a
-share taken from spread weights leaves them off equal (F6).
+share taken from spread weights leaves them off equal (F6). Release 2.2
+raises grades 2 and 3 by one step while a single branch stays, which gives
+an equal joiner the grade of three staying branches at 40 to 36 dB per
+branch and moves the 34 dB joiner from grade 3 to grade 2 (run 22, bench
+case ``single_join``). The 30 dB joiner still gets no share, and the review
+of section 8 adds three limits of the rule (H1 to H3).
 
 The review of release 2.0's gating (section 7) named two cases that no test
 reached, a branch enabled again fewer than about 142 cycles after it was

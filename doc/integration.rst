@@ -47,7 +47,20 @@ Release  Commit               Content                                       Sign
 2.1      ``10d1c2a``          2.0's RTL laid out again with spare cells     SIGNOFF PASS in run 20 (29 checks), and
                               and the unscheduled skew at 0.50 ns or less   with the release bars (30 checks, record
                                                                             25 of 25, release true)
+2.2      ``f03345b``          2.1's final layout with the settle's grading  SIGNOFF OPEN in run 24, with three listed
+                              raised for a single staying branch, made      items (frozen li1 and mcon, the setup
+                              from 31 spare cells on the metal layers       goal); the release bars fail on them
 =======  ===================  ============================================  ============================================
+
+Release 2.2 is the first change made from release 2.1's spare cells (section
+15.6). It keeps every cell, the clock tree, the scan chains, the pins and the
+grid of release 2.1, and its function differs only when a joining branch
+settles beside a single staying branch (Pabna-DVC block specification,
+section 2.9). ``make change-signoff`` rebuilds release 2.1 from its sources
+and applies the change, and ``make change-views`` writes its hand-off views.
+Its timing, power and drop equal release 2.1's but for the changed paths,
+whose worst setup slack at ss is +0.066 ns, and its figures are those of run
+24. Release 2.1 remains the signed-off release.
 
 Release 2.0 recovers power by clock gating, and release 2.1 keeps its gates.
 The 333 unit gates hold 5,663 of the 9,115 flops (the coefficient words, the
@@ -656,7 +669,15 @@ floorplan and scan check (70 of 70), the scan shift through all nine chains,
 the four-state reset check (2,000 cycles, no mismatch and no unknown) and
 the size variants.
 
-The first sign-off of this build failed its own scan shift step, which
+Release 2.2, the change of section 15.6 on that layout, ended SIGNOFF OPEN
+in run 24, from ``make change-signoff`` in a clean clone: every check passed
+but the frozen check's li1 and mcon items (46 pin contacts) and the goal of
++0.30 ns of setup at ss (+0.066 ns), which stand in ``tb/pending``, so the
+release bars fail on them. Its own checks passed but the floorplan check's
+reach item, which fails for 6 cells of release 2.1's final layout (section
+15.3). Release 2.1 therefore stays the signed-off release.
+
+The first sign-off of release 2.1's build failed its own scan shift step, which
 reported 191 scan flops in no chain. All of them were spare flops. The step
 now takes the spare flops apart and fails where one stands in a chain, and a
 second sign-off of the same build, with no stage redone, passed.
@@ -1074,3 +1095,50 @@ tree, section 1), which is about 0.24 ns at ss. By the table, 150 um of new
 wire takes the ``inv_4`` and ``buf_4`` leaves and both unit buffers past that
 figure and brings ``clkinv_4`` to it, while the ``buf_6`` and ``buf_8``
 leaves stay within it.
+
+15.6 Release 2.2's change
+-------------------------
+
+Release 2.2 is the first change made from the spares (Pabna-DVC layout flow,
+section 7.5; runs 23 and 24). It raises the settle's grades 2 and 3 by one
+step while a single branch stays (Pabna-DVC block specification, section
+2.9). It uses 31 spares of three clusters, by kind as the following table
+gives: 8 ``nand2_1``, 6 ``nor2_1``, 4 ``inv_2``, 3 ``inv_4``, 3 ``o21ai_1``, 2
+``or2_1``, 2 ``buf_4``, 1 ``buf_2``, 1 ``xor2_1`` and 1 ``mux2_1``. No flop and
+no clock gate is used, so the clock tree and the scan chains are release
+2.1's. The distance is taken from the spare's centre to the driver of the
+logic that it joins, along the axes.
+
+=========  ==============================================  =======  ========  ===============================
+Cluster    Spares used                                     Count    Distance  Logic joined
+=========  ==============================================  =======  ========  ===============================
+c48        3 ``nand2_1``, 2 ``nor2_1``, ``xor2_1``,        11       119 to    single-reference test, beside
+           ``or2_1``, ``inv_2``, ``mux2_1``, ``buf_4``,             144 um    the reference bits
+           ``inv_4``
+c11        3 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_2``,       10       95 to     grade conditions of branches 0
+           ``or2_1``, ``o21ai_1``, ``inv_4``                        139 um    and 3
+c36        2 ``nand2_1``, 2 ``nor2_1``, 2 ``o21ai_1``,     10       37 to     grade conditions of branches 1
+           ``inv_2``, ``inv_4``, ``buf_4``, ``buf_2``               110 um    and 2
+=========  ==============================================  =======  ========  ===============================
+
+The spares left in those clusters are given in the following table. Every
+other cluster keeps all of its spares, 2,008 of the 2,039 in all.
+
+=========  =========================================================================
+Cluster    Spares left
+=========  =========================================================================
+c48        2 ``o21ai_1``, 2 ``sdfrtp_1``, ``inv_2``, ``and2_1``, ``xnor2_1``,
+           ``a21oi_1``, ``buf_2``
+c11        2 ``sdfrtp_1``, ``o21ai_1``, ``and2_1``, ``xor2_1``, ``xnor2_1``,
+           ``a21oi_1``, ``mux2_1``, ``buf_2``, ``buf_4``
+c36        2 ``sdfrtp_1``, ``inv_2``, ``nand2_1``, ``and2_1``, ``or2_1``,
+           ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``mux2_1``
+=========  =========================================================================
+
+The change alters the masks of met1, via, met2, via2, met3, via3 and met4,
+and at the pins that it rewires the masks of li1 and mcon: each used spare's
+output had no contact, and the router placed the contacts of the rerouted
+nets anew, 46 of them new or moved. The cells, fill and taps (the base
+layers up to licon), via4 and met5 are release 2.1's. A later change that
+must hold mcon needs spares whose outputs already carry a contact and a
+short met1 stub, which release 2.1's do not.

@@ -47,4 +47,10 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 19    ``r19_release_20.rst`` trial N3      route       0.769     0         0.106    n/a       0      n/a          n/a
 19    ``r19_release_20.rst`` 2.0           sign-off    0.612     0         0.121    0         0      71,198       0.743
 20    ``r20_release_21.rst`` 2.1           sign-off    0.664     0         0.120    0         0      74,282       0.758
+21    ``r21_review_cases.rst``             bench       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+22    ``r22_settle_single.rst``            model       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+23    ``r23_metal_eco.rst`` attempt 1      eco         -2.252    -26.9     0.120    n/a       0      74,282       0.758
+23    ``r23_metal_eco.rst`` attempt 4      eco         0.297     0         0.120    n/a       0      74,282       0.758
+23    ``r23_metal_eco.rst`` attempt 6      eco         0.066     0         0.120    n/a       0      74,282       0.758
+24    ``r24_release_22.rst`` 2.2           sign-off    0.066     0         0.120    0         0      74,282       0.758
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================

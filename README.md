@@ -13,54 +13,65 @@ loop. One combined 4096-QAM symbol leaves per clock toward the LDPC decoder
 
 ## Release
 
-**Release 2.1: commit `10d1c2a`.** It lays release 2.0's RTL (frozen at
-`134a124`) out again with 106 clusters of spare cells for metal-only
-changes (2,039 cells, 17,141 um2, 2.26 % of the standard-cell area;
-integration notes, section 15) and a clock stage that no longer clocks the
-SRAMs' capture registers early, rebuilds trees that come out late and gives
-every unit gate its buffer: the unscheduled skew falls from 0.600 ns to
-0.413 ns. Its function and outputs are release 2.0's: the locked bench
-passes unchanged and the placed netlist is proved equal to the RTL. It gave
-SIGNOFF PASS in run 20 from a clean clone beside the locked limits, with
-every own check passing and 15 of 15 goals met, and SIGNOFF PASS with the
-release bars at `10d1c2a` (30 checks, record 25 of 25).
+**Release 2.2: commit `f03345b`, not signed off.** It is release
+2.1's final layout with the first change made from its spare cells: while a
+single branch stays, the settle raises a joiner's grades 2 and 3 by one step
+(specification, section 2.9; design review, finding F1). 31 spares of three
+clusters are wired in on the metal layers, and no cell is added, removed,
+sized or moved (integration notes, section 15.6). Release 2.1's RTL and
+scripts stay as they are: `make change-signoff` rebuilds release 2.1, applies
+the patch and the plan in `eco/` and runs the change's sign-off and checks.
+In run 24, from a clean clone beside the locked limits, the sign-off ended
+SIGNOFF OPEN, with every check passing but three listed items (frozen li1
+and mcon, and the setup goal), and `signoff run --release` failed on them,
+since a release may hold nothing open. Bench cases decided three review
+findings on release 2.1 first: G3 and G5 do not arise, and F2 is the rule's
+own behaviour (run 21).
 
-Release 2.0 (commit `63ceba1`, clock gating on release 1.1's function)
-stays rebuildable by `make signoff` in a clean clone of its commit. The
-earlier releases, their sign-off and how to rebuild them are given in the
+**Release 2.1: commit `10d1c2a`,** the signed-off release. It lays release
+2.0's RTL (frozen at `134a124`) out again with 106 clusters of spare cells
+for metal-only changes (2,039 cells, 17,141 um2, 2.26 % of the
+standard-cell area) and a clock tree with 0.413 ns of unscheduled skew. It
+gave SIGNOFF PASS in run 20 from a clean clone beside the locked limits, and
+SIGNOFF PASS with the release bars (30 checks, record 25 of 25), and stays
+rebuildable by `make signoff`.
+
+Release 2.0 (commit `63ceba1`, clock gating on release 1.1's function) and
+the earlier releases, their sign-off and how to rebuild them are given in the
 integration notes, section 1.
 
 ## Targets and results
 
-The figures of release 2.1 come from run 20 (runs directory): the sign-off
-command's whole run and the project's own checks on the build of the clean
-clone, the clock check on sign-off's parasitics. Release 2.0's are those of
-run 19.
+The figures of release 2.2 come from run 24 (runs directory): the sign-off
+command's whole run on the changed layout of the clean clone and the
+project's own checks, the clock check on sign-off's parasitics. Release 2.1's
+are those of run 20.
 
-| Target (specification) | Limit or goal | Release 2.1 | Release 2.0 | Result 2.1 |
+| Target (specification) | Limit or goal | Release 2.2 | Release 2.1 | Result 2.2 |
 |---|---|---|---|---|
-| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 123.46 mW | 123.75 mW | met |
-| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 54.32 mW | 54.62 mW | met |
+| Settle with one staying branch (F1) | an equal joiner graded as with three staying branches, and no case worse than release 1.1 | grade of three staying at 40, 37 and 36 dB; grade 2 against 1 at 34 dB and no share against grade 2 at 30 dB; 37 dB joiner beside 40 dB slightly worse than 1.1 over 24 seeds (run 22) | graded down one or two steps | partly met, listed |
+| Metal-only change | no cell added, removed, resized or moved; only met1 to met4 and their vias | 0 cells added, removed, resized or moved; 57 nets rerouted; 46 pin contacts on li1 and mcon new or moved | n/a | cells met; li1 and mcon missed, listed |
+| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 123.47 mW | 123.46 mW | met |
+| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 54.33 mW | 54.32 mW | met |
 | Throughput (bench workload) | at least 84.0 MBd | 84.005 MBd | 84.005 MBd | met |
 | Branch pin to `dec_*` latency | at most 290 cycles | 288 cycles | 288 cycles | met |
 | Common-phase loop | at most 12 cycles | 11 cycles | 11 cycles | met |
 | LMS weight loop | at most 8 cycles | 5 cycles | 5 cycles | met |
-| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.664 ns / +0.948 ns | +0.611 ns / +0.611 ns | met |
-| Hold at ss, tt and ff, both modes (0.05 ns uncertainty) | slack at least 0; goal +0.10 ns at ff | +0.120 ns (ff, func), +0.134 ns (ff, shift) | +0.121 ns / +0.126 ns | met |
-| Clock-gating checks, every gate, both modes at ss and ff | slack at least 0 | 341 of 341 gates timed; setup +3.158 ns at ss, hold +0.383 ns at ff, worst | +2.908 ns, +0.393 ns | met |
+| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.066 ns / +0.948 ns | +0.664 ns / +0.948 ns | limit met; func goal missed, listed |
+| Hold at ss, tt and ff, both modes (0.05 ns uncertainty) | slack at least 0; goal +0.10 ns at ff | +0.120 ns (ff, func), +0.134 ns (ff, shift) | same | met |
 | Port budgets: branch inputs 5.4 ns, decoder outputs 4.8 ns, ring 20 ns | as specified | sdc, constrained and slack checks pass | same | met |
-| Symbol-clock insertion delay at ss, offsets included | at most 3.5 ns | 3.220 ns (an SRAM pin) | 3.160 ns | met |
-| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.413 ns (clock check); sign-off's `clock_skew_ns` 0.394 ns | 0.600 ns; 0.570 ns | met |
-| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns | 8 of 8, +0.193 to +0.309 ns | +0.199 to +0.315 ns | met (all within the flow's 0.075 ns aim) |
-| Loop-register offset | only where a named path needs it | none: LMS weights +1.257 ns at ss | none | met |
-| Hold buffers | under 8 % of cell area | 0.46 % | 0.38 % | met |
-| Outline | 1.5:1, long side east-west, 46 % | 2767.36 x 1846.88 um (1.498), unchanged; 46.70 % with the spares, 46.35 % without | 46.40 % | met |
+| Symbol-clock insertion delay at ss, offsets included | at most 3.5 ns | 3.220 ns (an SRAM pin) | 3.220 ns | met |
+| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.413 ns (clock check); sign-off's `clock_skew_ns` 0.394 ns | same | met |
+| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns | 8 of 8, +0.193 to +0.309 ns | same | met (all within the flow's 0.075 ns aim) |
+| Loop-register offset | only where a named path needs it | none | none | met |
+| Hold buffers | under 8 % of cell area | 0.46 % | 0.46 % | met |
+| Outline | 1.5:1, long side east-west, 46 % | unchanged, 46.70 % | 46.70 % | met |
 | Layers | signals met1-met4, met5 grid | routing check passes | same | met |
-| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.328 % VDD, 0.342 % VSS | 0.329 % / 0.342 % | met |
+| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.328 % VDD, 0.342 % VSS | same | met |
 | DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | same | met |
-| Clock slew (sign-off's limit) | at most 150 ps at tt | 141.6 ps | 143.3 ps | met |
-| Spare cells (release 2.1) | 1 % to 3 % of cell area, every cell within 150 um of a whole cluster | 2.26 % (2.31 % with tie cells); every cell outside the SRAM channels within reach, 213 cells in the channels up to 450 um away | none | met outside the channels |
-| Size (reported) | about 58,500 cells after trial synthesis (run 1) | 57,386 cells, 2,099,518 um2 with SRAMs | same | reported |
+| Clock slew (sign-off's limit) | at most 150 ps at tt | 141.6 ps | 141.6 ps | met |
+| Spare cells | 1 % to 3 % of cell area, every cell within 150 um of a whole cluster | 31 used, 2,008 left; 6 cells of the final layout 152 to 179 um from a whole cluster, 213 in the SRAM channels up to 450 um | 2.26 %; reach judged at placement | reach missed for 6 cells, listed |
+| Size (reported) | about 58,500 cells after trial synthesis (run 1) | the layout's cells are release 2.1's; the patched RTL synthesizes to 57,159 cells | 57,386 cells | reported |
 
 ## Build and test
 
@@ -77,6 +88,10 @@ GDS, runs the whole sign-off and the project's own checks (clock and skew
 plan, floorplan and scan, scan shift through every chain, four-state reset
 check, size variants), and `make views` then writes the hand-off views and
 checks the abstract and the timing models (integration notes, section 2).
+`make change-signoff` does the same for release 2.2: it builds release 2.1,
+applies the change on its final layout and runs the change's sign-off
+(`signoff/pdvc22.toml`) and checks, and `make change-views` writes its
+hand-off views; CI also runs the change's bench (`make change-bench`).
 `make picture` and `make spare-map` redraw the layout picture and the map of
 the spare clusters. `make` keeps a database per stage in `build/pdvc/`,
 redoes a stage only when the content of its inputs changes, and runs at 8
@@ -92,45 +107,54 @@ under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-* 213 cells deep in the SRAM channels (bank-side address registers, the
-  drivers of the SRAM address pins and the ring pins' buffers) lie more than
-  150 um from a whole spare cluster, up to 450 um, because no cluster may
-  stand in a channel. Every other cell is within reach (integration notes,
-  section 15.3).
+* Release 2.2 misses its goal of +0.30 ns of setup at ss in function mode,
+  with +0.066 ns (limit 0 met). The raised grade-2 select waits for the
+  grade-3 comparator, the spares stand 37 to 144 um from the logic that they
+  join, and the single-reference test needs `pending[3]`, which lies on the
+  comparators' path, because the reference bits' own drivers are too weak
+  for the wire to the nearest cluster. Six plans were tried (run 23).
+* Release 2.2 changes li1 and mcon at 46 pin contacts, where its [frozen]
+  table allows only met1 to met4 and their vias: the spares' outputs carry no
+  contact, and the router places the contacts of the rerouted nets anew.
+  Spares for a change that must hold mcon need contacts and met1 stubs on
+  their outputs (integration notes, section 15.6).
+* Release 2.2's grading meets the F1 goal at 40, 37 and 36 dB per branch, but
+  gives an equal 34 dB joiner beside one staying branch grade 2 where three
+  staying branches mostly give grade 1, and a 30 dB joiner no share where
+  they give grade 2. A rule that reaches 30 dB needs a comparator on the
+  reference's own error that the spares cannot hold, and a 37 dB joiner
+  beside a 40 dB branch had slightly more errors than with release 1.1 over
+  24 seeds (run 22; design review, section 8, H1 to H3).
+* Six cells of release 2.1's final layout, repair and clock cells placed or
+  moved after the spare step, lie 152 to 179 um from a whole spare cluster,
+  so the floorplan check's reach item fails on the final layout of both
+  releases; release 2.1 judged reach at placement. 213 cells deep in the
+  SRAM channels lie up to 450 um away, because no cluster may stand in a
+  channel (integration notes, section 15.3).
+* The bench case `ring_reset_write` holds only in zero-delay simulation and
+  only as the first case of its run, since its requests lie 0.5 ns from
+  symbol edges; G3's disables of 1, 2, 143 and 321 cycles cannot be made at
+  the ports, and the case takes 40, 41, 144 and 322 (run 21).
 * The clock tree builder gave some quadrant trees 0.4 to 0.5 ns late on
   release 2.1's placement for a reason not found; the clock stage builds such
   trees again with smaller clusters (clock tree document, section 1). Its
   trees also depend on the thread count, so the flow is pinned to 8 threads.
 * The 45 spare clock gates and 191 spare flops have their clocks tied, so
-  sign-off times none of them; a change that uses one must be timed anew.
-  By estimate, clocking a spare flop from a weak leaf buffer of release
-  2.1's tree (`clkbuf_1`, `buf_2`) over 150 um costs 0.14 to 0.34 ns of skew,
-  against 0.087 ns left to the 0.50 ns goal, so such a change must take a
-  leaf of drive 6 or more (integration notes, section 15.5).
-* Mutant 108 (`load_i3` of interpolator 0 never reset) survives, so the
-  control-logic draw is 18 of 20 against release 1.1's 19 of 20; the
-  all-modules draw is 30 of 30, as in 1.1. The flag decides only whether
-  the track register loads during and just after a symbol-domain reset, and
-  the track is not used until the include bit, which the reset clears, is
-  set again hundreds of cycles later, so no output shows it and no test can
-  catch it. Mutant 92 survives as before: it shows only with a symbol clock
-  below the 18.75 MHz that the interface requires (verification plan,
-  section 7.2).
-* The clock gating review (design review, section 7) leaves two cases that
-  no test reaches: a branch enabled again within about 142 cycles skips one
-  live read (G3, as in 1.0 and 1.1), and a ring reset in the cycle of a
-  pending table write (G5, as in 1.1). A reading of the RTL suggests that
-  neither arises there (integration notes, section 15.2), which a bench case
-  must still decide.
-* The settle grades a joiner against the branch that makes the decisions, so
-  with one staying branch at low SNR an equal joiner gets a smaller share
-  than it should (design review, section 6, F1); a second joiner can miss
-  its share when the only reference leaves (F2). Releases 2.0 and 2.1 keep
-  release 1.1's function, so both stand.
+  sign-off times none of them; a change that uses one must be timed anew,
+  on a leaf of drive 6 or more (integration notes, section 15.5).
+* Mutants 92 and 108 survive, as in releases 2.0 and 2.1: the control-logic
+  draw is 18 of 20 and the all-modules draw 30 of 30. Mutant 108
+  (`load_i3` of interpolator 0 never reset) shows at no output, and mutant 92
+  only with a symbol clock below the 18.75 MHz that the interface requires
+  (verification plan, section 7.2).
 * The SRAMs are timed and powered from a typical-only view with a 10 %
   derate, so the paths through them, the power and the IR drop are
   estimates.
-* Release 2.1's spares serve only a fix that the clusters within reach can
-  hold; a larger change is an ECO on all layers (integration notes, sections
-  14 and 15), and a spare flop that a fix uses is in no scan chain unless the
-  fix stitches it.
+* F2 stays as the rule gives it: when two branches join beside one and that
+  one leaves in the next interval, the second joiner settles against a weight
+  of 0 and keeps close to 0 (run 21; design review, section 6). Release 2.2
+  does not change it.
+* The spares serve only a fix that the clusters within reach can hold; a
+  larger change is an ECO on all layers (integration notes, sections 14 and
+  15), and a spare flop that a fix uses is in no scan chain unless the fix
+  stitches it.
