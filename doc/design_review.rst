@@ -144,8 +144,10 @@ share taken from spread weights leaves them off equal (F6). Release 2.2
 raises grades 2 and 3 by one step while a single branch stays, which gives
 an equal joiner the grade of three staying branches at 40 to 36 dB per
 branch and moves the 34 dB joiner from grade 3 to grade 2 (run 22, bench
-case ``single_join``). The 30 dB joiner still gets no share, and the review
-of section 8 adds three limits of the rule (H1 to H3).
+case ``single_join``). The 30 dB joiner still gets no share, and joiners
+below a single 40 dB branch lose 4 to 14 % more errors than in release 1.1 at
+30 to 37 dB, so F1 stays open. The review of section 8 adds three limits of
+the rule (H1 to H3).
 
 The review of release 2.0's gating (section 7) named two cases that no test
 reached, a branch enabled again fewer than about 142 cycles after it was
@@ -349,12 +351,12 @@ table, with the fix or the reason for none.
 =====  ========  =====================================  ======================================  ========================================
 ID     Severity  Failing case                           Fix, or reason for none                 Covered by
 =====  ========  =====================================  ======================================  ========================================
-H1     medium    The raise acts at every SNR, but the   None in 2.2: telling a noisy reference  Model study of run 22: beside a 40 dB
-                 bias that it corrects shows only at    from a good one needs a comparator on   branch the 34 dB joiner has 537 errors
-                 low SNR; beside a 44 dB branch a       the reference's error, which the spare  against 561 in 1.1, the 37 dB joiner
-                 joiner 7 dB worse is raised to 3/8     cells cannot hold (run 22, rule         317 against 316 over six seeds and
-                 and the combined SNR falls below the   ``noisy``); listed in section 4         more over 24; listed in section 4
-                 staying branch's
+H1     medium    The raise acts at every SNR, but the   None in 2.2: telling a noisy reference  Model study of run 22: below a 40 dB
+                 bias that it corrects shows only at    from a good one needs comparators on    branch the 37 and 34 dB joiners lose
+                 low SNR; beside a 44 dB branch a       the reference's error, about 1,000      5.8 % and 4.0 % more errors than in
+                 joiner 7 dB worse is raised to 3/8     cells, which the spares cannot hold     1.1 on seeds 1 to 24, and the 30 dB
+                 and the combined SNR falls below the   (run 22, rule ``level``, which also     joiner 14 % on seeds 25 to 48; listed
+                 staying branch's                       failed on fresh seeds)                  in section 4
 H2     low       After two joins beside one branch,     None: the sequence keeps release        Not covered by a test; listed in
                  a leave of the second joiner at the    2.1's grading, which is never worse     section 4
                  next boundary leaves it in             than in 2.1

@@ -26,10 +26,11 @@ The sign-off of the change ended as follows::
     SIGNOFF OPEN pdvc22 (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, levels, record
 
 The figures of this run were written to ``runs/signoff.csv``, which the
-release commit ``f03345b`` holds. The run with the
-release bars on that commit and the same build ended::
+release commit ``f03345b`` holds. The run with the release bars on that commit
+and the same build (``signoff run signoff/pdvc22.toml --release``) passed the
+record check, 25 of 25, and the faults, 3 of 3, and ended::
 
-    RELEASE_LINE
+    SIGNOFF FAIL pdvc22 (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, levels
 
 The open items are the three rows of ``tb/pending`` for ``pdvc22``: the
 frozen layers li1 and mcon, with 46 pin contacts new or moved (run 23,

@@ -49,7 +49,7 @@ are those of run 20.
 
 | Target (specification) | Limit or goal | Release 2.2 | Release 2.1 | Result 2.2 |
 |---|---|---|---|---|
-| Settle with one staying branch (F1) | an equal joiner graded as with three staying branches, and no case worse than release 1.1 | grade of three staying at 40, 37 and 36 dB; grade 2 against 1 at 34 dB and no share against grade 2 at 30 dB; 37 dB joiner beside 40 dB slightly worse than 1.1 over 24 seeds (run 22) | graded down one or two steps | partly met, listed |
+| Settle with one staying branch (F1) | an equal joiner graded as with three staying branches, and no case worse than release 1.1 | grade of three staying at 40 to 36 dB, and at 34 dB on one of two seed sets; no share at 30 dB where three give grade 2; below a 40 dB branch 4 to 6 % more errors than 1.1 at 37 and 34 dB (seeds 1 to 24) and 14 % at 30 dB (seeds 25 to 48) (run 22) | graded down one or two steps | missed, best of three rules, listed |
 | Metal-only change | no cell added, removed, resized or moved; only met1 to met4 and their vias | 0 cells added, removed, resized or moved; 57 nets rerouted; 46 pin contacts on li1 and mcon new or moved | n/a | cells met; li1 and mcon missed, listed |
 | Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 123.47 mW | 123.46 mW | met |
 | Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 54.33 mW | 54.32 mW | met |
@@ -118,13 +118,16 @@ under `$PDK_ROOT`.
   contact, and the router places the contacts of the rerouted nets anew.
   Spares for a change that must hold mcon need contacts and met1 stubs on
   their outputs (integration notes, section 15.6).
-* Release 2.2's grading meets the F1 goal at 40, 37 and 36 dB per branch, but
-  gives an equal 34 dB joiner beside one staying branch grade 2 where three
-  staying branches mostly give grade 1, and a 30 dB joiner no share where
-  they give grade 2. A rule that reaches 30 dB needs a comparator on the
-  reference's own error that the spares cannot hold, and a 37 dB joiner
-  beside a 40 dB branch had slightly more errors than with release 1.1 over
-  24 seeds (run 22; design review, section 8, H1 to H3).
+* Release 2.2's grading misses the F1 goal. It gives an equal joiner beside
+  one staying branch the grade of three staying branches at 40 to 36 dB per
+  branch, but at 34 dB only on one of two sets of 24 seeds and at 30 dB no
+  share where three give grade 2. Below a single 40 dB branch it does worse
+  than release 1.1: 4 to 6 % more errors for 37 and 34 dB joiners on seeds 1
+  to 24 and 14 % for a 30 dB joiner on seeds 25 to 48. No rule built on the
+  three conditions can tell those joiners from equal ones, and the one rule
+  found outside them needs about 1,000 cells and failed on fresh seeds, so
+  release 2.2 keeps the best of the three rules tried (run 22; design review,
+  section 8, H1 to H3).
 * Six cells of release 2.1's final layout, repair and clock cells placed or
   moved after the spare step, lie 152 to 179 um from a whole spare cluster,
   so the floorplan check's reach item fails on the final layout of both
