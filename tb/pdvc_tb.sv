@@ -1127,9 +1127,12 @@ module pdvc_tb;
       @(negedge clk_sym);
       phase = $realtime - RING_PERIOD_NS * $floor($realtime / RING_PERIOD_NS);
       if (phase < 0.0005 || RING_PERIOD_NS - phase < 0.0005) begin
-        base_cycle = int'($realtime / period_ns + 0.5);
+        // A cast to int already rounds to the nearest integer. Adding a half
+        // as well put ring_base one edge late, so every frame of the second
+        // case went out 40 ns after its ring timing.
+        base_cycle = int'($realtime / period_ns);
         base_ns = $realtime;
-        ring_base = int'($realtime / RING_PERIOD_NS + 0.5);
+        ring_base = int'($realtime / RING_PERIOD_NS);
         aligned = 1'b1;
       end
     end
