@@ -105,6 +105,7 @@ module pdvc_tb;
   string        then_name   = "";
   string        case_root   = "tests/cases";
   real          period_ns   = 11.904;
+  real          period_arg  = 11.904;
   bit           period_own  = 1'b0;
   int           cycle_cap   = 0;
   int           case_length = 0;
@@ -202,6 +203,7 @@ module pdvc_tb;
       shortened = 1'b1;
     if (period_ns < 1.0 || period_ns > 1000.0)
       fail($sformatf("period_ns %f out of range", period_ns));
+    period_arg = period_ns;
   endtask
 
   task automatic load_case();
@@ -210,7 +212,11 @@ module pdvc_tb;
     bit    ring_power_on;
     real   clock_ns;
 
+    // A second case without a period of its own needs the clock that
+    // +period_ns gives, not the one that the first case may have set.
     clock_ns = period_ns;
+    period_ns = period_arg;
+    period_own = 1'b0;
 
     for (int n = 0; n <= MAX_CYCLES; n++) begin
       stim[n]     = {1'b1, 128'd0};
