@@ -8,7 +8,19 @@ SHELL         := bash
 .SUFFIXES:
 
 TOP           := pdvc
+
+# Release 2.3 is built by default. Release 2.1 (RELEASE=2.1) keeps its own
+# folder and configuration, and release 2.2 is a change on it.
+RELEASE       ?= 2.3
+ifeq ($(RELEASE),2.1)
 BUILD         := build/$(TOP)
+SIGNOFF_NAME  := $(TOP)
+else ifeq ($(RELEASE),2.3)
+BUILD         := build/$(TOP)23
+SIGNOFF_NAME  := $(TOP)23
+else
+$(error RELEASE must be 2.1 or 2.3)
+endif
 THREADS       ?= 8
 SYNTH_THREADS ?= 4
 PDK_ROOT      ?= /opt/pdk
@@ -96,7 +108,7 @@ $(BUILD)/synth/pdvc.v: $(BUILD)/synth/inputs.sha
 # Layout stages
 # ---------------------------------------------------------------------------
 
-STAGE_ENV      = PDVC_BUILD=$(BUILD) PDVC_NETLIST=$(BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS)
+STAGE_ENV      = PDVC_RELEASE=$(RELEASE) PDVC_BUILD=$(BUILD) PDVC_NETLIST=$(BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS)
 
 # $(call run_stage,NAME) runs flow/NAME.tcl with its log in the stage's folder
 define run_stage
@@ -367,21 +379,46 @@ equivalence: $(BUILD)/place/placed.odb $(BUILD)/synth/pdvc.v
 	    grep -i 'verdict' prove.log | tail -n 1; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_OUT    := build/signoff/$(TOP)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT    := build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: early bench
 early: $(BUILD)/place/placed.def kit
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/$(TOP).early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT).early -j $(THREADS)
 
 # The bench with its coverage and mutants; its own folder keeps a whole run's reports intact
 bench: kit
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT).bench -j $(THREADS)
 
 # The floorplan check reads the placed layout, whose scan chains it judges too
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/place/placed.odb $(BUILD)/place/scan_chains.txt
 	@$(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl
+
+# Release 2.3 judges its spare cells on the final layout, where the tree,
+# repair and fill have come after the spare step and the routing has drawn
+# every spare pin's contact
+.PHONY: floorplan-check-final spare-check-bad
+floorplan-check-final: $(BUILD)/final/pdvc.def $(BUILD)/place/scan_chains.txt
+	@PDVC_CHECK_DEF=$(BUILD)/final/pdvc.def $(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl
+
+# The spare items must fail on a copy of the final layout with one spare output's contact taken
+# out and one cell moved onto an SRAM, out of every cluster's reach.
+SPARE_BAD     := $(BUILD)/final/spare_bad
+spare-check-bad: $(BUILD)/final/pdvc.def $(BUILD)/place/scan_chains.txt
+	@mkdir -p $(SPARE_BAD)
+	@$(PYTHON) checks/spare_bad_input.py $(BUILD)/final/pdvc.def $(SPARE_BAD)/pdvc.def > $(SPARE_BAD)/edits.txt
+	@status=0; PDVC_CHECK_DEF=$(SPARE_BAD)/pdvc.def $(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl \
+	    > $(SPARE_BAD)/check.log 2>&1 || status=$$?; \
+	    grep -E '^FAIL' $(SPARE_BAD)/check.log || true; \
+	    pin=$$(awk '$$1 == "contact" { print $$2 }' $(SPARE_BAD)/edits.txt); \
+	    cell=$$(awk '$$1 == "moved" { print $$2 }' $(SPARE_BAD)/edits.txt); \
+	    if [ $$status -eq 1 ] && grep '^FAIL  spare contacts ' $(SPARE_BAD)/check.log | grep -qF "$$pin" \
+	        && grep -E '^FAIL  spare (logic )?reach ' $(SPARE_BAD)/check.log | grep -qF "$$cell"; then \
+	        echo "spare-check-bad: the missing contact and the cell out of reach were found"; \
+	    else \
+	        echo "spare-check-bad: exit $$status, a fault was missed"; exit 1; \
+	    fi
 
 # The clock check takes the SPEF files of a sign-off run where CLOCK_SPEF_SS and CLOCK_SPEF_FF name
 # them, and otherwise an extraction of the final layout set up as sign-off's.
@@ -483,7 +520,11 @@ clock-check-signoff:
 	    CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
+ifeq ($(RELEASE),2.1)
 SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check xprop p-variants scan-shift
+else
+SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check-final spare-check-bad xprop p-variants scan-shift
+endif
 SIGNOFF_RECORD := build/signoff/steps.tsv
 
 .PHONY: signoff
@@ -506,6 +547,11 @@ CHANGE_CONFIG  := signoff/$(TOP)22.toml
 CHANGE_OUT     := build/signoff/$(TOP)22
 CHANGE_KIT     := $(CHANGE_BUILD)/kit/sram.lib $(CHANGE_BUILD)/kit/sram.lef
 
+# The change is made on release 2.1, so its targets run with RELEASE=2.1 from any other release.
+ifneq ($(RELEASE),2.1)
+change-%:
+	@$(MAKE) --no-print-directory RELEASE=2.1 $@
+else
 .PHONY: change-source change-synth change-layout change-gds
 change-source: $(CHANGE_SRC)/design.json
 change-synth: $(CHANGE_BUILD)/synth/pdvc.v
@@ -642,6 +688,7 @@ CHANGE_RECORD  := build/signoff/steps22.tsv
 
 change-signoff:
 	$(call run_steps,$(CHANGE_STEPS),$(CHANGE_RECORD))
+endif
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README

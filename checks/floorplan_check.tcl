@@ -39,6 +39,17 @@ set target(spare_share_min)    1.0
 set target(spare_share_max)    3.0
 set target(pin_band)           15.0
 
+# Release 2.3 adds logic clusters within a shorter reach and contacts on
+# every spare pin
+set release [expr {[info exists ::env(PDVC_RELEASE)] ? $::env(PDVC_RELEASE) : "2.1"}]
+if {$release eq "2.3"} {
+  set target(spare_kinds)        {inv_4 buf_4 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 mux2_1 sdfrtp_1}
+  set target(spare_logic_kinds)  {inv_2 nand2_1 nor2_1 o21ai_1}
+  set target(spare_logic_reach)  80.0
+  set target(spare_share_max)    3.0
+  set target(mouth_allowance)    45.0
+}
+
 set passed 0
 set failed 0
 
@@ -687,8 +698,12 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || ![string match $target(spare_prefix)_${cluster}_* [$net getName]]} {
           lappend untied $name/[[$iterm getMTerm] getName]
         }
-      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![info exists target(spare_logic_kinds)]} {
         lappend untied $name/[[$iterm getMTerm] getName]
+      } elseif {[$iterm isOutputSignal] && [info exists target(spare_logic_kinds)]} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0)} {
+          lappend untied $name/[[$iterm getMTerm] getName]
+        }
       }
     }
   }
@@ -712,12 +727,20 @@ foreach inst [$block getInsts] {
 
 set incomplete {}
 set centres {}
+set logic_centres {}
 foreach cluster [lsort [dict keys $cluster_cells]] {
   set missing_kinds {}
   foreach kind $target(spare_kinds) {
     if {![dict exists $cluster_kinds $cluster $kind]} { lappend missing_kinds $kind }
   }
-  if {[llength $missing_kinds] > 0} {
+  set whole [expr {[llength $missing_kinds] == 0}]
+  set logic_whole [info exists target(spare_logic_kinds)]
+  if {$logic_whole} {
+    foreach kind $target(spare_logic_kinds) {
+      if {![dict exists $cluster_kinds $cluster $kind]} { set logic_whole 0 }
+    }
+  }
+  if {!$whole && !$logic_whole} {
     lappend incomplete "$cluster lacks $missing_kinds"
     continue
   }
@@ -736,16 +759,18 @@ foreach cluster [lsort [dict keys $cluster_cells]] {
     lassign [inst_centre $inst] x y
     set radius [expr {max($radius, hypot($x - $cx, $y - $cy))}]
   }
-  lappend centres [list $cx $cy $radius $cluster]
+  if {$logic_whole} { lappend logic_centres [list $cx $cy $radius $cluster] }
+  if {$whole} { lappend centres [list $cx $cy $radius $cluster] }
 }
 
 # Distance from a point to the farthest of the nearest cells of each kind in
 # a cluster
-proc cluster_reach {x y cluster} {
+proc cluster_reach {x y cluster {kinds {}}} {
   global cluster_cells
   set nearest [dict create]
   foreach inst [dict get $cluster_cells $cluster] {
     set kind [[$inst getMaster] getName]
+    if {[llength $kinds] && [regsub {^sky130_fd_sc_hd__} $kind ""] ni $kinds} { continue }
     lassign [inst_centre $inst] cx cy
     set distance [expr {hypot($x - $cx, $y - $cy)}]
     if {![dict exists $nearest $kind] || [dict get $nearest $kind] > $distance} {
@@ -755,7 +780,7 @@ proc cluster_reach {x y cluster} {
   tcl::mathfunc::max {*}[dict values $nearest]
 }
 result "spare clusters" [expr {[dict size $cluster_cells] > 0 && [llength $incomplete] == 0}] \
-  "[dict size $cluster_cells] clusters, [llength $incomplete] without every kind [lrange $incomplete 0 2]"
+  "[dict size $cluster_cells] clusters ([llength $centres] full), [llength $incomplete] without every kind of a full or logic cluster [lrange $incomplete 0 2]"
 set edit_pins 0
 dict for {name pins} $edits {
   foreach pin [dict keys $pins] {
@@ -776,42 +801,111 @@ result "spare area" [expr {$share >= $target(spare_share_min) && $share <= $targ
 # Every cell within reach of every kind in one cluster. The distance to a
 # cluster's centre, less and plus its radius, settles most cells; the rest
 # are measured to each kind. Cells in the SRAM channels, where no cluster
-# may stand, are counted apart.
-set beyond 0
-set beyond_names {}
-set in_channels 0
-set channel_farthest 0.0
-foreach inst $logic_cells {
-  lassign [inst_centre $inst] x y
-  set nearest 1e12
-  set near_clusters {}
-  foreach centre $centres {
-    lassign $centre cx cy radius cluster
-    set distance [expr {hypot($x - $cx, $y - $cy)}]
-    set nearest [expr {min($nearest, $distance + $radius)}]
-    if {$distance - $radius <= $target(spare_reach)} { lappend near_clusters $cluster }
-  }
-  if {$nearest > $target(spare_reach)} {
-    foreach cluster $near_clusters {
-      set nearest [expr {min($nearest, [cluster_reach $x $y $cluster])}]
+# may stand, are counted apart, but for those that a cluster at the
+# channel's mouth could serve where the release sets an allowance.
+set mouths {}
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  set mouth_y [expr {$y0 + $y1 < $core_south + $core_north ? $y1 : $y0}]
+  lappend mouths [list [expr {($x0 + $x1) / 2.0}] $mouth_y $box]
+}
+
+proc judge_reach {label reach centres kinds} {
+  global logic_cells mouths target
+  set beyond 0
+  set beyond_names {}
+  set in_channels 0
+  set served 0
+  set channel_farthest 0.0
+  foreach inst $logic_cells {
+    lassign [inst_centre $inst] x y
+    set nearest 1e12
+    set near_clusters {}
+    foreach centre $centres {
+      lassign $centre cx cy radius cluster
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      set nearest [expr {min($nearest, $distance + $radius)}]
+      if {$distance - $radius <= $reach} { lappend near_clusters $cluster }
+    }
+    if {$nearest > $reach} {
+      foreach cluster $near_clusters {
+        set nearest [expr {min($nearest, [cluster_reach $x $y $cluster $kinds])}]
+      }
+    }
+    set mouth_distance -1
+    foreach mouth $mouths {
+      lassign $mouth mx my box
+      if {[in_box $x $y $box]} { set mouth_distance [expr {hypot($x - $mx, $y - $my)}] }
+    }
+    set servable [expr {$mouth_distance < 0 || ([info exists target(mouth_allowance)]
+                        && $mouth_distance <= $reach - $target(mouth_allowance))}]
+    if {$mouth_distance >= 0 && $servable} { incr served }
+    if {$nearest <= $reach} { continue }
+    if {$servable} {
+      incr beyond
+      lappend beyond_names [$inst getName]
+    } else {
+      incr in_channels
+      set channel_farthest [expr {max($channel_farthest, $nearest)}]
     }
   }
-  if {$nearest <= $target(spare_reach)} { continue }
-  set channel 0
-  foreach box $channel_boxes {
-    if {[in_box $x $y $box]} { set channel 1 }
+  result $label [expr {[llength $centres] > 0 && $beyond == 0}] \
+    [format "%d of %d cells beyond %.0f um of a whole cluster %s; %d in SRAM channels beyond it, at most %.0f um; %d channel cells within reach of a mouth" \
+      $beyond [llength $logic_cells] $reach [lrange $beyond_names 0 2] $in_channels $channel_farthest $served]
+}
+judge_reach "spare reach" $target(spare_reach) $centres {}
+if {[info exists target(spare_logic_reach)]} {
+  judge_reach "spare logic reach" $target(spare_logic_reach) $logic_centres $target(spare_logic_kinds)
+}
+
+# Every spare pin reaches met1 through a contact of its own net, and every
+# output carries a met1 stub, on a routed layout
+if {[info exists target(spare_logic_kinds)]} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
   }
-  if {$channel} {
-    incr in_channels
-    set channel_farthest [expr {max($channel_farthest, $nearest)}]
+  if {!$routed} {
+    puts [format "SKIP  %-28s %s" "spare contacts" "the layout has no routing, judged on the final layout"]
   } else {
-    incr beyond
-    lappend beyond_names [$inst getName]
+    set spare_pins 0
+    set lacking {}
+    set shape [odb::dbShape]
+    foreach clustered [dict values $cluster_cells] {
+      foreach inst $clustered {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} { continue }
+          incr spare_pins
+          set net [$iterm getNet]
+          set contact 0
+          set stub 0
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            set pin_box [$iterm getBBox]
+            set shapes [odb::dbWireShapeItr]
+            $shapes begin [$net getWire]
+            while {[$shapes next $shape]} {
+              if {[$shape isVia]} {
+                if {[string match L1M1_* [[$shape getTechVia] getName]]
+                    && [$shape xMax] > [$pin_box xMin] && [$shape xMin] < [$pin_box xMax]
+                    && [$shape yMax] > [$pin_box yMin] && [$shape yMin] < [$pin_box yMax]} { set contact 1 }
+              } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+                set stub 1
+              }
+            }
+          }
+          if {!$contact || ([$iterm isOutputSignal] && !$stub)} {
+            lappend lacking [$inst getName]/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+    result "spare contacts" [expr {$spare_pins > 0 && [llength $lacking] == 0}] \
+      "[llength $lacking] of $spare_pins spare pins without a contact of their own net, or an output without a met1 stub [lrange $lacking 0 4]"
   }
 }
-result "spare reach" [expr {[llength $centres] > 0 && $beyond == 0}] \
-  [format "%d of %d cells beyond %.0f um of a whole cluster %s; %d in SRAM channels beyond it, at most %.0f um" \
-    $beyond [llength $logic_cells] $target(spare_reach) [lrange $beyond_names 0 2] $in_channels $channel_farthest]
 
 # ---------------------------------------------------------------------------
 # Layers

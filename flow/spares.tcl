@@ -188,6 +188,67 @@ foreach site [lreverse $sites] {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Logic cluster sites
+# ---------------------------------------------------------------------------
+
+# Where a shorter reach is set for the logic kinds, their own sites are
+# chosen the same way, over every bin with cells. Each
+# candidate's gain is kept and lowered as bins are covered, since a full
+# scan per site is too slow at this pitch.
+set logic_sites {}
+if {[info exists spare(logic)]} {
+  array unset logic_covered
+  array unset covering
+  set logic_gain [dict create]
+  foreach candidate $candidates {
+    set gain 0.0
+    foreach key [spare_bins_within {*}$candidate $spare(logic_plan)] {
+      lappend covering($key) $candidate
+      if {![info exists logic_covered($key)]} { set gain [expr {$gain + $bin_area($key)}] }
+    }
+    dict set logic_gain $candidate $gain
+  }
+  while {1} {
+    set best ""
+    set best_gain 0.01
+    dict for {candidate gain} $logic_gain {
+      if {$gain > $best_gain} {
+        set best $candidate
+        set best_gain $gain
+      }
+    }
+    if {$best eq ""} { break }
+    lappend logic_sites $best
+    foreach key [spare_bins_within {*}$best $spare(logic_plan)] {
+      if {[info exists logic_covered($key)]} { continue }
+      set logic_covered($key) 1
+      foreach candidate $covering($key) {
+        dict set logic_gain $candidate [expr {[dict get $logic_gain $candidate] - $bin_area($key)}]
+      }
+    }
+  }
+
+  # Logic sites left with nothing of their own are dropped, the last first
+  array unset logic_count
+  foreach site $logic_sites {
+    foreach key [spare_bins_within {*}$site $spare(logic_plan)] { incr logic_count($key) }
+  }
+  foreach site [lreverse $logic_sites] {
+    set needed 0
+    foreach key [spare_bins_within {*}$site $spare(logic_plan)] {
+      if {$logic_count($key) == 1} {
+        set needed 1
+        break
+      }
+    }
+    if {!$needed} {
+      foreach key [spare_bins_within {*}$site $spare(logic_plan)] { incr logic_count($key) -1 }
+      set logic_sites [lsearch -all -inline -not -exact $logic_sites $site]
+    }
+  }
+}
+
 # Cells that no allowed site reaches stand in the channels between SRAMs
 set beyond_area 0.0
 set beyond_bins {}
@@ -242,7 +303,9 @@ foreach key [array names bin_area] {
   set total_weighted [expr {$total_weighted + $bin_weighted($key)}]
 }
 
-set added_total [expr {max(0, int(round(($spare(area_share) * $logic_area - [llength $sites] * $basic_area) / $added_area)))}]
+set logic_set_area [expr {[info exists spare(logic)] ? [spare_set_area $spare(logic)] : 0.0}]
+set added_total [expr {max(0, int(round(($spare(area_share) * $logic_area - [llength $sites] * $basic_area
+                                         - [llength $logic_sites] * $logic_set_area) / $added_area)))}]
 set site_added {}
 set remainders {}
 set index 0
@@ -276,11 +339,21 @@ set clusters {}
 set spare_names {}
 set held_names {}
 set index 0
-foreach site $sites weighted $site_weight busy $site_busy area $site_area added $site_added {
+# Logic clusters follow the full ones, with the logic set alone
+set basic_sets [lrepeat [llength $sites] $spare(basic)]
+foreach site $logic_sites {
+  lappend sites $site
+  lappend site_weight 0.0
+  lappend site_busy 0.0
+  lappend site_area 0.0
+  lappend site_added 0
+  lappend basic_sets $spare(logic)
+}
+foreach site $sites weighted $site_weight busy $site_busy area $site_area added $site_added basic_set $basic_sets {
   set number [format %02d [incr index]]
   set gate [expr {$busy > 0.5 * $area}]
   set members {}
-  foreach {master count} $spare(basic) {
+  foreach {master count} $basic_set {
     for {set n 0} {$n < $count} {incr n} { lappend members $master }
   }
   for {set copy 0} {$copy < $added} {incr copy} {
@@ -366,6 +439,10 @@ foreach name $spare_names {
 set tie_area [expr {[llength $clusters] * [um [$tie_master getWidth]] * [um [$tie_master getHeight]]}]
 puts $report [format "clusters           %8d, %d with a clock gate" [llength $clusters] \
   [llength [lsearch -all -exact -index 4 $clusters 1]]]
+if {[info exists spare(logic)]} {
+  puts $report [format "logic clusters     %8d, reach %.0f um, planned %.0f um" [llength $logic_sites] \
+    $spare(logic_reach) $spare(logic_plan)]
+}
 puts $report [format "spare cells        %8d, %.1f um2" [llength $spare_names] $spare_area]
 puts $report [format "tie cells          %8d, %.1f um2" [llength $clusters] $tie_area]
 puts $report [format "logic area         %12.1f um2 before the spares" $logic_area]
