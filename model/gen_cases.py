@@ -1779,26 +1779,65 @@ def check_reenable(case, trace, model):
 # whether the symbol side performs the write, so those writes carry the value
 # that the word already holds.  Either way the table keeps it, and only a
 # write that lands in another word or register can change the outputs.
+#
+# The case must hold in any place of a bench run.  The testbench sends the
+# frames of a case run second (+then) one ring edge later than those of a case
+# run first (it takes its ring edge base as int'(t / 40 ns + 0.5), which rounds
+# the whole quotient up), while the resets stay on their symbol cycles.  So
+# the request of a frame moves by 40 ns, 3.36 symbol cycles, with the place
+# of the case.  The slots inside the pending span are made for both places,
+# each writing the value held, which is right whichever way the other place
+# turns it.  The reset before the request is placed for the first place, and
+# it stays before the request when the frame comes one edge later.  The reset
+# after the performing edge is placed for the second place, and it stays
+# after the write when the frame comes one edge earlier.  The testbench also
+# finds a frame's ring edge with a period of 11905 ps (longint'() of
+# 11904.5), so the writes keep to cycles where both periods give one edge.
 PENDING_SEED = 1515
 PENDING_BRANCH = 1
 PENDING_WORD = (10, 0)
 NEXT_WORD = (5, 3)
 PENDING_FIRST = 0x0213
 PENDING_VALUES = {"before": 0x02C6, "after": 0x0375}
-NEXT_VALUES = (0x0151, 0x01E4, 0x0262, 0x02D9, 0x0348)
-PENDING_TIMINGS = ("before", "request", "first", "second", "after")
+NEXT_VALUES = (0x0151, 0x01E4, 0x0262, 0x02D9, 0x0348, 0x0199, 0x0227, 0x02A4)
+PENDING_TIMINGS = (("before", 0), ("request", 0), ("first", 0), ("second", 0),
+                   ("request", 1), ("first", 1), ("second", 1), ("after", 1))
 PENDING_START = frame(9)
 PENDING_RESET = 40
 PIN_MARGIN_PS = 2000
 AFTER_RELEASE = 80
+BENCH_PERIOD_PS = SYM_PERIOD_PS + 1
 
 
-def pending_slot(timing, cycle):
-    """Ring reset cycle for a write frame sent for `cycle`, or None when the
-    clock phases leave less than PIN_MARGIN_PS around the request."""
-    request = ring_time(ring_edge_after(cycle) + 3)
-    n = perform_edge(cycle) - 2
-    if request_clearance(cycle) < PIN_MARGIN_PS:
+def late_request(cycle, late):
+    """Request of a write frame sent for `cycle`, `late` ring edges after the
+    edge that the ring timing gives (1 in a case run second)."""
+    return ring_time(ring_edge_after(cycle) + 3 + late)
+
+
+def late_perform(cycle, late):
+    """Symbol edge that performs that write, the third after the request."""
+    request = late_request(cycle, late)
+    n = next(n for n in range(cycle, cycle + 64) if sym_rise(n) > request)
+    return n + 2
+
+
+def late_clearance(cycle, late):
+    request = late_request(cycle, late)
+    n = late_perform(cycle, late) - 2
+    return min(sym_rise(n) - request, request - sym_rise(n - 1))
+
+
+def pending_slot(timing, cycle, late):
+    """Ring reset cycle for a write frame sent for `cycle` and placed for a
+    case run first (late 0) or second (late 1), or None when the clock phases
+    leave less than PIN_MARGIN_PS around the request or the testbench would
+    send the frame at another edge."""
+    if ring_edge_after(cycle, BENCH_PERIOD_PS) != ring_edge_after(cycle):
+        return None
+    request = late_request(cycle, late)
+    n = late_perform(cycle, late) - 2
+    if late_clearance(cycle, late) < PIN_MARGIN_PS:
         return None
     if timing == "before":
         reset = max(m for m in range(n - 2, n + 1) if pin_time(m) <= request - PIN_MARGIN_PS)
@@ -1826,11 +1865,11 @@ def reset_length(start):
     raise AssertionError("ring_reset_write: no release clear of the ring edges after %d" % start)
 
 
-def quiet_write(cycle, point, exact=False):
+def quiet_write(cycle, point, exact=False, late=0):
     """First cycle from `cycle` whose write lands where no track point reads
     the row of `point`, at the modelled landing or at the performing edge."""
     while True:
-        land = perform_edge(cycle) if exact else cycle + RING_LAND
+        land = late_perform(cycle, late) if exact else cycle + RING_LAND
         if row_clear(point, read_position(land)):
             return cycle
         cycle += 1
@@ -1842,7 +1881,9 @@ def ring_reset_write():
                 "Four branches at 35 dB with independent phase noise (0.002 rad per symbol)."
                 "  A coefficient write of branch %d is followed by a ring-domain reset alone,"
                 " falling in each symbol cycle in which the write is pending on the symbol"
-                " side and in the cycles before and after.  The word keeps its value when the"
+                " side and in the cycles before and after, for the frame timing of a case"
+                " run first and of one run second (+then), which the testbench sends one"
+                " ring edge later.  The word keeps its value when the"
                 " reset comes before the request and takes the new one when it comes after"
                 " the performing edge.  Writes whose outcome the interface leaves open carry"
                 " the value already held.  After each reset the word is read back and the"
@@ -1855,24 +1896,25 @@ def ring_reset_write():
     held = PENDING_FIRST
     cycle = PENDING_START
     case.resets = []
-    for timing, value in zip(PENDING_TIMINGS, NEXT_VALUES):
+    for (timing, late), value in zip(PENDING_TIMINGS, NEXT_VALUES):
         exact = timing == "after"
         while True:
-            cycle = quiet_write(cycle, PENDING_WORD[0], exact)
-            reset = pending_slot(timing, cycle)
+            cycle = quiet_write(cycle, PENDING_WORD[0], exact, late)
+            reset = pending_slot(timing, cycle, late)
             if reset is not None:
                 break
             cycle += 1
         data = PENDING_VALUES.get(timing, held)
         outcome = {"before": "lost", "after": "performed"}.get(timing, "open")
         case.train(cycle, [(KIND_WRITE, word, data, outcome)])
+        case.events[-1]["late"] = late
         if exact:
-            case.events[-1]["land"] = perform_edge(cycle)
+            case.events[-1]["land"] = late_perform(cycle, late)
             held = data
         length = reset_length(reset)
         case.ring_reset(reset, length)
-        case.resets.append({"timing": timing, "cycle": cycle, "reset": reset, "length": length,
-                            "data": data, "outcome": outcome})
+        case.resets.append({"timing": timing, "late": late, "cycle": cycle, "reset": reset,
+                            "length": length, "data": data, "outcome": outcome})
 
         after = reset + length + AFTER_RELEASE
         case.read(after, word)
@@ -1915,9 +1957,22 @@ def check_ring_reset_write(case, pins, outputs, read_values):
         variant.events = [dict(ev) for ev in case.events]
         ev = variant.events[index]
         ev["addr"], ev["outcome"] = addr, outcome
-        ev["land"] = perform_edge(ev["cycle"])
+        ev["land"] = late_perform(ev["cycle"], ev.get("late", 0))
         other = simulate(variant, pins, POINTS)[1]
         return sum(1 for a, b in zip(outputs, other) if a != b)
+
+    # The write after the performing edge is placed for a case run second.
+    # Run first, the frame comes one ring edge earlier and the write lands at
+    # that earlier edge, which must leave the outputs as they are.
+    for index, ev in enumerate(case.events):
+        if ev["kind"] == KIND_WRITE and ev["outcome"] == "performed":
+            variant = copy.copy(case)
+            variant.events = [dict(e) for e in case.events]
+            variant.events[index]["land"] = late_perform(ev["cycle"], 1 - ev["late"])
+            if simulate(variant, pins, POINTS)[1] != outputs:
+                raise AssertionError("ring_reset_write: the write at %d changes the outputs"
+                                     " when it lands one ring edge %s" % (
+                                         ev["cycle"], "earlier" if ev["late"] else "later"))
 
     rows = []
     for entry in case.resets:
@@ -1933,7 +1988,9 @@ def check_ring_reset_write(case, pins, outputs, read_values):
         if min(shown.values()) == 0:
             raise AssertionError("ring_reset_write: the outputs do not show the write at %d"
                                  % entry["cycle"])
-        rows.append(dict(entry, shown=shown, perform=perform_edge(entry["cycle"])))
+        rows.append(dict(entry, shown=shown,
+                         perform=late_perform(entry["cycle"], entry["late"]),
+                         other=late_perform(entry["cycle"], 1 - entry["late"])))
     return rows
 
 
@@ -2606,21 +2663,40 @@ def reenable_section(entry):
     return lines
 
 
+NUMBER_WORDS = {5: "five", 6: "six", 7: "seven", 8: "eight", 9: "nine", 10: "ten"}
+
+
 def pending_section(entry):
     rows = entry["pending"]
     point, tap = PENDING_WORD
     lines = _para(
         "ring_reset_write writes coefficient %d of point %d of branch %d and follows the"
-        " write with a ring-domain reset alone, five times.  The write is pending on the"
+        " write with a ring-domain reset alone, %s times.  The write is pending on the"
         " symbol side from the ring edge that samples its status word, where the node"
         " raises the request, up to the third symbol edge after the request, which"
         " performs it (interface, section 3.3).  With n the first symbol edge after the"
         " request, the reset pin falls before the request, between the request and n,"
         " between n and n + 1, between n + 1 and the performing edge n + 2, and just after"
         " that edge.  Every fall keeps %.0f ns from the ring edges, every release %.0f ns,"
-        " and every request keeps %.0f ns from the symbol edges."
-        % (tap, point, PENDING_BRANCH, PIN_MARGIN_PS / 1000.0, EDGE_MARGIN_PS / 1000.0,
-           PIN_MARGIN_PS / 1000.0))
+        " and every request keeps %.0f ns from the symbol edges in the place of the run"
+        " that it is made for."
+        % (tap, point, PENDING_BRANCH, NUMBER_WORDS[len(rows)], PIN_MARGIN_PS / 1000.0,
+           EDGE_MARGIN_PS / 1000.0, PIN_MARGIN_PS / 1000.0))
+    lines += _para(
+        "The testbench sends the frames of a case run second in a bench run (+then) one"
+        " ring edge, 40 ns, later than those of a case run first, while the resets keep"
+        " their symbol cycles, so the case holds in both places.  The three resets inside"
+        " the pending span are made once for each place and their writes carry the value"
+        " held, so that in the other place, where the reset falls before the request or"
+        " after the performing edge, the table keeps its value too.  The reset before the"
+        " request is made for the first place and stays before it when the frame comes one"
+        " edge later.  The reset after the performing edge is made for the second place"
+        " and stays after the write when the frame comes one edge earlier, whose"
+        " performing edge is then %s symbol cycles sooner and leaves the outputs as they"
+        " are.  Every write frame lies where the testbench's ring edge, found with a period"
+        " of %d ps, is the one that the generator gives."
+        % (", ".join(str(row["perform"] - row["other"]) for row in rows
+                     if row["outcome"] == "performed"), BENCH_PERIOD_PS))
     lines += _para(
         "A reset before the request loses the frame (interface, section 6), so the word"
         " keeps its value.  A reset after the performing edge comes after the write, and"
@@ -2629,28 +2705,32 @@ def pending_section(entry):
         " the command in registers without reset (section 3.3), so a write that is"
         " performed goes to the word that its frame names.  These writes carry the value"
         " that the word already holds, so both outcomes leave the same table.  Every"
-        " write of the five carries flags[1], because its answer is lost, and the model"
+        " write of the %s carries flags[1], because its answer is lost, and the model"
         " lands the one after the performing edge at that edge.  After each reset the word"
         " is read back, a write to coefficient %d of point %d follows as the next write,"
         " and that word is read back too.  Word 0 of the table, word 0 of branch 0 and"
         " CTRL are read at the end.  The resets are listed in the following table, with"
         " the outputs that differ in a model run with the other outcome of a certain"
-        " write, or with an open write landing in word 0 of the table or in CTRL."
-        % (NEXT_WORD[1], NEXT_WORD[0]))
+        " write, or with an open write landing in word 0 of the table or in CTRL, and the"
+        " edge that performs the write when the case runs in the other place."
+        % (NUMBER_WORDS[len(rows)], NEXT_WORD[1], NEXT_WORD[0]))
     names = {"before": "before the request", "request": "between the request and n",
              "first": "between n and n + 1", "second": "between n + 1 and n + 2",
              "after": "just after n + 2"}
     outcomes = {"lost": "not performed", "open": "open, value held",
                 "performed": "performed"}
+    places = {0: "first", 1: "second"}
     table = []
     for row in rows:
         shown = ", ".join("%s: %d" % item for item in row["shown"].items())
-        table.append((names[row["timing"]], row["cycle"], row["perform"], row["reset"],
-                      row["length"], "0x%04x" % row["data"], outcomes[row["outcome"]], shown))
-    lines += _list_table(("Reset falls", "Write cycle", "Performing edge", "Reset cycle",
-                          "Length", "Value", "Outcome", "Outputs that differ, with the write"),
+        table.append((names[row["timing"]], places[row["late"]], row["cycle"], row["perform"],
+                      row["reset"], row["length"], "0x%04x" % row["data"],
+                      outcomes[row["outcome"]], shown, row["other"]))
+    lines += _list_table(("Reset falls", "Made for", "Write cycle", "Performing edge",
+                          "Reset cycle", "Length", "Value", "Outcome",
+                          "Outputs that differ, with the write", "Edge in the other place"),
                          table,
-                         (16, 8, 10, 8, 7, 8, 12, 16))
+                         (14, 7, 7, 9, 7, 6, 7, 11, 14, 9))
     return lines
 
 
