@@ -134,10 +134,12 @@ under `$PDK_ROOT`.
   releases; release 2.1 judged reach at placement. 213 cells deep in the
   SRAM channels lie up to 450 um away, because no cluster may stand in a
   channel (integration notes, section 15.3).
-* The bench case `ring_reset_write` holds only in zero-delay simulation and
-  only as the first case of its run, since its requests lie 0.5 ns from
-  symbol edges; G3's disables of 1, 2, 143 and 321 cycles cannot be made at
-  the ports, and the case takes 40, 41, 144 and 322 (run 21).
+* The testbench, which is locked, sends every frame of a case run second
+  (`+then`) one ring edge late, since it rounds its ring edge base up, and
+  finds frame edges with a period of 11905 ps; `ring_reset_write` is made to
+  hold in both places, but `reset_ring` and `ring_deadlock` fail when run
+  second. G3's disables of 1, 2, 143 and 321 cycles cannot be made at the
+  ports, and the case takes 40, 41, 144 and 322 (run 21).
 * The clock tree builder gave some quadrant trees 0.4 to 0.5 ns late on
   release 2.1's placement for a reason not found; the clock stage builds such
   trees again with smaller clusters (clock tree document, section 1). Its
