@@ -34,6 +34,9 @@ SYNTHESIZE    = PDVC_BUILD=$(BUILD) PDVC_THREADS=$(SYNTH_THREADS) $(GATESYN) $(S
 
 LAYOUT        = $(LAYPNR) -exit
 
+# Router commands of the held route, which its scripts source
+HELD_HOOKS    = tools/held_route_hooks.tcl
+
 # ---------------------------------------------------------------------------
 # Four-state workload run of the RTL
 # ---------------------------------------------------------------------------
