@@ -621,6 +621,51 @@ $(CHANGE_BUILD)/final/pdvc.gds: $(CHANGE_BUILD)/gds/inputs.sha
 	    || { tail -n 20 $(CHANGE_BUILD)/gds/gds.log; exit 1; }
 	@tail -n 1 $(CHANGE_BUILD)/gds/gds.log
 
+# ---------------------------------------------------------------------------
+# Metal-only change with held pin contacts
+# ---------------------------------------------------------------------------
+
+# The change's nets are routed again on met1 to met4 in a session of their own, every
+# other net a fixed special net, and reach each existing pin through the contact that
+# release 2.1 has there. Inputs are DEFs, so the target runs on another clone's layouts
+# too (HELD_START, HELD_CHANGED). A net with an antenna after the splice is routed
+# again above met1, for at most HELD_ROUNDS rounds.
+HELD_BUILD   := build/$(TOP)22_held
+HELD_START   ?= $(BUILD)/final/pdvc.def
+HELD_CHANGED ?= $(CHANGE_BUILD)/final/pdvc.def
+HELD_EDITS   ?= $(CHANGE_BUILD)/eco/edits.tsv
+HELD_SRAM    ?= $(CHANGE_BUILD)/kit/sram.lef
+HELD_ROUNDS  := 3
+HELD_TECH    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+HELD_CELLS   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+HELD_ENV      = PDVC_HELD=$(HELD_BUILD) PDVC_SRAM_LEF=$(HELD_SRAM) PDVC_HOOKS=$(HELD_HOOKS) \
+                PDVC_THREADS=$(THREADS)
+
+.PHONY: change-held
+change-held:
+	@for file in $(HELD_START) $(HELD_CHANGED) $(HELD_EDITS) $(HELD_SRAM); do \
+	    test -f $$file || { echo "change-held: missing $$file"; exit 1; }; done
+	@rm -rf $(HELD_BUILD)
+	@mkdir -p $(HELD_BUILD)/final
+	@$(PYTHON) flow/held_splice.py plan $(HELD_START) $(HELD_CHANGED) $(HELD_EDITS) \
+	    $(HELD_TECH) $(HELD_CELLS) $(HELD_BUILD) | tee $(HELD_BUILD)/plan.log
+	@: > $(HELD_BUILD)/upper_nets.txt
+	@for round in $$(seq $(HELD_ROUNDS)); do \
+	    echo "change-held: round $$round, log in $(HELD_BUILD)/route_$$round.log"; \
+	    $(HELD_ENV) PDVC_HELD_UPPER=$(HELD_BUILD)/upper_nets.txt $(LAYOUT) flow/held_route.tcl \
+	        > $(HELD_BUILD)/route_$$round.log 2>&1 || { tail -n 30 $(HELD_BUILD)/route_$$round.log; exit 1; }; \
+	    grep -E '^(special nets|held pins|routed above|global route|detailed route)' $(HELD_BUILD)/held_route.rpt; \
+	    $(PYTHON) flow/held_splice.py splice $(HELD_BUILD)/base.def $(HELD_BUILD)/routed.def \
+	        $(HELD_BUILD)/held.tsv $(HELD_TECH) $(HELD_BUILD)/final/pdvc.def; \
+	    status=0; $(HELD_ENV) PDVC_HELD_DEF=$(HELD_BUILD)/final/pdvc.def PDVC_HELD_CHECK=$(HELD_BUILD)/check \
+	        $(LAYOUT) flow/held_check.tcl > $(HELD_BUILD)/check_$$round.log 2>&1 || status=$$?; \
+	    cat $(HELD_BUILD)/check/held_check.rpt; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    if [ ! -s $(HELD_BUILD)/check/antenna_nets.txt ]; then tail -n 5 $(HELD_BUILD)/check_$$round.log; exit 1; fi; \
+	    sort -u $(HELD_BUILD)/upper_nets.txt $(HELD_BUILD)/check/antenna_nets.txt -o $(HELD_BUILD)/upper_nets.txt; \
+	done; \
+	echo "change-held: antenna violations left after $(HELD_ROUNDS) rounds"; exit 1
+
 # Checks of the change. The bench runs on the patched copy, and the layout checks on
 # the changed layout, the floorplan check with the stage's edit list.
 .PHONY: change-bench change-signoff-run change-clock-check change-floorplan-check change-bad-edit \
