@@ -614,6 +614,49 @@ have drivers too weak for the 110 um to the nearest cluster (1.3 ns of slew
 against the 1.0 ns limit), so one is read inverted and the other is formed
 again from its two registers.
 
+7.6 Held pin contacts
+---------------------
+
+The frozen check of release 2.2 compares li1 and mcon with release 2.1 and
+found the pin contacts (``L1M1_PR``) of the rerouted nets new or moved, since
+the incremental route gives each rerouted net its pin contacts anew. ``make
+change-held`` routes the change again so that every existing pin keeps its
+contact. It reads DEFs alone: release 2.1's final DEF as the start, and
+release 2.2's (``HELD_START`` and ``HELD_CHANGED``) for the connectivity.
+
+``flow/held_splice.py plan`` takes as changed every net whose pins differ from
+the start and checks that the edit list's pins are on them. For each pin of a
+changed net it finds the start's contact whose point lies on the pin's li1
+shape, whatever net owned the pin. Pins without one, the used spares' outputs,
+are listed in ``open_pins.tsv``. The unchanged nets take the start's wiring,
+because release 2.2's detailed route had moved five of them (one contact of
+``_052386_`` among them), and the result is ``base.def``.
+
+``flow/held_route.tcl`` then reads ``base.def`` in a session of its own, with
+the flow's LEFs and no Liberty, since it routes without timing. Every
+unchanged net becomes a special net whose wires are copied shape by shape from
+the wire decoder, vias, wire ends and patches included, so that the router takes
+them as fixed obstacles. Each held pin is taken off its cell and replaced by a
+block pin (FIRM) whose met1 box is the contact's met1 enclosure, and the
+changed nets are routed on met1 to met4. A pin left alone on its net (the old
+driver of ``grade2_0``, whose loads all moved) keeps its contact with a met1
+patch of the least area (0.083 um2), laid along the start's met1 wire there.
+
+``flow/held_splice.py splice`` puts each changed net's new wiring into
+``base.def`` with its held contacts, and the block pins give way to the cell
+pins again. The router may end anywhere on a block pin or run across it, so
+the splice splits the wire at the point nearest the contact and joins it with
+a met1 stub, and a piece that only overshoots the via is left out. Without
+this the router's wiring check counted 305 faults on the joined layout
+(run 25).
+
+``flow/held_check.tcl`` reads the result back, joins the shapes of each
+changed net with its pin shapes, and fails on a net whose pins and wires do
+not make one group, on an antenna violation or on a router violation. The
+held pins hide their gates from the router, so a net that fails the antenna
+check is routed again with met2 to met4 as its layers (met1 only to enter its
+pins), for at most three rounds.
+
 8 GDS and hand-off views
 ========================
 
