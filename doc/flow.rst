@@ -648,7 +648,7 @@ pins again. The router may end anywhere on a block pin or run across it, so
 the splice splits the wire at the point nearest the contact and joins it with
 a met1 stub, and a piece that only overshoots the via is left out. Without
 this the router's wiring check counted 305 faults on the joined layout
-(run 25).
+(run 26).
 
 ``flow/held_check.tcl`` reads the result back, joins the shapes of each
 changed net with its pin shapes, and fails on a net whose pins and wires do

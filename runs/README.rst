@@ -53,5 +53,5 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 23    ``r23_metal_eco.rst`` attempt 4      eco         0.297     0         0.120    n/a       0      74,282       0.758
 23    ``r23_metal_eco.rst`` attempt 6      eco         0.066     0         0.120    n/a       0      74,282       0.758
 24    ``r24_release_22.rst`` 2.2           sign-off    0.066     0         0.120    0         0      74,282       0.758
-25    ``r25_held_route.rst``               sign-off    -0.118    -0.185    0.120    n/a       0      74,282       0.758
+26    ``r26_held_route.rst``               sign-off    -0.118    -0.185    0.120    n/a       0      74,282       0.758
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================

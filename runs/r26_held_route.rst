@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r25_held_route.rst : release 2.2 routed onto held pin contacts
+.. r26_held_route.rst : release 2.2 routed onto held pin contacts
 .. ===========================================================================
 
 =================================================
-Run 25: release 2.2 routed onto held pin contacts
+Run 26: release 2.2 routed onto held pin contacts
 =================================================
 
 1 Cause
