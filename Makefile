@@ -736,6 +736,58 @@ change-signoff:
 endif
 
 # ---------------------------------------------------------------------------
+# Trial of release 2.2's change on release 2.3
+# ---------------------------------------------------------------------------
+
+# The change's patch and gates, on release 2.3's final layout and spares. The metal-only
+# stage makes the edits and a first route, and the held route then routes the changed
+# nets again onto the contacts that release 2.3 has at every pin. Release 2.3's sources
+# and scripts stay as they are.
+TRIAL_BUILD    := build/$(TOP)23t
+TRIAL_PLAN     := eco/$(CHANGE)_23.plan
+TRIAL_CONFIG   := signoff/$(TOP)23t.toml
+TRIAL_OUT      := build/signoff/$(TOP)23t
+
+ifeq ($(RELEASE),2.3)
+.PHONY: trial-layout trial-held trial-signoff
+trial-layout: $(TRIAL_BUILD)/eco/eco.def
+
+$(TRIAL_BUILD)/eco/inputs.sha: FORCE $(BUILD)/final/final.odb
+	$(call stamp,$@,$(BUILD)/final/final.odb $(SDC_FUNC) flow/setup.tcl flow/clock_plan.tcl \
+	    flow/metal_eco.tcl flow/eco_nets.py flow/netlist_sim.py $(TRIAL_PLAN) eco/$(CHANGE).py \
+	    $(SRAM_LIB_COPY) $(SRAM_LEF_COPY))
+
+$(TRIAL_BUILD)/eco/eco.def $(TRIAL_BUILD)/eco/edits.tsv &: $(TRIAL_BUILD)/eco/inputs.sha
+	@rm -rf $(TRIAL_BUILD)/eco/*.odb $(TRIAL_BUILD)/eco/*.def $(TRIAL_BUILD)/kit
+	@mkdir -p $(TRIAL_BUILD)/eco
+	@cp -r $(KIT_COPIES) $(TRIAL_BUILD)/kit
+	@echo "trial-layout: flow/metal_eco.tcl, log in $(TRIAL_BUILD)/eco/eco.log"
+	@PDVC_RELEASE=$(RELEASE) PDVC_BUILD=$(TRIAL_BUILD) PDVC_START=$(BUILD)/final/final.odb \
+	    PDVC_CHANGE=eco/$(CHANGE) PDVC_PLAN=$(TRIAL_PLAN) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
+	    $(LAYOUT) flow/metal_eco.tcl > $(TRIAL_BUILD)/eco/eco.log 2>&1 \
+	    || { tail -n 30 $(TRIAL_BUILD)/eco/eco.log; exit 1; }
+	@grep -E '^(after|detailed|[0-9]+ passed)' $(TRIAL_BUILD)/reports/metal_eco.rpt
+
+# The held route of release 2.2's change, run on the trial's layouts
+trial-held: $(TRIAL_BUILD)/eco/eco.def $(BUILD)/final/pdvc.def
+	@$(MAKE) --no-print-directory RELEASE=2.1 change-held HELD_BUILD=$(TRIAL_BUILD)/held \
+	    HELD_START=$(BUILD)/final/pdvc.def HELD_CHANGED=$(TRIAL_BUILD)/eco/eco.def \
+	    HELD_EDITS=$(TRIAL_BUILD)/eco/edits.tsv HELD_SRAM=$(SRAM_LEF_COPY)
+	@mkdir -p $(TRIAL_BUILD)/final
+	@cp $(TRIAL_BUILD)/held/final/pdvc.def $(TRIAL_BUILD)/final/pdvc.def
+
+# The frozen check, timing and slews of the trial
+trial-signoff: trial-held
+	@$(MAKE) --no-print-directory RELEASE=2.1 change-synth
+	@mkdir -p $(dir $(TRIAL_OUT))
+	@status=0; $(SIGNOFF) run $(TRIAL_CONFIG) --only frozen,slack,electrical --out $(TRIAL_OUT) -j $(THREADS) \
+	    < /dev/null > $(TRIAL_OUT).log 2>&1 || status=$$?; \
+	    grep -E '^(PASS|FAIL|OPEN|ERROR)' $(TRIAL_OUT).log || true; \
+	    tail -n 1 $(TRIAL_OUT).log; \
+	    exit $$status
+endif
+
+# ---------------------------------------------------------------------------
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
@@ -748,8 +800,9 @@ picture: $(BUILD)/final/pdvc.def
 
 # Map of the spare-cell clusters, generated and committed with the integration notes
 .PHONY: spare-map
+SPARE_REACHES := $(if $(filter 2.3,$(RELEASE)),200 80)
 spare-map: $(BUILD)/place/placed.def $(SRAM_LEF_COPY)
-	$(PYTHON) flow/spare_map.py $(BUILD)/place/placed.def $(SRAM_LEF_COPY) doc/pdvc_spares.png
+	$(PYTHON) flow/spare_map.py $(BUILD)/place/placed.def $(SRAM_LEF_COPY) doc/pdvc_spares.png $(SPARE_REACHES)
 
 .PHONY: clean
 clean:

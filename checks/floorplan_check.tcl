@@ -43,8 +43,9 @@ set target(pin_band)           15.0
 # every spare pin
 set release [expr {[info exists ::env(PDVC_RELEASE)] ? $::env(PDVC_RELEASE) : "2.1"}]
 if {$release eq "2.3"} {
-  set target(spare_kinds)        {inv_4 buf_4 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 mux2_1 sdfrtp_1}
-  set target(spare_logic_kinds)  {inv_2 nand2_1 nor2_1 o21ai_1}
+  set target(spare_kinds)        {inv_4 buf_4 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 mux2_1 sdfrtp_1}
+  set target(spare_logic_kinds)  {inv_2 nand2_1 nor2_1}
+  set target(spare_reach)        200.0
   set target(spare_logic_reach)  80.0
   set target(spare_share_max)    3.0
   set target(mouth_allowance)    45.0
@@ -876,6 +877,7 @@ if {[info exists target(spare_logic_kinds)]} {
     set shape [odb::dbShape]
     foreach clustered [dict values $cluster_cells] {
       foreach inst $clustered {
+        if {[string match *_tie [$inst getName]]} { continue }
         foreach iterm [$inst getITerms] {
           if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} { continue }
           incr spare_pins
@@ -894,6 +896,13 @@ if {[info exists target(spare_logic_kinds)]} {
               } elseif {[[$shape getTechLayer] getName] eq "met1"} {
                 set stub 1
               }
+            }
+          }
+          # A pin drawn on met1 as well (a flop's reset) needs no contact
+          foreach pin [[$iterm getMTerm] getMPins] {
+            foreach box [$pin getGeometry] {
+              if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1" && $net ne "NULL"
+                  && [$net getWire] ne "NULL"} { set contact 1 }
             }
           }
           if {!$contact || ([$iterm isOutputSignal] && !$stub)} {

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 set change   $::env(PDVC_CHANGE)
+set plan     [expr {[info exists ::env(PDVC_PLAN)] ? $::env(PDVC_PLAN) : "$change.plan"}]
 set out_dir  $build_dir/eco
 file mkdir $out_dir $build_dir/reports
 set report [open $build_dir/reports/metal_eco.rpt w]
@@ -55,7 +56,7 @@ set gates {}
 set cut [dict create]
 set stages [dict create]
 set locals [dict create]
-set handle [open $change.plan]
+set handle [open $plan]
 foreach line [split [read $handle] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} { continue }
@@ -175,7 +176,8 @@ foreach inst [$block getInsts] {
   if {![regexp "^$spare(prefix)_c\\d+_(\\w+)_\\d+\$" $name -> kind]} { continue }
   set used 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} { set used 1 }
   }
   if {!$used} { dict lappend free $kind $inst }
 }
@@ -235,7 +237,7 @@ dict for {family chain} $chains {
 }
 
 set edits [open $out_dir/edits.tsv w]
-puts $edits "# Made by flow/metal_eco.tcl from $change.plan"
+puts $edits "# Made by flow/metal_eco.tcl from $plan"
 puts $edits "# gate\tspare\tmaster\tnear\tdistance_um\tpins"
 foreach gate $gates {
   lassign $gate name kind pins near
@@ -263,6 +265,8 @@ foreach gate $gates {
     if {$old ne "NULL"} {
       $old setDoNotTouch 0
       $iterm disconnect
+      # An output's own stub net is left with no pin
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
     set net [signal_net $value]
     $iterm connect [get_net $net]

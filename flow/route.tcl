@@ -78,6 +78,241 @@ foreach scene $pdvc_scenes {
 
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
+write_db $out_dir/detailed.odb
+
+# ---------------------------------------------------------------------------
+# Spare output stubs
+# ---------------------------------------------------------------------------
+
+# Each spare output gets a net of its own with a contact at one of its
+# access points and a met1 stub of 0.46 um along the contact's track, or
+# across it where the track is taken, so a later change reaches it on met1
+# and above and holds li1 and mcon.
+# They are drawn after routing, where they keep clear of every other net's
+# met1 and contacts, because as block pins during routing they shut in the
+# neighbouring pins. The router's rule check then judges them.
+set stub_count 0
+if {[info exists spare(stub_offset)]} {
+  set tech [ord::get_db_tech]
+  set li1 [$tech findLayer li1]
+  set met1 [$tech findLayer met1]
+  set contact [$tech findVia L1M1_PR]
+  set units [$block getDefUnits]
+  set half_width [expr {int(round(0.07 * $units))}]
+  set length [expr {int(round(0.46 * $units))}]
+  set pad_x [expr {int(round(0.145 * $units))}]
+  set pad_y [expr {int(round(0.115 * $units))}]
+  set space [expr {int(round(0.14 * $units))}]
+  set cut_space [expr {int(round(0.36 * $units))}]
+  set rail [expr {int(round(0.38 * $units))}]
+  set bin [expr {5 * $units}]
+
+  # Outputs, each on a net of its own
+  set outputs {}
+  array unset wanted
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp "^$spare(prefix)_c\\d+_" $name] || [string match *_tie $name]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block ${name}_[[$iterm getMTerm] getName]]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $held
+        $net setDoNotTouch 1
+      }
+      lappend outputs $iterm
+      set box [$inst getBBox]
+      for {set i [expr {[$box xMin] / $bin - 1}]} {$i <= [$box xMax] / $bin + 1} {incr i} {
+        for {set j [expr {[$box yMin] / $bin - 1}]} {$j <= [$box yMax] / $bin + 1} {incr j} { set wanted($i,$j) 1 }
+      }
+    }
+  }
+  pin_access
+
+  # Other nets' met1 and contacts near the outputs
+  array unset met1_in
+  array unset cuts_in
+  proc keep_shape {kind x0 y0 x1 y1 {owner ""}} {
+    global bin wanted met1_in cuts_in
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        if {![info exists wanted($i,$j)]} { continue }
+        if {$kind eq "cut"} {
+          lappend cuts_in($i,$j) [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        } else {
+          lappend met1_in($i,$j) [list $x0 $y0 $x1 $y1 $owner]
+        }
+      }
+    }
+  }
+  set shape [odb::dbShape]
+  set walk [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    $walk begin [$net getWire]
+    while {[$walk next $shape]} {
+      if {[$shape isVia]} {
+        set bottom [[[$shape getTechVia] getBottomLayer] getName]
+        if {$bottom eq "li1"} { keep_shape cut [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] }
+        if {$bottom in {li1 met1}} { keep_shape met1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net }
+      } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+        keep_shape met1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+      }
+    }
+  }
+
+  proc stub_blockers {x0 y0 x1 y1} {
+    global bin met1_in space
+    set x0 [expr {$x0 - $space}]
+    set x1 [expr {$x1 + $space}]
+    set y0 [expr {$y0 - $space}]
+    set y1 [expr {$y1 + $space}]
+    set nets {}
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        if {![info exists met1_in($i,$j)]} { continue }
+        foreach box $met1_in($i,$j) {
+          lassign $box a b c d owner
+          if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+            if {$owner eq "" || [$owner isSpecial]} { return [list fixed] }
+            lappend nets $owner
+          }
+        }
+      }
+    }
+    return [lsort -unique $nets]
+  }
+
+  proc stub_clear {x0 y0 x1 y1} {
+    expr {[llength [stub_blockers $x0 $y0 $x1 $y1]] == 0}
+  }
+
+  proc contact_clear {x y} {
+    global bin cuts_in cut_space
+    for {set i [expr {($x - $cut_space) / $bin}]} {$i <= ($x + $cut_space) / $bin} {incr i} {
+      for {set j [expr {($y - $cut_space) / $bin}]} {$j <= ($y + $cut_space) / $bin} {incr j} {
+        if {![info exists cuts_in($i,$j)]} { continue }
+        foreach point $cuts_in($i,$j) {
+          lassign $point px py
+          if {abs($px - $x) < $cut_space && abs($py - $y) < $cut_space} { return 0 }
+        }
+      }
+    }
+    return 1
+  }
+
+  proc draw_stub {net x y dx0 dy0 dx1 dy1} {
+    global li1 contact
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $li1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $contact
+    $encoder addRect $dx0 $dy0 $dx1 $dy1
+    $encoder end
+    $net setDoNotTouch 1
+  }
+
+  # One stub an output, at the first clear access point, preferred first
+  set missing {}
+  set stubs {}
+  set reroute [dict create]
+  foreach iterm $outputs {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set cell [$inst getBBox]
+    lassign [$inst getLocation] lx ly
+    set chosen ""
+    foreach point [concat [$iterm getPrefAccessPoints] [$iterm getAccessPoints]] {
+      lassign [$point getPoint] px py
+      set x [expr {$lx + $px}]
+      set y [expr {$ly + $py}]
+      if {$y - $pad_y < [$cell yMin] + $rail || $y + $pad_y > [$cell yMax] - $rail} { continue }
+      if {![contact_clear $x $y]} { continue }
+      foreach side {1 -1} {
+        set x0 [expr {$side > 0 ? $x - $pad_x : $x + $pad_x - $length}]
+        set x1 [expr {$x0 + $length}]
+        if {[stub_clear $x0 [expr {$y - $pad_y}] $x1 [expr {$y + $pad_y}]]} {
+          set chosen [list $x $y [expr {$x0 - $x}] [expr {-$half_width}] [expr {$x1 - $x}] $half_width]
+          break
+        }
+      }
+      if {$chosen ne ""} { break }
+      foreach side {1 -1} {
+        set y0 [expr {$side > 0 ? $y - $pad_y : $y + $pad_y - $length}]
+        set y1 [expr {$y0 + $length}]
+        if {$y0 < [$cell yMin] + $rail || $y1 > [$cell yMax] - $rail} { continue }
+        if {[stub_clear [expr {$x - $pad_x}] $y0 [expr {$x + $pad_x}] $y1]} {
+          set chosen [list $x $y [expr {-$half_width}] [expr {$y0 - $y}] $half_width [expr {$y1 - $y}]]
+          break
+        }
+      }
+      if {$chosen ne ""} { break }
+    }
+    if {$chosen eq ""} {
+      # The first point whose stub only other signal nets cross; those nets
+      # are routed again around the stub below
+      foreach point [concat [$iterm getPrefAccessPoints] [$iterm getAccessPoints]] {
+        lassign [$point getPoint] px py
+        set x [expr {$lx + $px}]
+        set y [expr {$ly + $py}]
+        if {$y - $pad_y < [$cell yMin] + $rail || $y + $pad_y > [$cell yMax] - $rail} { continue }
+        if {![contact_clear $x $y]} { continue }
+        set x0 [expr {$x - $pad_x}]
+        set blockers [stub_blockers $x0 [expr {$y - $pad_y}] [expr {$x0 + $length}] [expr {$y + $pad_y}]]
+        if {"fixed" in $blockers} { continue }
+        foreach other $blockers { dict set reroute [$other getName] $other }
+        set chosen [list $x $y [expr {-$pad_x}] [expr {-$half_width}] [expr {$length - $pad_x}] $half_width]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      lappend missing [$inst getName]/[[$iterm getMTerm] getName]
+      continue
+    }
+    lassign $chosen x y dx0 dy0 dx1 dy1
+    draw_stub $net $x $y $dx0 $dy0 $dx1 $dy1
+    lappend stubs [list $net $x $y $dx0 $dy0 $dx1 $dy1]
+    keep_shape met1 [expr {$x + min($dx0, -$pad_x)}] [expr {$y + min($dy0, -$pad_y)}] \
+      [expr {$x + max($dx1, $pad_x)}] [expr {$y + max($dy1, $pad_y)}]
+    keep_shape cut [expr {$x - $pad_y}] [expr {$y - $pad_y}] [expr {$x + $pad_y}] [expr {$y + $pad_y}]
+    incr stub_count
+  }
+  note "spare output stubs: $stub_count drawn, [dict size $reroute] nets routed again around them,\
+        [llength $missing] outputs without a point [lrange $missing 0 4]"
+  if {[llength $missing]} { error "spare outputs without a stub: $missing" }
+  # The router drops the wires of a net with one pin, so the stubs stand as
+  # special wires while the crossing nets are routed again, and as wires after
+  if {[dict size $reroute]} {
+    foreach stub $stubs {
+      lassign $stub net x y dx0 dy0 dx1 dy1
+      $net setDoNotTouch 0
+      odb::dbWire_destroy [$net getWire]
+      set special [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $special $contact $x $y NONE
+      odb::dbSBox_create $special $met1 [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
+      $net setSpecial
+    }
+    global_route -start_incremental
+    dict for {name net} $reroute {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc_stubs.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    foreach stub $stubs {
+      lassign $stub net x y dx0 dy0 dx1 dy1
+      foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+      $net clearSpecial
+      draw_stub $net $x $y $dx0 $dy0 $dx1 $dy1
+    }
+  }
+}
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

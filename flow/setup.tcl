@@ -289,18 +289,23 @@ set spare(busy_units)       {{^u_combiner\W} {^u_intake\d\W} {^u_icg_derot\d\W} 
                              {^u_regs\W} {^u_interp\d\W}}
 set spare(busy_weight)      2.0
 
-# Release 2.3 keeps full clusters of the larger kinds within 150 um of every
-# cell and adds logic clusters of drive-1 and drive-2 gates within 80 um, the
-# reach that the area share allows (integration notes, section 15). Every
-# spare output gets a contact and a met1 stub in the route stage, so a later
-# change reaches it on met1 and above.
+# Release 2.3 keeps full clusters of the larger kinds within 200 um of every
+# cell, the reach of a drive-4 leg, and adds logic clusters of drive-1 and
+# drive-2 gates within 80 um, the reach that the area share allows
+# (integration notes, section 15.7). Every spare output gets a contact and a
+# met1 stub in the route stage, so a later change reaches it on met1 and
+# above.
 if {$release eq "2.3"} {
-  set spare(basic)          {inv_4 1 buf_4 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 mux2_1 1 sdfrtp_1 1}
+  set spare(basic)          {inv_4 1 buf_4 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
+                             mux2_1 1 sdfrtp_1 1}
   set spare(added)          {sdfrtp_1 1}
-  set spare(logic)          {inv_2 1 nand2_1 2 nor2_1 1 o21ai_1 1}
+  set spare(logic)          {inv_2 1 nand2_1 2 nor2_1 1}
+  set spare(reach)          200.0
+  set spare(plan_reach)     182.0
   set spare(logic_reach)    80.0
   set spare(logic_plan)     70.0
   set spare(area_share)     0.025
+  set spare(empty_area)     1.0
   set spare(stub_offset)    1.5
 }
 

@@ -10,7 +10,6 @@ import sys
 import zlib
 
 PREFIX = "spare_"
-REACH = 150.0
 BIN = 10.0
 SCALE = 3
 
@@ -75,8 +74,10 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: spare_map.py PLACED.def SRAM.lef OUT.png")
+    if len(sys.argv) not in (4, 6):
+        sys.exit("usage: spare_map.py PLACED.def SRAM.lef OUT.png [FULL_REACH LOGIC_REACH]")
+    full_reach = float(sys.argv[4]) if len(sys.argv) == 6 else 150.0
+    logic_reach = float(sys.argv[5]) if len(sys.argv) == 6 else 0.0
     die, cells = read_def(sys.argv[1])
     sram_width, sram_height = macro_size(sys.argv[2])
     x0, y0, x1, y1 = die
@@ -107,7 +108,7 @@ def main():
             continue
         if name.startswith(PREFIX):
             cluster = name.split("_")[1]
-            clusters.setdefault(cluster, []).append((x, y, "dlclkp" in master))
+            clusters.setdefault(cluster, []).append((x, y, "dlclkp" in master, "mux2" in master))
             continue
         key = (int((x - x0) / BIN), int((y - y0) / BIN))
         density[key] = density.get(key, 0) + 1
@@ -118,19 +119,25 @@ def main():
             for dx in range(SCALE):
                 put(column * SCALE + dx, row * SCALE + dy, (shade, shade, shade))
 
-    # Each cluster's reach as a circle, its cells as a block, red where it
-    # holds a clock gate and orange otherwise
+    # Each full cluster's reach as a circle, its cells as a block, red where
+    # it holds a clock gate and orange otherwise. A cluster without the larger
+    # kinds is a logic cluster, drawn green with its own reach.
     for members in clusters.values():
         cx = sum(member[0] for member in members) / len(members)
         cy = sum(member[1] for member in members) / len(members)
         gated = any(member[2] for member in members)
-        colour = (200, 0, 0) if gated else (230, 130, 0)
-        steps = int(2 * math.pi * REACH / BIN * SCALE)
-        for step in range(steps):
-            angle = 2 * math.pi * step / steps
-            put(int((cx + REACH * math.cos(angle) - x0) / BIN * SCALE),
-                int((cy + REACH * math.sin(angle) - y0) / BIN * SCALE), (240, 170, 170))
-        fill(cx - 12, cy - 12, cx + 12, cy + 12, colour)
+        full = any(member[3] for member in members)
+        if full:
+            colour, reach, ring, half = (200, 0, 0) if gated else (230, 130, 0), full_reach, (240, 170, 170), 12
+        else:
+            colour, reach, ring, half = (0, 150, 60), logic_reach, (170, 220, 180), 7
+        if reach > 0:
+            steps = int(2 * math.pi * reach / BIN * SCALE)
+            for step in range(steps):
+                angle = 2 * math.pi * step / steps
+                put(int((cx + reach * math.cos(angle) - x0) / BIN * SCALE),
+                    int((cy + reach * math.sin(angle) - y0) / BIN * SCALE), ring)
+        fill(cx - half, cy - half, cx + half, cy + half, colour)
 
     # Die outline
     for px in range(width):

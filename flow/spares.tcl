@@ -92,6 +92,44 @@ foreach blockage [$spare_block getBlockages] {
   lappend keep_outs [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# Release 2.3 judges reach on the final layout, where the clock tree, repair
+# and fill put cells where placement left none, so every bin where a cell
+# may stand is served, with a small area where it holds no cell yet.
+if {[info exists spare(logic)]} {
+  set solid {}
+  foreach inst [$spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend solid [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  foreach side [dict keys $rows] {
+    set macros [lsort -real -index 0 [dict get $rows $side]]
+    for {set index 1} {$index < [llength $macros]} {incr index} {
+      lassign [lindex $macros [expr {$index - 1}]] - y0 x0 y1
+      lassign [lindex $macros $index] x1
+      lappend solid [list $x0 $y0 $x1 $y1]
+    }
+  }
+  for {set i [expr {int($core_west / $bin)}]} {$i * $bin < $core_east} {incr i} {
+    for {set j [expr {int($core_south / $bin)}]} {$j * $bin < $core_north} {incr j} {
+      set x [expr {($i + 0.5) * $bin}]
+      set y [expr {($j + 0.5) * $bin}]
+      set inside 0
+      foreach box $solid {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+      }
+      if {$inside} { continue }
+      if {![info exists bin_area($i,$j)]} {
+        set bin_area($i,$j) 0.0
+        set bin_weighted($i,$j) 0.0
+        set bin_busy($i,$j) 0.0
+      }
+      set bin_area($i,$j) [expr {max($bin_area($i,$j), $spare(empty_area))}]
+    }
+  }
+}
+
 proc spare_site_allowed {x y} {
   global core_west core_east core_south core_north spare keep_outs
   set edge $spare(edge_clearance)

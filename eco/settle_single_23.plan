@@ -1,0 +1,69 @@
+# ===========================================================================
+# settle_single_23.plan : settle change on release 2.3's spares
+# ===========================================================================
+
+# gate  name      kind      pins (signal: role+ or role-, new:role, or a new net)   near
+#
+# Release 2.2's gates and cuts, each gate on the nearest free spare of its kind to the
+# driver of its near role in release 2.3. Release 2.3 has no buf_2, so the one buffer of
+# drive 2 becomes a buf_4.
+# A role names the nets that carry one function in release 2.1 (eco/settle_single.py).
+# new:role drives the role's root net with the changed function, and the role itself then
+# means the root's old driver. Grades 1 to 3 are nested (a grade-1 joiner meets all three
+# conditions), so raising a grade is a choice between two adjacent conditions.
+
+# Single reference: exactly one of the four reference bits, r0 to r3. As in release 2.2,
+# r0 is read inverted and r3 is formed again from its two registers.
+# single = r3 ? none of r0 to r2 : exactly one of r0 to r2.
+gate  any01     nand2_1              A=reference_0-  B=reference_1-     Y=any01     near=reference_0
+gate  one01     xor2_1               A=reference_0-  B=reference_1-     X=one01     near=reference_0
+gate  none012   nor2_1               A=any01  B=reference_2+            Y=none012   near=reference_0
+gate  not_r2    or2_1                A=reference_2-  B=any01            X=not_r2    near=reference_0
+gate  not_one   nand2_1              A=reference_2-  B=one01            Y=not_one   near=reference_0
+gate  one012    nand2_1              A=not_r2  B=not_one                Y=one012    near=reference_0
+gate  first3_n  inv_2                A=first_3+                         Y=first3_n  near=reference_0
+gate  r3        nor2_1               A=first3_n  B=pending_3+           Y=r3        near=reference_0
+gate  single    mux2_1               A0=one012  A1=none012  S=r3        X=single    near=reference_0
+
+# Both polarities leave on strong drivers for the grade logic
+gate  raise     buf_4                A=single  X=raise                              near=reference_0
+gate  keep      inv_4                A=single  Y=keep                               near=reference_0
+
+# The grades are nested, so grade 1 raised is grade2 & (grade1 | single) and grade 2
+# raised is grade3 & (grade2 | single). Each branch takes the polarities that its
+# comparators give and the spares nearest them. A family is cut at the stage of its
+# chain (root 0) whose driver is strongest, so that the long wires to the cluster and
+# back are driven by cells of drive 2 or more.
+cut   grade2_0   2
+cut   grade1_1   1
+cut   grade2_1   2
+cut   grade1_3   1   local=40
+cut   grade2_3   2   local=40
+
+# Branch 0
+gate  b0_either   nor2_1               A=grade1_0+  B=raise                    Y=b0_either      near=grade1_0
+gate  b0_half     nor2_1               A=grade2_0-  B=b0_either                Y=new:grade1_0+  near=grade1_0
+gate  b0_hold     nand2_1              A=grade2_0-  B=keep                     Y=b0_hold        near=grade2_0
+gate  b0_not_3_8  nand2_1              A=grade3_0+  B=b0_hold                  Y=b0_not_3_8     near=grade2_0
+gate  b0_3_8      inv_2                A=b0_not_3_8                            Y=new:grade2_0+  near=grade2_0
+
+# Branch 1
+gate  b1_either   nor2_1               A=grade1_1+  B=raise                    Y=b1_either      near=grade1_1
+gate  b1_mid      nor2_1               A=grade2_1-  B=b1_either                Y=b1_mid         near=grade1_1
+gate  b1_half     buf_4                A=b1_mid                                X=new:grade1_1+  near=grade1_1
+gate  b1_hold     nand2_1              A=grade2_1-  B=keep                     Y=b1_hold        near=grade2_1
+gate  b1_mid_3_8  nand2_1              A=grade3_1+  B=b1_hold                  Y=b1_mid_3_8     near=grade2_1
+gate  b1_3_8      buf_4                A=b1_mid_3_8                            X=new:grade2_1-  near=grade2_1
+
+# Branch 2
+gate  b2_not_half o21ai_1              A1=grade1_2+  A2=raise  B1=grade2_2+    Y=b2_not_half    near=grade1_2
+gate  b2_half     inv_4                A=b2_not_half                           Y=new:grade1_2+  near=grade1_2
+gate  b2_not_3_8  o21ai_1              A1=grade2_2+  A2=raise  B1=grade3_2+    Y=b2_not_3_8     near=grade2_2
+gate  b2_3_8      inv_2                A=b2_not_3_8                            Y=new:grade2_2+  near=grade2_2
+
+# Branch 3
+gate  b3_either   or2_1                A=grade1_3+  B=raise                    X=b3_either      near=grade1_3
+gate  b3_mid      nand2_1              A=grade2_3+  B=b3_either                Y=b3_mid         near=grade1_3
+gate  b3_half     inv_2                A=b3_mid                                Y=new:grade1_3+  near=grade1_3
+gate  b3_not_3_8  o21ai_1              A1=grade2_3+  A2=raise  B1=grade3_3+    Y=b3_not_3_8     near=grade2_3
+gate  b3_3_8      inv_4                A=b3_not_3_8                            Y=new:grade2_3+  near=grade2_3
