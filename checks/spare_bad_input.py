@@ -18,6 +18,10 @@ stripped, count = re.subn(r"\n\s+NEW li1 \( -?\d+ -?\d+ \) L1M1_\w+", "", statem
 if count != 1:
     stripped, count = re.subn(r"\+ ROUTED li1 \( -?\d+ -?\d+ \) L1M1_\w+\s*\n\s+NEW", "+ ROUTED", statement, count=1)
 if count != 1:
+    # A net of the contact and its stub alone: the stub stays on met1
+    stripped, count = re.subn(r"\+ ROUTED li1 (\( -?\d+ -?\d+ \)) L1M1_\w+ RECT", r"+ ROUTED met1 \1 RECT",
+                              statement, count=1)
+if count != 1:
     sys.exit("no contact on " + match.group(1))
 text = text.replace(statement, stripped, 1)
 print("contact", match.group(2) + "/" + match.group(3))

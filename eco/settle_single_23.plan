@@ -34,9 +34,9 @@ gate  keep      inv_4                A=single  Y=keep                           
 # comparators give and the spares nearest them. A family is cut at the stage of its
 # chain (root 0) whose driver is strongest, so that the long wires to the cluster and
 # back are driven by cells of drive 2 or more.
-cut   grade2_0   2
-cut   grade1_1   1
-cut   grade2_1   2
+cut   grade2_0   3
+cut   grade1_1   2
+cut   grade2_1   0
 cut   grade1_3   1   local=40
 cut   grade2_3   2   local=40
 
@@ -55,11 +55,15 @@ gate  b1_hold     nand2_1              A=grade2_1-  B=keep                     Y
 gate  b1_mid_3_8  nand2_1              A=grade3_1+  B=b1_hold                  Y=b1_mid_3_8     near=grade2_1
 gate  b1_3_8      buf_4                A=b1_mid_3_8                            X=new:grade2_1-  near=grade2_1
 
-# Branch 2
-gate  b2_not_half o21ai_1              A1=grade1_2+  A2=raise  B1=grade2_2+    Y=b2_not_half    near=grade1_2
-gate  b2_half     inv_4                A=b2_not_half                           Y=new:grade1_2+  near=grade1_2
-gate  b2_not_3_8  o21ai_1              A1=grade2_2+  A2=raise  B1=grade3_2+    Y=b2_not_3_8     near=grade2_2
-gate  b2_3_8      inv_2                A=b2_not_3_8                            Y=new:grade2_2+  near=grade2_2
+# Branch 2: release 2.3's grade-2 net carries the inverted condition, and its
+# grade-3 net of true polarity is formed from it, so the raised grade 2 reads the
+# inverted grade 3 (grade3 & (grade2 | single) = not (not grade3 | not grade2 & not
+# single)). Each half ends on a drive-4 cell.
+gate  b2_either   nor2_1               A=grade1_2+  B=raise                    Y=b2_either      near=grade1_2
+gate  b2_mid      nor2_1               A=grade2_2-  B=b2_either                Y=b2_mid         near=grade1_2
+gate  b2_half     buf_4                A=b2_mid                                X=new:grade1_2+  near=grade1_2
+gate  b2_3_8_n    a21oi_1              A1=grade2_2-  A2=keep  B1=grade3_2-     Y=b2_3_8_n       near=grade2_2
+gate  b2_3_8      inv_4                A=b2_3_8_n                              Y=new:grade2_2-  near=grade2_2
 
 # Branch 3
 gate  b3_either   or2_1                A=grade1_3+  B=raise                    X=b3_either      near=grade1_3

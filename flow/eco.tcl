@@ -103,6 +103,32 @@ foreach entry $plan {
     $cell swapMaster [[ord::get_db] findMaster $best]
     $cell setDoNotTouch 1
   }
+  # Where no single cell comes within the aim, a second cell between the
+  # first and the sink, of the master that brings the offset nearest the
+  # plan, stays if it comes nearer
+  set error [lindex [lsort -real -index 0 $results] 0 0]
+  if {$best ne "none" && $error > $skew_plan_aim} {
+    set tag [regsub -all {[^A-Za-z0-9]+} $label _]
+    set second [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $sink_cells 0] \
+                  -load_pins $pin -location [pin_location $sink] -buffer_name skew_eco2_$tag -net_name skew_eco2_$tag]]]
+    set seconds {}
+    foreach master $sink_cells {
+      $second swapMaster [[ord::get_db] findMaster $master]
+      lappend seconds [list [expr {abs([achieved_offset $entry ss] - [dict get $entry offset])}] $master]
+    }
+    lassign [lindex [lsort -real -index 0 $seconds] 0] second_error second_master
+    if {$second_error < $error} {
+      $second swapMaster [[ord::get_db] findMaster $second_master]
+      $second setDoNotTouch 1
+      set best "$best and $second_master"
+    } else {
+      set input [[$second findITerm A] getNet]
+      $sink disconnect
+      $sink connect $input
+      odb::dbNet_destroy [[$second findITerm X] getNet]
+      odb::dbInst_destroy $second
+    }
+  }
   note [format "%s: offset %.3f ns with %s" $label [achieved_offset $entry ss] $best]
 }
 

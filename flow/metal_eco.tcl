@@ -347,7 +347,7 @@ foreach inst $through {
     if {[llength $path]} {
       note [format "changed path %-28s %s %s slack %.3f ns to %s" $inst $scene \
               [expr {$delay eq "max" ? "setup" : "hold"}] \
-              [expr {1e9 * [get_property [lindex $path 0] slack]}] \
+              [get_property [lindex $path 0] slack] \
               [get_full_name [get_property [lindex $path 0] endpoint]]]
     }
   }
