@@ -24,6 +24,7 @@ endif
 THREADS       ?= 8
 SYNTH_THREADS ?= 4
 PDK_ROOT      ?= /opt/pdk
+export PDK_ROOT
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
 .DEFAULT_GOAL := gds
