@@ -112,6 +112,32 @@ Tree                            First (ns)   Kept (ns)
 ``u_intake1.u_icg``, gated      3.463        3.018
 ==============================  ===========  ===========
 
+The cause was found on a development placement of release 2.3 (run 27). The 17 leaf nets go
+to the tree builder in one call, and a tree built in that call can drive the
+1.0 to 1.2 mm from its tap or gate to its first cluster with a
+``clkbuf_16``, ``buf_8`` or ``bufinv_16`` (0.39 to 0.55 ns), or put weak
+inverters on its second level, where the trees that come out in line drive
+that wire with one ``inv_8`` to ``inv_16`` (0.18 to 0.24 ns). The same tree
+built alone gets the inverter. On release 2.3's placement the first build
+gave ``u_intake0``'s gated tree 3.562 ns and ``u_intake1``'s 3.395 ns against a
+median of 3.246 ns, both with a ``clkbuf_16`` on that wire, and the same trees
+alone gave 3.049 and 3.055 ns. Some tree always came out late in a call of
+several nets (4, 8 or 16 others), whatever the thread count, the data-path
+timing or the balance setting of the builder, and the quadrant trees stayed
+irregular even alone (``clk_tap_nw`` 3.395 ns alone against 3.121 ns in the
+first build).
+
+Building every leaf net alone brought the range of tree means after the
+rebuilds from 2.937 to 3.350 ns down to 2.826 to 3.289 ns on that placement,
+and the balanced means from 3.277 to 3.441 ns to 3.207 to 3.380 ns, with 306
+hold buffers in place of 337. It moved every gated tree earlier, though, so
+``u_intake3.u_bank_b``'s SRAM pin came 0.024 ns after its capture registers
+against the planned 0.25 ns, since one delay cell did not give it enough, and
+the stage kept its joint build. The per-net build needs a second delay cell
+or the net above for that pin first, and the fallback of the rebuild, which
+builds again with the first clusters and does not give the first tree back,
+should keep the first tree instead. Both stay open.
+
 2 Trunk sizing
 ==============
 

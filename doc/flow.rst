@@ -428,6 +428,36 @@ Cells beyond 150 um of a whole cluster   0 of 61,597
 Cells in SRAM channels beyond it         213, at most 450 um away
 =======================================  ===========================================
 
+Release 2.3 (``RELEASE=2.3``, the default) places full clusters of the
+larger kinds, the ``o21ai_1`` and a spare flop within 200 um of every cell,
+and logic clusters of an ``inv_2``, two ``nand2_1`` and a ``nor2_1`` with
+their tie cell within 80 um (integration notes, section 15.7). Both are
+placed over every bin where a standard cell may stand, not only over the
+placed logic, so that the reach still holds once the tree, repair and fill
+have put cells where the placement had none. The logic sites are chosen by
+the same rule at a planned reach of 70 um. Each candidate's gain is kept and
+lowered as bins are covered, since a full scan of the candidates for every
+one of some 500 sites takes too long in Tcl. The figures of the development
+build are given in run 27. The settings that release 2.3 adds or changes are
+listed in the following table.
+
+=============================  =========  =================================================
+Setting                        Value      Use
+=============================  =========  =================================================
+``spare(basic)``               list       kinds of a full cluster
+``spare(reach)``               200 um     reach of a full cluster, judged by the check
+``spare(plan_reach)``          182 um     reach of a full site in the plan
+``spare(added)``               sdfrtp_1   added set of a full cluster
+``spare(logic)``               list       kinds of a logic cluster
+``spare(logic_reach)``         80 um      reach of a logic cluster, judged by the check
+``spare(logic_plan)``          70 um      reach of a logic site in the plan
+``spare(area_share)``          0.025      spare area over the placed logic, which the
+                                          sets already exceed, so no added set is given
+``spare(empty_area)``          1.0        bins served: every bin off the SRAMs and channels
+``spare(stub_offset)``         1.5        marks the release whose spare outputs get
+                                          contacts and stubs in the route stage
+=============================  =========  =================================================
+
 ``make spare-map`` draws the clusters on the placed DEF with
 ``flow/spare_map.py`` into ``doc/pdvc_spares.png``. Cell density is drawn in
 grey and the SRAMs in blue, and each cluster is a square, red with a clock
@@ -514,6 +544,19 @@ on was far too short for the long nets of the register read-back and the
 combiner (run 5). Design repair keeps a slew margin of 10 %, because one data
 pin came to 1.04 ns against the 1.0 ns limit at sign-off without it (run 9). The stage then routes in detail, places the fill cells and
 writes ``route/route.odb`` and ``route/route.def``.
+
+In release 2.3 every spare output then gets a net of its own with a contact
+(``L1M1_PR``) at one of its access points and a met1 stub of 0.46 um along
+the contact's track, or across it where the track is taken, so that a later
+change reaches the spare on met1 and above and leaves li1 and mcon as they
+are (section 7.6). The stubs are drawn after the detailed route, at the
+first access point whose contact and stub keep 0.14 um from every other
+net's met1, 0.36 um between contact centres and 0.38 um from the rails.
+Where no point is clear, the stub goes on the first point that only other
+signal nets cross; those nets are routed again with the stubs held as
+special wires, and the stubs are then turned back into wires. Drawn as block
+pins during routing, the stubs had shut in 11 to 250 neighbouring pins, and
+the router stopped for want of an access point.
 
 After routing, the stage extracts the layout as sign-off does (section 1),
 with the max rules for setup at ss and the min rules for hold at ff, and

@@ -1142,3 +1142,45 @@ nets anew, 46 of them new or moved. The cells, fill and taps (the base
 layers up to licon), via4 and met5 are release 2.1's. A later change that
 must hold mcon needs spares whose outputs already carry a contact and a
 short met1 stub, which release 2.1's do not.
+
+15.7 Release 2.3's spares
+-------------------------
+
+Release 2.3 lays release 2.0's RTL out again with spares that a change can
+reach on met1 to met4 alone, and whose nearest gates lie within the wire
+that a spare can drive in the setup margin.
+
+**Reach.** Release 2.2's 49 nets into and out of its 31 spares (run 23),
+timed at ss on sign-off's parasitics, give the delay that a routed wire adds
+to a stage, the driver's delay and the next stage's delay from the slower
+slew together, with the 1.05 late derate. The routed wires carry 0.201 fF/um
+and run 1.39 times the straight distance from the driver to its farthest
+pin. The following table gives the routed wire that adds 0.30 ns for each
+kind of driver and the straight distance that it spans (run 27).
+
+==================================================  ====  =====  ========  ========
+Driver                                              Nets  ps/um  Wire at   Distance
+                                                                 0.30 ns
+==================================================  ====  =====  ========  ========
+drive 1, spare masters (``nand2_1``, ``or2_1``,      24    3.51   82 um     59 um
+``mux2_1``)
+drive 1, every master that fed a spare              31    4.17   69 um     49 um
+``nor2_1``, ``o21ai_1``, ``xor2_1``                 10    6.73   42 um     30 um
+drive 2, ``inv_2`` and ``buf_2``                    6     1.63   176 um    127 um
+drive 4, ``inv_4`` and ``buf_4``                    6     0.98   291 um    209 um
+==================================================  ====  =====  ========  ========
+
+A change has two legs, from the logic to the spare and from the spare back.
+Both within 0.30 ns would put a cluster within about 35 um of every cell,
+and a drive-1 return leg alone within 59 um, some 700 clusters. Even the
+smallest useful set of gates (an ``inv_2``, two ``nand2_1`` and a ``nor2_1``
+with their tie cell, 18.8 um2) then takes about 13,000 um2 beside the larger
+kinds, over the 3 % of the cell area that the spares may take. The logic
+clusters are therefore placed within 80 um of every cell, the reach that the
+area allows. At 80 um a drive-2 return leg adds 0.19 ns, within the margin,
+and a drive-1 leg 0.41 ns, so a change that drives back far ends on the
+cluster's ``inv_2``, as release 2.2's attempts 3 to 6 did (run 23). The
+``nor2_1`` serves local legs. The larger kinds, the ``o21ai_1`` and the
+spare flop stand in full clusters within 200 um, the straight distance that
+a drive-4 leg spans in the margin (209 um in the table), where release 2.1
+had 150 um.

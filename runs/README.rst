@@ -53,5 +53,8 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 23    ``r23_metal_eco.rst`` attempt 4      eco         0.297     0         0.120    n/a       0      74,282       0.758
 23    ``r23_metal_eco.rst`` attempt 6      eco         0.066     0         0.120    n/a       0      74,282       0.758
 24    ``r24_release_22.rst`` 2.2           sign-off    0.066     0         0.120    0         0      74,282       0.758
+25    ``r25_ring_reset_write.rst``         bench       n/a       n/a       n/a      n/a       n/a    n/a          n/a
 26    ``r26_held_route.rst``               sign-off    -0.118    -0.185    0.120    n/a       0      74,282       0.758
+27    ``r27_release_23_layout.rst`` 2.3    eco         0.704     0         0.120    n/a       0      n/a          0.773
+27    ``r27_release_23_layout.rst`` trial  eco         -2.662    -35.9     0.120    n/a       2      n/a          0.773
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================

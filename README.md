@@ -13,6 +13,22 @@ loop. One combined 4096-QAM symbol leaves per clock toward the LDPC decoder
 
 ## Release
 
+**Release 2.3: in progress, not signed off.** It lays release 2.0's RTL
+(frozen at `134a124`) out again with spares that a metal-only change reaches
+on met1 to met4 alone: 87 full clusters of the larger kinds within 200 um of
+every cell and 509 logic clusters of an `inv_2`, two `nand2_1` and a
+`nor2_1` within 80 um (2,939 cells, 2.57 % of the placed logic, 2.91 % with
+the tie cells), judged on the final layout, and every spare output on a net
+of its own with a contact and a met1 stub (integration notes, section 15.7;
+run 27). `make signoff` builds it (`RELEASE=2.3`, the default, into
+`build/pdvc23/`). Its development build gives +0.704 ns of setup at ss and
++0.120 ns of hold at ff in the flow, 0.455 ns of unscheduled skew and every
+SRAM offset within the 0.075 ns aim (run 27). No sign-off from a clean clone
+and no release run of it have been made yet. Release 2.2's change made on it
+as a trial (`make trial-layout trial-held trial-signoff`) passes the
+sign-off's frozen check with li1 and mcon held (11 of 11 items), but its held
+route leaves 2 router violations and its setup at ss is -2.662 ns (run 27).
+
 **Release 2.2: commit `f03345b`, not signed off.** It is release
 2.1's final layout with the first change made from its spare cells: while a
 single branch stays, the settle raises a joiner's grades 2 and 3 by one step
@@ -107,6 +123,20 @@ under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
+* Release 2.3 has not been signed off: the sign-off of a clean clone beside
+  the locked limits, `signoff run --release`, `make views` and its
+  record are not done (run 27).
+* The trial of release 2.2's change on release 2.3 passes the frozen check
+  (li1 and mcon held), but its held route leaves a met1 spacing and a met2
+  short, and its setup at ss is -2.662 ns against the 0.30 ns goal: the
+  plan keeps release 2.2's single-reference logic on the larger kinds, which
+  stand only in the full clusters, 219 to 230 um from the reference bits.
+  A plan on the logic clusters' kinds is the next step (run 27).
+* The clock tree builder makes some trees 0.4 to 0.5 ns late when the 17
+  leaf nets are built in one call; built one net a call they come in line,
+  but one SRAM offset then falls out of its plan, so the clock stage keeps
+  the joint build and its rebuild of late trees (clock tree document,
+  section 1; run 27).
 * Release 2.2 misses its goal of +0.30 ns of setup at ss in function mode,
   with +0.066 ns (limit 0 met). The raised grade-2 select waits for the
   grade-3 comparator, the spares stand 37 to 144 um from the logic that they
@@ -140,10 +170,8 @@ under `$PDK_ROOT`.
   hold in both places, but `reset_ring` and `ring_deadlock` fail when run
   second. G3's disables of 1, 2, 143 and 321 cycles cannot be made at the
   ports, and the case takes 40, 41, 144 and 322 (run 21).
-* The clock tree builder gave some quadrant trees 0.4 to 0.5 ns late on
-  release 2.1's placement for a reason not found; the clock stage builds such
-  trees again with smaller clusters (clock tree document, section 1). Its
-  trees also depend on the thread count, so the flow is pinned to 8 threads.
+* The clock trees depend on the thread count, so the flow is pinned to 8
+  threads.
 * The 45 spare clock gates and 191 spare flops have their clocks tied, so
   sign-off times none of them; a change that uses one must be timed anew,
   on a leaf of drive 6 or more (integration notes, section 15.5).
