@@ -165,7 +165,28 @@ stand only in the full clusters, 219 to 230 um from the reference bits, and
 its path then runs through eight to ten spare stages. The held route left
 2 router violations (a met1 spacing at a tie net of cluster c35 and a met2
 short between two of the change's nets), so ``make trial-held`` stopped at
-its read-back check.
+its read-back check. Its layout (``held/final/pdvc.def``) was then judged by
+``signoff run signoff/pdvc23t.toml --only frozen,slack,electrical -j 4``:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+frozen                      PASS, 11 of 11 items: no cell added, removed,
+                            resized or moved, and li1, mcon, via4 and met5 as
+                            release 2.3 has them
+slack                       FAIL: setup -3.679 ns at ss in function mode,
+                            ``u_combiner.first_set[1]`` to
+                            ``u_combiner.transfer[9]``, 15 of 19,196
+                            endpoints; hold +0.120 ns at ff
+electrical                  FAIL: 37 pins over the 1 ns slew at ss (worst
+                            ``spare_c35_mux2_1_0/S``, 2.501 ns) and 4 over
+                            their capacitance (``spare_c125_nor2_1_0/Y``,
+                            87.7 fF against 50.4 fF)
+==========================  ==================================================
+
+The changed paths run from the reference bits through the single-reference
+logic on ``nor2_1`` and ``mux2_1`` spares that drive wires of 100 to 230 um,
+which also breaks the slew and capacitance limits.
 
 7 Not covered
 =============
@@ -173,10 +194,12 @@ its read-back check.
 * No release run of release 2.3 was made from a clean clone beside the
   locked limits; the sign-off of the development build of this commit was
   started, and its verdict is not in this record.
-* The trial's held route leaves 2 router violations, and its frozen check,
-  timing and slews were not judged on a clean held route; the trial's setup
-  misses the 0.30 ns goal by far, since the plan keeps release 2.2's
-  single-reference logic on kinds that only the full clusters hold.
+* The trial's held route leaves 2 router violations, so its frozen check
+  (which passed) was judged on a layout that the read-back check refused;
+  the trial's setup misses the 0.30 ns goal by far (-3.679 ns), and 37 pins
+  break the slew limit, since the plan keeps release 2.2's single-reference
+  logic on kinds that only the full clusters hold, 219 to 230 um away. Only
+  one plan was tried on release 2.3.
 * Release 2.1's final DEF was rebuilt byte for byte before the ECO stage's
   second delay cell was added (commit ``decf5e3``), not after; the new step
   does not act on release 2.1, whose offsets all lie within the aim with one

@@ -27,7 +27,8 @@ SRAM offset within the 0.075 ns aim (run 27). No sign-off from a clean clone
 and no release run of it have been made yet. Release 2.2's change made on it
 as a trial (`make trial-layout trial-held trial-signoff`) passes the
 sign-off's frozen check with li1 and mcon held (11 of 11 items), but its held
-route leaves 2 router violations and its setup at ss is -2.662 ns (run 27).
+route leaves 2 router violations, its setup at ss is -3.679 ns and 37 pins
+break the slew limit (run 27).
 
 **Release 2.2: commit `f03345b`, not signed off.** It is release
 2.1's final layout with the first change made from its spare cells: while a
@@ -128,7 +129,8 @@ under `$PDK_ROOT`.
   record are not done (run 27).
 * The trial of release 2.2's change on release 2.3 passes the frozen check
   (li1 and mcon held), but its held route leaves a met1 spacing and a met2
-  short, and its setup at ss is -2.662 ns against the 0.30 ns goal: the
+  short, its setup at ss is -3.679 ns against the 0.30 ns goal and 37 pins
+  break the slew limit: the
   plan keeps release 2.2's single-reference logic on the larger kinds, which
   stand only in the full clusters, 219 to 230 um from the reference bits.
   A plan on the logic clusters' kinds is the next step (run 27).
