@@ -15,19 +15,25 @@
 # Single reference: exactly one of the four reference bits, r0 to r3. As in release 2.2,
 # r0 is read inverted and r3 is formed again from its two registers.
 # single = r3 ? none of r0 to r2 : exactly one of r0 to r2.
+# Release 2.3's logic clusters hold inv_2, nand2_1 and nor2_1 within 80 um, where the
+# larger kinds stand up to 200 um away, so the test is built of those three alone:
+# two or more of r0 to r2 = r0 r1 | r2 (r0 | r1), one = any and not two, and the
+# choice by r3 is a nand of nands. Both polarities leave on inv_2 cells.
+gate  ab        nor2_1               A=reference_0-  B=reference_1-     Y=ab        near=reference_0
 gate  any01     nand2_1              A=reference_0-  B=reference_1-     Y=any01     near=reference_0
-gate  one01     xor2_1               A=reference_0-  B=reference_1-     X=one01     near=reference_0
+gate  ab_n      inv_2                A=ab                               Y=ab_n      near=reference_0
+gate  cab_n     nand2_1              A=reference_2+  B=any01            Y=cab_n     near=reference_0
+gate  two       nand2_1              A=ab_n  B=cab_n                    Y=two       near=reference_0
 gate  none012   nor2_1               A=any01  B=reference_2+            Y=none012   near=reference_0
-gate  not_r2    or2_1                A=reference_2-  B=any01            X=not_r2    near=reference_0
-gate  not_one   nand2_1              A=reference_2-  B=one01            Y=not_one   near=reference_0
-gate  one012    nand2_1              A=not_r2  B=not_one                Y=one012    near=reference_0
+gate  one012    nor2_1               A=none012  B=two                   Y=one012    near=reference_0
 gate  first3_n  inv_2                A=first_3+                         Y=first3_n  near=reference_0
 gate  r3        nor2_1               A=first3_n  B=pending_3+           Y=r3        near=reference_0
-gate  single    mux2_1               A0=one012  A1=none012  S=r3        X=single    near=reference_0
-
-# Both polarities leave on strong drivers for the grade logic
-gate  raise     buf_4                A=single  X=raise                              near=reference_0
-gate  keep      inv_4                A=single  Y=keep                               near=reference_0
+gate  r3_n      inv_2                A=r3                               Y=r3_n      near=reference_0
+gate  pick_none nand2_1              A=r3  B=none012                    Y=pick_none near=reference_0
+gate  pick_one  nand2_1              A=r3_n  B=one012                   Y=pick_one  near=reference_0
+gate  single    nand2_1              A=pick_none  B=pick_one            Y=single    near=reference_0
+gate  keep      inv_2                A=single                           Y=keep      near=reference_0
+gate  raise     inv_2                A=keep                             Y=raise     near=reference_0
 
 # The grades are nested, so grade 1 raised is grade2 & (grade1 | single) and grade 2
 # raised is grade3 & (grade2 | single). Each branch takes the polarities that its

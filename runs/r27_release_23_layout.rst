@@ -184,9 +184,38 @@ electrical                  FAIL: 37 pins over the 1 ns slew at ss (worst
                             87.7 fF against 50.4 fF)
 ==========================  ==================================================
 
-The changed paths run from the reference bits through the single-reference
+The changed paths ran from the reference bits through the single-reference
 logic on ``nor2_1`` and ``mux2_1`` spares that drive wires of 100 to 230 um,
-which also breaks the slew and capacitance limits.
+which also broke the slew and capacitance limits.
+
+Attempt 2 builds the single-reference test of the logic clusters' kinds
+alone (two or more of r0 to r2 as r0 r1 or r2 (r0 or r1), one as any and not
+two, the choice by r3 as a nand of nands, and both polarities on ``inv_2``
+cells), so its 15 gates stand 44 to 110 um from the reference bits. The
+change's logic check passed 17 of 17 items, and the first route gave -0.839
+ns of setup at ss. The held route left 3 router violations (a met1 spacing
+at the tie net of cluster c125, a met1 short between the ``keep`` and
+``single`` nets and the same met2 short at x 1701.24 um as in attempt 1) and
+an antenna on ``keep``, after its three rounds. On its layout the same
+sign-off run gave:
+
+==========================  ==================================================
+Check                       Result (attempt 2)
+==========================  ==================================================
+frozen                      PASS, 11 of 11 items
+slack                       FAIL: setup -1.333 ns at ss in function mode,
+                            ``u_combiner.first_set[1]`` to
+                            ``u_combiner.transfer[9]``, 15 of 19,196
+                            endpoints; hold +0.120 ns at ff
+electrical                  FAIL: 16 pins over the 1 ns slew at ss (worst
+                            ``spare_c152_inv_2_0/A``, 2.073 ns) and 3 over
+                            their capacitance (``spare_c351_nor2_1_0/Y``,
+                            72.4 fF against 50.4 fF)
+==========================  ==================================================
+
+Attempt 2's plan is the one committed. Its worst path still crosses the
+``keep`` and ``raise`` nets, which an ``inv_2`` drives to all four branches,
+and the ``r3`` net, 106 um from the reference bits.
 
 7 Not covered
 =============
@@ -196,10 +225,10 @@ which also breaks the slew and capacitance limits.
   started, and its verdict is not in this record.
 * The trial's held route leaves 2 router violations, so its frozen check
   (which passed) was judged on a layout that the read-back check refused;
-  the trial's setup misses the 0.30 ns goal by far (-3.679 ns), and 37 pins
-  break the slew limit, since the plan keeps release 2.2's single-reference
-  logic on kinds that only the full clusters hold, 219 to 230 um away. Only
-  one plan was tried on release 2.3.
+  the trial's setup misses the 0.30 ns goal (-1.333 ns at sign-off with the
+  second plan, -3.679 ns with the first) and 16 pins break the slew limit:
+  the ``keep`` and ``raise`` nets run from one ``inv_2`` to all four
+  branches. Two plans were tried on release 2.3.
 * Release 2.1's final DEF was rebuilt byte for byte before the ECO stage's
   second delay cell was added (commit ``decf5e3``), not after; the new step
   does not act on release 2.1, whose offsets all lie within the aim with one

@@ -27,8 +27,8 @@ SRAM offset within the 0.075 ns aim (run 27). No sign-off from a clean clone
 and no release run of it have been made yet. Release 2.2's change made on it
 as a trial (`make trial-layout trial-held trial-signoff`) passes the
 sign-off's frozen check with li1 and mcon held (11 of 11 items), but its held
-route leaves 2 router violations, its setup at ss is -3.679 ns and 37 pins
-break the slew limit (run 27).
+route leaves 3 router violations and an antenna, its setup at ss is -1.333 ns
+and 16 pins break the slew limit (run 27, second plan).
 
 **Release 2.2: commit `f03345b`, not signed off.** It is release
 2.1's final layout with the first change made from its spare cells: while a
@@ -58,6 +58,22 @@ the earlier releases, their sign-off and how to rebuild them are given in the
 integration notes, section 1.
 
 ## Targets and results
+
+Release 2.3 against release 2.1, from the development build of run 27 (the
+flow's extraction and the clock check on an extraction set up as
+sign-off's); release 2.1's from run 20's sign-off.
+
+| Target (specification) | Limit or goal | Release 2.3 (run 27) | Release 2.1 (run 20) | Result 2.3 |
+|---|---|---|---|---|
+| Setup at ss, func (flow) | slack at least 0; goal +0.30 ns | +0.704 ns | +0.664 ns | met |
+| Hold at ff, func (flow) | slack at least 0; goal +0.10 ns | +0.120 ns | +0.120 ns | met |
+| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.455 ns | 0.413 ns | met |
+| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.235 to +0.303 ns | 8 of 8, +0.193 to +0.309 ns | met |
+| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.377 ns | 3.220 ns | met |
+| Hold buffers | under 8 % of cell area | 0.41 % | 0.46 % | met |
+| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.57 % (2.91 % with ties); 0 cells beyond 200 um of a full cluster or 80 um of a logic cluster | 2.26 %; 6 cells beyond 150 um on the final layout | met |
+| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,707 of 8,707 pins (previous build of the same layout) | outputs without contacts | met |
+| Metal-only change (trial of release 2.2's change) | li1 and mcon held; timing goals | frozen 11 of 11; setup and held route see open items | 46 contacts changed | frozen met; timing missed |
 
 The figures of release 2.2 come from run 24 (runs directory): the sign-off
 command's whole run on the changed layout of the clean clone and the
@@ -128,12 +144,13 @@ under `$PDK_ROOT`.
   the locked limits, `signoff run --release`, `make views` and its
   record are not done (run 27).
 * The trial of release 2.2's change on release 2.3 passes the frozen check
-  (li1 and mcon held), but its held route leaves a met1 spacing and a met2
-  short, its setup at ss is -3.679 ns against the 0.30 ns goal and 37 pins
-  break the slew limit: the
-  plan keeps release 2.2's single-reference logic on the larger kinds, which
-  stand only in the full clusters, 219 to 230 um from the reference bits.
-  A plan on the logic clusters' kinds is the next step (run 27).
+  (li1 and mcon held), but its held route leaves two met1 and one met2
+  faults and an antenna on one net, its setup at ss is -1.333 ns against the
+  0.30 ns goal and 16 pins break the slew limit. The second plan builds the
+  single-reference test of the logic clusters' kinds within 44 to 110 um of
+  the reference bits (the first, on the larger kinds 219 to 230 um away,
+  gave -3.679 ns); its ``keep`` and ``raise`` nets still run from one
+  ``inv_2`` to all four branches (run 27).
 * The clock tree builder makes some trees 0.4 to 0.5 ns late when the 17
   leaf nets are built in one call; built one net a call they come in line,
   but one SRAM offset then falls out of its plan, so the clock stage keeps
