@@ -502,10 +502,18 @@ feed-points: $(BUILD)/floorplan/power_sources.txt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, which is then committed.
 SIGNOFF_FLAGS ?=
 
+# The block configuration names release 2.1's run-time SRAM LEF, which every release shares
+BLOCK_SRAM_LEF := build/$(TOP)/kit/sram.lef
+ifneq ($(SRAM_LEF_COPY),$(BLOCK_SRAM_LEF))
+$(BLOCK_SRAM_LEF): $(SRAM_LEF_COPY)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 # A whole run takes tens of minutes and writes its output to a log beside its folder, so make
 # signoff can be left running with its own output sent to a file.
 .PHONY: signoff-run
-signoff-run: gds kit feed-points
+signoff-run: gds kit feed-points $(BLOCK_SRAM_LEF)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "signoff-run: log in $(SIGNOFF_OUT).log"
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
