@@ -153,6 +153,17 @@ the floorplan check's ``spare contacts`` item on the output whose contact
 was taken out and its stub left on met1, and both reach items (and the SRAM
 keep-out) on the gate moved onto an SRAM.
 
+The floorplan check on the final layout of this commit passed 70 of 72
+items: every spare item (596 clusters, 2.52 % of 754,445 um2 of other
+standard cells, 0 cells beyond either reach, 107 channel cells beyond 200
+um up to 443 um with 439 within reach of a mouth, 0 of 8,707 spare pins
+without a contact), but both utilization items failed at 47.00 % against at
+most 47.0 %. The ECO stage's two delay cells and the 92 hold buffers that
+the later SRAM clocks then needed (699 against 607) added 364 um2 to a layout
+that passed at the limit before. The final DEF of the clean clone's build
+(a second checkout, ``make signoff THREADS=8``) equals the
+development build's byte for byte.
+
 **Trial of release 2.2's change.** ``make trial-layout THREADS=4`` made the
 change from 36 of release 2.3's spares. The plan's cuts were set again for
 release 2.3's polarities (grade 2 of branch 0 at stage 3, grade 1 of branch 1

@@ -140,6 +140,11 @@ under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
+* Release 2.3's final layout misses the floorplan check's utilization
+  limit by less than 0.03 points (47.00 % against at most 47.0 %, 70 of 72
+  items passing): the ECO stage's second delay cells at two SRAMs and the 92
+  hold buffers that the later SRAM clock then needed added 364 um2 to a
+  layout that stood at the limit (run 27).
 * Release 2.3 has not been signed off: the sign-off of a clean clone beside
   the locked limits, `signoff run --release`, `make views` and its
   record are not done (run 27).
