@@ -49,6 +49,8 @@ SRAM_LEF      := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 KIT_COPIES    := $(BUILD)/kit
 SRAM_LIB_COPY := $(KIT_COPIES)/sram.lib
 SRAM_LEF_COPY := $(KIT_COPIES)/sram.lef
+# The block configuration names release 2.1's run-time SRAM LEF, which every release shares
+BLOCK_SRAM_LEF := build/$(TOP)/kit/sram.lef
 
 # ---------------------------------------------------------------------------
 # Hash stamps
@@ -70,7 +72,13 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 .PHONY: kit
-kit: $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
+kit: $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) $(BLOCK_SRAM_LEF)
+
+ifneq ($(SRAM_LEF_COPY),$(BLOCK_SRAM_LEF))
+$(BLOCK_SRAM_LEF): $(SRAM_LEF_COPY)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 # The address and mask pins carry a 0.04 ns transition limit that no cell meets at ss, which stops
 # repair in the flow. The copy drops it, and the constraints hold the pins to their own limit.
@@ -502,18 +510,10 @@ feed-points: $(BUILD)/floorplan/power_sources.txt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, which is then committed.
 SIGNOFF_FLAGS ?=
 
-# The block configuration names release 2.1's run-time SRAM LEF, which every release shares
-BLOCK_SRAM_LEF := build/$(TOP)/kit/sram.lef
-ifneq ($(SRAM_LEF_COPY),$(BLOCK_SRAM_LEF))
-$(BLOCK_SRAM_LEF): $(SRAM_LEF_COPY)
-	@mkdir -p $(@D)
-	cp $< $@
-endif
-
 # A whole run takes tens of minutes and writes its output to a log beside its folder, so make
 # signoff can be left running with its own output sent to a file.
 .PHONY: signoff-run
-signoff-run: gds kit feed-points $(BLOCK_SRAM_LEF)
+signoff-run: gds kit feed-points
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "signoff-run: log in $(SIGNOFF_OUT).log"
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
