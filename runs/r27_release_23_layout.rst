@@ -231,9 +231,12 @@ and the ``r3`` net, 106 um from the reference bits.
 7 Not covered
 =============
 
-* No release run of release 2.3 was made from a clean clone beside the
-  locked limits; the sign-off of the development build of this commit was
-  started, and its verdict is not in this record.
+* A clean clone beside the locked limits ran ``make signoff THREADS=8
+  SIGNOFF_FLAGS=--record``: SIGNOFF PASS pdvc23, 29 checks (drc 1,737 s),
+  setup +0.705 ns at ss, hold +0.120 ns at ff, 124.18 mW on the workload
+  (cells and tree 55.05 mW; release 2.1 123.46 and 54.32 mW), 773,660 um2 of
+  cells; its figures are in ``signoff.csv``. No release run
+  (``signoff run --release``) and no ``make views`` were made.
 * The trial's held route leaves 2 router violations, so its frozen check
   (which passed) was judged on a layout that the read-back check refused;
   the trial's setup misses the 0.30 ns goal (-1.333 ns at sign-off with the

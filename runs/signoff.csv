@@ -45,3 +45,26 @@ pdvc22,setup_slack_ns,0.066413
 pdvc22,synth_cells,57151
 pdvc22,timed_endpoints,48345
 pdvc22,wire_length_um,4.11462e+06
+pdvc23,bench_cpe_loop_cycles,11
+pdvc23,bench_latency_cycles,288
+pdvc23,bench_lms_loop_cycles,5
+pdvc23,bench_rejoin_errors,15
+pdvc23,bench_rejoin_ser_percent,0.129
+pdvc23,bench_rejoin_steady_errors,10
+pdvc23,bench_rejoin_weight_min_ratio,0.7514
+pdvc23,bench_throughput_mbd,84.005
+pdvc23,cell_area_um2,773661
+pdvc23,cells_and_tree_power_mw,55.0453
+pdvc23,core_area_um2,5.01047e+06
+pdvc23,die_area_um2,5.11098e+06
+pdvc23,die_aspect,1.4984
+pdvc23,excepted_endpoints,26132
+pdvc23,exceptions,22
+pdvc23,hold_slack_ns,0.119745
+pdvc23,max_delays_ns,31.904
+pdvc23,period_ns,11.904
+pdvc23,power_mw,124.177
+pdvc23,setup_slack_ns,0.705183
+pdvc23,synth_cells,57378
+pdvc23,timed_endpoints,48339
+pdvc23,wire_length_um,4.17537e+06

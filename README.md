@@ -23,8 +23,12 @@ of its own with a contact and a met1 stub (integration notes, section 15.7;
 run 27). `make signoff` builds it (`RELEASE=2.3`, the default, into
 `build/pdvc23/`). Its development build gives +0.704 ns of setup at ss and
 +0.120 ns of hold at ff in the flow, 0.455 ns of unscheduled skew and every
-SRAM offset within the 0.075 ns aim (run 27). No sign-off from a clean clone
-and no release run of it have been made yet. Release 2.2's change made on it
+SRAM offset within the 0.075 ns aim (run 27). From a clean clone beside the
+locked limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF
+PASS (29 checks; setup +0.705 ns, hold +0.120 ns, 124.18 mW of which cells
+and tree 55.05 mW, against release 2.1's 123.46 and 54.32 mW), but the
+project's floorplan check misses its utilization limit (open items), and no
+release run has been made. Release 2.2's change made on it
 as a trial (`make trial-layout trial-held trial-signoff`) passes the
 sign-off's frozen check with li1 and mcon held (11 of 11 items), but its held
 route leaves 3 router violations and an antenna, its setup at ss is -1.333 ns
@@ -145,9 +149,9 @@ under `$PDK_ROOT`.
   items passing): the ECO stage's second delay cells at two SRAMs and the 92
   hold buffers that the later SRAM clock then needed added 364 um2 to a
   layout that stood at the limit (run 27).
-* Release 2.3 has not been signed off: the sign-off of a clean clone beside
-  the locked limits, `signoff run --release`, `make views` and its
-  record are not done (run 27).
+* Release 2.3 is not released: its sign-off from a clean clone passed, but
+  `signoff run --release`, `make views` and the release record are not
+  done (run 27).
 * The trial of release 2.2's change on release 2.3 passes the frozen check
   (li1 and mcon held), but its held route leaves two met1 and one met2
   faults and an antenna on one net, its setup at ss is -1.333 ns against the
