@@ -37,6 +37,9 @@ LAYOUT        = $(LAYPNR) -exit
 # Router commands of the held route, which its scripts source
 HELD_HOOKS    = tools/held_route_hooks.tcl
 
+# Wire estimates from the extraction rules, which the route stage sources
+ESTIMATE_HOOKS = tools/estimate_hooks.tcl
+
 # ---------------------------------------------------------------------------
 # Four-state workload run of the RTL
 # ---------------------------------------------------------------------------
