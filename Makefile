@@ -117,7 +117,8 @@ $(BUILD)/synth/pdvc.v: $(BUILD)/synth/inputs.sha
 # Layout stages
 # ---------------------------------------------------------------------------
 
-STAGE_ENV      = PDVC_RELEASE=$(RELEASE) PDVC_BUILD=$(BUILD) PDVC_NETLIST=$(BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS)
+STAGE_ENV      = PDVC_RELEASE=$(RELEASE) PDVC_BUILD=$(BUILD) PDVC_NETLIST=$(BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
+                 PDVC_ESTIMATE_HOOKS=$(ESTIMATE_HOOKS)
 
 # $(call run_stage,NAME) runs flow/NAME.tcl with its log in the stage's folder
 define run_stage
@@ -134,7 +135,7 @@ PLACE_INPUTS     := $(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) \
 CTS_INPUTS       := $(BUILD)/place/placed.odb $(SDC_FUNC) \
                     flow/setup.tcl flow/cts.tcl flow/clock_plan.tcl flow/skew_plan.tcl
 ROUTE_INPUTS     := $(BUILD)/cts/cts.odb $(SDC_FUNC) flow/setup.tcl flow/route.tcl flow/clock_plan.tcl \
-                    flow/skew_plan.tcl
+                    flow/skew_plan.tcl $(ESTIMATE_HOOKS)
 ECO_INPUTS       := $(BUILD)/route/route.odb $(BUILD)/route/violations.txt $(SDC_FUNC) \
                     flow/setup.tcl flow/eco.tcl flow/clock_plan.tcl flow/skew_plan.tcl
 GDS_INPUTS       := $(BUILD)/final/pdvc.def $(SRAM_LEF_COPY) flow/gds.py

@@ -545,6 +545,23 @@ combiner (run 5). Design repair keeps a slew margin of 10 %, because one data
 pin came to 1.04 ns against the 1.0 ns limit at sign-off without it (run 9). The stage then routes in detail, places the fill cells and
 writes ``route/route.odb`` and ``route/route.def``.
 
+In release 2.3 the stage estimates wires from the slow corner's extraction
+rules (the max rules of section 1), given to the layout tool through a hook
+in ``tools/``. From the layer figures of section 1 alone, the estimate on the
+global routes gave nets under 5 fF a median of 2.06 times the capacitance
+that extraction of the routed layout gave them, and the placement estimate
+0.45 times (nets over 50 fF: 0.96 and 0.36 times; 60,321 nets of equal pins
+on release 2.3's clock-tree database). The setup repair on the global routes
+then met a WNS of -3.94 ns with 24,615 resized cells and 4,513 buffers, 2.9 %
+of the cell area; the routed layout kept +0.70 ns of setup at ss and came
+out 0.004 points over the utilization limit of 47 %. With the
+rules the ratios are 1.20 and 1.02 on the global routes, the repair resizes
+12,308 cells and adds 2,573 buffers, and the final layout comes to 46.17 %
+with +0.36 ns of setup at ss (run 28). The ff corner is estimated with the
+same rules, since the tool takes one rules file; hold is repaired again on
+the min-rule extraction in the ECO stage. Release 2.1 keeps the layer
+figures, so that its layout is rebuilt as it was.
+
 In release 2.3 every spare output then gets a net of its own with a contact
 (``L1M1_PR``) at one of its access points and a met1 stub of 0.46 um along
 the contact's track, or across it where the track is taken, so that a later
