@@ -53,18 +53,18 @@ pdvc23,bench_rejoin_ser_percent,0.129
 pdvc23,bench_rejoin_steady_errors,10
 pdvc23,bench_rejoin_weight_min_ratio,0.7514
 pdvc23,bench_throughput_mbd,84.005
-pdvc23,cell_area_um2,773661
-pdvc23,cells_and_tree_power_mw,55.0453
+pdvc23,cell_area_um2,732046
+pdvc23,cells_and_tree_power_mw,53.0148
 pdvc23,core_area_um2,5.01047e+06
 pdvc23,die_area_um2,5.11098e+06
 pdvc23,die_aspect,1.4984
-pdvc23,excepted_endpoints,26132
+pdvc23,excepted_endpoints,26140
 pdvc23,exceptions,22
-pdvc23,hold_slack_ns,0.119745
+pdvc23,hold_slack_ns,0.119708
 pdvc23,max_delays_ns,31.904
 pdvc23,period_ns,11.904
-pdvc23,power_mw,124.177
-pdvc23,setup_slack_ns,0.705183
+pdvc23,power_mw,122.153
+pdvc23,setup_slack_ns,0.363146
 pdvc23,synth_cells,57378
-pdvc23,timed_endpoints,48339
-pdvc23,wire_length_um,4.17537e+06
+pdvc23,timed_endpoints,48343
+pdvc23,wire_length_um,4.15583e+06
