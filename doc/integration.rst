@@ -1184,3 +1184,12 @@ cluster's ``inv_2``, as release 2.2's attempts 3 to 6 did (run 23). The
 spare flop stand in full clusters within 200 um, the straight distance that
 a drive-4 leg spans in the margin (209 um in the table), where release 2.1
 had 150 um.
+
+**Use in a change.** Release 2.2's change made on release 2.3's final layout
+as a trial (run 28) took 37 spares, 21 of them for the eight raised grade
+halves, which all lie in a box of 55 by 80 um. The two logic clusters within
+50 um of that box hold eight gates, so the rest of the halves stood 60 to
+125 um away, and the best of the plans tried missed setup at ss by 1.04 ns
+with li1 and mcon held. A change that puts more than about eight gates at
+one spot should count on the full clusters' drive-4 cells for its long legs
+and on spares up to 125 um away.
