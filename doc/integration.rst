@@ -50,7 +50,18 @@ Release  Commit               Content                                       Sign
 2.2      ``f03345b``          2.1's final layout with the settle's grading  SIGNOFF OPEN in run 24, with three listed
                               raised for a single staying branch, made      items (frozen li1 and mcon, the setup
                               from 31 spare cells on the metal layers       goal); the release bars fail on them
+2.3      ``6c1a38f``          2.0's RTL laid out again with spares whose    SIGNOFF PASS in run 28 (29 checks), and
+                              pins all carry a contact and a met1 stub,     with the release bars (30 checks, record
+                              within 200 um (full) and 80 um (logic) of     25 of 25)
+                              every cell on the final layout
 =======  ===================  ============================================  ============================================
+
+Release 2.3 is the signed-off release. Its figures are those of runs 27 and
+28 (runs directory); the sections below give release 2.1's unless they name
+release 2.3. It was built and signed off with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean clone of ``bace172``, whose figures form
+commit ``6c1a38f``, which changes no input of the build, and ``signoff run
+--release`` there on the same build gave SIGNOFF PASS with the release bars.
 
 Release 2.2 is the first change made from release 2.1's spare cells (section
 15.6). It keeps every cell, the clock tree, the scan chains, the pins and the
@@ -60,7 +71,7 @@ section 2.9). ``make change-signoff`` rebuilds release 2.1 from its sources
 and applies the change, and ``make change-views`` writes its hand-off views.
 Its timing, power and drop equal release 2.1's but for the changed paths,
 whose worst setup slack at ss is +0.066 ns, and its figures are those of run
-24. Release 2.1 remains the signed-off release.
+24.
 
 Release 2.0 recovers power by clock gating, and release 2.1 keeps its gates.
 The 333 unit gates hold 5,663 of the 9,115 flops (the coefficient words, the
@@ -100,6 +111,9 @@ gives.
 =======  ===========  ==========================  ==============================================
 Release  Commit       Command                     Note
 =======  ===========  ==========================  ==============================================
+2.3      ``6c1a38f``  ``make signoff``            rebuilds and signs off release 2.3 at the
+                                                  default of 8 threads, and ``make views``
+                                                  writes its hand-off views
 2.1      ``10d1c2a``  ``make signoff``            rebuilds and signs off release 2.1 at the
                                                   default of 8 threads, on which its clock tree
                                                   depends

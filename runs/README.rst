@@ -57,4 +57,7 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 26    ``r26_held_route.rst``               sign-off    -0.118    -0.185    0.120    n/a       0      74,282       0.758
 27    ``r27_release_23_layout.rst`` 2.3    eco         0.704     0         0.120    n/a       0      n/a          0.773
 27    ``r27_release_23_layout.rst`` trial  eco         -2.662    -35.9     0.120    n/a       2      n/a          0.773
+28    ``r28_release_23.rst`` 2.3           sign-off    0.363     0         0.120    0         0      71,499       0.732
+28    ``r28_release_23.rst`` trial 2       sign-off    -1.925    n/a       0.120    n/a       0      n/a          0.732
+28    ``r28_release_23.rst`` trial 4       sign-off    -1.042    -12.72    0.120    n/a       1      n/a          0.732
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================

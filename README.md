@@ -13,26 +13,27 @@ loop. One combined 4096-QAM symbol leaves per clock toward the LDPC decoder
 
 ## Release
 
-**Release 2.3: in progress, not signed off.** It lays release 2.0's RTL
-(frozen at `134a124`) out again with spares that a metal-only change reaches
-on met1 to met4 alone: 87 full clusters of the larger kinds within 200 um of
-every cell and 509 logic clusters of an `inv_2`, two `nand2_1` and a
-`nor2_1` within 80 um (2,939 cells, 2.57 % of the placed logic, 2.91 % with
-the tie cells), judged on the final layout, and every spare output on a net
-of its own with a contact and a met1 stub (integration notes, section 15.7;
-run 27). `make signoff` builds it (`RELEASE=2.3`, the default, into
-`build/pdvc23/`). Its development build gives +0.704 ns of setup at ss and
-+0.120 ns of hold at ff in the flow, 0.455 ns of unscheduled skew and every
-SRAM offset within the 0.075 ns aim (run 27). From a clean clone beside the
-locked limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF
-PASS (29 checks; setup +0.705 ns, hold +0.120 ns, 124.18 mW of which cells
-and tree 55.05 mW, against release 2.1's 123.46 and 54.32 mW), but the
-project's floorplan check misses its utilization limit (open items), and no
-release run has been made. Release 2.2's change made on it
-as a trial (`make trial-layout trial-held trial-signoff`) passes the
-sign-off's frozen check with li1 and mcon held (11 of 11 items), but its held
-route leaves 3 router violations and an antenna, its setup at ss is -1.333 ns
-and 16 pins break the slew limit (run 27, second plan).
+**Release 2.3: commit `6c1a38f`,** the signed-off release. It lays
+release 2.0's RTL (frozen at `134a124`) out again with spares that a
+metal-only change reaches on met1 to met4 alone: 87 full clusters of the
+larger kinds within 200 um of every cell and 509 logic clusters of an
+`inv_2`, two `nand2_1` and a `nor2_1` within 80 um (2,939 cells, 2.66 % of
+the other standard cells with their ties), judged on the final layout, and
+every spare output on a net of its own with a contact and a met1 stub
+(integration notes, section 15.7; run 27). Its route stage estimates wires
+from the slow corner's extraction rules, which halved the repair on the
+global routes and brought the final utilization from 47.00 % to 46.17 %
+(run 28). Against release 2.1 it also draws 1.31 mW less (122.15 mW) and
+keeps +0.363 ns of setup at ss (2.1: +0.664 ns). From a clean clone beside
+the locked limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS (29 checks) with every own check passing, and `signoff run
+--release` gave SIGNOFF PASS (30 checks, record 25 of 25); `make views`
+passed its LEF check and model comparison (run 28). `make signoff` builds it
+(`RELEASE=2.3`, the default, into `build/pdvc23/`). Release 2.2's change
+made on it as a trial passes the sign-off's frozen check with li1 and mcon
+held (11 of 11 items); with the best of four plans its setup at ss is
+-1.042 ns, 12 pins break the slew limit, and its held route leaves one met2
+short and an antenna (run 28; open items).
 
 **Release 2.2: commit `f03345b`, not signed off.** It is release
 2.1's final layout with the first change made from its spare cells: while a
@@ -49,7 +50,7 @@ since a release may hold nothing open. Bench cases decided three review
 findings on release 2.1 first: G3 and G5 do not arise, and F2 is the rule's
 own behaviour (run 21).
 
-**Release 2.1: commit `10d1c2a`,** the signed-off release. It lays release
+**Release 2.1: commit `10d1c2a`,** signed off before release 2.3. It lays release
 2.0's RTL (frozen at `134a124`) out again with 106 clusters of spare cells
 for metal-only changes (2,039 cells, 17,141 um2, 2.26 % of the
 standard-cell area) and a clock tree with 0.413 ns of unscheduled skew. It
@@ -63,21 +64,28 @@ integration notes, section 1.
 
 ## Targets and results
 
-Release 2.3 against release 2.1, from the development build of run 27 (the
-flow's extraction and the clock check on an extraction set up as
-sign-off's); release 2.1's from run 20's sign-off.
+Release 2.3 against release 2.1: release 2.3 from the clean clone's
+sign-off and own checks of run 28 (the clock check on sign-off's
+parasitics), release 2.1 from run 20's.
 
-| Target (specification) | Limit or goal | Release 2.3 (run 27) | Release 2.1 (run 20) | Result 2.3 |
+| Target (specification) | Limit or goal | Release 2.3 (run 28) | Release 2.1 (run 20) | Result 2.3 |
 |---|---|---|---|---|
-| Setup at ss, func (flow) | slack at least 0; goal +0.30 ns | +0.704 ns | +0.664 ns | met |
-| Hold at ff, func (flow) | slack at least 0; goal +0.10 ns | +0.120 ns | +0.120 ns | met |
-| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.455 ns | 0.413 ns | met |
-| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.235 to +0.303 ns | 8 of 8, +0.193 to +0.309 ns | met |
-| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.377 ns | 3.220 ns | met |
+| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 122.15 mW | 123.46 mW | met |
+| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 53.01 mW | 54.32 mW | met |
+| Throughput, latency, loops (bench workload) | at least 84.0 MBd; at most 290, 12 and 8 cycles | 84.005 MBd; 288, 11 and 5 cycles | same | met |
+| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.363 ns / +0.722 ns | +0.664 ns / +0.948 ns | met |
+| Hold at ss, tt and ff, both modes | slack at least 0; goal +0.10 ns at ff | +0.120 ns (ff, func, removal), +0.143 ns (ff, shift) | +0.120 ns, +0.134 ns | met |
+| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.463 ns (clock check); sign-off's `clock_skew_ns` 0.441 ns | 0.413 ns; 0.394 ns | met |
+| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.239 to +0.309 ns | 8 of 8, +0.193 to +0.309 ns | met |
+| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.382 ns (an SRAM pin) | 3.220 ns | met |
 | Hold buffers | under 8 % of cell area | 0.41 % | 0.46 % | met |
-| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.57 % (2.91 % with ties); 0 cells beyond 200 um of a full cluster or 80 um of a logic cluster | 2.26 %; 6 cells beyond 150 um on the final layout | met |
-| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,707 of 8,707 pins (previous build of the same layout) | outputs without contacts | met |
-| Metal-only change (trial of release 2.2's change) | li1 and mcon held; timing goals | frozen 11 of 11; setup and held route see open items | 46 contacts changed | frozen met; timing missed |
+| Outline | 1.5:1, long side east-west, 46 %; the project's check at most 47 % | unchanged, 46.17 % | 46.70 % | met |
+| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.328 % VDD, 0.342 % VSS | same | met |
+| DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | same | met |
+| Clock slew (sign-off's limit) | at most 150 ps at tt | 145.4 ps | 141.6 ps | met |
+| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.66 % with ties; 0 cells beyond 200 um of a full cluster or 80 um of a logic cluster; 104 SRAM channel cells beyond 200 um (up to 443 um) | 2.26 %; 6 cells beyond 150 um on the final layout | met |
+| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,707 of 8,707 pins | outputs without contacts | met |
+| Metal-only change (trial of release 2.2's change) | li1 and mcon held; timing goals | frozen 11 of 11; setup -1.042 ns at ss, 12 slew pins, held route 1 fault and 1 antenna (best of four plans) | 46 contacts changed | frozen met; timing missed, listed |
 
 The figures of release 2.2 come from run 24 (runs directory): the sign-off
 command's whole run on the changed layout of the clean clone and the
@@ -144,22 +152,18 @@ under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-* Release 2.3's final layout misses the floorplan check's utilization
-  limit by less than 0.03 points (47.00 % against at most 47.0 %, 70 of 72
-  items passing): the ECO stage's second delay cells at two SRAMs and the 92
-  hold buffers that the later SRAM clock then needed added 364 um2 to a
-  layout that stood at the limit (run 27).
-* Release 2.3 is not released: its sign-off from a clean clone passed, but
-  `signoff run --release`, `make views` and the release record are not
-  done (run 27).
 * The trial of release 2.2's change on release 2.3 passes the frozen check
-  (li1 and mcon held), but its held route leaves two met1 and one met2
-  faults and an antenna on one net, its setup at ss is -1.333 ns against the
-  0.30 ns goal and 16 pins break the slew limit. The second plan builds the
-  single-reference test of the logic clusters' kinds within 44 to 110 um of
-  the reference bits (the first, on the larger kinds 219 to 230 um away,
-  gave -3.679 ns); its ``keep`` and ``raise`` nets still run from one
-  ``inv_2`` to all four branches (run 27).
+  (li1 and mcon held), but with the best of four plans its setup at ss is
+  -1.042 ns against the limit of 0 and the 0.30 ns goal, 12 pins break the
+  slew limit and 2 their capacitance, and its held route leaves one met2
+  short (reference bits 0 and 1 beside cluster c245) and an antenna on the
+  grade-1 net of branch 1. The eight raised grade halves, in a box of 55 by
+  80 um, need 21 gates, and the two logic clusters within 50 um of it hold
+  eight, so the rest stand 60 to 125 um away (run 28; integration notes,
+  section 15.7). No metal-only change has been released on release 2.3.
+* Release 2.3's setup margin at ss is +0.363 ns against the +0.30 ns goal
+  (release 2.1: +0.664 ns): the route stage's repair, which now estimates
+  wires as extraction does, stops nearer its own 0.05 ns margin (run 28).
 * The clock tree builder makes some trees 0.4 to 0.5 ns late when the 17
   leaf nets are built in one call; built one net a call they come in line,
   but one SRAM offset then falls out of its plan, so the clock stage keeps
