@@ -43,11 +43,12 @@ over 50 fF              1,939   0.96          0.36          1.02          1.01
 (median ratio of estimate to extraction). The placement estimate is far too
 low everywhere, so the clock stage's repair saw +0.471 ns at ss and did
 little; the estimate on the global routes is right for long nets but twice
-too high for short ones, which are most nets of every path. The worst path
-on the global routes, the register read-back ``u_ring_node.req_addr[5] ->
-u_regs.rdata[1]`` (-4.90 ns), took 15.8 ns there against 9.99 ns on the
-placement estimate, and the repair paid for the short nets' excess with
-upsizing across the block. The layout tool's own message
+too high for short ones, which are most nets of every path. In the scratch
+session the worst path on the global routes, the register read-back
+``u_ring_node.req_addr[5] -> u_regs.rdata[1]`` (-4.90 ns), had 15.8 ns of
+data path; on the placement estimate the worst path from the same register
+(to ``u_regs.rdata[12]``) had 9.99 ns. The repair paid for the short nets'
+excess with upsizing across the block. The layout tool's own message
 (``EST-0322``, tools README, section 5) says that its estimates go by the
 layer figures alone unless it is given extraction rules; with the slow
 corner's rules given, both estimates came to within 1.0 to 1.26 times the
@@ -78,8 +79,9 @@ Cell area, final                           773,661 um2             732,046 um2
 Utilization, final                         47.00 % (47.0037 %)     46.17 %
 =========================================  ======================  ======================
 
-The worst setup path on the global routes is still the register read-back,
-now -5.31 ns, but only 512 endpoints missed, against 1,017. The setup
+The setup repair now began at -3.39 ns on the register read-back
+(``u_regs.rdata[4]``; run 27: -3.94 ns on ``u_regs.rdata[12]``), with 512
+endpoints missing against 1,017. The setup
 margin fell from +0.70 to +0.36 ns at ss, which keeps the +0.30 ns goal,
 since the repair no longer pays for short nets that extraction does not
 show. A clean clone built the same final DEF (SHA-256 ``761ed218...``).
