@@ -94,6 +94,15 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   logic        passed;
   logic        read_missed;
 
+  // Time step of the last rising edge, and that of the first change of
+  // csb0 or web0 since then in another time step (negative for none)
+  realtime     edge_time    = 0.0;
+  realtime     moved_time   = -1.0;
+
+  always @(csb0 or web0)
+    if ($realtime != edge_time && moved_time < 0.0)
+      moved_time = $realtime;
+
   // port 0 registers, check and read data hold
   always @(posedge clk0) begin
     csb0_q   = csb0;
@@ -106,12 +115,14 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     passed      = web0 != web_last;
     read_missed = csb_last && web_last;
 
-    // Registers change only at rising edges, so a change seen after the
-    // outputs settled can only be the asynchronous symbol-domain reset. It
-    // stops reads and writes together, while a falling BR_EN stops only the
-    // writes.
-    if ({csb0, web0} != settled)
+    // Registers change only in the time step of a rising edge, so a change
+    // between two edges can only be the asynchronous symbol-domain reset,
+    // even one that falls before the outputs settled. It stops reads and
+    // writes together, while a falling BR_EN stops only the writes.
+    if ((moved_time >= 0.0 && moved_time != $realtime) || {csb0, web0} != settled)
       state = IDLE;
+    moved_time = -1.0;
+    edge_time  = $realtime;
 
     case (state)
       IDLE, CLOSED: begin

@@ -105,6 +105,7 @@ module pdvc_tb;
   string        then_name   = "";
   string        case_root   = "tests/cases";
   real          period_ns   = 11.904;
+  real          period_arg  = 11.904;
   bit           period_own  = 1'b0;
   int           cycle_cap   = 0;
   int           case_length = 0;
@@ -202,6 +203,7 @@ module pdvc_tb;
       shortened = 1'b1;
     if (period_ns < 1.0 || period_ns > 1000.0)
       fail($sformatf("period_ns %f out of range", period_ns));
+    period_arg = period_ns;
   endtask
 
   task automatic load_case();
@@ -210,7 +212,11 @@ module pdvc_tb;
     bit    ring_power_on;
     real   clock_ns;
 
+    // A second case without a period of its own needs the clock that
+    // +period_ns gives, not the one that the first case may have set.
     clock_ns = period_ns;
+    period_ns = period_arg;
+    period_own = 1'b0;
 
     for (int n = 0; n <= MAX_CYCLES; n++) begin
       stim[n]     = {1'b1, 128'd0};
@@ -1127,9 +1133,12 @@ module pdvc_tb;
       @(negedge clk_sym);
       phase = $realtime - RING_PERIOD_NS * $floor($realtime / RING_PERIOD_NS);
       if (phase < 0.0005 || RING_PERIOD_NS - phase < 0.0005) begin
-        base_cycle = int'($realtime / period_ns + 0.5);
+        // A cast to int already rounds to the nearest integer. Adding a half
+        // as well put ring_base one edge late, so every frame of the second
+        // case went out 40 ns after its ring timing.
+        base_cycle = int'($realtime / period_ns);
         base_ns = $realtime;
-        ring_base = int'($realtime / RING_PERIOD_NS + 0.5);
+        ring_base = int'($realtime / RING_PERIOD_NS);
         aligned = 1'b1;
       end
     end
