@@ -121,6 +121,11 @@ each branch, whether pilot group ``k`` was measured:
 ``measured[b][k] = BR_EN[b] and aligned[b] and (bpos[b] == fpos)`` and the
 branch's pilot flags at frame positions 0, 1, 2 and 3 were all 1.
 
+A frame switch can bring the next boundary ``T_{k+1}`` to ``T_k + d`` with
+``d`` of 4 or less. Interval ``k`` then lacks frame positions ``d`` to 3, so
+no branch measured group ``k``: it is decided at edge ``T_k + d``, with the
+state after edge ``T_k + d - 1`` and ``measured[b][k] = 0`` for every branch.
+
 The count ``good[b]`` of consecutive measured groups (saturating at 4) becomes
 0 on an unmeasured group. The count ``written[b]`` of symbols written into the
 branch's delay line (saturating at 512) becomes 0 when the branch is disabled
@@ -188,10 +193,18 @@ vectoring iterations, ``i`` from 0 to 15:
 
 with ``A[i] = round(atan(2**-i) * 65536 / (2*pi))``. The angle ``z`` after the
 sixteenth iteration (edge ``T_k + 13 + b``) is the pilot phase, registered at
-the estimator output with the group's valid bit at edge ``T_k + 14 + b``, and
-written into the interpolator's newest-phase register at edge ``T_k + 15 + b``.
+the estimator output with the group's valid bit and its number ``k mod 4`` at
+edge ``T_k + 14 + b``, and written into the interpolator's newest-phase
+register at edge ``T_k + 15 + b``.
+
 The sixteen values of ``A`` are 8192, 4836, 2555, 1297, 651, 326, 163, 81,
 41, 20, 10, 5, 3, 1, 1 and 0.
+
+Groups are numbered from reset, which counts as boundary 0. The turns are
+counted from the last frame boundary, so a boundary stops them: when a frame
+switch brings ``T_{k+1}`` to ``T_k + d``, the turns of group ``k`` are made
+only for the branches ``b`` below ``d - 4``, and the other branches get no
+phase of group ``k`` (none at all for ``d`` of 4 or less).
 
 2.7 Phase interpolator
 ----------------------
@@ -202,15 +215,18 @@ taps (``P = INTERP_POINTS``, 16 in this build, section 7). Point ``p`` covers th
 coefficient is ``s14`` with 12 fraction bits.
 
 The window holds four phases ``w[0..3]`` with their valid bits. A fifth
-register holds the newest phase. At the window shift for interval ``k``, all
-four interpolators shift together: ``w[0..2] = w[1..3]`` and ``w[3]`` takes the
-newest phase, so the window becomes the phases of groups ``k-1`` to ``k+2``.
-The shift happens at edge ``T_k + 276``, three cycles before position 0 of the
-interval reaches ``X0``, and never on the arrival of a phase, except after a
-frame switch that shortens interval ``k`` to ``d`` symbols with ``d + b`` of 5
-or less for branch ``b``. The window that such a meeting touches belongs to an
-interval whose valid bits are already 0, so no included interval sees it. The newest phase
-of branch 3 arrives at ``T_{k+2} + 18 = T_k + 274``, so the shift has two cycles
+register holds the newest phase with its valid bit and group number. At the
+window shift for interval ``k``, all four interpolators shift together:
+``w[0..2] = w[1..3]`` and ``w[3]`` takes the newest phase, so the window
+becomes the phases of groups ``k-1`` to ``k+2``. ``w[3]`` is valid only when
+the newest phase is valid and its group number is ``(k + 2) mod 4``: a window
+entry whose group's phase has not arrived by its shift is not valid, whether
+the register still holds an earlier group (an interval stretched by a frame
+switch, or a turn that a boundary stopped) or already a later one (an interval
+shortened by a switch). The shift happens at edge ``T_k + 276``, three cycles
+before position 0 of the interval reaches ``X0``, and takes the newest-phase
+register as it stands before that edge. Without a switch, the newest phase of
+branch 3 arrives at ``T_{k+2} + 18 = T_k + 274``, so the shift has two cycles
 in hand at every value of ``P``. The include bit of interval ``k`` is the AND
 of the four valid bits after the shift.
 

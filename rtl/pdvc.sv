@@ -201,8 +201,10 @@ module pdvc #(
 
   logic [3:0] group_step;
   logic [3:0] group_valid;
+  logic [1:0] group_num;
   logic [6:0] ipos;
   logic       shift;
+  logic [1:0] shift_group;
   logic [6:0] x0_pos;
   logic       x0_lock;
 
@@ -220,8 +222,10 @@ module pdvc #(
     .missed      (missed),
     .group_step  (group_step),
     .group_valid (group_valid),
+    .group_num   (group_num),
     .ipos        (ipos),
     .shift       (shift),
+    .shift_group (shift_group),
     .x0_pos      (x0_pos),
     .x0_lock     (x0_lock)
   );
@@ -233,6 +237,7 @@ module pdvc #(
   logic [3:0]  new_valid;
   logic [15:0] new_phase;
   logic        new_ok;
+  logic [1:0]  new_group;
 
   pdvc_pilot_est u_pilot_est (
     .clk           (clk_sym),
@@ -243,9 +248,11 @@ module pdvc #(
     .pilot_pattern (pilot_pattern),
     .group_step    (group_step),
     .group_valid   (group_valid),
+    .group_num     (group_num),
     .new_valid     (new_valid),
     .new_phase     (new_phase),
-    .new_ok        (new_ok)
+    .new_ok        (new_ok),
+    .new_group     (new_group)
   );
 
   // ==========================================================================
@@ -258,77 +265,85 @@ module pdvc #(
   pdvc_interp #(
     .POINTS (INTERP_POINTS)
   ) u_interp0 (
-    .clk        (clk_sym),
-    .rst_n      (rst_sym),
-    .scan_en    (scan_en),
-    .new_valid  (new_valid[0]),
-    .new_phase  (new_phase),
-    .new_ok     (new_ok),
-    .shift      (shift),
-    .ipos       (ipos),
-    .coef_we    (coef_we[0]),
-    .coef_addr  (coef_addr),
-    .coef_wdata (coef_wdata),
-    .coef_rdata (coef_rdata[13:0]),
-    .theta      (theta[15:0]),
-    .theta_inc  (theta_inc[0])
+    .clk         (clk_sym),
+    .rst_n       (rst_sym),
+    .scan_en     (scan_en),
+    .new_valid   (new_valid[0]),
+    .new_phase   (new_phase),
+    .new_ok      (new_ok),
+    .new_group   (new_group),
+    .shift       (shift),
+    .shift_group (shift_group),
+    .ipos        (ipos),
+    .coef_we     (coef_we[0]),
+    .coef_addr   (coef_addr),
+    .coef_wdata  (coef_wdata),
+    .coef_rdata  (coef_rdata[13:0]),
+    .theta       (theta[15:0]),
+    .theta_inc   (theta_inc[0])
   );
 
   pdvc_interp #(
     .POINTS (INTERP_POINTS)
   ) u_interp1 (
-    .clk        (clk_sym),
-    .rst_n      (rst_sym),
-    .scan_en    (scan_en),
-    .new_valid  (new_valid[1]),
-    .new_phase  (new_phase),
-    .new_ok     (new_ok),
-    .shift      (shift),
-    .ipos       (ipos),
-    .coef_we    (coef_we[1]),
-    .coef_addr  (coef_addr),
-    .coef_wdata (coef_wdata),
-    .coef_rdata (coef_rdata[27:14]),
-    .theta      (theta[31:16]),
-    .theta_inc  (theta_inc[1])
+    .clk         (clk_sym),
+    .rst_n       (rst_sym),
+    .scan_en     (scan_en),
+    .new_valid   (new_valid[1]),
+    .new_phase   (new_phase),
+    .new_ok      (new_ok),
+    .new_group   (new_group),
+    .shift       (shift),
+    .shift_group (shift_group),
+    .ipos        (ipos),
+    .coef_we     (coef_we[1]),
+    .coef_addr   (coef_addr),
+    .coef_wdata  (coef_wdata),
+    .coef_rdata  (coef_rdata[27:14]),
+    .theta       (theta[31:16]),
+    .theta_inc   (theta_inc[1])
   );
 
   pdvc_interp #(
     .POINTS (INTERP_POINTS)
   ) u_interp2 (
-    .clk        (clk_sym),
-    .rst_n      (rst_sym),
-    .scan_en    (scan_en),
-    .new_valid  (new_valid[2]),
-    .new_phase  (new_phase),
-    .new_ok     (new_ok),
-    .shift      (shift),
-    .ipos       (ipos),
-    .coef_we    (coef_we[2]),
-    .coef_addr  (coef_addr),
-    .coef_wdata (coef_wdata),
-    .coef_rdata (coef_rdata[41:28]),
-    .theta      (theta[47:32]),
-    .theta_inc  (theta_inc[2])
+    .clk         (clk_sym),
+    .rst_n       (rst_sym),
+    .scan_en     (scan_en),
+    .new_valid   (new_valid[2]),
+    .new_phase   (new_phase),
+    .new_ok      (new_ok),
+    .new_group   (new_group),
+    .shift       (shift),
+    .shift_group (shift_group),
+    .ipos        (ipos),
+    .coef_we     (coef_we[2]),
+    .coef_addr   (coef_addr),
+    .coef_wdata  (coef_wdata),
+    .coef_rdata  (coef_rdata[41:28]),
+    .theta       (theta[47:32]),
+    .theta_inc   (theta_inc[2])
   );
 
   pdvc_interp #(
     .POINTS (INTERP_POINTS)
   ) u_interp3 (
-    .clk        (clk_sym),
-    .rst_n      (rst_sym),
-    .scan_en    (scan_en),
-    .new_valid  (new_valid[3]),
-    .new_phase  (new_phase),
-    .new_ok     (new_ok),
-    .shift      (shift),
-    .ipos       (ipos),
-    .coef_we    (coef_we[3]),
-    .coef_addr  (coef_addr),
-    .coef_wdata (coef_wdata),
-    .coef_rdata (coef_rdata[55:42]),
-    .theta      (theta[63:48]),
-    .theta_inc  (theta_inc[3])
+    .clk         (clk_sym),
+    .rst_n       (rst_sym),
+    .scan_en     (scan_en),
+    .new_valid   (new_valid[3]),
+    .new_phase   (new_phase),
+    .new_ok      (new_ok),
+    .new_group   (new_group),
+    .shift       (shift),
+    .shift_group (shift_group),
+    .ipos        (ipos),
+    .coef_we     (coef_we[3]),
+    .coef_addr   (coef_addr),
+    .coef_wdata  (coef_wdata),
+    .coef_rdata  (coef_rdata[55:42]),
+    .theta       (theta[63:48]),
+    .theta_inc   (theta_inc[3])
   );
 
   // ==========================================================================

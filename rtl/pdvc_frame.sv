@@ -16,8 +16,10 @@ module pdvc_frame (
   output logic [3:0] missed,
   output logic [3:0] group_step,
   output logic [3:0] group_valid,
+  output logic [1:0] group_num,
   output logic [6:0] ipos,
   output logic       shift,
+  output logic [1:0] shift_group,
   output logic [6:0] x0_pos,
   output logic       x0_lock
 );
@@ -179,11 +181,14 @@ module pdvc_frame (
 
   // group_step counts edges since the last frame boundary T_k and rests at
   // STEP_IDLE, so a switch that skips position 0 starts no measurement.
+  // group_num counts the boundaries modulo 4, so it is k mod 4 from T_k on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_step <= STEP_IDLE;
+      group_num  <= 2'd0;
     end else if (boundary_next) begin
       group_step <= 4'd0;
+      group_num  <= group_num + 2'd1;
     end else if (group_step != STEP_IDLE) begin
       group_step <= group_step + 4'd1;
     end
@@ -209,12 +214,17 @@ module pdvc_frame (
   logic [3:0] measured_now;
   logic [3:0] good_enough;
   logic       deciding;
+  logic       cut_short;
   logic       lock_sample;
 
-  assign deciding = group_step == STEP_DECIDE;
+  // A boundary that comes before the decision step ends an interval of four
+  // symbols or fewer, whose group lacks some of its four positions: that
+  // group is decided at the boundary as measured by no branch.
+  assign cut_short = boundary_next && group_step < STEP_DECIDE;
+  assign deciding  = group_step == STEP_DECIDE || cut_short;
 
   for (genvar b = 0; b < 4; b++) begin : g_measure
-    assign measured_now[b] = br_en[b] & aligned[b] & (bpos[b] == fpos) & group_pilots[b];
+    assign measured_now[b] = br_en[b] & aligned[b] & (bpos[b] == fpos) & group_pilots[b] & ~cut_short;
     assign good_enough[b]  = good[b] >= 3'd3;
   end
 
@@ -285,6 +295,18 @@ module pdvc_frame (
     end else begin
       ipos  <= ipos_next;
       shift <= ipos_after_next == 7'd0;
+    end
+  end
+
+  // The shift for interval k takes group k+2, and the shifts replay the
+  // boundaries, so shift_group counts them to give k+2 mod 4: the first
+  // shift after reset expects group 0, whose boundary is the reset itself
+  // and whose phase never arrives, and each later shift the next group.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_group <= 2'd0;
+    end else if (shift) begin
+      shift_group <= shift_group + 2'd1;
     end
   end
 

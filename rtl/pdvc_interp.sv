@@ -11,7 +11,9 @@ module pdvc_interp #(
   input  logic        new_valid,
   input  logic [15:0] new_phase,
   input  logic        new_ok,
+  input  logic [1:0]  new_group,
   input  logic        shift,
+  input  logic [1:0]  shift_group,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [6:0]  ipos,
   // verilator lint_on UNUSEDSIGNAL
@@ -87,6 +89,8 @@ module pdvc_interp #(
 
   logic [15:0] newest;
   logic        newest_ok;
+  logic [1:0]  newest_group;
+  logic        newest_due;
   logic [15:0] window [4];
   logic [3:0]  window_ok;
   logic        newest_clk;
@@ -103,13 +107,20 @@ module pdvc_interp #(
 
   always_ff @(posedge newest_clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest    <= '0;
-      newest_ok <= 1'b0;
+      newest       <= '0;
+      newest_ok    <= 1'b0;
+      newest_group <= 2'd0;
     end else begin
-      newest    <= new_phase;
-      newest_ok <= new_ok;
+      newest       <= new_phase;
+      newest_ok    <= new_ok;
+      newest_group <= new_group;
     end
   end
+
+  // The shift for interval k expects group k+2. A newest phase of another
+  // group (one that a stretched interval left there, or a later one that
+  // came early after a shortened interval) enters the window as not valid.
+  assign newest_due = newest_ok && newest_group == shift_group;
 
   // two gates of about 34 flops each, like every gate below
   for (genvar half = 0; half < 2; half++) begin : g_window
@@ -151,7 +162,7 @@ module pdvc_interp #(
     end else begin
       window_2     <= window_3;
       window_3     <= newest;
-      window_ok_hi <= {newest_ok, window_ok_hi[1]};
+      window_ok_hi <= {newest_due, window_ok_hi[1]};
     end
   end
 

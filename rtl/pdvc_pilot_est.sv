@@ -11,9 +11,11 @@ module pdvc_pilot_est (
   input  logic [7:0]      pilot_pattern,
   input  logic [3:0]      group_step,
   input  logic [3:0]      group_valid,
+  input  logic [1:0]      group_num,
   output logic [3:0]      new_valid,
   output logic [15:0]     new_phase,
-  output logic            new_ok
+  output logic            new_ok,
+  output logic [1:0]      new_group
 );
 
   // ==========================================================================
@@ -92,8 +94,9 @@ module pdvc_pilot_est (
   // CORDIC turns
   // ==========================================================================
 
-  // Branch b enters the CORDIC at edge T_k+5+b. Branch 0 takes its valid
-  // bit straight from the decision, the others from the register.
+  // Branch b enters the CORDIC at edge T_k+5+b, if no boundary came since
+  // T_k, with the group's number. Branch 0 takes its valid bit straight
+  // from the decision, the others from the register.
   logic       feeding;
   logic [1:0] turn;
   logic [3:0] valid_held;
@@ -113,10 +116,10 @@ module pdvc_pilot_est (
 
   logic        cordic_valid;
   logic [15:0] cordic_angle;
-  logic [2:0]  cordic_tag;
+  logic [4:0]  cordic_tag;
 
   pdvc_cordic #(
-    .TAG_W (3)
+    .TAG_W (5)
   ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -124,7 +127,7 @@ module pdvc_pilot_est (
     .in_valid  (feeding),
     .in_x      (sum_i[turn]),
     .in_y      (sum_q[turn]),
-    .in_tag    ({turn_ok, turn}),
+    .in_tag    ({group_num, turn_ok, turn}),
     .out_valid (cordic_valid),
     .out_angle (cordic_angle),
     .out_tag   (cordic_tag)
@@ -138,9 +141,11 @@ module pdvc_pilot_est (
     if (!rst_n) begin
       new_valid <= 4'd0;
       new_ok    <= 1'b0;
+      new_group <= 2'd0;
     end else begin
       new_valid <= cordic_valid ? 4'(1 << cordic_tag[1:0]) : 4'd0;
       new_ok    <= cordic_tag[2];
+      new_group <= cordic_tag[4:3];
     end
   end
 
