@@ -10,7 +10,7 @@ if [ $# -gt 0 ]; then
 fi
 cd "$root"
 
-build=${PDVC_BUILD:-build/pdvc}
+build=${PDVC_BUILD:-build/pdvc24}
 source=${source:-$build/place/placed.odb}
 chains=${SCAN_CHAINS:-$build/place/scan_chains.txt}
 work=${SCAN_DIR:-$build/scan}

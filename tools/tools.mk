@@ -34,9 +34,6 @@ SYNTHESIZE    = PDVC_BUILD=$(BUILD) PDVC_THREADS=$(SYNTH_THREADS) $(GATESYN) $(S
 
 LAYOUT        = $(LAYPNR) -exit
 
-# Router commands of the held route, which its scripts source
-HELD_HOOKS    = tools/held_route_hooks.tcl
-
 # Wire estimates from the extraction rules, which the route stage sources
 ESTIMATE_HOOKS = tools/estimate_hooks.tcl
 
@@ -71,10 +68,3 @@ EQ_JOB        = sed -e 's/@THREADS@/$(THREADS)/' -e 's/@BUDGET@/$(EQ_BUDGET)/' $
 
 # Run inside the job folder, whose real path must hold no link
 EQ_PROVE      = $(EQCHECK) --config $(1)
-
-# ---------------------------------------------------------------------------
-# Patched copy of the sources (release 2.2)
-# ---------------------------------------------------------------------------
-
-# Synthesis of a copy that holds its own design.json and constraints, run inside it
-SYNTHESIZE_COPY = (cd $(1) && PDVC_BUILD=$(abspath $(2)) PDVC_THREADS=$(SYNTH_THREADS) $(GATESYN) $(abspath $(SYNTH_SCRIPT)))
