@@ -9,18 +9,10 @@ SHELL         := bash
 
 TOP           := pdvc
 
-# Release 2.3 is built by default. Release 2.1 (RELEASE=2.1) keeps its own
-# folder and configuration, and release 2.2 is a change on it.
-RELEASE       ?= 2.3
-ifeq ($(RELEASE),2.1)
-BUILD         := build/$(TOP)
-SIGNOFF_NAME  := $(TOP)
-else ifeq ($(RELEASE),2.3)
-BUILD         := build/$(TOP)23
-SIGNOFF_NAME  := $(TOP)23
-else
-$(error RELEASE must be 2.1 or 2.3)
-endif
+# Release 2.4 is built. Earlier releases and release 2.2's metal-only change
+# are rebuilt at the commits that the integration notes name.
+BUILD         := build/$(TOP)24
+SIGNOFF_NAME  := $(TOP)24
 THREADS       ?= 8
 SYNTH_THREADS ?= 4
 PDK_ROOT      ?= /opt/pdk
@@ -49,8 +41,6 @@ SRAM_LEF      := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 KIT_COPIES    := $(BUILD)/kit
 SRAM_LIB_COPY := $(KIT_COPIES)/sram.lib
 SRAM_LEF_COPY := $(KIT_COPIES)/sram.lef
-# The block configuration names release 2.1's run-time SRAM LEF, which every release shares
-BLOCK_SRAM_LEF := build/$(TOP)/kit/sram.lef
 
 # ---------------------------------------------------------------------------
 # Hash stamps
@@ -72,13 +62,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 .PHONY: kit
-kit: $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) $(BLOCK_SRAM_LEF)
-
-ifneq ($(SRAM_LEF_COPY),$(BLOCK_SRAM_LEF))
-$(BLOCK_SRAM_LEF): $(SRAM_LEF_COPY)
-	@mkdir -p $(@D)
-	cp $< $@
-endif
+kit: $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
 
 # The address and mask pins carry a 0.04 ns transition limit that no cell meets at ss, which stops
 # repair in the flow. The copy drops it, and the constraints hold the pins to their own limit.
@@ -117,7 +101,7 @@ $(BUILD)/synth/pdvc.v: $(BUILD)/synth/inputs.sha
 # Layout stages
 # ---------------------------------------------------------------------------
 
-STAGE_ENV      = PDVC_RELEASE=$(RELEASE) PDVC_BUILD=$(BUILD) PDVC_NETLIST=$(BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
+STAGE_ENV      = PDVC_BUILD=$(BUILD) PDVC_NETLIST=$(BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
                  PDVC_ESTIMATE_HOOKS=$(ESTIMATE_HOOKS)
 
 # $(call run_stage,NAME) runs flow/NAME.tcl with its log in the stage's folder
@@ -405,9 +389,9 @@ bench: kit
 floorplan-check: $(BUILD)/place/placed.odb $(BUILD)/place/scan_chains.txt
 	@$(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl
 
-# Release 2.3 judges its spare cells on the final layout, where the tree,
-# repair and fill have come after the spare step and the routing has drawn
-# every spare pin's contact
+# The spare cells are judged on the final layout, where the tree, repair
+# and fill have come after the spare step and the routing has drawn every
+# spare pin's contact
 .PHONY: floorplan-check-final spare-check-bad
 floorplan-check-final: $(BUILD)/final/pdvc.def $(BUILD)/place/scan_chains.txt
 	@PDVC_CHECK_DEF=$(BUILD)/final/pdvc.def $(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl
@@ -459,7 +443,7 @@ scan-shift: $(BUILD)/final/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS      := tools bench change-bench xprop p-variants place equivalence early floorplan-check
+CI_STEPS      := tools bench xprop p-variants place equivalence early floorplan-check
 CI_RECORD     := build/ci/steps.tsv
 
 # $(call run_steps,STEPS,RECORD) runs every step even after a failure, records each verdict and
@@ -530,272 +514,12 @@ clock-check-signoff:
 	    CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
-ifeq ($(RELEASE),2.1)
-SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check xprop p-variants scan-shift
-else
 SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check-final spare-check-bad xprop p-variants scan-shift
-endif
 SIGNOFF_RECORD := build/signoff/steps.tsv
 
 .PHONY: signoff
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_RECORD))
-
-# ---------------------------------------------------------------------------
-# Release 2.2: metal-only change on release 2.1's final layout
-# ---------------------------------------------------------------------------
-
-# Release 2.1's sources and scripts stay as they are. The change's RTL is a copy with
-# eco/$(CHANGE).patch applied, which synthesis reads from inside the copy, and its
-# layout is release 2.1's final database with spare cells wired in on the metal layers.
-CHANGE         := settle_single
-CHANGE_BUILD   := build/$(TOP)22
-CHANGE_SRC     := $(CHANGE_BUILD)/src
-CHANGE_PATCH   := eco/$(CHANGE).patch
-CHANGE_DESIGN  := eco/$(CHANGE).json
-CHANGE_CONFIG  := signoff/$(TOP)22.toml
-CHANGE_OUT     := build/signoff/$(TOP)22
-CHANGE_KIT     := $(CHANGE_BUILD)/kit/sram.lib $(CHANGE_BUILD)/kit/sram.lef
-
-# The change is made on release 2.1, so its targets run with RELEASE=2.1 from any other release.
-ifneq ($(RELEASE),2.1)
-change-%:
-	@$(MAKE) --no-print-directory RELEASE=2.1 $@
-else
-.PHONY: change-source change-synth change-layout change-gds
-change-source: $(CHANGE_SRC)/design.json
-change-synth: $(CHANGE_BUILD)/synth/pdvc.v
-change-layout: $(CHANGE_BUILD)/final/final.odb
-change-gds: $(CHANGE_BUILD)/final/pdvc.gds
-
-$(CHANGE_BUILD)/source.sha: FORCE
-	$(call stamp,$@,design.json $(RTL) $(SDC_FUNC) $(CHANGE_PATCH))
-
-$(CHANGE_SRC)/design.json: $(CHANGE_BUILD)/source.sha
-	@rm -rf $(CHANGE_SRC)
-	@mkdir -p $(CHANGE_SRC)/flow
-	@cp -r rtl design.json $(CHANGE_SRC)/
-	@cp $(SDC_FUNC) $(CHANGE_SRC)/flow/
-	@patch -p1 -s -d $(CHANGE_SRC) < $(CHANGE_PATCH)
-	@echo "change-source: $(CHANGE_PATCH) applied to a copy in $(CHANGE_SRC)"
-
-$(CHANGE_BUILD)/kit/%: $(KIT_COPIES)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(CHANGE_BUILD)/synth/inputs.sha: FORCE $(CHANGE_SRC)/design.json $(CHANGE_KIT)
-	$(call stamp,$@,$(CHANGE_SRC)/design.json $(CHANGE_SRC)/rtl/*.sv $(CHANGE_SRC)/flow/*.sdc \
-	    $(SYNTH_SCRIPT) tools/tools.mk $(CHANGE_KIT))
-
-$(CHANGE_BUILD)/synth/pdvc.v: $(CHANGE_BUILD)/synth/inputs.sha
-	@mkdir -p $(@D)
-	@echo "change-synth: the patched copy, log in $(@D)/synth.log"
-	@$(call SYNTHESIZE_COPY,$(CHANGE_SRC),$(CHANGE_BUILD)) > $(@D)/synth.log 2>&1 \
-	    || { tail -n 30 $(@D)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(@D)/reports/results.txt
-
-# The stage starts from release 2.1's final database and never writes into its folder.
-# The clock check reads the hold-buffer lists of the stages that made it.
-CHANGE_LAYOUT_INPUTS := $(BUILD)/final/final.odb $(SDC_FUNC) flow/setup.tcl flow/clock_plan.tcl \
-                        flow/metal_eco.tcl flow/eco_nets.py flow/netlist_sim.py \
-                        eco/$(CHANGE).plan eco/$(CHANGE).py $(CHANGE_KIT)
-
-$(CHANGE_BUILD)/eco/inputs.sha: FORCE $(BUILD)/final/final.odb $(CHANGE_KIT)
-	$(call stamp,$@,$(CHANGE_LAYOUT_INPUTS))
-
-$(CHANGE_BUILD)/final/final.odb $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_BUILD)/eco/edits.tsv &: \
-        $(CHANGE_BUILD)/eco/inputs.sha
-	@rm -rf $(CHANGE_BUILD)/final $(CHANGE_BUILD)/eco/*.odb $(CHANGE_BUILD)/eco/*.def
-	@mkdir -p $(CHANGE_BUILD)/eco $(CHANGE_BUILD)/final
-	@for stage in cts route eco; do \
-	    if [ -f $(BUILD)/$$stage/hold_buffers.txt ]; then \
-	        mkdir -p $(CHANGE_BUILD)/$$stage; \
-	        cp $(BUILD)/$$stage/hold_buffers.txt $(CHANGE_BUILD)/$$stage/; \
-	    fi; \
-	done
-	@echo "change-layout: flow/metal_eco.tcl, log in $(CHANGE_BUILD)/eco/eco.log"
-	@PDVC_BUILD=$(CHANGE_BUILD) PDVC_START=$(BUILD)/final/final.odb PDVC_CHANGE=eco/$(CHANGE) \
-	    PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) $(LAYOUT) flow/metal_eco.tcl \
-	    > $(CHANGE_BUILD)/eco/eco.log 2>&1 || { tail -n 30 $(CHANGE_BUILD)/eco/eco.log; exit 1; }
-	@grep -E '^(after|detailed|[0-9]+ passed)' $(CHANGE_BUILD)/reports/metal_eco.rpt
-	@cp $(CHANGE_BUILD)/eco/eco.odb $(CHANGE_BUILD)/final/final.odb
-	@cp $(CHANGE_BUILD)/eco/eco.def $(CHANGE_BUILD)/final/pdvc.def
-
-$(CHANGE_BUILD)/gds/inputs.sha: FORCE $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_KIT)
-	$(call stamp,$@,$(CHANGE_BUILD)/final/pdvc.def $(CHANGE_KIT) flow/gds.py)
-
-$(CHANGE_BUILD)/final/pdvc.gds: $(CHANGE_BUILD)/gds/inputs.sha
-	@mkdir -p $(CHANGE_BUILD)/gds
-	@echo "change-gds: flow/gds.py, log in $(CHANGE_BUILD)/gds/gds.log"
-	@PDVC_BUILD=$(CHANGE_BUILD) $(PYTHON) flow/gds.py > $(CHANGE_BUILD)/gds/gds.log 2>&1 \
-	    || { tail -n 20 $(CHANGE_BUILD)/gds/gds.log; exit 1; }
-	@tail -n 1 $(CHANGE_BUILD)/gds/gds.log
-
-# ---------------------------------------------------------------------------
-# Metal-only change with held pin contacts
-# ---------------------------------------------------------------------------
-
-# The change's nets are routed again on met1 to met4 in a session of their own, every
-# other net a fixed special net, and reach each existing pin through the contact that
-# release 2.1 has there. Inputs are DEFs, so the target runs on another clone's layouts
-# too (HELD_START, HELD_CHANGED). A net with an antenna after the splice is routed
-# again above met1, for at most HELD_ROUNDS rounds.
-HELD_BUILD   := build/$(TOP)22_held
-HELD_START   ?= $(BUILD)/final/pdvc.def
-HELD_CHANGED ?= $(CHANGE_BUILD)/final/pdvc.def
-HELD_EDITS   ?= $(CHANGE_BUILD)/eco/edits.tsv
-HELD_SRAM    ?= $(CHANGE_BUILD)/kit/sram.lef
-HELD_ROUNDS  := 3
-HELD_TECH    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-HELD_CELLS   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-HELD_ENV      = PDVC_HELD=$(HELD_BUILD) PDVC_SRAM_LEF=$(HELD_SRAM) PDVC_HOOKS=$(HELD_HOOKS) \
-                PDVC_THREADS=$(THREADS)
-
-.PHONY: change-held
-change-held:
-	@for file in $(HELD_START) $(HELD_CHANGED) $(HELD_EDITS) $(HELD_SRAM); do \
-	    test -f $$file || { echo "change-held: missing $$file"; exit 1; }; done
-	@rm -rf $(HELD_BUILD)
-	@mkdir -p $(HELD_BUILD)/final
-	@$(PYTHON) flow/held_splice.py plan $(HELD_START) $(HELD_CHANGED) $(HELD_EDITS) \
-	    $(HELD_TECH) $(HELD_CELLS) $(HELD_BUILD) | tee $(HELD_BUILD)/plan.log
-	@: > $(HELD_BUILD)/upper_nets.txt
-	@for round in $$(seq $(HELD_ROUNDS)); do \
-	    echo "change-held: round $$round, log in $(HELD_BUILD)/route_$$round.log"; \
-	    $(HELD_ENV) PDVC_HELD_UPPER=$(HELD_BUILD)/upper_nets.txt $(LAYOUT) flow/held_route.tcl \
-	        > $(HELD_BUILD)/route_$$round.log 2>&1 || { tail -n 30 $(HELD_BUILD)/route_$$round.log; exit 1; }; \
-	    grep -E '^(special nets|held pins|routed above|global route|detailed route)' $(HELD_BUILD)/held_route.rpt; \
-	    $(PYTHON) flow/held_splice.py splice $(HELD_BUILD)/base.def $(HELD_BUILD)/routed.def \
-	        $(HELD_BUILD)/held.tsv $(HELD_TECH) $(HELD_BUILD)/final/pdvc.def; \
-	    status=0; $(HELD_ENV) PDVC_HELD_DEF=$(HELD_BUILD)/final/pdvc.def PDVC_HELD_CHECK=$(HELD_BUILD)/check \
-	        $(LAYOUT) flow/held_check.tcl > $(HELD_BUILD)/check_$$round.log 2>&1 || status=$$?; \
-	    cat $(HELD_BUILD)/check/held_check.rpt; \
-	    if [ $$status -eq 0 ]; then exit 0; fi; \
-	    if [ ! -s $(HELD_BUILD)/check/antenna_nets.txt ]; then tail -n 5 $(HELD_BUILD)/check_$$round.log; exit 1; fi; \
-	    sort -u $(HELD_BUILD)/upper_nets.txt $(HELD_BUILD)/check/antenna_nets.txt -o $(HELD_BUILD)/upper_nets.txt; \
-	done; \
-	echo "change-held: antenna violations left after $(HELD_ROUNDS) rounds"; exit 1
-
-# Checks of the change. The bench runs on the patched copy, and the layout checks on
-# the changed layout, the floorplan check with the stage's edit list.
-.PHONY: change-bench change-signoff-run change-clock-check change-floorplan-check change-bad-edit \
-        change-xprop change-scan-shift change-signoff
-
-change-bench: change-source kit
-	$(SIGNOFF) run $(CHANGE_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/$(TOP)22.bench -j $(THREADS)
-
-change-signoff-run: change-gds change-synth kit feed-points
-	@mkdir -p $(dir $(CHANGE_OUT))
-	@echo "change-signoff-run: log in $(CHANGE_OUT).log"
-	@status=0; $(SIGNOFF) run $(CHANGE_CONFIG) --out $(CHANGE_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    < /dev/null > $(CHANGE_OUT).log 2>&1 || status=$$?; \
-	    grep -E '^(FAIL|OPEN|ERROR)' $(CHANGE_OUT).log || true; \
-	    tail -n 1 $(CHANGE_OUT).log; \
-	    exit $$status
-
-change-clock-check: $(CHANGE_BUILD)/final/final.odb
-	@mkdir -p $(CHANGE_BUILD)/reports
-	@PDVC_SPEF_SS=$(CHANGE_OUT)/parasitics/ss_100C_1v60.spef PDVC_SPEF_TT=$(CHANGE_OUT)/parasitics/tt_025C_1v80.spef \
-	    PDVC_SPEF_FF=$(CHANGE_OUT)/parasitics/ff_n40C_1v95.spef PDVC_BUILD=$(CHANGE_BUILD) \
-	    PDVC_NETLIST=$(CHANGE_BUILD)/synth/pdvc.v PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
-	    $(LAYOUT) checks/clock_check.tcl > $(CHANGE_BUILD)/reports/clock_check.log 2>&1 \
-	    || { grep -E '^(MISS|Error)' $(CHANGE_BUILD)/reports/clock_check.log; \
-	         tail -n 3 $(CHANGE_BUILD)/reports/clock_check.log; exit 1; }
-	@tail -n 8 $(CHANGE_BUILD)/reports/clock_check.log
-
-CHANGE_CHECK_ENV = PDVC_BUILD=$(BUILD) PDVC_CHECK_DEF=$(CHANGE_BUILD)/final/pdvc.def PDVC_THREADS=$(THREADS)
-
-change-floorplan-check: $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_BUILD)/eco/edits.tsv $(BUILD)/place/scan_chains.txt
-	@$(CHANGE_CHECK_ENV) PDVC_CHECK_EDITS=$(CHANGE_BUILD)/eco/edits.tsv $(LAYOUT) checks/floorplan_check.tcl
-
-# The check must fail on a copy of the edit list in which the first gate's first pin
-# names another net.
-change-bad-edit: $(CHANGE_BUILD)/final/pdvc.def $(CHANGE_BUILD)/eco/edits.tsv
-	@awk -F '\t' -v OFS='\t' '/^#/ { print; next } !done { sub(/=[^ ]*/, "=eco_wrong_net", $$6); done = 1 } { print }' \
-	    $(CHANGE_BUILD)/eco/edits.tsv > $(CHANGE_BUILD)/eco/edits_bad.tsv
-	@status=0; $(CHANGE_CHECK_ENV) PDVC_CHECK_EDITS=$(CHANGE_BUILD)/eco/edits_bad.tsv $(LAYOUT) checks/floorplan_check.tcl \
-	    > $(CHANGE_BUILD)/eco/bad_edit.log 2>&1 || status=$$?; \
-	    grep -E '^FAIL' $(CHANGE_BUILD)/eco/bad_edit.log || true; \
-	    pin=$$(awk -F '\t' '!/^#/ { split($$6, pair, "="); print $$2 "/" pair[1]; exit }' $(CHANGE_BUILD)/eco/edits_bad.tsv); \
-	    if [ $$status -ne 0 ] && grep '^FAIL  spare ties ' $(CHANGE_BUILD)/eco/bad_edit.log | grep -qF "$$pin"; then \
-	        echo "change-bad-edit: the wrong net was found"; \
-	    else \
-	        echo "change-bad-edit: exit $$status, the wrong net was missed"; exit 1; \
-	    fi
-
-change-xprop: change-source
-	@PDVC_DESIGN=$(CHANGE_DESIGN) BUILD_DIR=$(CHANGE_BUILD) bash $(XPROP_SCRIPT)
-
-change-scan-shift: $(CHANGE_BUILD)/final/final.odb $(BUILD)/place/scan_chains.txt
-	@test -f $(SCAN_SHIFT_SCRIPT) || { echo "change-scan-shift: $(SCAN_SHIFT_SCRIPT) is missing"; exit 1; }
-	@PDVC_BUILD=$(CHANGE_BUILD) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt bash $(SCAN_SHIFT_SCRIPT) \
-	    $(CHANGE_BUILD)/final/final.odb
-
-# Hand-off views of the changed layout, with release 2.1's feed points and abstract check
-.PHONY: change-views
-change-views: $(CHANGE_BUILD)/final/final.odb $(CHANGE_BUILD)/final/pdvc.gds
-	@$(MAKE) --no-print-directory views VIEW_BUILD=$(CHANGE_BUILD)
-
-CHANGE_STEPS   := change-signoff-run change-clock-check change-floorplan-check change-bad-edit \
-                  change-xprop change-scan-shift
-CHANGE_RECORD  := build/signoff/steps22.tsv
-
-change-signoff:
-	$(call run_steps,$(CHANGE_STEPS),$(CHANGE_RECORD))
-endif
-
-# ---------------------------------------------------------------------------
-# Trial of release 2.2's change on release 2.3
-# ---------------------------------------------------------------------------
-
-# The change's patch and gates, on release 2.3's final layout and spares. The metal-only
-# stage makes the edits and a first route, and the held route then routes the changed
-# nets again onto the contacts that release 2.3 has at every pin. Release 2.3's sources
-# and scripts stay as they are.
-TRIAL_BUILD    := build/$(TOP)23t
-TRIAL_PLAN     := eco/$(CHANGE)_23.plan
-TRIAL_CONFIG   := signoff/$(TOP)23t.toml
-TRIAL_OUT      := build/signoff/$(TOP)23t
-
-ifeq ($(RELEASE),2.3)
-.PHONY: trial-layout trial-held trial-signoff
-trial-layout: $(TRIAL_BUILD)/eco/eco.def
-
-$(TRIAL_BUILD)/eco/inputs.sha: FORCE $(BUILD)/final/final.odb
-	$(call stamp,$@,$(BUILD)/final/final.odb $(SDC_FUNC) flow/setup.tcl flow/clock_plan.tcl \
-	    flow/metal_eco.tcl flow/eco_nets.py flow/netlist_sim.py $(TRIAL_PLAN) eco/$(CHANGE).py \
-	    $(SRAM_LIB_COPY) $(SRAM_LEF_COPY))
-
-$(TRIAL_BUILD)/eco/eco.def $(TRIAL_BUILD)/eco/edits.tsv &: $(TRIAL_BUILD)/eco/inputs.sha
-	@rm -rf $(TRIAL_BUILD)/eco/*.odb $(TRIAL_BUILD)/eco/*.def $(TRIAL_BUILD)/kit
-	@mkdir -p $(TRIAL_BUILD)/eco
-	@cp -r $(KIT_COPIES) $(TRIAL_BUILD)/kit
-	@echo "trial-layout: flow/metal_eco.tcl, log in $(TRIAL_BUILD)/eco/eco.log"
-	@PDVC_RELEASE=$(RELEASE) PDVC_BUILD=$(TRIAL_BUILD) PDVC_START=$(BUILD)/final/final.odb \
-	    PDVC_CHANGE=eco/$(CHANGE) PDVC_PLAN=$(TRIAL_PLAN) PDVC_SDC=$(SDC_FUNC) PDVC_THREADS=$(THREADS) \
-	    $(LAYOUT) flow/metal_eco.tcl > $(TRIAL_BUILD)/eco/eco.log 2>&1 \
-	    || { tail -n 30 $(TRIAL_BUILD)/eco/eco.log; exit 1; }
-	@grep -E '^(after|detailed|[0-9]+ passed)' $(TRIAL_BUILD)/reports/metal_eco.rpt
-
-# The held route of release 2.2's change, run on the trial's layouts
-trial-held: $(TRIAL_BUILD)/eco/eco.def $(BUILD)/final/pdvc.def
-	@$(MAKE) --no-print-directory RELEASE=2.1 change-held HELD_BUILD=$(TRIAL_BUILD)/held \
-	    HELD_START=$(BUILD)/final/pdvc.def HELD_CHANGED=$(TRIAL_BUILD)/eco/eco.def \
-	    HELD_EDITS=$(TRIAL_BUILD)/eco/edits.tsv HELD_SRAM=$(SRAM_LEF_COPY)
-	@mkdir -p $(TRIAL_BUILD)/final
-	@cp $(TRIAL_BUILD)/held/final/pdvc.def $(TRIAL_BUILD)/final/pdvc.def
-
-# The frozen check, timing and slews of the trial
-trial-signoff: trial-held
-	@$(MAKE) --no-print-directory RELEASE=2.1 change-synth
-	@mkdir -p $(dir $(TRIAL_OUT))
-	@status=0; $(SIGNOFF) run $(TRIAL_CONFIG) --only frozen,slack,electrical --out $(TRIAL_OUT) -j $(THREADS) \
-	    < /dev/null > $(TRIAL_OUT).log 2>&1 || status=$$?; \
-	    grep -E '^(PASS|FAIL|OPEN|ERROR)' $(TRIAL_OUT).log || true; \
-	    tail -n 1 $(TRIAL_OUT).log; \
-	    exit $$status
-endif
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README
@@ -810,12 +534,11 @@ picture: $(BUILD)/final/pdvc.def
 
 # Map of the spare-cell clusters, generated and committed with the integration notes
 .PHONY: spare-map
-SPARE_REACHES := $(if $(filter 2.3,$(RELEASE)),200 80)
+SPARE_REACHES := 200 80
 spare-map: $(BUILD)/place/placed.def $(SRAM_LEF_COPY)
 	$(PYTHON) flow/spare_map.py $(BUILD)/place/placed.def $(SRAM_LEF_COPY) doc/pdvc_spares.png $(SPARE_REACHES)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) build/ci build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP).bench \
-	    build/signoff/$(TOP).log $(SIGNOFF_RECORD) $(CHANGE_BUILD) $(CHANGE_OUT) $(CHANGE_OUT).log \
-	    build/signoff/$(TOP)22.bench $(CHANGE_RECORD)
+	rm -rf $(BUILD) build/ci $(SIGNOFF_OUT) $(SIGNOFF_OUT).early $(SIGNOFF_OUT).bench $(SIGNOFF_OUT).log \
+	    $(SIGNOFF_RECORD)

@@ -32,24 +32,14 @@ set target(supply_top)         met5
 set target(pin_layer_h)        met3
 set target(pin_layer_v)        met2
 set target(spare_prefix)       spare
-set target(spare_kinds)        {inv_2 inv_4 buf_2 buf_4 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1
-                                a21oi_1 o21ai_1 mux2_1 sdfrtp_1}
-set target(spare_reach)        150.0
+set target(spare_kinds)        {inv_4 buf_4 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 mux2_1 sdfrtp_1}
+set target(spare_logic_kinds)  {inv_2 nand2_1 nor2_1}
+set target(spare_reach)        200.0
+set target(spare_logic_reach)  80.0
 set target(spare_share_min)    1.0
 set target(spare_share_max)    3.0
+set target(mouth_allowance)    45.0
 set target(pin_band)           15.0
-
-# Release 2.3 adds logic clusters within a shorter reach and contacts on
-# every spare pin
-set release [expr {[info exists ::env(PDVC_RELEASE)] ? $::env(PDVC_RELEASE) : "2.1"}]
-if {$release eq "2.3"} {
-  set target(spare_kinds)        {inv_4 buf_4 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 mux2_1 sdfrtp_1}
-  set target(spare_logic_kinds)  {inv_2 nand2_1 nor2_1}
-  set target(spare_reach)        200.0
-  set target(spare_logic_reach)  80.0
-  set target(spare_share_max)    3.0
-  set target(mouth_allowance)    45.0
-}
 
 set passed 0
 set failed 0

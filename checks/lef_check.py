@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-BUILD = os.environ.get("PDVC_BUILD", "build/pdvc")
+BUILD = os.environ.get("PDVC_BUILD", "build/pdvc24")
 LEF = os.environ.get("PDVC_CHECK_LEF", f"{BUILD}/views/pdvc.lef")
 DEF = os.environ.get("PDVC_CHECK_DEF", f"{BUILD}/final/pdvc.def")
 SOURCES = os.environ.get("PDVC_CHECK_SOURCES", f"{BUILD}/floorplan/power_sources.txt")

@@ -10,15 +10,12 @@ source flow/clock_plan.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Release 2.3 estimates wires from the slow corner's extraction rules. From
-# the layer figures alone, the global routes' estimate gave short nets twice
-# their extracted capacitance, and the repair on it resized 24,615 cells and
-# added 4,513 buffers (2.9 % of area), against 12,308 and 2,573 with the
-# rules (layout flow, section 7.2).
-if {$release eq "2.3"} {
-  source $::env(PDVC_ESTIMATE_HOOKS)
-  estimate_from_rules $rc_rules
-}
+# Wires are estimated from the slow corner's extraction rules. From the
+# layer figures alone, the global routes' estimate gave short nets twice
+# their extracted capacitance, and the repair on it doubled (layout flow,
+# section 7.2).
+source $::env(PDVC_ESTIMATE_HOOKS)
+estimate_from_rules $rc_rules
 
 set out_dir $build_dir/route
 file mkdir $out_dir $build_dir/reports

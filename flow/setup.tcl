@@ -11,7 +11,6 @@ set netlist     [expr {[info exists ::env(PDVC_NETLIST)] ? $::env(PDVC_NETLIST) 
 set sdc_file    [expr {[info exists ::env(PDVC_SDC)] ? $::env(PDVC_SDC) : "flow/pdvc_func.sdc"}]
 set threads     [expr {[info exists ::env(PDVC_THREADS)] ? $::env(PDVC_THREADS) : 4}]
 set top         pdvc
-set release     [expr {[info exists ::env(PDVC_RELEASE)] ? $::env(PDVC_RELEASE) : "2.1"}]
 
 # Stages up to placement time ss alone. The clock, route and ECO stages and
 # the clock check add ff for hold, and the views stage loads one corner.
@@ -267,47 +266,35 @@ set place(edge_reach)        60.0
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# Every cluster holds the basic set and added sets by the logic it serves;
-# the mix is derived in the integration notes. Every cell must lie within
-# cluster, and sites are chosen for a shorter reach, since legal placement
-# spreads a cluster over a few rows.
+# Full clusters of the larger kinds stand within 200 um of every cell, the
+# reach of a drive-4 leg, and logic clusters of drive-1 and drive-2 gates
+# within 80 um, the reach that the area share allows (integration notes,
+# section 15.7). The sites are planned for a shorter reach, since legal
+# placement spreads a cluster over a few rows. Every spare output gets a
+# contact and a met1 stub in the route stage, so a later change reaches it
+# on met1 and above.
 set spare(prefix)           spare
-set spare(basic)            {inv_2 1 inv_4 1 buf_2 1 buf_4 1 nand2_1 1 nor2_1 1 and2_1 1 or2_1 1
-                             xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1 mux2_1 1 sdfrtp_1 1}
-set spare(added)            {inv_2 1 nand2_1 2 nor2_1 1 o21ai_1 1 sdfrtp_1 1}
+set spare(basic)            {inv_4 1 buf_4 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
+                             mux2_1 1 sdfrtp_1 1}
+set spare(added)            {sdfrtp_1 1}
+set spare(logic)            {inv_2 1 nand2_1 2 nor2_1 1}
 set spare(max_added)        3
 set spare(gate)             sdlclkp_1
-set spare(reach)            150.0
-set spare(plan_reach)       132.0
+set spare(reach)            200.0
+set spare(plan_reach)       182.0
+set spare(logic_reach)      80.0
+set spare(logic_plan)       70.0
 set spare(bin)              10.0
 set spare(site_pitch)       20.0
 set spare(edge_clearance)   30.0
 set spare(macro_clearance)  25.0
 set spare(area_share)       0.025
+set spare(empty_area)       1.0
+set spare(stub_offset)      1.5
 set spare(row_length)       16.0
 set spare(busy_units)       {{^u_combiner\W} {^u_intake\d\W} {^u_icg_derot\d\W} {^u_ring_node\W}
                              {^u_regs\W} {^u_interp\d\W}}
 set spare(busy_weight)      2.0
-
-# Release 2.3 keeps full clusters of the larger kinds within 200 um of every
-# cell, the reach of a drive-4 leg, and adds logic clusters of drive-1 and
-# drive-2 gates within 80 um, the reach that the area share allows
-# (integration notes, section 15.7). Every spare output gets a contact and a
-# met1 stub in the route stage, so a later change reaches it on met1 and
-# above.
-if {$release eq "2.3"} {
-  set spare(basic)          {inv_4 1 buf_4 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
-                             mux2_1 1 sdfrtp_1 1}
-  set spare(added)          {sdfrtp_1 1}
-  set spare(logic)          {inv_2 1 nand2_1 2 nor2_1 1}
-  set spare(reach)          200.0
-  set spare(plan_reach)     182.0
-  set spare(logic_reach)    80.0
-  set spare(logic_plan)     70.0
-  set spare(area_share)     0.025
-  set spare(empty_area)     1.0
-  set spare(stub_offset)    1.5
-}
 
 # ---------------------------------------------------------------------------
 # Scan

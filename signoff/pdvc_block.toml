@@ -42,7 +42,7 @@ output_ns = [0.0, 20.0]
 # area of 0.06 um2, so that the router protects the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/pdvc/kit/sram.lef"
+lef  = "build/pdvc24/kit/sram.lef"
 model = ["tb/pdvc_sram_model.sv"]
 
 [[timing.macro_pin]]

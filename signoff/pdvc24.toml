@@ -1,17 +1,18 @@
 # ===========================================================================
-# pdvc.toml : sign-off configuration of release 2.1
+# pdvc24.toml : sign-off configuration of release 2.4
 # ===========================================================================
 
 include = ["signoff/pdvc.limits.toml", "signoff/pdvc_block.toml"]
+name    = "pdvc24"
 design  = "design.json"
 
 [files]
-synth = "build/pdvc/synth/pdvc.v"
-def   = "build/pdvc/final/pdvc.def"
-gds   = "build/pdvc/final/pdvc.gds"
+synth = "build/pdvc24/synth/pdvc.v"
+def   = "build/pdvc24/final/pdvc.def"
+gds   = "build/pdvc24/final/pdvc.gds"
 
 # ---------------------------------------------------------------------------
-# Power goals of release 2.0, kept by release 2.1
+# Power goals of release 2.0, kept by release 2.4
 # ---------------------------------------------------------------------------
 
 # Release 1.1 drew 152.4 mW at tt on the workload, 83.2 mW of it in cells
@@ -29,7 +30,7 @@ value  = "power_mw - macro_power_mw"
 max    = 57.3
 
 # ---------------------------------------------------------------------------
-# Margins of release 2.1
+# Margins of release 2.1, kept by release 2.4
 # ---------------------------------------------------------------------------
 
 # A metal-only change that uses the spare cells can only add wire, so the
