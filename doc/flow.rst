@@ -14,11 +14,11 @@ stage is one Tcl script in ``flow/`` (``flow/gds.py`` for the GDS), run from
 the repository root, and each reads the database that the stage before it
 wrote. The scripts use the commands and variables of OpenROAD only. Every
 stage is a make target of the same name, keeps its database in its own folder
-under ``build/pdvc``, and is redone when the content of its inputs changes.
+under ``build/pdvc24``, and is redone when the content of its inputs changes.
 The stages are listed in the following table.
 
 ===========  ========================  ==========================================  ==================================
-Stage        Script                    Reads                                       Writes (under ``build/pdvc``)
+Stage        Script                    Reads                                       Writes (under ``build/pdvc24``)
 ===========  ========================  ==========================================  ==================================
 floorplan    ``flow/floorplan.tcl``    ``synth/pdvc.v``, ``kit/sram.lef``,         ``floorplan/floorplan.odb``,
                                        ``kit/sram.lib``                            ``floorplan.def``, ``floorplan.rpt``,
@@ -428,7 +428,7 @@ Cells beyond 150 um of a whole cluster   0 of 61,597
 Cells in SRAM channels beyond it         213, at most 450 um away
 =======================================  ===========================================
 
-Release 2.3 (``RELEASE=2.3``, the default) places full clusters of the
+Releases 2.3 and 2.4 place full clusters of the
 larger kinds, the ``o21ai_1`` and a spare flop within 200 um of every cell,
 and logic clusters of an ``inv_2``, two ``nand2_1`` and a ``nor2_1`` with
 their tie cell within 80 um (integration notes, section 15.7). Both are
@@ -438,8 +438,8 @@ have put cells where the placement had none. The logic sites are chosen by
 the same rule at a planned reach of 70 um. Each candidate's gain is kept and
 lowered as bins are covered, since a full scan of the candidates for every
 one of some 500 sites takes too long in Tcl. The figures of the development
-build are given in run 27. The settings that release 2.3 adds or changes are
-listed in the following table.
+build are given in run 27. The settings that release 2.3 added or changed,
+which release 2.4 keeps, are listed in the following table.
 
 =============================  =========  =================================================
 Setting                        Value      Use
@@ -454,14 +454,16 @@ Setting                        Value      Use
 ``spare(area_share)``          0.025      spare area over the placed logic, which the
                                           sets already exceed, so no added set is given
 ``spare(empty_area)``          1.0        bins served: every bin off the SRAMs and channels
-``spare(stub_offset)``         1.5        marks the release whose spare outputs get
-                                          contacts and stubs in the route stage
+``spare(stub_offset)``         1.5        its presence turns on the contacts and met1
+                                          stubs that the route stage draws on every
+                                          spare output
 =============================  =========  =================================================
 
 ``make spare-map`` draws the clusters on the placed DEF with
 ``flow/spare_map.py`` into ``doc/pdvc_spares.png``. Cell density is drawn in
 grey and the SRAMs in blue, and each cluster is a square, red with a clock
-gate and orange without, inside a circle of its 150 um reach.
+gate and orange without, inside a circle of its reach (200 um for a full
+cluster, 80 um for a logic cluster).
 
 6 Scan
 ======
@@ -614,8 +616,9 @@ built in the same way from release 2.0's RTL.
 
 Release 2.2 changes the settle's grading (Pabna-DVC block specification,
 section 2.9) on release 2.1's final layout, from its spare cells, on the metal
-layers. Release 2.1's sources and stages stay as they are, so ``make`` builds
-release 2.1 first. The change then takes three steps, which ``make
+layers. Its scripts, patch and plans stay in the tree but are outside release
+2.4's build and CI, and the make targets of this section and the next run at
+commit ``420e4ec``, where ``make`` builds release 2.1 first. The change then takes three steps, which ``make
 change-signoff`` runs with the sign-off of the change and the project's own
 checks on the changed layout.
 
@@ -726,7 +729,7 @@ with its layout from the kit's GDS and copies the pin shapes from the pin
 datatype to the drawing datatype. It stops on a cell without a layout or an
 empty via.
 
-``make views`` writes the hand-off views to ``build/pdvc/views``: the GDS, an
+``make views`` writes the hand-off views to ``build/pdvc24/views``: the GDS, an
 abstract LEF, the final netlist, the constraints as applied, and a SPEF file and
 a Liberty timing model at each of ss, tt and ff. Each corner's views come from
 a session of ``flow/views.tcl`` that loads that corner alone, and the models
@@ -747,19 +750,23 @@ a failure, records each verdict in ``build/signoff/steps.tsv`` and fails if any
 step failed. It builds whatever is out of date, from synthesis to the GDS,
 before the sign-off command starts.
 
-=======================  ==========================================================
-Step                     Runs
-=======================  ==========================================================
-``signoff-run``          ``signoff run signoff/pdvc.toml`` on the final DEF and GDS,
-                         log in ``build/signoff/pdvc.log``
-``clock-check-signoff``  the clock check at ss, tt and ff on sign-off's SPEF files
-``floorplan-check``      the floorplan check on the placed layout
-``xprop``                the four-state workload run of the RTL
-``p-variants``           the workload run at 16 and 64 points
-``scan-shift``           the scan shift run on the final layout
-                         (``tools/scan_shift.sh``), which fails when the script is
-                         missing
-=======================  ==========================================================
+=========================  ==========================================================
+Step                       Runs
+=========================  ==========================================================
+``signoff-run``            ``signoff run signoff/pdvc24.toml`` on the final DEF and GDS,
+                           log in ``build/signoff/pdvc24.log``
+``clock-check-signoff``    the clock check at ss, tt and ff on sign-off's SPEF files
+``floorplan-check-final``  the floorplan check on the final layout, spare reach and
+                           contacts included
+``spare-check-bad``        the floorplan check on a copy of the final layout with one
+                           spare contact taken out and one cell moved out of reach,
+                           which must fail on both
+``xprop``                  the four-state workload run of the RTL
+``p-variants``             the workload run at 16 and 64 points
+``scan-shift``             the scan shift run on the final layout
+                           (``tools/scan_shift.sh``), which fails when the script is
+                           missing
+=========================  ==========================================================
 
 A whole run takes more than half an hour, and the sign-off command's own
 output goes to its log, so the target can be left running with its output in a
@@ -770,7 +777,7 @@ held to within 2 % of them.
 
 The grid's feed points are the ends of the met5 straps that the floorplan
 stage draws. Before each run, ``make feed-points`` copies the floorplan stage's list into the ``[power]``
-table of ``signoff/pdvc.toml``, between its two marker lines, and rewrites the
+table of ``signoff/pdvc_block.toml``, between its two marker lines, and rewrites the
 file only when the points have changed.
 
 10 Floorplan check
@@ -824,7 +831,7 @@ the placed DEF with the branch 0 bank A SRAM flipped from ``N`` to ``FS``:
 
 .. code-block:: sh
 
-   sed '/u_intake0\.u_bank_a\.u_sram /s/ N ;/ FS ;/' build/pdvc/place/placed.def > /tmp/flipped.def
+   sed '/u_intake0\.u_bank_a\.u_sram /s/ N ;/ FS ;/' build/pdvc24/place/placed.def > /tmp/flipped.def
    PDVC_CHECK_DEF=/tmp/flipped.def make floorplan-check
 
 On the layout of run 9 it ended with ``FAIL  sram 0a row  MX, top 1836.00,
