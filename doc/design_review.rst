@@ -30,7 +30,7 @@ ID     Severity  Failing case                           Fix                     
 =====  ========  =====================================  ======================================  ========================================
 R1     high      SRAM clock 1.0 ns early: every         SRAM ``clk0`` scheduled +0.25 ns        Skew script at ss and ff after the
                  capture edge falls after the SRAM's    late against its bank's capture         tree (capture clocked before
-                 next rising edge, when read data is    registers, on one local branch          ``clk0``); bench through the SRAM
+                 next rising edge, when read data is    registers                               ``clk0``); bench through the SRAM
                  gone, while timing and RTL                                                     model
                  simulation pass
 R2     medium    P = 64: the last point of interval     A fifth register holds the newest       ``checks/p_variants.sh`` (P = 16

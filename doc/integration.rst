@@ -379,9 +379,10 @@ are the following (Pabna-DVC interface, section 3).
   header of every complete frame, HOP is decremented modulo 16.
 * The node takes a read or write frame whose HOP is 0 on input, ORs DONE (and
   ERR on a failed access) into its status word and puts the read data into its
-  data word. A healthy access completes within the frame while ``clk_sym``
-  runs above 18.75 MHz with the 25 MHz ring clock (Pabna-DVC interface,
-  section 3.3).
+  data word. A healthy access completes within the frame while three
+  symbol-clock periods and the two crossings, each bounded to 11.904 ns, are
+  shorter than four ring-clock periods (``clk_sym`` at 22.1 MHz or more with
+  the 25 MHz ring clock; Pabna-DVC interface, section 3.3).
 * After ``rst_ring_n`` is released, at least three idle ring cycles come before
   the next frame (section 6).
 

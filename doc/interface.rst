@@ -94,7 +94,7 @@ The node forwards every word with a fixed latency of exactly 8 ring cycles:
   a frame.
 * In a frame that it takes, the node ORs DONE into the status word, and ERR
   when the access failed, and replaces the data word of a read with the read
-  data (0 when ERR is set). Other words pass unchanged.
+  data (0 when the access failed). Other words pass unchanged.
 
 3.3 Accesses
 ------------
@@ -111,8 +111,9 @@ the data word enters the node's output register, 8 cycles after the data word
 arrived. The worst-case round trip is 4 ring cycles (two symbol-clock
 synchronizer stages, one access cycle and two ring-clock stages), so a
 healthy access always succeeds. This holds while three symbol-clock periods
-are shorter than four ring-clock periods (``clk_sym`` above 18.75 MHz with the
-25 MHz ring clock), because the symbol side performs the access at its third
+and the two crossings, each bounded to 11.904 ns, are shorter than four
+ring-clock periods (``clk_sym`` at 22.1 MHz or more with the 25 MHz ring
+clock), because the symbol side performs the access at its third
 edge after the request and the node must have sampled the acknowledge by the
 fourth ring edge after it. Every rule of this section assumes such a symbol
 clock.
@@ -128,6 +129,9 @@ The access fails, and is answered with ERR, when:
   ring cycles (one synchronizer round trip) have passed, and raises no new
   request until then.
 
+The handshake is idle again 12 ring cycles after the status word of an access
+that raised a request, and a frame taken earlier can be answered with ERR.
+
 A failed access has no lasting effect: either it was not performed, or a
 symbol-domain reset that followed it cleared the register. An access to an
 address that the map does not list succeeds, reads 0 and writes nothing.
@@ -139,7 +143,8 @@ address that the map does not list succeeds, reads 0 and writes nothing.
 ----------------
 
 The registers are listed below. Every register is 16 bits. Reset values
-apply after a symbol-domain reset. Bits that are not listed read 0.
+apply after a symbol-domain reset. Bits that are not listed read 0. A write
+to a read-only register succeeds and changes nothing.
 
 ===================  ============  ======  ===========  =============================
 Address              Name          Access  Reset        Fields
@@ -185,12 +190,17 @@ case is given below.
   uses the old value, and every later read the new one. A table rewritten
   while the branch is included can therefore give one interval formed from a
   mix of old and new coefficients. To change a table without that, disable
-  the branch, write the table and enable it again.
+  the branch, wait at least 150 symbol cycles after the disable is answered,
+  write the table and enable it again.
 * A status update during a read: the read samples the whole register at the
   symbol-clock edge at which the access is performed, so every bit comes from
   that one cycle.
 * A write to MISSED in the same cycle as a new miss: the new miss wins and
-  its bit stays set.
+  its bit stays set. STATUS.MEASURED takes group k's outcome at edge
+  ``T_k + 5``, and a miss of group k sets MISSED at edge ``T_k + 6``, where it
+  wins over a clear performed at that edge (block specification, section
+  2.4). A group that a frame switch cuts to ``d`` symbols, ``d`` of 4 or less,
+  has its outcome at ``T_k + d`` and its miss at ``T_k + d + 1``.
 * A configuration write during a symbol-domain reset: not performed, and
   answered with ERR (section 3.3).
 * A write to ``CTRL.BR_EN``: it takes effect at the edge at which it is
@@ -234,6 +244,8 @@ follows.
   at the third edge, right after an idle cycle, leaves as a one-word partial
   frame: its header is forwarded unchanged with ``ring_out_valid`` high, its
   other words are dropped up to the next idle cycle, and it is not acted on.
+  A write whose request was raised before the reset may or may not be
+  performed, and its frame is not answered.
 
 After its own reset, each side ignores the synchronized handshake signal from
 the other side for two cycles, and then starts or accepts a transfer only after

@@ -19,7 +19,7 @@ decision-directed common-phase loop removes the phase that the branches share.
 One combined symbol leaves per clock toward the LDPC decoder, with a reliability
 byte, so the block runs at 84 MBd.
 
-The block is one flat level named ``pdvc``. It holds about 40,000 standard cells
+The block is one flat level named ``pdvc``. It holds about 57,400 standard cells
 and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and is signed off in
 sky130hd at 84 MHz (ss, 1.60 V, 100 C).
 
@@ -127,9 +127,10 @@ no branch measured group ``k``: it is decided at edge ``T_k + d``, with the
 state after edge ``T_k + d - 1`` and ``measured[b][k] = 0`` for every branch.
 
 The count ``good[b]`` of consecutive measured groups (saturating at 4) becomes
-0 on an unmeasured group. The count ``written[b]`` of symbols written into the
-branch's delay line (saturating at 512) becomes 0 when the branch is disabled
-and when a foreign group start realigns it. The group is valid when
+0 on an unmeasured group. The count ``written[b]`` of the edges that sample
+``BR_EN[b]`` high (saturating at 512) restarts from 0 at an edge that samples
+it low and when a foreign group start realigns the branch. The group is valid
+when
 
 ``valid[b][k] = measured[b][k] and good[b] >= 4 and written[b] >= 512``
 
@@ -703,8 +704,7 @@ the first placed timing                            that cannot take another
                                                    register
 =============================  ==================  ================================
 
-Each bank's capture registers and its SRAM clock pin hang on one local branch,
-and the SRAM pin gets its delay cells after the tree is built. The SRAM
+Each SRAM clock pin gets its delay cells after the tree is built. The SRAM
 address pins carry a 0.04 ns transition limit in the typical-only view that no
 cell meets at ss with the pin's own load. Their drivers are placed within
 about 30 um of the pins, and the pins are listed as macro pins held to the
