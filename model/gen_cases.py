@@ -2091,7 +2091,100 @@ def check_double_join(case, trace, model):
 
 
 # ---------------------------------------------------------------------------
-# 17 single_join, release 2.2 only
+# 17 frame_stretch
+# ---------------------------------------------------------------------------
+
+# Branches 1 to 3 slip late by STRETCH_SLIP symbols after group STRETCH_GROUP
+# has been measured, so they see that group's pilots again and realign on
+# them.  One interval later they are aligned again and move the frame, which
+# stretches interval STRETCH_GROUP + 1 by the slip.
+STRETCH_SEED = 1818
+STRETCH_SLIP = 49
+STRETCH_GROUP = 10
+STRETCH_AT = 20
+STRETCH_TAIL = 200
+
+
+def frame_stretch():
+    k = STRETCH_GROUP
+    length = frame(k + 6) + STRETCH_SLIP + LATENCY + 128 + STRETCH_TAIL
+    link = Link(length, STRETCH_SEED)
+    traffic(link, STRETCH_SEED)
+    link.fill(link.shift, [1, 2, 3], frame(k) + STRETCH_AT, link.length, STRETCH_SLIP)
+    case = Case("frame_stretch", link,
+                "Four branches with reset tables.  Branches 1 to 3 slip %d symbols late after"
+                " pilot group %d, realign on that group's pilots seen again, and one interval"
+                " later move the frame %d symbols later, so the interval of group %d lasts"
+                " %d symbols.  Branch 0 keeps its timing and alone measures group %d.  The"
+                " window shift of interval %d comes before any phase of the next group, so"
+                " its 128 symbols leave as erasures with dec_valid high and both loops hold."
+                % (STRETCH_SLIP, k, STRETCH_SLIP, k + 1, 128 + STRETCH_SLIP, k + 1, k),
+                "2.3, 2.6, 2.7, 2.9 erasures")
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 18 frame_shorten
+# ---------------------------------------------------------------------------
+
+# Only branches 2 and 3 are enabled, each on a pilot timing of its own, so
+# neither can move the frame while the other is aligned on it.  The branch
+# that holds the frame slips by SHORTEN_SLIP symbols before a group start and
+# is unaligned at that frame boundary, so the other takes the frame one edge
+# later.  An offset of d symbols between the two timings then shortens the
+# interval to d symbols: first d = 5, where the group is decided as usual,
+# then d = 4, where it is decided at the next boundary.  Branch 3 moves to
+# its new offset two groups before the second switch.
+SHORTEN_SEED = 1919
+SHORTEN_CTRL = 0x000C
+SHORTEN_SLIP = 3
+SHORTEN_GROUPS = (9, 18)
+SHORTEN_LEADS = (5, 4)
+SHORTEN_AT = 20
+SHORTEN_TAIL = 160
+
+
+def shorten_boundary(j):
+    """Input cycle of position 0 of frame interval j of the branch-2 timing."""
+    first, _ = SHORTEN_GROUPS
+    return frame(first) + SHORTEN_LEADS[0] + 128 * (j - first - 1)
+
+
+def frame_shorten():
+    first, second = SHORTEN_GROUPS
+    lead_first, lead_second = SHORTEN_LEADS
+    late = shorten_boundary(second)
+    length = late + lead_second + 128 * 5 + LATENCY + SHORTEN_TAIL
+    link = Link(length, SHORTEN_SEED)
+    traffic(link, SHORTEN_SEED)
+    link.fill(link.shift, [2], 0, link.length, lead_first)
+    link.fill(link.shift, [3], frame(first) - SHORTEN_AT, link.length, SHORTEN_SLIP)
+
+    # second shortening
+    move = shorten_boundary(second - 2) - (lead_first - SHORTEN_SLIP) - SHORTEN_AT
+    link.fill(link.shift, [3], move, link.length, lead_first + lead_second)
+    link.fill(link.shift, [2], late - SHORTEN_AT, link.length, lead_first + SHORTEN_SLIP)
+    case = Case("frame_shorten", link,
+                "Branches 2 and 3 enabled, branch 2 aligned %d symbols after branch 3, which"
+                " holds the frame and is included.  Branch 3 slips %d symbols before group"
+                " %d and branch 2 takes the frame one edge after that boundary, so the"
+                " interval lasts %d symbols and no branch measured its group.  The window"
+                " shift two intervals back finds no phase of that group, and its 128"
+                " symbols leave as erasures.  Later branch 3 moves to %d symbols after"
+                " branch 2, branch 2 slips %d symbols, and branch 3 takes the frame at an"
+                " interval of %d symbols.  That group is decided at the next boundary as"
+                " missed by both branches, which MISSED shows."
+                % (lead_first, SHORTEN_SLIP, first, lead_first, lead_second, SHORTEN_SLIP,
+                   lead_second),
+                "2.3, 2.4, 2.6, 2.7, 2.9 erasures, I 4.1")
+    case.write(150, pm.REG_CTRL, SHORTEN_CTRL)
+    case.write(late - 60, pm.REG_MISSED, 0x000F)
+    case.read(late + 60, pm.REG_MISSED)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# 19 single_join, release 2.2 only
 # ---------------------------------------------------------------------------
 
 # Only branches 0 and 1 are enabled, at one SNR, so when branch 1 misses a
@@ -2430,6 +2523,59 @@ def check_join(trace, branch):
     if not joins:
         raise AssertionError("branch %d never joins" % branch)
     return joins
+
+
+def interval_length(model, start):
+    edges = model.boundary_edges
+    if start not in edges:
+        raise AssertionError("no frame boundary at edge %d" % start)
+    return edges[edges.index(start) + 1] - start
+
+
+def check_erased(case, outputs, trace, start):
+    """The interval from input cycle `start` leaves as 128 erasures with
+    dec_valid high and both loops held, and the interval before it is
+    combined.  The first two erasures still carry the last loop update."""
+    first = start + LATENCY
+    if not any(out[2] for out in outputs[first - 128:first]):
+        raise AssertionError("%s: the interval before input cycle %d is not combined"
+                             % (case.name, start))
+    for n in range(first, first + 128):
+        out = outputs[n]
+        if not out[0] or out[2] or out[3] or out[4]:
+            raise AssertionError("%s: output %d is not an erasure" % (case.name, n))
+        if n >= first + 2 and trace[n][:3] != trace[first + 1][:3]:
+            raise AssertionError("%s: loops move at %d during erasures" % (case.name, n))
+    return first
+
+
+def check_stretch(case, outputs, trace, model):
+    k = STRETCH_GROUP
+    switch = frame(k + 1) + STRETCH_SLIP + 1
+    if model.switch_edges[1:] != [switch]:
+        raise AssertionError("frame_stretch: frame switches at %s" % model.switch_edges)
+    if interval_length(model, frame(k + 1)) != 128 + STRETCH_SLIP:
+        raise AssertionError("frame_stretch: interval %d is not stretched" % (k + 1))
+    return switch, check_erased(case, outputs, trace, frame(k))
+
+
+def check_shorten(case, outputs, trace, model, read_values):
+    first, second = SHORTEN_GROUPS
+    starts = (frame(first), shorten_boundary(second))
+    switches = [start + 1 for start in starts]
+    if model.switch_edges[1:] != switches:
+        raise AssertionError("frame_shorten: frame switches at %s" % model.switch_edges)
+    erased = []
+    for start, lead in zip(starts, SHORTEN_LEADS):
+        if interval_length(model, start) != lead:
+            raise AssertionError("frame_shorten: interval at %d is not %d symbols"
+                                 % (start, lead))
+        erased.append(check_erased(case, outputs, trace, start - 256))
+    missed = [read_values[i] for i, ev in enumerate(case.events)
+              if ev["kind"] == KIND_READ and ev["addr"] == pm.REG_MISSED]
+    if missed != [SHORTEN_CTRL]:
+        raise AssertionError("frame_shorten: MISSED reads %s" % missed)
+    return switches, erased
 
 
 # ---------------------------------------------------------------------------
@@ -2801,7 +2947,8 @@ def write_readme(directory, facts):
     plain = [n for n in facts if n not in sized]
     total = sum(facts[n]["case"].length for n in plain)
     words = {9: "nine", 10: "ten", 11: "eleven", 12: "twelve", 13: "thirteen",
-             14: "fourteen", 15: "fifteen", 16: "sixteen"}
+             14: "fourteen", 15: "fifteen", 16: "sixteen", 17: "seventeen",
+             18: "eighteen"}
     lines += _para(
         "The %s cases without a size suffix hold %d cycles together.  The cases"
         " workload_p32 and workload_p64 have no params file, so the script that runs"
@@ -2813,6 +2960,10 @@ def write_readme(directory, facts):
             " that is a multiple of %d, where the two clocks have the phases of time 0 again,"
             " and starts rejoin_good there with the power-on resets of both domains."
             % PHASE_REPEAT)
+    if "frame_stretch" in facts or "frame_shorten" in facts:
+        lines += _para(
+            "In the same way frame_stretch runs after no_branch and frame_shorten after"
+            " recovery.")
     slow = [n for n in plain if facts[n]["case"].period_ps]
     for n in slow:
         lines += _para(
@@ -2883,6 +3034,19 @@ def write_readme(directory, facts):
             rows.append(("``double_join``", "Branch %d leaves, its weight %d goes to"
                          " pending branch %d" % (row["stay"], row["before"][row["stay"]],
                                                  row["receiver"]), row["leave"]))
+    if "frame_stretch" in facts:
+        switch, erased = facts["frame_stretch"]["stretch"]
+        rows.append(("``frame_stretch``", "Frame switch, interval %d lasts %d symbols"
+                     % (STRETCH_GROUP + 1, 128 + STRETCH_SLIP), switch))
+        rows.append(("``frame_stretch``", "First of the 128 erasures of interval %d"
+                     % STRETCH_GROUP, erased))
+    if "frame_shorten" in facts:
+        switches, erased = facts["frame_shorten"]["shorten"]
+        for switch, lead, first in zip(switches, SHORTEN_LEADS, erased):
+            rows.append(("``frame_shorten``", "Frame switch, interval of %d symbols" % lead,
+                         switch))
+            rows.append(("``frame_shorten``", "First of the 128 erasures two intervals"
+                         " earlier", first))
     for name, entry in facts.items():
         rows += entry.get("settles", [])
     if "restart_low" in facts:
@@ -3074,8 +3238,9 @@ def write_readme(directory, facts):
             " weight restart, where three branches leave while every weight is negative"
             " and the sum of all four is below -32768, and in restart_low by four more,"
             " one for each branch.  No weight restart or settle saturates high."
-            "  A frame-timing switch happens only at acquisition, while no branch is"
-            " included, and no case changes PILOT.PATTERN.")
+            "  Outside frame_stretch and frame_shorten, a frame-timing switch happens"
+            " only at acquisition, while no branch is included.  No case changes"
+            " PILOT.PATTERN.")
 
     lines += _title("%d Generation" % section)
     lines += _para(
@@ -3091,8 +3256,9 @@ def write_readme(directory, facts):
         " the access timing of ring_slow, the length of every disable in reenable with"
         " the symbol due at its re-enable live or dead and the branch back and settled"
         " before the next, the ring timing of the resets in ring_reset_write with the read"
-        " back and the reach of each outcome, and the joins, leaves, receivers and settles"
-        " of double_join.  It stops with an error when a check fails."
+        " back and the reach of each outcome, the joins, leaves, receivers and settles"
+        " of double_join, and the switches, interval lengths, erasures and MISSED read of"
+        " frame_stretch and frame_shorten.  It stops with an error when a check fails."
         "  It also runs every case with the release 1.0 restart for section %d, and"
         " writes the window file of rejoin_good."
         % (ACQUISITION_LIMIT, REACQUISITION_LIMIT, settle_at))
@@ -3256,7 +3422,7 @@ def write_readme_22(directory, facts):
 
 CASES = (workload, reset_sym, reset_ring, branch_events, loops, recovery,
          rejoin_weak, no_branch, ring_deadlock, coef_table, restart_low, ring_slow,
-         rejoin_good, reenable, ring_reset_write, double_join)
+         rejoin_good, reenable, ring_reset_write, double_join, frame_stretch, frame_shorten)
 CASES_22 = (single_join,)
 SIZES = ((32, "workload_p32"), (64, "workload_p64"))
 POINTS = 16
@@ -3399,6 +3565,10 @@ def generate(directory, only=None, release="2.1"):
             entry["pending"] = check_ring_reset_write(case, pins, outputs, entry["read_values"])
         elif make is double_join:
             entry["double"] = check_double_join(case, trace, model)
+        elif make is frame_stretch:
+            entry["stretch"] = check_stretch(case, outputs, trace, model)
+        elif make is frame_shorten:
+            entry["shorten"] = check_shorten(case, outputs, trace, model, entry["read_values"])
         elif make is single_join:
             entry["single"] = check_single_join(case, trace, model, entry["read_values"],
                                                 entry["base"])

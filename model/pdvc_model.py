@@ -54,11 +54,16 @@ ZERO_OUTPUT = (0, 0, 0, 0, 0)
 #  3  A frame switch loads fpos with bpos[best] + 1 from before the edge
 #     (SWITCH_TO_NEW_BPOS takes bpos[best] after the edge instead).
 #  4  Accumulation, group decision, CORDIC turns and window shift are timed
-#     from the edges T after which fpos is 0.  A group whose position 0 was
-#     captured before a switch has no T, so it gets no decision and good
-#     keeps its value.
-#  5  MISSED, STATUS.MEASURED, good and valid change at T + 5, and the lock
-#     bit of the newest group is taken there.
+#     from the edges T after which fpos is 0, and groups are counted from
+#     reset, which is boundary 0.  A group whose position 0 was captured
+#     before a switch has no T, so it gets no decision and good keeps its
+#     value.  The shift of interval k expects group (k + 2) mod 4, counted at
+#     T_k.  The three shifts after reset that replay the reset and the two
+#     boundaries before it are not made, because every entry that they would
+#     fill leaves the window before any interval can be included.
+#  5  MISSED, STATUS.MEASURED, good and valid change at T + 5, or at the next
+#     boundary when it comes at T + 4 or earlier, and the lock bit of the
+#     newest group is taken there.
 #  6  The wrong-angle clear fires at every bad group that follows a bad group
 #     (CLEAR_SECOND_ONLY fires once per run).  A group with no branch
 #     included is not bad.
@@ -184,6 +189,7 @@ class PdvcModel:
                       "switches": 0, "restarts": 0, "settles": 0}
         self.clear_edges = []
         self.switch_edges = []
+        self.boundary_edges = []
         self.settle_decisions = []
         self._reset_state()
 
@@ -210,6 +216,8 @@ class PdvcModel:
         self.symbols = [((0, 0, 0),) * 4] * HISTORY
         self.in_sym = ((0, 0, 0),) * 4
 
+        self.group = 0
+        self.group_of = [0] * HISTORY
         self.acc = ((0, 0),) * 4
         self.flags_and = zero4
         self.good = zero4
@@ -220,6 +228,7 @@ class PdvcModel:
         self.est_out = None
         self.newest = (0, 0, 0, 0)
         self.newest_valid = zero4
+        self.newest_group = zero4
 
         self.win = ((0, 0, 0, 0),) * 4
         self.win_valid = ((0, 0, 0, 0),) * 4
@@ -397,6 +406,15 @@ class PdvcModel:
             new_holdoff = holdoff - 1 if holdoff else 0
 
         position[e & 511] = new_fpos
+        boundary = new_fpos == 0
+        if boundary:
+            self.boundary_edges.append(e)
+        group = self.group
+        new_group = (group + 1) & 3 if boundary else group
+        self.group_of[e & 511] = new_group
+
+        # edges since the last boundary, up to 8
+        since = next((j for j in range(1, 9) if position[(e - j) & 511] == 0), None)
 
         # pilot accumulation
         in_sym = self.in_sym
@@ -434,12 +452,15 @@ class PdvcModel:
         new_measured = self.measured
         new_miss = 0
         new_newest_lock = self.newest_lock
-        if position[(e - DECISION) & 511] == 0:
+        # A boundary at T + 4 or earlier decides the group as measured by no
+        # branch, in place of the decision at T + 5.
+        cut_short = boundary and since is not None and since < DECISION
+        if since == DECISION or cut_short:
             new_good = [0] * 4
             new_valid = [0] * 4
             new_measured = 0
             for b in range(4):
-                measured = (((br_en >> b) & 1) and hits[b] >= 2
+                measured = (not cut_short and ((br_en >> b) & 1) and hits[b] >= 2
                             and bpos[b] == fpos and flags_and[b])
                 if measured:
                     new_measured |= 1 << b
@@ -454,16 +475,16 @@ class PdvcModel:
         # CORDIC, one branch per turn
         cord = self.cord
         entry = None
-        for b in range(4):
-            if position[(e - CORDIC_ENTRY - b) & 511] == 0:
-                ai, aq = acc[b]
-                x = ai << 2
-                y = aq << 2
-                if x < 0:
-                    entry = (-x, -y, 0x8000, b)
-                else:
-                    entry = (x, y, 0, b)
-                break
+        if since is not None and CORDIC_ENTRY <= since < CORDIC_ENTRY + 4:
+            b = since - CORDIC_ENTRY
+            ai, aq = acc[b]
+            x = ai << 2
+            y = aq << 2
+            tag = (b, new_valid[b], group)
+            if x < 0:
+                entry = (-x, -y, 0x8000, tag)
+            else:
+                entry = (x, y, 0, tag)
         new_cord = [entry]
         for k in range(8):
             token = cord[k]
@@ -471,18 +492,22 @@ class PdvcModel:
         new_cord = tuple(new_cord)
 
         last = cord[8]
-        new_est_out = None if last is None else (last[2], valid[last[3]], last[3])
+        new_est_out = None if last is None else (last[2], last[3])
         est_out = self.est_out
         new_newest = self.newest
         new_newest_valid = self.newest_valid
+        new_newest_group = self.newest_group
         if est_out is not None:
-            phase, group_valid, b = est_out
+            phase, (b, group_valid, group_number) = est_out
             new_newest = list(new_newest)
             new_newest_valid = list(new_newest_valid)
+            new_newest_group = list(new_newest_group)
             new_newest[b] = phase
             new_newest_valid[b] = group_valid
+            new_newest_group[b] = group_number
             new_newest = tuple(new_newest)
             new_newest_valid = tuple(new_newest_valid)
+            new_newest_group = tuple(new_newest_group)
 
         # window shift
         win = self.win
@@ -492,10 +517,11 @@ class PdvcModel:
         new_win_lock = self.win_lock
         if position[(e - WINDOW_SHIFT) & 511] == 0:
             newest = self.newest
-            newest_valid = self.newest_valid
+            due = (self.group_of[(e - WINDOW_SHIFT) & 511] + 2) & 3
+            arrived = [self.newest_valid[b] and self.newest_group[b] == due for b in range(4)]
             new_win = tuple((win[b][1], win[b][2], win[b][3], newest[b]) for b in range(4))
             new_win_valid = tuple((win_valid[b][1], win_valid[b][2], win_valid[b][3],
-                                   newest_valid[b]) for b in range(4))
+                                   1 if arrived[b] else 0) for b in range(4))
             new_win_lock = self.newest_lock
 
         # I1: differences and coefficients of the track point
@@ -766,6 +792,7 @@ class PdvcModel:
         self.written = tuple(new_written)
         self.fpos = new_fpos
         self.holdoff = new_holdoff
+        self.group = new_group
         self.acc = new_acc
         self.flags_and = new_flags
         self.good = new_good
@@ -776,6 +803,7 @@ class PdvcModel:
         self.est_out = new_est_out
         self.newest = new_newest
         self.newest_valid = new_newest_valid
+        self.newest_group = new_newest_group
         self.win = new_win
         self.win_valid = new_win_valid
         self.win_lock = new_win_lock
@@ -871,10 +899,11 @@ class PdvcModel:
     # -----------------------------------------------------------------------
 
     def state_key(self):
-        skip = ("edge", "stats", "clear_edges", "switch_edges", "settle_decisions", "position",
-                "symbols")
+        skip = ("edge", "stats", "clear_edges", "switch_edges", "boundary_edges",
+                "settle_decisions", "position", "symbols", "group_of")
         items = tuple((k, repr(v)) for k, v in sorted(self.__dict__.items()) if k not in skip)
         e = self.edge
-        recent = tuple(self.position[(e - k) & 511] for k in range(1, 300))
+        recent = tuple((self.position[(e - k) & 511], self.group_of[(e - k) & 511])
+                       for k in range(1, 300))
         delayed = tuple(self.symbols[(e - k) & 511] for k in range(1, 300))
         return items, recent, delayed
