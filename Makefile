@@ -164,11 +164,13 @@ $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/violations.txt 
 # ECO and final layout
 # ---------------------------------------------------------------------------
 
-# The count of figures in the route stage's list that need mending. A list that lacks one of the
-# five, or holds a line that is not understood, stops the stage.
+# The count of figures in the route stage's list that need mending, setup below the sign-off goal
+# of +0.30 ns among them. A list that lacks one of the five, or holds a line that is not
+# understood, stops the stage.
 COUNT_VIOLATIONS = awk '\
     NF != 2 || $$2 !~ /^-?[0-9.]+$$/ { exit 2 } \
-    $$1 == "setup_wns_ss" || $$1 == "hold_wns_ff" { seen++; count += ($$2 < 0) } \
+    $$1 == "setup_wns_ss" { seen++; count += ($$2 < 0.30) } \
+    $$1 == "hold_wns_ff" { seen++; count += ($$2 < 0) } \
     $$1 == "router_violations" || $$1 == "antenna_violations" || $$1 == "offset_misses" \
         { seen++; count += ($$2 > 0) } \
     END { if (seen != 5) exit 2; print count }' $(1)

@@ -132,7 +132,10 @@ foreach entry $plan {
   note [format "%s: offset %.3f ns with %s" $label [achieved_offset $entry ss] $best]
 }
 
-repair_timing -setup -setup_margin 0.0
+# Setup is repaired up to the sign-off goal of +0.30 ns at ss and 0.05 ns
+# beyond it, since this extraction is sign-off's and a later metal-only
+# change can only add wire.
+repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.05
 repair_design_with_scan
 
