@@ -1314,36 +1314,56 @@ def restart_low():
 # 12 ring_slow
 # ---------------------------------------------------------------------------
 
-# The slowest symbol clock for which the interface's access rules hold: the
-# acknowledge of a request must reach the node's first synchronizer stage by
-# the fourth ring edge after the request, and the symbol side performs the
-# access at its third edge after the request, so three symbol periods must be
-# shorter than four ring periods (53.3 ns).  The case runs at 52 ns.
-SLOW_PERIOD_PS = 52000
+# The node samples the acknowledge of a request at the fourth ring edge after
+# the request, and the symbol side performs the access at its third edge after
+# it.  Three symbol periods and the two crossings, each bounded to 11.904 ns,
+# must fit in four ring periods, so clk_sym must run at 22.1 MHz or more.  The
+# case runs at 45 ns.  Its pair of writes sits at the phase that leaves the
+# least time in the simulation, where the crossings take no time.
+SLOW_PERIOD_PS = 45000
 SLOW_LAND = 6
 SLOW_LENGTH = 2400
+CROSSING_PS = 11904
 
 
-def access_margin(case, cycle):
-    """Time from the symbol edge that performs the access of a frame sent
-    for `cycle` to the ring edge by which the node must have sampled the
-    acknowledge, in ps."""
+def access_margin(case, cycle, crossing=0):
+    """Time from the acknowledge of the access of a frame sent for `cycle` to
+    the ring edge at which the node samples it, in ps, with both crossings
+    taking `crossing` ps."""
     header = ring_edge_after(cycle, case.period)
-    perform = sym_rise(perform_edge(cycle, case.period), case.period)
-    return ring_time(header + 7) - perform
+    seen = ring_time(header + 3) + crossing
+    n = next(n for n in range(cycle, cycle + 64) if sym_rise(n, case.period) > seen)
+    return ring_time(header + 7) - sym_rise(n + 2, case.period) - crossing
 
 
 def check_margins(case):
-    margins = []
-    for ev in case.events:
-        if ev["outcome"] != "ok":
-            continue
-        margin = access_margin(case, ev["cycle"])
-        if margin <= 0:
-            raise AssertionError("%s: access at %d misses its deadline by %d ps"
-                                 % (case.name, ev["cycle"], -margin))
-        margins.append(margin)
-    return min(margins), max(margins)
+    """The interface's bound on the clocks, every access in time with and
+    without the crossings, and every frame sent by the testbench at the ring
+    edge that the generator gives."""
+    if 3 * case.period + 2 * CROSSING_PS >= 4 * RING_PERIOD_PS:
+        raise AssertionError("%s: three periods of %d ps and two crossings of %d ps are not"
+                             " shorter than four ring periods"
+                             % (case.name, case.period, CROSSING_PS))
+    accesses = [ev["cycle"] for ev in case.events if ev["outcome"] == "ok"]
+    margins = {}
+    for crossing in (0, CROSSING_PS):
+        margins[crossing] = []
+        for cycle in accesses:
+            margin = access_margin(case, cycle, crossing)
+            if margin <= 0:
+                raise AssertionError("%s: access at %d misses its deadline by %d ps with"
+                                     " crossings of %d ps" % (case.name, cycle, -margin,
+                                                              crossing))
+            margins[crossing].append(margin)
+
+    # The testbench rounds period_ns * 1000 + 0.5 to whole ps, which gives
+    # one ps more than the period.
+    bench_period = case.period + 1
+    for cycle in accesses:
+        if ring_edge_after(cycle, bench_period) != ring_edge_after(cycle, case.period):
+            raise AssertionError("%s: the testbench sends the frame at %d one ring edge later"
+                                 % (case.name, cycle))
+    return tuple((min(found), max(found)) for found in margins.values())
 
 
 def ring_slow():
@@ -1352,7 +1372,7 @@ def ring_slow():
     case = Case("ring_slow", link,
                 "The symbol clock at %.0f ns (%.2f MHz), just inside the slowest that the"
                 " interface allows against the 40 ns ring clock.  Accesses at a range of clock"
-                " phases succeed, one of them with the symbol side performing it %%.0f ns"
+                " phases succeed, one of them with the symbol side performing it %%.1f ns"
                 " before the node's deadline sample.  A write of 0 to CTRL sent right behind"
                 " a write to CPE is refused, and CPE and CTRL read back as the first write"
                 " left them." % (SLOW_PERIOD_PS / 1000.0, 1e6 / SLOW_PERIOD_PS),
@@ -1780,19 +1800,17 @@ def check_reenable(case, trace, model):
 # that the word already holds.  Either way the table keeps it, and only a
 # write that lands in another word or register can change the outputs.
 #
-# The case must hold in any place of a bench run.  The testbench sends the
-# frames of a case run second (+then) one ring edge later than those of a case
-# run first (it takes its ring edge base as int'(t / 40 ns + 0.5), which rounds
-# the whole quotient up), while the resets stay on their symbol cycles.  So
-# the request of a frame moves by 40 ns, 3.36 symbol cycles, with the place
-# of the case.  The slots inside the pending span are made for both places,
-# each writing the value held, which is right whichever way the other place
-# turns it.  The reset before the request is placed for the first place, and
-# it stays before the request when the frame comes one edge later.  The reset
-# after the performing edge is placed for the second place, and it stays
-# after the write when the frame comes one edge earlier.  The testbench also
-# finds a frame's ring edge with a period of 11905 ps (longint'() of
-# 11904.5), so the writes keep to cycles where both periods give one edge.
+# The testbench sends the frames of a case run second (+then) at the same ring
+# edges as those of a case run first, so one placement serves both.  The first
+# four resets are placed against the request that the testbench gives.  The
+# last four are placed against a request one ring edge (40 ns) later, so in
+# the testbench they fall 18 to 42 ns after the performing edge.  The three
+# inside the later pending span carry the value held, and the last write is
+# performed before its reset.  The model lands that write at the later
+# performing edge, and the check below holds the outputs equal at the earlier
+# one.  The testbench finds a frame's ring edge with a period of 11905 ps
+# (longint'() of 11904.5), so the writes keep to cycles where both periods
+# give one edge.
 PENDING_SEED = 1515
 PENDING_BRANCH = 1
 PENDING_WORD = (10, 0)
@@ -1810,8 +1828,8 @@ BENCH_PERIOD_PS = SYM_PERIOD_PS + 1
 
 
 def late_request(cycle, late):
-    """Request of a write frame sent for `cycle`, `late` ring edges after the
-    edge that the ring timing gives (1 in a case run second)."""
+    """Request of a write frame sent for `cycle`, taken `late` ring edges after
+    the edge that the testbench gives."""
     return ring_time(ring_edge_after(cycle) + 3 + late)
 
 
@@ -1829,10 +1847,10 @@ def late_clearance(cycle, late):
 
 
 def pending_slot(timing, cycle, late):
-    """Ring reset cycle for a write frame sent for `cycle` and placed for a
-    case run first (late 0) or second (late 1), or None when the clock phases
-    leave less than PIN_MARGIN_PS around the request or the testbench would
-    send the frame at another edge."""
+    """Ring reset cycle for a write frame sent for `cycle` and placed against
+    the testbench's request (late 0) or one ring edge later (late 1), or None
+    when the clock phases leave less than PIN_MARGIN_PS around the request or
+    the testbench would send the frame at another edge."""
     if ring_edge_after(cycle, BENCH_PERIOD_PS) != ring_edge_after(cycle):
         return None
     request = late_request(cycle, late)
@@ -1880,15 +1898,15 @@ def ring_reset_write():
     case = Case("ring_reset_write", link,
                 "Four branches at 35 dB with independent phase noise (0.002 rad per symbol)."
                 "  A coefficient write of branch %d is followed by a ring-domain reset alone,"
-                " falling in each symbol cycle in which the write is pending on the symbol"
-                " side and in the cycles before and after, for the frame timing of a case"
-                " run first and of one run second (+then), which the testbench sends one"
-                " ring edge later.  The word keeps its value when the"
-                " reset comes before the request and takes the new one when it comes after"
-                " the performing edge.  Writes whose outcome the interface leaves open carry"
-                " the value already held.  After each reset the word is read back and the"
-                " next write, to another word, is performed and read back.  Word 0 of the"
-                " table, word 0 of branch 0 and CTRL are read at the end." % PENDING_BRANCH,
+                " falling before the request, in each symbol cycle in which the write is"
+                " pending on the symbol side, and after the performing edge, the same in a"
+                " case run first and in one run second (+then).  The word keeps its value"
+                " when the reset comes before the request and takes the new one when it"
+                " comes after the performing edge.  Writes whose outcome the interface"
+                " leaves open carry the value already held.  After each reset the word is"
+                " read back and the next write, to another word, is performed and read"
+                " back.  Word 0 of the table, word 0 of branch 0 and CTRL are read at the"
+                " end." % PENDING_BRANCH,
                 "I 3.3, I 4.1, I 6, 2.7")
     word = coef_address(PENDING_BRANCH, *PENDING_WORD)
     other = coef_address(PENDING_BRANCH, *NEXT_WORD)
@@ -1961,9 +1979,9 @@ def check_ring_reset_write(case, pins, outputs, read_values):
         other = simulate(variant, pins, POINTS)[1]
         return sum(1 for a, b in zip(outputs, other) if a != b)
 
-    # The write after the performing edge is placed for a case run second.
-    # Run first, the frame comes one ring edge earlier and the write lands at
-    # that earlier edge, which must leave the outputs as they are.
+    # The write after the performing edge is placed one ring edge late.  The
+    # testbench performs it at the earlier edge, which must leave the outputs
+    # as they are.
     for index, ev in enumerate(case.events):
         if ev["kind"] == KIND_WRITE and ev["outcome"] == "performed":
             variant = copy.copy(case)
@@ -1988,10 +2006,29 @@ def check_ring_reset_write(case, pins, outputs, read_values):
         if min(shown.values()) == 0:
             raise AssertionError("ring_reset_write: the outputs do not show the write at %d"
                                  % entry["cycle"])
-        rows.append(dict(entry, shown=shown,
-                         perform=late_perform(entry["cycle"], entry["late"]),
-                         other=late_perform(entry["cycle"], 1 - entry["late"])))
+        rows.append(dict(entry, shown=shown, perform=late_perform(entry["cycle"], 0),
+                         bench=bench_place(entry)))
     return rows
+
+
+def bench_place(entry):
+    """Where the reset falls against the testbench's request and symbol edges,
+    with n the first edge after the request."""
+    fall = pin_time(entry["reset"])
+    request = late_request(entry["cycle"], 0)
+    n = late_perform(entry["cycle"], 0) - 2
+    marks = (request, sym_rise(n), sym_rise(n + 1), sym_rise(n + 2))
+    place = sum(1 for mark in marks if fall > mark)
+    if entry["outcome"] == "performed" and place < 4:
+        raise AssertionError("ring_reset_write: the reset at %d falls before the write at %d"
+                             " is performed" % (entry["reset"], entry["cycle"]))
+    if entry["outcome"] == "lost" and place > 0:
+        raise AssertionError("ring_reset_write: the reset at %d falls after the request of"
+                             " the write at %d" % (entry["reset"], entry["cycle"]))
+    if place == 4:
+        return "%.1f ns after n + 2" % ((fall - marks[3]) / 1000.0)
+    return ("before the request", "between the request and n", "between n and n + 1",
+            "between n + 1 and n + 2")[place]
 
 
 # ---------------------------------------------------------------------------
@@ -2809,7 +2846,7 @@ def reenable_section(entry):
     return lines
 
 
-NUMBER_WORDS = {5: "five", 6: "six", 7: "seven", 8: "eight", 9: "nine", 10: "ten"}
+NUMBER_WORDS = {4: "four", 5: "five", 6: "six", 7: "seven", 8: "eight", 9: "nine", 10: "ten"}
 
 
 def pending_section(entry):
@@ -2821,28 +2858,30 @@ def pending_section(entry):
         " symbol side from the ring edge that samples its status word, where the node"
         " raises the request, up to the third symbol edge after the request, which"
         " performs it (interface, section 3.3).  With n the first symbol edge after the"
-        " request, the reset pin falls before the request, between the request and n,"
-        " between n and n + 1, between n + 1 and the performing edge n + 2, and just after"
-        " that edge.  Every fall keeps %.0f ns from the ring edges, every release %.0f ns,"
-        " and every request keeps %.0f ns from the symbol edges in the place of the run"
-        " that it is made for."
+        " request, the first four resets fall before the request, between the request"
+        " and n, between n and n + 1, and between n + 1 and the performing edge n + 2."
+        "  Every fall keeps %.0f ns from the ring edges, every release %.0f ns, and the"
+        " request that each reset is placed against keeps %.0f ns from the symbol edges."
         % (tap, point, PENDING_BRANCH, NUMBER_WORDS[len(rows)], PIN_MARGIN_PS / 1000.0,
            EDGE_MARGIN_PS / 1000.0, PIN_MARGIN_PS / 1000.0))
+    performed = [row for row in rows if row["outcome"] == "performed"]
+    nearest = min(pin_time(row["reset"]) - sym_rise(row["perform"]) for row in rows
+                  if pin_time(row["reset"]) > sym_rise(row["perform"]))
     lines += _para(
-        "The testbench sends the frames of a case run second in a bench run (+then) one"
-        " ring edge, 40 ns, later than those of a case run first, while the resets keep"
-        " their symbol cycles, so the case holds in both places.  The three resets inside"
-        " the pending span are made once for each place and their writes carry the value"
-        " held, so that in the other place, where the reset falls before the request or"
-        " after the performing edge, the table keeps its value too.  The reset before the"
-        " request is made for the first place and stays before it when the frame comes one"
-        " edge later.  The reset after the performing edge is made for the second place"
-        " and stays after the write when the frame comes one edge earlier, whose"
-        " performing edge is then %s symbol cycles sooner and leaves the outputs as they"
-        " are.  Every write frame lies where the testbench's ring edge, found with a period"
-        " of %d ps, is the one that the generator gives."
-        % (", ".join(str(row["perform"] - row["other"]) for row in rows
-                     if row["outcome"] == "performed"), BENCH_PERIOD_PS))
+        "The testbench sends the frames of a case run second in a bench run (+then) at"
+        " the same ring edges as those of a case run first, so the case has the same"
+        " timing in both places.  The last %s resets are placed against a request one"
+        " ring edge, 40 ns, later than the testbench gives, so they fall after the"
+        " performing edge.  Those inside the later pending span carry the value held."
+        "  The last write is performed, and the model lands it at the later performing"
+        " edge, %s symbol cycles after the testbench's, where the outputs are the same."
+        "  The nearest of the four falls %.1f ns after the performing edge, so no reset"
+        " falls in the symbol cycle just after it.  Every write frame lies where the"
+        " testbench's ring edge, found with a period of %d ps, is the one that the"
+        " generator gives."
+        % (NUMBER_WORDS[sum(1 for row in rows if row["late"])],
+           ", ".join(str(late_perform(row["cycle"], 1) - row["perform"]) for row in performed),
+           nearest / 1000.0, BENCH_PERIOD_PS))
     lines += _para(
         "A reset before the request loses the frame (interface, section 6), so the word"
         " keeps its value.  A reset after the performing edge comes after the write, and"
@@ -2852,31 +2891,31 @@ def pending_section(entry):
         " performed goes to the word that its frame names.  These writes carry the value"
         " that the word already holds, so both outcomes leave the same table.  Every"
         " write of the %s carries flags[1], because its answer is lost, and the model"
-        " lands the one after the performing edge at that edge.  After each reset the word"
+        " lands the performed one at an exact edge.  After each reset the word"
         " is read back, a write to coefficient %d of point %d follows as the next write,"
         " and that word is read back too.  Word 0 of the table, word 0 of branch 0 and"
         " CTRL are read at the end.  The resets are listed in the following table, with"
         " the outputs that differ in a model run with the other outcome of a certain"
-        " write, or with an open write landing in word 0 of the table or in CTRL, and the"
-        " edge that performs the write when the case runs in the other place."
+        " write, or with an open write landing in word 0 of the table or in CTRL, and"
+        " where the reset falls against the testbench's request and symbol edges."
         % (NUMBER_WORDS[len(rows)], NEXT_WORD[1], NEXT_WORD[0]))
     names = {"before": "before the request", "request": "between the request and n",
              "first": "between n and n + 1", "second": "between n + 1 and n + 2",
              "after": "just after n + 2"}
     outcomes = {"lost": "not performed", "open": "open, value held",
                 "performed": "performed"}
-    places = {0: "first", 1: "second"}
+    places = {0: "request", 1: "request + 40 ns"}
     table = []
     for row in rows:
         shown = ", ".join("%s: %d" % item for item in row["shown"].items())
         table.append((names[row["timing"]], places[row["late"]], row["cycle"], row["perform"],
                       row["reset"], row["length"], "0x%04x" % row["data"],
-                      outcomes[row["outcome"]], shown, row["other"]))
-    lines += _list_table(("Reset falls", "Made for", "Write cycle", "Performing edge",
+                      outcomes[row["outcome"]], shown, row["bench"]))
+    lines += _list_table(("Reset placed", "Against", "Write cycle", "Performing edge",
                           "Reset cycle", "Length", "Value", "Outcome",
-                          "Outputs that differ, with the write", "Edge in the other place"),
+                          "Outputs that differ, with the write", "In the testbench"),
                          table,
-                         (14, 7, 7, 9, 7, 6, 7, 11, 14, 9))
+                         (14, 7, 7, 9, 7, 6, 7, 11, 14, 11))
     return lines
 
 
@@ -2958,8 +2997,9 @@ def write_readme(directory, facts):
             "The bench runs rejoin_good in the run of rejoin_weak (plusargs +case=rejoin_weak"
             " +then=rejoin_good).  After rejoin_weak the testbench waits for a symbol cycle"
             " that is a multiple of %d, where the two clocks have the phases of time 0 again,"
-            " and starts rejoin_good there with the power-on resets of both domains."
-            % PHASE_REPEAT)
+            " and starts rejoin_good there with the power-on resets of both domains.  A case"
+            " run second gets the clock phases and ring edges that it would have as the"
+            " first case, and the clk_sym period of +period_ns." % PHASE_REPEAT)
     if "frame_stretch" in facts or "frame_shorten" in facts:
         lines += _para(
             "In the same way frame_stretch runs after no_branch and frame_shorten after"
@@ -2970,7 +3010,9 @@ def write_readme(directory, facts):
             "The case %s is made for a symbol clock of %.3f ns, which its events.hex"
             " carries as a kind 6 line at cycle 0 (the period in picoseconds, address"
             " field high and data field low).  The testbench runs it at that period"
-            " whatever +period_ns says." % (n, facts[n]["case"].period_ps / 1000.0))
+            " whatever +period_ns says.  It can run only as the first case of a run,"
+            " because the testbench stops a second case that needs another clock."
+            % (n, facts[n]["case"].period_ps / 1000.0))
 
     work = facts.get("workload")
     if work:
@@ -3113,19 +3155,22 @@ def write_readme(directory, facts):
         " leave with ring_out_valid low.  Had the node acted on it, every branch would"
         " be disabled.")
     if "ring_slow" in facts:
-        low, high = facts["ring_slow"]["margins"]
+        (low, high), (crossed_low, crossed_high) = facts["ring_slow"]["margins"]
         lines += _para(
             "The node must have sampled the acknowledge of a request by the fourth ring"
             " edge after the request, and the symbol side performs the access at its"
-            " third edge after the request.  In ring_slow, at %.0f ns, the symbol edge that"
-            " performs each access comes %.0f to %.0f ns before that ring edge, the least"
-            " for the first write of the pair, which the generator places at the phase with"
-            " the least time.  The status word of a frame right behind arrives at that same"
-            " ring edge, after the access, so the frame cannot disturb it.  The interface"
-            " (section 3.3) bounds the symbol clock there: three symbol periods must be"
-            " shorter than four ring periods, so under %.1f ns."
-            % (SLOW_PERIOD_PS / 1000.0, low / 1000.0, high / 1000.0,
-               4 * RING_PERIOD_PS / 3000.0))
+            " third edge after the request.  The interface (section 3.3) bounds the"
+            " symbol clock there: three symbol periods and the two crossings, each"
+            " bounded to %.3f ns, must be shorter than four ring periods, so clk_sym"
+            " must run at 22.1 MHz or more.  In ring_slow, at %.0f ns, the symbol edge"
+            " that performs each access comes %.1f to %.1f ns before that ring edge, the"
+            " least for the first write of the pair, which the generator places at the"
+            " phase with the least time.  With both crossings at their bound the"
+            " acknowledge still arrives %.1f to %.1f ns before it.  The status word of a"
+            " frame right behind arrives at that same ring edge, after the access, so"
+            " the frame cannot disturb it."
+            % (CROSSING_PS / 1000.0, SLOW_PERIOD_PS / 1000.0, low / 1000.0, high / 1000.0,
+               crossed_low / 1000.0, crossed_high / 1000.0))
 
     section = 5
     settle_at = None

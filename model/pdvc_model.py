@@ -61,9 +61,10 @@ ZERO_OUTPUT = (0, 0, 0, 0, 0)
 #     T_k.  The three shifts after reset that replay the reset and the two
 #     boundaries before it are not made, because every entry that they would
 #     fill leaves the window before any interval can be included.
-#  5  MISSED, STATUS.MEASURED, good and valid change at T + 5, or at the next
+#  5  STATUS.MEASURED, good and valid change at T + 5, or at the next
 #     boundary when it comes at T + 4 or earlier, and the lock bit of the
-#     newest group is taken there.
+#     newest group is taken there.  MISSED takes the miss one edge later,
+#     where it wins over a clear performed at that edge.
 #  6  The wrong-angle clear fires at every bad group that follows a bad group
 #     (CLEAR_SECOND_ONLY fires once per run).  A group with no branch
 #     included is not bad.
@@ -204,6 +205,7 @@ class PdvcModel:
         self.cpe_reg = RESET_CPE
         self.lms = RESET_LMS
         self.missed = 0
+        self.miss_pending = 0
         self.coef = [linear_table(self.points) for _ in range(4)]
 
         self.in_pilot = zero4
@@ -834,12 +836,14 @@ class PdvcModel:
         self.steady = new_steady
         self.pending = pending
         self.settle = new_settle
-        self.missed |= new_miss
+        miss = self.miss_pending
+        self.miss_pending = new_miss
+        self.missed |= miss
 
         if not READ_BEFORE_EDGE:
             read_data = [self.read(a) for a in reads]
         for addr, data in writes:
-            self._write(addr, data, new_miss)
+            self._write(addr, data, miss)
         return new_out, read_data
 
     def _grade(self, error, ref_error, refs):
