@@ -68,3 +68,26 @@ pdvc23,setup_slack_ns,0.363146
 pdvc23,synth_cells,57378
 pdvc23,timed_endpoints,48343
 pdvc23,wire_length_um,4.15583e+06
+pdvc24,bench_cpe_loop_cycles,11
+pdvc24,bench_latency_cycles,288
+pdvc24,bench_lms_loop_cycles,5
+pdvc24,bench_rejoin_errors,15
+pdvc24,bench_rejoin_ser_percent,0.129
+pdvc24,bench_rejoin_steady_errors,10
+pdvc24,bench_rejoin_weight_min_ratio,0.7514
+pdvc24,bench_throughput_mbd,84.005
+pdvc24,cell_area_um2,722417
+pdvc24,cells_and_tree_power_mw,52.6892
+pdvc24,core_area_um2,5.01047e+06
+pdvc24,die_area_um2,5.11098e+06
+pdvc24,die_aspect,1.4984
+pdvc24,excepted_endpoints,26198
+pdvc24,exceptions,22
+pdvc24,hold_slack_ns,0.12708
+pdvc24,max_delays_ns,31.904
+pdvc24,period_ns,11.904
+pdvc24,power_mw,121.828
+pdvc24,setup_slack_ns,0.357571
+pdvc24,synth_cells,57394
+pdvc24,timed_endpoints,48532
+pdvc24,wire_length_um,4.07793e+06
