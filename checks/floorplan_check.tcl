@@ -388,7 +388,8 @@ proc single_input {inst} {
 }
 
 # Net of the first driver behind any buffers and an even number of
-# inverters, which repair may have put on a chain's links.
+# inverters, which repair may have put on a chain's links. A bufinv
+# inverts, though its name begins as a buffer's.
 proc source_net {net} {
   set start $net
   set inversions 0
@@ -399,7 +400,7 @@ proc source_net {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(inv|clkinv)_} $master]} {
+    if {[regexp {__(inv|clkinv|bufinv)_} $master]} {
       incr inversions
     } elseif {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
       break
