@@ -54,21 +54,45 @@ Release  Commit               Content                                       Sign
                               pins all carry a contact and a met1 stub,     with the release bars (30 checks, record
                               within 200 um (full) and 80 um (logic) of     25 of 25)
                               every cell on the final layout
+2.4      ``4657f62``          2.0's RTL with the window's group check and   SIGNOFF PASS in run 29 (29 checks); not
+                                                                            released, one own check item fails
+                              the decision of a group cut short by a
+                              frame switch, laid out anew with release
+                              2.3's flow
 =======  ===================  ============================================  ============================================
 
-Release 2.3 is the signed-off release. Its figures are those of runs 27 and
-28 (runs directory); the sections below give release 2.1's unless they name
-release 2.3. It was built and signed off with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` in a clean clone of ``bace172``, whose figures form
-commit ``6c1a38f``, which changes no input of the build, and ``signoff run
---release`` there on the same build gave SIGNOFF PASS with the release bars.
+Release 2.4 is not released. Its RTL differs from release 2.0's in
+the frame unit, the pilot estimator and the interpolators: every pilot phase
+carries its group's number into the window, which takes an entry as valid
+only for the group that its shift expects, and a group whose interval a
+frame switch cuts to four symbols or fewer is decided as measured by no
+branch (Pabna-DVC block specification, sections 2.4, 2.6 and 2.7). Its ports,
+registers and timing are release 2.3's. It is laid out with release 2.3's
+flow and spares, and its ECO stage repairs setup up to 0.35 ns at ss. Its
+figures are those of run 29 (runs directory); the sections below give release
+2.1's unless they name release 2.3 or 2.4. It was built and signed off with
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+``a26e12c``, whose figures form commit ``4657f62``, which changes no input of
+the build. The sign-off command passed, and every check of the project's own
+passed but the floorplan check's spare reach item, which fails for one hold
+buffer of the clock stage 201.0 um from the nearest full cluster against
+200 um (section 13). Release 2.3 remains the last signed-off release.
+
+Release 2.3, the last signed-off release, lays release 2.0's RTL out again
+with spares whose pins all carry a contact (section 15.7). Its figures are
+those of runs 27 and 28. It was built and signed off with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of ``bace172``, whose
+figures form commit ``6c1a38f``.
 
 Release 2.2 is the first change made from release 2.1's spare cells (section
 15.6). It keeps every cell, the clock tree, the scan chains, the pins and the
 grid of release 2.1, and its function differs only when a joining branch
 settles beside a single staying branch (Pabna-DVC block specification,
-section 2.9). ``make change-signoff`` rebuilds release 2.1 from its sources
-and applies the change, and ``make change-views`` writes its hand-off views.
+section 2.9). At commit ``420e4ec``, ``make change-signoff`` rebuilds release
+2.1 from its sources and applies the change, and ``make change-views`` writes
+its hand-off views. Its patch, plans and scripts stay in the tree but are
+outside release 2.4's build and CI, as is the trial of the change on release
+2.3 (``make trial-signoff`` at the same commit, run 28).
 Its timing, power and drop equal release 2.1's but for the changed paths,
 whose worst setup slack at ss is +0.066 ns, and its figures are those of run
 24.
@@ -111,9 +135,15 @@ gives.
 =======  ===========  ==========================  ==============================================
 Release  Commit       Command                     Note
 =======  ===========  ==========================  ==============================================
+2.4      ``4657f62``  ``make signoff``            rebuilds and signs off release 2.4 at the
+                                                  default of 8 threads, and ``make views``
+                                                  writes its hand-off views
 2.3      ``6c1a38f``  ``make signoff``            rebuilds and signs off release 2.3 at the
                                                   default of 8 threads, and ``make views``
                                                   writes its hand-off views
+2.2      ``420e4ec``  ``make change-signoff``     builds release 2.1, applies the change and
+                                                  signs it off; ``make trial-signoff`` runs the
+                                                  change on release 2.3
 2.1      ``10d1c2a``  ``make signoff``            rebuilds and signs off release 2.1 at the
                                                   default of 8 threads, on which its clock tree
                                                   depends
@@ -673,6 +703,16 @@ often and draw more power than section 9 gives.
 
 13 Sign-off state
 =================
+
+Release 2.4 gave SIGNOFF PASS in modes ``func`` and ``shift`` (run 29), from
+``make signoff`` in a clean clone beside the locked limits, with 29 checks
+passed; frozen, rebuilt, levels, faults and record did not apply. Of the
+project's own checks the clock check, the scan shift through all nine
+chains, the four-state reset check, the size variants and the planted spare
+faults passed. The floorplan check on the final layout failed its spare
+reach item for one cell, ``hold7054``, and its scan chain items until the
+check took a ``bufinv`` for an inverter; it stands in ``tb/pending``, so
+release 2.4 is not released.
 
 Release 2.1 gave SIGNOFF PASS in modes ``func`` and ``shift`` (run 20), from
 ``make signoff`` in a clean clone beside the locked limits, with 29 checks

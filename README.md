@@ -7,33 +7,41 @@ interpolates a phase track per branch, derotates the delayed symbols and
 combines them with real LMS weights under a decision-directed common-phase
 loop. One combined 4096-QAM symbol leaves per clock toward the LDPC decoder
 (84 MBd). The block is one flat level, `pdvc`, in sky130hd at 84 MHz (ss,
-1.60 V, 100 C), with 57,386 cells after synthesis and eight 1 KB SRAMs.
+1.60 V, 100 C), with 57,402 cells after synthesis and eight 1 KB SRAMs.
 
 ![Routed layout](doc/pdvc_layout.png)
 
 ## Release
 
-**Release 2.3: commit `6c1a38f`,** the signed-off release. It lays
+**Release 2.4: commit `4657f62`, not released.** It repairs the window of
+the phase interpolators where a frame switch stretches or shortens an
+interval: every pilot phase carries its group's number into the window,
+which takes an entry as valid only for the group that its shift expects, and
+a group whose interval a switch cuts to four symbols or fewer is decided as
+measured by no branch (specification, sections 2.4, 2.6 and 2.7). Release
+2.3 left such intervals included with an earlier group's phase; the cases
+`frame_stretch` and `frame_shorten` fail on it and pass on release 2.4. The
+RTL is laid out anew with release 2.3's flow, and the ECO stage now repairs
+setup up to 0.35 ns at ss. From a clean clone of `a26e12c` beside the locked
+limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
+(29 checks), and every own check passed but the floorplan check's spare reach
+item: one hold buffer of the clock stage, 153 um inside an SRAM channel's
+mouth, lies 201.0 um from the nearest full spare cluster against 200 um
+(run 29; open items). Release 2.4 is therefore not released, and the README
+says so until that item passes. `make signoff` builds it into
+`build/pdvc24/`, and `make views` passed its LEF check (13 of 13) and model
+comparison (24 of 24 at ss and ff).
+
+**Release 2.3: commit `6c1a38f`,** the last signed-off release. It lays
 release 2.0's RTL (frozen at `134a124`) out again with spares that a
-metal-only change reaches on met1 to met4 alone: 87 full clusters of the
-larger kinds within 200 um of every cell and 509 logic clusters of an
-`inv_2`, two `nand2_1` and a `nor2_1` within 80 um (2,939 cells, 2.66 % of
-the other standard cells with their ties), judged on the final layout, and
-every spare output on a net of its own with a contact and a met1 stub
-(integration notes, section 15.7; run 27). Its route stage estimates wires
-from the slow corner's extraction rules, which halved the repair on the
-global routes and brought the final utilization from 47.00 % to 46.17 %
-(run 28). Against release 2.1 it also draws 1.31 mW less (122.15 mW) and
-keeps +0.363 ns of setup at ss (2.1: +0.664 ns). From a clean clone beside
-the locked limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave
-SIGNOFF PASS (29 checks) with every own check passing, and `signoff run
---release` gave SIGNOFF PASS (30 checks, record 25 of 25); `make views`
-passed its LEF check and model comparison (run 28). `make signoff` builds it
-(`RELEASE=2.3`, the default, into `build/pdvc23/`). Release 2.2's change
-made on it as a trial passes the sign-off's frozen check with li1 and mcon
-held (11 of 11 items); with the best of four plans its setup at ss is
--1.042 ns, 12 pins break the slew limit, and its held route leaves one met2
-short and an antenna (run 28; open items).
+metal-only change reaches on met1 to met4 alone (integration notes, section
+15.7; runs 27 and 28). It gave SIGNOFF PASS (29 checks) with every own check
+passing and SIGNOFF PASS with the release bars (30 checks, record 25 of 25),
+and it is rebuilt by `make signoff` at its commit. It holds the window fault
+that release 2.4 repairs: an interval next to a frame switch that stretches it
+or cuts it to 2 to 7 symbols can leave with reliability instead of as
+erasures. Release 2.2's change made on it as a trial passes the frozen check
+with li1 and mcon held, but misses setup at ss by 1.042 ns (run 28).
 
 **Release 2.2: commit `f03345b`, not signed off.** It is release
 2.1's final layout with the first change made from its spare cells: while a
@@ -41,8 +49,9 @@ single branch stays, the settle raises a joiner's grades 2 and 3 by one step
 (specification, section 2.9; design review, finding F1). 31 spares of three
 clusters are wired in on the metal layers, and no cell is added, removed,
 sized or moved (integration notes, section 15.6). Release 2.1's RTL and
-scripts stay as they are: `make change-signoff` rebuilds release 2.1, applies
-the patch and the plan in `eco/` and runs the change's sign-off and checks.
+scripts stay as they are: `make change-signoff` at commit `420e4ec` rebuilds
+release 2.1, applies the patch and the plan in `eco/` and runs the change's
+sign-off and checks.
 In run 24, from a clean clone beside the locked limits, the sign-off ended
 SIGNOFF OPEN, with every check passing but three listed items (frozen li1
 and mcon, and the setup goal), and `signoff run --release` failed on them,
@@ -56,7 +65,7 @@ for metal-only changes (2,039 cells, 17,141 um2, 2.26 % of the
 standard-cell area) and a clock tree with 0.413 ns of unscheduled skew. It
 gave SIGNOFF PASS in run 20 from a clean clone beside the locked limits, and
 SIGNOFF PASS with the release bars (30 checks, record 25 of 25), and stays
-rebuildable by `make signoff`.
+rebuildable by `make signoff` at its commit.
 
 Release 2.0 (commit `63ceba1`, clock gating on release 1.1's function) and
 the earlier releases, their sign-off and how to rebuild them are given in the
@@ -64,28 +73,28 @@ integration notes, section 1.
 
 ## Targets and results
 
-Release 2.3 against release 2.1: release 2.3 from the clean clone's
-sign-off and own checks of run 28 (the clock check on sign-off's
-parasitics), release 2.1 from run 20's.
+Release 2.4 against release 2.3: release 2.4 from the clean clone's
+sign-off and own checks of run 29 (the clock check on sign-off's
+parasitics), release 2.3 from run 28's.
 
-| Target (specification) | Limit or goal | Release 2.3 (run 28) | Release 2.1 (run 20) | Result 2.3 |
+| Target (specification) | Limit or goal | Release 2.4 (run 29) | Release 2.3 (run 28) | Result 2.4 |
 |---|---|---|---|---|
-| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 122.15 mW | 123.46 mW | met |
-| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 53.01 mW | 54.32 mW | met |
+| Inclusion across frame switches (2.4, 2.7) | an interval whose four groups are not all valid leaves as erasures | `frame_stretch` (177 symbols) and `frame_shorten` (5 and 4 symbols) pass | both fail (334 and 723 mismatches) | met |
+| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 121.83 mW | 122.15 mW | met |
+| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 52.69 mW | 53.01 mW | met |
 | Throughput, latency, loops (bench workload) | at least 84.0 MBd; at most 290, 12 and 8 cycles | 84.005 MBd; 288, 11 and 5 cycles | same | met |
-| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.363 ns / +0.722 ns | +0.664 ns / +0.948 ns | met |
-| Hold at ss, tt and ff, both modes | slack at least 0; goal +0.10 ns at ff | +0.120 ns (ff, func, removal), +0.143 ns (ff, shift) | +0.120 ns, +0.134 ns | met |
-| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.463 ns (clock check); sign-off's `clock_skew_ns` 0.441 ns | 0.413 ns; 0.394 ns | met |
-| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.239 to +0.309 ns | 8 of 8, +0.193 to +0.309 ns | met |
-| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.382 ns (an SRAM pin) | 3.220 ns | met |
-| Hold buffers | under 8 % of cell area | 0.41 % | 0.46 % | met |
-| Outline | 1.5:1, long side east-west, 46 %; the project's check at most 47 % | unchanged, 46.17 % | 46.70 % | met |
-| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.328 % VDD, 0.342 % VSS | same | met |
+| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.358 ns / +0.559 ns | +0.363 ns / +0.722 ns | met |
+| Hold at ss, tt and ff, both modes | slack at least 0; goal +0.10 ns at ff | +0.127 ns (ff, func), +0.141 ns (ff, shift) | +0.120 ns, +0.143 ns | met |
+| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.401 ns (clock check); sign-off's `clock_skew_ns` 0.382 ns | 0.463 ns; 0.441 ns | met |
+| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.236 to +0.283 ns | 8 of 8, +0.239 to +0.309 ns | met |
+| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.240 ns (an SRAM pin) | 3.382 ns | met |
+| Hold buffers | under 8 % of cell area | 0.51 % | 0.41 % | met |
+| Outline | 1.5:1, long side east-west, 46 %; the project's check at most 47 % | unchanged, 45.98 % | 46.17 % | met |
+| Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.341 % | 0.342 % | met |
 | DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | same | met |
-| Clock slew (sign-off's limit) | at most 150 ps at tt | 145.4 ps | 141.6 ps | met |
-| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.66 % with ties; 0 cells beyond 200 um of a full cluster or 80 um of a logic cluster; 104 SRAM channel cells beyond 200 um (up to 443 um) | 2.26 %; 6 cells beyond 150 um on the final layout | met |
-| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,707 of 8,707 pins | outputs without contacts | met |
-| Metal-only change (trial of release 2.2's change) | li1 and mcon held; timing goals | frozen 11 of 11; setup -1.042 ns at ss, 12 slew pins, held route 1 fault and 1 antenna (best of four plans) | 46 contacts changed | frozen met; timing missed, listed |
+| Clock slew (sign-off's limit) | at most 150 ps at tt | 143.6 ps | 145.4 ps | met |
+| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.72 % with ties; 1 cell 201.0 um from a full cluster (limit 200 um), 0 beyond 80 um of a logic cluster | 2.66 %; 0 beyond | reach missed by one cell, listed |
+| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,785 of 8,785 pins | 8,707 of 8,707 | met |
 
 The figures of release 2.2 come from run 24 (runs directory): the sign-off
 command's whole run on the changed layout of the clean clone and the
@@ -133,12 +142,13 @@ GDS, runs the whole sign-off and the project's own checks (clock and skew
 plan, floorplan and scan, scan shift through every chain, four-state reset
 check, size variants), and `make views` then writes the hand-off views and
 checks the abstract and the timing models (integration notes, section 2).
-`make change-signoff` does the same for release 2.2: it builds release 2.1,
-applies the change on its final layout and runs the change's sign-off
-(`signoff/pdvc22.toml`) and checks, and `make change-views` writes its
-hand-off views; CI also runs the change's bench (`make change-bench`).
-`make picture` and `make spare-map` redraw the layout picture and the map of
-the spare clusters. `make` keeps a database per stage in `build/pdvc/`,
+Release 2.2's metal-only change and its trial on release 2.3 are outside the
+build and CI: their patch, plans and scripts (`eco/`, `flow/metal_eco.tcl`,
+the held route's scripts and `signoff/pdvc22*.toml`, `signoff/pdvc23t.toml`)
+run at commit `420e4ec`, with `make change-signoff` and `make
+trial-signoff`. `make picture` and `make spare-map` redraw the layout
+picture and the map of the spare clusters. `make` keeps a database per stage
+in `build/pdvc24/`,
 redoes a stage only when the content of its inputs changes, and runs at 8
 threads, since the clock trees depend on the thread count.
 
@@ -152,7 +162,18 @@ under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-* The trial of release 2.2's change on release 2.3 passes the frozen check
+* Release 2.4 is not released. Its floorplan check on the final layout
+  fails the spare reach item for one cell: `hold7054`, a hold buffer of the
+  clock stage on `u_intake2.bank_addr_b[4]`, stands 153 um inside the mouth
+  of SRAM channel 2a-2b, 201.0 um from the farthest kind of the nearest full
+  cluster against 200 um (`tb/pending`; run 29). The spare planner serves no
+  bin inside a channel, while the check holds channel cells within 155 um of
+  the mouth to the reach. Neither fix (the planner serving those bins, or the
+  ECO stage moving such a cell toward its cluster) was run, and the release
+  run of `4657f62` on the same build is reported in run 29 only if it ended.
+  Release 2.3, the last signed-off release, keeps the window fault.
+* The trial of release 2.2's change on release 2.3 (not tried on release
+  2.4) passes the frozen check
   (li1 and mcon held), but with the best of four plans its setup at ss is
   -1.042 ns against the limit of 0 and the 0.30 ns goal, 12 pins break the
   slew limit and 2 their capacitance, and its held route leaves one met2
@@ -161,9 +182,10 @@ under `$PDK_ROOT`.
   80 um, need 21 gates, and the two logic clusters within 50 um of it hold
   eight, so the rest stand 60 to 125 um away (run 28; integration notes,
   section 15.7). No metal-only change has been released on release 2.3.
-* Release 2.3's setup margin at ss is +0.363 ns against the +0.30 ns goal
-  (release 2.1: +0.664 ns): the route stage's repair, which now estimates
-  wires as extraction does, stops nearer its own 0.05 ns margin (run 28).
+* Release 2.4's setup margin at ss is +0.358 ns against the +0.30 ns goal,
+  reached by the ECO stage's repair up to 0.35 ns (routed: +0.275 ns). The
+  worst paths run from `u_frame.ipos[6]`, the near-phase select of the four
+  interpolators, into their 16-bit differences (run 29).
 * The clock tree builder makes some trees 0.4 to 0.5 ns late when the 17
   leaf nets are built in one call; built one net a call they come in line,
   but one SRAM offset then falls out of its plan, so the clock stage keeps
@@ -196,12 +218,25 @@ under `$PDK_ROOT`.
   releases; release 2.1 judged reach at placement. 213 cells deep in the
   SRAM channels lie up to 450 um away, because no cluster may stand in a
   channel (integration notes, section 15.3).
-* The testbench, which is locked, sends every frame of a case run second
-  (`+then`) one ring edge late, since it rounds its ring edge base up, and
-  finds frame edges with a period of 11905 ps; `ring_reset_write` is made to
-  hold in both places, but `reset_ring` and `ring_deadlock` fail when run
-  second. G3's disables of 1, 2, 143 and 321 cycles cannot be made at the
-  ports, and the case takes 40, 41, 144 and 322 (run 21).
+* The locked SRAM model sees the symbol reset only as a change of `csb0` or
+  `web0` between rising edges. A case run second after `loops`, which ends
+  with banks B of branches 2 and 3 closed at `csb0` = `web0` = 1, therefore
+  stops at its first edges with a clock-gate error, while every other case
+  passes second after five other first cases; `ring_slow`, which needs its
+  own clock, runs only first (verification plan, section 2.1). G3's disables
+  of 1, 2, 143 and 321 cycles cannot be made at the ports, and the case takes
+  40, 41, 144 and 322 (run 21).
+* `ring_reset_write` was placed for the earlier testbench, which sent a
+  second case's frames one ring edge late. It passes in both places, but its
+  last four resets now fall 17.9 to 41.7 ns after the performing edge, so no
+  reset lands in the symbol cycle right after a write is performed
+  (verification plan, section 5).
+* The frame-switch cases cover an interval stretched to 177 symbols and
+  intervals shortened to 5 and 4 symbols. Shortenings to 1, 2, 3, 6 and 7
+  symbols, other stretches, a CORDIC turn stopped for a later branch while an
+  earlier branch's turn is made, and STATUS.MEASURED after a 4-symbol
+  interval (0 for five cycles, inside the bench's landing tolerance) are not
+  run (verification plan, section 12).
 * The clock trees depend on the thread count, so the flow is pinned to 8
   threads.
 * The 45 spare clock gates and 191 spare flops have their clocks tied, so
@@ -210,8 +245,9 @@ under `$PDK_ROOT`.
 * Mutants 92 and 108 survive, as in releases 2.0 and 2.1: the control-logic
   draw is 18 of 20 and the all-modules draw 30 of 30. Mutant 108
   (`load_i3` of interpolator 0 never reset) shows at no output, and mutant 92
-  only with a symbol clock below the 18.75 MHz that the interface requires
-  (verification plan, section 7.2).
+  only with a symbol clock below 18.75 MHz in simulation, which gives the
+  crossings no delay, while the interface requires 22.1 MHz or more and
+  `ring_slow` runs at 45 ns (verification plan, section 7.2).
 * The SRAMs are timed and powered from a typical-only view with a 10 %
   derate, so the paths through them, the power and the IR drop are
   estimates.
