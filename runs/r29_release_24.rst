@@ -114,9 +114,12 @@ Step                       Result
 
 The release run, ``signoff run signoff/pdvc24.toml --release --out
 build/signoff/pdvc24.release -j 8``, was started in the same clone at commit
-``4657f62`` on the same build; its verdict is given in the README and the
-integration notes, section 13, when it ended before this record was
-committed, and not otherwise. The hand-off views were written by ``make
+``4657f62`` on the same build::
+
+    SIGNOFF PASS pdvc24: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off command's release bars therefore pass; the release waits only
+for the floorplan check's reach item. The hand-off views were written by ``make
 views THREADS=4`` in the development build, whose final DEF equals the
 clean clone's: the LEF check passed 13 of 13 items and the model comparison
 24 of 24 at ss and at ff. The chain items' mend was not shown failing on a
