@@ -270,9 +270,12 @@ set place(edge_reach)        60.0
 # reach of a drive-4 leg, and logic clusters of drive-1 and drive-2 gates
 # within 80 um, the reach that the area share allows (integration notes,
 # section 15.7). The sites are planned for a shorter reach, since legal
-# placement spreads a cluster over a few rows. Every spare output gets a
-# contact and a met1 stub in the route stage, so a later change reaches it
-# on met1 and above.
+# placement spreads a cluster over a few rows. Cells in an SRAM channel
+# within the reach less the mouth allowance of its mouth are served too,
+# from a site offered just outside the mouth (mouth_step beyond the macro
+# clearance), as the floorplan check holds them to the reach. Every spare
+# output gets a contact and a met1 stub in the route stage, so a later change
+# reaches it on met1 and above.
 set spare(prefix)           spare
 set spare(basic)            {inv_4 1 buf_4 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
                              mux2_1 1 sdfrtp_1 1}
@@ -288,6 +291,8 @@ set spare(bin)              10.0
 set spare(site_pitch)       20.0
 set spare(edge_clearance)   30.0
 set spare(macro_clearance)  25.0
+set spare(mouth_allowance)  45.0
+set spare(mouth_step)       1.0
 set spare(area_share)       0.025
 set spare(empty_area)       1.0
 set spare(stub_offset)      1.5

@@ -94,7 +94,12 @@ foreach blockage [$spare_block getBlockages] {
 
 # Release 2.3 judges reach on the final layout, where the clock tree, repair
 # and fill put cells where placement left none, so every bin where a cell
-# may stand is served, with a small area where it holds no cell yet.
+# may stand is served, with a small area where it holds no cell yet. Inside
+# a channel between SRAMs that holds for the bins within the reach, less the
+# mouth allowance, of the channel's mouth (the middle of its end toward the
+# core's middle), since the final layout's cells there are held to the reach
+# too; a site just outside each mouth is offered for them.
+set mouth_sites {}
 if {[info exists spare(logic)]} {
   set solid {}
   foreach inst [$spare_block getInsts] {
@@ -102,14 +107,25 @@ if {[info exists spare(logic)]} {
     set box [$inst getBBox]
     lappend solid [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
+  set channels {}
   foreach side [dict keys $rows] {
     set macros [lsort -real -index 0 [dict get $rows $side]]
     for {set index 1} {$index < [llength $macros]} {incr index} {
       lassign [lindex $macros [expr {$index - 1}]] - y0 x0 y1
       lassign [lindex $macros $index] x1
-      lappend solid [list $x0 $y0 $x1 $y1]
+      set mouth_x [expr {($x0 + $x1) / 2.0}]
+      if {$side eq "south"} {
+        set mouth_y $y1
+        set site_y [expr {$y1 + $spare(macro_clearance) + $spare(mouth_step)}]
+      } else {
+        set mouth_y $y0
+        set site_y [expr {$y0 - $spare(macro_clearance) - $spare(mouth_step)}]
+      }
+      lappend channels [list $x0 $y0 $x1 $y1 $mouth_x $mouth_y]
+      lappend mouth_sites [list $mouth_x $site_y]
     }
   }
+  set mouth_reach [expr {$spare(reach) - $spare(mouth_allowance)}]
   for {set i [expr {int($core_west / $bin)}]} {$i * $bin < $core_east} {incr i} {
     for {set j [expr {int($core_south / $bin)}]} {$j * $bin < $core_north} {incr j} {
       set x [expr {($i + 0.5) * $bin}]
@@ -118,6 +134,15 @@ if {[info exists spare(logic)]} {
       foreach box $solid {
         lassign $box x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+      }
+      foreach channel $channels {
+        lassign $channel x0 y0 x1 y1 mouth_x mouth_y
+        set near_x [expr {max($i * $bin, min($mouth_x, ($i + 1) * $bin))}]
+        set near_y [expr {max($j * $bin, min($mouth_y, ($j + 1) * $bin))}]
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
+            && hypot($near_x - $mouth_x, $near_y - $mouth_y) <= $mouth_reach} {
+          set inside 0
+        }
       }
       if {$inside} { continue }
       if {![info exists bin_area($i,$j)]} {
@@ -156,6 +181,10 @@ for {set x [expr {$core_west + $spare(edge_clearance)}]} {$x <= $core_east - $sp
   for {set y [expr {$core_south + $spare(edge_clearance)}]} {$y <= $core_north - $spare(edge_clearance)} {set y [expr {$y + $spare(site_pitch)}]} {
     if {[spare_site_allowed $x $y]} { lappend candidates [list $x $y] }
   }
+}
+foreach site $mouth_sites {
+  if {![spare_site_allowed {*}$site]} { error "spare site at channel mouth [format {%.1f %.1f} {*}$site] is not allowed" }
+  lappend candidates $site
 }
 
 proc spare_bins_within {x y reach} {
