@@ -416,6 +416,25 @@ spare-check-bad: $(BUILD)/final/pdvc.def $(BUILD)/place/scan_chains.txt
 	        echo "spare-check-bad: exit $$status, a fault was missed"; exit 1; \
 	    fi
 
+# The scan chain items must fail on a copy of the final layout whose chain 0 link inverts through one
+# bufinv, and pass chain 1, whose link goes through two.
+CHAIN_BAD     := $(BUILD)/final/chain_bad
+.PHONY: chain-check-bad
+chain-check-bad: $(BUILD)/final/pdvc.def $(BUILD)/place/scan_chains.txt
+	@mkdir -p $(CHAIN_BAD)
+	@$(PYTHON) checks/chain_bad_input.py $(BUILD)/final/pdvc.def $(BUILD)/place/scan_chains.txt \
+	    $(CHAIN_BAD)/pdvc.def > $(CHAIN_BAD)/edits.txt
+	@status=0; PDVC_CHECK_DEF=$(CHAIN_BAD)/pdvc.def $(STAGE_ENV) $(LAYOUT) checks/floorplan_check.tcl \
+	    > $(CHAIN_BAD)/check.log 2>&1 || status=$$?; \
+	    grep -E '^(FAIL|PASS)  scan chain [01] ' $(CHAIN_BAD)/check.log || true; \
+	    flop=$$(awk '$$1 == "inverting" { print $$3 }' $(CHAIN_BAD)/edits.txt); \
+	    if [ $$status -eq 1 ] && grep '^FAIL  scan chain 0 ' $(CHAIN_BAD)/check.log | grep -qF "SCD of $$flop not on" \
+	        && grep -q '^PASS  scan chain 1 ' $(CHAIN_BAD)/check.log; then \
+	        echo "chain-check-bad: the inverting link was found and the even one passed"; \
+	    else \
+	        echo "chain-check-bad: exit $$status, a fault was missed or the even link failed"; exit 1; \
+	    fi
+
 # The clock check takes the SPEF files of a sign-off run where CLOCK_SPEF_SS and CLOCK_SPEF_FF name
 # them, and otherwise an extraction of the final layout set up as sign-off's.
 CLOCK_SPEF_SS ?=
@@ -516,7 +535,7 @@ clock-check-signoff:
 	    CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
-SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check-final spare-check-bad xprop p-variants scan-shift
+SIGNOFF_STEPS  := signoff-run clock-check-signoff floorplan-check-final spare-check-bad chain-check-bad xprop p-variants scan-shift
 SIGNOFF_RECORD := build/signoff/steps.tsv
 
 .PHONY: signoff

@@ -761,6 +761,10 @@ Step                       Runs
 ``spare-check-bad``        the floorplan check on a copy of the final layout with one
                            spare contact taken out and one cell moved out of reach,
                            which must fail on both
+``chain-check-bad``        the floorplan check on a copy of the final layout with
+                           chain 0's sixth link through one ``bufinv_8`` and chain
+                           1's through two (``checks/chain_bad_input.py``), which
+                           must fail chain 0 and pass chain 1
 ``xprop``                  the four-state workload run of the RTL
 ``p-variants``             the workload run at 16 and 64 points
 ``scan-shift``             the scan shift run on the final layout
