@@ -121,6 +121,7 @@ if {[info exists spare(logic)]} {
         set mouth_y $y0
         set site_y [expr {$y0 - $spare(macro_clearance) - $spare(mouth_step)}]
       }
+      lappend solid [list $x0 $y0 $x1 $y1]
       lappend channels [list $x0 $y0 $x1 $y1 $mouth_x $mouth_y]
       lappend mouth_sites [list $mouth_x $site_y]
     }
