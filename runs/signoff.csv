@@ -76,18 +76,18 @@ pdvc24,bench_rejoin_ser_percent,0.129
 pdvc24,bench_rejoin_steady_errors,10
 pdvc24,bench_rejoin_weight_min_ratio,0.7514
 pdvc24,bench_throughput_mbd,84.005
-pdvc24,cell_area_um2,727969
-pdvc24,cells_and_tree_power_mw,53.1901
+pdvc24,cell_area_um2,725495
+pdvc24,cells_and_tree_power_mw,53.0803
 pdvc24,core_area_um2,5.01047e+06
 pdvc24,die_area_um2,5.11098e+06
 pdvc24,die_aspect,1.4984
-pdvc24,excepted_endpoints,26198
+pdvc24,excepted_endpoints,26194
 pdvc24,exceptions,22
-pdvc24,hold_slack_ns,0.128225
+pdvc24,hold_slack_ns,0.128706
 pdvc24,max_delays_ns,31.904
 pdvc24,period_ns,11.904
-pdvc24,power_mw,122.327
-pdvc24,setup_slack_ns,0.418988
+pdvc24,power_mw,122.22
+pdvc24,setup_slack_ns,0.475138
 pdvc24,synth_cells,57394
-pdvc24,timed_endpoints,48532
-pdvc24,wire_length_um,4.09577e+06
+pdvc24,timed_endpoints,48530
+pdvc24,wire_length_um,4.09358e+06
