@@ -438,8 +438,18 @@ have put cells where the placement had none. The logic sites are chosen by
 the same rule at a planned reach of 70 um. Each candidate's gain is kept and
 lowered as bins are covered, since a full scan of the candidates for every
 one of some 500 sites takes too long in Tcl. The figures of the development
-build are given in run 27. The settings that release 2.3 added or changed,
-which release 2.4 keeps, are listed in the following table.
+build are given in run 27.
+
+Release 2.4 also serves the bins of each SRAM channel that lie within 155 um
+of the channel's mouth (the middle of its end toward the core's middle), the
+200 um reach less the floorplan check's 45 um mouth allowance, since the
+check holds the final layout's cells there to the reach. A site 26 um
+outside each mouth, 1 um beyond the macro clearance, is offered for them, so
+every mouth gets a full cluster. Release 2.3's plan served no bin inside a
+channel, and in release 2.4's first layout a hold buffer 153 um inside a
+mouth stood 201.0 um from the nearest full cluster (runs 29 and 30).
+The settings that releases 2.3 and 2.4 added or changed are listed in the
+following table.
 
 =============================  =========  =================================================
 Setting                        Value      Use
@@ -453,7 +463,12 @@ Setting                        Value      Use
 ``spare(logic_plan)``          70 um      reach of a logic site in the plan
 ``spare(area_share)``          0.025      spare area over the placed logic, which the
                                           sets already exceed, so no added set is given
-``spare(empty_area)``          1.0        bins served: every bin off the SRAMs and channels
+``spare(empty_area)``          1.0        bins served: every bin off the SRAMs and channels,
+                                          and the channel bins near a mouth
+``spare(mouth_allowance)``     45 um      release 2.4: channel bins within the reach less
+                                          this of a mouth are served
+``spare(mouth_step)``          1 um       release 2.4: the mouth's site stands this far
+                                          beyond the macro clearance
 ``spare(stub_offset)``         1.5        its presence turns on the contacts and met1
                                           stubs that the route stage draws on every
                                           spare output

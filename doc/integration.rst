@@ -54,31 +54,31 @@ Release  Commit               Content                                       Sign
                               pins all carry a contact and a met1 stub,     with the release bars (30 checks, record
                               within 200 um (full) and 80 um (logic) of     25 of 25)
                               every cell on the final layout
-2.4      ``4657f62``          2.0's RTL with the window's group check and   SIGNOFF PASS in run 29 (29 checks); not
-                                                                            released, one own check item fails
-                              the decision of a group cut short by a
-                              frame switch, laid out anew with release
-                              2.3's flow
+2.4      ``600e73e``          2.0's RTL with the window's group check and   SIGNOFF PASS in run 30 (29 checks), and
+                              the decision of a group cut short by a        with the release bars (30 checks, record
+                              frame switch, laid out anew with release      25 of 25)
+                              2.3's flow and spares at the SRAM channels'
+                              mouths
 =======  ===================  ============================================  ============================================
 
-Release 2.4 is not released. Its RTL differs from release 2.0's in
+Release 2.4 is the signed-off release. Its RTL differs from release 2.0's in
 the frame unit, the pilot estimator and the interpolators: every pilot phase
 carries its group's number into the window, which takes an entry as valid
 only for the group that its shift expects, and a group whose interval a
 frame switch cuts to four symbols or fewer is decided as measured by no
 branch (Pabna-DVC block specification, sections 2.4, 2.6 and 2.7). Its ports,
 registers and timing are release 2.3's. It is laid out with release 2.3's
-flow and spares, and its ECO stage repairs setup up to 0.35 ns at ss. Its
-figures are those of run 29 (runs directory); the sections below give release
-2.1's unless they name release 2.3 or 2.4. It was built and signed off with
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
-``a26e12c``, whose figures form commit ``4657f62``, which changes no input of
-the build. The sign-off command passed, and every check of the project's own
-passed but the floorplan check's spare reach item, which fails for one hold
-buffer of the clock stage 201.0 um from the nearest full cluster against
-200 um (section 13). Release 2.3 remains the last signed-off release.
+flow, its ECO stage repairs setup up to 0.35 ns at ss, and its spare planner
+also serves the SRAM channels near their mouths (section 15.7). Its figures
+are those of run 30 (runs directory); the sections below give release 2.1's
+unless they name release 2.3 or 2.4. It was built and signed off with ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of ``27e56eb``,
+whose figures form commit ``600e73e``, which changes no input of the build.
+The sign-off command passed, every check of the project's own passed, and
+the release run on the same build gave SIGNOFF PASS (30 checks, record 25
+of 25).
 
-Release 2.3, the last signed-off release, lays release 2.0's RTL out again
+Release 2.3, signed off before release 2.4, lays release 2.0's RTL out again
 with spares whose pins all carry a contact (section 15.7). Its figures are
 those of runs 27 and 28. It was built and signed off with ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of ``bace172``, whose
@@ -135,7 +135,7 @@ gives.
 =======  ===========  ==========================  ==============================================
 Release  Commit       Command                     Note
 =======  ===========  ==========================  ==============================================
-2.4      ``4657f62``  ``make signoff``            rebuilds and signs off release 2.4 at the
+2.4      ``600e73e``  ``make signoff``            rebuilds and signs off release 2.4 at the
                                                   default of 8 threads, and ``make views``
                                                   writes its hand-off views
 2.3      ``6c1a38f``  ``make signoff``            rebuilds and signs off release 2.3 at the
@@ -704,15 +704,16 @@ often and draw more power than section 9 gives.
 13 Sign-off state
 =================
 
-Release 2.4 gave SIGNOFF PASS in modes ``func`` and ``shift`` (run 29), from
+Release 2.4 gave SIGNOFF PASS in modes ``func`` and ``shift`` (run 30), from
 ``make signoff`` in a clean clone beside the locked limits, with 29 checks
-passed; frozen, rebuilt, levels, faults and record did not apply. Of the
-project's own checks the clock check, the scan shift through all nine
-chains, the four-state reset check, the size variants and the planted spare
-faults passed. The floorplan check on the final layout failed its spare
-reach item for one cell, ``hold7054``, and its scan chain items until the
-check took a ``bufinv`` for an inverter; it stands in ``tb/pending``, so
-release 2.4 is not released.
+passed; frozen, rebuilt, levels, faults and record did not apply. Every
+check of the project's own passed: the clock check on sign-off's
+parasitics, the floorplan and scan check on the final layout (72 of 72), the
+planted spare and chain faults, the scan shift through all nine chains, the
+four-state reset check and the size variants. With the release bars on the
+same build it gave SIGNOFF PASS (30 checks, record 25 of 25). Run 29's earlier layout of the same RTL
+failed the floorplan check's spare reach item for one cell and was not
+released.
 
 Release 2.1 gave SIGNOFF PASS in modes ``func`` and ``shift`` (run 20), from
 ``make signoff`` in a clean clone beside the locked limits, with 29 checks
@@ -1054,10 +1055,11 @@ mouth.
 
 .. figure:: pdvc_spares.png
 
-   Spare-cell clusters of release 2.1 on the placed layout (``make
+   Spare-cell clusters of release 2.4 on the placed layout (``make
    spare-map``, drawn by ``flow/spare_map.py``): cell density in grey, SRAMs
-   in blue, each cluster a square, red where it holds a clock gate and orange
-   otherwise, with its 150 um reach as a circle.
+   in blue, each full cluster a square, red where it holds a clock gate and
+   orange otherwise, inside a circle of its 200 um reach, and each logic
+   cluster a green square inside a circle of its 80 um reach.
 
 15.4 Names and ties
 -------------------
@@ -1239,6 +1241,20 @@ cluster's ``inv_2``, as release 2.2's attempts 3 to 6 did (run 23). The
 spare flop stand in full clusters within 200 um, the straight distance that
 a drive-4 leg spans in the margin (209 um in the table), where release 2.1
 had 150 um.
+
+**Channels.** The floorplan check holds every cell of the final layout that
+stands in an SRAM channel within 155 um of the channel's mouth, the 200 um
+reach less a 45 um allowance, to the reach of a full cluster, since a
+cluster just outside the mouth can serve it. Release 2.3's plan served no
+bin inside a channel, so a cell that the clock tree or repair put there was
+served only by chance, and in release 2.4's first layout a hold buffer 153
+um inside the mouth of channel 2a-2b stood 201.0 um from the nearest full
+cluster (run 29). Release 2.4 serves those bins too and offers a site 26 um
+outside each mouth, so each of the six mouths holds a full cluster. On its
+final layout the 563 channel cells within 155 um of a mouth lie at most
+188.6 um from every kind of a full cluster (the distance to the cluster's
+centre plus its radius). 74 cells deeper in the channels lie up to 433 um
+away, which the check allows (run 30).
 
 **Use in a change.** Release 2.2's change made on release 2.3's final layout
 as a trial (run 28) took 37 spares, 21 of them for the eight raised grade

@@ -62,4 +62,6 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 28    ``r28_release_23.rst`` trial 4       sign-off    -1.042    -12.72    0.120    n/a       1      n/a          0.732
 29    ``r29_release_24.rst`` routed        route       0.275     0         0.105    0         0      n/a          n/a
 29    ``r29_release_24.rst`` 2.4           sign-off    0.358     0         0.127    0         0      68,922       0.722
+30    ``r30_release_24_spares.rst`` first  sign-off    0.419     0         0.128    0         0      71,311       0.728
+30    ``r30_release_24_spares.rst`` 2.4    sign-off    0.475     0         0.129    0         0      71,309       0.725
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================

@@ -13,27 +13,26 @@ loop. One combined 4096-QAM symbol leaves per clock toward the LDPC decoder
 
 ## Release
 
-**Release 2.4: commit `4657f62`, not released.** It repairs the window of
-the phase interpolators where a frame switch stretches or shortens an
-interval: every pilot phase carries its group's number into the window,
+**Release 2.4: commit `600e73e`,** the signed-off release. It repairs the
+window of the phase interpolators where a frame switch stretches or shortens
+an interval: every pilot phase carries its group's number into the window,
 which takes an entry as valid only for the group that its shift expects, and
 a group whose interval a switch cuts to four symbols or fewer is decided as
 measured by no branch (specification, sections 2.4, 2.6 and 2.7). Release
 2.3 left such intervals included with an earlier group's phase; the cases
 `frame_stretch` and `frame_shorten` fail on it and pass on release 2.4. The
-RTL is laid out anew with release 2.3's flow, and the ECO stage now repairs
-setup up to 0.35 ns at ss. From a clean clone of `a26e12c` beside the locked
-limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
-(29 checks), and every own check passed but the floorplan check's spare reach
-item: one hold buffer of the clock stage, 153 um inside an SRAM channel's
-mouth, lies 201.0 um from the nearest full spare cluster against 200 um
-(run 29; open items). `signoff run --release` on the same build gave
-SIGNOFF PASS (30 checks, record 25 of 25). Release 2.4 is not released
-only for that item. `make signoff` builds it into
+RTL is laid out anew with release 2.3's flow, with two changes: the ECO
+stage repairs setup up to 0.35 ns at ss, and the spare planner also serves
+the SRAM channels within 155 um of their mouths, with a full cluster at each
+mouth (integration notes, section 15.7). From a clean clone of `27e56eb`
+beside the locked limits, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS (29 checks) with every own check passing, and `signoff run
+--release` at `600e73e`, which adds only the figures, gave SIGNOFF PASS on the
+same build (30 checks, record 25 of 25; run 30). `make signoff` builds it into
 `build/pdvc24/`, and `make views` passed its LEF check (13 of 13) and model
 comparison (24 of 24 at ss and ff).
 
-**Release 2.3: commit `6c1a38f`,** the last signed-off release. It lays
+**Release 2.3: commit `6c1a38f`,** signed off before release 2.4. It lays
 release 2.0's RTL (frozen at `134a124`) out again with spares that a
 metal-only change reaches on met1 to met4 alone (integration notes, section
 15.7; runs 27 and 28). It gave SIGNOFF PASS (29 checks) with every own check
@@ -75,27 +74,27 @@ integration notes, section 1.
 ## Targets and results
 
 Release 2.4 against release 2.3: release 2.4 from the clean clone's
-sign-off and own checks of run 29 (the clock check on sign-off's
+sign-off and own checks of run 30 (the clock check on sign-off's
 parasitics), release 2.3 from run 28's.
 
-| Target (specification) | Limit or goal | Release 2.4 (run 29) | Release 2.3 (run 28) | Result 2.4 |
+| Target (specification) | Limit or goal | Release 2.4 (run 30) | Release 2.3 (run 28) | Result 2.4 |
 |---|---|---|---|---|
 | Inclusion across frame switches (2.4, 2.7) | an interval whose four groups are not all valid leaves as erasures | `frame_stretch` (177 symbols) and `frame_shorten` (5 and 4 symbols) pass | both fail (334 and 723 mismatches) | met |
-| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 121.83 mW | 122.15 mW | met |
-| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 52.69 mW | 53.01 mW | met |
+| Power at tt on the workload (`power_mw`) | at most 135 mW; goal 129.8 mW | 122.22 mW | 122.15 mW | met |
+| Cells and clock tree (`power_mw` less `macro_power_mw`) | at most 66 mW; goal 57.3 mW | 53.08 mW | 53.01 mW | met |
 | Throughput, latency, loops (bench workload) | at least 84.0 MBd; at most 290, 12 and 8 cycles | 84.005 MBd; 288, 11 and 5 cycles | same | met |
-| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.358 ns / +0.559 ns | +0.363 ns / +0.722 ns | met |
-| Hold at ss, tt and ff, both modes | slack at least 0; goal +0.10 ns at ff | +0.127 ns (ff, func), +0.141 ns (ff, shift) | +0.120 ns, +0.143 ns | met |
-| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.401 ns (clock check); sign-off's `clock_skew_ns` 0.382 ns | 0.463 ns; 0.441 ns | met |
-| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.236 to +0.283 ns | 8 of 8, +0.239 to +0.309 ns | met |
-| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.240 ns (an SRAM pin) | 3.382 ns | met |
-| Hold buffers | under 8 % of cell area | 0.51 % | 0.41 % | met |
-| Outline | 1.5:1, long side east-west, 46 %; the project's check at most 47 % | unchanged, 45.98 % | 46.17 % | met |
+| Setup at ss, func / shift (5 % OCV, 0.35 ns uncertainty) | slack at least 0; goal +0.30 ns | +0.475 ns / +0.850 ns | +0.363 ns / +0.722 ns | met |
+| Hold at ss, tt and ff, both modes | slack at least 0; goal +0.10 ns at ff | +0.129 ns (ff, func), +0.143 ns (ff, shift) | +0.120 ns, +0.143 ns | met |
+| Skew among unscheduled flops at ss | at most 0.6 ns; goal 0.50 ns | 0.463 ns (clock check); sign-off's `clock_skew_ns` 0.441 ns | 0.463 ns; 0.441 ns | met |
+| Planned SRAM offsets (+0.25 ns) at ss | within 0.15 ns; aim 0.075 ns | 8 of 8 within the aim, +0.209 to +0.287 ns | 8 of 8, +0.239 to +0.309 ns | met |
+| Symbol-clock insertion delay at ss | at most 3.5 ns | 3.283 ns (an SRAM pin) | 3.382 ns | met |
+| Hold buffers | under 8 % of cell area | 0.49 % | 0.41 % | met |
+| Outline | 1.5:1, long side east-west, 46 %; the project's check at most 47 % | unchanged, 46.04 % | 46.17 % | met |
 | Static IR drop per rail (7 mW per SRAM) | at most 3 % | 0.341 % | 0.342 % | met |
 | DRC, LVS, antenna, routing | clean | 0 DRC markers; LVS, antenna, routing clean | same | met |
-| Clock slew (sign-off's limit) | at most 150 ps at tt | 143.6 ps | 145.4 ps | met |
-| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.72 % with ties; 1 cell 201.0 um from a full cluster (limit 200 um), 0 beyond 80 um of a logic cluster | 2.66 %; 0 beyond | reach missed by one cell, listed |
-| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,785 of 8,785 pins | 8,707 of 8,707 | met |
+| Clock slew (sign-off's limit) | at most 150 ps at tt | 143.1 ps | 145.4 ps | met |
+| Spare cells | 1 % to 3 % of cell area; reach judged on the final layout | 2.71 % with ties; 0 cells beyond 200 um of a full cluster or 80 um of a logic cluster, the channel cells within 155 um of a mouth included (at most 188.6 um) | 2.66 %; 0 beyond | met |
+| Spare contacts | every spare pin with a contact, every output with a met1 stub | 8,769 of 8,769 pins | 8,707 of 8,707 | met |
 
 The figures of release 2.2 come from run 24 (runs directory): the sign-off
 command's whole run on the changed layout of the clean clone and the
@@ -140,7 +139,8 @@ floorplan and placement, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the placed layout and the floorplan and scan
 check. `make signoff` rebuilds the current release from a clean checkout to
 GDS, runs the whole sign-off and the project's own checks (clock and skew
-plan, floorplan and scan, scan shift through every chain, four-state reset
+plan, floorplan and scan, the planted spare and scan chain faults that the
+floorplan check must find, scan shift through every chain, four-state reset
 check, size variants), and `make views` then writes the hand-off views and
 checks the abstract and the timing models (integration notes, section 2).
 Release 2.2's metal-only change and its trial on release 2.3 are outside the
@@ -163,16 +163,6 @@ under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-* Release 2.4 is not released. Its floorplan check on the final layout
-  fails the spare reach item for one cell: `hold7054`, a hold buffer of the
-  clock stage on `u_intake2.bank_addr_b[4]`, stands 153 um inside the mouth
-  of SRAM channel 2a-2b, 201.0 um from the farthest kind of the nearest full
-  cluster against 200 um (`tb/pending`; run 29). The spare planner serves no
-  bin inside a channel, while the check holds channel cells within 155 um of
-  the mouth to the reach. Neither fix (the planner serving those bins, or the
-  ECO stage moving such a cell toward its cluster) was run. The release run
-  of `4657f62` on the same build gave SIGNOFF PASS (30 checks, record 25 of 25).
-  Release 2.3, the last signed-off release, keeps the window fault.
 * The trial of release 2.2's change on release 2.3 (not tried on release
   2.4) passes the frozen check
   (li1 and mcon held), but with the best of four plans its setup at ss is
@@ -183,10 +173,11 @@ under `$PDK_ROOT`.
   80 um, need 21 gates, and the two logic clusters within 50 um of it hold
   eight, so the rest stand 60 to 125 um away (run 28; integration notes,
   section 15.7). No metal-only change has been released on release 2.3.
-* Release 2.4's setup margin at ss is +0.358 ns against the +0.30 ns goal,
-  reached by the ECO stage's repair up to 0.35 ns (routed: +0.275 ns). The
-  worst paths run from `u_frame.ipos[6]`, the near-phase select of the four
-  interpolators, into their 16-bit differences (run 29).
+* Release 2.4's setup margin at ss is +0.475 ns against the +0.30 ns goal.
+  Run 29's layout of the same RTL routed at +0.275 ns and needed the ECO
+  stage's repair up to 0.35 ns. The worst paths run from `u_frame.ipos[6]`,
+  the near-phase select of the four interpolators, into their 16-bit
+  differences (runs 29 and 30).
 * The clock tree builder makes some trees 0.4 to 0.5 ns late when the 17
   leaf nets are built in one call; built one net a call they come in line,
   but one SRAM offset then falls out of its plan, so the clock stage keeps
