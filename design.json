@@ -32,7 +32,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+case=workload +cpe_kick=1288 +lms_kick=2633", "+case=reset_sym", "+case=reset_ring", "+case=branch_events",
-                 "+case=loops", "+case=recovery +then=frame_shorten", "+case=rejoin_weak +then=rejoin_good",
+                 "+case=loops +then=reset_sym", "+case=recovery +then=frame_shorten", "+case=rejoin_weak +then=rejoin_good",
                  "+case=no_branch +then=frame_stretch",
                  "+case=ring_deadlock", "+case=coef_table", "+case=restart_low", "+case=ring_slow"]
   },

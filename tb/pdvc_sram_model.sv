@@ -99,6 +99,13 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   realtime     edge_time    = 0.0;
   realtime     moved_time   = -1.0;
 
+  // Edge that a closed gate passed with the bank deselected (negative for
+  // none). A symbol reset that moves neither pin of a closed bank reopens
+  // its gate with BR_EN high, and the first write after the release is not
+  // selected, so the pass is a fault only if the next edge leaves the bank
+  // deselected too.
+  int          leaked       = -1;
+
   always @(csb0 or web0)
     if ($realtime != edge_time && moved_time < 0.0)
       moved_time = $realtime;
@@ -119,16 +126,21 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     // between two edges can only be the asynchronous symbol-domain reset,
     // even one that falls before the outputs settled. It stops reads and
     // writes together, while a falling BR_EN stops only the writes.
-    if ((moved_time >= 0.0 && moved_time != $realtime) || {csb0, web0} != settled)
-      state = IDLE;
+    if ((moved_time >= 0.0 && moved_time != $realtime) || {csb0, web0} != settled) begin
+      state  = IDLE;
+      leaked = -1;
+    end
     moved_time = -1.0;
     edge_time  = $realtime;
 
     case (state)
       IDLE, CLOSED: begin
-        if (state == CLOSED && passed && csb0)
+        if (leaked >= 0 && csb0)
           $error("%m: clock gate passes edge %0d with BR_EN low and the drain over",
-                 edge_number - 1);
+                 leaked);
+        leaked = -1;
+        if (state == CLOSED && passed && csb0)
+          leaked = edge_number - 1;
         if (!csb0 && csb_last) begin
           state     = OPEN;
           entered   = edge_number;

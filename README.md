@@ -210,14 +210,11 @@ under `$PDK_ROOT`.
   releases; release 2.1 judged reach at placement. 213 cells deep in the
   SRAM channels lie up to 450 um away, because no cluster may stand in a
   channel (integration notes, section 15.3).
-* The locked SRAM model sees the symbol reset only as a change of `csb0` or
-  `web0` between rising edges. A case run second after `loops`, which ends
-  with banks B of branches 2 and 3 closed at `csb0` = `web0` = 1, therefore
-  stops at its first edges with a clock-gate error, while every other case
-  passes second after five other first cases; `ring_slow`, which needs its
-  own clock, runs only first (verification plan, section 2.1). G3's disables
-  of 1, 2, 143 and 321 cycles cannot be made at the ports, and the case takes
-  40, 41, 144 and 322 (run 21).
+* `ring_slow`, which needs its own clock, runs only as the first case of a
+  bench run, while every other case passes second after six other first
+  cases (verification plan, section 2.1; run 31). G3's disables of 1, 2, 143
+  and 321 cycles cannot be made at the ports, and the case takes 40, 41, 144
+  and 322 (run 21).
 * `ring_reset_write` was placed for the earlier testbench, which sent a
   second case's frames one ring edge late. It passes in both places, but its
   last four resets now fall 17.9 to 41.7 ns after the performing edge, so no
