@@ -135,7 +135,8 @@ when
 ``valid[b][k] = measured[b][k] and good[b] >= 4 and written[b] >= 512``
 
 where ``good`` includes group ``k``. The valid bit travels with the group's
-pilot phase to the interpolator.
+pilot phase to the interpolator, so a branch whose turn a frame boundary
+stops (section 2.6) has no valid group ``k``.
 
 Interval ``k`` of branch ``b`` is included in the sum and in the LMS update
 when the four pilot groups around it, ``k-1``, ``k``, ``k+1`` and ``k+2``, are
@@ -146,8 +147,10 @@ that realigns or is re-enabled rejoins only after four consecutive measured
 groups and 512 written symbols, at an interval boundary of the delayed stream. The included set is
 reported in ``STATUS.INCLUDED``.
 
-The frame lock bit that is in force at ``T_{k+2} + 4``, when the newest group
-of interval ``k`` is measured, travels with interval ``k`` as its lock bit.
+Interval ``k`` takes as its lock bit the frame lock of the last group decided
+before its window shift (outcome taken at ``T + 5``, or at ``T_k + d`` for a
+group cut to ``d`` symbols). Without a frame switch, that is group ``k+2``,
+at ``T_{k+2} + 4``.
 
 2.5 Delay line
 --------------
