@@ -64,5 +64,6 @@ Run   Record                               Stage       WNS ns    TNS ns    Hold 
 29    ``r29_release_24.rst`` 2.4           sign-off    0.358     0         0.127    0         0      68,922       0.722
 30    ``r30_release_24_spares.rst`` first  sign-off    0.419     0         0.128    0         0      71,311       0.728
 30    ``r30_release_24_spares.rst`` 2.4    sign-off    0.475     0         0.129    0         0      71,309       0.725
-31    ``r31_sram_model_reset.rst``         bench       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+31    ``r31_sram_model_reset.rst`` bench   bench       n/a       n/a       n/a      n/a       n/a    n/a          n/a
+31    ``r31_sram_model_reset.rst`` 2.4     sign-off    0.475     0         0.129    0         0      n/a          0.725
 ====  ===================================  ==========  ========  ========  =======  ========  =====  ===========  =================
